@@ -1,0 +1,21 @@
+# ============================================================================
+# Makefile
+# Build, test and sign-off entry points of the block
+# ============================================================================
+
+SHELL       := /bin/bash
+ROOT        := $(CURDIR)
+BUILD       := build
+DESIGN      := oxbow_plb
+THREADS     ?= 4
+
+.PHONY: all test signoff views clean-build
+all: test
+
+# ------------------------------------------------------------------ fragments
+# Tool-specific rules live in tools/; the rest follow the source tree.
+include tools/tools.mk
+include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk))
+
+clean-build:
+	rm -rf $(BUILD)/*
