@@ -1,0 +1,29 @@
+// ============================================================================
+// fakeram_256x128.sv
+// Behavioural model of the 256 x 128 list macro
+// ============================================================================
+
+// A write stores wd_in as given (the kit model ORs it into the old word).
+// rd_out changes only on a read edge (ce_in high, we_in low) and holds its
+// value while ce_in is low and during a write. Contents start unknown.
+module fakeram_256x128 (
+  output logic [127:0] rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [127:0] wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [127:0] memory [256];
+
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      memory[addr_in] <= wd_in;
+    end
+    if (ce_in && !we_in) begin
+      rd_out <= memory[addr_in];
+    end
+  end
+
+endmodule
