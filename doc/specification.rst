@@ -1,0 +1,274 @@
+=======================
+Oxbow-PLB Specification
+=======================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+Oxbow-PLB builds NVMe page lists for one GPU-facing x16 port of the storage-accelerator PCIe switch, which holds four of these blocks. A command names a virtual buffer, the root of the GPU's four-level page table and one of 16 list slots. The block walks the table, turns the physical frames of the buffer into PRP entries or SGL Data Block descriptors, writes them into a 32 KB list memory and serves that memory to the drives over an AXI4 read slave. A drive may start reading a list while it is still being written, and every read is held until the line it addresses has been written.
+
+The block is one flat level, ``oxbow_plb``, built on ASAP7 with metal up to M7 and clocked at 875 MHz. It contains ten SRAM macros and about 48,000 placed standard cells. Because the design is flat, sign-off timing already covers every path, so no separate flat-timing step exists.
+
+The ports, the command and status records, the register map and the outcome of every request that can meet another are defined in Oxbow-PLB Interface. This document describes how the block produces that behaviour and how it is sized and laid out.
+
+1.2 Units
+---------
+
+Every unit is one module and runs on ``clk_core``, except the ring node, which runs on ``clk_ring``. The units are listed in the following table.
+
+================== ============================================================ ==============================
+Module             Function                                                     Main storage
+================== ============================================================ ==============================
+``plb_intake``     Command register, slot and format checks, tickets, status    Status FIFO, ``WALK_CONTEXTS``
+                   records                                                      entries
+``plb_walker``     Context table, walk state machines, walk-cache lookups,      Context table (flip-flops)
+                   next-level prefetch, AR arbitration, R routing by ID
+``plb_walk_cache`` Lookup, fill and invalidation sweep of the walk cache        Two 128x64 macros
+``plb_leaf``       Entry checks on eight entries per beat, runs of consecutive  Open run of each context
+                   frames
+``plb_formatter``  Packing of entries or descriptors into 64-byte lines         Partial line of each context
+``plb_list_mem``   Eight list macros in two groups, a line queue and arbiter    Eight 256x128 macros
+                   per group, lane muxes
+``plb_scoreboard`` Slot state, fill pointer and use count, one-cycle beat check 16 slot entries
+``plb_inbound``    AXI4 read slave, AR queue, hold table, burst sequencing,     AR queue, hold table, output
+                   time-out, output FIFO                                        FIFO
+``plb_regs``       Registers and counters on ``clk_core``                       Flip-flops
+``plb_ring_node``  Ring stop on ``clk_ring`` and its crossing to ``plb_regs``   One request buffer
+================== ============================================================ ==============================
+
+Every macro and library cell that the RTL names sits behind a wrapper: ``plb_sram_256x128``, ``plb_sram_128x64``, ``plb_clock_gate`` (an ICG whose test enable is ``scan_en``), ``plb_sync`` (two flip-flops) and ``plb_reset_sync`` (two flip-flops, active-high synchronous output).
+
+1.3 Walk contexts
+-----------------
+
+The number of walk contexts, ``WALK_CONTEXTS``, is the parameter that moves the size most. A walk keeps its slot in the FILLING state until it ends, and a command to a FILLING slot is refused, so at most 16 walks can be in flight. Contexts above 16 would add logic that can never hold a walk. The parameter is therefore limited to 8 to 16 (default 16), which lies within the 8 to 24 that the requirements accept. Walks in flight equal the contexts, so at a given fabric latency the walk throughput scales with the context count.
+
+``WALK_CONTEXTS`` is set after the first synthesis and the first placement, to the value that brings the placed-cell count (standard cells other than tap, fill and decap) nearest 48,000. The counts and the value chosen are recorded in runs/. If 16 contexts fall short of 48,000, the planned size is corrected, and no logic is added to reach it.
+
+1.4 Throughput
+--------------
+
+The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit beat at 875 MHz carries 512 x 0.875 = 448 Gb/s, so the port needs one read beat in every cycle. The walker side takes one 64-byte leaf beat a cycle, which holds eight entries and gives at most one 64-byte PRP line a cycle.
+
+The list memory has two groups, each of which takes one access a cycle. One read and one write a cycle therefore use the whole capacity of the two groups, and both can proceed only when they fall in different groups. Consecutive lines of a slot alternate between the groups, so a streaming read and a streaming writer both alternate, and the writer takes whichever group the read leaves free. Each group has its own line queue, so a write waiting for one group never blocks a write to the other. On a group conflict the read wins and the write waits in its queue.
+
+An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL.
+
+2 Commands and walks
+====================
+
+2.1 Command intake
+------------------
+
+A descriptor is taken from ``cmd_`` only when a status ticket is free. There are ``WALK_CONTEXTS`` tickets, as many as the entries of the status FIFO. A ticket is taken at the command handshake and returned when the status record leaves on ``sts_``. A walk also takes a walk context, which is freed once all of its table reads have returned and the leaf and formatter stages hold no more state for it. Contexts in use never exceed tickets in use, so a free ticket implies a free context, and an accepted command never waits inside the block for a context. The ticket also ensures that a finished walk always finds room in the status FIFO, so it never waits for ``sts_ready`` before its slot turns DONE.
+
+A command that opens a slot does so on the clock edge right after its handshake edge (section 6.1). Commands that complete at once (BAD_FORMAT, SLOT_BUSY) leave the slot untouched. Status records leave in completion order. The rules for each format are given in Oxbow-PLB Interface, section 3.
+
+2.2 Table walk
+--------------
+
+The walk uses virtual address bits 47:39, 38:30, 29:21 and 20:12 as the indices into the tables of levels 4, 3, 2 and 1 (the leaf). Each table is a 4 KB page of 512 entries of 8 bytes. An entry is present when bit 0 is set, and bits 51:12 hold the next frame. Large pages are not supported, so bit 7 is ignored.
+
+A walk first looks up the walk cache for its level-2 entry, then for its level-3 entry, then for its level-4 entry, one lookup a cycle. A hit at level 2 gives the leaf table at once. Otherwise the walk reads the directory entries below the hit nearest the leaf, or from the root when every lookup misses, each as a single 64-byte beat that contains the entry. A non-present directory entry ends the walk with PAGE_FAULT and nothing is written.
+
+The leaf table is read in INCR bursts of up to 64 beats that never leave the 4 KB table. A burst runs from the beat holding the first entry that the buffer needs to the beat holding the last. A buffer spans at most 257 pages, so it touches at most two leaf tables. While the first leaf burst streams, the walker looks up or reads the level-2 entry of the second table and issues the second leaf burst on the same ID before the first ends (next-level prefetch). A buffer that spans two leaf tables therefore streams without a fabric round trip between them. Each context has at most one directory read and two leaf bursts outstanding, and ``tbl_arid`` is {leaf flag, context number}, so AXI4 keeps the two leaf bursts of one context in order.
+
+The fabric may interleave read data of different IDs by beat. The leaf and formatter stages therefore keep an open run and a partial line for every context.
+
+2.3 Walk cache
+--------------
+
+The walk cache holds upper-level entries in two ``fakeram7_128x64`` macros, one for tags and one for entries. It is direct mapped with 128 entries. The index is a hash of the level, the virtual-address prefix of that level and the root frame, and the tag keeps the valid bit, the level, the root frame and the prefix bits that the index does not recover (63 bits for a level-2 key). The address is registered into the macros, and the tag compare after the macro output is registered as hit or miss, so the lookup completes in the macro read cycle.
+
+All 128 entries are swept invalid after every core reset and on every invalidate command. A sweep takes 128 cycles, and ``cmd_ready`` is low and lookups wait while it runs. Each context has a fill-permission flag. The flag is set only when the context is allocated to a new command, and it is cleared in every context when a sweep starts. A context installs entries only while its flag is set, and fills that arrive during a sweep are dropped. A directory read issued before an invalidate can therefore never install an entry after it (section 6.4).
+
+3 List formats
+==============
+
+For PRP, every page of the buffer gives one 8-byte entry. Entry 0 is the first frame shifted left by 12 with the byte offset of the buffer (virtual address bits 11:0) in its low bits, and every later entry is its frame shifted left by 12. A slot holds at most 256 entries, so a PRP transfer that spans more than 256 pages completes with LENGTH_ERROR before any table read. The number of pages is ((va[11:0] + length - 1) >> 12) + 1.
+
+For SGL, every run of consecutive frames (frame i + 1 equal to frame i plus one) gives one 16-byte Data Block descriptor. Bytes 7:0 hold the address, which is the first frame of the run shifted left by 12 (with the byte offset for the first run). Bytes 11:8 hold the length in bytes of the part of the buffer within the run, and bytes 15:12 are zero (type 0h, Data Block). The last run is cut at the end of the buffer. A list holds at most 128 descriptors, and a walk that would write a 129th ends with LIST_FULL after the first 128.
+
+Line l of a slot holds PRP entries 8l to 8l+7 (entry j at byte 8 x (j mod 8)) or SGL descriptors 4l to 4l+3. Lines are little-endian, so byte b of a line is bits 8b+7 to 8b of the line data. The unused tail of the last line is written as zeros, and the list length in bytes is 8 times the entries or 16 times the descriptors.
+
+A non-present leaf entry ends the list before that page with PAGE_FAULT. An error response on a leaf beat ends the list before the first page of that beat that belongs to the buffer, with TABLE_READ_ERROR. One leaf beat can give up to three lines (two for an unmerged SGL beat, and one partial line flushed at the end of a walk). When the line queues are full, the leaf and formatter stages therefore stall back to the two-entry skid buffer behind ``tbl_rready``, and no line is lost.
+
+4 Memories and address map
+==========================
+
+4.1 Macros
+----------
+
+The block holds exactly ten macros, each behind its wrapper, as the following table lists.
+
+=========================== ===================== ===== ========================= ===============================================
+Use                         Macro                 Count Size (um)                 Organization
+=========================== ===================== ===== ========================= ===============================================
+List memory, groups 0 and 1 ``fakeram_256x128``   8     16.72 x 84.0, pins on one 2 groups x 4 lanes, 256 lines of 16 bytes each
+                                                        long edge on M4
+Walk-cache tags             ``fakeram7_128x64``   1     16.72 x 21.6              128 entries of valid, level and tag
+Walk-cache entries          ``fakeram7_128x64``   1     16.72 x 21.6              128 table entries
+=========================== ===================== ===== ========================= ===============================================
+
+The macro instances are ``u_list_mem.u_sram_g{G}_l{K}.u_macro`` (group G of 0 to 1, lane K of 0 to 3), ``u_walk_cache.u_sram_tag.u_macro`` and ``u_walk_cache.u_sram_entry.u_macro``. The kit ships no model of ``fakeram7_128x64``, and its model of ``fakeram_256x128`` ORs write data into the old contents, so the project uses behavioural models of its own that store the write data as given. The macros' Liberty views are typical only, so their timing carries the 10% derate that sign-off applies, and every figure that rests on them is an estimate.
+
+4.2 List memory map
+-------------------
+
+Slot s holds the global lines 32s to 32s+31, and a line holds 64 bytes. Global line n lives in group n[0] at bank address n[8:1], which is {slot, line[4:1]}, and its 16-byte lane k (bytes 16k to 16k+15) lies in macro k of that group. Each slot therefore has 16 lines in each group, and a full slot holds 2,048 bytes. The inbound address uses ``lst_araddr[14:11]`` as the slot, [10:6] as the line and [5:0] as the byte within the line.
+
+5 Read path
+===========
+
+5.1 Slot state and fill pointer
+-------------------------------
+
+The scoreboard keeps, for each slot, its state (FREE, FILLING or DONE), a 12-bit fill pointer, the count of written lines in each group, the final length once the walk has ended, and an 8-bit use count. The fill pointer is the number of bytes of the list written without a gap from line 0 (0 to 2,048). Each group writes in queue order, so the gap-free prefix follows from the two per-group counts, and the fill pointer is the smaller of 64 times the prefix lines and the final length once it is known. The fill pointer moves only at the edge on which a macro write is performed. A line that lands ahead of its predecessor in the other group is counted when the predecessor lands.
+
+The walk reports its final length when its last line has been handed to the list memory (or at once when it writes nothing). The slot turns DONE, and its status is released, in the cycle in which the fill pointer reaches the final length. A command that opens a slot sets it to FILLING with fill 0 and increments its use count.
+
+Every read beat is checked on its own. The check is a 16-to-1 mux of the slot entries and a 12-bit compare, and it is registered in one cycle. The outcomes of the check are listed in Oxbow-PLB Interface, section 5.3.
+
+5.2 Read pipeline
+-----------------
+
+The read pipeline is arranged so that the first beat of a burst to a written line leaves in at most five edges, as the following table shows. Edge 0 is the AR handshake, and the budget holds when the line is written, the inbound pipeline is idle and ``lst_rready`` is high.
+
+====== =========================================================================================
+Edge   Action
+====== =========================================================================================
+0      The AR handshake loads the AR register
+1      The scoreboard check, the group grant and the bank address are registered together
+2      The macro read is performed
+3      The lane mux register is loaded with the four lanes of the granted group
+4      The output register is loaded, so ``lst_rvalid`` is high before edge 5
+5      First R handshake
+====== =========================================================================================
+
+The macro read is issued at edge 1 before the result of the check is known. The registered result marks the beat valid or held at the lane mux, so the check does not add a stage. A read wins its group over the head of that group's write queue. The scoreboard check and the lane mux each have exactly one cycle by requirement, so they are closed physically (placement, sizing and Vt) and never split.
+
+5.3 Queue and buffer sizes
+--------------------------
+
+A beat cannot stop once it is in the pipeline, so read beats are granted only against free entries of the output FIFO. A beat granted at edge 1 reaches the output register at edge 4 and leaves at edge 5 at the earliest, and the grant logic sees the freed entry one edge later. An entry is therefore in use for five cycles, so an output FIFO of at least five beats keeps one beat a cycle, and a smaller one would limit the rate to its depth in beats per five cycles.
+
+A burst that must wait moves from the AR queue (8 entries) into the hold table (16 entries), so bursts to written lines pass it. The hold table has one entry for each slot, so an early read of every list can be held at once while other drives read finished lists at full rate.
+
+When the hold table is full, a burst that must hold stays at the head of the AR queue and holds up every burst behind it, reads of finished lists included, until a held burst leaves the table. A held burst leaves when it proceeds or when its remaining beats end with SLVERR. A bus that keeps at most 16 bursts outstanding to unfinished lists (counting bursts that wait behind one of the same ID) never meets this limit.
+
+Each registered ready has a two-entry skid buffer behind it, which covers the beat that the source may send in the cycle before it sees the ready fall. The status FIFO has ``WALK_CONTEXTS`` entries (section 2.1). The line queue of each group is sized to sustain one line write a cycle while reads take one group a cycle, and its depth is given with the list memory RTL.
+
+6 Ordering rules
+================
+
+The ordering of list writes against inbound reads was model-checked before the RTL of the list memory, scoreboard and inbound units was written, with the rules below. What the models contain and leave out is recorded in Oxbow-PLB Protocol Model Check.
+
+6.1 Admission
+-------------
+
+A command is admitted only with a reserved ticket (section 2.1), so it never waits in the intake between its handshake and the opening of its slot. The slot opens on the edge right after the handshake edge. A read whose AR handshake falls on that edge or later sees the new list, and a read accepted earlier can never receive a line of it, because it carries the old use count.
+
+6.2 Held beats and ID order
+---------------------------
+
+Beats of one ID return in order, and different IDs may interleave by beat. A beat whose registered check says held cancels every younger beat of its ID that is already in the pipeline, and its burst, together with every later burst of that ID, restarts from the held beat. A later line can therefore never be returned ahead of a held one. A burst that is held only because an older burst of its ID is held waits in the hold table too.
+
+6.3 Rechecks
+------------
+
+A held burst is checked again once right after it enters the hold table, after any change of its slot's fill pointer, state or use count, and when an older burst of its ID ends. A change that happened while the burst was moving into the table is therefore never missed, and a burst on a walk that ends with nothing written is released with SLVERR rather than held for ever. The hold time-out (register HOLD_TIMEOUT) applies only while the slot is FREE. A read of a FILLING slot waits without limit, because a cold walk takes four or five dependent fabric round trips.
+
+6.4 Walk-cache fills
+--------------------
+
+The fill-permission flag of a context is set only when the context is allocated to a new command (section 2.3). A walk that was in flight when a sweep started keeps walking but installs nothing, however many invalidates pass during one of its directory reads. Every command accepted after an invalidate therefore sees only entries read from the table after the sweep started.
+
+7 Clocks and resets
+===================
+
+The block has two clocks, which are asynchronous to each other, as the following table gives.
+
+============ ============================ ============================= ============================
+Clock        Function mode                Scan shift mode               Uncertainty (setup, hold)
+============ ============================ ============================= ============================
+``clk_core`` 875 MHz (1,142.8 ps)         100 MHz                       35 ps, 8 ps
+``clk_ring`` 125 MHz (8 ns)               100 MHz, still asynchronous   35 ps, 8 ps
+============ ============================ ============================= ============================
+
+Clock domains meet only between ``plb_ring_node`` and ``plb_regs`` and in the reset synchronizers. The ring crossing is a toggle request and a toggle acknowledge, each through ``plb_sync``, with the request and response words held stable until the other side has taken them. Each side holds its own toggle and its view of the other side's toggle at zero while its own reset or the other domain's synchronized reset is active, so neither side replays an access or takes a stale acknowledge after a reset of one domain alone. The held words are timed by a bounded delay between the clocks, not by a false path.
+
+Each reset input is asynchronous and is synchronized into each clock domain by ``plb_reset_sync``. Every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_core_n`` is also ARESETn of both AXI4 ports and of the command and status channels. The effect of each reset and its minimum length are given in Oxbow-PLB Interface, section 8.
+
+Every port register is timed against the mean clock arrival at the registers, so the port budgets do not depend on the insertion delay. The budgets follow from the shares of the period in the requirements, as the following table shows. The inside figure is what remains for the path between the pin and its port register after the outside delay and the setup uncertainty.
+
+============================== ============ ================ ============= ==============
+Ports                          Clock        Share of period  Outside (ps)  Inside (ps)
+============================== ============ ================ ============= ==============
+``cmd_``, ``sts_``             ``clk_core`` 40%              457.1         650.7
+``tbl_``                       ``clk_core`` 50%              571.4         536.4
+``lst_``                       ``clk_core`` 45%              514.3         593.5
+``ring_``                      ``clk_ring`` 35%              2,800         5,165
+============================== ============ ================ ============= ==============
+
+Every output is driven straight from a flip-flop, and every input goes straight to one. The exception is the ready input of each outgoing channel (``lst_rready``, ``sts_ready`` and ``tbl_arready``), which drives the hold enable of its channel's output register in the same cycle, because AXI4 and valid/ready require the payload to stay stable until it is taken. ``ring_node_id`` is a strap that is static in operation and is timed as a ring input.
+
+8 Modes and scan
+================
+
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain holds about 200 flip-flops against about 1,000 in each core chain and is left out of the balance. No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
+
+Every clock gate is an ICG whose test enable is ``scan_en``. Its functional enable includes the synchronized reset, so a gated register bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
+
+9 Floorplan
+===========
+
+9.1 Core and outline
+--------------------
+
+The core is sized for 52% starting utilization, which is the synthesized cell area plus the macro area over the core area, and it is a rectangle 1.4 times as wide as it is high. The core area A, width W and height H follow from the cell area C and the macro area M.
+
+  A = (C + M) / 0.52, W = sqrt(1.4 x A), H = W / 1.4
+
+The macro area is 8 x 16.72 x 84.0 + 2 x 16.72 x 21.6 = 11,958 um². The cell area was first estimated at 9,300 um², which gives A = 21,258 / 0.52 = 40,880 um², W = 239.2 um and H = 170.9 um. The first synthesis replaces the estimate of C, and the layout scripts compute the outline from the synthesized area report. The outline is set after the first synthesis and placement and is fixed at RTL freeze. Its final figures and the die margin are recorded in runs/.
+
+9.2 Macro placement
+-------------------
+
+The list memory forms one row along the south edge, as four pairs by lane. In pair k, the lane-k macro of group 0 (mirrored, pins east) and the lane-k macro of group 1 (pins west) face a shared channel of about 12 um. The channel holds that lane's write-data register, hold buffers and read mux, so the write data fans out to both groups inside one channel and only 128 bits leave each channel for the east edge. The row starts near the east edge and runs west. Macros are placed only in R0 and MY, so their M4 pins stay on the routing grid.
+
+A pair is 2 x 16.72 + 12 = 45.44 um wide, so the row of four pairs is 181.8 um wide, 76% of the estimated core width of 239.2 um. The two walk-cache macros sit in the south-west corner, flush with the core edges and with their pins toward the walker. Side by side they take 33.4 um, which leaves 24.0 um of the south edge for halos and the gap between the two groups of macros. The row is 84.0 um high, 49% of the estimated core height, so a band of about 86.9 um remains above it for the logic.
+
+The leaf and formatter stages lie in the band above the list row, under the ``tbl_`` pins. The walker contexts and the intake lie in the west of that band, the inbound slave and the scoreboard in its east beside the ``lst_`` pins, and the ring node in the south-west beside the ``ring_`` pins. The pin edges are listed in Oxbow-PLB Interface, section 2.
+
+10 Clock tree
+=============
+
+``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the middle of the register band, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 30.6% of the 1,142.8 ps period and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. ``clk_ring`` clocks only the ring node and needs a small tree of its own.
+
+11 Power grid
+=============
+
+11.1 Straps
+-----------
+
+The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um. A strap of width w blocks about (w + 0.072) / 0.064 tracks, counting the spacing of wide metal, so a pair of the widest legal straps (0.544 um) blocks 20 tracks, or 1.28 um. At a pair pitch P the share is 1.28 / P, which gives 25% at P = 5.12 um, and a pitch of 4.27 um or more keeps within 30%. The widths and pitches that the grid uses are recorded in runs/.
+
+11.2 Bumps
+----------
+
+The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near the walk-cache corner. The offset is recorded in runs/.
+
+11.3 IR drop
+------------
+
+The static drop on each rail is limited to 2.5% of the supply. At the slow corner (0.63 V) that is 15.75 mV. Sign-off computes the drop at the typical corner, whose library rail is 0.70 V, so the limit there is 17.5 mV. The analysis feeds each rail at its own M7 strap segments under its own footprints and takes 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, which is 35 mW for the ten macros. The power of the logic comes from the sustained workload run.
+
+12 Implementation
+=================
+
+A set-up step copies the ASAP7 platform and removes M8, M9, V7 and V8 from its technology LEF, routing-layer and track settings, extraction rules and layer map. Every run, sign-off included, uses that copy, and routing stops at M7. The tools that run each step are listed in tools/.
+
+The paths expected to bind at the slow corner are the leaf-to-formatter alignment with its per-context mux, the walk-cache tag compare after the macro output, the scoreboard check and the lane read mux. Only the leaf and formatter stages may be split in the RTL, and that is done before the layout is tuned if they are more than 5% short after placement.
