@@ -1,0 +1,180 @@
+// ============================================================================
+// plb_regs.sv
+// Control, status and counter registers
+// ============================================================================
+
+module plb_regs
+  import plb_pkg::*;
+#(
+  parameter int WALK_CONTEXTS = 16
+) (
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     rst_other,
+
+  input  logic                     req_toggle,
+  input  logic [38:0]              req_word,
+  output logic                     ack_toggle,
+  output logic [33:0]              rsp_word,
+
+  output logic [15:0]              hold_timeout,
+  input  logic                     sweep_active,
+  input  logic [WALK_CONTEXTS-1:0] ctx_busy,
+  input  logic [31:0]              slot_state,
+
+  input  logic                     count_command,
+  input  logic                     count_error,
+  input  logic [31:0]              last_error,
+  input  logic                     count_leaf_beat,
+  input  logic                     count_read_beat,
+  input  logic                     count_read_error,
+  input  logic                     count_hold_timeout
+);
+
+  localparam int COUNTERS = 6;
+
+  // ------------------------------------------------------------------ request view
+  // Cleared while either domain is in reset, so a ring toggle dropped by a
+  // ring reset never looks like a new request.
+  logic req_seen;
+
+  plb_sync #(
+    .WIDTH (1)
+  ) u_sync_req (
+    .clk (clk),
+    .rst (rst | rst_other),
+    .d   (req_toggle),
+    .q   (req_seen)
+  );
+
+  // ------------------------------------------------------------------ access decode
+  logic        access_valid;
+  logic        access_write;
+  logic [5:0]  access_address;
+  logic [31:0] access_data;
+
+  assign access_valid   = req_seen != ack_toggle;
+  assign access_write   = req_word[38];
+  assign access_address = req_word[37:32];
+  assign access_data    = req_word[31:0];
+
+  logic write_hold_timeout;
+  logic write_last_error;
+
+  assign write_hold_timeout = access_valid && access_write && (access_address == REG_HOLD_TIMEOUT);
+  assign write_last_error   = access_valid && access_write && (access_address == REG_LAST_ERROR);
+
+  // ------------------------------------------------------------------ counters
+  localparam logic [5:0] COUNTER_ADDRESS [COUNTERS] = '{
+    REG_COMMANDS, REG_ERRORS, REG_LEAF_BEATS, REG_READ_BEATS, REG_READ_ERRORS, REG_HOLD_TIMEOUTS
+  };
+
+  logic [COUNTERS-1:0] counter_pulse;
+  logic [COUNTERS-1:0] counter_clear;
+  logic [31:0]         counter [COUNTERS];
+
+  assign counter_pulse = {count_hold_timeout, count_read_error, count_read_beat,
+                          count_leaf_beat, count_error, count_command};
+
+  // An event in the cycle of a clearing write is counted, so nothing that
+  // happens after the read is lost.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (rst) begin
+        counter[i] <= '0;
+      end else if (counter_clear[i]) begin
+        counter[i] <= {31'd0, counter_pulse[i]};
+      end else if (counter_pulse[i] && (counter[i] != '1)) begin
+        counter[i] <= counter[i] + 32'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < COUNTERS; i++) begin
+      counter_clear[i] = access_valid && access_write && (access_address == COUNTER_ADDRESS[i]);
+    end
+  end
+
+  // ------------------------------------------------------------------ configuration and log
+  logic [31:0] last_error_log;
+  logic [4:0]  contexts_busy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_timeout <= HOLD_TIMEOUT_RESET;
+    end else if (write_hold_timeout) begin
+      hold_timeout <= access_data[15:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_error_log <= '0;
+    end else if (count_error) begin
+      last_error_log <= last_error;
+    end else if (write_last_error) begin
+      last_error_log <= '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      contexts_busy <= '0;
+    end else begin
+      contexts_busy <= busy_count(ctx_busy);
+    end
+  end
+
+  function automatic logic [4:0] busy_count(input logic [WALK_CONTEXTS-1:0] busy);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < WALK_CONTEXTS; i++) begin
+      total = total + {4'd0, busy[i]};
+    end
+    return total;
+  endfunction
+
+  // ------------------------------------------------------------------ read data
+  logic [1:0]  read_status;
+  logic [31:0] read_data;
+
+  always_comb begin
+    read_status = RING_OK;
+    read_data   = '0;
+    case (access_address)
+      REG_BLOCK_ID:      read_data = {BLOCK_CODE, 8'(SLOTS), 8'(WALK_CONTEXTS)};
+      REG_HOLD_TIMEOUT:  read_data = {16'd0, hold_timeout};
+      REG_STATUS:        read_data = {19'd0, contexts_busy, 7'd0, sweep_active};
+      REG_SLOT_STATE:    read_data = slot_state;
+      REG_COMMANDS:      read_data = counter[0];
+      REG_ERRORS:        read_data = counter[1];
+      REG_LAST_ERROR:    read_data = last_error_log;
+      REG_LEAF_BEATS:    read_data = counter[2];
+      REG_READ_BEATS:    read_data = counter[3];
+      REG_READ_ERRORS:   read_data = counter[4];
+      REG_HOLD_TIMEOUTS: read_data = counter[5];
+      default:           read_status = RING_BAD_ADDRESS;
+    endcase
+  end
+
+  // ------------------------------------------------------------------ response
+  // An access already seen when the ring reset arrives is still performed,
+  // and only the toggle is cleared, so the core never half-completes one.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rsp_word <= '0;
+    end else if (access_valid) begin
+      rsp_word <= {read_status, access_write ? 32'd0 : read_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || rst_other) begin
+      ack_toggle <= 1'b0;
+    end else if (access_valid) begin
+      ack_toggle <= ~ack_toggle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,155 @@
+// ============================================================================
+// plb_ring_node.sv
+// Register ring stop on the ring clock
+// ============================================================================
+
+module plb_ring_node
+  import plb_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        rst_other,
+
+  input  logic        ring_in_valid,
+  input  logic [47:0] ring_in_data,
+  output logic        ring_out_valid,
+  output logic [47:0] ring_out_data,
+  input  logic [5:0]  ring_node_id,
+
+  output logic        req_toggle,
+  output logic [38:0] req_word,
+  input  logic        ack_toggle,
+  input  logic [33:0] rsp_word
+);
+
+  // ------------------------------------------------------------------ incoming flit
+  logic [5:0]  in_node;
+  logic [1:0]  in_kind;
+  logic [5:0]  in_address;
+  logic [31:0] in_data;
+  logic        in_request;
+  logic        take;
+
+  assign in_node    = ring_in_data[47:42];
+  assign in_kind    = ring_in_data[41:40];
+  assign in_address = ring_in_data[37:32];
+  assign in_data    = ring_in_data[31:0];
+  assign in_request = (in_kind == FLIT_READ) || (in_kind == FLIT_WRITE);
+  assign take       = ring_in_valid && in_request && (in_node == ring_node_id);
+
+  function automatic logic [47:0] response_flit(
+    input logic [5:0]  node,
+    input logic [1:0]  status,
+    input logic [5:0]  address,
+    input logic [31:0] data
+  );
+    return {node, FLIT_RESPONSE, status, address, data};
+  endfunction
+
+  // ------------------------------------------------------------------ acknowledge view
+  // The view is cleared while either domain is in reset, so a toggle that the
+  // other side drops to zero is never taken as a new acknowledge.
+  logic ack_seen;
+
+  plb_sync #(
+    .WIDTH (1)
+  ) u_sync_ack (
+    .clk (clk),
+    .rst (rst | rst_other),
+    .d   (ack_toggle),
+    .q   (ack_seen)
+  );
+
+  // ------------------------------------------------------------------ access state
+  logic        busy;
+  logic        waiting;
+  logic [47:0] waiting_flit;
+
+  logic        complete;
+  logic [47:0] complete_flit;
+
+  assign complete      = busy && (rst_other || (ack_seen == req_toggle));
+  assign complete_flit = rst_other ? response_flit(ring_node_id, RING_CORE_RESET, req_word[37:32], 32'd0)
+                                   : response_flit(ring_node_id, rsp_word[33:32], req_word[37:32], rsp_word[31:0]);
+
+  // ------------------------------------------------------------------ slot decision
+  logic        start;
+  logic        out_valid_next;
+  logic [47:0] out_data_next;
+  logic        waiting_next;
+  logic [47:0] waiting_flit_next;
+
+  always_comb begin
+    start             = 1'b0;
+    out_valid_next    = ring_in_valid;
+    out_data_next     = ring_in_data;
+    waiting_next      = waiting;
+    waiting_flit_next = waiting_flit;
+
+    if (take) begin
+      if (waiting) begin
+        out_valid_next = 1'b1;
+        out_data_next  = waiting_flit;
+        if (rst_other) begin
+          waiting_flit_next = response_flit(ring_node_id, RING_CORE_RESET, in_address, 32'd0);
+        end else begin
+          waiting_next = 1'b0;
+          start        = 1'b1;
+        end
+      end else if (rst_other) begin
+        out_valid_next = 1'b1;
+        out_data_next  = response_flit(ring_node_id, RING_CORE_RESET, in_address, 32'd0);
+      end else if (busy) begin
+        out_valid_next = 1'b1;
+        out_data_next  = response_flit(ring_node_id, RING_RETRY, in_address, 32'd0);
+      end else begin
+        out_valid_next = 1'b0;
+        out_data_next  = '0;
+        start          = 1'b1;
+      end
+    end else if (!ring_in_valid && waiting) begin
+      out_valid_next = 1'b1;
+      out_data_next  = waiting_flit;
+      waiting_next   = 1'b0;
+    end
+
+    if (complete) begin
+      waiting_next      = 1'b1;
+      waiting_flit_next = complete_flit;
+    end
+  end
+
+  // ------------------------------------------------------------------ registers
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ring_out_valid <= 1'b0;
+      ring_out_data  <= '0;
+      busy           <= 1'b0;
+      waiting        <= 1'b0;
+      waiting_flit   <= '0;
+      req_word       <= '0;
+    end else begin
+      ring_out_valid <= out_valid_next;
+      ring_out_data  <= out_data_next;
+      waiting        <= waiting_next;
+      waiting_flit   <= waiting_flit_next;
+      if (start) begin
+        busy     <= 1'b1;
+        req_word <= {in_kind == FLIT_WRITE, in_address, in_data};
+      end else if (complete) begin
+        busy <= 1'b0;
+      end
+    end
+  end
+
+  // The request word changes only together with the toggle, and no access
+  // starts while the core is in reset, so holding the toggle low is enough.
+  always_ff @(posedge clk) begin
+    if (rst || rst_other) begin
+      req_toggle <= 1'b0;
+    end else if (start) begin
+      req_toggle <= ~req_toggle;
+    end
+  end
+
+endmodule
