@@ -98,9 +98,9 @@ Bits     Field
 16:13    Slot, as given in the command
 20:17    Completion code (section 3.3)
 32:21    List bytes, which is the final fill of the slot
-41:33    Entries: PRP entries or SGL descriptors written
+41:33    Entries, which count the PRP entries or SGL descriptors written
 44:42    Fault level, 1 to 4 for PAGE_FAULT and TABLE_READ_ERROR (1 is the leaf), else 0
-53:45    Pages listed: buffer pages that the list covers
+53:45    Pages listed, which count the buffer pages that the list covers
 63:54    Zero
 ======== ==================================================================================
 
@@ -212,7 +212,7 @@ The use count is taken at the AR handshake edge, so a burst whose AR handshake f
 
 The first R handshake of a burst comes at most five edges after its AR handshake, provided the first line is readable (OKAY in section 5.3), no other burst is in the inbound pipeline and ``lst_rready`` is high. With ``lst_rready`` held high and lines readable, a burst streams one beat a cycle. The testbench reports this latency as ``read_first_data_cycles``.
 
-While a burst is held, up to 16 held bursts wait in the hold table, and bursts behind them go on. When the hold table is full, a burst that must hold waits at the head of the AR queue and holds up every burst behind it until a held burst leaves the table.
+Up to 16 held bursts wait in the hold table while the bursts behind them go on. When the hold table is full, a burst that must hold waits at the head of the AR queue and holds up every burst behind it until a held burst leaves the table.
 
 6 Register ring
 ===============
@@ -225,11 +225,11 @@ A flit is 48 bits wide, laid out as the following table shows.
 ======== ============================================================================================
 Bits     Field
 ======== ============================================================================================
-47:42    Node id: the target in a request, the responder in a response
+47:42    Node id of the target in a request, or of the responder in a response
 41:40    Kind: 0 read request, 1 write request, 2 response, 3 reserved
 39:38    Response status: 0 OK, 1 RETRY, 2 CORE_RESET, 3 BAD_ADDRESS (zero in a request)
 37:32    Register word address
-31:0     Data: write data in a write request, read data in a response
+31:0     Write data in a write request, or read data in a response
 ======== ============================================================================================
 
 6.2 Ring behaviour
