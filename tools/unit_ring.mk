@@ -10,7 +10,6 @@ UNIT_RING_FILES := rtl/plb_pkg.sv rtl/plb_sync.sv rtl/plb_reset_sync.sv \
 VERILATOR_EXE   ?= verilator
 
 .PHONY: unit-ring unit-ring-poppy unit-ring-verilator kit-cells
-test: unit-ring
 unit-ring: unit-ring-poppy unit-ring-verilator
 
 # ------------------------------------------------------------------ kit cell models
