@@ -163,13 +163,19 @@ module oxbow_plb #(
   logic [4:0]               run_ctx;
   logic [3:0]               run_slot;
   logic                     run_sgl;
-  logic [3:0]               run_count;
-  logic [8*52-1:0]          run_address;
-  logic [8*32-1:0]          run_length;
+  logic [13*40-1:0]         run_frame;
+  logic [13*21-1:0]         run_position;
+  logic [12:0]              run_item_valid;
+  logic [2:0]               run_split;
+  logic [7:0]               run_keep;
+  logic [4:0]               run_line;
+  logic [1:0]               run_lines;
   logic                     run_last;
   logic [3:0]               run_code;
   logic [2:0]               run_level;
   logic [8:0]               run_pages;
+  logic [8:0]               run_count;
+  logic [11:0]              run_bytes;
 
   logic                     count_leaf_beat;
 
@@ -350,6 +356,9 @@ module oxbow_plb #(
     .clk               (clk_core),
     .rst               (rst_core),
     .scan_en           (scan_en),
+    .walk_start_valid  (walk_start_valid),
+    .walk_start_ctx    (walk_start_ctx),
+    .walk_start_lane   (walk_start_cmd[14:12]),
     .leaf_start_valid  (leaf_start_valid),
     .leaf_start_ctx    (leaf_start_ctx),
     .leaf_start_slot   (leaf_start_slot),
@@ -372,13 +381,19 @@ module oxbow_plb #(
     .run_ctx           (run_ctx),
     .run_slot          (run_slot),
     .run_sgl           (run_sgl),
-    .run_count         (run_count),
-    .run_address       (run_address),
-    .run_length        (run_length),
+    .run_frame         (run_frame),
+    .run_position      (run_position),
+    .run_item_valid    (run_item_valid),
+    .run_split         (run_split),
+    .run_keep          (run_keep),
+    .run_line          (run_line),
+    .run_lines         (run_lines),
     .run_last          (run_last),
     .run_code          (run_code),
     .run_level         (run_level),
     .run_pages         (run_pages),
+    .run_count         (run_count),
+    .run_bytes         (run_bytes),
     .count_leaf_beat   (count_leaf_beat)
   );
 
@@ -393,13 +408,19 @@ module oxbow_plb #(
     .run_ctx         (run_ctx),
     .run_slot        (run_slot),
     .run_sgl         (run_sgl),
-    .run_count       (run_count),
-    .run_address     (run_address),
-    .run_length      (run_length),
+    .run_frame       (run_frame),
+    .run_position    (run_position),
+    .run_item_valid  (run_item_valid),
+    .run_split       (run_split),
+    .run_keep        (run_keep),
+    .run_line        (run_line),
+    .run_lines       (run_lines),
     .run_last        (run_last),
     .run_code        (run_code),
     .run_level       (run_level),
     .run_pages       (run_pages),
+    .run_count       (run_count),
+    .run_bytes       (run_bytes),
     .line_valid      (line_valid),
     .line_ready      (line_ready),
     .line_slot       (line_slot),
