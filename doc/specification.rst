@@ -72,7 +72,7 @@ A command that opens a slot does so on the clock edge right after its handshake 
 
 The walk uses virtual address bits 47:39, 38:30, 29:21 and 20:12 as the indices into the tables of levels 4, 3, 2 and 1 (the leaf). Each table is a 4 KB page of 512 entries of 8 bytes. An entry is present when bit 0 is set, and bits 51:12 hold the next frame. Large pages are not supported, so bit 7 is ignored.
 
-A walk first looks up the walk cache for its level-2 entry, then for its level-3 entry, then for its level-4 entry, one lookup a cycle. A hit at level 2 gives the leaf table at once. Otherwise the walk reads the directory entries below the hit nearest the leaf, or from the root when every lookup misses, each as a single 64-byte beat that contains the entry. A non-present directory entry ends the walk with PAGE_FAULT and nothing is written.
+A walk first looks up the walk cache for its level-2 entry, then for its level-3 entry, then for its level-4 entry, one lookup a cycle. A hit at level 2 gives the leaf table at once. Otherwise the walk reads the directory entries below the hit nearest the leaf, or from the root when every lookup misses, each as a single 64-byte beat that contains the entry. A non-present directory entry ends the walk with PAGE_FAULT, and nothing is written for the pages under it.
 
 The leaf table is read in INCR bursts of up to 64 beats that never leave the 4 KB table. A burst runs from the beat holding the first entry that the buffer needs to the beat holding the last. A buffer spans at most 257 pages, so it touches at most two leaf tables. While the first leaf burst streams, the walker looks up or reads the level-2 entry of the second table and issues the second leaf burst on the same ID before the first ends (next-level prefetch). A buffer that spans two leaf tables therefore streams without a fabric round trip between them. Each context has at most one directory read and two leaf bursts outstanding, and ``tbl_arid`` is {leaf flag, context number}, so AXI4 keeps the two leaf bursts of one context in order.
 
@@ -155,7 +155,7 @@ The macro read is issued at edge 1 before the result of the check is known. The 
 
 A beat cannot stop once it is in the pipeline, so read beats are granted only against free entries of the output FIFO. A beat granted at edge 1 reaches the output register at edge 4 and leaves at edge 5 at the earliest, and the grant logic sees the freed entry one edge later. An entry is therefore in use for five cycles, so an output FIFO of at least five beats keeps one beat a cycle, and a smaller one would limit the rate to its depth in beats per five cycles.
 
-A burst that must wait moves from the AR queue (8 entries) into the hold table (16 entries), so bursts to written lines pass it. The hold table has one entry for each slot, so an early read of every list can be held at once while other drives read finished lists at full rate.
+A burst that must wait moves from the AR queue (8 entries) into the hold table (16 entries), so bursts to written lines pass it. The hold table has as many entries as there are slots, so an early read of every list can be held at once while other drives read finished lists at full rate.
 
 When the hold table is full, a burst that must hold stays at the head of the AR queue and holds up every burst behind it, reads of finished lists included, until a held burst leaves the table. A held burst leaves when it proceeds or when its remaining beats end with SLVERR. A bus that keeps at most 16 bursts outstanding to unfinished lists (counting bursts that wait behind one of the same ID) never meets this limit.
 
@@ -164,7 +164,7 @@ Each registered ready has a two-entry skid buffer behind it, which covers the be
 6 Ordering rules
 ================
 
-The ordering of list writes against inbound reads was model-checked before the RTL of the list memory, scoreboard and inbound units was written, with the rules below. What the models contain and leave out is recorded in Oxbow-PLB Protocol Model Check.
+The ordering of list writes against inbound reads is model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units is written. What the models contain, what they leave out and what they found is recorded in Oxbow-PLB Protocol Model Check.
 
 6.1 Admission
 -------------
@@ -254,7 +254,7 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 11.1 Straps
 -----------
 
-The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um. A strap of width w blocks about (w + 0.072) / 0.064 tracks, counting the spacing of wide metal, so a pair of the widest legal straps (0.544 um) blocks 20 tracks, or 1.28 um. At a pair pitch P the share is 1.28 / P, which gives 25% at P = 5.12 um, and a pitch of 4.27 um or more keeps within 30%. The widths and pitches that the grid uses are recorded in runs/.
+The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um. A strap of width w blocks (w + 0.072) / 0.064 tracks, rounded up, counting the 0.072 um spacing of wide metal. A pair of straps at the widest width in the kit's width table (0.544 um) therefore blocks 20 tracks, or 1.28 um. At a pair pitch P the share is 1.28 / P, which gives 25% at P = 5.12 um, and a pitch of 4.27 um or more keeps within 30%. The widths and pitches that the grid uses are recorded in runs/.
 
 11.2 Bumps
 ----------
