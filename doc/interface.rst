@@ -239,7 +239,7 @@ A flit is present in a cycle in which ``ring_in_valid`` is high. ``ring_out`` is
 
 The response to a request has the node id ``ring_node_id``, kind 2, the address of the request, and the read data for a read or zero for a write. It leaves in an output cycle that is empty or that the node's own request has freed, so its latency depends on the traffic on the ring. One access is outstanding at a time. A request that arrives while an access is outstanding gets a RETRY response at once, in its own slot, and the outstanding access is not disturbed. If a response is waiting when a new request to the node arrives, the waiting response leaves in that slot and the new request becomes the outstanding access. Responses other than OK carry zero data.
 
-While the core is in reset, every request to the node gets CORE_RESET at once, and an outstanding access completes with CORE_RESET. While the ring is in reset, the node takes and sends nothing, ``ring_out_valid`` is low, and arriving flits are dropped.
+While the core is in reset, every request to the node is answered with CORE_RESET without reaching the core, and an outstanding access completes with CORE_RESET. While the ring is in reset, the node takes and sends nothing, ``ring_out_valid`` is low, and arriving flits are dropped.
 
 7 Registers
 ===========
