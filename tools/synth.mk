@@ -1,0 +1,21 @@
+# ============================================================================
+# synth.mk
+# gatesyn synthesis rules of the block
+# ============================================================================
+
+SYNTH_DIR      := $(BUILD)/synth
+SYNTH_NETLIST  := $(SYNTH_DIR)/oxbow_plb.v
+SYNTH_PLATFORM := $(BUILD)/platform/asap7_m7.mk
+SYNTH_SOURCES  := $(wildcard rtl/*.sv) $(wildcard constraints/*.sdc) tools/synth.tcl
+
+.PHONY: synth
+
+synth: $(SYNTH_NETLIST)
+
+# The platform copy must exist first: its Liberty and LEF are read from there.
+$(SYNTH_NETLIST): $(SYNTH_SOURCES) | $(SYNTH_PLATFORM)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run_record.txt tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
+	cat $(SYNTH_DIR)/vt_mix.rpt
