@@ -383,13 +383,21 @@ module plb_walker
   end
 
   // ------------------------------------------------------------------ leaf beat output
+  // A beat of a context whose leaf_done is on the wire is withdrawn in that
+  // same cycle, so the leaf stage never takes a beat after its walk closed.
+  logic leaf_out_valid;
+  logic leaf_beat_cancel;
+
+  assign leaf_beat_cancel = leaf_done_valid & (leaf_done_ctx == leaf_beat_ctx);
+  assign leaf_beat_valid  = leaf_out_valid & ~leaf_beat_cancel;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      leaf_beat_valid <= 1'b0;
+      leaf_out_valid <= 1'b0;
     end else if (head_to_leaf) begin
-      leaf_beat_valid <= 1'b1;
-    end else if (leaf_beat_ready | (leaf_done_valid & (leaf_done_ctx == leaf_beat_ctx))) begin
-      leaf_beat_valid <= 1'b0;
+      leaf_out_valid <= 1'b1;
+    end else if (leaf_out_open) begin
+      leaf_out_valid <= 1'b0;
     end
   end
 
