@@ -1,0 +1,29 @@
+# ============================================================================
+# unit_walker.mk
+# Unit bench of intake, walker and walk cache
+# ============================================================================
+
+UNIT_WALKER_DIR   := $(BUILD)/unit_walker
+UNIT_WALKER_SEED  ?= 1
+UNIT_WALKER_FILES := rtl/plb_pkg.sv \
+                     rtl/plb_sram_128x64.sv \
+                     tb/models/fakeram7_128x64.sv \
+                     rtl/plb_intake.sv \
+                     rtl/plb_walker.sv \
+                     rtl/plb_walk_cache.sv \
+                     tb/unit/plb_walker_tb.sv
+
+.PHONY: unit-walker unit-walker-sim unit-walker-verilator
+unit-walker: unit-walker-sim unit-walker-verilator
+
+unit-walker-sim:
+	mkdir -p $(UNIT_WALKER_DIR)
+	printf '%s\n' $(abspath $(UNIT_WALKER_FILES)) > $(UNIT_WALKER_DIR)/files.f
+	cd $(UNIT_WALKER_DIR) && $(SIM_EXE) sim -f files.f --top plb_walker_tb --seed $(UNIT_WALKER_SEED)
+
+unit-walker-verilator:
+	mkdir -p $(UNIT_WALKER_DIR)
+	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module plb_walker_tb --Mdir $(abspath $(UNIT_WALKER_DIR))/verilator_obj \
+	  -o plb_walker_tb $(abspath $(UNIT_WALKER_FILES))
+	$(UNIT_WALKER_DIR)/verilator_obj/plb_walker_tb +verilator+seed+$(UNIT_WALKER_SEED)
