@@ -1,0 +1,9 @@
+# ============================================================================
+# conftest.py
+# Import path of the reference model tests
+# ============================================================================
+
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1]))
