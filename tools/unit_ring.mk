@@ -23,7 +23,7 @@ kit-cells: $(KIT_CELL_MODEL)
 
 $(KIT_CELL_MODEL): $(KIT_CELL_SOURCE)
 	mkdir -p $(@D)
-	{ echo '`timescale 1ns/10ps'; \
+	{ \
 	  awk '/^primitive altos_latch /,/^endprimitive/' $<; \
 	  awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' $< | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'; \
 	} > $@.tmp
@@ -36,9 +36,15 @@ $(UNIT_RING_DIR)/files.f: $(UNIT_RING_FILES)
 	mkdir -p $(@D)
 	printf '$(ROOT)/%s\n' $(UNIT_RING_FILES) > $@
 
+# The second run starts every flop of the units from a random value.
+UNIT_RING_MODULES := plb_regs plb_ring_node plb_sync plb_reset_sync
+
 unit-ring-poppy: $(UNIT_RING_DIR)/files.f
 	set -o pipefail; $(SIM_EXE) sim -f $< --top $(UNIT_RING_TOP) --seed 1 2>&1 | tee $(UNIT_RING_DIR)/poppy.log
 	tail -n 20 $(UNIT_RING_DIR)/poppy.log | grep -q '^BENCH PASS'
+	set -o pipefail; $(SIM_EXE) sim -f $< --top $(UNIT_RING_TOP) --seed 2 --two-state=random:2 \
+	  $(addprefix --two-state-module ,$(UNIT_RING_MODULES)) 2>&1 | tee $(UNIT_RING_DIR)/poppy_random.log
+	tail -n 20 $(UNIT_RING_DIR)/poppy_random.log | grep -q '^BENCH PASS'
 
 unit-ring-verilator: $(UNIT_RING_DIR)/files.f
 	$(VERILATOR_EXE) --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
