@@ -19,3 +19,10 @@ include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk))
 
 clean-build:
 	rm -rf $(BUILD)/*
+
+# ------------------------------------------------------------------ continuous integration
+test:
+	python3 tests/ci_steps.py
+
+ci-signoff-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_function
