@@ -47,16 +47,37 @@ module plb_regs
     .q   (req_seen)
   );
 
-  // ------------------------------------------------------------------ access decode
+  // ------------------------------------------------------------------ request capture
+  // The ring word is taken into a core register under an enable that comes
+  // only from the synchronized toggle, and the access runs from that copy in
+  // the next cycle. No new access is taken while the ring is in reset. Write
+  // data above bit 15 is never stored, so it is not captured.
+  logic        capture;
   logic        access_valid;
+  logic [22:0] request;
+
+  assign capture = (req_seen != ack_toggle) && !access_valid && !rst_other;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_valid <= 1'b0;
+      request      <= '0;
+    end else begin
+      access_valid <= capture;
+      if (capture) begin
+        request <= {req_word[38:32], req_word[15:0]};
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ access decode
   logic        access_write;
   logic [5:0]  access_address;
-  logic [31:0] access_data;
+  logic [15:0] access_data;
 
-  assign access_valid   = req_seen != ack_toggle;
-  assign access_write   = req_word[38];
-  assign access_address = req_word[37:32];
-  assign access_data    = req_word[31:0];
+  assign access_write   = request[22];
+  assign access_address = request[21:16];
+  assign access_data    = request[15:0];
 
   logic write_hold_timeout;
   logic write_last_error;
@@ -104,7 +125,7 @@ module plb_regs
     if (rst) begin
       hold_timeout <= HOLD_TIMEOUT_RESET;
     end else if (write_hold_timeout) begin
-      hold_timeout <= access_data[15:0];
+      hold_timeout <= access_data;
     end
   end
 
@@ -159,8 +180,8 @@ module plb_regs
   end
 
   // ------------------------------------------------------------------ response
-  // An access already seen when the ring reset arrives is still performed,
-  // and only the toggle is cleared, so the core never half-completes one.
+  // An access already captured when the ring reset arrives is still
+  // performed, and only the toggle is cleared, so none is left half done.
   always_ff @(posedge clk) begin
     if (rst) begin
       rsp_word <= '0;

@@ -155,13 +155,13 @@ module plb_ring_tb;
     end else if (u_regs.access_valid) begin
       core_accesses++;
       if (!request_open) begin
-        fail($sformatf("core access without a new ring request (word %h)", req_word));
-      end else if (req_word !== request_word) begin
-        fail($sformatf("core access word %h, ring sent %h", req_word, request_word));
+        fail($sformatf("core access without a new ring request (word %h)", u_regs.request));
+      end else if (u_regs.request !== {request_word[38:32], request_word[15:0]}) begin
+        fail($sformatf("core access word %h, ring sent %h", u_regs.request, request_word));
       end
       request_open = 1'b0;
-      if (req_word[38] && req_word[37:32] == REG_HOLD_TIMEOUT) begin
-        model_hold_timeout = req_word[15:0];
+      if (request_word[38] && request_word[37:32] == REG_HOLD_TIMEOUT) begin
+        model_hold_timeout = request_word[15:0];
       end
     end
   end
@@ -326,7 +326,7 @@ module plb_ring_tb;
     for (int i = 0; i < 6; i++) begin
       fork
         begin
-          @(negedge clk_core iff (u_regs.access_valid && req_word[38]));
+          @(negedge clk_core iff (u_regs.access_valid && u_regs.access_write));
           {count_hold_timeout, count_read_error, count_read_beat, count_leaf_beat, count_error, count_command} = 6'b1 << i;
           @(negedge clk_core);
           {count_hold_timeout, count_read_error, count_read_beat, count_leaf_beat, count_error, count_command} = '0;
@@ -439,6 +439,30 @@ module plb_ring_tb;
   // ------------------------------------------------------------------ core reset answers
   task automatic test_core_reset();
     logic [47:0] response;
+    logic [47:0] foreign;
+
+    // A response still waiting when the core reset arrives leaves in the slot
+    // of the next request, and that request gets CORE_RESET in a later slot.
+    foreign = {~NODE, FLIT_WRITE, 2'b00, 6'h01, 32'h0BAD_F00D};
+    response_queue.delete();
+    ring_cycle(1'b1, request_flit(1'b0, REG_BLOCK_ID, 32'd0));
+    repeat (12) ring_cycle(1'b1, foreign);
+    rst_core_n = 1'b0;
+    while (!rst_core_at_ring) ring_cycle(1'b1, foreign);
+    ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'd66));
+    expect_equal(response_queue.size(), 1, "waiting response in core reset");
+    if (response_queue.size() != 0) begin
+      expect_equal(response_queue.pop_front(), response_flit(RING_OK, REG_BLOCK_ID, BLOCK_ID), "waiting response in core reset");
+    end
+    repeat (6) ring_cycle(1'b1, foreign);
+    idle_cycles(1);
+    expect_equal(response_queue.size(), 1, "core reset answer behind a waiting response");
+    if (response_queue.size() != 0) begin
+      expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, REG_HOLD_TIMEOUT, 32'd0), "core reset answer behind a waiting response");
+    end
+    #(RESET_LENGTH);
+    rst_core_n = 1'b1;
+    wait_reset_done();
 
     // Reset and request leave in the same slot, so the access is outstanding
     // when the reset reaches the ring.
