@@ -167,11 +167,14 @@ module plb_intake
     end
   end
 
+  // The command register holds for the cycle after the walk is placed,
+  // because cmd_ready stays low in that cycle.
+  assign slot_open_slot = held_slot;
+  assign walk_start_cmd = held_cmd;
+
   always_ff @(posedge clk) begin
     if (is_walk) begin
-      slot_open_slot          <= held_slot;
       walk_start_ctx          <= ctx_pick_index;
-      walk_start_cmd          <= held_cmd;
       walk_start_length_error <= length_error;
     end
   end

@@ -198,15 +198,34 @@ module plb_walker
     end
   end
 
+  // Payloads are picked with the one-hot grant, which keeps the index encoder
+  // off the arbiter path.
+  logic [39:0] lookup_pick_root;
+  logic [26:0] lookup_pick_prefix;
+  logic [1:0]  lookup_pick_sent;
+
+  always_comb begin
+    lookup_pick_root   = '0;
+    lookup_pick_prefix = '0;
+    lookup_pick_sent   = '0;
+    for (int c = 0; c < N; c++) begin
+      if (lookup_grant[c]) begin
+        lookup_pick_root   = lookup_pick_root | root[c];
+        lookup_pick_prefix = lookup_pick_prefix | prefix[c];
+        lookup_pick_sent   = lookup_pick_sent | lookups_sent[c];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (lookup_grant != '0) begin
       lookup_ctx   <= 5'(lookup_index);
-      lookup_root  <= root[lookup_index];
-      lookup_level <= 3'd2 + {1'b0, lookups_sent[lookup_index]};
-      case (lookups_sent[lookup_index])
-        2'd0:    lookup_prefix <= prefix[lookup_index];
-        2'd1:    lookup_prefix <= {9'd0, prefix[lookup_index][26:9]};
-        default: lookup_prefix <= {18'd0, prefix[lookup_index][26:18]};
+      lookup_root  <= lookup_pick_root;
+      lookup_level <= 3'd2 + {1'b0, lookup_pick_sent};
+      case (lookup_pick_sent)
+        2'd0:    lookup_prefix <= lookup_pick_prefix;
+        2'd1:    lookup_prefix <= {9'd0, lookup_pick_prefix[26:9]};
+        default: lookup_prefix <= {18'd0, lookup_pick_prefix[26:18]};
       endcase
     end
   end
@@ -239,21 +258,51 @@ module plb_walker
 
   assign ar_grant = ar_skid_valid ? '0 : round_robin(ar_request, ar_last);
   assign ar_index = one_hot_index(ar_grant);
-  assign ar_leaf  = (state[ar_index] == STATE_LEAF_AR);
+
+  logic [39:0] ar_pick_frame;
+  logic [26:0] ar_pick_prefix;
+  logic [2:0]  ar_pick_level;
+  logic        ar_pick_table_two;
+  logic        ar_pick_spans;
+  logic [5:0]  ar_pick_first;
+  logic [5:0]  ar_pick_last;
 
   always_comb begin
-    case (level[ar_index])
-      3'd4:    ar_table_index = prefix[ar_index][26:18];
-      3'd3:    ar_table_index = prefix[ar_index][17:9];
-      default: ar_table_index = prefix[ar_index][8:0];
+    ar_pick_frame     = '0;
+    ar_pick_prefix    = '0;
+    ar_pick_level     = '0;
+    ar_pick_table_two = 1'b0;
+    ar_pick_spans     = 1'b0;
+    ar_pick_first     = '0;
+    ar_pick_last      = '0;
+    ar_leaf           = 1'b0;
+    for (int c = 0; c < N; c++) begin
+      if (ar_grant[c]) begin
+        ar_pick_frame     = ar_pick_frame | frame[c];
+        ar_pick_prefix    = ar_pick_prefix | prefix[c];
+        ar_pick_level     = ar_pick_level | level[c];
+        ar_pick_table_two = ar_pick_table_two | table_two[c];
+        ar_pick_spans     = ar_pick_spans | spans[c];
+        ar_pick_first     = ar_pick_first | first_beat[c];
+        ar_pick_last      = ar_pick_last | last_beat[c];
+        ar_leaf           = ar_leaf | (state[c] == STATE_LEAF_AR);
+      end
+    end
+  end
+
+  always_comb begin
+    case (ar_pick_level)
+      3'd4:    ar_table_index = ar_pick_prefix[26:18];
+      3'd3:    ar_table_index = ar_pick_prefix[17:9];
+      default: ar_table_index = ar_pick_prefix[8:0];
     endcase
-    ar_beat_first = table_two[ar_index] ? 6'd0 : first_beat[ar_index];
-    ar_beat_last  = (spans[ar_index] & ~table_two[ar_index]) ? 6'd63 : last_beat[ar_index];
+    ar_beat_first = ar_pick_table_two ? 6'd0 : ar_pick_first;
+    ar_beat_last  = (ar_pick_spans & ~ar_pick_table_two) ? 6'd63 : ar_pick_last;
     if (ar_leaf) begin
-      ar_addr = {frame[ar_index], ar_beat_first, 6'd0};
+      ar_addr = {ar_pick_frame, ar_beat_first, 6'd0};
       ar_len  = {2'd0, ar_beat_last - ar_beat_first};
     end else begin
-      ar_addr = {frame[ar_index], ar_table_index[8:3], 6'd0};
+      ar_addr = {ar_pick_frame, ar_table_index[8:3], 6'd0};
       ar_len  = 8'd0;
     end
   end
@@ -332,8 +381,6 @@ module plb_walker
   logic [IB-1:0] head_ctx;
   logic         head_discard;
   logic         head_take;
-  logic         head_to_leaf;
-  logic         leaf_out_open;
 
   assign head_valid = (skid_count != 2'd0) | r_in_valid;
   assign head_data  = (skid_count != 2'd0) ? skid_data[skid_read] : r_in_data;
@@ -345,9 +392,7 @@ module plb_walker
 
   assign head_discard  = head_leaf
                        & (done_seen[head_ctx] | (leaf_done_valid & (leaf_done_ctx == 5'(head_ctx))));
-  assign leaf_out_open = ~leaf_beat_valid | leaf_beat_ready;
-  assign head_take     = head_valid & (~head_leaf | head_discard | leaf_out_open);
-  assign head_to_leaf  = head_take & head_leaf & ~head_discard;
+  assign head_take     = head_valid & (~head_leaf | head_discard | leaf_beat_ready);
 
   assign skid_pop        = (skid_count != 2'd0) & head_take;
   assign skid_push       = r_in_valid & ~((skid_count == 2'd0) & head_take);
@@ -383,31 +428,12 @@ module plb_walker
   end
 
   // ------------------------------------------------------------------ leaf beat output
-  // A beat of a context whose leaf_done is on the wire is withdrawn in that
-  // same cycle, so the leaf stage never takes a beat after its walk closed.
-  logic leaf_out_valid;
-  logic leaf_beat_cancel;
-
-  assign leaf_beat_cancel = leaf_done_valid & (leaf_done_ctx == leaf_beat_ctx);
-  assign leaf_beat_valid  = leaf_out_valid & ~leaf_beat_cancel;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      leaf_out_valid <= 1'b0;
-    end else if (head_to_leaf) begin
-      leaf_out_valid <= 1'b1;
-    end else if (leaf_out_open) begin
-      leaf_out_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (head_to_leaf) begin
-      leaf_beat_ctx   <= 5'(head_ctx);
-      leaf_beat_data  <= head_data;
-      leaf_beat_error <= head_resp != RESP_OKAY;
-    end
-  end
+  // Leaf beats leave straight from the buffer head. A beat of a context whose
+  // leaf_done is on the wire is withdrawn in that same cycle.
+  assign leaf_beat_valid = head_valid & head_leaf & ~head_discard;
+  assign leaf_beat_ctx   = 5'(head_ctx);
+  assign leaf_beat_data  = head_data;
+  assign leaf_beat_error = head_resp != RESP_OKAY;
 
   // ------------------------------------------------------------------ directory beat
   logic        dir_valid;
