@@ -99,6 +99,23 @@ module plb_ring_tb;
     .rsp_word       (rsp_word)
   );
 
+  // ------------------------------------------------------------------ clock gate
+  // The wrapper is built here with the kit cell model, to keep both
+  // simulators able to elaborate the clock gate.
+  logic gate_enable      = 1'b0;
+  logic gate_test_enable = 1'b0;
+  logic gated_clk;
+  int   gated_edges      = 0;
+
+  plb_clock_gate u_clock_gate (
+    .clk         (clk_core),
+    .enable      (gate_enable),
+    .test_enable (gate_test_enable),
+    .gated_clk   (gated_clk)
+  );
+
+  always @(posedge gated_clk) gated_edges++;
+
   // ------------------------------------------------------------------ bookkeeping
   int errors    = 0;
   int checks    = 0;
@@ -563,10 +580,29 @@ module plb_ring_tb;
     expect_equal(48'(hold_timeout), 48'(model_hold_timeout), "hold_timeout port after reset");
   endtask
 
+  // ------------------------------------------------------------------ clock gate test
+  task automatic test_clock_gate();
+    int first_edges;
+    first_edges = gated_edges;
+    repeat (5) @(negedge clk_core);
+    expect_equal(48'(gated_edges - first_edges), 48'd0, "gated clock while disabled");
+    gate_enable = 1'b1;
+    repeat (4) @(negedge clk_core);
+    gate_enable = 1'b0;
+    repeat (3) @(negedge clk_core);
+    gate_test_enable = 1'b1;
+    repeat (2) @(negedge clk_core);
+    gate_test_enable = 1'b0;
+    repeat (3) @(negedge clk_core);
+    expect_equal(48'(gated_edges - first_edges), 48'd6, "gated clock edges");
+    @(negedge clk_ring);
+  endtask
+
   // ------------------------------------------------------------------ main
   initial begin
     int sweeps;
     reset_both();
+    test_clock_gate();
     test_registers();
     test_forwarding();
     test_retry();
