@@ -5,7 +5,7 @@
 
 UNIT_RING_DIR   := $(BUILD)/unit_ring
 UNIT_RING_TOP   := plb_ring_tb
-UNIT_RING_FILES := rtl/plb_pkg.sv rtl/plb_sync.sv rtl/plb_reset_sync.sv \
+UNIT_RING_FILES := rtl/plb_pkg.sv rtl/plb_sync.sv rtl/plb_reset_sync.sv rtl/plb_clock_gate.sv \
                    rtl/plb_regs.sv rtl/plb_ring_node.sv tb/unit/plb_ring_tb.sv
 VERILATOR_EXE   ?= verilator
 
@@ -24,17 +24,17 @@ kit-cells: $(KIT_CELL_MODEL)
 $(KIT_CELL_MODEL): $(KIT_CELL_SOURCE)
 	mkdir -p $(@D)
 	{ \
-	  awk '/^primitive altos_latch /,/^endprimitive/' $<; \
+	  awk '/^primitive altos_latch /{keep=1} keep{print} keep&&/^endprimitive/{exit}' $<; \
 	  awk '/^module ICGx1_ASAP7_75t_R /,/^endmodule/' $< | sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/'; \
 	} > $@.tmp
 	grep -q '^module ICGx1_ASAP7_75t_L' $@.tmp
-	grep -q '^primitive altos_latch' $@.tmp
+	test $$(grep -c '^primitive altos_latch ' $@.tmp) -eq 1
 	mv $@.tmp $@
 
 # ------------------------------------------------------------------ unit bench
-$(UNIT_RING_DIR)/files.f: $(UNIT_RING_FILES)
+$(UNIT_RING_DIR)/files.f: $(UNIT_RING_FILES) $(KIT_CELL_MODEL)
 	mkdir -p $(@D)
-	printf '$(ROOT)/%s\n' $(UNIT_RING_FILES) > $@
+	printf '$(ROOT)/%s\n' $(UNIT_RING_FILES) $(KIT_CELL_MODEL) > $@
 
 # The second run starts every flop of the units from a random value.
 UNIT_RING_MODULES := plb_regs plb_ring_node plb_sync plb_reset_sync
