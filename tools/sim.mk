@@ -1,0 +1,71 @@
+# ============================================================================
+# sim.mk
+# Top-level testbench runs in both simulators
+# ============================================================================
+
+BENCH_DIR     := $(BUILD)/bench
+BENCH_TOP     := oxbow_plb_tb
+BENCH_PERIOD  := +period_ns=1.1428
+BENCH_JSON    := python3 -c "import json, sys; print('\n'.join(json.load(open('design.json'))$(1)))"
+BENCH_RTL     := $(shell $(call BENCH_JSON,['files']))
+BENCH_TB      := $(shell $(call BENCH_JSON,['bench']['files']))
+BENCH_MODELS  := $(sort $(wildcard tb/models/*.sv))
+BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
+
+.PHONY: bench bench-verilator
+
+# ------------------------------------------------------------------ lists
+# Runs are read from design.json, so both simulators and sign-off run the same set.
+$(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES)
+	mkdir -p $(BENCH_DIR)
+	printf '%s\n' $(BENCH_SOURCES) > $@
+
+$(BENCH_DIR)/runs.txt: design.json
+	mkdir -p $(BENCH_DIR)
+	$(call BENCH_JSON,['bench']['plusargs']) > $@
+
+# ------------------------------------------------------------------ team simulator
+bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
+	mkdir -p $(BENCH_DIR)/poppy
+	@failed=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
+	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
+	  log=$(BENCH_DIR)/poppy/$$name.log; \
+	  start=$$(date +%s.%N); \
+	  $(SIM_EXE) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $${seed:-1} --threads 1 \
+	    $$args $(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'pass  %-34s %6.1f s\n' "$$args" "$$took"; \
+	  else \
+	    printf 'FAIL  %-34s %6.1f s  %s\n' "$$args" "$$took" "$$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	test $$failed -eq 0
+
+# ------------------------------------------------------------------ Verilator
+$(BENCH_DIR)/verilator/obj/bench: $(BENCH_DIR)/files.f
+	mkdir -p $(BENCH_DIR)/verilator
+	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	  --Mdir $(BENCH_DIR)/verilator/obj -o bench -f $(BENCH_DIR)/files.f \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(BENCH_DIR)/verilator/build.log 2>&1 \
+	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
+
+bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DIR)/runs.txt
+	@failed=0; total=0; \
+	while read -r args; do \
+	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
+	  log=$(BENCH_DIR)/verilator/$$name.log; \
+	  $(BENCH_DIR)/verilator/obj/bench +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  took=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); took=$${took:-0}; \
+	  total=$$(echo "$$total + $$took" | bc); \
+	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'pass  %-34s %6.1f s\n' "$$args" "$$took"; \
+	  else \
+	    printf 'FAIL  %-34s %6.1f s  %s\n' "$$args" "$$took" "$$log"; failed=$$((failed + 1)); \
+	  fi; \
+	done < $(BENCH_DIR)/runs.txt; \
+	printf 'total %.1f s of processor time\n' "$$total"; \
+	test $$failed -eq 0
