@@ -222,6 +222,7 @@ module plb_leaf
   logic [FRAME_BITS-1:0] walk_expect [N];
 
   logic                  c_write;
+  logic                  c_write_expect;
   logic [CTX_BITS-1:0]   c_write_ctx;
   logic [PAGE_BITS-1:0]  c_next_n;
   logic [RUN_BITS-1:0]   c_next_runs;
@@ -250,7 +251,7 @@ module plb_leaf
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N; c++) begin
-      if (c_write && c_write_ctx == CTX_BITS'(c)) begin
+      if (c_write_expect && c_write_ctx == CTX_BITS'(c)) begin
         walk_expect[c] <= c_next_expect;
       end
     end
@@ -303,6 +304,8 @@ module plb_leaf
     end
   end
 
+  // A beat taken while its start waits in the register already belongs to
+  // the new walk, so its tag is the generation that the start will set.
   always_ff @(posedge clk) begin
     if (advance) begin
       if (issue_tick) begin
@@ -311,7 +314,7 @@ module plb_leaf
         a_error <= 1'b0;
       end else begin
         a_ctx   <= leaf_beat_ctx;
-        a_gen   <= walk_gen[leaf_beat_ctx[IB-1:0]];
+        a_gen   <= walk_gen[leaf_beat_ctx[IB-1:0]] ^ (start_q & (start_ctx_q == leaf_beat_ctx));
         a_error <= leaf_beat_error;
       end
       for (int j = 0; j < LANES; j++) begin
@@ -351,8 +354,6 @@ module plb_leaf
 
   logic [LANES-1:0]           a_contig;
   logic [FRAME_BITS-1:0]      a_frame_after;
-  logic                       stop_hits_a;
-  logic                       stop_hits_b;
 
   always_comb begin
     a_contig[0] = 1'b0;
@@ -362,8 +363,6 @@ module plb_leaf
   end
 
   assign a_frame_after = a_frame[LANES-1] + FRAME_BITS'(1);
-  assign stop_hits_a   = stop_q & (stop_ctx_q == a_ctx);
-  assign stop_hits_b   = stop_q & (stop_ctx_q == b_ctx);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -395,26 +394,14 @@ module plb_leaf
     end
   end
 
-  // The stop bank is written one edge after the stop arrives, so a stop for
-  // the context entering or holding in stage B is taken from the register.
+  // A stop that lands after a beat of its context read the bank is not seen
+  // by that beat. The tick that follows every stop ends the walk then.
   always_ff @(posedge clk) begin
     if (advance) begin
-      if (stop_hits_a) begin
-        b_stopped    <= 1'b1;
-        b_stop_pages <= stop_pages_q;
-        b_stop_code  <= stop_code_q;
-        b_stop_level <= stop_level_q;
-      end else begin
-        b_stopped    <= stop_pending[a_ctx[IB-1:0]];
-        b_stop_pages <= stop_pages[a_ctx[IB-1:0]];
-        b_stop_code  <= stop_code[a_ctx[IB-1:0]];
-        b_stop_level <= stop_level[a_ctx[IB-1:0]];
-      end
-    end else if (stop_hits_b) begin
-      b_stopped    <= 1'b1;
-      b_stop_pages <= stop_pages_q;
-      b_stop_code  <= stop_code_q;
-      b_stop_level <= stop_level_q;
+      b_stopped    <= stop_pending[a_ctx[IB-1:0]];
+      b_stop_pages <= stop_pages[a_ctx[IB-1:0]];
+      b_stop_code  <= stop_code[a_ctx[IB-1:0]];
+      b_stop_level <= stop_level[a_ctx[IB-1:0]];
     end
   end
 
@@ -525,7 +512,8 @@ module plb_leaf
     end
   end
 
-  assign c_write       = advance & c_live;
+  assign c_write        = advance & c_live;
+  assign c_write_expect = c_write & ~b_tick;
   assign c_write_ctx   = b_ctx;
   assign c_next_n      = c_pages_end;
   assign c_next_runs   = c_runs + RUN_BITS'(c_new_runs);
