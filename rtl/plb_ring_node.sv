@@ -61,37 +61,39 @@ module plb_ring_node
   );
 
   // ------------------------------------------------------------------ access state
+  // A waiting response keeps only {status, address, data}, and the node id
+  // and kind are added when it is sent.
   logic        busy;
   logic        waiting;
-  logic [47:0] waiting_flit;
+  logic [39:0] waiting_response;
 
   logic        complete;
-  logic [47:0] complete_flit;
+  logic [39:0] complete_response;
 
-  assign complete      = busy && (rst_other || (ack_seen == req_toggle));
-  assign complete_flit = rst_other ? response_flit(ring_node_id, RING_CORE_RESET, req_word[37:32], 32'd0)
-                                   : response_flit(ring_node_id, rsp_word[33:32], req_word[37:32], rsp_word[31:0]);
+  assign complete          = busy && (rst_other || (ack_seen == req_toggle));
+  assign complete_response = rst_other ? {RING_CORE_RESET, req_word[37:32], 32'd0}
+                                       : {rsp_word[33:32], req_word[37:32], rsp_word[31:0]};
 
   // ------------------------------------------------------------------ slot decision
   logic        start;
   logic        out_valid_next;
   logic [47:0] out_data_next;
   logic        waiting_next;
-  logic [47:0] waiting_flit_next;
+  logic [39:0] waiting_response_next;
 
   always_comb begin
-    start             = 1'b0;
-    out_valid_next    = ring_in_valid;
-    out_data_next     = ring_in_data;
-    waiting_next      = waiting;
-    waiting_flit_next = waiting_flit;
+    start                 = 1'b0;
+    out_valid_next        = ring_in_valid;
+    out_data_next         = ring_in_data;
+    waiting_next          = waiting;
+    waiting_response_next = waiting_response;
 
     if (take) begin
       if (waiting) begin
         out_valid_next = 1'b1;
-        out_data_next  = waiting_flit;
+        out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
         if (rst_other) begin
-          waiting_flit_next = response_flit(ring_node_id, RING_CORE_RESET, in_address, 32'd0);
+          waiting_response_next = {RING_CORE_RESET, in_address, 32'd0};
         end else begin
           waiting_next = 1'b0;
           start        = 1'b1;
@@ -109,30 +111,30 @@ module plb_ring_node
       end
     end else if (!ring_in_valid && waiting) begin
       out_valid_next = 1'b1;
-      out_data_next  = waiting_flit;
+      out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
       waiting_next   = 1'b0;
     end
 
     if (complete) begin
-      waiting_next      = 1'b1;
-      waiting_flit_next = complete_flit;
+      waiting_next          = 1'b1;
+      waiting_response_next = complete_response;
     end
   end
 
   // ------------------------------------------------------------------ registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_out_valid <= 1'b0;
-      ring_out_data  <= '0;
-      busy           <= 1'b0;
-      waiting        <= 1'b0;
-      waiting_flit   <= '0;
-      req_word       <= '0;
+      ring_out_valid   <= 1'b0;
+      ring_out_data    <= '0;
+      busy             <= 1'b0;
+      waiting          <= 1'b0;
+      waiting_response <= '0;
+      req_word         <= '0;
     end else begin
-      ring_out_valid <= out_valid_next;
-      ring_out_data  <= out_data_next;
-      waiting        <= waiting_next;
-      waiting_flit   <= waiting_flit_next;
+      ring_out_valid   <= out_valid_next;
+      ring_out_data    <= out_data_next;
+      waiting          <= waiting_next;
+      waiting_response <= waiting_response_next;
       if (start) begin
         busy     <= 1'b1;
         req_word <= {in_kind == FLIT_WRITE, in_address, in_data};
