@@ -56,8 +56,14 @@ module plb_walk_cache (
   endfunction
 
   // ------------------------------------------------------------------ sweep
+  // The reset sweep also pulses sweep_start, in the first cycle after reset.
   logic       sweep_write;
   logic [6:0] sweep_index;
+  logic       reset_last;
+
+  always_ff @(posedge clk) begin
+    reset_last <= rst;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -66,7 +72,7 @@ module plb_walk_cache (
       sweep_start  <= 1'b0;
       sweep_done   <= 1'b0;
     end else begin
-      sweep_start <= inval_req & ~sweep_active;
+      sweep_start <= (inval_req & ~sweep_active) | reset_last;
       sweep_done  <= sweep_write & (sweep_index == 7'd127);
       if (inval_req & ~sweep_active) begin
         sweep_active <= 1'b1;
