@@ -302,66 +302,106 @@ module plb_walker_tb;
   } expect_t;
 
   expect_t expected      [int];
-  expect_t slot_walk     [int];
+  logic [63:0] slot_entry [int];
+  int          slot_pages [int];
   bit      slot_busy     [int];
   int      next_tag      = 1;
   int      accepted      = 0;
   int      statuses      = 0;
   bit      sts_hold      = 1'b0;
 
-  task automatic send_command(input int format, input int slot, input logic [47:0] va,
-                              input int length, input logic [39:0] root, output int tag);
+  // ------------------------------------------------------------------ command driver
+  // Commands are driven and their handshakes seen in one clocked process, so
+  // every simulator agrees on the edge at which a command is taken.
+  typedef struct {
+    int          format;
+    int          slot;
+    logic [47:0] va;
+    int          length;
+    logic [39:0] root;
+    int          tag;
+  } command_t;
+
+  command_t command_queue [$];
+  int       commands_queued = 0;
+  int       commands_taken  = 0;
+
+  function automatic void record_command(input command_t command);
     expect_t  record;
     outcome_t outcome;
     bit       length_bad;
-    tag = next_tag;
-    next_tag++;
-    // cmd_ready is sampled at the falling edge, where it is stable in every simulator
-    cmd_valid <= 1'b1;
-    cmd_data  <= {13'(tag), 2'(format), 4'(slot), root, 21'(length), va};
-    @(negedge clk);
-    while (!cmd_ready) begin
-      @(negedge clk);
-    end
-    @(posedge clk);
-    cmd_valid <= 1'b0;
     record.walk  = 1'b0;
-    record.slot  = slot;
+    record.slot  = command.slot;
     record.level = 0;
     record.pages = 0;
-    length_bad = (length == 0) || (length > 1048576)
-               || (format == 0 && (int'(va[11:0]) + length) > 1048576);
-    if (format == 3) begin
+    length_bad = (command.length == 0) || (command.length > 1048576)
+               || (command.format == 0 && (int'(command.va[11:0]) + command.length) > 1048576);
+    if (command.format == 3) begin
       record.code = CODE_BAD_FORMAT;
-    end else if (format == 2) begin
+    end else if (command.format == 2) begin
       record.code = CODE_OK;
-    end else if (slot_busy.exists(slot)) begin
+    end else if (slot_busy.exists(command.slot)) begin
       record.code = CODE_SLOT_BUSY;
     end else if (length_bad) begin
       record.code = CODE_LENGTH_ERROR;
       record.walk = 1'b1;
-      slot_busy[slot] = 1'b1;
-      slot_walk[slot] = record;
+      slot_busy[command.slot]  = 1'b1;
+      slot_pages[command.slot] = 0;
     end else begin
-      outcome = reference_walk(root, va, length);
-      record.walk    = 1'b1;
-      record.code    = outcome.code;
-      record.level   = outcome.level;
-      record.pages   = outcome.pages;
-      record.entries = outcome.entries;
-      slot_busy[slot] = 1'b1;
-      slot_walk[slot] = record;
+      outcome = reference_walk(command.root, command.va, command.length);
+      record.walk  = 1'b1;
+      record.code  = outcome.code;
+      record.level = outcome.level;
+      record.pages = outcome.pages;
+      slot_busy[command.slot]  = 1'b1;
+      slot_pages[command.slot] = outcome.entries.size();
+      for (int i = 0; i < outcome.entries.size(); i++) begin
+        slot_entry[1024 * command.slot + i] = outcome.entries[i];
+      end
     end
-    expected[tag] = record;
-  endtask
+    expected[command.tag] = record;
+  endfunction
 
-  // ------------------------------------------------------------------ status check
   always @(posedge clk) begin
-    if (!rst && cmd_valid && cmd_ready) begin
-      accepted++;
+    if (rst) begin
+      cmd_valid <= 1'b0;
+    end else begin
+      if (cmd_valid && cmd_ready) begin
+        record_command(command_queue.pop_front());
+        accepted++;
+        commands_taken++;
+      end
+      if (command_queue.size() != 0) begin
+        cmd_valid <= 1'b1;
+        cmd_data  <= {13'(command_queue[0].tag), 2'(command_queue[0].format), 4'(command_queue[0].slot),
+                      command_queue[0].root, 21'(command_queue[0].length), command_queue[0].va};
+      end else begin
+        cmd_valid <= 1'b0;
+      end
     end
   end
 
+  task automatic send_command(input int format, input int slot, input logic [47:0] va,
+                              input int length, input logic [39:0] root, output int tag);
+    command_t command;
+    int       number;
+    tag = next_tag;
+    next_tag++;
+    command.format = format;
+    command.slot   = slot;
+    command.va     = va;
+    command.length = length;
+    command.root   = root;
+    command.tag    = tag;
+    command_queue.push_back(command);
+    commands_queued++;
+    number = commands_queued;
+    while (commands_taken < number) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // ------------------------------------------------------------------ status check
   always @(posedge clk) begin
     if (!rst) begin
       sts_ready <= !sts_hold && ($urandom_range(0, 3) != 0);
@@ -428,6 +468,7 @@ module plb_walker_tb;
     longint      release_at;
   } leaf_ctx_t;
 
+  bit          full_rate = 1'b0;
   leaf_ctx_t   leaf [N];
   int          leaf_beats = 0;
   logic [47:0] walk_va [N];
@@ -452,7 +493,7 @@ module plb_walker_tb;
   endfunction
 
   always @(posedge clk) begin
-    leaf_beat_ready <= ($urandom_range(0, 7) != 0);
+    leaf_beat_ready <= full_rate || ($urandom_range(0, 7) != 0);
     if (rst) begin
       for (int c = 0; c < N; c++) begin
         leaf[c].active = 1'b0;
@@ -487,13 +528,13 @@ module plb_walker_tb;
       if (leaf_beat_valid && leaf_beat_ready) begin
         int      c;
         int      first_lane;
-        expect_t record;
+        int      slot;
         c = int'(leaf_beat_ctx);
         leaf_beats++;
         if (!leaf[c].active) begin
           fail($sformatf("leaf beat for idle context %0d", c));
         end else if (!leaf[c].ended) begin
-          record     = slot_walk[leaf[c].slot];
+          slot       = leaf[c].slot;
           first_lane = (leaf[c].done == 0) ? int'(walk_va[c][14:12]) : 0;
           if (leaf[c].done >= leaf[c].total) begin
             fail($sformatf("extra leaf beat for context %0d", c));
@@ -512,7 +553,7 @@ module plb_walker_tb;
                 leaf_end(c, CODE_PAGE_FAULT, 1);
                 break;
               end
-              if (leaf[c].done >= record.entries.size() || entry !== record.entries[leaf[c].done]) begin
+              if (leaf[c].done >= slot_pages[slot] || entry !== slot_entry[1024 * slot + leaf[c].done]) begin
                 fail($sformatf("context %0d page %0d entry %h", c, leaf[c].done, entry));
               end
               leaf[c].done++;
@@ -662,7 +703,7 @@ module plb_walker_tb;
             due.push_back(id);
           end
         end
-        if (due.size() != 0 && $urandom_range(0, 9) != 0) begin
+        if (due.size() != 0 && (full_rate || $urandom_range(0, 9) != 0)) begin
           int id;
           id = due[$urandom_range(0, due.size() - 1)];
           tbl_rvalid <= 1'b1;
@@ -746,6 +787,8 @@ module plb_walker_tb;
     logic [47:0] va;
     logic [51:0] line;
     logic [39:0] old_table;
+    longint      start_cycle;
+    int          rate;
 
     for (int l = 0; l < 5; l++) begin
       hits[l] = 0;
@@ -891,6 +934,35 @@ module plb_walker_tb;
       walk($urandom_range(0, 1), slot, va, $urandom_range(1, 7 * 4096), ROOT_A);
     end
     wait_idle(20000);
+
+    // sustained rate: 128-page walks on cached tables, no back-pressure
+    full_rate = 1'b1;
+    arready_percent = 100;
+    mark = leaf_beats;
+    for (int i = 0; i < 64; i++) begin
+      while (slot_busy.size() == 16) begin
+        @(posedge clk);
+      end
+      slot = 0;
+      while (slot_busy.exists(slot)) begin
+        slot++;
+      end
+      walk(0, slot, 48'h0000_4000_0000 + 48'(4096 * $urandom_range(0, 400)), 4096 * 128, ROOT_A);
+      if (i == 0) begin
+        while (leaf_beats == mark) begin
+          @(posedge clk);
+        end
+        mark = leaf_beats;
+        start_cycle = cycle;
+      end
+    end
+    while (slot_busy.size() > 8) begin
+      @(posedge clk);
+    end
+    rate = 1000 * (leaf_beats - mark) / int'(cycle - start_cycle);
+    $display("RESULT leaf beats per kcycle %0d over %0d cycles", rate, cycle - start_cycle);
+    wait_idle(20000);
+    if (rate < 800) fail($sformatf("leaf beat rate %0d per kcycle", rate));
 
     $display("RESULT hits L2 %0d L3 %0d L4 %0d misses %0d overlap %0d two-table %0d peak busy %0d",
              hits[2], hits[3], hits[4], misses, overlap_bursts, two_table_bursts, busy_peak);
