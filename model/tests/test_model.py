@@ -306,3 +306,15 @@ def test_read_checks(tables):
     assert block.check(2, 0, 1, burst_ok=False) == Check.ERROR
     block.reset()
     assert block.check(2, 0, 0) == Check.HOLD
+
+
+def test_short_last_line_is_readable_once_done(tables):
+    va = va_at(2, 2, 2, 2)
+    Mapper(tables).map(va, [0x901, 0x903, 0x905])
+    block = Block()
+    block.accept(command(Format.PRP, va, 12 * 1024, slot=4), tables)
+    block.slots[4].fill = 24
+    assert block.check(4, 0, 1) == Check.HOLD
+    assert block.complete(4).list_bytes == 24
+    assert block.check(4, 0, 1) == Check.PROCEED
+    assert block.line(4, 0)[24:] == bytes(40)
