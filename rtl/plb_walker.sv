@@ -515,6 +515,38 @@ module plb_walker
     end
   end
 
+  // ------------------------------------------------------------------ walk configuration bank
+  // Fields written only when a walk starts sit behind one clock gate per context.
+  logic [N-1:0] config_clk;
+  logic [8:0]   start_first_pages;
+
+  assign start_first_pages = start_spans ? 9'(10'd512 - {1'b0, start_index}) : start_pages;
+
+  for (genvar c = 0; c < N; c++) begin : g_config
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (walk_start_valid & (walk_start_ctx == 5'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (config_clk[c])
+    );
+
+    always_ff @(posedge config_clk[c]) begin
+      if (rst) begin
+        root[c]        <= '0;
+        spans[c]       <= 1'b0;
+        first_beat[c]  <= '0;
+        last_beat[c]   <= '0;
+        first_pages[c] <= '0;
+      end else begin
+        root[c]        <= walk_start_cmd[108:69];
+        spans[c]       <= start_spans;
+        first_beat[c]  <= start_index[8:3];
+        last_beat[c]   <= start_last[8:3];
+        first_pages[c] <= start_first_pages;
+      end
+    end
+  end
+
   // ------------------------------------------------------------------ context update
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -635,12 +667,7 @@ module plb_walker
           permit[c]       <= 1'b1;
           done_seen[c]    <= 1'b0;
           prefix[c]       <= start_va[47:21];
-          root[c]         <= walk_start_cmd[108:69];
           table_two[c]    <= 1'b0;
-          spans[c]        <= start_spans;
-          first_beat[c]   <= start_index[8:3];
-          last_beat[c]    <= start_last[8:3];
-          first_pages[c]  <= start_spans ? 9'(10'd512 - {1'b0, start_index}) : start_pages;
           lookups_sent[c] <= '0;
           lookup_hit[c]   <= 1'b0;
           stop_code[c]    <= CODE_LENGTH_ERROR;
