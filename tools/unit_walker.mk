@@ -6,6 +6,7 @@
 UNIT_WALKER_DIR   := $(BUILD)/unit_walker
 UNIT_WALKER_SEED  ?= 1
 UNIT_WALKER_FILES := rtl/plb_pkg.sv \
+                     rtl/plb_clock_gate.sv \
                      rtl/plb_sram_128x64.sv \
                      tb/models/fakeram7_128x64.sv \
                      rtl/plb_intake.sv \
@@ -16,14 +17,15 @@ UNIT_WALKER_FILES := rtl/plb_pkg.sv \
 .PHONY: unit-walker unit-walker-sim unit-walker-verilator
 unit-walker: unit-walker-sim unit-walker-verilator
 
-unit-walker-sim:
+# The clock-gate cell model comes from the ring unit bench's kit-cells rule.
+unit-walker-sim: $(KIT_CELL_MODEL)
 	mkdir -p $(UNIT_WALKER_DIR)
-	printf '%s\n' $(abspath $(UNIT_WALKER_FILES)) > $(UNIT_WALKER_DIR)/files.f
+	printf '%s\n' $(abspath $(KIT_CELL_MODEL) $(UNIT_WALKER_FILES)) > $(UNIT_WALKER_DIR)/files.f
 	cd $(UNIT_WALKER_DIR) && $(SIM_EXE) sim -f files.f --top plb_walker_tb --seed $(UNIT_WALKER_SEED)
 
-unit-walker-verilator:
+unit-walker-verilator: $(KIT_CELL_MODEL)
 	mkdir -p $(UNIT_WALKER_DIR)
 	verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module plb_walker_tb --Mdir $(abspath $(UNIT_WALKER_DIR))/verilator_obj \
-	  -o plb_walker_tb $(abspath $(UNIT_WALKER_FILES))
+	  -o plb_walker_tb $(abspath $(KIT_CELL_MODEL) $(UNIT_WALKER_FILES))
 	$(UNIT_WALKER_DIR)/verilator_obj/plb_walker_tb +verilator+seed+$(UNIT_WALKER_SEED)
