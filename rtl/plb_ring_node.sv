@@ -88,19 +88,17 @@ module plb_ring_node
     waiting_next          = waiting;
     waiting_response_next = waiting_response;
 
+    // In core reset the request is answered in its own slot even when a
+    // response is waiting, because no access could start to take its place.
     if (take) begin
-      if (waiting) begin
-        out_valid_next = 1'b1;
-        out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
-        if (rst_other) begin
-          waiting_response_next = {RING_CORE_RESET, in_address, 32'd0};
-        end else begin
-          waiting_next = 1'b0;
-          start        = 1'b1;
-        end
-      end else if (rst_other) begin
+      if (rst_other) begin
         out_valid_next = 1'b1;
         out_data_next  = response_flit(ring_node_id, RING_CORE_RESET, in_address, 32'd0);
+      end else if (waiting) begin
+        out_valid_next = 1'b1;
+        out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
+        waiting_next   = 1'b0;
+        start          = 1'b1;
       end else if (busy) begin
         out_valid_next = 1'b1;
         out_data_next  = response_flit(ring_node_id, RING_RETRY, in_address, 32'd0);

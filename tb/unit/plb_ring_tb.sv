@@ -458,8 +458,8 @@ module plb_ring_tb;
     logic [47:0] response;
     logic [47:0] foreign;
 
-    // A response still waiting when the core reset arrives leaves in the slot
-    // of the next request, and that request gets CORE_RESET in a later slot.
+    // A request in core reset is answered CORE_RESET in its own slot, and a
+    // response still waiting from before the reset leaves in the next empty one.
     foreign = {~NODE, FLIT_WRITE, 2'b00, 6'h01, 32'h0BAD_F00D};
     response_queue.delete();
     ring_cycle(1'b1, request_flit(1'b0, REG_BLOCK_ID, 32'd0));
@@ -467,15 +467,16 @@ module plb_ring_tb;
     rst_core_n = 1'b0;
     while (!rst_core_at_ring) ring_cycle(1'b1, foreign);
     ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'd66));
+    expect_equal(response_queue.size(), 1, "core reset answer beside a waiting response");
+    if (response_queue.size() != 0) begin
+      expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, REG_HOLD_TIMEOUT, 32'd0), "core reset answer beside a waiting response");
+    end
+    repeat (6) ring_cycle(1'b1, foreign);
+    expect_equal(response_queue.size(), 0, "waiting response held by a full ring");
+    idle_cycles(1);
     expect_equal(response_queue.size(), 1, "waiting response in core reset");
     if (response_queue.size() != 0) begin
       expect_equal(response_queue.pop_front(), response_flit(RING_OK, REG_BLOCK_ID, BLOCK_ID), "waiting response in core reset");
-    end
-    repeat (6) ring_cycle(1'b1, foreign);
-    idle_cycles(1);
-    expect_equal(response_queue.size(), 1, "core reset answer behind a waiting response");
-    if (response_queue.size() != 0) begin
-      expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, REG_HOLD_TIMEOUT, 32'd0), "core reset answer behind a waiting response");
     end
     #(RESET_LENGTH);
     rst_core_n = 1'b1;
