@@ -109,24 +109,24 @@ module plb_walker
   endfunction
 
   // ------------------------------------------------------------------ context table
-  walk_state_t state       [N];
-  logic [26:0] prefix      [N];
-  logic [39:0] root        [N];
-  logic [39:0] frame       [N];
-  logic [2:0]  level       [N];
-  logic        table_two   [N];
-  logic        spans       [N];
-  logic [5:0]  first_beat  [N];
-  logic [5:0]  last_beat   [N];
-  logic [8:0]  first_pages [N];
-  logic [2:0]  entry_lane  [N];
-  logic [3:0]  stop_code   [N];
-  logic [2:0]  stop_level  [N];
-  logic [1:0]  lookups_sent    [N];
-  logic [1:0]  lookups_pending [N];
-  logic        lookup_hit  [N];
-  logic        dir_pending [N];
-  logic [1:0]  leaf_pending [N];
+  walk_state_t  state           [N];
+  logic [26:0]  prefix          [N];
+  logic [39:0]  root            [N];
+  logic [39:0]  frame           [N];
+  logic [2:0]   level           [N];
+  logic         table_two       [N];
+  logic         spans           [N];
+  logic [5:0]   first_beat      [N];
+  logic [5:0]   last_beat       [N];
+  logic [8:0]   first_pages     [N];
+  logic [2:0]   entry_lane      [N];
+  logic [3:0]   stop_code       [N];
+  logic [2:0]   stop_level      [N];
+  logic [1:0]   lookups_sent    [N];
+  logic [1:0]   lookups_pending [N];
+  logic         lookup_hit      [N];
+  logic         dir_pending     [N];
+  logic [1:0]   leaf_pending    [N];
   logic [N-1:0] permit;
   logic [N-1:0] done_seen;
 
