@@ -219,18 +219,36 @@ module plb_intake
   logic [2:0]  slot_level [16];
   logic [8:0]  slot_pages [16];
 
-  always_ff @(posedge clk) begin
-    for (int s = 0; s < 16; s++) begin
-      if (is_walk && held_slot == 4'(s)) begin
-        slot_tag[s] <= held_tag;
-      end
-      if (walk_end_valid && walk_end_slot == 4'(s)) begin
-        slot_code[s]  <= walk_end_code;
-        slot_bytes[s] <= walk_end_bytes;
-        slot_count[s] <= walk_end_count;
-        slot_level[s] <= walk_end_level;
-        slot_pages[s] <= walk_end_pages;
-      end
+  // Each slot keeps its tag and its walk end in banks behind their own clock
+  // gates. The banks hold data only, so reset just opens the gates.
+  logic [15:0] tag_clk;
+  logic [15:0] end_clk;
+
+  for (genvar s = 0; s < 16; s++) begin : g_slot
+    plb_clock_gate u_tag_gate (
+      .clk         (clk),
+      .enable      (rst | (is_walk & (held_slot == 4'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (tag_clk[s])
+    );
+
+    plb_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (rst | (walk_end_valid & (walk_end_slot == 4'(s)))),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk[s])
+    );
+
+    always_ff @(posedge tag_clk[s]) begin
+      slot_tag[s] <= held_tag;
+    end
+
+    always_ff @(posedge end_clk[s]) begin
+      slot_code[s]  <= walk_end_code;
+      slot_bytes[s] <= walk_end_bytes;
+      slot_count[s] <= walk_end_count;
+      slot_level[s] <= walk_end_level;
+      slot_pages[s] <= walk_end_pages;
     end
   end
 
@@ -300,7 +318,7 @@ module plb_intake
 
   // ------------------------------------------------------------------ status fifo
   // Every queued record holds a ticket, so a push always finds room.
-  logic [63:0]          fifo_data [WALK_CONTEXTS];
+  logic [53:0]          fifo_data [WALK_CONTEXTS];
   logic [FIFO_BITS-1:0] fifo_write;
   logic [FIFO_BITS-1:0] fifo_read;
   logic [TICKET_BITS-1:0] fifo_count;
@@ -326,9 +344,18 @@ module plb_intake
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push_valid) begin
-      fifo_data[fifo_write] <= push_record;
+  logic [WALK_CONTEXTS-1:0] entry_clk;
+
+  for (genvar e = 0; e < WALK_CONTEXTS; e++) begin : g_entry
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (push_valid & (fifo_write == FIFO_BITS'(e)))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      fifo_data[e] <= push_record[53:0];
     end
   end
 
@@ -342,7 +369,7 @@ module plb_intake
 
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      sts_data <= fifo_data[fifo_read];
+      sts_data <= {10'd0, fifo_data[fifo_read]};
     end
   end
 
