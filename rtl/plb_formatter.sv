@@ -211,25 +211,34 @@ module plb_formatter
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      head.has_line <= 1'b0;
-      head.is_end   <= 1'b0;
-    end else if (pop) begin
-      if (queue_count == 2'd2) begin
-        head <= second;
-      end else if (push) begin
-        head <= incoming;
-      end
-    end else if (queue_count == 2'd0 && push) begin
-      head <= incoming;
-    end
+  logic head_load;
+  logic second_load;
+  logic head_clk;
+  logic second_clk;
+
+  assign head_load   = pop ? ((queue_count == 2'd2) | push) : ((queue_count == 2'd0) & push);
+  assign second_load = push & (queue_count == 2'd1) & ~pop;
+
+  plb_clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst | head_load),
+    .test_enable (scan_en),
+    .gated_clk   (head_clk)
+  );
+
+  plb_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (rst | second_load),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= (pop && queue_count == 2'd2) ? second : incoming;
   end
 
-  always_ff @(posedge clk) begin
-    if (push && queue_count == 2'd1 && !pop) begin
-      second <= incoming;
-    end
+  always_ff @(posedge second_clk) begin
+    second <= incoming;
   end
 
   assign line_valid = (queue_count != 2'd0) & head.has_line;

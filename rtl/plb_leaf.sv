@@ -72,8 +72,18 @@ module plb_leaf
   // Every stage holds while the output bundle waits, so the per-context
   // bank, the forwarding register and the stage registers stay consistent.
   logic advance;
+  logic stage_clk;
 
   assign advance = ~(run_valid & ~run_ready);
+
+  // Stage data registers share one gated clock, so a stall holds them
+  // without a hold multiplexer on every bit.
+  plb_clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (rst | advance),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clk)
+  );
 
   // ==========================================================================
   // Start and stop inputs
@@ -204,13 +214,20 @@ module plb_leaf
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < N; c++) begin
-      if (stop_q && stop_ctx_q == CTX_BITS'(c)) begin
-        stop_pages[c] <= stop_pages_q;
-        stop_code[c]  <= stop_code_q;
-        stop_level[c] <= stop_level_q;
-      end
+  logic [N-1:0] stop_clk;
+
+  for (genvar c = 0; c < N; c++) begin : g_stop
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (stop_q & (stop_ctx_q == CTX_BITS'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (stop_clk[c])
+    );
+
+    always_ff @(posedge stop_clk[c]) begin
+      stop_pages[c] <= stop_pages_q;
+      stop_code[c]  <= stop_code_q;
+      stop_level[c] <= stop_level_q;
     end
   end
 
@@ -219,41 +236,59 @@ module plb_leaf
   logic [RUN_BITS-1:0]   walk_runs   [N];
   logic                  walk_ended  [N];
   logic                  walk_gen    [N];
-  logic [FRAME_BITS-1:0] walk_expect [N];
+  logic [FRAME_BITS-1:0] walk_last   [N];
 
   logic                  c_write;
-  logic                  c_write_expect;
+  logic                  c_write_last;
   logic [CTX_BITS-1:0]   c_write_ctx;
   logic [PAGE_BITS-1:0]  c_next_n;
   logic [RUN_BITS-1:0]   c_next_runs;
   logic                  c_next_ended;
-  logic [FRAME_BITS-1:0] c_next_expect;
+  logic [FRAME_BITS-1:0] c_next_last;
 
   always_ff @(posedge clk) begin
     for (int c = 0; c < N; c++) begin
       if (rst) begin
-        walk_next[c]  <= '0;
-        walk_runs[c]  <= '0;
         walk_ended[c] <= 1'b1;
         walk_gen[c]   <= 1'b0;
       end else if (start_q && start_ctx_q == CTX_BITS'(c)) begin
-        walk_next[c]  <= '0;
-        walk_runs[c]  <= '0;
         walk_ended[c] <= 1'b0;
         walk_gen[c]   <= ~walk_gen[c];
       end else if (c_write && c_write_ctx == CTX_BITS'(c)) begin
-        walk_next[c]  <= c_next_n;
-        walk_runs[c]  <= c_next_runs;
         walk_ended[c] <= c_next_ended;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < N; c++) begin
-      if (c_write_expect && c_write_ctx == CTX_BITS'(c)) begin
-        walk_expect[c] <= c_next_expect;
-      end
+  logic [N-1:0] walk_clk;
+  logic [N-1:0] last_clk;
+
+  for (genvar c = 0; c < N; c++) begin : g_walk
+    logic clear;
+
+    assign clear = rst | (start_q & (start_ctx_q == CTX_BITS'(c)));
+
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (clear | (c_write & (c_write_ctx == CTX_BITS'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (walk_clk[c])
+    );
+
+    plb_clock_gate u_last_gate (
+      .clk         (clk),
+      .enable      (rst | (c_write_last & (c_write_ctx == CTX_BITS'(c)))),
+      .test_enable (scan_en),
+      .gated_clk   (last_clk[c])
+    );
+
+    always_ff @(posedge walk_clk[c]) begin
+      walk_next[c] <= clear ? '0 : c_next_n;
+      walk_runs[c] <= clear ? '0 : c_next_runs;
+    end
+
+    always_ff @(posedge last_clk[c]) begin
+      walk_last[c] <= c_next_last;
     end
   end
 
@@ -306,21 +341,19 @@ module plb_leaf
 
   // A beat taken while its start waits in the register already belongs to
   // the new walk, so its tag is the generation that the start will set.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      if (issue_tick) begin
-        a_ctx   <= tick_ctx;
-        a_gen   <= walk_gen[tick_ctx[IB-1:0]];
-        a_error <= 1'b0;
-      end else begin
-        a_ctx   <= leaf_beat_ctx;
-        a_gen   <= walk_gen[leaf_beat_ctx[IB-1:0]] ^ (start_q & (start_ctx_q == leaf_beat_ctx));
-        a_error <= leaf_beat_error;
-      end
-      for (int j = 0; j < LANES; j++) begin
-        a_present[j] <= leaf_beat_data[64*j];
-        a_frame[j]   <= leaf_beat_data[64*j+12 +: FRAME_BITS];
-      end
+  always_ff @(posedge stage_clk) begin
+    if (issue_tick) begin
+      a_ctx   <= tick_ctx;
+      a_gen   <= walk_gen[tick_ctx[IB-1:0]];
+      a_error <= 1'b0;
+    end else begin
+      a_ctx   <= leaf_beat_ctx;
+      a_gen   <= walk_gen[leaf_beat_ctx[IB-1:0]] ^ (start_q & (start_ctx_q == leaf_beat_ctx));
+      a_error <= leaf_beat_error;
+    end
+    for (int j = 0; j < LANES; j++) begin
+      a_present[j] <= leaf_beat_data[64*j];
+      a_frame[j]   <= leaf_beat_data[64*j+12 +: FRAME_BITS];
     end
   end
 
@@ -336,7 +369,6 @@ module plb_leaf
   logic [LANES-1:0]           b_present;
   logic [LANES-1:0][FRAME_BITS-1:0] b_frame;
   logic [LANES-1:0]           b_contig;
-  logic [FRAME_BITS-1:0]      b_frame_after;
   logic                       b_eq_bank;
   logic                       b_eq_forward;
 
@@ -346,23 +378,36 @@ module plb_leaf
   logic                       b_gen;
   logic                       b_sgl;
   logic [2:0]                 b_lane;
-  logic [PAGE_BITS-1:0]       b_pages;
-  logic                       b_stopped;
-  logic [PAGE_BITS-1:0]       b_stop_pages;
+  logic                       b_limit_stop;
+  logic [PAGE_BITS-1:0]       b_limit;
   logic [3:0]                 b_stop_code;
   logic [2:0]                 b_stop_level;
 
   logic [LANES-1:0]           a_contig;
-  logic [FRAME_BITS-1:0]      a_frame_after;
+
+  // Tests current == previous + 1 without a carry chain. The bits that
+  // differ must be a run from bit 0, previous holds ones below the top of
+  // that run and current holds the one at its top.
+  function automatic logic follows(input logic [FRAME_BITS-1:0] previous,
+                                   input logic [FRAME_BITS-1:0] current);
+    logic [FRAME_BITS:0]   flipped;
+    logic [FRAME_BITS-1:0] top;
+    logic [FRAME_BITS-1:0] gap;
+    logic [FRAME_BITS-1:0] wrong;
+
+    flipped = {1'b0, previous ^ current};
+    top     = flipped[FRAME_BITS-1:0] & ~flipped[FRAME_BITS:1];
+    gap     = flipped[FRAME_BITS:1] & ~flipped[FRAME_BITS-1:0];
+    wrong   = (top & ~current) | (flipped[FRAME_BITS-1:0] & ~top & ~previous);
+    return flipped[0] & ~(|gap) & ~(|wrong);
+  endfunction
 
   always_comb begin
     a_contig[0] = 1'b0;
     for (int j = 1; j < LANES; j++) begin
-      a_contig[j] = a_frame[j] == a_frame[j-1] + FRAME_BITS'(1);
+      a_contig[j] = follows(a_frame[j-1], a_frame[j]);
     end
   end
-
-  assign a_frame_after = a_frame[LANES-1] + FRAME_BITS'(1);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -372,37 +417,39 @@ module plb_leaf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_tick        <= a_tick;
-      b_error       <= a_error;
-      b_gen_tag     <= a_gen;
-      b_ctx         <= a_ctx;
-      b_present     <= a_present;
-      b_frame       <= a_frame;
-      b_contig      <= a_contig;
-      b_frame_after <= a_frame_after;
-      b_eq_bank     <= a_frame[0] == walk_expect[a_ctx[IB-1:0]];
-      b_eq_forward  <= a_frame[0] == b_frame_after;
-      b_n           <= walk_next[a_ctx[IB-1:0]];
-      b_runs        <= walk_runs[a_ctx[IB-1:0]];
-      b_ended       <= walk_ended[a_ctx[IB-1:0]];
-      b_gen         <= walk_gen[a_ctx[IB-1:0]];
-      b_sgl         <= cfg_sgl[a_ctx[IB-1:0]];
-      b_lane        <= cfg_lane[a_ctx[IB-1:0]];
-      b_pages       <= cfg_pages[a_ctx[IB-1:0]];
-    end
+  always_ff @(posedge stage_clk) begin
+    b_tick        <= a_tick;
+    b_error       <= a_error;
+    b_gen_tag     <= a_gen;
+    b_ctx         <= a_ctx;
+    b_present     <= a_present;
+    b_frame       <= a_frame;
+    b_contig      <= a_contig;
+    b_eq_bank     <= follows(walk_last[a_ctx[IB-1:0]], a_frame[0]);
+    b_eq_forward  <= follows(b_frame[LANES-1], a_frame[0]);
+    b_n           <= walk_next[a_ctx[IB-1:0]];
+    b_runs        <= walk_runs[a_ctx[IB-1:0]];
+    b_ended       <= walk_ended[a_ctx[IB-1:0]];
+    b_gen         <= walk_gen[a_ctx[IB-1:0]];
+    b_sgl         <= cfg_sgl[a_ctx[IB-1:0]];
+    b_lane        <= cfg_lane[a_ctx[IB-1:0]];
   end
 
   // A stop that lands after a beat of its context read the bank is not seen
   // by that beat. The tick that follows every stop ends the walk then.
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      b_stopped    <= stop_pending[a_ctx[IB-1:0]];
-      b_stop_pages <= stop_pages[a_ctx[IB-1:0]];
-      b_stop_code  <= stop_code[a_ctx[IB-1:0]];
-      b_stop_level <= stop_level[a_ctx[IB-1:0]];
-    end
+  logic                 a_stopped;
+  logic [PAGE_BITS-1:0] a_stop_pages;
+  logic [PAGE_BITS-1:0] a_pages;
+
+  assign a_stopped    = stop_pending[a_ctx[IB-1:0]] & (a_stop_pages <= a_pages);
+  assign a_stop_pages = stop_pages[a_ctx[IB-1:0]];
+  assign a_pages      = cfg_pages[a_ctx[IB-1:0]];
+
+  always_ff @(posedge stage_clk) begin
+    b_limit_stop <= a_stopped;
+    b_limit      <= a_stopped ? a_stop_pages : a_pages;
+    b_stop_code  <= stop_code[a_ctx[IB-1:0]];
+    b_stop_level <= stop_level[a_ctx[IB-1:0]];
   end
 
   // ==========================================================================
@@ -450,8 +497,8 @@ module plb_leaf
 
   // Page p of a walk always sits in lane (p + first lane) mod 8.
   assign c_first      = c_n[2:0] + b_lane;
-  assign c_limit_stop = b_stopped & (b_stop_pages <= b_pages);
-  assign c_limit      = c_limit_stop ? b_stop_pages : b_pages;
+  assign c_limit_stop = b_limit_stop;
+  assign c_limit      = b_limit;
   assign c_remain     = (c_limit > c_n) ? c_limit - c_n : '0;
   assign c_upper      = {1'b0, c_first} + ((c_remain > PAGE_BITS'(LANES)) ? 4'd8 : c_remain[3:0]);
   assign c_allowed    = RUN_BITS'(MAX_RUNS) - c_runs;
@@ -513,12 +560,12 @@ module plb_leaf
   end
 
   assign c_write        = advance & c_live;
-  assign c_write_expect = c_write & ~b_tick;
+  assign c_write_last   = c_write & ~b_tick;
   assign c_write_ctx   = b_ctx;
   assign c_next_n      = c_pages_end;
   assign c_next_runs   = c_runs + RUN_BITS'(c_new_runs);
   assign c_next_ended  = c_end;
-  assign c_next_expect = b_frame_after;
+  assign c_next_last   = b_frame[LANES-1];
 
   // A start clears forwarding for its context, so the first beat of the new
   // walk reads the reset bank and never the last result of the old walk.
@@ -532,13 +579,11 @@ module plb_leaf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      fwd_ctx   <= b_ctx;
-      fwd_n     <= c_live ? c_next_n     : c_n;
-      fwd_runs  <= c_live ? c_next_runs  : c_runs;
-      fwd_ended <= c_live ? c_next_ended : c_ended;
-    end
+  always_ff @(posedge stage_clk) begin
+    fwd_ctx   <= b_ctx;
+    fwd_n     <= c_live ? c_next_n     : c_n;
+    fwd_runs  <= c_live ? c_next_runs  : c_runs;
+    fwd_ended <= c_live ? c_next_ended : c_ended;
   end
 
   // ---------------------------------------------------------------- stage C register
@@ -565,22 +610,20 @@ module plb_leaf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      d_ctx         <= b_ctx;
-      d_sgl         <= b_sgl;
-      d_effective   <= c_effective;
-      d_start       <= c_effective & c_start & {LANES{b_sgl}};
-      d_frame       <= b_frame;
-      d_n           <= c_n;
-      d_first       <= c_first;
-      d_runs_before <= c_runs;
-      d_runs_after  <= c_next_runs;
-      d_last        <= c_end;
-      d_code        <= c_code;
-      d_level       <= c_level;
-      d_pages_end   <= c_pages_end;
-    end
+  always_ff @(posedge stage_clk) begin
+    d_ctx         <= b_ctx;
+    d_sgl         <= b_sgl;
+    d_effective   <= c_effective;
+    d_start       <= c_effective & c_start & {LANES{b_sgl}};
+    d_frame       <= b_frame;
+    d_n           <= c_n;
+    d_first       <= c_first;
+    d_runs_before <= c_runs;
+    d_runs_after  <= c_next_runs;
+    d_last        <= c_end;
+    d_code        <= c_code;
+    d_level       <= c_level;
+    d_pages_end   <= c_pages_end;
   end
 
   // ==========================================================================
@@ -721,12 +764,24 @@ module plb_leaf
   end
 
   // ---------------------------------------------------------------- open run update
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < N; c++) begin
-      if (advance && d_valid && d_ctx == CTX_BITS'(c) && d_starts != '0) begin
-        open_frame[c]    <= d_frame[d_last_start];
-        open_position[c] <= d_position[d_last_start];
-      end
+  logic [N-1:0]          open_clk;
+  logic [FRAME_BITS-1:0] open_frame_next;
+  logic [POS_BITS-1:0]   open_position_next;
+
+  assign open_frame_next    = d_frame[d_last_start];
+  assign open_position_next = d_position[d_last_start];
+
+  for (genvar c = 0; c < N; c++) begin : g_open
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (advance & d_valid & (d_ctx == CTX_BITS'(c)) & (d_starts != '0))),
+      .test_enable (scan_en),
+      .gated_clk   (open_clk[c])
+    );
+
+    always_ff @(posedge open_clk[c]) begin
+      open_frame[c]    <= open_frame_next;
+      open_position[c] <= open_position_next;
     end
   end
 
@@ -743,23 +798,21 @@ module plb_leaf
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      run_ctx        <= d_ctx;
-      run_slot       <= d_slot;
-      run_sgl        <= d_sgl;
-      run_frame      <= item_frame;
-      run_position   <= item_position;
-      run_item_valid <= item_valid;
-      run_split      <= d_n[2:0];
-      run_keep       <= d_keep;
-      run_line       <= d_sgl ? LINE_BITS'(d_closed_before[RUN_BITS-1:2]) : LINE_BITS'(d_n[PAGE_BITS-1:3]);
-      run_code       <= d_code;
-      run_level      <= d_level;
-      run_pages      <= d_pages_end;
-      run_count      <= d_sgl ? COUNT_BITS'(d_closed_after) : d_pages_end;
-      run_bytes      <= d_sgl ? {d_closed_after, 4'd0} : {d_pages_end[PAGE_BITS-1:0], 3'd0};
-    end
+  always_ff @(posedge stage_clk) begin
+    run_ctx        <= d_ctx;
+    run_slot       <= d_slot;
+    run_sgl        <= d_sgl;
+    run_frame      <= item_frame;
+    run_position   <= item_position;
+    run_item_valid <= item_valid;
+    run_split      <= d_n[2:0];
+    run_keep       <= d_keep;
+    run_line       <= d_sgl ? LINE_BITS'(d_closed_before[RUN_BITS-1:2]) : LINE_BITS'(d_n[PAGE_BITS-1:3]);
+    run_code       <= d_code;
+    run_level      <= d_level;
+    run_pages      <= d_pages_end;
+    run_count      <= d_sgl ? COUNT_BITS'(d_closed_after) : d_pages_end;
+    run_bytes      <= d_sgl ? {d_closed_after, 4'd0} : {d_pages_end[PAGE_BITS-1:0], 3'd0};
   end
 
 endmodule
