@@ -64,13 +64,13 @@ module plb_formatter
   logic [ITEMS-1:0][FRAME_BITS-1:0] frame;
   logic [ITEMS-1:0][POS_BITS-1:0]   position;
   logic [PARTIAL_BITS-1:0]          partial;
-  logic [WINDOW-1:0][511:0]         window;
+  logic [3:0][511:0]                window;
 
   assign frame    = run_frame;
   assign position = run_position;
 
   always_comb begin
-    for (int w = 0; w < WINDOW; w++) begin
+    for (int w = 0; w < 4; w++) begin
       window[w] = '0;
     end
 
@@ -145,7 +145,7 @@ module plb_formatter
   logic [N-1:0]            partial_clk;
 
   assign partial       = partial_bank[run_ctx[IB-1:0]];
-  assign partial_write = rst ? '0 : window[(run_lines == 2'd3) ? 2'd2 : run_lines][PARTIAL_BITS-1:0];
+  assign partial_write = rst ? '0 : window[run_lines][PARTIAL_BITS-1:0];
 
   for (genvar c = 0; c < N; c++) begin : g_partial
     plb_clock_gate u_gate (
@@ -155,9 +155,13 @@ module plb_formatter
       .gated_clk   (partial_clk[c])
     );
 
+    logic [PARTIAL_BITS-1:0] line;
+
     always_ff @(posedge partial_clk[c]) begin
-      partial_bank[c] <= partial_write;
+      line <= partial_write;
     end
+
+    assign partial_bank[c] = line;
   end
 
   // ==========================================================================

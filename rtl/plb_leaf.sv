@@ -168,23 +168,37 @@ module plb_leaf
       .gated_clk   (cfg_clk[c])
     );
 
+    logic [2:0]           lane;
+    logic [SLOT_BITS-1:0] slot;
+    logic                 sgl;
+    logic [11:0]          offset;
+    logic [PAGE_BITS-1:0] pages;
+    logic [POS_BITS-1:0]  buffer_end;
+
     always_ff @(posedge cfg_clk[c]) begin
       if (rst) begin
-        cfg_lane[c]   <= '0;
-        cfg_slot[c]   <= '0;
-        cfg_sgl[c]    <= 1'b0;
-        cfg_offset[c] <= '0;
-        cfg_pages[c]  <= '0;
-        cfg_end[c]    <= '0;
+        lane       <= '0;
+        slot       <= '0;
+        sgl        <= 1'b0;
+        offset     <= '0;
+        pages      <= '0;
+        buffer_end <= '0;
       end else begin
-        cfg_lane[c]   <= lane_bank[c];
-        cfg_slot[c]   <= start_slot_q;
-        cfg_sgl[c]    <= start_sgl_q;
-        cfg_offset[c] <= start_offset_q;
-        cfg_pages[c]  <= start_pages_q;
-        cfg_end[c]    <= start_end;
+        lane       <= lane_bank[c];
+        slot       <= start_slot_q;
+        sgl        <= start_sgl_q;
+        offset     <= start_offset_q;
+        pages      <= start_pages_q;
+        buffer_end <= start_end;
       end
     end
+
+    assign cfg_lane[c]   = lane;
+    assign cfg_slot[c]   = slot;
+    assign cfg_sgl[c]    = sgl;
+    assign cfg_offset[c] = offset;
+    assign cfg_pages[c]  = pages;
+    assign cfg_end[c]    = buffer_end;
   end
 
   // ---------------------------------------------------------------- stop requests
@@ -224,11 +238,19 @@ module plb_leaf
       .gated_clk   (stop_clk[c])
     );
 
+    logic [PAGE_BITS-1:0] pages;
+    logic [3:0]           code;
+    logic [2:0]           level;
+
     always_ff @(posedge stop_clk[c]) begin
-      stop_pages[c] <= stop_pages_q;
-      stop_code[c]  <= stop_code_q;
-      stop_level[c] <= stop_level_q;
+      pages <= stop_pages_q;
+      code  <= stop_code_q;
+      level <= stop_level_q;
     end
+
+    assign stop_pages[c] = pages;
+    assign stop_code[c]  = code;
+    assign stop_level[c] = level;
   end
 
   // ---------------------------------------------------------------- walk progress
@@ -282,14 +304,22 @@ module plb_leaf
       .gated_clk   (last_clk[c])
     );
 
+    logic [PAGE_BITS-1:0]  next_page;
+    logic [RUN_BITS-1:0]   runs;
+    logic [FRAME_BITS-1:0] last_frame;
+
     always_ff @(posedge walk_clk[c]) begin
-      walk_next[c] <= clear ? '0 : c_next_n;
-      walk_runs[c] <= clear ? '0 : c_next_runs;
+      next_page <= clear ? '0 : c_next_n;
+      runs      <= clear ? '0 : c_next_runs;
     end
 
     always_ff @(posedge last_clk[c]) begin
-      walk_last[c] <= c_next_last;
+      last_frame <= c_next_last;
     end
+
+    assign walk_next[c] = next_page;
+    assign walk_runs[c] = runs;
+    assign walk_last[c] = last_frame;
   end
 
   // ==========================================================================
@@ -681,8 +711,8 @@ module plb_leaf
   logic [POS_BITS-1:0]  d_end_position;
   logic [POS_BITS-1:0]  d_listed_end;
   logic [PAGE_BITS-1:0] d_prp_total;
-  logic [LINE_BITS:0]   d_prp_lines;
-  logic [LINE_BITS:0]   d_sgl_lines;
+  logic [1:0]           d_prp_lines;
+  logic [1:0]           d_sgl_lines;
   logic [7:0]           d_keep;
 
   assign d_open_valid    = d_runs_before != '0;
@@ -695,10 +725,10 @@ module plb_leaf
   assign d_end_position  = (d_listed_end < d_end) ? d_listed_end : d_end;
 
   assign d_prp_total = d_pages_end;
-  assign d_prp_lines = (LINE_BITS+1)'(d_prp_total[PAGE_BITS-1:3]) - (LINE_BITS+1)'(d_n[PAGE_BITS-1:3])
-                     + (LINE_BITS+1)'(d_last & (d_prp_total[2:0] != 3'd0));
-  assign d_sgl_lines = (LINE_BITS+1)'(d_closed_after[RUN_BITS-1:2]) - (LINE_BITS+1)'(d_closed_before[RUN_BITS-1:2])
-                     + (LINE_BITS+1)'(d_last & (d_closed_after[1:0] != 2'd0));
+  assign d_prp_lines = 2'(d_prp_total[PAGE_BITS-1:3]) - 2'(d_n[PAGE_BITS-1:3])
+                     + 2'(d_last & (d_prp_total[2:0] != 3'd0));
+  assign d_sgl_lines = 2'(d_closed_after[RUN_BITS-1:2]) - 2'(d_closed_before[RUN_BITS-1:2])
+                     + 2'(d_last & (d_closed_after[1:0] != 2'd0));
 
   always_comb begin
     for (int g = 0; g < 8; g++) begin
@@ -779,10 +809,16 @@ module plb_leaf
       .gated_clk   (open_clk[c])
     );
 
+    logic [FRAME_BITS-1:0] frame;
+    logic [POS_BITS-1:0]   position;
+
     always_ff @(posedge open_clk[c]) begin
-      open_frame[c]    <= open_frame_next;
-      open_position[c] <= open_position_next;
+      frame    <= open_frame_next;
+      position <= open_position_next;
     end
+
+    assign open_frame[c]    = frame;
+    assign open_position[c] = position;
   end
 
   // ---------------------------------------------------------------- output register
@@ -793,7 +829,7 @@ module plb_leaf
       run_last  <= 1'b0;
     end else if (advance) begin
       run_valid <= d_valid;
-      run_lines <= d_sgl ? d_sgl_lines[1:0] : d_prp_lines[1:0];
+      run_lines <= d_sgl ? d_sgl_lines : d_prp_lines;
       run_last  <= d_last;
     end
   end
