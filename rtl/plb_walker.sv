@@ -516,7 +516,8 @@ module plb_walker
   end
 
   // ------------------------------------------------------------------ walk configuration bank
-  // Fields written only when a walk starts sit behind one clock gate per context.
+  // Fields written only when a walk starts sit behind one clock gate per
+  // context. They hold data only and are always written before they are read.
   logic [N-1:0] config_clk;
   logic [8:0]   start_first_pages;
 
@@ -531,18 +532,69 @@ module plb_walker
     );
 
     always_ff @(posedge config_clk[c]) begin
-      if (rst) begin
-        root[c]        <= '0;
-        spans[c]       <= 1'b0;
-        first_beat[c]  <= '0;
-        last_beat[c]   <= '0;
-        first_pages[c] <= '0;
+      root[c]        <= walk_start_cmd[108:69];
+      spans[c]       <= start_spans;
+      first_beat[c]  <= start_index[8:3];
+      last_beat[c]   <= start_last[8:3];
+      first_pages[c] <= start_first_pages;
+    end
+  end
+
+  // ------------------------------------------------------------------ walk position bank
+  // The table frame, its level and the VA prefix change a few times per walk,
+  // so they also sit behind per-context clock gates.
+  logic [N-1:0] frame_clk;
+  logic [N-1:0] prefix_clk;
+  logic [N-1:0] result_write;
+  logic [N-1:0] miss_write;
+  logic [N-1:0] dir_write;
+  logic [N-1:0] table_write;
+  logic [N-1:0] start_write;
+
+  always_comb begin
+    for (int c = 0; c < N; c++) begin
+      result_write[c] = result_valid & (result_ctx == 5'(c)) & result_hit & ~lookup_hit[c];
+      miss_write[c]   = (state[c] == STATE_LOOKUP) & (lookups_sent[c] == 2'd3)
+                      & (lookups_pending[c] == 2'd0) & ~lookup_hit[c];
+      dir_write[c]    = (state[c] == STATE_DIR_WAIT) & dir_valid & (dir_ctx == IB'(c)) & ~dir_fault;
+      table_write[c]  = (state[c] == STATE_LEAF_AR) & ar_grant[c] & spans[c] & ~table_two[c];
+      start_write[c]  = walk_start_valid & (walk_start_ctx == 5'(c));
+    end
+  end
+
+  for (genvar c = 0; c < N; c++) begin : g_position
+    plb_clock_gate u_frame_gate (
+      .clk         (clk),
+      .enable      (rst | result_write[c] | miss_write[c] | dir_write[c]),
+      .test_enable (scan_en),
+      .gated_clk   (frame_clk[c])
+    );
+
+    plb_clock_gate u_prefix_gate (
+      .clk         (clk),
+      .enable      (rst | table_write[c] | start_write[c]),
+      .test_enable (scan_en),
+      .gated_clk   (prefix_clk[c])
+    );
+
+    always_ff @(posedge frame_clk[c]) begin
+      if (result_write[c]) begin
+        frame[c] <= result_entry[51:12];
+        level[c] <= result_level - 3'd1;
+      end else if (miss_write[c]) begin
+        frame[c] <= root[c];
+        level[c] <= 3'd4;
       end else begin
-        root[c]        <= walk_start_cmd[108:69];
-        spans[c]       <= start_spans;
-        first_beat[c]  <= start_index[8:3];
-        last_beat[c]   <= start_last[8:3];
-        first_pages[c] <= start_first_pages;
+        frame[c] <= dir_entry[51:12];
+        level[c] <= level[c] - 3'd1;
+      end
+    end
+
+    always_ff @(posedge prefix_clk[c]) begin
+      if (start_write[c]) begin
+        prefix[c] <= start_va[47:21];
+      end else begin
+        prefix[c] <= prefix[c] + 27'd1;
       end
     end
   end
@@ -578,8 +630,6 @@ module plb_walker
         lookups_pending[c] <= lookups_pending[c] + {1'b0, lookup_grant[c]} - {1'b0, result_here};
         if (result_here & result_hit & ~lookup_hit[c]) begin
           lookup_hit[c] <= 1'b1;
-          frame[c]      <= result_entry[51:12];
-          level[c]      <= result_level - 3'd1;
         end
 
         // outstanding reads
@@ -597,8 +647,6 @@ module plb_walker
           STATE_LOOKUP: begin
             if (lookups_sent[c] == 2'd3 && lookups_pending[c] == 2'd0) begin
               if (!lookup_hit[c]) begin
-                level[c] <= 3'd4;
-                frame[c] <= root[c];
                 state[c] <= STATE_DIR_AR;
               end else if (level[c] == 3'd1) begin
                 state[c] <= STATE_LEAF_AR;
@@ -619,8 +667,6 @@ module plb_walker
                 stop_level[c] <= level[c];
                 state[c]      <= STATE_STOP;
               end else begin
-                frame[c] <= dir_entry[51:12];
-                level[c] <= level[c] - 3'd1;
                 state[c] <= (level[c] == 3'd2) ? STATE_LEAF_AR : STATE_DIR_AR;
               end
             end
@@ -629,7 +675,6 @@ module plb_walker
             if (ar_grant[c]) begin
               if (spans[c] & ~table_two[c]) begin
                 table_two[c]    <= 1'b1;
-                prefix[c]       <= prefix[c] + 27'd1;
                 lookups_sent[c] <= '0;
                 lookup_hit[c]   <= 1'b0;
                 state[c]        <= STATE_LOOKUP;
@@ -666,7 +711,6 @@ module plb_walker
           ctx_busy[c]     <= 1'b1;
           permit[c]       <= 1'b1;
           done_seen[c]    <= 1'b0;
-          prefix[c]       <= start_va[47:21];
           table_two[c]    <= 1'b0;
           lookups_sent[c] <= '0;
           lookup_hit[c]   <= 1'b0;
