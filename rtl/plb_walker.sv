@@ -418,12 +418,21 @@ module plb_walker
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (skid_push) begin
-      skid_data[skid_write] <= r_in_data;
-      skid_id[skid_write]   <= r_in_id;
-      skid_resp[skid_write] <= r_in_resp;
-      skid_last[skid_write] <= r_in_last;
+  logic [1:0] skid_clk;
+
+  for (genvar e = 0; e < 2; e++) begin : g_skid
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rst | (skid_push & (skid_write == 1'(e)))),
+      .test_enable (scan_en),
+      .gated_clk   (skid_clk[e])
+    );
+
+    always_ff @(posedge skid_clk[e]) begin
+      skid_data[e] <= r_in_data;
+      skid_id[e]   <= r_in_id;
+      skid_resp[e] <= r_in_resp;
+      skid_last[e] <= r_in_last;
     end
   end
 
