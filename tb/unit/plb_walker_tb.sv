@@ -298,17 +298,16 @@ module plb_walker_tb;
     int          code;
     int          level;
     int          pages;
-    logic [63:0] entries [$];
   } expect_t;
 
-  expect_t expected      [int];
+  expect_t     expected   [int];
   logic [63:0] slot_entry [int];
   int          slot_pages [int];
-  bit      slot_busy     [int];
-  int      next_tag      = 1;
-  int      accepted      = 0;
-  int      statuses      = 0;
-  bit      sts_hold      = 1'b0;
+  bit          slot_busy  [int];
+  int          next_tag   = 1;
+  int          accepted   = 0;
+  int          statuses   = 0;
+  bit          sts_hold   = 1'b0;
 
   // ------------------------------------------------------------------ command driver
   // Commands are driven and their handshakes seen in one clocked process, so
