@@ -1,0 +1,105 @@
+# ============================================================================
+# oxbow_plb.toml
+# Sign-off configuration of the page-list builder
+# ============================================================================
+
+include = "signoff/oxbow_plb.limits.toml"
+design = "design.json"
+
+[vars]
+platform = "build/platform/asap7_m7"
+results = "build/flow/results/asap7/oxbow_plb/base"
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/synth/oxbow_plb.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# ---------------------------------------------------------------- platform
+# Every view comes from the seven-layer copy of the kit that the flow uses.
+[platform]
+lef = ["$platform/lef/asap7_tech_1x_201209.lef",
+       "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["$platform/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$platform/gds/asap7sc7p5t_28_R_220121a.gds",
+       "$platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+# ---------------------------------------------------------------- corners
+# The kit's corners, with the extraction rules of the seven-layer stack
+[[corner]]
+name = "SS"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc = ["constraints/oxbow_plb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oxbow_plb_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# Both SRAMs have a typical view only. The kit ships no model of the 128x64
+# and an OR-on-write model of the 256x128, so the project's own are used.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$platform/lef/fakeram_256x128.lef"
+lib = "$platform/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$platform/lef/fakeram7_128x64.lef"
+lib = "$platform/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_toggle*", "u_regs.ack_toggle*"]
+reason = "register ring request and acknowledge toggles between clk_ring and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_word*", "u_regs.rsp_word*"]
+reason = "request and response words held stable until the other side's synchronized toggle takes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into both clock domains"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["shift"]
+reason = "resets stay released while the chains shift, and the scan muxes bypass the reset synchronizers"
