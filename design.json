@@ -77,7 +77,12 @@
     "fakeram7_128x64"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/oxbow_plb_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",
