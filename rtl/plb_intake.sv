@@ -316,6 +316,24 @@ module plb_intake
     end
   end
 
+  // ------------------------------------------------------------------ push stage
+  // The chosen record is registered before it is written, which takes the
+  // FIFO write and the error log off the release arbitration path.
+  logic        pushed_valid;
+  logic [53:0] pushed_record;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pushed_valid <= 1'b0;
+    end else begin
+      pushed_valid <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pushed_record <= push_record[53:0];
+  end
+
   // ------------------------------------------------------------------ status fifo
   // Every queued record holds a ticket, so a push always finds room.
   logic [53:0]          fifo_data [WALK_CONTEXTS];
@@ -334,13 +352,13 @@ module plb_intake
       fifo_read  <= '0;
       fifo_count <= '0;
     end else begin
-      if (push_valid) begin
+      if (pushed_valid) begin
         fifo_write <= (fifo_write == FIFO_BITS'(WALK_CONTEXTS - 1)) ? '0 : fifo_write + 1'b1;
       end
       if (fifo_pop) begin
         fifo_read <= (fifo_read == FIFO_BITS'(WALK_CONTEXTS - 1)) ? '0 : fifo_read + 1'b1;
       end
-      fifo_count <= fifo_count + TICKET_BITS'(push_valid) - TICKET_BITS'(fifo_pop);
+      fifo_count <= fifo_count + TICKET_BITS'(pushed_valid) - TICKET_BITS'(fifo_pop);
     end
   end
 
@@ -349,13 +367,13 @@ module plb_intake
   for (genvar e = 0; e < WALK_CONTEXTS; e++) begin : g_entry
     plb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (push_valid & (fifo_write == FIFO_BITS'(e)))),
+      .enable      (rst | (pushed_valid & (fifo_write == FIFO_BITS'(e)))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk[e])
     );
 
     always_ff @(posedge entry_clk[e]) begin
-      fifo_data[e] <= push_record[53:0];
+      fifo_data[e] <= pushed_record;
     end
   end
 
@@ -404,9 +422,9 @@ module plb_intake
       last_error    <= '0;
     end else begin
       count_command <= cmd_take;
-      count_error   <= push_valid & (push_record[20:17] != CODE_OK);
-      if (push_valid && push_record[20:17] != CODE_OK) begin
-        last_error <= {1'b1, 10'd0, push_record[12:0], push_record[16:13], push_record[20:17]};
+      count_error   <= pushed_valid & (pushed_record[20:17] != CODE_OK);
+      if (pushed_valid && pushed_record[20:17] != CODE_OK) begin
+        last_error <= {1'b1, 10'd0, pushed_record[12:0], pushed_record[16:13], pushed_record[20:17]};
       end
     end
   end

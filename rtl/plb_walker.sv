@@ -131,8 +131,35 @@ module plb_walker
   logic [N-1:0] done_seen;
 
   // ------------------------------------------------------------------ walk start
+  // The start is registered once here, so the page count and table split get a
+  // cycle of their own before they reach the sixteen context banks.
+  logic        start_valid;
+  logic [4:0]  start_ctx;
   logic [47:0] start_va;
   logic [20:0] start_length;
+  logic [39:0] start_root;
+  logic [3:0]  start_slot;
+  logic        start_sgl;
+  logic        start_length_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= walk_start_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    start_ctx          <= walk_start_ctx;
+    start_va           <= walk_start_cmd[47:0];
+    start_length       <= walk_start_cmd[68:48];
+    start_root         <= walk_start_cmd[108:69];
+    start_slot         <= walk_start_cmd[112:109];
+    start_sgl          <= (walk_start_cmd[114:113] == FORMAT_SGL);
+    start_length_error <= walk_start_length_error;
+  end
+
   logic [21:0] start_end;
   logic [8:0]  start_pages;
   logic [8:0]  start_index;
@@ -140,8 +167,6 @@ module plb_walker
   logic        start_spans;
   logic [8:0]  start_last;
 
-  assign start_va     = walk_start_cmd[47:0];
-  assign start_length = walk_start_cmd[68:48];
   assign start_end    = {10'd0, start_va[11:0]} + {1'b0, start_length} - 22'd1;
   assign start_pages  = start_end[20:12] + 9'd1;
   assign start_index  = start_va[20:12];
@@ -153,15 +178,15 @@ module plb_walker
     if (rst) begin
       leaf_start_valid <= 1'b0;
     end else begin
-      leaf_start_valid <= walk_start_valid;
+      leaf_start_valid <= start_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (walk_start_valid) begin
-      leaf_start_ctx    <= walk_start_ctx;
-      leaf_start_slot   <= walk_start_cmd[112:109];
-      leaf_start_sgl    <= (walk_start_cmd[114:113] == FORMAT_SGL);
+    if (start_valid) begin
+      leaf_start_ctx    <= start_ctx;
+      leaf_start_slot   <= start_slot;
+      leaf_start_sgl    <= start_sgl;
       leaf_start_offset <= start_va[11:0];
       leaf_start_pages  <= start_pages;
       leaf_start_length <= start_length;
@@ -535,13 +560,13 @@ module plb_walker
   for (genvar c = 0; c < N; c++) begin : g_config
     plb_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rst | (walk_start_valid & (walk_start_ctx == 5'(c)))),
+      .enable      (rst | (start_valid & (start_ctx == 5'(c)))),
       .test_enable (scan_en),
       .gated_clk   (config_clk[c])
     );
 
     always_ff @(posedge config_clk[c]) begin
-      root[c]        <= walk_start_cmd[108:69];
+      root[c]        <= start_root;
       spans[c]       <= start_spans;
       first_beat[c]  <= start_index[8:3];
       last_beat[c]   <= start_last[8:3];
@@ -567,7 +592,7 @@ module plb_walker
                       & (lookups_pending[c] == 2'd0) & ~lookup_hit[c];
       dir_write[c]    = (state[c] == STATE_DIR_WAIT) & dir_valid & (dir_ctx == IB'(c)) & ~dir_fault;
       table_write[c]  = (state[c] == STATE_LEAF_AR) & ar_grant[c] & spans[c] & ~table_two[c];
-      start_write[c]  = walk_start_valid & (walk_start_ctx == 5'(c));
+      start_write[c]  = start_valid & (start_ctx == 5'(c));
     end
   end
 
@@ -716,7 +741,7 @@ module plb_walker
         end
 
         // allocation
-        if (walk_start_valid && walk_start_ctx == 5'(c)) begin
+        if (start_valid && start_ctx == 5'(c)) begin
           ctx_busy[c]     <= 1'b1;
           permit[c]       <= 1'b1;
           done_seen[c]    <= 1'b0;
@@ -725,7 +750,7 @@ module plb_walker
           lookup_hit[c]   <= 1'b0;
           stop_code[c]    <= CODE_LENGTH_ERROR;
           stop_level[c]   <= 3'd0;
-          state[c]        <= walk_start_length_error ? STATE_STOP : STATE_LOOKUP;
+          state[c]        <= start_length_error ? STATE_STOP : STATE_LOOKUP;
         end
 
         if (sweep_start) begin
