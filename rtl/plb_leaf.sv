@@ -257,7 +257,6 @@ module plb_leaf
   logic [PAGE_BITS-1:0]  walk_next   [N];
   logic [RUN_BITS-1:0]   walk_runs   [N];
   logic                  walk_ended  [N];
-  logic                  walk_gen    [N];
   logic [FRAME_BITS-1:0] walk_last   [N];
 
   logic                  c_write;
@@ -272,10 +271,8 @@ module plb_leaf
     for (int c = 0; c < N; c++) begin
       if (rst) begin
         walk_ended[c] <= 1'b1;
-        walk_gen[c]   <= 1'b0;
       end else if (start_q && start_ctx_q == CTX_BITS'(c)) begin
         walk_ended[c] <= 1'b0;
-        walk_gen[c]   <= ~walk_gen[c];
       end else if (c_write && c_write_ctx == CTX_BITS'(c)) begin
         walk_ended[c] <= c_next_ended;
       end
@@ -323,7 +320,7 @@ module plb_leaf
   end
 
   // ==========================================================================
-  // Stage A: input register
+  // Stage A: input selection
   // ==========================================================================
 
   logic                       tick_block;
@@ -332,7 +329,6 @@ module plb_leaf
   logic                       a_valid;
   logic                       a_tick;
   logic                       a_error;
-  logic                       a_gen;
   logic [CTX_BITS-1:0]        a_ctx;
   logic [LANES-1:0]           a_present;
   logic [LANES-1:0][FRAME_BITS-1:0] a_frame;
@@ -349,41 +345,34 @@ module plb_leaf
   // A stop that finds its pages already processed needs a pass through the
   // pipeline of its own, so a tick takes the input slot. The cycle after a
   // tick takes no beat, because a tick leaves no frame to compare with.
+  // A beat of a context whose start is being applied waits one cycle, so
+  // stage B never reads the banks of that context before the start lands.
   assign issue_tick      = advance & (|tick_pending) & ~tick_block;
-  assign leaf_beat_ready = advance & ~(|tick_pending) & ~tick_block;
+  assign leaf_beat_ready = advance & ~(|tick_pending) & ~tick_block
+                         & ~(start_q & (start_ctx_q == leaf_beat_ctx));
   assign take_beat       = leaf_beat_valid & leaf_beat_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      a_valid         <= 1'b0;
-      a_tick          <= 1'b0;
       tick_block      <= 1'b0;
       count_leaf_beat <= 1'b0;
     end else begin
       count_leaf_beat <= take_beat;
       if (advance) begin
-        a_valid    <= take_beat | issue_tick;
-        a_tick     <= issue_tick;
         tick_block <= issue_tick;
       end
     end
   end
 
-  // A beat taken while its start waits in the register already belongs to
-  // the new walk, so its tag is the generation that the start will set.
-  always_ff @(posedge stage_clk) begin
-    if (issue_tick) begin
-      a_ctx   <= tick_ctx;
-      a_gen   <= walk_gen[tick_ctx[IB-1:0]];
-      a_error <= 1'b0;
-    end else begin
-      a_ctx   <= leaf_beat_ctx;
-      a_gen   <= walk_gen[leaf_beat_ctx[IB-1:0]] ^ (start_q & (start_ctx_q == leaf_beat_ctx));
-      a_error <= leaf_beat_error;
-    end
+  assign a_valid = take_beat | issue_tick;
+  assign a_tick  = issue_tick;
+  assign a_ctx   = issue_tick ? tick_ctx : leaf_beat_ctx;
+  assign a_error = ~issue_tick & leaf_beat_error;
+
+  always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      a_present[j] <= leaf_beat_data[64*j];
-      a_frame[j]   <= leaf_beat_data[64*j+12 +: FRAME_BITS];
+      a_present[j] = leaf_beat_data[64*j];
+      a_frame[j]   = leaf_beat_data[64*j+12 +: FRAME_BITS];
     end
   end
 
@@ -394,7 +383,6 @@ module plb_leaf
   logic                       b_valid;
   logic                       b_tick;
   logic                       b_error;
-  logic                       b_gen_tag;
   logic [CTX_BITS-1:0]        b_ctx;
   logic [LANES-1:0]           b_present;
   logic [LANES-1:0][FRAME_BITS-1:0] b_frame;
@@ -405,7 +393,6 @@ module plb_leaf
   logic [PAGE_BITS-1:0]       b_n;
   logic [RUN_BITS-1:0]        b_runs;
   logic                       b_ended;
-  logic                       b_gen;
   logic                       b_sgl;
   logic [2:0]                 b_lane;
   logic                       b_limit_stop;
@@ -450,7 +437,6 @@ module plb_leaf
   always_ff @(posedge stage_clk) begin
     b_tick        <= a_tick;
     b_error       <= a_error;
-    b_gen_tag     <= a_gen;
     b_ctx         <= a_ctx;
     b_present     <= a_present;
     b_frame       <= a_frame;
@@ -460,7 +446,6 @@ module plb_leaf
     b_n           <= walk_next[a_ctx[IB-1:0]];
     b_runs        <= walk_runs[a_ctx[IB-1:0]];
     b_ended       <= walk_ended[a_ctx[IB-1:0]];
-    b_gen         <= walk_gen[a_ctx[IB-1:0]];
     b_sgl         <= cfg_sgl[a_ctx[IB-1:0]];
     b_lane        <= cfg_lane[a_ctx[IB-1:0]];
   end
@@ -523,7 +508,7 @@ module plb_leaf
   assign c_runs  = c_hit ? fwd_runs  : b_runs;
   assign c_ended = c_hit ? fwd_ended : b_ended;
   assign c_eq    = c_hit ? b_eq_forward : b_eq_bank;
-  assign c_live  = b_valid & ~c_ended & (b_gen_tag == b_gen);
+  assign c_live  = b_valid & ~c_ended;
 
   // Page p of a walk always sits in lane (p + first lane) mod 8.
   assign c_first      = c_n[2:0] + b_lane;
@@ -597,15 +582,13 @@ module plb_leaf
   assign c_next_ended  = c_end;
   assign c_next_last   = b_frame[LANES-1];
 
-  // A start clears forwarding for its context, so the first beat of the new
-  // walk reads the reset bank and never the last result of the old walk.
+  // Only a live result is forwarded. A dropped beat leaves the bank as the
+  // next item of its context read it.
   always_ff @(posedge clk) begin
     if (rst) begin
       fwd_valid <= 1'b0;
     end else if (advance) begin
-      fwd_valid <= c_live & ~(start_q & (start_ctx_q == b_ctx));
-    end else if (start_q && start_ctx_q == fwd_ctx) begin
-      fwd_valid <= 1'b0;
+      fwd_valid <= c_live;
     end
   end
 
