@@ -132,7 +132,7 @@ module plb_walker
 
   // ------------------------------------------------------------------ walk start
   // The start is registered once here, so the page count and table split get a
-  // cycle of their own before they reach the sixteen context banks.
+  // cycle of their own before they reach the context banks.
   logic        start_valid;
   logic [4:0]  start_ctx;
   logic [47:0] start_va;
