@@ -14,7 +14,9 @@ synth: $(SYNTH_NETLIST)
 
 # The platform copy must exist first: its Liberty and LEF are read from there.
 $(SYNTH_NETLIST): $(SYNTH_SOURCES) | $(SYNTH_PLATFORM)
-	mkdir -p $(SYNTH_DIR)
+	rm -rf $(SYNTH_DIR)/rtl
+	mkdir -p $(SYNTH_DIR)/rtl
+	cp rtl/*.sv $(SYNTH_DIR)/rtl/
 	$(SYNTH_EXE) --run-record $(SYNTH_DIR)/run_record.txt tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log

@@ -47,8 +47,11 @@ set_register_policy keep
 set_keep_registers
 
 # ---------------------------------------------------------------- sources
-set sources [list [file join $root rtl plb_pkg.sv]]
-foreach file [lsort [glob [file join $root rtl *.sv]]] {
+# The make rule copies rtl/ into the build folder first, so the netlist and
+# the equivalence reference are built from the same snapshot of the sources.
+set rtl [file join $out rtl]
+set sources [list [file join $rtl plb_pkg.sv]]
+foreach file [lsort [glob [file join $rtl *.sv]]] {
     if {[file tail $file] ne "plb_pkg.sv"} {
         lappend sources $file
     }
