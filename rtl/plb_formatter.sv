@@ -69,6 +69,12 @@ module plb_formatter
   assign frame    = run_frame;
   assign position = run_position;
 
+  // Only page 0 carries the buffer offset, and it always lands in item 0, so
+  // every other address keeps zero low bits and those partial bits drop out.
+  logic [11:0] offset;
+
+  assign offset = position[0][11:0];
+
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       window[w] = '0;
@@ -79,9 +85,9 @@ module plb_formatter
       for (int q = 0; q < 8; q++) begin
         if (run_item_valid[q]) begin
           if (3'(q) >= run_split) begin
-            window[0][64*q +: 64] = {12'd0, frame[q], position[q][11:0]};
+            window[0][64*q +: 64] = {12'd0, frame[q], (q == 0) ? offset : 12'd0};
           end else begin
-            window[1][64*q +: 64] = {12'd0, frame[q], position[q][11:0]};
+            window[1][64*q +: 64] = {12'd0, frame[q], (q == 0) ? offset : 12'd0};
           end
         end
       end
@@ -93,7 +99,7 @@ module plb_formatter
         if (run_item_valid[s] && run_item_valid[s+1]) begin
           window[s/4][128*(s%4) +: 128] = {32'd0,
                                            11'd0, position[s+1] - position[s],
-                                           12'd0, frame[s], position[s][11:0]};
+                                           12'd0, frame[s], (s == 0) ? offset : 12'd0};
         end
       end
     end

@@ -333,6 +333,7 @@ module plb_leaf
   logic [LANES-1:0]           a_present;
   logic [LANES-1:0][FRAME_BITS-1:0] a_frame;
 
+  // ---------------------------------------------------------------- tick arbitration
   always_comb begin
     tick_ctx = '0;
     for (int c = N - 1; c >= 0; c--) begin
@@ -364,6 +365,7 @@ module plb_leaf
     end
   end
 
+  // ---------------------------------------------------------------- selected item
   assign a_valid = take_beat | issue_tick;
   assign a_tick  = issue_tick;
   assign a_ctx   = issue_tick ? tick_ctx : leaf_beat_ctx;
@@ -503,6 +505,7 @@ module plb_leaf
   logic [2:0]            c_level;
   logic [PAGE_BITS-1:0]  c_pages_end;
 
+  // ---------------------------------------------------------------- state selection
   assign c_hit   = fwd_valid & (fwd_ctx == b_ctx);
   assign c_n     = c_hit ? fwd_n     : b_n;
   assign c_runs  = c_hit ? fwd_runs  : b_runs;
@@ -518,6 +521,7 @@ module plb_leaf
   assign c_upper      = {1'b0, c_first} + ((c_remain > PAGE_BITS'(LANES)) ? 4'd8 : c_remain[3:0]);
   assign c_allowed    = RUN_BITS'(MAX_RUNS) - c_runs;
 
+  // ---------------------------------------------------------------- lane masks and run starts
   always_comb begin
     logic       missing;
     logic [3:0] started;
@@ -552,6 +556,7 @@ module plb_leaf
 
   assign c_pages_end = c_n + PAGE_BITS'(c_taken);
 
+  // ---------------------------------------------------------------- end of walk
   always_comb begin
     c_end   = 1'b1;
     c_code  = CODE_OK;
@@ -574,6 +579,7 @@ module plb_leaf
     end
   end
 
+  // ---------------------------------------------------------------- bank write-back
   assign c_write        = advance & c_live;
   assign c_write_last   = c_write & ~b_tick;
   assign c_write_ctx   = b_ctx;
@@ -582,8 +588,7 @@ module plb_leaf
   assign c_next_ended  = c_end;
   assign c_next_last   = b_frame[LANES-1];
 
-  // Only a live result is forwarded. A dropped beat leaves the bank as the
-  // next item of its context read it.
+  // ---------------------------------------------------------------- forwarding
   always_ff @(posedge clk) begin
     if (rst) begin
       fwd_valid <= 1'b0;
