@@ -458,6 +458,10 @@ module plb_leaf_formatter_tb;
     if (!rst && u_leaf.issue_tick) begin
       ticks_seen++;
     end
+    if (!rst && $isunknown({leaf_beat_ready, run_valid, run_ready, line_valid,
+                            walk_end_valid, leaf_done_valid, count_leaf_beat})) begin
+      fail("control output unknown after reset");
+    end
   end
 
   // ---------------------------------------------------------------- line and end checks
