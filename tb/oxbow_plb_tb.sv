@@ -423,6 +423,25 @@ module oxbow_plb_tb;
     table_frame = 0;
     buffer_end = longint'(va) + length;
 
+    // every leaf entry of the buffer, read or not, belongs to this walk
+    for (int page = 0; page < pages; page++) begin
+      vpn = longint'(va[47:12]) + page;
+      if (page == 0 || vpn[8:0] == 0) begin
+        table_frame = root;
+        for (int step = 4; step >= 2; step--) begin
+          entry = table_read(entry_address(table_frame, vpn, step));
+          table_frame = entry[0] ? longint'(entry[51:12]) : -1;
+          if (table_frame < 0) begin
+            break;
+          end
+        end
+      end
+      if (table_frame >= 0) begin
+        own_leaf_entry(generation, entry_address(table_frame, vpn, 1), page);
+      end
+    end
+    table_frame = 0;
+
     for (int page = 0; page < pages && !stop; page++) begin
       vpn = longint'(va[47:12]) + page;
 
@@ -452,7 +471,6 @@ module oxbow_plb_tb;
 
       // leaf entry
       address = entry_address(table_frame, vpn, 1);
-      own_leaf_entry(generation, address, page);
       if ((page == 0 || vpn[2:0] == 0) && line_has_error(address)) begin
         code = CODE_TABLE_READ_ERROR;
         level = 1;
@@ -979,8 +997,21 @@ module oxbow_plb_tb;
   endfunction
 
   // ---------------------------------------------------------------- fabric side
+  // Generation whose walk needs an entry of the 64-byte beat, or -1.
+  function automatic int beat_owned(longint address);
+    longint key;
+    for (int entry = 0; entry < 8; entry++) begin
+      key = ((address & ~64'h3F) >> 3) + entry;
+      if (leaf_owner.exists(key)) begin
+        return leaf_owner[key] / 512;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic void on_table_ar();
     table_burst_t burst;
+    int owner;
     int id;
     int context_number;
     int in_flight;
@@ -1002,6 +1033,12 @@ module oxbow_plb_tb;
     if (tbl_arid[5] ? fabric_queue[id].size() >= 2 : fabric_queue[id].size() >= 1) begin
       fail($sformatf("context %0d has too many %s reads outstanding", context_number,
                      tbl_arid[5] ? "leaf" : "directory"));
+    end
+    if (tbl_arid[5] && beat_owned(longint'(tbl_araddr)) >= 0) begin
+      owner = beat_owned(longint'(tbl_araddr));
+      if (beat_owned(longint'(tbl_araddr) + 64 * int'(tbl_arlen)) != owner) begin
+        fail($sformatf("leaf burst at %h of %0d beats runs past the entries of its walk", tbl_araddr, tbl_arlen + 1));
+      end
     end
     burst.address = longint'(tbl_araddr);
     burst.length = int'(tbl_arlen);
@@ -2774,6 +2811,7 @@ module oxbow_plb_tb;
     end
 
     // counters after known traffic
+    engine_kind = TRAFFIC_PRP_FULL;
     engine_mask = 16'h0FFF;
     engine_on = 1'b1;
     wait_core(3000);
