@@ -16,9 +16,12 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 # ------------------------------------------------------------------ lists
 # Runs are read from design.json, so both simulators and sign-off run the same set.
-$(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES)
+# The clock-gate cell model comes from the ring unit bench's kit-cells rule.
+$(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES) kit-cells
 	mkdir -p $(BENCH_DIR)
-	printf '%s\n' $(BENCH_SOURCES) > $@
+	printf '%s\n' $(KIT_CELL_MODEL) $(BENCH_SOURCES) > $@.new
+	cmp -s $@.new $@ || mv $@.new $@
+	rm -f $@.new
 
 $(BENCH_DIR)/runs.txt: design.json
 	mkdir -p $(BENCH_DIR)
