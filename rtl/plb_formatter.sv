@@ -69,8 +69,9 @@ module plb_formatter
   assign frame    = run_frame;
   assign position = run_position;
 
-  // Only page 0 carries the buffer offset, and it always lands in item 0, so
-  // every other address keeps zero low bits and those partial bits drop out.
+  // Only page 0 carries the buffer offset, and it always sits in item 0.
+  // Taking the offset from item 0 alone leaves the low address bits of every
+  // other entry at zero, so synthesis removes them from the partial banks.
   logic [11:0] offset;
 
   assign offset = position[0][11:0];
