@@ -1,0 +1,70 @@
+# ============================================================================
+# flow.mk
+# Layout targets from the netlist to global placement
+# ============================================================================
+
+FLOW_WORK     ?= $(ROOT)/$(BUILD)/flow
+FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/oxbow_plb/base
+FLOW_CONFIG   := $(ROOT)/flow/config.mk
+FLOW_NETLIST  ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
+FLOW_SDC      ?= $(ROOT)/constraints/oxbow_plb_func.sdc
+FLOW_PLATFORM ?= $(ROOT)/$(BUILD)/platform/asap7_m7
+PICTURE_EXE   ?= openroad
+
+FLOW_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+            $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef
+
+# The netlist comes from synthesis, so the stock synthesis step is never run.
+FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_WORK) \
+  PLATFORM_DIR=$(FLOW_PLATFORM) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  $(PNR_FLOW_ARGS) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.PHONY: floorplan place flow-ci flow-picture flow-inputs
+
+# ------------------------------------------------------------------ inputs
+flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
+
+$(FLOW_PLATFORM)/config.mk:
+	@echo "flow: platform $(FLOW_PLATFORM) is missing; build it first" >&2
+	@exit 1
+
+# A new netlist or SDC removes the first database, because the stock rules
+# are told to take the copies as up to date.
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) | $(FLOW_PLATFORM)/config.mk
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_WORK)/outline.mk: $(FLOW_NETLIST) $(ROOT)/flow/outline.py | $(FLOW_PLATFORM)/config.mk
+	mkdir -p $(@D)
+	python3 $(ROOT)/flow/outline.py --netlist $(FLOW_NETLIST) --lef $(FLOW_LEFS) \
+	  --mk $@ --json $(FLOW_WORK)/outline.json --report $(FLOW_WORK)/outline_area.rpt
+
+# ------------------------------------------------------------------ stages
+floorplan: flow-inputs
+	$(FLOW_MAKE) floorplan
+
+place: flow-inputs
+	$(FLOW_MAKE) 3_3_place_gp
+
+flow-ci: place
+	python3 $(ROOT)/flow/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) \
+	  --def $(FLOW_RESULTS)/3_3_place_gp.def --lef $(FLOW_LEFS)
+
+# ------------------------------------------------------------------ picture
+# Cells are drawn only above a few pixels each, so the picture is drawn at
+# 0.05 um a pixel and scaled down to 800 pixels.
+flow-picture: $(FLOW_RESULTS)/3_3_place_gp.def
+	mkdir -p $(ROOT)/doc/figures
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< \
+	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
+	  FLOW_PICTURE_PNG=$(FLOW_WORK)/placed_full.png \
+	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl
+	convert $(FLOW_WORK)/placed_full.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_placed.png
