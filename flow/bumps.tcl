@@ -238,4 +238,8 @@ foreach bump $bumps {
   puts [format "bumps: %s %8.1f %8.1f" $rail $bx $by]
 }
 
+# Each rail must still be one piece, fed from its own pins.
+check_power_grid -net VDD
+check_power_grid -net VSS
+
 write_stage_def 2_4_floorplan_pdn

@@ -57,8 +57,10 @@ foreach name [dict values $placed] {
 
 # ------------------------------------------------------------------ lane channels
 # Each channel is a fence for the cells that touch only its own two macros:
-# the shared write-data drivers and the read mux with its register. Address
-# and enable nets reach four macros and stay outside.
+# the write-data drivers and the read mux with its register. Address and
+# enable nets reach four macros and stay outside. A soft blockage here would
+# keep the lane's own cells out of global placement too (GPL-0303 with the
+# fence), so the fence alone keeps other logic out.
 proc lane_cells { block macros } {
   set cells {}
   foreach macro $macros {
