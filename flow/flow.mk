@@ -6,18 +6,19 @@
 FLOW_WORK     ?= $(ROOT)/$(BUILD)/flow
 FLOW_RESULTS   = $(FLOW_WORK)/results/asap7/oxbow_plb/base
 FLOW_CONFIG   := $(ROOT)/flow/config.mk
-FLOW_NETLIST  ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
-FLOW_SDC      ?= $(ROOT)/constraints/oxbow_plb_func.sdc
+FLOW_NETLIST  ?= $(BUILD)/synth/oxbow_plb.v
+FLOW_SDC      ?= constraints/oxbow_plb_func.sdc
 FLOW_PLATFORM ?= $(ROOT)/$(BUILD)/platform/asap7_m7
 PICTURE_EXE   ?= openroad
 
 FLOW_LEFS = $(wildcard $(FLOW_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
             $(FLOW_PLATFORM)/lef/fakeram_256x128.lef $(FLOW_PLATFORM)/lef/fakeram7_128x64.lef
 
-# The netlist comes from synthesis, so the stock synthesis step is never run.
+# The netlist comes from synthesis (make synth), so the stock synthesis step
+# is never run.
 FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_BUILD=$(FLOW_WORK) \
-  PLATFORM_DIR=$(FLOW_PLATFORM) SYNTH_NETLIST_FILES=$(FLOW_NETLIST) SDC_FILE=$(FLOW_SDC) \
+  PLATFORM_DIR=$(FLOW_PLATFORM) SYNTH_NETLIST_FILES=$(abspath $(FLOW_NETLIST)) SDC_FILE=$(abspath $(FLOW_SDC)) \
   $(PNR_FLOW_ARGS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 

@@ -111,7 +111,7 @@ set wns [sta::worst_slack -max -corner [sta::find_corner slow]]
 set tns [sta::total_negative_slack -max -corner [sta::find_corner slow]]
 puts [format "placed: slow corner WNS %.1f ps, TNS %.1f ps" $wns $tns]
 report_checks -path_delay max -corner slow -group_path_count 5 -format end > $::env(REPORTS_DIR)/3_3_slow_ends.rpt
-report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_3_slow_worst.rpt
+report_checks -path_delay max -corner slow -sort_by_slack -group_path_count 5 -fields {slew cap fanout} -digits 1 > $::env(REPORTS_DIR)/3_3_slow_worst.rpt
 
 set summary [open $::env(FLOW_BUILD)/placed.json w]
 puts $summary [format "\{\"placed_cells\": %d, \"cell_area_um2\": %.1f, \"wns_slow_ps\": %.1f, \"tns_slow_ps\": %.1f, \"scan_en_buffers\": %d\}" \
