@@ -232,14 +232,14 @@ The core is sized for 52% starting utilization, which is the synthesized cell ar
 
   A = (C + M) / 0.52, W = sqrt(1.4 x A), H = W / 1.4
 
-The macro area is 8 x 16.72 x 84.0 + 2 x 16.72 x 21.6 = 11,958 um². The cell area was first estimated at 9,300 um², which gives A = 21,258 / 0.52 = 40,880 um², W = 239.2 um and H = 170.9 um. The first synthesis replaces the estimate of C, and the layout scripts compute the outline from the synthesized area report. The outline is set after the first synthesis and placement and is fixed at RTL freeze. Its final figures and the die margin are recorded in runs/.
+The macro area is 8 x 16.72 x 84.0 + 2 x 16.72 x 21.6 = 11,958 um². The cell area was first estimated at 9,300 um², which gives A = 21,258 / 0.52 = 40,880 um², W = 239.2 um and H = 170.9 um. The first synthesis replaces the estimate of C, and the layout scripts compute the outline from the synthesized area report. The die adds a margin of 2.16 um on every side, a whole number of sites, rows and M4 and M5 tracks. The outline is set after the first synthesis and placement and is fixed at RTL freeze. Its final figures are recorded in runs/.
 
 9.2 Macro placement
 -------------------
 
 The list memory forms one row along the south edge, as four pairs by lane. In pair k, the lane-k macro of group 0 (mirrored, pins east) and the lane-k macro of group 1 (pins west) face a shared channel of about 12 um. The channel holds that lane's write-data register, hold buffers and read mux, so the write data fans out to both groups inside one channel and only 128 bits leave each channel for the east edge. The row starts near the east edge and runs west. Macros are placed only in R0 and MY, so their M4 pins stay on the routing grid.
 
-A pair is 2 x 16.72 + 12 = 45.44 um wide, so the row of four pairs is 181.8 um wide, 76% of the estimated core width of 239.2 um. The two walk-cache macros sit in the south-west corner, flush with the core edges and with their pins toward the walker. Side by side they take 33.4 um, which leaves 24.0 um of the south edge for halos and the gap between the two groups of macros. The row is 84.0 um high, 49% of the estimated core height, so a band of about 86.9 um remains above it for the logic.
+A pair is 2 x 16.72 + 12.1 = 45.5 um wide and the pairs stand 1.7 um apart, so the row of four pairs is 187.3 um wide, 78% of the estimated core width of 239.2 um. The row starts 15.1 um short of the east edge when the core leaves that much room west of it, and flush with the edge otherwise. The two walk-cache macros are stacked 4.3 um apart in the south-west corner, flush with the west and south core edges and with their pins toward the walker. The stack is 16.7 um wide and 47.5 um high, so 35.2 um of the south edge remain beside the macros for that strip and the gap between the stack and the row. The row is 84.0 um high, 49% of the estimated core height, which leaves a band of about 86.9 um above it for the logic. Every macro lies on a grid of 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks).
 
 The leaf and formatter stages lie in the band above the list row, under the ``tbl_`` pins. The walker contexts and the intake lie in the west of that band, the inbound slave and the scoreboard in its east beside the ``lst_`` pins, and the ring node in the south-west beside the ``ring_`` pins. The pin edges are listed in Oxbow-PLB Interface, section 2.
 
@@ -254,7 +254,18 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 11.1 Straps
 -----------
 
-The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um. A strap of width w blocks (w + 0.072) / 0.064 tracks, rounded up, counting the 0.072 um spacing of wide metal. A pair of straps at the widest width in the kit's width table (0.544 um) therefore blocks 20 tracks, or 1.28 um. At a pair pitch P the share is 1.28 / P, which gives 25% at P = 5.12 um, and a pitch of 4.27 um or more keeps within 30%. The widths and pitches that the grid uses are recorded in runs/.
+The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um and wide metal keeps 0.072 um of spacing. A strap pair of width w and inner spacing s therefore blocks every track whose centre lies within 2w + s + 2 x 0.072 + 0.032 um, the last term being the width of a track wire.
+
+The share of each layer follows from that span and the pair pitch, as the following table shows.
+
+===== ============ ============= ============ ============= ===============
+Layer Strap (um)   Spacing (um)  Pitch (um)   Blocked (um)  Share
+===== ============ ============= ============ ============= ===============
+M6    0.288        0.096         3.456        0.848         24.5%
+M7    0.544        0.128         5.632        1.392         24.7%
+===== ============ ============= ============ ============= ===============
+
+The M7 pitch could fall to 4.64 um before the share passed 30%.
 
 11.2 Bumps
 ----------
