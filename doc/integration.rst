@@ -18,7 +18,7 @@ The views in the following table are delivered with the block, and ``make views`
 View                  Corners or modes    Content
 ===================== =================== ============================================================================
 GDS                   None                Merged layout, standard cells and macros included, M1 to M7
-LEF                   None                Abstract with pins, M1 to M7 obstructions and the supply pins on M7
+LEF                   None                Abstract with signal pins, M1 to M7 obstructions and the M7 supply pins
 Liberty               SS, TT, FF          Timing models of the routed block, one corner to each file
 Netlist               None                Routed Verilog netlist with scan chains stitched
 SPEF                  One RC set          Extracted parasitics of the routed block, for every corner
@@ -31,7 +31,7 @@ Every view assumes the seven-layer platform that the stack set-up script (flow/s
 3 Pins
 ======
 
-Each interface lies on one edge of the block, as the following table shows. The pins are spread over the span of the edge that the bus needs, on layers below M7.
+Each interface lies on one edge of the block, as the following table shows. Signal pins are on M4 on the east and west edges and on M5 on the north and south edges, three tracks (0.144 um) apart, so each bus takes the span of its width. The supply pins are the M7 strap segments under the bump footprints.
 
 ======= ===========================================================================================
 Edge    Ports
