@@ -36,7 +36,7 @@ source [file join $platform setRC.tcl]
 
 # Flops are limited to DFFHQN, whose scan twin SDFH is swapped in after the
 # floorplan. DFFHQx4 has no scan twin. The small cells follow the platform.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* ASYNC_DFF* DHL* DLL*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # ---------------------------------------------------------------- registers
