@@ -15,7 +15,7 @@ all: test
 # ------------------------------------------------------------------ fragments
 # Tool-specific rules live in tools/; the rest follow the source tree.
 include tools/tools.mk
-include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk))
+include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk checks/*.mk))
 
 clean-build:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,142 @@
+# ============================================================================
+# checks.mk
+# Project sign-off checks beside the sign-off command
+# ============================================================================
+
+CHECKS_DIR       := $(ROOT)/$(BUILD)/checks
+CHECKS_PYTHON    ?= python3
+CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECKS_STA       ?= openroad
+
+# ------------------------------------------------------------------ inputs
+CHECKS_PLATFORM  ?= $(ROOT)/$(BUILD)/platform/asap7_m7
+CHECKS_RESULTS   ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/base
+CHECKS_FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_1_floorplan.def
+CHECKS_PLACED_DEF    ?= $(CHECKS_RESULTS)/3_3_place_gp.def
+CHECKS_FINAL_DEF     ?= $(CHECKS_RESULTS)/6_final.def
+CHECKS_SPEF          ?= $(CHECKS_RESULTS)/6_final.spef
+CHECKS_GDS           ?= $(CHECKS_RESULTS)/6_final.gds
+CHECKS_FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_SYNTH_NETLIST ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
+CHECKS_CELL_REPORT   ?= $(ROOT)/$(BUILD)/synth/cells.rpt
+CHECKS_CHAINS        ?= $(ROOT)/$(BUILD)/flow/scan_chains.json
+CHECKS_FUNC_SDC      ?= $(ROOT)/constraints/oxbow_plb_func.sdc
+CHECKS_SHIFT_SDC     ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
+
+# The stripped copy no longer names the removed layers, so their numbers
+# come from the original kit's layer map.
+CHECKS_KIT_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CHECKS_KIT_MODELS    ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# The layout checks read the final DEF; own-checks-placed points them at the
+# placed one.
+CHECKS_LAYOUT_DEF    ?= $(CHECKS_FINAL_DEF)
+
+CHECKS_TECH_LEF  = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECKS_CELL_LEFS = $(wildcard $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CHECKS_MACRO_LEFS = $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef $(CHECKS_PLATFORM)/lef/fakeram7_128x64.lef
+CHECKS_LEFS      = $(CHECKS_TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+CHECKS_MACRO_LIBS = $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+CHECKS_LIBS      = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*)) \
+                   $(CHECKS_MACRO_LIBS)
+
+CHECKS_RUN = cd $(ROOT)/checks && $(CHECKS_PYTHON)
+
+.PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
+        check-pins-macros check-strap-share check-gds-layers check-placed-cells \
+        check-port-registers check-port-registers-layout check-scan-shift check-xprop
+
+# ------------------------------------------------------------------ groups
+# Every check runs even after one has failed, so one pass lists every miss.
+CHECKS_ALL    = check-clock-tree check-vt-mix check-outline check-pins-macros check-strap-share \
+                check-gds-layers check-placed-cells check-scan-shift check-xprop \
+                check-port-registers check-port-registers-layout
+CHECKS_PLACED = check-vt-mix check-outline check-pins-macros check-placed-cells \
+                check-port-registers check-port-registers-layout
+
+define checks_group
+	@mkdir -p $(CHECKS_DIR); failed=""; \
+	for target in $(1); do \
+	  $(MAKE) --no-print-directory $$target $(2) || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks FAIL:$$failed"; exit 1; fi; \
+	echo "own checks PASS: $(words $(1)) checks"
+endef
+
+own-checks:
+	$(call checks_group,$(CHECKS_ALL),)
+
+own-checks-placed:
+	$(call checks_group,$(CHECKS_PLACED),CHECKS_LAYOUT_DEF=$(CHECKS_PLACED_DEF))
+
+# ------------------------------------------------------------------ layout
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)/clock_tree
+	$(CHECKS_RUN) clock_tree.py --def $(CHECKS_FINAL_DEF) --spef $(CHECKS_SPEF) \
+	  --tech-lef $(CHECKS_TECH_LEF) --lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
+	  --ss-libs $(call CHECKS_LIBS,SS) --ff-libs $(call CHECKS_LIBS,FF) \
+	  --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
+	  --work $(CHECKS_DIR)/clock_tree --sta $(CHECKS_STA) --threads $(THREADS)
+
+check-vt-mix:
+	$(CHECKS_RUN) vt_mix.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+
+check-outline:
+	$(CHECKS_RUN) outline.py --def $(CHECKS_FLOORPLAN_DEF) --lef $(CHECKS_LEFS) \
+	  --cell-report $(CHECKS_CELL_REPORT)
+
+check-pins-macros:
+	$(CHECKS_RUN) pins_macros.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+
+check-strap-share:
+	$(CHECKS_RUN) strap_share.py --def $(CHECKS_FINAL_DEF) --tech-lef $(CHECKS_TECH_LEF)
+
+check-gds-layers:
+	cd $(ROOT)/checks && $(CHECKS_KLAYOUT_PYTHON) gds_layers.py --gds $(CHECKS_GDS) \
+	  --layer-map $(CHECKS_KIT_LAYER_MAP) --top oxbow_plb
+
+check-placed-cells:
+	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+
+# ------------------------------------------------------------------ netlist
+check-port-registers:
+	$(CHECKS_RUN) port_registers.py --netlist $(CHECKS_SYNTH_NETLIST) --lef $(CHECKS_LEFS)
+
+check-port-registers-layout:
+	$(CHECKS_RUN) port_registers.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+
+# ------------------------------------------------------------------ simulation inputs
+# The kit's cell Verilog is RVT only. The LVT and SLVT modules are written
+# from it into the build folder at run time.
+CHECKS_SIM_DIR   := $(CHECKS_DIR)/sim
+CHECKS_CELLS_V   := $(CHECKS_SIM_DIR)/cells.v
+CHECKS_CHAIN_TXT := $(CHECKS_SIM_DIR)/chains.txt
+CHECKS_SIM_MODELS = $(CHECKS_CELLS_V) $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_128x64.sv
+
+$(CHECKS_CELLS_V): $(ROOT)/checks/cell_models.py $(CHECKS_KIT_MODELS)
+	@mkdir -p $(@D)
+	$(CHECKS_RUN) cell_models.py --kit-models $(CHECKS_KIT_MODELS) --lef $(CHECKS_CELL_LEFS) --out $@
+
+$(CHECKS_CHAIN_TXT): $(CHECKS_CHAINS) $(ROOT)/checks/scan_chains.py
+	@mkdir -p $(@D)
+	$(CHECKS_RUN) scan_chains.py --chains $(CHECKS_CHAINS) --out $@
+
+# One file list per netlist; the simulator rules live with the tools.
+$(CHECKS_SIM_DIR)/%.f: $(CHECKS_CELLS_V) FORCE_CHECK_LISTS
+	@test -f "$(CHECKS_NETLIST_$*)" || { echo "checks: netlist '$(CHECKS_NETLIST_$*)' is missing"; exit 1; }
+	@mkdir -p $(@D)
+	printf '%s\n' $(CHECKS_SIM_MODELS) $(CHECKS_NETLIST_$*) $(ROOT)/tb/netlist/$(CHECKS_BENCH_$*).sv > $@
+
+# The simulator runs of these two targets are with the tools.
+check-scan-shift: $(CHECKS_SIM_DIR)/scan_final.f $(CHECKS_CHAIN_TXT)
+check-xprop: $(CHECKS_SIM_DIR)/xprop_synth.f $(CHECKS_SIM_DIR)/xprop_final.f
+
+CHECKS_NETLIST_scan_final  = $(CHECKS_FINAL_NETLIST)
+CHECKS_NETLIST_xprop_synth = $(CHECKS_SYNTH_NETLIST)
+CHECKS_NETLIST_xprop_final = $(CHECKS_FINAL_NETLIST)
+CHECKS_BENCH_scan_final    = scan_shift_tb
+CHECKS_BENCH_xprop_synth   = xprop_tb
+CHECKS_BENCH_xprop_final   = xprop_tb
+
+.PHONY: FORCE_CHECK_LISTS
+FORCE_CHECK_LISTS:

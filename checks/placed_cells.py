@@ -1,0 +1,60 @@
+#!/usr/bin/env python3
+# ============================================================================
+# placed_cells.py
+# Placed standard cells against the planned count
+# ============================================================================
+
+import argparse
+
+from layout_data import CheckError, finish, read_def, read_lef, run
+
+NAME = "placed_cells"
+PLANNED = 48000
+
+# The requirements give the size as about 48,000 placed instances. The
+# project reads "about" as within 15% either way.
+TOLERANCE = 0.15
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Placed standard cells against the plan")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lef", nargs="+", required=True)
+    args = parser.parse_args()
+
+    library = read_lef(args.lef)
+    design = read_def(args.def_file, sections=("COMPONENTS",))
+
+    cells = 0
+    physical = 0
+    macros = 0
+    unplaced = []
+    for component in design.components.values():
+        macro = library.macro(component.master)
+        if macro.is_block:
+            macros += 1
+        elif macro.is_physical:
+            physical += 1
+        elif component.status in ("PLACED", "FIXED"):
+            cells += 1
+        else:
+            unplaced.append(component.name)
+    if cells == 0:
+        raise CheckError(f"{args.def_file} has no placed standard cell")
+
+    ratio = cells / PLANNED
+    low, high = PLANNED * (1 - TOLERANCE), PLANNED * (1 + TOLERANCE)
+    figures = [
+        f"placed_cells {cells} (tap, fill and decap {physical}, macros {macros})",
+        f"ratio to the planned {PLANNED}: {ratio:.3f} (window {low:.0f} to {high:.0f})",
+    ]
+    failures = []
+    if unplaced:
+        failures.append(f"{len(unplaced)} standard cells are not placed, first {unplaced[0]}")
+    if not low <= cells <= high:
+        failures.append(f"{cells} placed cells lie outside {low:.0f} to {high:.0f}")
+    return finish(NAME, failures, figures)
+
+
+if __name__ == "__main__":
+    run(NAME, main)
