@@ -1808,6 +1808,27 @@ module oxbow_plb_tb;
     end
   endtask
 
+  function automatic bit id_busy(int id);
+    foreach (read_queue[index]) begin
+      if (read_queue[index].id == id) begin
+        return 1'b1;
+      end
+    end
+    return read_outstanding[id].size() > 0 || (lst_arvalid && lst_arid == 8'(id));
+  endfunction
+
+  task automatic wait_id(input int id, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (id_busy(id) && waited < limit) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (id_busy(id)) begin
+      fail($sformatf("reads of ID %0d still outstanding after %0d cycles", id, limit));
+    end
+  endtask
+
   task automatic drain(input int limit = 60000);
     int waited;
     bit busy;
@@ -1973,7 +1994,7 @@ module oxbow_plb_tb;
       fail($sformatf("HOLD_TIMEOUT reads %h in the first access after a core reset", response[31:0]));
     end
     wait_tag(tag);
-    wait_reads();
+    wait_id(8'h21);
   endtask
 
   // ==========================================================================
