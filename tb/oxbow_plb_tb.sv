@@ -660,6 +660,7 @@ module oxbow_plb_tb;
   read_t  read_current;
   read_t  read_outstanding [256][$];
   int     reads_outstanding = 0;
+  int     max_reads_outstanding = 0;
   longint reads_issued = 0;
   longint reads_completed = 0;
   int     read_ar_percent = 100;
@@ -1153,6 +1154,9 @@ module oxbow_plb_tb;
     end
     read_outstanding[read.id].push_back(read);
     reads_outstanding++;
+    if (reads_outstanding > max_reads_outstanding) begin
+      max_reads_outstanding = reads_outstanding;
+    end
   endfunction
 
   function automatic void on_list_r();
@@ -2019,14 +2023,18 @@ module oxbow_plb_tb;
     leaf_start = fabric_leaf_beats;
     read_start = read_beats;
     cycle_start = cycle;
+    max_reads_outstanding = 0;
     wait_core(20000);
     span = cycle - cycle_start;
     leaf_count = fabric_leaf_beats - leaf_start;
     read_count = read_beats - read_start;
     $display("FIGURE leaf_beats_per_kcycle %0d", leaf_count * 1000 / span);
     $display("FIGURE read_beats_per_kcycle %0d", read_count * 1000 / span);
-    $display("workload: %0d PRP commands, %0d leaf beats and %0d read beats in %0d cycles, %0d contexts at once",
-             engine_commands, leaf_count, read_count, span, max_contexts_in_flight);
+    $display("workload: %0d PRP commands, %0d leaf beats and %0d read beats in %0d cycles, %0d contexts and %0d drive bursts at once",
+             engine_commands, leaf_count, read_count, span, max_contexts_in_flight, max_reads_outstanding);
+    if (max_reads_outstanding < 2) begin
+      fail("the workload never had two drive bursts outstanding at once");
+    end
 
     engine_kind = TRAFFIC_SGL_UNMERGED;
     wait_core(1500);
