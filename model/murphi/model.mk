@@ -1,0 +1,59 @@
+# ============================================================================
+# model.mk
+# Protocol model checks of the list read path
+# ============================================================================
+
+MODEL_DIR     := model/murphi
+MODEL_BUILD   := $(BUILD)/murphi
+MODEL_NAMES   := list_protocol read_pipeline
+MODEL_RULES   := CANCEL_YOUNGER RECHECK_ENTRY RECHECK_OLDER_END
+MODEL_LIMIT_S := 300
+RUMUR         ?= rumur
+MODEL_CC      ?= gcc
+MODEL_CFLAGS  := -std=c11 -O2 -mcx16
+
+.PHONY: model model-tool
+
+model-tool:
+	@command -v $(RUMUR) >/dev/null || { echo "model: $(RUMUR) not found, install the Debian package rumur" >&2; exit 1; }
+	@command -v $(MODEL_CC) >/dev/null || { echo "model: $(MODEL_CC) not found" >&2; exit 1; }
+
+# ------------------------------------------------------------------ one verifier
+# $(1) source, $(2) verifier name
+define model_build
+	@mkdir -p $(MODEL_BUILD)
+	$(RUMUR) --deadlock-detection stuttering --threads $(THREADS) --output $(MODEL_BUILD)/$(2).c $(1)
+	$(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$(2) $(MODEL_BUILD)/$(2).c -lpthread
+endef
+
+# ------------------------------------------------------------------ runs
+# Every model must pass as written, and fail once each ordering rule is
+# switched off, so that the properties are seen to catch the faults.
+model: model-tool
+	@for name in $(MODEL_NAMES); do \
+	  $(MAKE) --no-print-directory model-one MODEL_NAME=$$name || exit 1; \
+	done
+	@echo "model: all models pass and every rule is needed"
+
+.PHONY: model-one
+model-one:
+	$(call model_build,$(MODEL_DIR)/$(MODEL_NAME).m,$(MODEL_NAME))
+	@timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/$(MODEL_NAME) > $(MODEL_BUILD)/$(MODEL_NAME).log 2>&1; \
+	  status=$$?; \
+	  grep -E "states, .* rules fired" $(MODEL_BUILD)/$(MODEL_NAME).log | sed "s/^\s*/$(MODEL_NAME): /"; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/$(MODEL_NAME).log; then \
+	    echo "model: $(MODEL_NAME) FAILED (exit $$status), see $(MODEL_BUILD)/$(MODEL_NAME).log" >&2; exit 1; \
+	  fi
+	@for rule in $(MODEL_RULES); do \
+	  variant=$(MODEL_NAME)_no_$$rule; \
+	  sed "s/^\(  $$rule *\): 1;/\1: 0;/" $(MODEL_DIR)/$(MODEL_NAME).m > $(MODEL_BUILD)/$$variant.m; \
+	  grep -q "^  $$rule *: 0;" $(MODEL_BUILD)/$$variant.m || { echo "model: switch $$rule not found" >&2; exit 1; }; \
+	  $(RUMUR) --deadlock-detection stuttering --threads $(THREADS) --output $(MODEL_BUILD)/$$variant.c $(MODEL_BUILD)/$$variant.m >/dev/null || exit 1; \
+	  $(MODEL_CC) $(MODEL_CFLAGS) -o $(MODEL_BUILD)/$$variant $(MODEL_BUILD)/$$variant.c -lpthread || exit 1; \
+	  timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/$$variant > $(MODEL_BUILD)/$$variant.log 2>&1; \
+	  if grep -q "error(s) found" $(MODEL_BUILD)/$$variant.log; then \
+	    echo "$$variant: fails as expected:$$(grep -A2 'error trace for' $(MODEL_BUILD)/$$variant.log | tail -1)"; \
+	  else \
+	    echo "model: $$variant passed, so the rule $$rule is not shown to be needed" >&2; exit 1; \
+	  fi; \
+	done
