@@ -1228,6 +1228,11 @@ module oxbow_plb_tb;
                    && cycle - read.ar_cycle < read.hold_timeout) begin
         fail($sformatf("read of FREE slot %0d ended after %0d cycles, before the hold time-out of %0d",
                        read.slot, cycle - read.ar_cycle, read.hold_timeout));
+      end else if (read.generation == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
+                   && read.burst == AXI_INCR && slot_generation[read.slot] == 0 && read.beat == 0
+                   && cycle - read.ar_cycle > read.hold_timeout + 300) begin
+        fail($sformatf("read of FREE slot %0d ended %0d cycles after its AR, long after the hold time-out of %0d",
+                       read.slot, cycle - read.ar_cycle, read.hold_timeout));
       end
       if (read.generation == 0 && read.beat == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
           && read.burst == AXI_INCR && slot_generation[read.slot] == 0) begin
@@ -2723,7 +2728,7 @@ module oxbow_plb_tb;
     // in each cycle of an access, after odd and even access counts
     held_value = 32'd4096;
     for (int parity = 0; parity < 2; parity++) begin
-      for (int offset = 0; offset < 10; offset++) begin
+      for (int offset = 0; offset < 14; offset++) begin
         for (int access = 0; access <= parity; access++) begin
           ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID");
         end
