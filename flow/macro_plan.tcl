@@ -3,10 +3,8 @@
 # Macro positions derived from the core outline
 # ============================================================================
 
-# Sets ::macro_plan, a dict from instance name to {x y orient} in microns,
-# plus ::list_row and ::walk_cache_stack as {x0 y0 x1 y1}. Everything lies on
-# 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks,
-# which keeps the macros' M4 pins on track).
+# Positions lie on 0.432 um in x (sites and M5 tracks) and on 2.16 um in y
+# (rows and M4 tracks), which keeps the macros' M4 pins on track.
 
 set plan_block [ord::get_db_block]
 set plan_db [ord::get_db]

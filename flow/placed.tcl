@@ -119,3 +119,6 @@ puts $summary [format "\{\"placed_cells\": %d, \"cell_area_um2\": %.1f, \"wns_sl
 close $summary
 
 write_stage_def 3_3_place_gp
+
+# The equivalence check reads the placed netlist, without the tap cells.
+write_verilog -remove_cells $::env(REMOVE_CELLS_FOR_LEC) $::env(RESULTS_DIR)/3_3_place_gp.v
