@@ -1,0 +1,619 @@
+// ============================================================================
+// plb_inbound.sv
+// Inbound AXI4 read slave of the list memory
+// ============================================================================
+
+module plb_inbound
+  import plb_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+  input  logic            scan_en,
+
+  input  logic            lst_arvalid,
+  output logic            lst_arready,
+  input  logic [14:0]     lst_araddr,
+  input  logic [7:0]      lst_arid,
+  input  logic [7:0]      lst_arlen,
+  input  logic [2:0]      lst_arsize,
+  input  logic [1:0]      lst_arburst,
+  output logic            lst_rvalid,
+  input  logic            lst_rready,
+  output logic [511:0]    lst_rdata,
+  output logic [7:0]      lst_rid,
+  output logic [1:0]      lst_rresp,
+  output logic            lst_rlast,
+
+  output logic            chk_valid,
+  output logic [3:0]      chk_slot,
+  output logic [4:0]      chk_line,
+  output logic [7:0]      chk_use,
+  input  logic [1:0]      chk_result,
+  input  logic [16*8-1:0] slot_use,
+  input  logic [16*2-1:0] slot_state,
+  input  logic [15:0]     slot_changed,
+
+  output logic            rd_valid,
+  output logic            rd_group,
+  output logic [7:0]      rd_addr,
+  input  logic [511:0]    rd_data,
+  input  logic [1:0]      wq_need,
+
+  input  logic [15:0]     hold_timeout,
+  output logic            count_read_beat,
+  output logic            count_read_error,
+  output logic            count_hold_timeout
+);
+
+  localparam int QUEUE_DEPTH = 8;
+  localparam int HOLDS       = 16;
+  localparam int FIFO_DEPTH  = 5;
+
+  // A burst in flight: the line of its next beat (bit 8 up means past the
+  // slot) and the beats left after that one.
+  typedef struct packed {
+    logic [7:0] id;
+    logic [3:0] slot;
+    logic [8:0] line;
+    logic [7:0] left;
+    logic [7:0] use_count;
+    logic       bad;
+  } burst_t;
+
+  typedef struct packed {
+    logic [7:0] id;
+    logic [1:0] resp;
+    logic       last;
+  } beat_t;
+
+  // ------------------------------------------------------------------ AR register
+  logic   ar_valid_q;
+  burst_t ar_q;
+  logic   ar_ready_q;
+  logic   ar_take;
+  logic [7:0] ar_use;
+
+  assign lst_arready = ar_ready_q;
+  assign ar_take     = lst_arvalid && ar_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_valid_q <= 1'b0;
+    end else begin
+      ar_valid_q <= ar_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (ar_take) begin
+      ar_q.id        <= lst_arid;
+      ar_q.slot      <= lst_araddr[14:11];
+      ar_q.line      <= {4'd0, lst_araddr[10:6]};
+      ar_q.left      <= lst_arlen;
+      ar_q.use_count <= '0;
+      ar_q.bad       <= (lst_arburst != BURST_INCR) || (lst_arsize != SIZE_64B);
+    end
+  end
+
+  // The use count is recorded in the cycle after the handshake, from the
+  // scoreboard state that the first check also sees.
+  assign ar_use = slot_use[8*ar_q.slot +: 8];
+
+  // ------------------------------------------------------------------ AR queue
+  burst_t queue [QUEUE_DEPTH];
+  logic [3:0] queue_count;
+  logic       queue_pop;
+  logic       head_valid;
+  burst_t     head;
+  logic       head_busy;
+  logic       head_wait;
+  logic       head_resumed;
+  logic [8:0] head_line;
+  logic [7:0] head_left;
+
+  always_comb begin
+    head_valid = (queue_count != 0) || ar_valid_q;
+    if (queue_count != 0) begin
+      head = queue[0];
+    end else begin
+      head = ar_q;
+      head.use_count = ar_use;
+    end
+    if (head_resumed) begin
+      head.line = head_line;
+      head.left = head_left;
+    end
+  end
+
+  // ------------------------------------------------------------------ hold table
+  logic [HOLDS-1:0] entry_valid;
+  logic [HOLDS-1:0] entry_streaming;
+  logic [HOLDS-1:0] entry_recheck;
+  logic [HOLDS-1:0] entry_timedout;
+  logic [3:0]       entry_older [HOLDS];
+  logic [15:0]      entry_timer [HOLDS];
+  burst_t           entry       [HOLDS];
+
+  logic [HOLDS-1:0] entry_ready;
+  logic [HOLDS-1:0] entry_same_head;
+  logic [HOLDS-1:0] entry_free_slot;
+  logic             table_full;
+  logic [3:0]       free_index;
+  logic             head_blocked;
+  logic [4:0]       head_older;
+  logic [4:0]       head_older_left;
+
+  always_comb begin
+    free_index = '0;
+    for (int e = HOLDS - 1; e >= 0; e--) begin
+      if (!entry_valid[e]) begin
+        free_index = 4'(e);
+      end
+    end
+  end
+
+  always_comb begin
+    head_older = '0;
+    for (int e = 0; e < HOLDS; e++) begin
+      head_older = head_older + 5'(entry_same_head[e]);
+    end
+  end
+
+  for (genvar e = 0; e < HOLDS; e++) begin : g_entry_view
+    assign entry_ready[e]     = entry_valid[e] && !entry_streaming[e] && entry_recheck[e] && (entry_older[e] == 0);
+    assign entry_same_head[e] = entry_valid[e] && (entry[e].id == head.id);
+    assign entry_free_slot[e] = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
+  end
+
+  // An older burst of the head's ID that ends in this cycle no longer counts.
+  assign head_older_left = head_older - 5'(end_now && p1_from_entry && (p1.id == head.id));
+  assign table_full      = &entry_valid;
+  assign head_blocked = |entry_same_head;
+
+  // ------------------------------------------------------------------ entry candidate
+  // The next hold entry to resume is picked one cycle ahead, so that the
+  // table's priority encoder stays off the path into the check.
+  logic       cand_valid;
+  logic [3:0] cand_index;
+  burst_t     cand;
+  logic       cand_timedout;
+
+  // ------------------------------------------------------------------ pipeline registers
+  logic       cur_valid;
+  logic       cur_from_entry;
+  logic [3:0] cur_index;
+  logic       cur_timedout;
+  burst_t     cur;
+
+  logic       p1_valid;
+  logic       p1_from_entry;
+  logic [3:0] p1_index;
+  logic       p1_forced;
+  burst_t     p1;
+
+  logic       p2_valid;
+  beat_t      p2;
+  logic       p3_valid;
+  beat_t      p3;
+
+  logic       out_valid;
+  logic [2:0] fifo_count;
+
+  // ------------------------------------------------------------------ sequencer
+  logic       hold_now;
+  logic       pass_now;
+  logic       end_now;
+  logic       cancel;
+  logic       credit;
+  logic       sel_valid;
+  logic       sel_from_entry;
+  logic       sel_from_head;
+  logic       sel_from_cand;
+  logic [3:0] sel_index;
+  logic       sel_timedout;
+  burst_t     sel;
+  logic       sel_forced;
+  logic [2:0] in_flight;
+
+  assign hold_now = p1_valid && !p1_forced && (chk_result == CHECK_HOLD);
+  assign pass_now = p1_valid && !hold_now;
+  assign end_now  = pass_now && (p1.left == 0);
+  assign cancel   = hold_now && cur_valid && (cur_from_entry == p1_from_entry) && (!cur_from_entry || (cur_index == p1_index));
+
+  assign in_flight = 3'(p1_valid) + 3'(p2_valid) + 3'(p3_valid);
+  assign credit    = (4'(in_flight) + 4'(fifo_count) + 4'(out_valid)) <= 4'(FIFO_DEPTH);
+
+  always_comb begin
+    sel_valid      = 1'b0;
+    sel_from_entry = 1'b0;
+    sel_from_head  = 1'b0;
+    sel_from_cand  = 1'b0;
+    sel_index      = cur_index;
+    sel_timedout   = cur_timedout;
+    sel            = cur;
+    if (cur_valid) begin
+      sel_valid      = credit && !cancel;
+      sel_from_entry = cur_from_entry;
+      sel_from_head  = !cur_from_entry;
+    end else if (cand_valid) begin
+      sel_valid      = credit;
+      sel_from_entry = 1'b1;
+      sel_from_cand  = 1'b1;
+      sel_index      = cand_index;
+      sel_timedout   = cand_timedout;
+      sel            = cand;
+    end else if (head_valid && !head_busy && !head_wait && !head_blocked) begin
+      sel_valid      = credit;
+      sel_from_head  = 1'b1;
+      sel_timedout   = 1'b0;
+      sel            = head;
+    end
+  end
+
+  assign sel_forced = sel.bad || sel.line[8] || (sel.line[7:5] != 0) || sel_timedout;
+
+  // Check, group and bank address are registered together, so the macro
+  // read starts before the check result is known.
+  assign chk_valid = sel_valid && !sel_forced;
+  assign chk_slot  = sel.slot;
+  assign chk_line  = sel.line[4:0];
+  assign chk_use   = sel.use_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rd_valid <= 1'b0;
+    end else begin
+      rd_valid <= sel_valid && !sel_forced;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_valid) begin
+      rd_group <= sel.line[0];
+      rd_addr  <= {sel.slot, sel.line[4:1]};
+    end
+  end
+
+  // ------------------------------------------------------------------ current burst
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cur_valid <= 1'b0;
+    end else if (sel_valid) begin
+      cur_valid <= (sel.left != 0);
+    end else if (cancel) begin
+      cur_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_valid) begin
+      cur_from_entry <= sel_from_entry;
+      cur_index      <= sel_index;
+      cur_timedout   <= sel_timedout;
+      cur            <= sel;
+      cur.line       <= sel.line + 9'd1;
+      cur.left       <= sel.left - 8'd1;
+    end
+  end
+
+  // ------------------------------------------------------------------ issue stage
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p1_valid <= 1'b0;
+    end else begin
+      p1_valid <= sel_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sel_valid) begin
+      p1_from_entry <= sel_from_entry;
+      p1_index      <= sel_index;
+      p1_forced     <= sel_forced;
+      p1            <= sel;
+    end
+  end
+
+  // ------------------------------------------------------------------ macro read and lane mux stages
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+    end else begin
+      p2_valid <= pass_now;
+      p3_valid <= p2_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pass_now) begin
+      p2.id   <= p1.id;
+      p2.resp <= (p1_forced || (chk_result == CHECK_ERROR)) ? RESP_SLVERR : RESP_OKAY;
+      p2.last <= (p1.left == 0);
+    end
+    if (p2_valid) begin
+      p3 <= p2;
+    end
+  end
+
+  // ------------------------------------------------------------------ queue control
+  logic head_to_table;
+  logic alloc_from_hold;
+  logic alloc_from_head;
+
+  assign alloc_from_hold = hold_now && !p1_from_entry && !table_full;
+  assign head_to_table   = head_valid && (queue_count != 0) && !head_busy && !sel_from_head && head_blocked && !table_full;
+  assign alloc_from_head = head_to_table;
+  assign queue_pop       = (end_now && !p1_from_entry) || alloc_from_hold || head_to_table;
+
+  logic [3:0] queue_count_next;
+  logic       queue_push;
+
+  assign queue_push       = ar_valid_q;
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_count <= '0;
+      ar_ready_q  <= 1'b0;
+    end else begin
+      queue_count <= queue_count_next;
+      ar_ready_q  <= (queue_count_next + 4'(ar_take)) < 4'(QUEUE_DEPTH);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      if (queue_push && (4'(i) == queue_count - 4'(queue_pop))) begin
+        queue[i]           <= ar_q;
+        queue[i].use_count <= ar_use;
+      end else if (queue_pop && (i < QUEUE_DEPTH - 1)) begin
+        queue[i] <= queue[i+1];
+      end
+    end
+  end
+
+  logic entry_freed;
+
+  assign entry_freed = end_now && p1_from_entry;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_busy    <= 1'b0;
+      head_wait    <= 1'b0;
+      head_resumed <= 1'b0;
+    end else begin
+      if (queue_pop) begin
+        head_busy    <= 1'b0;
+        head_wait    <= 1'b0;
+        head_resumed <= 1'b0;
+      end else if (hold_now && !p1_from_entry) begin
+        head_busy    <= 1'b0;
+        head_wait    <= !slot_changed[p1.slot];
+        head_resumed <= 1'b1;
+      end else begin
+        if (sel_from_head && sel_valid) begin
+          head_busy <= 1'b1;
+        end
+        if (head_wait && (slot_changed[head.slot] || entry_freed)) begin
+          head_wait <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold_now && !p1_from_entry) begin
+      head_line <= p1.line;
+      head_left <= p1.left;
+    end
+  end
+
+  // ------------------------------------------------------------------ hold table update
+  logic [HOLDS-1:0] entry_expire;
+  logic [HOLDS-1:0] expire_first;
+
+  for (genvar e = 0; e < HOLDS; e++) begin : g_expire
+    assign entry_expire[e] = entry_valid[e] && !entry_streaming[e] && !entry_timedout[e] && entry_free_slot[e] && (entry_timer[e] >= hold_timeout);
+  end
+
+  // One time-out a cycle keeps the counter pulse exact; another entry that
+  // expires in the same cycle follows one cycle later.
+  assign expire_first = entry_expire & (~entry_expire + 1'b1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_hold_timeout <= 1'b0;
+    end else begin
+      count_hold_timeout <= |entry_expire;
+    end
+  end
+
+  for (genvar e = 0; e < HOLDS; e++) begin : g_entry
+    logic alloc_here;
+    logic resume_here;
+    logic rehold_here;
+    logic free_here;
+    logic older_ends;
+    logic waiting;
+
+    assign alloc_here  = (alloc_from_hold || alloc_from_head) && (free_index == e[3:0]);
+    assign resume_here = sel_valid && sel_from_cand && (cand_index == e[3:0]);
+    assign rehold_here = hold_now && p1_from_entry && (p1_index == e[3:0]);
+    assign free_here   = entry_freed && (p1_index == e[3:0]);
+    assign older_ends  = entry_freed && entry_valid[e] && (p1_index != e[3:0]) && (entry[e].id == p1.id) && (entry_older[e] != 0);
+    assign waiting     = entry_valid[e] && !entry_streaming[e];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_valid[e]     <= 1'b0;
+        entry_streaming[e] <= 1'b0;
+        entry_recheck[e]   <= 1'b0;
+        entry_timedout[e]  <= 1'b0;
+        entry_older[e]     <= '0;
+        entry_timer[e]     <= '0;
+      end else if (alloc_here) begin
+        entry_valid[e]     <= 1'b1;
+        entry_streaming[e] <= 1'b0;
+        entry_timedout[e]  <= 1'b0;
+        entry_timer[e]     <= '0;
+        if (alloc_from_hold) begin
+          entry_recheck[e] <= 1'b1;
+          entry_older[e]   <= '0;
+        end else begin
+          entry_recheck[e] <= (head_older_left == 0);
+          entry_older[e]   <= head_older_left[3:0];
+        end
+      end else if (free_here) begin
+        entry_valid[e]     <= 1'b0;
+        entry_streaming[e] <= 1'b0;
+        entry_recheck[e]   <= 1'b0;
+      end else if (resume_here) begin
+        entry_streaming[e] <= 1'b1;
+        entry_recheck[e]   <= 1'b0;
+      end else if (rehold_here) begin
+        entry_streaming[e] <= 1'b0;
+        entry_recheck[e]   <= slot_changed[entry[e].slot] || entry_timedout[e];
+      end else begin
+        if (older_ends) begin
+          entry_older[e] <= entry_older[e] - 4'd1;
+        end
+        if (waiting && (slot_changed[entry[e].slot] || (older_ends && (entry_older[e] == 1)) || expire_first[e])) begin
+          entry_recheck[e] <= 1'b1;
+        end
+        if (expire_first[e]) begin
+          entry_timedout[e] <= 1'b1;
+        end
+        if (waiting && entry_free_slot[e] && !entry_timedout[e] && (entry_timer[e] != 16'hFFFF)) begin
+          entry_timer[e] <= entry_timer[e] + 16'd1;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        entry[e] <= alloc_from_hold ? p1 : head;
+      end else if (rehold_here) begin
+        entry[e].line <= p1.line;
+        entry[e].left <= p1.left;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ candidate pick
+  logic [HOLDS-1:0] pick_mask;
+  logic [HOLDS-1:0] pick_first;
+  logic [3:0]       pick_index;
+
+  always_comb begin
+    pick_mask = entry_ready;
+    if (sel_valid && sel_from_cand) begin
+      pick_mask[cand_index] = 1'b0;
+    end
+  end
+
+  assign pick_first = pick_mask & (~pick_mask + 1'b1);
+
+  always_comb begin
+    pick_index = '0;
+    for (int e = 0; e < HOLDS; e++) begin
+      if (pick_first[e]) begin
+        pick_index = 4'(e);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cand_valid <= 1'b0;
+    end else begin
+      cand_valid <= |pick_mask;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_index    <= pick_index;
+    cand          <= entry[pick_index];
+    cand_timedout <= entry_timedout[pick_index];
+  end
+
+  // ------------------------------------------------------------------ output FIFO
+  beat_t        fifo_beat [FIFO_DEPTH];
+  logic [511:0] fifo_data [FIFO_DEPTH];
+  logic [2:0]   fifo_read;
+  logic [2:0]   fifo_write;
+  logic         out_load;
+  logic         fifo_pop;
+  logic         fifo_push;
+  logic [511:0] p3_data;
+
+  assign out_load  = !out_valid || lst_rready;
+  assign fifo_pop  = out_load && (fifo_count != 0);
+  assign fifo_push = p3_valid && !(out_load && (fifo_count == 0));
+  assign p3_data   = (p3.resp == RESP_OKAY) ? rd_data : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fifo_count <= '0;
+      fifo_read  <= '0;
+      fifo_write <= '0;
+    end else begin
+      fifo_count <= fifo_count + 3'(fifo_push) - 3'(fifo_pop);
+      if (fifo_push) begin
+        fifo_write <= (fifo_write == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_write + 3'd1;
+      end
+      if (fifo_pop) begin
+        fifo_read <= (fifo_read == 3'(FIFO_DEPTH - 1)) ? 3'd0 : fifo_read + 3'd1;
+      end
+    end
+  end
+
+  for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
+    always_ff @(posedge clk) begin
+      if (fifo_push && (fifo_write == 3'(i))) begin
+        fifo_beat[i] <= p3;
+        fifo_data[i] <= p3_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ output register
+  // lst_rready holds this register in the same cycle, as AXI4 requires.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end else if (out_load) begin
+      out_valid <= (fifo_count != 0) || p3_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_load) begin
+      if (fifo_count != 0) begin
+        lst_rid   <= fifo_beat[fifo_read].id;
+        lst_rresp <= fifo_beat[fifo_read].resp;
+        lst_rlast <= fifo_beat[fifo_read].last;
+        lst_rdata <= fifo_data[fifo_read];
+      end else if (p3_valid) begin
+        lst_rid   <= p3.id;
+        lst_rresp <= p3.resp;
+        lst_rlast <= p3.last;
+        lst_rdata <= p3_data;
+      end
+    end
+  end
+
+  assign lst_rvalid = out_valid;
+
+  // ------------------------------------------------------------------ counters
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_read_beat  <= 1'b0;
+      count_read_error <= 1'b0;
+    end else begin
+      count_read_beat  <= out_valid && lst_rready;
+      count_read_error <= out_valid && lst_rready && (lst_rresp == RESP_SLVERR);
+    end
+  end
+
+endmodule

@@ -1,0 +1,222 @@
+// ============================================================================
+// plb_list_mem.sv
+// List macros, per-group line queues and read lane mux
+// ============================================================================
+
+module plb_list_mem
+  import plb_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+
+  input  logic         line_valid,
+  output logic         line_ready,
+  input  logic [3:0]   line_slot,
+  input  logic [4:0]   line_index,
+  input  logic [511:0] line_data,
+
+  input  logic         rd_valid,
+  input  logic         rd_group,
+  input  logic [7:0]   rd_addr,
+  output logic [511:0] rd_data,
+
+  output logic [1:0]   wr_done_valid,
+  output logic [3:0]   wr_done_slot0,
+  output logic [3:0]   wr_done_slot1,
+  output logic [4:0]   wr_done_line0,
+  output logic [4:0]   wr_done_line1,
+  output logic [1:0]   wq_need
+);
+
+  // Two entries per group are enough because a streaming burst alternates
+  // groups, so a queue head waits at most one cycle behind a read while at
+  // most one further line of that group arrives.
+  localparam int QUEUE_DEPTH = 2;
+
+  // ------------------------------------------------------------------ line queues
+  logic [1:0]       queue_valid  [2];
+  logic [3:0]       queue_slot   [2][QUEUE_DEPTH];
+  logic [4:0]       queue_line   [2][QUEUE_DEPTH];
+  logic [511:0]     queue_data   [2][QUEUE_DEPTH];
+  logic [1:0]       queue_full;
+  logic [1:0]       push;
+  logic [1:0]       pop;
+  logic [1:0]       read_here;
+
+  assign line_ready = !queue_full[0] && !queue_full[1];
+
+  for (genvar g = 0; g < 2; g++) begin : g_queue
+    assign queue_full[g] = queue_valid[g][QUEUE_DEPTH-1];
+    assign push[g]       = line_valid && line_ready && (line_index[0] == g[0]);
+    assign read_here[g]  = rd_valid && (rd_group == g[0]);
+    assign pop[g]        = queue_valid[g][0] && !read_here[g];
+
+    // Entry 0 is the write register of the group and drives the macro pins.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        queue_valid[g] <= '0;
+      end else begin
+        case ({push[g], pop[g]})
+          2'b10: queue_valid[g] <= {queue_valid[g][0], 1'b1};
+          2'b01: queue_valid[g] <= {1'b0, queue_valid[g][1]};
+          default: queue_valid[g] <= queue_valid[g];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pop[g]) begin
+        if (queue_valid[g][1]) begin
+          queue_slot[g][0] <= queue_slot[g][1];
+          queue_line[g][0] <= queue_line[g][1];
+          queue_data[g][0] <= queue_data[g][1];
+        end else begin
+          queue_slot[g][0] <= line_slot;
+          queue_line[g][0] <= line_index;
+          queue_data[g][0] <= line_data;
+        end
+      end else if (push[g] && !queue_valid[g][0]) begin
+        queue_slot[g][0] <= line_slot;
+        queue_line[g][0] <= line_index;
+        queue_data[g][0] <= line_data;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (push[g] && (queue_valid[g][0] && !pop[g] || queue_valid[g][1] && pop[g])) begin
+        queue_slot[g][1] <= line_slot;
+        queue_line[g][1] <= line_index;
+        queue_data[g][1] <= line_data;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ write done
+  assign wr_done_valid = pop;
+  assign wr_done_slot0 = queue_slot[0][0];
+  assign wr_done_slot1 = queue_slot[1][0];
+  assign wr_done_line0 = queue_line[0][0];
+  assign wr_done_line1 = queue_line[1][0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wq_need <= '0;
+    end else begin
+      for (int g = 0; g < 2; g++) begin
+        wq_need[g] <= push[g] || queue_valid[g][1] || (queue_valid[g][0] && !pop[g]);
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ macros
+  logic [1:0]   macro_ce;
+  logic [1:0]   macro_we;
+  logic [7:0]   macro_addr  [2];
+  logic [127:0] macro_rdata [2][4];
+
+  for (genvar g = 0; g < 2; g++) begin : g_pins
+    assign macro_ce[g]   = read_here[g] || queue_valid[g][0];
+    assign macro_we[g]   = !read_here[g] && queue_valid[g][0];
+    assign macro_addr[g] = read_here[g] ? rd_addr : {queue_slot[g][0], queue_line[g][0][4:1]};
+  end
+
+  plb_sram_256x128 u_sram_g0_l0 (
+    .clk   (clk),
+    .ce    (macro_ce[0]),
+    .we    (macro_we[0]),
+    .addr  (macro_addr[0]),
+    .wdata (queue_data[0][0][127:0]),
+    .rdata (macro_rdata[0][0])
+  );
+
+  plb_sram_256x128 u_sram_g0_l1 (
+    .clk   (clk),
+    .ce    (macro_ce[0]),
+    .we    (macro_we[0]),
+    .addr  (macro_addr[0]),
+    .wdata (queue_data[0][0][255:128]),
+    .rdata (macro_rdata[0][1])
+  );
+
+  plb_sram_256x128 u_sram_g0_l2 (
+    .clk   (clk),
+    .ce    (macro_ce[0]),
+    .we    (macro_we[0]),
+    .addr  (macro_addr[0]),
+    .wdata (queue_data[0][0][383:256]),
+    .rdata (macro_rdata[0][2])
+  );
+
+  plb_sram_256x128 u_sram_g0_l3 (
+    .clk   (clk),
+    .ce    (macro_ce[0]),
+    .we    (macro_we[0]),
+    .addr  (macro_addr[0]),
+    .wdata (queue_data[0][0][511:384]),
+    .rdata (macro_rdata[0][3])
+  );
+
+  plb_sram_256x128 u_sram_g1_l0 (
+    .clk   (clk),
+    .ce    (macro_ce[1]),
+    .we    (macro_we[1]),
+    .addr  (macro_addr[1]),
+    .wdata (queue_data[1][0][127:0]),
+    .rdata (macro_rdata[1][0])
+  );
+
+  plb_sram_256x128 u_sram_g1_l1 (
+    .clk   (clk),
+    .ce    (macro_ce[1]),
+    .we    (macro_we[1]),
+    .addr  (macro_addr[1]),
+    .wdata (queue_data[1][0][255:128]),
+    .rdata (macro_rdata[1][1])
+  );
+
+  plb_sram_256x128 u_sram_g1_l2 (
+    .clk   (clk),
+    .ce    (macro_ce[1]),
+    .we    (macro_we[1]),
+    .addr  (macro_addr[1]),
+    .wdata (queue_data[1][0][383:256]),
+    .rdata (macro_rdata[1][2])
+  );
+
+  plb_sram_256x128 u_sram_g1_l3 (
+    .clk   (clk),
+    .ce    (macro_ce[1]),
+    .we    (macro_we[1]),
+    .addr  (macro_addr[1]),
+    .wdata (queue_data[1][0][511:384]),
+    .rdata (macro_rdata[1][3])
+  );
+
+  // ------------------------------------------------------------------ lane mux
+  logic read_valid_q;
+  logic read_group_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= rd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rd_valid) begin
+      read_group_q <= rd_group;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid_q) begin
+      for (int k = 0; k < 4; k++) begin
+        rd_data[128*k +: 128] <= read_group_q ? macro_rdata[1][k] : macro_rdata[0][k];
+      end
+    end
+  end
+
+endmodule

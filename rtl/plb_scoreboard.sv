@@ -1,0 +1,152 @@
+// ============================================================================
+// plb_scoreboard.sv
+// Slot states, fill pointers and the read check
+// ============================================================================
+
+module plb_scoreboard
+  import plb_pkg::*;
+(
+  input  logic            clk,
+  input  logic            rst,
+
+  input  logic            slot_open_valid,
+  input  logic [3:0]      slot_open_slot,
+  output logic [15:0]     slot_filling,
+
+  input  logic            walk_end_valid,
+  input  logic [3:0]      walk_end_slot,
+  input  logic [11:0]     walk_end_bytes,
+
+  input  logic [1:0]      wr_done_valid,
+  input  logic [3:0]      wr_done_slot0,
+  input  logic [3:0]      wr_done_slot1,
+  input  logic [4:0]      wr_done_line0,
+  input  logic [4:0]      wr_done_line1,
+  output logic [15:0]     slot_done,
+
+  input  logic            chk_valid,
+  input  logic [3:0]      chk_slot,
+  input  logic [4:0]      chk_line,
+  input  logic [7:0]      chk_use,
+  output logic [1:0]      chk_result,
+
+  output logic [16*8-1:0] slot_use,
+  output logic [16*2-1:0] slot_state,
+  output logic [15:0]     slot_changed
+);
+
+  // ------------------------------------------------------------------ slot registers
+  logic [1:0]  state       [SLOTS];
+  logic [11:0] fill        [SLOTS];
+  logic [4:0]  even_lines  [SLOTS];
+  logic [4:0]  odd_lines   [SLOTS];
+  logic        final_known [SLOTS];
+  logic [11:0] final_bytes [SLOTS];
+  logic [7:0]  use_count   [SLOTS];
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    logic        open;
+    logic        end_here;
+    logic [4:0]  even_next;
+    logic [4:0]  odd_next;
+    logic [5:0]  prefix_lines;
+    logic [11:0] line_bytes;
+    logic        known_next;
+    logic [11:0] final_next;
+    logic [11:0] fill_next;
+    logic [1:0]  state_next;
+    logic        turn_done;
+
+    assign open      = slot_open_valid && (slot_open_slot == s[3:0]);
+    assign end_here  = walk_end_valid && (walk_end_slot == s[3:0]);
+    assign even_next = even_lines[s] + 5'(wr_done_valid[0] && (wr_done_slot0 == s[3:0]));
+    assign odd_next  = odd_lines[s] + 5'(wr_done_valid[1] && (wr_done_slot1 == s[3:0]));
+
+    // Group queues are in order, so the gap-free prefix follows from the
+    // written-line counts of the even and odd lines.
+    assign prefix_lines = ({even_next, 1'b0} <= {odd_next, 1'b1}) ? {even_next, 1'b0} : {odd_next, 1'b1};
+    assign line_bytes   = {prefix_lines, 6'd0};
+    assign known_next   = final_known[s] || end_here;
+    assign final_next   = end_here ? walk_end_bytes : final_bytes[s];
+    assign turn_done    = (state[s] == SLOT_FILLING) && known_next && (line_bytes >= final_next);
+
+    // Until the walk end arrives the fill counts whole lines, whose tails are
+    // written as zeros, and it is then cut to the final bytes.
+    always_comb begin
+      fill_next  = fill[s];
+      state_next = state[s];
+      if (open) begin
+        fill_next  = '0;
+        state_next = SLOT_FILLING;
+      end else if (state[s] == SLOT_FILLING) begin
+        fill_next = (known_next && (final_next < line_bytes)) ? final_next : line_bytes;
+        if (turn_done) begin
+          state_next = SLOT_DONE;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[s]        <= SLOT_FREE;
+        fill[s]         <= '0;
+        even_lines[s]   <= '0;
+        odd_lines[s]    <= '0;
+        final_known[s]  <= 1'b0;
+        final_bytes[s]  <= '0;
+        use_count[s]    <= '0;
+        slot_changed[s] <= 1'b0;
+        slot_done[s]    <= 1'b0;
+      end else begin
+        state[s]        <= state_next;
+        fill[s]         <= fill_next;
+        even_lines[s]   <= open ? 5'd0 : even_next;
+        odd_lines[s]    <= open ? 5'd0 : odd_next;
+        final_known[s]  <= open ? 1'b0 : known_next;
+        final_bytes[s]  <= open ? 12'd0 : final_next;
+        use_count[s]    <= use_count[s] + 8'(open);
+        slot_changed[s] <= open || (fill_next != fill[s]) || (state_next != state[s]);
+        slot_done[s]    <= !open && turn_done;
+      end
+    end
+
+    assign slot_filling[s]        = (state[s] == SLOT_FILLING);
+    assign slot_state[2*s +: 2]   = state[s];
+    assign slot_use[8*s +: 8]     = use_count[s];
+  end
+
+  // ------------------------------------------------------------------ read check
+  logic [11:0] check_fill;
+  logic [1:0]  check_state;
+  logic [7:0]  check_use;
+  logic [11:0] line_end;
+  logic [11:0] line_start;
+  logic [1:0]  check_next;
+
+  assign check_fill  = fill[chk_slot];
+  assign check_state = state[chk_slot];
+  assign check_use   = use_count[chk_slot];
+  assign line_end    = {6'({1'b0, chk_line} + 6'd1), 6'd0};
+  assign line_start  = {1'b0, chk_line, 6'd0};
+
+  always_comb begin
+    if (check_use != chk_use) begin
+      check_next = CHECK_ERROR;
+    end else if (check_state == SLOT_FREE) begin
+      check_next = CHECK_HOLD;
+    end else if (check_state == SLOT_FILLING) begin
+      check_next = (line_end <= check_fill) ? CHECK_PROCEED : CHECK_HOLD;
+    end else begin
+      check_next = (line_start < check_fill) ? CHECK_PROCEED : CHECK_ERROR;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      chk_result <= CHECK_PROCEED;
+    end else if (chk_valid) begin
+      chk_result <= check_next;
+    end
+  end
+
+endmodule
