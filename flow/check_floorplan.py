@@ -21,7 +21,7 @@ TOP_LAYER = 7
 MACRO_ORIENTS = {"N", "FN"}
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
-M4_PITCH = 0.048
+TRACK_PITCH = 0.048  # M4 and M5
 
 # Pin sides by port name; clk_core must also lie within 2 um of the middle of
 # the north edge.
@@ -192,7 +192,7 @@ def main():
         macro_boxes.append((name, box))
         on_grid = ((x - core[0]) % round(SITE_WIDTH * dbu) == 0
                    and (y - core[1]) % round(ROW_HEIGHT * dbu) == 0
-                   and y % round(M4_PITCH * dbu) == 0)
+                   and x % round(TRACK_PITCH * dbu) == 0 and y % round(TRACK_PITCH * dbu) == 0)
         inside = box[0] >= core[0] and box[1] >= core[1] and box[2] <= core[2] and box[3] <= core[3]
         checks.check(orient in MACRO_ORIENTS and inside and on_grid,
                      f"macro {name} {orient} at ({x / dbu}, {y / dbu}) is R0 or MY, inside the core, on the grid")
