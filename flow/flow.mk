@@ -22,7 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
   $(PNR_FLOW_ARGS) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
-.PHONY: floorplan place flow-ci flow-picture flow-inputs
+.PHONY: floorplan place flow-ci check-floorplan flow-picture flow-inputs
 
 # ------------------------------------------------------------------ inputs
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
@@ -55,9 +55,17 @@ floorplan: flow-inputs
 place: flow-inputs
 	$(FLOW_MAKE) 3_3_place_gp
 
+# ------------------------------------------------------------------ checks
+# Both stages that run check_setup are linted: the floorplan on the netlist as
+# synthesized, the placement with the scan chains stitched.
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/oxbow_plb/base
+
 flow-ci: place
+	python3 $(ROOT)/flow/check_constraints.py $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/3_3_place_gp.log
+
+check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.def
 	python3 $(ROOT)/flow/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) \
-	  --def $(FLOW_RESULTS)/3_3_place_gp.def --lef $(FLOW_LEFS)
+	  --def $< --lef $(FLOW_LEFS)
 
 # ------------------------------------------------------------------ picture
 # Cells are drawn only above a few pixels each, so the picture is drawn at

@@ -106,6 +106,10 @@ foreach inst [$block getInsts] {
 puts [format "placed: %d standard cells (no tap, fill or decap), %.1f um2" $placed $area]
 
 # ------------------------------------------------------------------ timing at the slow corner
+# The stitched chains bring paths that the floorplan's check never saw.
+puts "Placement check_setup"
+check_setup
+
 estimate_parasitics -placement
 set wns [sta::worst_slack -max -corner [sta::find_corner slow]]
 set tns [sta::total_negative_slack -max -corner [sta::find_corner slow]]
