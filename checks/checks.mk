@@ -7,6 +7,8 @@ CHECKS_DIR       := $(ROOT)/$(BUILD)/checks
 CHECKS_PYTHON    ?= python3
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 CHECKS_STA       ?= openroad
+CHECKS_CLOCK     ?= clk_core
+CHECKS_GDS_TOP   ?= oxbow_plb
 
 # ------------------------------------------------------------------ inputs
 CHECKS_PLATFORM  ?= $(ROOT)/$(BUILD)/platform/asap7_m7
@@ -76,7 +78,7 @@ check-clock-tree:
 	  --tech-lef $(CHECKS_TECH_LEF) --lef $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS) \
 	  --ss-libs $(call CHECKS_LIBS,SS) --ff-libs $(call CHECKS_LIBS,FF) \
 	  --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
-	  --work $(CHECKS_DIR)/clock_tree --sta $(CHECKS_STA) --threads $(THREADS)
+	  --clock $(CHECKS_CLOCK) --work $(CHECKS_DIR)/clock_tree --sta $(CHECKS_STA) --threads $(THREADS)
 
 check-vt-mix:
 	$(CHECKS_RUN) vt_mix.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
@@ -93,7 +95,7 @@ check-strap-share:
 
 check-gds-layers:
 	cd $(ROOT)/checks && $(CHECKS_KLAYOUT_PYTHON) gds_layers.py --gds $(CHECKS_GDS) \
-	  --layer-map $(CHECKS_KIT_LAYER_MAP) --top oxbow_plb
+	  --layer-map $(CHECKS_KIT_LAYER_MAP) --top $(CHECKS_GDS_TOP)
 
 check-placed-cells:
 	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
@@ -117,7 +119,7 @@ $(CHECKS_CELLS_V): $(ROOT)/checks/cell_models.py $(CHECKS_KIT_MODELS)
 	@mkdir -p $(@D)
 	$(CHECKS_RUN) cell_models.py --kit-models $(CHECKS_KIT_MODELS) --lef $(CHECKS_CELL_LEFS) --out $@
 
-$(CHECKS_CHAIN_TXT): $(CHECKS_CHAINS) $(ROOT)/checks/scan_chains.py
+$(CHECKS_CHAIN_TXT): FORCE_CHECK_LISTS
 	@mkdir -p $(@D)
 	$(CHECKS_RUN) scan_chains.py --chains $(CHECKS_CHAINS) --out $@
 

@@ -46,6 +46,7 @@ def session(args, corner, libs, mode, sdc, slew, macros, out):
         "CHECK_OUT": str(out),
         "CHECK_SLEW": "1" if slew else "0",
         "CHECK_MACROS": " ".join(macros),
+        "CHECK_MACRO_CLOCK_PIN": args.macro_clock_pin,
         "CHECK_TREE_CELLS": TREE_CELLS,
     })
     log = out.with_suffix(".log")
@@ -69,7 +70,7 @@ def session(args, corner, libs, mode, sdc, slew, macros, out):
         words = line.split()
         try:
             if words[0] == "sink":
-                sinks[words[1]] = (float(words[2]), float(words[3]))
+                sinks[words[1]] = tuple(None if w == "none" else float(w) for w in words[2:4])
             elif words[0] == "pin":
                 pins[words[1]] = max(float(words[2]), pins.get(words[1], 0.0))
         except (ValueError, IndexError):
@@ -88,6 +89,7 @@ def main():
     parser.add_argument("--func-sdc", required=True)
     parser.add_argument("--shift-sdc", required=True)
     parser.add_argument("--clock", default="clk_core")
+    parser.add_argument("--macro-clock-pin", default="clk")
     parser.add_argument("--work", required=True)
     parser.add_argument("--sta", default="openroad")
     parser.add_argument("--threads", type=int, default=4)
@@ -122,11 +124,13 @@ def main():
             if mode == "func":
                 if not sinks:
                     raise CheckError(f"no sink of {args.clock} found at {corner}")
-                unclocked = [name for name, (late, _) in sinks.items() if late > 1e20 or late < -1e20]
+                unclocked = [name for name, (late, early) in sinks.items() if late is None or early is None]
                 if unclocked:
                     failures.append(f"{corner}: {len(unclocked)} sinks have no arrival of {args.clock}, "
                                     f"first {unclocked[0]}")
                 timed = {name: value for name, value in sinks.items() if name not in unclocked}
+                if not timed:
+                    raise CheckError(f"no sink of {args.clock} has an arrival at {corner}")
                 latest = max(timed, key=lambda name: timed[name][0])
                 earliest = min(timed, key=lambda name: timed[name][0])
                 early_min = min(value[1] for value in timed.values())
@@ -136,6 +140,9 @@ def main():
                                f"{timed[earliest][0]:.1f} to {timed[latest][0]:.1f} ps late "
                                f"(earliest early {early_min:.1f} ps), skew {skew:.1f} ps")
                 figures.append(f"{corner}: latest sink {latest}")
+                if macro_sinks != len(macro_names):
+                    failures.append(f"{corner}: {macro_sinks} of {len(macro_names)} macro clock pins "
+                                    f"have an arrival of {args.clock}")
                 over = [name for name, value in timed.items() if value[0] > INSERTION_LIMIT_PS]
                 if over:
                     failures.append(f"{corner}: {len(over)} sinks above {INSERTION_LIMIT_PS:.0f} ps, "

@@ -31,23 +31,31 @@ set_propagated_clock [all_clocks]
 set out [open $out_file w]
 
 # ------------------------------------------------------------------ sinks
-# Register clock pins come from the timer; the macros' clock pins are found
-# by their Liberty clock attribute.
+# Register and macro clock pins come from the timer. Each macro's clock pin
+# is added by name as well, so a macro that the clock never reaches is
+# still listed, with no arrival.
 set sinks [all_registers -clock $clock_name -clock_pins]
 foreach macro $::env(CHECK_MACROS) {
-  foreach pin [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name == $macro" *]] {
-    set port [get_lib_pins -quiet -of_objects $pin]
-    if {$port ne "" && [get_property $port is_clock] && [get_property $pin direction] eq "input"} {
-      lappend sinks $pin
+  foreach inst [get_cells -quiet -filter "ref_name == $macro" *] {
+    set pin [get_pins -quiet [get_full_name $inst]/$::env(CHECK_MACRO_CLOCK_PIN)]
+    if {$pin eq ""} {
+      error "macro [get_full_name $inst] has no pin $::env(CHECK_MACRO_CLOCK_PIN)"
     }
+    lappend sinks $pin
   }
 }
 set sinks [lsort -unique $sinks]
 
+proc arrival {pin property} {
+  set value [get_property $pin $property]
+  if {![string is double -strict $value] || abs($value) > 1e20} {
+    return none
+  }
+  return $value
+}
+
 foreach pin $sinks {
-  set late [get_property $pin arrival_max_rise]
-  set early [get_property $pin arrival_min_rise]
-  puts $out "sink [get_full_name $pin] $late $early"
+  puts $out "sink [get_full_name $pin] [arrival $pin arrival_max_rise] [arrival $pin arrival_min_rise]"
 }
 
 # ------------------------------------------------------------------ tree pins

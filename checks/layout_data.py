@@ -527,6 +527,10 @@ def _module_netlist(tokens):
     def bits_of(cursor):
         """Bits of one expression; returns (list, next cursor)."""
         token = tokens[cursor]
+        if token == "{" and re.fullmatch(r"\d+", tokens[cursor + 1]) and tokens[cursor + 2] == "{":
+            count = int(tokens[cursor + 1])
+            part, cursor = bits_of(cursor + 2)
+            return part * count, cursor + 1
         if token == "{":
             bits = []
             cursor += 1
