@@ -1,0 +1,2 @@
+run,date,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
+synth_first,2026-12-25,767068a,synthesis,-71.3,-3258.0,,,,14276.7,84248,first synthesis of the full design at WALK_CONTEXTS 16; layout estimate meets 1142.8 ps by 32 ps; SLVT 2.7%; 1.76 times the planned 48000 placed instances
