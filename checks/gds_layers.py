@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # gds_layers.py
-# No GDS shape on the layers that the stack removes
+# No GDS shape on the removed metal layers
 # ============================================================================
 
 import argparse

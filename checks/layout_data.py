@@ -23,7 +23,7 @@ def open_text(path):
 
 
 def finish(name, failures, figures=()):
-    """Print the figures and the verdict; the exit status follows it."""
+    """Print the figures and the verdict, and return the exit status."""
     for line in figures:
         print(f"{name}: {line}")
     for line in failures:
@@ -34,7 +34,7 @@ def finish(name, failures, figures=()):
 
 
 def run(name, body):
-    """Run a check body; a check that cannot run fails."""
+    """Run a check body, which fails when it cannot run."""
     try:
         status = body()
     except CheckError as error:
@@ -251,7 +251,7 @@ def _statements(lines):
 
 
 def read_def(path, sections=SECTIONS):
-    """Read the sections asked for; the NETS section is the slowest."""
+    """Read the sections asked for, because the NETS section is slow."""
     design = Design()
     with open_text(path) as handle:
         section = None
@@ -444,7 +444,7 @@ def _net(design, words):
 
 # ------------------------------------------------------------------ connectivity
 class Netlist:
-    """Cells and nets of a flat netlist; ports are instances named by the port."""
+    """Cells and nets of a flat netlist, with ports as terminals of PIN."""
 
     def __init__(self):
         self.cells = {}
@@ -525,7 +525,7 @@ def _module_netlist(tokens):
         return None, cursor
 
     def bits_of(cursor):
-        """Bits of one expression; returns (list, next cursor)."""
+        """Bits of one expression and the cursor after it."""
         token = tokens[cursor]
         if token == "{" and re.fullmatch(r"\d+", tokens[cursor + 1]) and tokens[cursor + 2] == "{":
             count = int(tokens[cursor + 1])

@@ -11,8 +11,8 @@ from layout_data import CheckError, finish, read_def, read_lef, run
 NAME = "placed_cells"
 PLANNED = 48000
 
-# The requirements give the size as about 48,000 placed instances. The
-# project reads "about" as within 15% either way.
+# The planned size is about 48,000 placed instances, which is read as
+# within 15% either way.
 TOLERANCE = 0.15
 
 

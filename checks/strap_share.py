@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # strap_share.py
-# Share of M6 and M7 tracks taken by power straps
+# M6 and M7 tracks taken by power straps
 # ============================================================================
 
 import argparse

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # run_bad_cases.py
-# Each own check run once on a bad input
+# Each project check run once on a bad input
 # ============================================================================
 
 import argparse
