@@ -14,7 +14,7 @@ from layout_data import CheckError, finish, read_def, read_lef, run
 
 NAME = "clock_tree"
 INSERTION_LIMIT_PS = 350.0
-TREE_CELLS = r"^(BUF|INV|CKINV|CKBUF|ICG|HB)"
+TREE_CELLS = r"^(BUF|INV|CKINV|CKBUF|ICG|HB|MUX)"
 SESSION_TIMEOUT_S = 1800
 
 
