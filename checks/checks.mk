@@ -3,46 +3,46 @@
 # Project sign-off checks beside the sign-off command
 # ============================================================================
 
-CHECKS_DIR       := $(ROOT)/$(BUILD)/checks
-CHECKS_PYTHON    ?= python3
+CHECKS_DIR            := $(ROOT)/$(BUILD)/checks
+CHECKS_PYTHON         ?= python3
 CHECKS_KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-CHECKS_STA       ?= openroad
-CHECKS_CLOCK     ?= clk_core
-CHECKS_GDS_TOP   ?= oxbow_plb
+CHECKS_STA            ?= openroad
+CHECKS_CLOCK          ?= clk_core
+CHECKS_GDS_TOP        ?= oxbow_plb
 
 # ------------------------------------------------------------------ inputs
-CHECKS_PLATFORM  ?= $(ROOT)/$(BUILD)/platform/asap7_m7
-CHECKS_RESULTS   ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/base
-CHECKS_FLOORPLAN_DEF ?= $(CHECKS_RESULTS)/2_1_floorplan.def
-CHECKS_PLACED_DEF    ?= $(CHECKS_RESULTS)/3_3_place_gp.def
-CHECKS_FINAL_DEF     ?= $(CHECKS_RESULTS)/6_final.def
-CHECKS_SPEF          ?= $(CHECKS_RESULTS)/6_final.spef
-CHECKS_GDS           ?= $(CHECKS_RESULTS)/6_final.gds
-CHECKS_FINAL_NETLIST ?= $(CHECKS_RESULTS)/6_final.v
-CHECKS_SYNTH_NETLIST ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
-CHECKS_CELL_REPORT   ?= $(ROOT)/$(BUILD)/synth/cells.rpt
-CHECKS_CHAINS        ?= $(ROOT)/$(BUILD)/flow/scan_chains.json
-CHECKS_FUNC_SDC      ?= $(ROOT)/constraints/oxbow_plb_func.sdc
-CHECKS_SHIFT_SDC     ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
+CHECKS_PLATFORM       ?= $(ROOT)/$(BUILD)/platform/asap7_m7
+CHECKS_RESULTS        ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/base
+CHECKS_FLOORPLAN_DEF  ?= $(CHECKS_RESULTS)/2_1_floorplan.def
+CHECKS_PLACED_DEF     ?= $(CHECKS_RESULTS)/3_3_place_gp.def
+CHECKS_FINAL_DEF      ?= $(CHECKS_RESULTS)/6_final.def
+CHECKS_SPEF           ?= $(CHECKS_RESULTS)/6_final.spef
+CHECKS_GDS            ?= $(CHECKS_RESULTS)/6_final.gds
+CHECKS_FINAL_NETLIST  ?= $(CHECKS_RESULTS)/6_final.v
+CHECKS_SYNTH_NETLIST  ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
+CHECKS_CELL_REPORT    ?= $(ROOT)/$(BUILD)/synth/cells.rpt
+CHECKS_CHAINS         ?= $(ROOT)/$(BUILD)/flow/scan_chains.json
+CHECKS_FUNC_SDC       ?= $(ROOT)/constraints/oxbow_plb_func.sdc
+CHECKS_SHIFT_SDC      ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
 
 # The stripped copy no longer names the removed layers, so their numbers
 # come from the original kit's layer map.
-CHECKS_KIT_LAYER_MAP ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
-CHECKS_KIT_MODELS    ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+CHECKS_KIT_LAYER_MAP  ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+CHECKS_KIT_MODELS     ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
-# The layout checks read the final DEF; own-checks-placed points them at the
-# placed one.
-CHECKS_LAYOUT_DEF    ?= $(CHECKS_FINAL_DEF)
+# The layout checks read the final DEF, and own-checks-placed points them at
+# the placed one.
+CHECKS_LAYOUT_DEF     ?= $(CHECKS_FINAL_DEF)
 
-CHECKS_TECH_LEF  = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
-CHECKS_CELL_LEFS = $(wildcard $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
-CHECKS_MACRO_LEFS = $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef $(CHECKS_PLATFORM)/lef/fakeram7_128x64.lef
-CHECKS_LEFS      = $(CHECKS_TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
-CHECKS_MACRO_LIBS = $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
-CHECKS_LIBS      = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*)) \
-                   $(CHECKS_MACRO_LIBS)
+CHECKS_TECH_LEF        = $(CHECKS_PLATFORM)/lef/asap7_tech_1x_201209.lef
+CHECKS_CELL_LEFS       = $(wildcard $(CHECKS_PLATFORM)/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CHECKS_MACRO_LEFS      = $(CHECKS_PLATFORM)/lef/fakeram_256x128.lef $(CHECKS_PLATFORM)/lef/fakeram7_128x64.lef
+CHECKS_LEFS            = $(CHECKS_TECH_LEF) $(CHECKS_CELL_LEFS) $(CHECKS_MACRO_LEFS)
+CHECKS_MACRO_LIBS      = $(CHECKS_PLATFORM)/lib/NLDM/fakeram_256x128.lib $(CHECKS_PLATFORM)/lib/NLDM/fakeram7_128x64.lib
+CHECKS_LIBS            = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECKS_PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*)) \
+                         $(CHECKS_MACRO_LIBS)
 
-CHECKS_RUN = cd $(ROOT)/checks && $(CHECKS_PYTHON)
+CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
@@ -50,11 +50,11 @@ CHECKS_RUN = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
-CHECKS_ALL    = check-clock-tree check-vt-mix check-outline check-pins-macros check-strap-share \
-                check-gds-layers check-placed-cells check-scan-shift check-xprop \
-                check-port-registers check-port-registers-layout
-CHECKS_PLACED = check-vt-mix check-outline check-pins-macros check-placed-cells \
-                check-port-registers check-port-registers-layout
+CHECKS_ALL             = check-clock-tree check-vt-mix check-outline check-pins-macros check-strap-share \
+                         check-gds-layers check-placed-cells check-scan-shift check-xprop \
+                         check-port-registers check-port-registers-layout
+CHECKS_PLACED          = check-vt-mix check-outline check-pins-macros check-placed-cells \
+                         check-port-registers check-port-registers-layout
 
 define checks_group
 	@mkdir -p $(CHECKS_DIR); failed=""; \
@@ -110,10 +110,10 @@ check-port-registers-layout:
 # ------------------------------------------------------------------ simulation inputs
 # The kit's cell Verilog is RVT only. The LVT and SLVT modules are written
 # from it into the build folder at run time.
-CHECKS_SIM_DIR   := $(CHECKS_DIR)/sim
-CHECKS_CELLS_V   := $(CHECKS_SIM_DIR)/cells.v
-CHECKS_CHAIN_TXT := $(CHECKS_SIM_DIR)/chains.txt
-CHECKS_SIM_MODELS = $(CHECKS_CELLS_V) $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_128x64.sv
+CHECKS_SIM_DIR        := $(CHECKS_DIR)/sim
+CHECKS_CELLS_V        := $(CHECKS_SIM_DIR)/cells.v
+CHECKS_CHAIN_TXT      := $(CHECKS_SIM_DIR)/chains.txt
+CHECKS_SIM_MODELS      = $(CHECKS_CELLS_V) $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_128x64.sv
 
 $(CHECKS_CELLS_V): $(ROOT)/checks/cell_models.py $(CHECKS_KIT_MODELS)
 	@mkdir -p $(@D)
