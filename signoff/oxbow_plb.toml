@@ -74,6 +74,13 @@ lef = "$platform/lef/fakeram7_128x64.lef"
 lib = "$platform/lib/NLDM/fakeram7_128x64.lib"
 model = ["tb/models/fakeram7_128x64.sv"]
 
+# ---------------------------------------------------------------- power
+# Each rail is fed at its own M7 strap segments under its own bump
+# footprints (50 um checkerboard), which the layout makes the rail's block
+# pins, so the drop is judged from the bumps without separate sources.
+[power]
+mode = "func"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold = { scan_en = 0 }
