@@ -10,11 +10,11 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A cover that has not produced a result yet is marked as not run yet.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A cover that has not produced a result yet is marked as not run yet. The bench runs have not yet been run on the full RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 8 30 20 7
+   :widths: 5 27 8 27 18 15
 
    * - ID
      - Failing case
@@ -117,13 +117,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The budget was revised, and the count at the first placement sets ``WALK_CONTEXTS``.
      - Synthesis and placement cell counts in runs/
-     - Not run yet
+     - Synthesis gave 84,248 cells at 16 contexts (Oxbow-PLB First Synthesis of the Design, section 2). Placement not run yet
    * - R17
      - The timing fallback would have split the scoreboard check, the tag compare and the lane mux, which have one cycle each by requirement.
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - Not run yet
+     - Synthesis met the period by 32 ps on the layout estimate, with its worst paths in the walker and the AR queue, none in the one-cycle paths. Placement not run yet
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
@@ -159,13 +159,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - A held beat cancels every younger beat of its ID in the pipeline, and the burst restarts from it.
      - Bench run holds, and the protocol model check
-     - Not run yet
+     - Model check passes, and without the rule beats leave out of address order. The holds run is not run yet
    * - S3
      - A burst whose slot changed while it moved into the hold table, or whose walk ended with nothing written, was never checked again and waited for ever.
      - Serious
      - A held burst is rechecked on entry, on any change of its slot's fill, state or use count, and when an older burst of its ID ends.
      - Bench run holds, and the protocol model check
-     - Not run yet
+     - Model check passes, and without either recheck a held burst deadlocks. The holds run is not run yet
    * - S4
      - A context whose fill permission was set again after an invalidate installed a level-3 entry that it had read before the invalidate, so later walks used the old table.
      - Serious
