@@ -165,7 +165,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - A held burst is rechecked on entry, on any change of its slot's fill, state or use count, and when an older burst of its ID ends.
      - Bench run holds, and the protocol model check
-     - Model check passes, and without either recheck a held burst deadlocks. The holds run is not run yet
+     - Model check passes, and without the recheck on entry or when an older burst ends a held burst deadlocks. The holds run is not run yet
    * - S4
      - A context whose fill permission was set again after an invalidate installed a level-3 entry that it had read before the invalidate, so later walks used the old table.
      - Serious

@@ -164,7 +164,7 @@ Each registered ready has a two-entry skid buffer behind it, which covers the be
 6 Ordering rules
 ================
 
-The ordering of list writes against inbound reads is model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units is written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, and with either recheck of section 6.3 removed, a held burst deadlocks. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
+The ordering of list writes against inbound reads is model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units is written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, and with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
 
 6.1 Admission
 -------------
