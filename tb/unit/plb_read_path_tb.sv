@@ -1,0 +1,642 @@
+// ============================================================================
+// plb_read_path_tb.sv
+// Unit testbench of list memory, scoreboard and inbound
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module plb_read_path_tb;
+  import plb_pkg::*;
+
+  // ------------------------------------------------------------------ clock and reset
+  logic clk = 1'b0;
+  logic rst = 1'b1;
+  int   cycle = 0;
+
+  always #0.5 clk = ~clk;
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // ------------------------------------------------------------------ wires
+  logic         line_valid = 1'b0;
+  logic         line_ready;
+  logic [3:0]   line_slot = '0;
+  logic [4:0]   line_index = '0;
+  logic [511:0] line_data = '0;
+
+  logic         slot_open_valid = 1'b0;
+  logic [3:0]   slot_open_slot = '0;
+  logic [15:0]  slot_filling;
+  logic [15:0]  slot_done;
+
+  logic         walk_end_valid = 1'b0;
+  logic [3:0]   walk_end_slot = '0;
+  logic [11:0]  walk_end_bytes = '0;
+
+  logic [1:0]   wr_done_valid;
+  logic [3:0]   wr_done_slot0;
+  logic [3:0]   wr_done_slot1;
+  logic [4:0]   wr_done_line0;
+  logic [4:0]   wr_done_line1;
+  logic [1:0]   wq_need;
+
+  logic         rd_valid;
+  logic         rd_group;
+  logic [7:0]   rd_addr;
+  logic [511:0] rd_data;
+
+  logic         chk_valid;
+  logic [3:0]   chk_slot;
+  logic [4:0]   chk_line;
+  logic [7:0]   chk_use;
+  logic [1:0]   chk_result;
+  logic [127:0] slot_use;
+  logic [31:0]  slot_state;
+  logic [15:0]  slot_changed;
+
+  logic         lst_arvalid = 1'b0;
+  logic         lst_arready;
+  logic [14:0]  lst_araddr = '0;
+  logic [7:0]   lst_arid = '0;
+  logic [7:0]   lst_arlen = '0;
+  logic [2:0]   lst_arsize = SIZE_64B;
+  logic [1:0]   lst_arburst = BURST_INCR;
+  logic         lst_rvalid;
+  logic         lst_rready = 1'b1;
+  logic [511:0] lst_rdata;
+  logic [7:0]   lst_rid;
+  logic [1:0]   lst_rresp;
+  logic         lst_rlast;
+
+  logic [15:0]  hold_timeout = HOLD_TIMEOUT_RESET;
+  logic         count_read_beat;
+  logic         count_read_error;
+  logic         count_hold_timeout;
+
+  // ------------------------------------------------------------------ units
+  plb_list_mem u_list_mem (
+    .clk           (clk),
+    .rst           (rst),
+    .scan_en       (1'b0),
+    .line_valid    (line_valid),
+    .line_ready    (line_ready),
+    .line_slot     (line_slot),
+    .line_index    (line_index),
+    .line_data     (line_data),
+    .rd_valid      (rd_valid),
+    .rd_group      (rd_group),
+    .rd_addr       (rd_addr),
+    .rd_data       (rd_data),
+    .wr_done_valid (wr_done_valid),
+    .wr_done_slot0 (wr_done_slot0),
+    .wr_done_slot1 (wr_done_slot1),
+    .wr_done_line0 (wr_done_line0),
+    .wr_done_line1 (wr_done_line1),
+    .wq_need       (wq_need)
+  );
+
+  plb_scoreboard u_scoreboard (
+    .clk             (clk),
+    .rst             (rst),
+    .slot_open_valid (slot_open_valid),
+    .slot_open_slot  (slot_open_slot),
+    .slot_filling    (slot_filling),
+    .walk_end_valid  (walk_end_valid),
+    .walk_end_slot   (walk_end_slot),
+    .walk_end_bytes  (walk_end_bytes),
+    .wr_done_valid   (wr_done_valid),
+    .wr_done_slot0   (wr_done_slot0),
+    .wr_done_slot1   (wr_done_slot1),
+    .wr_done_line0   (wr_done_line0),
+    .wr_done_line1   (wr_done_line1),
+    .slot_done       (slot_done),
+    .chk_valid       (chk_valid),
+    .chk_slot        (chk_slot),
+    .chk_line        (chk_line),
+    .chk_use         (chk_use),
+    .chk_result      (chk_result),
+    .slot_use        (slot_use),
+    .slot_state      (slot_state),
+    .slot_changed    (slot_changed)
+  );
+
+  plb_inbound u_inbound (
+    .clk                (clk),
+    .rst                (rst),
+    .scan_en            (1'b0),
+    .lst_arvalid        (lst_arvalid),
+    .lst_arready        (lst_arready),
+    .lst_araddr         (lst_araddr),
+    .lst_arid           (lst_arid),
+    .lst_arlen          (lst_arlen),
+    .lst_arsize         (lst_arsize),
+    .lst_arburst        (lst_arburst),
+    .lst_rvalid         (lst_rvalid),
+    .lst_rready         (lst_rready),
+    .lst_rdata          (lst_rdata),
+    .lst_rid            (lst_rid),
+    .lst_rresp          (lst_rresp),
+    .lst_rlast          (lst_rlast),
+    .chk_valid          (chk_valid),
+    .chk_slot           (chk_slot),
+    .chk_line           (chk_line),
+    .chk_use            (chk_use),
+    .chk_result         (chk_result),
+    .slot_use           (slot_use),
+    .slot_state         (slot_state),
+    .slot_changed       (slot_changed),
+    .rd_valid           (rd_valid),
+    .rd_group           (rd_group),
+    .rd_addr            (rd_addr),
+    .rd_data            (rd_data),
+    .wq_need            (wq_need),
+    .hold_timeout       (hold_timeout),
+    .count_read_beat    (count_read_beat),
+    .count_read_error   (count_read_error),
+    .count_hold_timeout (count_hold_timeout)
+  );
+
+  // ------------------------------------------------------------------ reference state
+  typedef struct {
+    int  id;
+    int  slot;
+    int  line;
+    int  beats;
+    int  gen;
+    bit  bad;
+    bit  was_free;
+    int  order;
+    bit  timed;
+    int  received;
+  } burst_t;
+
+  int     gen         [16];
+  bit     done_state  [16];
+  int     final_bytes [16];
+  int     errors      = 0;
+  int     outstanding = 0;
+  int     first_data_worst = 0;
+  int     timed_bursts = 0;
+  int     r_beats = 0;
+  int     r_errors = 0;
+  int     counted_beats = 0;
+  int     counted_errors = 0;
+  int     counted_timeouts = 0;
+  burst_t by_id [256][$];
+  int     open_log [16][$];
+  int     ar_count = 0;
+  real    ar_time_log [$];
+  int     ar_edge_log [$];
+  logic [511:0] content [bit [19:0]];
+
+  function automatic logic [511:0] pattern(int slot, int generation, int line, int bytes);
+    logic [511:0] data;
+    for (int word = 0; word < 16; word++) begin
+      data[32*word +: 32] = {4'(slot), 8'(generation), 5'(line), 4'(word), 11'h2A5};
+    end
+    for (int b = 0; b < 64; b++) begin
+      if (line * 64 + b >= bytes) begin
+        data[8*b +: 8] = 8'h00;
+      end
+    end
+    return data;
+  endfunction
+
+  function automatic bit [19:0] key(int slot, int generation, int line);
+    return {4'(slot), 11'(generation), 5'(line)};
+  endfunction
+
+  // A burst takes the list of the newest open at or timeouts_before its AR edge.
+  function automatic int gen_at(int slot, int edge_count);
+    int count;
+    count = 0;
+    foreach (open_log[slot][i]) begin
+      if (open_log[slot][i] <= edge_count) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic fail(string text);
+    errors++;
+    $error("cycle %0d: %s", cycle, text);
+  endtask
+
+  // ------------------------------------------------------------------ writer
+  task automatic open_slot(int slot);
+    if (slot_filling[slot]) begin
+      fail($sformatf("bench opened slot %0d while it was filling", slot));
+    end
+    slot_open_valid <= 1'b1;
+    slot_open_slot  <= 4'(slot);
+    @(posedge clk);
+    slot_open_valid <= 1'b0;
+    gen[slot]++;
+    done_state[slot] = 1'b0;
+  endtask
+
+  // Lines of one list in order; gap is the largest idle time between lines.
+  task automatic write_lines(int slot, int first, int count, int bytes, int gap);
+    for (int line = first; line < first + count; line++) begin
+      repeat ($urandom_range(gap)) @(posedge clk);
+      content[key(slot, gen[slot], line)] = pattern(slot, gen[slot], line, bytes);
+      line_valid <= 1'b1;
+      line_slot  <= 4'(slot);
+      line_index <= 5'(line);
+      line_data  <= pattern(slot, gen[slot], line, bytes);
+      @(posedge clk);
+      while (!line_ready) @(posedge clk);
+      line_valid <= 1'b0;
+    end
+  endtask
+
+  task automatic end_walk(int slot, int bytes);
+    walk_end_valid <= 1'b1;
+    walk_end_slot  <= 4'(slot);
+    walk_end_bytes <= 12'(bytes);
+    final_bytes[slot] = bytes;
+    @(posedge clk);
+    walk_end_valid <= 1'b0;
+  endtask
+
+  task automatic write_list(int slot, int bytes, int gap);
+    open_slot(slot);
+    write_lines(slot, 0, (bytes + 63) / 64, bytes, gap);
+    end_walk(slot, bytes);
+  endtask
+
+  always @(posedge clk) begin
+    for (int s = 0; s < 16; s++) begin
+      if (slot_done[s]) begin
+        done_state[s] = 1'b1;
+      end
+    end
+  end
+
+  // ------------------------------------------------------------------ AR driver
+  task automatic read(int id, int slot, int line, int beats, bit bad = 1'b0);
+    burst_t burst;
+    lst_arvalid <= 1'b1;
+    lst_arid    <= 8'(id);
+    lst_araddr  <= {4'(slot), 5'(line), 6'($urandom_range(63))};
+    lst_arlen   <= 8'(beats - 1);
+    lst_arburst <= bad ? 2'd0 : BURST_INCR;
+    lst_arsize  <= SIZE_64B;
+    @(posedge clk);
+    while (!lst_arready) @(posedge clk);
+    lst_arvalid <= 1'b0;
+    burst.id           = id;
+    burst.slot         = slot;
+    burst.line         = line;
+    burst.beats        = beats;
+    burst.gen          = -1;
+    burst.bad          = bad;
+    burst.was_free     = 1'b0;
+    burst.order        = ar_count++;
+    burst.timed        = 1'b0;
+    burst.received     = 0;
+    by_id[id].push_back(burst);
+    outstanding++;
+  endtask
+
+  // The bound applies to a read of a finished list into an idle inbound
+  // with lst_rready high, so the bench marks such reads itself.
+  task automatic timed_read(int id, int slot, int line, int beats);
+    if (outstanding != 0 || lst_rvalid) begin
+      fail("timed read started while the inbound was busy");
+    end
+    read(id, slot, line, beats);
+    by_id[id][$].timed = 1'b1;
+  endtask
+
+  task automatic wait_idle(int limit = 20000);
+    int start;
+    start = cycle;
+    while (outstanding != 0 && cycle - start < limit) @(posedge clk);
+    if (outstanding != 0) begin
+      fail($sformatf("%0d bursts still open after %0d cycles", outstanding, limit));
+      for (int id = 0; id < 256; id++) begin
+        if (by_id[id].size() != 0) begin
+          $display("  open burst id %0d slot %0d line %0d beats %0d received %0d",
+                   id, by_id[id][0].slot, by_id[id][0].line, by_id[id][0].beats, by_id[id][0].received);
+        end
+      end
+      $fatal(1, "read path hung");
+    end
+    repeat (4) @(posedge clk);
+  endtask
+
+  // ------------------------------------------------------------------ R monitor
+  logic         held_valid = 1'b0;
+  logic [522:0] held_beat;
+
+  always @(posedge clk) begin
+    if (!rst) begin
+      if (held_valid && (!lst_rvalid || {lst_rdata, lst_rid, lst_rresp, lst_rlast} != held_beat)) begin
+        fail("R beat changed while lst_rready was low");
+      end
+      held_valid <= lst_rvalid && !lst_rready;
+      held_beat  <= {lst_rdata, lst_rid, lst_rresp, lst_rlast};
+      if (count_read_beat) begin
+        counted_beats++;
+      end
+      if (count_read_error) begin
+        counted_errors++;
+      end
+      if (count_hold_timeout) begin
+        counted_timeouts++;
+      end
+    end
+    if (!rst && slot_open_valid) begin
+      open_log[slot_open_slot].push_back(cycle);
+    end
+    if (!rst && lst_arvalid && lst_arready) begin
+      ar_time_log.push_back($realtime);
+      ar_edge_log.push_back(cycle);
+    end
+    if (!rst && lst_rvalid && lst_rready) begin
+      check_beat();
+    end
+  end
+
+  task automatic check_beat();
+    burst_t burst;
+    int     line;
+    int     edges;
+    bit     legal;
+    r_beats++;
+    if (by_id[lst_rid].size() == 0) begin
+      fail($sformatf("R beat for id %0d with no open burst", lst_rid));
+      return;
+    end
+    if (by_id[lst_rid][0].gen < 0) begin
+      by_id[lst_rid][0].gen      = gen_at(by_id[lst_rid][0].slot, ar_edge_log[by_id[lst_rid][0].order]);
+      by_id[lst_rid][0].was_free = (by_id[lst_rid][0].gen == 0);
+    end
+    burst = by_id[lst_rid][0];
+    line  = burst.line + burst.received;
+    if (burst.received == 0 && burst.timed) begin
+      edges = int'(($realtime - ar_time_log[burst.order]) / 1.0ns);
+      if (edges > first_data_worst) begin
+        first_data_worst = edges;
+      end
+      if (edges > 5) begin
+        fail($sformatf("first R handshake %0d edges after the AR handshake", edges));
+      end
+    end
+    if (lst_rlast != (burst.received == burst.beats - 1)) begin
+      fail($sformatf("id %0d beat %0d: rlast %0b", lst_rid, burst.received, lst_rlast));
+    end
+    if (lst_rresp == RESP_OKAY) begin
+      if (line > 31 || burst.bad) begin
+        fail($sformatf("id %0d line %0d: OKAY for a beat that must be SLVERR", lst_rid, line));
+      end else if (!content.exists(key(burst.slot, burst.gen, line))) begin
+        fail($sformatf("id %0d slot %0d line %0d: OKAY for an unwritten line", lst_rid, burst.slot, line));
+      end else if (lst_rdata !== content[key(burst.slot, burst.gen, line)]) begin
+        fail($sformatf("id %0d slot %0d line %0d: data of another list or line", lst_rid, burst.slot, line));
+      end
+    end else if (lst_rresp == RESP_SLVERR) begin
+      r_errors++;
+      if (lst_rdata !== '0) begin
+        fail("SLVERR beat with data");
+      end
+      legal = (line > 31) || burst.bad || burst.was_free || (gen[burst.slot] != burst.gen) ||
+              (done_state[burst.slot] && line * 64 >= final_bytes[burst.slot]);
+      if (!legal) begin
+        fail($sformatf("id %0d slot %0d line %0d: SLVERR on a line of a live list", lst_rid, burst.slot, line));
+      end
+    end else begin
+      fail($sformatf("rresp %0d", lst_rresp));
+    end
+    by_id[lst_rid][0].received++;
+    if (by_id[lst_rid][0].received == burst.beats) begin
+      void'(by_id[lst_rid].pop_front());
+      outstanding--;
+    end
+  endtask
+
+  // ------------------------------------------------------------------ lst_rready
+  int ready_mode = 0;
+
+  always @(posedge clk) begin
+    case (ready_mode)
+      0: lst_rready <= 1'b1;
+      1: lst_rready <= ($urandom_range(3) != 0);
+      2: lst_rready <= 1'b0;
+      default: lst_rready <= ($urandom_range(1) != 0);
+    endcase
+  end
+
+  // ------------------------------------------------------------------ tests
+  task automatic test_filled_read();
+    write_list(0, 600, 0);
+    repeat (8) @(posedge clk);
+    timed_read(1, 0, 0, 4);
+    wait_idle();
+    timed_read(2, 0, 9, 1);
+    wait_idle();
+    timed_read(3, 0, 8, 3);
+    wait_idle();
+  endtask
+
+  task automatic test_racing_writes();
+    fork
+      begin
+        open_slot(1);
+        write_lines(1, 0, 20, 1250, 6);
+        end_walk(1, 1250);
+      end
+      begin
+        repeat (3) @(posedge clk);
+        read(4, 1, 0, 8);
+        read(5, 1, 8, 8);
+        read(4, 1, 16, 4);
+        read(6, 1, 19, 2);
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic test_held_beats();
+    fork
+      begin
+        open_slot(2);
+        open_slot(3);
+        write_lines(2, 0, 12, 768, 3);
+        end_walk(2, 768);
+        write_lines(3, 0, 5, 300, 2);
+        end_walk(3, 300);
+      end
+      begin
+        repeat (2) @(posedge clk);
+        for (int i = 0; i < 8; i++) begin
+          read(10 + i % 3, 2 + i % 2, $urandom_range(5), $urandom_range(1, 6));
+        end
+      end
+    join
+    wait_idle();
+  endtask
+
+  task automatic test_reuse_under_back_pressure();
+    write_list(4, 2048, 0);
+    repeat (8) @(posedge clk);
+    ready_mode = 2;
+    read(20, 4, 0, 16);
+    read(21, 4, 16, 16);
+    repeat (20) @(posedge clk);
+    fork
+      write_list(4, 900, 1);
+      begin
+        repeat (10) @(posedge clk);
+        ready_mode = 1;
+      end
+    join
+    wait_idle();
+    ready_mode = 0;
+  endtask
+
+  task automatic test_free_timeout();
+    int timeouts_before;
+    timeouts_before = counted_timeouts;
+    hold_timeout <= 16'd40;
+    @(posedge clk);
+    read(30, 5, 0, 2);
+    read(31, 6, 3, 1);
+    repeat (10) @(posedge clk);
+    write_list(6, 256, 0);
+    wait_idle();
+    repeat (4) @(posedge clk);
+    if (counted_timeouts - timeouts_before != 1) begin
+      fail($sformatf("%0d hold time-outs counted, 1 expected", counted_timeouts - timeouts_before));
+    end
+    hold_timeout <= HOLD_TIMEOUT_RESET;
+    @(posedge clk);
+  endtask
+
+  task automatic test_slot_end_and_bad_bursts();
+    write_list(7, 2048, 0);
+    repeat (8) @(posedge clk);
+    read(40, 7, 30, 4);
+    read(41, 7, 0, 3, 1'b1);
+    read(42, 7, 31, 1);
+    wait_idle();
+  endtask
+
+  // Counterexamples of the model check, one after the other.
+  task automatic test_model_cases();
+    // a younger beat with an error must not pass its held elder
+    fork
+      read(50, 8, 0, 2);
+      begin
+        @(posedge clk);
+        open_slot(8);
+      end
+    join
+    wait_idle();
+    read(51, 9, 31, 2);
+    repeat (6) @(posedge clk);
+    write_list(9, 2048, 0);
+    wait_idle();
+
+    // a hold whose slot changed in the cycle of its check is rechecked
+    open_slot(10);
+    fork
+      read(52, 10, 0, 1);
+      begin
+        @(posedge clk);
+        end_walk(10, 0);
+      end
+    join
+    wait_idle(200);
+
+    // a burst waiting for its ID is rechecked when the older burst ends
+    open_slot(11);
+    read(53, 11, 0, 1);
+    read(53, 11, 0, 1);
+    repeat (6) @(posedge clk);
+    end_walk(11, 0);
+    wait_idle(200);
+    open_slot(11);
+    read(55, 11, 0, 1);
+    read(55, 0, 0, 1);
+    repeat (6) @(posedge clk);
+    write_lines(11, 0, 1, 64, 0);
+    end_walk(11, 64);
+    wait_idle(200);
+    open_slot(12);
+    read(54, 12, 1, 1);
+    read(54, 12, 0, 2);
+    read(54, 12, 2, 1);
+    repeat (6) @(posedge clk);
+    write_lines(12, 0, 3, 192, 2);
+    end_walk(12, 192);
+    wait_idle(400);
+  endtask
+
+  task automatic test_random(int rounds);
+    ready_mode = 3;
+    for (int round = 0; round < rounds; round++) begin
+      fork
+        begin
+          int slot;
+          slot = 13 + round % 3;
+          write_list(slot, $urandom_range(1, 2048), $urandom_range(3));
+        end
+        begin
+          for (int i = 0; i < 6; i++) begin
+            repeat ($urandom_range(4)) @(posedge clk);
+            read($urandom_range(60, 63), 13 + $urandom_range(2), $urandom_range(31), $urandom_range(1, 12));
+          end
+        end
+      join
+    end
+    wait_idle();
+    ready_mode = 0;
+  endtask
+
+  // ------------------------------------------------------------------ sequence
+  initial begin
+    for (int s = 0; s < 16; s++) begin
+      gen[s] = 0;
+      done_state[s] = 1'b0;
+      final_bytes[s] = 0;
+    end
+    repeat (4) @(posedge clk);
+    rst <= 1'b0;
+    repeat (4) @(posedge clk);
+
+    test_filled_read();
+    test_racing_writes();
+    test_held_beats();
+    test_reuse_under_back_pressure();
+    test_free_timeout();
+    test_slot_end_and_bad_bursts();
+    test_model_cases();
+    test_random(12);
+
+    repeat (4) @(posedge clk);
+    if (counted_beats != r_beats || counted_errors != r_errors) begin
+      fail($sformatf("counters %0d beats %0d errors, monitor %0d and %0d",
+                     counted_beats, counted_errors, r_beats, r_errors));
+    end
+    if (r_beats < 100 || r_errors == 0) begin
+      fail("too few beats or no SLVERR seen");
+    end
+    $display("read_first_data_cycles %0d", first_data_worst);
+    $display("read path: %0d beats, %0d SLVERR, %0d cycles", r_beats, r_errors, cycle);
+    if (errors != 0) begin
+      $fatal(1, "read path: FAIL with %0d errors", errors);
+    end
+    $display("read path: PASS");
+    $finish;
+  end
+
+  initial begin
+    #400000;
+    $fatal(1, "read path: bench time limit reached");
+  end
+
+endmodule
