@@ -6,7 +6,7 @@
 BENCH_DIR     := $(BUILD)/bench
 BENCH_TOP     := oxbow_plb_tb
 BENCH_PERIOD  := +period_ns=1.1428
-BENCH_JSON    := python3 -c "import json, sys; print('\n'.join(json.load(open('design.json'))$(1)))"
+BENCH_JSON    = python3 -c "import json, sys; print('\n'.join(json.load(open('design.json'))$(1)))"
 BENCH_RTL     := $(shell $(call BENCH_JSON,['files']))
 BENCH_TB      := $(shell $(call BENCH_JSON,['bench']['files']))
 BENCH_MODELS  := $(sort $(wildcard tb/models/*.sv))
