@@ -88,8 +88,17 @@ accounts for most of the 13,957 inverters (619 um2).
 
 The SLVT share of 2.7% lies well below the limit of 25%.
 
-5 Equivalence
-=============
+5 Checks on the netlist
+=======================
+
+The sign-off command's early run on the netlist passed its constraint
+checks in both modes and at all three corners: 21 items of ``sdc``, 19 of
+``constrained`` (no unconstrained endpoint and no port without a delay)
+and ``exceptions`` (12 exceptions, each with a reason and each matching
+paths, none a blanket). Its crossing check, run on an unplaced DEF of the
+same netlist, found 2 synchronized toggles, 57 qualified words and 4 reset
+synchronizers in each mode, and no crossing without an entry. The scan
+chains were not yet stitched, so chain ends are not covered by that run.
 
 ``make equiv-synth`` proved the netlist equal to the RTL after a reset,
 with ``scan_en`` held at 0 and ``scan_out`` removed from both designs, in
