@@ -96,8 +96,8 @@ checks in both modes and at all three corners: 21 items of ``sdc``, 19 of
 ``constrained`` (no unconstrained endpoint and no port without a delay)
 and ``exceptions`` (12 exceptions, each with a reason and each matching
 paths, none a blanket). Its crossing check, run on an unplaced DEF of the
-same netlist, found 2 synchronized toggles, 57 qualified words and 4 reset
-synchronizers in each mode, and no crossing without an entry. The scan
+same netlist, found 2 synchronized toggles, 57 qualified word bits and 4
+reset synchronizers, and no crossing without an entry in either mode. The scan
 chains were not yet stitched, so chain ends are not covered by that run.
 
 ``make equiv-synth`` proved the netlist equal to the RTL after a reset,
