@@ -102,6 +102,7 @@ module plb_inbound
   // ------------------------------------------------------------------ AR queue
   burst_t queue [QUEUE_DEPTH];
   logic [3:0] queue_count;
+  logic       queue_nonempty;
   logic       queue_pop;
   logic       head_valid;
   burst_t     head;
@@ -112,8 +113,8 @@ module plb_inbound
   logic [7:0] head_left;
 
   always_comb begin
-    head_valid = (queue_count != 0) || ar_valid_q;
-    if (queue_count != 0) begin
+    head_valid = queue_nonempty || ar_valid_q;
+    if (queue_nonempty) begin
       head = queue[0];
     end else begin
       head = ar_q;
@@ -165,9 +166,7 @@ module plb_inbound
     assign entry_free_slot[e] = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
   end
 
-  // An older burst of the head's ID that ends in this cycle no longer counts.
-  assign head_older_left = head_older - 5'(end_now && p1_from_entry && (p1.id == head.id));
-  assign table_full      = &entry_valid;
+  assign table_full   = &entry_valid;
   assign head_blocked = |entry_same_head;
 
   // ------------------------------------------------------------------ entry candidate
@@ -242,8 +241,8 @@ module plb_inbound
       sel_index      = cand_index;
       sel_timedout   = cand_timedout;
       sel            = cand;
-    end else if (head_valid && !head_busy && !head_wait && !head_blocked) begin
-      sel_valid      = credit;
+    end else begin
+      sel_valid      = credit && head_valid && !head_busy && !head_wait && !head_blocked;
       sel_from_head  = 1'b1;
       sel_timedout   = 1'b0;
       sel            = head;
@@ -337,12 +336,15 @@ module plb_inbound
   end
 
   // ------------------------------------------------------------------ queue control
+  // An older burst of the head's ID that ends in this cycle no longer counts.
+  assign head_older_left = head_older - 5'(end_now && p1_from_entry && (p1.id == head.id));
+
   logic head_to_table;
   logic alloc_from_hold;
   logic alloc_from_head;
 
   assign alloc_from_hold = hold_now && !p1_from_entry && !table_full;
-  assign head_to_table   = head_valid && (queue_count != 0) && !head_busy && !sel_from_head && head_blocked && !table_full;
+  assign head_to_table   = head_valid && queue_nonempty && !head_busy && head_blocked && !table_full;
   assign alloc_from_head = head_to_table;
   assign queue_pop       = (end_now && !p1_from_entry) || alloc_from_hold || head_to_table;
 
@@ -354,11 +356,13 @@ module plb_inbound
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      queue_count <= '0;
-      ar_ready_q  <= 1'b0;
+      queue_count    <= '0;
+      queue_nonempty <= 1'b0;
+      ar_ready_q     <= 1'b0;
     end else begin
-      queue_count <= queue_count_next;
-      ar_ready_q  <= (queue_count_next + 4'(ar_take)) < 4'(QUEUE_DEPTH);
+      queue_count    <= queue_count_next;
+      queue_nonempty <= (queue_count_next != 0);
+      ar_ready_q     <= (queue_count_next + 4'(ar_take)) < 4'(QUEUE_DEPTH);
     end
   end
 
@@ -546,6 +550,8 @@ module plb_inbound
   logic         fifo_pop;
   logic         fifo_push;
   logic [511:0] p3_data;
+  beat_t        fifo_head_beat;
+  logic [511:0] fifo_head_data;
 
   assign out_load  = !out_valid || lst_rready;
   assign fifo_pop  = out_load && (fifo_count != 0);
@@ -577,6 +583,17 @@ module plb_inbound
     end
   end
 
+  always_comb begin
+    fifo_head_beat = fifo_beat[0];
+    fifo_head_data = fifo_data[0];
+    for (int i = 1; i < FIFO_DEPTH; i++) begin
+      if (fifo_read == 3'(i)) begin
+        fifo_head_beat = fifo_beat[i];
+        fifo_head_data = fifo_data[i];
+      end
+    end
+  end
+
   // ------------------------------------------------------------------ output register
   // lst_rready holds this register in the same cycle, as AXI4 requires.
   always_ff @(posedge clk) begin
@@ -590,10 +607,10 @@ module plb_inbound
   always_ff @(posedge clk) begin
     if (out_load) begin
       if (fifo_count != 0) begin
-        lst_rid   <= fifo_beat[fifo_read].id;
-        lst_rresp <= fifo_beat[fifo_read].resp;
-        lst_rlast <= fifo_beat[fifo_read].last;
-        lst_rdata <= fifo_data[fifo_read];
+        lst_rid   <= fifo_head_beat.id;
+        lst_rresp <= fifo_head_beat.resp;
+        lst_rlast <= fifo_head_beat.last;
+        lst_rdata <= fifo_head_data;
       end else if (p3_valid) begin
         lst_rid   <= p3.id;
         lst_rresp <= p3.resp;

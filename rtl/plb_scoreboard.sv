@@ -141,11 +141,12 @@ module plb_scoreboard
     end
   end
 
+  // The result loads every cycle, so chk_valid only masks it at the end.
   always_ff @(posedge clk) begin
     if (rst) begin
       chk_result <= CHECK_PROCEED;
-    end else if (chk_valid) begin
-      chk_result <= check_next;
+    end else begin
+      chk_result <= chk_valid ? check_next : CHECK_PROCEED;
     end
   end
 
