@@ -33,9 +33,10 @@ model: model-tool
 	@for name in $(MODEL_NAMES); do \
 	  $(MAKE) --no-print-directory model-one MODEL_NAME=$$name || exit 1; \
 	done
+	@$(MAKE) --no-print-directory model-table-full
 	@echo "model: all models pass and every rule is needed"
 
-.PHONY: model-one
+.PHONY: model-one model-table-full
 model-one:
 	$(call model_build,$(MODEL_DIR)/$(MODEL_NAME).m,$(MODEL_NAME))
 	@timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/$(MODEL_NAME) > $(MODEL_BUILD)/$(MODEL_NAME).log 2>&1; \
@@ -57,3 +58,18 @@ model-one:
 	    echo "model: $$variant passed, so the rule $$rule is not shown to be needed" >&2; exit 1; \
 	  fi; \
 	done
+
+# ------------------------------------------------------------------ full hold table
+# With one hold entry for two bursts, a held queue head must wait for a free
+# entry, which the two-entry run never reaches.
+model-table-full:
+	@mkdir -p $(MODEL_BUILD)
+	sed "s/^\(  HOLDS *\): 2;/\1: 1;/" $(MODEL_DIR)/read_pipeline.m > $(MODEL_BUILD)/read_pipeline_one_hold.m
+	@grep -q "^  HOLDS *: 1;" $(MODEL_BUILD)/read_pipeline_one_hold.m || { echo "model: HOLDS not found" >&2; exit 1; }
+	$(call model_build,$(MODEL_BUILD)/read_pipeline_one_hold.m,read_pipeline_one_hold)
+	@timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/read_pipeline_one_hold > $(MODEL_BUILD)/read_pipeline_one_hold.log 2>&1; \
+	  status=$$?; \
+	  grep -E "states, .* rules fired" $(MODEL_BUILD)/read_pipeline_one_hold.log | sed "s/^\s*/read_pipeline_one_hold: /"; \
+	  if [ $$status -ne 0 ] || ! grep -q "No error found" $(MODEL_BUILD)/read_pipeline_one_hold.log; then \
+	    echo "model: read_pipeline_one_hold FAILED (exit $$status)" >&2; exit 1; \
+	  fi
