@@ -48,7 +48,7 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------ Verilator
-$(BENCH_DIR)/verilator/obj/bench: $(BENCH_DIR)/files.f
+$(BENCH_DIR)/verilator/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/verilator
 	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
 	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
