@@ -576,6 +576,30 @@ module plb_read_path_tb;
     wait_idle(400);
   endtask
 
+  // A list written back to back while a burst streams from the other slot
+  // must take about one cycle a line.
+  task automatic test_write_rate();
+    int start;
+    int cycles;
+    fork
+      begin
+        open_slot(3);
+        start = cycle;
+        write_lines(3, 0, 32, 2048, 0);
+        cycles = cycle - start;
+        end_walk(3, 2048);
+      end
+      begin
+        read(70, 7, 0, 32);
+      end
+    join
+    wait_idle();
+    $display("read path: 32 lines written in %0d cycles beside a 32-beat read", cycles);
+    if (cycles > 36) begin
+      fail($sformatf("32 lines took %0d cycles beside a streaming read", cycles));
+    end
+  endtask
+
   task automatic test_random(int rounds);
     ready_mode = 3;
     for (int round = 0; round < rounds; round++) begin
@@ -615,7 +639,8 @@ module plb_read_path_tb;
     test_free_timeout();
     test_slot_end_and_bad_bursts();
     test_model_cases();
-    test_random(12);
+    test_write_rate();
+    test_random(40);
 
     repeat (4) @(posedge clk);
     if (counted_beats != r_beats || counted_errors != r_errors) begin
