@@ -2716,7 +2716,8 @@ module oxbow_plb_tb;
     logic [31:0] written;
     traffic_defaults();
 
-    // ring reset alone while the core works
+    // ring reset alone while the core works, beside other nodes' flits
+    ring_foreign_percent = 20;
     engine_on = 1'b1;
     wait_core(800);
     ring_reset();
@@ -2753,6 +2754,7 @@ module oxbow_plb_tb;
         ring_expect(REG_HOLD_TIMEOUT, held_value, "HOLD_TIMEOUT");
       end
     end
+    ring_foreign_percent = 0;
     ring_expect(REG_COMMANDS, 32'(mirror_commands), "COMMANDS after ring resets");
   endtask
 
