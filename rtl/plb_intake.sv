@@ -151,14 +151,12 @@ module plb_intake
   // ------------------------------------------------------------------ slot open and walk start
   always_ff @(posedge clk) begin
     if (rst) begin
-      slot_open_valid  <= 1'b0;
       walk_start_valid <= 1'b0;
       inval_req        <= 1'b0;
       opened_now       <= '0;
       opened_last      <= '0;
       opened_before    <= '0;
     end else begin
-      slot_open_valid  <= is_walk;
       walk_start_valid <= is_walk;
       inval_req        <= is_invalidate;
       opened_now       <= is_walk ? (16'd1 << held_slot) : 16'd0;
@@ -167,9 +165,13 @@ module plb_intake
     end
   end
 
+  // The slot opens on the edge after the command handshake, so a read whose
+  // address arrives on that edge already carries the new use count.
+  assign slot_open_valid = is_walk;
+  assign slot_open_slot  = held_slot;
+
   // The command register holds for the cycle after the walk is placed,
   // because cmd_ready stays low in that cycle.
-  assign slot_open_slot = held_slot;
   assign walk_start_cmd = held_cmd;
 
   always_ff @(posedge clk) begin
