@@ -133,4 +133,48 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
     $lane [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] [llength $cells] [expr { 100 * $fill }]]
 }
 
+# ------------------------------------------------------------------ inbound block
+# The output FIFO's enables come from lst_rready, which arrives at 45% of the
+# period and fans out to every entry bit. Left free, each lane's entries sit
+# by its channel and the enable spans the whole row, so the inbound registers
+# and the gates on their data pins are kept in one square at the east end of
+# the band, beside the lst_ pins. The long wires are then the read data into
+# the FIFO, which have the whole cycle.
+set members [dict create]
+set area 0.0
+foreach inst [$block getInsts] {
+  if { ![string match u_inbound.* [$inst getName]] || ![[$inst getMaster] isSequential] } {
+    continue
+  }
+  set cells [list $inst]
+  set data [$inst findITerm D]
+  if { $data != "NULL" && [$data getNet] != "NULL" } {
+    foreach iterm [[$data getNet] getITerms] {
+      set driver [$iterm getInst]
+      if { [$iterm isOutputSignal] && ![$driver isBlock] && ![[$driver getMaster] isSequential] } {
+        lappend cells $driver
+      }
+    }
+  }
+  foreach cell $cells {
+    if { [$cell getGroup] == "NULL" && ![dict exists $members [$cell getName]] } {
+      dict set members [$cell getName] $cell
+      set area [expr { $area + [[$cell getMaster] getWidth] * double([[$cell getMaster] getHeight]) / $dbu / $dbu }]
+    }
+  }
+}
+set side [snap_up [expr { sqrt(2.0 * $area) }] $grid_y]
+set x0 [expr { $core_x1 - $side }]
+set y0 [expr { [lindex $::list_row 3] + 2 * $halo }]
+set region [odb::dbRegion_create $block inbound_block]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr { round($x0 * $dbu) }] [expr { round($y0 * $dbu) }] \
+  [expr { round($core_x1 * $dbu) }] [expr { round(($y0 + $side) * $dbu) }]
+set group [odb::dbGroup_create $region inbound_block]
+foreach inst [dict values $members] {
+  $group addInst $inst
+}
+puts [format "macros: inbound block %.1f um square at %.3f %.3f holds %d cells (%.0f um2)" \
+  $side $x0 $y0 [dict size $members] $area]
+
 write_stage_def 2_2_floorplan_macro
