@@ -18,6 +18,7 @@ foreach layer {M5 M6 M7 V4 V5 V6} {
 }
 lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
 lappend options -display_option {Misc/Instances/Names false}
+lappend options -display_option {Misc/Regions false}
 lappend options -display_option [list "Misc/Scale bar" true]
 
 save_image -resolution 0.05 {*}$options $::env(FLOW_PICTURE_PNG)
