@@ -191,7 +191,7 @@ module oxbow_plb_tb;
   // Page-table memory of the fabric
   // ==========================================================================
 
-  // Entries are kept by physical address / 8; an absent entry reads as zero.
+  // Entries are kept by physical address / 8, and an absent entry reads as zero.
   // Error and extra-latency marks are kept by 64-byte line.
   logic [63:0] table_memory [longint];
   bit          table_error  [longint];
@@ -366,8 +366,8 @@ module oxbow_plb_tb;
     leaf_owner[key] = generation * 512 + page;
   endfunction
 
-  // Walks the table as the contract describes and fills the generation's
-  // lines. Returns the expected status record.
+  // Walks the table as the interface specification describes and fills the
+  // generation's lines. Returns the expected status record.
   function automatic logic [63:0] reference_walk(int generation, logic [127:0] command);
     logic [47:0] va;
     int          length;
@@ -535,7 +535,7 @@ module oxbow_plb_tb;
   // ==========================================================================
 
   // A read whose AR handshake is at or after open_cycle sees the slot's
-  // current generation; an earlier one sees the previous generation.
+  // current generation, and an earlier one sees the previous generation.
   int     slot_generation     [SLOT_COUNT];
   int     slot_old_generation [SLOT_COUNT];
   longint slot_open_cycle     [SLOT_COUNT];
@@ -1683,7 +1683,7 @@ module oxbow_plb_tb;
     ring_dropped.delete(serial);
   endtask
 
-  // Retries after RETRY or a lost request; returns the final response.
+  // Retries after RETRY or a lost request, and returns the final response.
   task automatic ring_access(input bit write, input logic [5:0] address, input logic [31:0] data,
                              output logic [1:0] status, output logic [31:0] value);
     int serial;
@@ -1734,7 +1734,7 @@ module oxbow_plb_tb;
   endtask
 
   // ==========================================================================
-  // Run helpers
+  // Run steps
   // ==========================================================================
 
   task automatic wait_core(input int count);
@@ -1898,7 +1898,7 @@ module oxbow_plb_tb;
     engine_root = new_root();
   endtask
 
-  // Command and status for a buffer mapped on the spot; returns the tag.
+  // Command and status for a buffer mapped on the spot, by tag.
   function automatic int map_and_send(int format, int pages, int offset, int length, int merge, int slot,
                                       longint root = -1, int first_page = -1);
     logic [47:0] va;
@@ -2056,7 +2056,7 @@ module oxbow_plb_tb;
   localparam int CASE_WORDS = 65536;
   logic [63:0] case_words [CASE_WORDS];
 
-  // Queues the command of the record at position; returns its tag.
+  // Queues the command of the record at position and returns its tag.
   function automatic int case_issue(int position, output int generation);
     logic [127:0] data;
     logic [63:0]  status;
