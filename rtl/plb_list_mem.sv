@@ -29,65 +29,63 @@ module plb_list_mem
   output logic [1:0]   wq_need
 );
 
-  // Two entries per group are enough because a streaming burst alternates
-  // groups, so a queue head waits at most one cycle behind a read while at
-  // most one further line of that group arrives.
-  localparam int QUEUE_DEPTH = 2;
+  // Lines of interleaved walks arrive in either group at random, while the
+  // read takes the groups in turn, so each group queues four lines to keep the
+  // writer near one line a cycle beside a streaming read.
+  localparam int QUEUE_DEPTH = 4;
 
   // ------------------------------------------------------------------ line queues
-  logic [1:0]       queue_valid  [2];
-  logic [3:0]       queue_slot   [2][QUEUE_DEPTH];
-  logic [4:0]       queue_line   [2][QUEUE_DEPTH];
-  logic [511:0]     queue_data   [2][QUEUE_DEPTH];
-  logic [1:0]       queue_full;
-  logic [1:0]       push;
-  logic [1:0]       pop;
-  logic [1:0]       read_here;
+  logic [QUEUE_DEPTH-1:0] queue_valid  [2];
+  logic [3:0]             queue_slot   [2][QUEUE_DEPTH];
+  logic [4:0]             queue_line   [2][QUEUE_DEPTH];
+  logic [511:0]           queue_data   [2][QUEUE_DEPTH];
+  logic [1:0]             queue_full;
+  logic [1:0]             push;
+  logic [1:0]             pop;
+  logic [1:0]             read_here;
+  logic [1:0]             queue_next_any;
 
-  assign line_ready = !queue_full[0] && !queue_full[1];
+  assign line_ready = !queue_full[line_index[0]];
 
   for (genvar g = 0; g < 2; g++) begin : g_queue
+    logic [QUEUE_DEPTH-1:0] valid_shifted;
+    logic [QUEUE_DEPTH-1:0] load;
+
     assign queue_full[g] = queue_valid[g][QUEUE_DEPTH-1];
     assign push[g]       = line_valid && line_ready && (line_index[0] == g[0]);
     assign read_here[g]  = rd_valid && (rd_group == g[0]);
     assign pop[g]        = queue_valid[g][0] && !read_here[g];
 
     // Entry 0 is the write register of the group and drives the macro pins.
+    assign valid_shifted = pop[g] ? (queue_valid[g] >> 1) : queue_valid[g];
+
+    for (genvar e = 0; e < QUEUE_DEPTH; e++) begin : g_entry
+      if (e == 0) begin : g_first
+        assign load[e] = push[g] && !valid_shifted[e];
+      end else begin : g_rest
+        assign load[e] = push[g] && !valid_shifted[e] && valid_shifted[e-1];
+      end
+
+      always_ff @(posedge clk) begin
+        if (load[e]) begin
+          queue_slot[g][e] <= line_slot;
+          queue_line[g][e] <= line_index;
+          queue_data[g][e] <= line_data;
+        end else if (pop[g] && e < QUEUE_DEPTH - 1) begin
+          queue_slot[g][e] <= queue_slot[g][(e + 1) % QUEUE_DEPTH];
+          queue_line[g][e] <= queue_line[g][(e + 1) % QUEUE_DEPTH];
+          queue_data[g][e] <= queue_data[g][(e + 1) % QUEUE_DEPTH];
+        end
+      end
+    end
+
+    assign queue_next_any[g] = |(valid_shifted | load);
+
     always_ff @(posedge clk) begin
       if (rst) begin
         queue_valid[g] <= '0;
       end else begin
-        case ({push[g], pop[g]})
-          2'b10: queue_valid[g] <= {queue_valid[g][0], 1'b1};
-          2'b01: queue_valid[g] <= {1'b0, queue_valid[g][1]};
-          default: queue_valid[g] <= queue_valid[g];
-        endcase
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (pop[g]) begin
-        if (queue_valid[g][1]) begin
-          queue_slot[g][0] <= queue_slot[g][1];
-          queue_line[g][0] <= queue_line[g][1];
-          queue_data[g][0] <= queue_data[g][1];
-        end else begin
-          queue_slot[g][0] <= line_slot;
-          queue_line[g][0] <= line_index;
-          queue_data[g][0] <= line_data;
-        end
-      end else if (push[g] && !queue_valid[g][0]) begin
-        queue_slot[g][0] <= line_slot;
-        queue_line[g][0] <= line_index;
-        queue_data[g][0] <= line_data;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (push[g] && (queue_valid[g][0] && !pop[g] || queue_valid[g][1] && pop[g])) begin
-        queue_slot[g][1] <= line_slot;
-        queue_line[g][1] <= line_index;
-        queue_data[g][1] <= line_data;
+        queue_valid[g] <= valid_shifted | load;
       end
     end
   end
@@ -104,7 +102,7 @@ module plb_list_mem
       wq_need <= '0;
     end else begin
       for (int g = 0; g < 2; g++) begin
-        wq_need[g] <= push[g] || queue_valid[g][1] || (queue_valid[g][0] && !pop[g]);
+        wq_need[g] <= queue_next_any[g];
       end
     end
   end
