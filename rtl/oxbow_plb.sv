@@ -4,7 +4,7 @@
 // ============================================================================
 
 module oxbow_plb #(
-  parameter int WALK_CONTEXTS = 16
+  parameter int WALK_CONTEXTS = 8
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,
