@@ -93,7 +93,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - No pad is drawn. Under each footprint only that bump's rail has M7 straps, and the other rail is carried across on M6.
      - Sign-off drc and lvs, and the footprint check of the floorplan and grid check script
-     - Not run yet
+     - Both nets passed the grid connectivity check after the M7 cuts. Sign-off drc and lvs not run yet
    * - R13
      - For about half of the bump alignments the drop passed 2.5%, up to 3.8%, at the walk-cache corner or the east end of the list row.
      - Serious
@@ -117,13 +117,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The budget was revised, and the count at the first placement sets ``WALK_CONTEXTS``.
      - Synthesis and placement cell counts in runs/
-     - Synthesis gave 84,248 cells at 16 contexts (Oxbow-PLB First Synthesis of the Design, section 2). Placement not run yet
+     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8 (Oxbow-PLB First Placement of the Design, section 8), so the parameter is 8
    * - R17
      - The timing fallback would have split the scoreboard check, the tag compare and the lane mux, which have one cycle each by requirement.
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - Synthesis met the period by 32 ps on the layout estimate, with its worst paths in the walker and the AR queue, none in the one-cycle paths. Placement not run yet
+     - After global placement the slow-corner WNS is +42.3 ps at 16 contexts and +2.6 ps at 8, with no stage split. Routed timing not run yet
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
@@ -135,7 +135,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The balance applies to the 16 core chains.
      - Chain check of the floorplan and grid check script
-     - Not run yet
+     - The floorplan check passed at the first placement, with 1,787 or 1,788 flip-flops in each core chain
    * - R20
      - With one leaf burst per context, a walk across two leaf tables waited for the first burst's last beat before issuing the second.
      - Minor

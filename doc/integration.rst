@@ -66,7 +66,7 @@ The two clocks are asynchronous, and the only crossings inside the block are the
 6 Power and bumps
 =================
 
-The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset is fixed with the floorplan and is recorded in runs/ until it is stated here.
+The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset is fixed with the floorplan and is recorded in runs/ until it is stated here. At the first placement it was (10.5, 10.5) um from the die origin (Oxbow-PLB First Placement of the Design, section 5), and it moves with the outline until RTL freeze.
 
 The static IR drop at that offset and the power of the workload run are not yet measured. The drop is limited to 2.5% of the supply on each rail and is judged at the typical corner. That limit belongs to the block alone, so the drop of the chip's own grid up to the bumps must be budgeted on top of it.
 
