@@ -44,9 +44,9 @@ Every macro and library cell that the RTL names sits behind a wrapper: ``plb_sra
 1.3 Walk contexts
 -----------------
 
-The number of walk contexts, ``WALK_CONTEXTS``, is the parameter that moves the size most. A walk keeps its slot in the FILLING state until it ends, and a command to a FILLING slot is refused, so at most 16 walks can be in flight. Contexts above 16 would add logic that can never hold a walk. The parameter is therefore limited to 8 to 16 (default 16), which lies within the 8 to 24 that the requirements accept. Walks in flight equal the contexts, so at a given fabric latency the walk throughput scales with the context count.
+The number of walk contexts, ``WALK_CONTEXTS``, is the parameter that moves the size most. A walk keeps its slot in the FILLING state until it ends, and a command to a FILLING slot is refused, so at most 16 walks can be in flight. Contexts above 16 would add logic that can never hold a walk. The parameter is therefore limited to 8 to 16, which lies within the 8 to 24 that the requirements accept. Walks in flight equal the contexts, so at a given fabric latency the walk throughput scales with the context count.
 
-``WALK_CONTEXTS`` is set after the first synthesis and the first placement, to the value that brings the placed-cell count (standard cells other than tap, fill and decap) nearest 48,000. The counts and the value chosen are recorded in runs/. If 16 contexts fall short of 48,000, the planned size is corrected, and no logic is added to reach it.
+``WALK_CONTEXTS`` is set after the first synthesis and the first placement, to the value that brings the placed-cell count (standard cells other than tap, fill and decap) nearest 48,000. The counts and the value chosen are recorded in runs/. If no value in range comes near 48,000, the planned size is corrected, and no logic is added or removed to reach it. At the first placement 8 contexts already placed 76,913 cells, so the parameter is 8 (Oxbow-PLB First Placement of the Design, section 8).
 
 1.4 Throughput
 --------------
