@@ -26,7 +26,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Every walk keeps its slot FILLING, so with 16 slots no more than 16 walks run, and contexts above 16 would sit idle.
      - Serious
      - ``WALK_CONTEXTS`` is limited to 8 to 16. If 16 falls short of the size, the planned size is corrected.
-     - Bench run backpressure, with every slot FILLING and 16 walks in flight
+     - Bench run backpressure, with a walk on every context and none above ``WALK_CONTEXTS``
      - Not run yet
    * - R2
      - Sixteen walks start at line 0 of their slots, all in group 0, while a 32-beat read alternates groups. One in-order line queue then writes 16 lines in 32 cycles, half the leaf rate.
