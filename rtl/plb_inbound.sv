@@ -599,8 +599,14 @@ module plb_inbound
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      lst_rlast <= 1'b0;
     end else if (out_load) begin
       out_valid <= (fifo_count != 0) || p3_valid;
+      if (fifo_count != 0) begin
+        lst_rlast <= fifo_head_beat.last;
+      end else if (p3_valid) begin
+        lst_rlast <= p3.last;
+      end
     end
   end
 
@@ -609,12 +615,10 @@ module plb_inbound
       if (fifo_count != 0) begin
         lst_rid   <= fifo_head_beat.id;
         lst_rresp <= fifo_head_beat.resp;
-        lst_rlast <= fifo_head_beat.last;
         lst_rdata <= fifo_head_data;
       end else if (p3_valid) begin
         lst_rid   <= p3.id;
         lst_rresp <= p3.resp;
-        lst_rlast <= p3.last;
         lst_rdata <= p3_data;
       end
     end
