@@ -22,6 +22,15 @@ module plb_ring_node
   input  logic [33:0] rsp_word
 );
 
+  // ------------------------------------------------------------------ node id strap
+  // The strap is static in operation, so it is registered without a reset and
+  // the compare below costs no forwarding cycle.
+  logic [5:0] node_id;
+
+  always_ff @(posedge clk) begin
+    node_id <= ring_node_id;
+  end
+
   // ------------------------------------------------------------------ incoming flit
   logic [5:0]  in_node;
   logic [1:0]  in_kind;
@@ -35,7 +44,7 @@ module plb_ring_node
   assign in_address = ring_in_data[37:32];
   assign in_data    = ring_in_data[31:0];
   assign in_request = (in_kind == FLIT_READ) || (in_kind == FLIT_WRITE);
-  assign take       = ring_in_valid && in_request && (in_node == ring_node_id);
+  assign take       = ring_in_valid && in_request && (in_node == node_id);
 
   function automatic logic [47:0] response_flit(
     input logic [5:0]  node,
@@ -93,15 +102,15 @@ module plb_ring_node
     if (take) begin
       if (rst_other) begin
         out_valid_next = 1'b1;
-        out_data_next  = response_flit(ring_node_id, RING_CORE_RESET, in_address, 32'd0);
+        out_data_next  = response_flit(node_id, RING_CORE_RESET, in_address, 32'd0);
       end else if (waiting) begin
         out_valid_next = 1'b1;
-        out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
+        out_data_next  = {node_id, FLIT_RESPONSE, waiting_response};
         waiting_next   = 1'b0;
         start          = 1'b1;
       end else if (busy) begin
         out_valid_next = 1'b1;
-        out_data_next  = response_flit(ring_node_id, RING_RETRY, in_address, 32'd0);
+        out_data_next  = response_flit(node_id, RING_RETRY, in_address, 32'd0);
       end else begin
         out_valid_next = 1'b0;
         out_data_next  = '0;
@@ -109,7 +118,7 @@ module plb_ring_node
       end
     end else if (!ring_in_valid && waiting) begin
       out_valid_next = 1'b1;
-      out_data_next  = {ring_node_id, FLIT_RESPONSE, waiting_response};
+      out_data_next  = {node_id, FLIT_RESPONSE, waiting_response};
       waiting_next   = 1'b0;
     end
 
