@@ -541,6 +541,14 @@ module oxbow_plb_tb;
   longint slot_open_cycle     [SLOT_COUNT];
   bit     slot_walking        [SLOT_COUNT];
 
+  function automatic logic [31:0] expected_slot_state();
+    logic [31:0] state;
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      state[2*slot +: 2] = slot_generation[slot] == 0 ? 2'd0 : slot_walking[slot] ? 2'd1 : 2'd2;
+    end
+    return state;
+  endfunction
+
   function automatic int generation_at(int slot, longint when);
     return when >= slot_open_cycle[slot] ? slot_generation[slot] : slot_old_generation[slot];
   endfunction
@@ -2413,6 +2421,7 @@ module oxbow_plb_tb;
   task automatic run_holds();
     int tags [SLOT_COUNT];
     int tag;
+    int walks;
     longint root;
     longint start;
     longint span;
@@ -2428,14 +2437,14 @@ module oxbow_plb_tb;
     // 16 early reads on cold walks while slot 15 is read at full rate
     fabric_latency = 400;
     root = new_root();
-    for (int slot = 0; slot < 15; slot++) begin
+    walks = walk_contexts < 15 ? walk_contexts : 15;
+    for (int slot = 0; slot < walks; slot++) begin
       tags[slot] = map_and_send(FORMAT_PRP, 32, 0, 32 * 4096, 0, slot, root);
     end
-    wait_taken(commands_accepted + 15);
-    for (int slot = 0; slot < 15; slot++) begin
-      send_read(slot, 0, 4, 8'h80 | slot);
+    wait_taken(commands_accepted + walks);
+    for (int held = 0; held < 16; held++) begin
+      send_read(held % walks, 2 * (held / walks), 2, 8'h80 | held);
     end
-    send_read(0, 2, 2, 8'h90);
     wait_core(60);
     start = cycle;
     beats = reader_beats;
@@ -2675,7 +2684,7 @@ module oxbow_plb_tb;
     access_after_core_reset(7, tag, serial);
     finish_access_after_core_reset(tag, serial);
     wait_ready("a core reset");
-    ring_expect(REG_SLOT_STATE, 32'h2 << 14, "SLOT_STATE");
+    ring_expect(REG_SLOT_STATE, expected_slot_state(), "SLOT_STATE");
     check_counters(1'b1);
 
     // core reset in mid-traffic
@@ -2863,7 +2872,10 @@ module oxbow_plb_tb;
     tag = map_and_send(FORMAT_PRP, 8, 0, 8 * 4096, 0, 12);
     wait_taken(commands_accepted + 1);
     wait_core(10);
-    slots = 32'h0100_0000 | 32'h00AA_AAAA;
+    slots = expected_slot_state();
+    if (slots[25:24] != 2'd1) begin
+      fail($sformatf("bench shadow shows slot 12 as %0d while its walk is held", slots[25:24]));
+    end
     ring_expect(REG_SLOT_STATE, slots, "SLOT_STATE");
     ring_read(REG_STATUS, value);
     checked_registers++;
@@ -2946,7 +2958,6 @@ module oxbow_plb_tb;
     int tags [SLOT_COUNT];
     logic [31:0] value;
     int walks;
-    logic [31:0] filling;
     traffic_defaults();
 
     // random ready and valid gaps on every channel with mixed traffic
@@ -2970,14 +2981,12 @@ module oxbow_plb_tb;
     walks = walk_contexts < SLOT_COUNT ? walk_contexts : SLOT_COUNT;
     max_contexts_in_flight = 0;
     fabric_hold_leaf = 1'b1;
-    filling = '0;
     for (int slot = 0; slot < walks; slot++) begin
       tags[slot] = map_and_send(FORMAT_PRP, 64, 0, 64 * 4096, 0, slot);
-      filling[2*slot +: 2] = 2'd1;
     end
     wait_taken(commands_accepted + walks);
     wait_core(400);
-    ring_expect(REG_SLOT_STATE, filling, "SLOT_STATE with every walk held");
+    ring_expect(REG_SLOT_STATE, expected_slot_state(), "SLOT_STATE with every walk held");
     ring_read(REG_STATUS, value);
     checked_registers++;
     if (int'(value[12:8]) != walks) begin
