@@ -25,4 +25,9 @@ test:
 	python3 tests/ci_steps.py
 
 ci-signoff-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants --out $(BUILD)/ci/signoff_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_function
+
+PLACED_DEF := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def
+
+ci-signoff-early:
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early

@@ -27,9 +27,12 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefil
 # ------------------------------------------------------------------ inputs
 flow-inputs: $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_WORK)/outline.mk
 
-$(FLOW_PLATFORM)/config.mk:
-	@echo "flow: platform $(FLOW_PLATFORM) is missing; build it first" >&2
-	@exit 1
+# ------------------------------------------------------------------ seven-layer stack
+$(FLOW_PLATFORM)/config.mk $(ROOT)/$(BUILD)/platform/asap7_m7.mk $(BUILD)/platform/asap7_m7.mk: flow/setup_stack.py
+	python3 flow/setup_stack.py
+
+.PHONY: stack
+stack: $(FLOW_PLATFORM)/config.mk
 
 # A new netlist or SDC removes the first database, because the stock rules
 # are told to take the copies as up to date.
@@ -77,3 +80,16 @@ flow-picture: $(FLOW_RESULTS)/3_3_place_gp.def
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/placed_full.png \
 	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture.tcl
 	convert $(FLOW_WORK)/placed_full.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_placed.png
+
+# ------------------------------------------------------------------ clock tree to GDS
+# Routing runs on eight threads, every other stage on the four of config.mk.
+.PHONY: cts route final
+
+cts: flow-inputs
+	$(FLOW_MAKE) cts
+
+route: cts
+	$(FLOW_MAKE) NUM_CORES=8 route
+
+final: route
+	$(FLOW_MAKE) finish

@@ -18,13 +18,13 @@ STEPS = [
     ("sign-off function checks", "ci-signoff-function"),
     ("flow to global placement", "flow-ci"),
     ("floorplan and scan check", "check-floorplan"),
-    ("equivalence of placement", "equiv-placed"),
+    ("equivalence of placement", "equiv-place"),
     ("sign-off early checks",    "ci-signoff-early"),
 ]
 
 DEPENDS = {
     "check-floorplan": "flow-ci",
-    "equiv-placed": "flow-ci",
+    "equiv-place": "flow-ci",
     "ci-signoff-early": "flow-ci",
 }
 
