@@ -8,4 +8,8 @@ PNR_EXE     := /usr/local/bin/laypnr
 SIM_EXE     := poppy
 EQUIV_EXE   := eqcheck
 
+# The clock-gate cell model is built by the ring unit bench rules; its path is
+# set here because the other fragments name it in their prerequisites.
+KIT_CELL_MODEL := $(BUILD)/unit_ring/kit_cells.v
+
 include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))

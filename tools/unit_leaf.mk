@@ -11,7 +11,6 @@ UNIT_LEAF_SEEDS ?= 1 2 3
 VERILATOR_EXE   ?= verilator
 
 .PHONY: unit-leaf unit-leaf-poppy unit-leaf-verilator
-test: unit-leaf
 unit-leaf: unit-leaf-poppy unit-leaf-verilator
 
 # ------------------------------------------------------------------ file list
