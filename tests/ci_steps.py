@@ -15,6 +15,10 @@ from pathlib import Path
 STEPS = [
     ("model tests",              "model-test"),
     ("case files current",       "cases-check"),
+    ("leaf and formatter bench", "unit-leaf"),
+    ("walker bench",             "unit-walker"),
+    ("read path bench",          "unit-read"),
+    ("register ring bench",      "unit-ring"),
     ("sign-off function checks", "ci-signoff-function"),
     ("flow to global placement", "flow-ci"),
     ("floorplan and scan check", "check-floorplan"),
