@@ -52,22 +52,28 @@ module plb_intake
   localparam int FIFO_BITS   = $clog2(WALK_CONTEXTS);
 
   // ------------------------------------------------------------------ command register
-  logic         cmd_take;
+  // cmd_valid is registered on its own, and the handshake is formed from it
+  // and the ready that was driven with it, so cmd_valid reaches no logic
+  // ahead of its first flop.
+  logic         cmd_valid_q;
+  logic         cmd_ready_last;
   logic         held_valid;
   logic [127:0] held_cmd;
 
-  assign cmd_take = cmd_valid & cmd_ready;
-
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid <= 1'b0;
+      cmd_valid_q    <= 1'b0;
+      cmd_ready_last <= 1'b0;
     end else begin
-      held_valid <= cmd_take;
+      cmd_valid_q    <= cmd_valid;
+      cmd_ready_last <= cmd_ready;
     end
   end
 
+  assign held_valid = cmd_valid_q & cmd_ready_last;
+
   always_ff @(posedge clk) begin
-    if (cmd_take) begin
+    if (cmd_ready) begin
       held_cmd <= cmd_data;
     end
   end
@@ -394,13 +400,14 @@ module plb_intake
   end
 
   // ------------------------------------------------------------------ tickets and cmd_ready
-  // One command is taken every other cycle at most, so the next command is
-  // decoded only after the previous one has been placed.
+  // cmd_ready is high at most every other cycle, because a handshake is seen
+  // one edge after it happens. The next command is therefore decoded only
+  // after the previous one has been placed.
   logic [TICKET_BITS-1:0] tickets_free;
   logic [TICKET_BITS-1:0] tickets_next;
   logic                   sweep_next;
 
-  assign tickets_next = tickets_free - TICKET_BITS'(cmd_take) + TICKET_BITS'(sts_take);
+  assign tickets_next = tickets_free - TICKET_BITS'(held_valid) + TICKET_BITS'(sts_take);
   assign sweep_next   = (sweep_pending & ~sweep_done) | is_invalidate | sweep_active;
 
   always_ff @(posedge clk) begin
@@ -409,7 +416,7 @@ module plb_intake
       cmd_ready    <= 1'b0;
     end else begin
       tickets_free <= tickets_next;
-      cmd_ready    <= ~cmd_take
+      cmd_ready    <= ~cmd_ready
                     & (tickets_next != '0)
                     & ~(&ctx_taken_next)
                     & ~sweep_next;
@@ -423,7 +430,7 @@ module plb_intake
       count_error   <= 1'b0;
       last_error    <= '0;
     end else begin
-      count_command <= cmd_take;
+      count_command <= held_valid;
       count_error   <= pushed_valid & (pushed_record[20:17] != CODE_OK);
       if (pushed_valid && pushed_record[20:17] != CODE_OK) begin
         last_error <= {1'b1, 10'd0, pushed_record[12:0], pushed_record[16:13], pushed_record[20:17]};
