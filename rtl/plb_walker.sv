@@ -365,18 +365,26 @@ module plb_walker
 
   // ------------------------------------------------------------------ R input
   logic         r_in_valid;
+  logic         r_in_rvalid;
+  logic         r_in_ready;
   logic [511:0] r_in_data;
   logic [5:0]   r_in_id;
   logic [1:0]   r_in_resp;
   logic         r_in_last;
 
+  // tbl_rvalid is registered on its own and qualified afterwards with the
+  // ready that was driven with it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_in_valid <= 1'b0;
+      r_in_rvalid <= 1'b0;
+      r_in_ready  <= 1'b0;
     end else begin
-      r_in_valid <= tbl_rvalid & tbl_rready;
+      r_in_rvalid <= tbl_rvalid;
+      r_in_ready  <= tbl_rready;
     end
   end
+
+  assign r_in_valid = r_in_rvalid & r_in_ready;
 
   always_ff @(posedge clk) begin
     r_in_data <= tbl_rdata;
