@@ -46,6 +46,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
 export MACRO_PLACE_HALO    = 1.08 1.08
+export INBOUND_BLOCK_SPREAD ?= 2.0
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
@@ -81,4 +82,10 @@ $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_placed.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/placed.tcl
+endif
+
+# ------------------------------------------------------------------ clock tree to GDS
+# Only the layout flow, which is given WORK_HOME, reads these settings.
+ifneq ($(WORK_HOME),)
+include $(FLOW_DIR)/route_config.mk
 endif

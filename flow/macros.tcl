@@ -163,7 +163,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-set side [snap_up [expr { sqrt(2.0 * $area) }] $grid_y]
+set side [snap_up [expr { sqrt($::env(INBOUND_BLOCK_SPREAD) * $area) }] $grid_y]
 set x0 [expr { $core_x1 - $side }]
 set y0 [expr { [lindex $::list_row 3] + 2 * $halo }]
 set region [odb::dbRegion_create $block inbound_block]
