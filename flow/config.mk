@@ -46,16 +46,16 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
 export MACRO_PLACE_HALO    = 1.08 1.08
-export INBOUND_BLOCK_SPREAD ?= 2.0
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
+export INBOUND_BLOCK_SPREAD ?= 2.0
 
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 export IO_PLACER_H         = M4
 export IO_PLACER_V         = M5
 
-# Files for the colleagues who configure sign-off and scan simulation
+# Bump footprints for the IR analysis, chain order for the scan shift test
 export BUMP_FILE           = $(FLOW_BUILD)/bumps.json
 export SCAN_CHAIN_FILE     = $(FLOW_BUILD)/scan_chains.json
 
