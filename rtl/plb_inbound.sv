@@ -67,56 +67,46 @@ module plb_inbound
   } beat_t;
 
   // ------------------------------------------------------------------ AR register
-  // The AR pins are registered in every cycle, and the handshake is formed
-  // from the registered valid and the ready that was driven with it.
-  logic        ar_valid_in_q;
-  logic        ar_ready_last_q;
-  logic [7:0]  ar_id_q;
-  logic [14:6] ar_addr_q;
-  logic [7:0]  ar_len_q;
-  logic [2:0]  ar_size_q;
-  logic [1:0]  ar_burst_q;
-  logic        ar_ready_q;
-  logic        ar_take;
-  logic        ar_valid;
-  burst_t      ar_entry;
-  logic [7:0]  ar_use;
+  logic   ar_valid_q;
+  burst_t ar_q;
+  logic   ar_ready_q;
+  logic   ar_take;
+  logic [7:0] ar_use;
+  logic [2:0] ar_size_q;
+  logic [1:0] ar_burst_q;
+  logic       ar_bad;
 
   assign lst_arready = ar_ready_q;
   assign ar_take     = lst_arvalid && ar_ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_valid_in_q   <= 1'b0;
-      ar_ready_last_q <= 1'b0;
+      ar_valid_q <= 1'b0;
     end else begin
-      ar_valid_in_q   <= lst_arvalid;
-      ar_ready_last_q <= ar_ready_q;
+      ar_valid_q <= ar_take;
     end
   end
 
   always_ff @(posedge clk) begin
-    ar_id_q    <= lst_arid;
-    ar_addr_q  <= lst_araddr[14:6];
-    ar_len_q   <= lst_arlen;
-    ar_size_q  <= lst_arsize;
-    ar_burst_q <= lst_arburst;
+    if (ar_take) begin
+      ar_q.id        <= lst_arid;
+      ar_q.slot      <= lst_araddr[14:11];
+      ar_q.line      <= {4'd0, lst_araddr[10:6]};
+      ar_q.left      <= lst_arlen;
+      ar_q.use_count <= '0;
+      ar_q.bad       <= 1'b0;
+      ar_size_q      <= lst_arsize;
+      ar_burst_q     <= lst_arburst;
+    end
   end
 
-  assign ar_valid = ar_valid_in_q && ar_ready_last_q;
-
-  always_comb begin
-    ar_entry.id        = ar_id_q;
-    ar_entry.slot      = ar_addr_q[14:11];
-    ar_entry.line      = {4'd0, ar_addr_q[10:6]};
-    ar_entry.left      = ar_len_q;
-    ar_entry.use_count = '0;
-    ar_entry.bad       = (ar_burst_q != BURST_INCR) || (ar_size_q != SIZE_64B);
-  end
+  // The burst type is checked after the register, so lst_arsize and
+  // lst_arburst go straight to flip-flops.
+  assign ar_bad = (ar_burst_q != BURST_INCR) || (ar_size_q != SIZE_64B);
 
   // The use count is recorded in the cycle after the handshake, from the
   // scoreboard state that the first check also sees.
-  assign ar_use = slot_use[8*ar_entry.slot +: 8];
+  assign ar_use = slot_use[8*ar_q.slot +: 8];
 
   // ------------------------------------------------------------------ AR queue
   burst_t queue [QUEUE_DEPTH];
@@ -132,12 +122,13 @@ module plb_inbound
   logic [7:0] head_left;
 
   always_comb begin
-    head_valid = queue_nonempty || ar_valid;
+    head_valid = queue_nonempty || ar_valid_q;
     if (queue_nonempty) begin
       head = queue[0];
     end else begin
-      head = ar_entry;
+      head = ar_q;
       head.use_count = ar_use;
+      head.bad       = ar_bad;
     end
     if (head_resumed) begin
       head.line = head_line;
@@ -370,7 +361,7 @@ module plb_inbound
   logic [3:0] queue_count_next;
   logic       queue_push;
 
-  assign queue_push       = ar_valid;
+  assign queue_push       = ar_valid_q;
   assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -388,8 +379,9 @@ module plb_inbound
   always_ff @(posedge clk) begin
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       if (queue_push && (4'(i) == queue_count - 4'(queue_pop))) begin
-        queue[i]           <= ar_entry;
+        queue[i]           <= ar_q;
         queue[i].use_count <= ar_use;
+        queue[i].bad       <= ar_bad;
       end else if (queue_pop && (i < QUEUE_DEPTH - 1)) begin
         queue[i] <= queue[i+1];
       end
