@@ -644,6 +644,7 @@ module oxbow_plb_tb;
   int  walk_contexts = 16;
   int  max_contexts_in_flight = 0;
   longint fabric_leaf_beats = 0;
+  longint directory_reads = 0;
 
   // ==========================================================================
   // Drive masters (lst_)
@@ -1027,6 +1028,9 @@ module oxbow_plb_tb;
     id = int'(tbl_arid);
     context_number = int'(tbl_arid[4:0]);
     checked_table_reads++;
+    if (!tbl_arid[5]) begin
+      directory_reads++;
+    end
     if (tbl_arsize != AXI_SIZE64 || tbl_arburst != AXI_INCR || tbl_araddr[5:0] != 0) begin
       fail($sformatf("table read with arsize %0d arburst %0d address %h", tbl_arsize, tbl_arburst, tbl_araddr));
     end
@@ -2589,6 +2593,20 @@ module oxbow_plb_tb;
   endtask
 
   // ---------------------------------------------------------------- invalidate
+  // One walk alone on the fabric, with the directory reads that it issued.
+  task automatic lone_walk(input longint root, input logic [47:0] va, input int pages, input int slot,
+                           input int fewest, input int most, input string what);
+    longint reads_at_start;
+    int tag;
+    reads_at_start = directory_reads;
+    tag = send_command(FORMAT_PRP, va, pages * 4096, root, slot);
+    wait_tag(tag);
+    if (directory_reads - reads_at_start < fewest || directory_reads - reads_at_start > most) begin
+      fail($sformatf("%s issued %0d directory reads, expected %0d to %0d", what, directory_reads - reads_at_start,
+                     fewest, most));
+    end
+  endtask
+
   task automatic run_invalidate();
     longint      root;
     logic [47:0] va;
@@ -2597,6 +2615,20 @@ module oxbow_plb_tb;
     int          tag;
     int          first;
     traffic_defaults();
+
+    // a walk fills the cache, a second walk of the same buffer hits it, an invalidate empties it
+    root = new_root();
+    va = fresh_va(200, 0);
+    map_buffer(root, va, 20, 0);
+    lone_walk(root, va, 20, 12, 3, 3, "a walk on a new root");
+    lone_walk(root, va, 20, 12, 0, 0, "a walk that hits its level-2 entry");
+    va = fresh_va(500, 0);
+    map_buffer(root, va, 30, 0);
+    lone_walk(root, va, 30, 13, 2, 4, "a walk over two leaf tables under a cached level-3 entry");
+    lone_walk(root, va, 30, 13, 0, 1, "a walk whose two level-2 entries are cached");
+    tag = send_command(FORMAT_INVALIDATE, '0, 0, 0, 0);
+    wait_tag(tag);
+    lone_walk(root, va, 30, 14, 4, 6, "a walk after an invalidate");
 
     // invalidates among walks in flight
     engine_mask = 16'h00FF;
