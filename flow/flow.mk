@@ -83,7 +83,7 @@ flow-picture: $(FLOW_RESULTS)/3_3_place_gp.def
 
 # ------------------------------------------------------------------ clock tree to GDS
 # Routing runs on eight threads, every other stage on the four of config.mk.
-.PHONY: cts route final
+.PHONY: cts route final route-picture
 
 cts: flow-inputs
 	$(FLOW_MAKE) cts
@@ -93,3 +93,12 @@ route: cts
 
 final: route
 	$(FLOW_MAKE) finish
+
+# ------------------------------------------------------------------ routed picture
+route-picture: $(FLOW_RESULTS)/6_final.def
+	mkdir -p $(ROOT)/doc/figures
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< \
+	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
+	  FLOW_PICTURE_PNG=$(FLOW_WORK)/routed_full.png \
+	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_routed.tcl
+	convert $(FLOW_WORK)/routed_full.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_routed.png

@@ -1,0 +1,129 @@
+# ============================================================================
+# post_cts.tcl
+# Macro clock pins, constraints and repair after the tree
+# ============================================================================
+
+source $::env(FLOW_DIR)/stage_def.tcl
+
+set block [ord::get_db_block]
+set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+
+# ------------------------------------------------------------------ trunk
+# A root buffer under the clk_core pin drives the trunk down to the root of
+# the tree, which the builder put near the middle of the register band.
+# The kit allows only odd multiples of the 32 nm minimum width on M6 and M7,
+# so the trunk is five tracks wide, with twice the spacing.
+set core [$block getCoreArea]
+set pin_box [[$block findBTerm clk_core] getBBox]
+set root_x [expr { [$pin_box xCenter] / $dbu }]
+set root_y [expr { [$core yMax] / $dbu - 2.0 }]
+set root [sta::sta_to_db_inst [insert_buffer -net clk_core -buffer_cell BUFx24_ASAP7_75t_SL \
+  -location [list $root_x $root_y] -buffer_name clk_core_root -net_name clk_core_trunk]]
+set trunk [[$root findITerm Y] getNet]
+
+create_ndr -name clock_trunk -width [list M6:M7 $::env(CLOCK_TRUNK_WIDTH)] -spacing {*2}
+assign_ndr -ndr clock_trunk -net [$trunk getName]
+foreach iterm [$trunk getITerms] {
+  if { [$iterm isInputSignal] } {
+    set box [[$iterm getInst] getBBox]
+    puts [format "post_cts: trunk %s from (%.2f, %.2f) to %s at (%.2f, %.2f)" [$trunk getName] \
+      $root_x $root_y [[$iterm getInst] getName] [expr { [$box xCenter] / $dbu }] [expr { [$box yCenter] / $dbu }]]
+  }
+}
+
+# ------------------------------------------------------------------ register leaves
+# A leaf net is one that clocks registers. Only leaves whose path to the
+# clk_core pin passes no clock gate may clock a macro.
+proc ungated_leaf { net } {
+  while { 1 } {
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      return [expr { [$net getName] eq "clk_core" }]
+    }
+    set inst [$driver getInst]
+    if { ![regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]] } {
+      return 0
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if { [dict exists $leaves [$net getName]] } {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if { $driver eq "NULL" || ![ungated_leaf $net] } {
+    continue
+  }
+  set box [[$driver getInst] getBBox]
+  dict set leaves [$net getName] [list [$box xCenter] [$box yCenter]]
+}
+puts "post_cts: [dict size $leaves] ungated register leaves"
+
+# ------------------------------------------------------------------ macro clock pins
+# Each macro clock pin joins the leaf whose buffer lies nearest to it.
+foreach inst [$block getInsts] {
+  if { ![[$inst getMaster] isBlock] } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if { [[$iterm getMTerm] getSigType] ne "CLOCK" || [$iterm getNet] ne "NULL" } {
+      continue
+    }
+    set box [$iterm getBBox]
+    set best ""
+    set best_distance 1e18
+    dict for {name place} $leaves {
+      lassign $place x y
+      set distance [expr { abs($x - [$box xCenter]) + abs($y - [$box yCenter]) }]
+      if { $distance < $best_distance } {
+        set best $name
+        set best_distance $distance
+      }
+    }
+    $iterm connect [$block findNet $best]
+    puts [format "post_cts: %s/%s on %s, %.1f um from its buffer" \
+      [$inst getName] [[$iterm getMTerm] getName] $best [expr { $best_distance / $dbu }]]
+  }
+}
+
+# ------------------------------------------------------------------ constraints
+# Port delays now count from the mean clock arrival at the registers. The
+# scan enable is left free, so shift paths get hold repair as well.
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc $::env(TREE_SDC_FILE)
+set_wire_rc -clock -layers {M6 M7}
+estimate_parasitics -placement
+
+report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
+report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+
+# ------------------------------------------------------------------ repair
+# The platform bars the HB delay cells, which give a macro input its 50 ps
+# of hold in one or two cells where plain buffers need five.
+repair_timing_helper -setup
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+repair_timing_helper -hold
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------ results
+foreach corner {slow fast} {
+  set setup [sta::worst_slack -max -corner [sta::find_corner $corner]]
+  set hold [sta::worst_slack -min -corner [sta::find_corner $corner]]
+  puts [format "post_cts: %s corner setup WNS %.1f ps, hold WNS %.1f ps" $corner $setup $hold]
+}
+report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/4_slow_worst.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+  > $::env(REPORTS_DIR)/4_fast_hold.rpt
+
+write_stage_def 4_1_cts

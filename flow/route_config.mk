@@ -1,0 +1,39 @@
+# ============================================================================
+# route_config.mk
+# Layout flow settings from the clock tree to the GDS
+# ============================================================================
+
+# The top Makefile includes every flow/*.mk, so these settings apply only
+# inside the layout flow, which is given WORK_HOME.
+ifneq ($(WORK_HOME),)
+
+# ------------------------------------------------------------------ clock tree
+# The trunk and the macro clock pins are handled around the tree, and timing
+# is repaired only once the SDC has been read again with the tree built.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export TREE_SDC_FILE          = $(SDC_FILE)
+
+export CLOCK_TRUNK_WIDTH      = 0.160
+export CLOCK_MAX_SKEW         = 30
+export CLOCK_MAX_SLEW         = 65
+export MIN_CLK_ROUTING_LAYER  = M6
+
+# ------------------------------------------------------------------ repair
+# Both corners are loaded in every repair. The fast corner binds hold at the
+# macro inputs, which need about 50 ps each.
+export HOLD_SLACK_MARGIN      = 5
+export SETUP_SLACK_MARGIN     = 5
+export TNS_END_PERCENT        = 100
+
+# ------------------------------------------------------------------ routing
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ------------------------------------------------------------------ stage inputs
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/route_config.mk
+$(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_global.tcl
+
+endif
