@@ -10,7 +10,7 @@ Oxbow-PLB Specification
 
 Oxbow-PLB builds NVMe page lists for one GPU-facing x16 port of the storage-accelerator PCIe switch, which holds four of these blocks. A command names a virtual buffer, the root of the GPU's four-level page table and one of 16 list slots. The block walks the table, turns the physical frames of the buffer into PRP entries or SGL Data Block descriptors, writes them into a 32 KB list memory and serves that memory to the drives over an AXI4 read slave. A drive may start reading a list while it is still being written, and every read is held until the line it addresses has been written.
 
-The block is one flat level, ``oxbow_plb``, built on ASAP7 with metal up to M7 and clocked at 875 MHz. It contains ten SRAM macros and about 48,000 placed standard cells. Because the design is flat, sign-off timing already covers every path, so no separate flat-timing step exists.
+The block is one flat level, ``oxbow_plb``, built on ASAP7 with metal up to M7 and clocked at 875 MHz. It contains ten SRAM macros and, at eight walk contexts, about 87,500 placed standard cells (section 1.3). Because the design is flat, sign-off timing already covers every path, so no separate flat-timing step exists.
 
 The ports, the command and status records, the register map and the outcome of every request that can meet another are defined in Oxbow-PLB Interface. This document describes how the block produces that behaviour and how it is sized and laid out.
 
@@ -46,7 +46,23 @@ Every macro and library cell that the RTL names sits behind a wrapper: ``plb_sra
 
 The number of walk contexts, ``WALK_CONTEXTS``, is the parameter that moves the size most. A walk keeps its slot in the FILLING state until it ends, and a command to a FILLING slot is refused, so at most 16 walks can be in flight. Contexts above 16 would add logic that can never hold a walk. The parameter is therefore limited to 8 to 16, which lies within the 8 to 24 that the requirements accept. Walks in flight equal the contexts, so at a given fabric latency the walk throughput scales with the context count.
 
-``WALK_CONTEXTS`` is set after the first synthesis and the first placement, to the value that brings the placed-cell count (standard cells other than tap, fill and decap) nearest 48,000. The counts and the value chosen are recorded in runs/. If no value in range comes near 48,000, the planned size is corrected, and no logic is added or removed to reach it. At the first placement 8 contexts already placed 76,913 cells, so the parameter is 8 (Oxbow-PLB First Placement of the Design, section 8).
+``WALK_CONTEXTS`` was set after the first synthesis and the first placement, to the value that brings the placed-cell count (standard cells other than tap, fill and decap) nearest 48,000. No value in range comes near it, so the parameter is 8 and the planned size of about 48,000 placed instances is not met. No logic is added or removed to reach a size. The counts of the runs are given in the following table.
+
+==================== ======================== ======== ============
+Run                  Netlist                  Contexts Placed cells
+==================== ======================== ======== ============
+place_first          RTL at a2c1e32           16       92,042
+place_contexts_8     RTL at a2c1e32           8        76,913
+place_second         RTL at 101c066           8        86,916
+place_third          RTL at d16dff4           8        87,475
+==================== ======================== ======== ============
+
+Each context costs about 1,890 placed cells, the difference of the first two runs over eight contexts, so even the lower end of the range places 1.6 times the planned size. The later netlists at 8 contexts carry the RTL changes made after the sizing run and are about 10,000 cells larger, and the run records do not break that growth down. The first synthesis (Oxbow-PLB First Synthesis of the Design, sections 3 and 4) shows where the size lies beyond the contexts:
+
+- the formatter keeps a 512-bit partial line for every context (8,355 registers at 16 contexts),
+- the list memory queues whole 64-byte lines in front of each group (section 5.3, 2,598 registers with two lines a group),
+- the inbound unit holds a five-beat output FIFO of 512-bit beats and the 512-bit output register (4,671 registers in all),
+- every ASAP7 scan flip-flop has only an inverted output, so a register kept in the polarity of the RTL needs an inverter (13,957 inverters in that netlist).
 
 1.4 Throughput
 --------------
@@ -63,7 +79,9 @@ An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so
 2.1 Command intake
 ------------------
 
-A descriptor is taken from ``cmd_`` only when a status ticket is free. There are ``WALK_CONTEXTS`` tickets, as many as the entries of the status FIFO. A ticket is taken at the command handshake and returned when the status record leaves on ``sts_``. A walk also takes a walk context, which is freed once all of its table reads have returned and the leaf and formatter stages hold no more state for it. Contexts in use never exceed tickets in use, so a free ticket implies a free context, and an accepted command never waits inside the block for a context. The ticket also ensures that a finished walk always finds room in the status FIFO, so it never waits for ``sts_ready`` before its slot turns DONE.
+A descriptor is taken from ``cmd_`` only when a status ticket and a walk context are both free. There are ``WALK_CONTEXTS`` tickets, as many as the entries of the status FIFO. A ticket is taken at the command handshake and returned when the status record leaves on ``sts_``. A walk also takes a walk context, which is freed once all of its table reads have returned and the leaf and formatter stages hold no more state for it. A context can therefore stay busy after the status of its walk has left, while the beats of a leaf burst that it no longer needs are still arriving, so a free ticket does not imply a free context and both are checked. An accepted command never waits inside the block for a context, and a finished walk always finds room in the status FIFO, so it never waits for ``sts_ready`` before its slot turns DONE.
+
+``cmd_valid`` goes straight to a flip-flop, and the intake sees a handshake one edge after it, from the registered ``cmd_valid`` and the registered ``cmd_ready``. ``cmd_ready`` is low for one cycle after every cycle in which it was high, whether or not a command was taken, so it is high at most every other cycle and the intake takes at most one command every two cycles. It is also low during reset and while any sweep runs. The intake does not decode a command before taking it, so it waits for a free ticket and a free context also when the next command would complete at once.
 
 A command that opens a slot does so on the clock edge right after its handshake edge (section 6.1). Commands that complete at once (BAD_FORMAT, SLOT_BUSY) leave the slot untouched. Status records leave in completion order. The rules for each format are given in Oxbow-PLB Interface, section 3.
 
@@ -126,7 +144,7 @@ Slot s holds the global lines 32s to 32s+31, and a line holds 64 bytes. Global l
 5.1 Slot state and fill pointer
 -------------------------------
 
-The scoreboard keeps, for each slot, its state (FREE, FILLING or DONE), a 12-bit fill pointer, the count of written lines in each group, the final length once the walk has ended, and an 8-bit use count. The fill pointer is the number of bytes of the list written without a gap from line 0 (0 to 2,048). Each group writes in queue order, so the gap-free prefix follows from the two per-group counts, and the fill pointer is the smaller of 64 times the prefix lines and the final length once it is known. The fill pointer moves only at the edge on which a macro write is performed. A line that lands ahead of its predecessor in the other group is counted when the predecessor lands.
+The scoreboard keeps, for each slot, its state (FREE, FILLING or DONE), a 12-bit fill pointer, the count of written lines in each group, the final length once the walk has ended, and an 8-bit use count. The fill pointer is the number of bytes of the list written without a gap from line 0 (0 to 2,048). Each group writes in queue order, so the gap-free prefix follows from the two per-group counts, and the fill pointer is the smaller of 64 times the prefix lines and the final length once it is known. The fill pointer rises only at an edge on which a macro write is performed, and the walk end can cut it to the final length (section 6.5). A line that lands ahead of its predecessor in the other group is counted when the predecessor lands.
 
 The walk reports its final length when its last line has been handed to the list memory (or at once when it writes nothing). The slot turns DONE, and its status is released, in the cycle in which the fill pointer reaches the final length. A command that opens a slot sets it to FILLING with fill 0 and increments its use count.
 
@@ -159,17 +177,19 @@ A burst that must wait moves from the AR queue (8 entries) into the hold table (
 
 When the hold table is full, a burst that must hold stays at the head of the AR queue and holds up every burst behind it, reads of finished lists included, until a held burst leaves the table. A held burst leaves when it proceeds or when its remaining beats end with SLVERR. A bus that keeps at most 16 bursts outstanding to unfinished lists (counting bursts that wait behind one of the same ID) never meets this limit.
 
-Each registered ready has a two-entry skid buffer behind it, which covers the beat that the source may send in the cycle before it sees the ready fall. The status FIFO has ``WALK_CONTEXTS`` entries (section 2.1). The line queue of each group is sized to sustain one line write a cycle while reads take one group a cycle, and its depth is given with the list memory RTL.
+Each registered ready has a two-entry skid buffer behind it, which covers the beat that the source may send in the cycle before it sees the ready fall. The status FIFO has ``WALK_CONTEXTS`` entries (section 2.1).
+
+Each group queues four lines, and the formatter hands over a line whenever the queue of that line's own group has room. While a read streams, it takes each group every other cycle, so each group can write one line every two cycles and the two together one line a cycle, which is the leaf rate. When the fabric interleaves the beats of several contexts, the groups of consecutive lines no longer alternate, and a run of n lines to one group arrives in n cycles while that group writes only n/2 of them. A queue of D lines therefore absorbs a run of up to 2D lines to one group without stopping the formatter. With two lines per group and one ready for both groups, a full queue also stopped lines of the other group, and the workload run at 16 contexts gave 762 to 776 leaf and read beats per 1,000 cycles. With four lines per group and a ready for each group it gives 967 of each at the freeze (section 13).
 
 6 Ordering rules
 ================
 
-The ordering of list writes against inbound reads is model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units is written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, and with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
+The ordering of list writes against inbound reads was model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units was written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, and with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
 
 6.1 Admission
 -------------
 
-A command is admitted only with a reserved ticket (section 2.1), so it never waits in the intake between its handshake and the opening of its slot. The slot opens on the edge right after the handshake edge. A read whose AR handshake falls on that edge or later sees the new list, and a read accepted earlier can never receive a line of it, because it carries the old use count.
+A command is admitted only with a reserved ticket and a free walk context (section 2.1), so it never waits in the intake between its handshake and the opening of its slot. The slot opens on the clock edge right after the command handshake edge. A read whose AR handshake falls on that edge or later sees the new list, and a read accepted earlier can never receive a line of it, because it carries the old use count. The reuse run of the testbench checks both sides of that edge.
 
 6.2 Held beats and ID order
 ---------------------------
@@ -185,6 +205,20 @@ A held burst is checked again once right after it enters the hold table, after a
 --------------------
 
 The fill-permission flag of a context is set only when the context is allocated to a new command (section 2.3). A walk that was in flight when a sweep started keeps walking but installs nothing, however many invalidates pass during one of its directory reads. Every command accepted after an invalidate therefore sees only entries read from the table after the sweep started.
+
+6.5 Further rules
+-----------------
+
+The following rules were settled while the protocol models were written (Oxbow-PLB Protocol Model Check, section 4), and the RTL follows them.
+
+- Until the walk end arrives, the fill pointer counts whole lines, whose unused tails are written as zeros. The walk end then cuts it to the final bytes, so the fill pointer can fall at an edge without a macro write.
+- A burst takes its use count from the scoreboard in the cycle after its AR handshake, which is the state that its first check also sees.
+- A burst that enters the hold table from the AR queue is rechecked once, right away. A burst that holds again is rechecked only if its slot changed at the edge of its check or it has timed out. An unconditional recheck would read the macro every other cycle and keep the group from the writer.
+- When the hold table is full, the held head of the AR queue stays there and is issued again only after its slot changes or a table entry is freed, for the same reason.
+- A burst waits for every older burst of its ID, including one whose last beat is still at the check. A burst leaves the AR queue only when its last beat has passed the check, so consecutive bursts from the queue are one idle cycle apart.
+- A burst that moves into the hold table to wait for ID order in the cycle in which the older burst of its ID ends does not count that burst, and a burst that enters with no older burst left is rechecked at once. Without this the burst waited for ever in the first draft of the cycle model.
+- The sequencer keeps a streaming burst until it ends or holds and never leaves it to free a group for the writer.
+- The hold time-out counts only while a burst waits in the hold table and its slot is FREE. A head that waits because the table is full does not count.
 
 7 Clocks and resets
 ===================
@@ -218,7 +252,7 @@ Every output is driven straight from a flip-flop, and every input goes straight 
 8 Modes and scan
 ================
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain holds about 200 flip-flops against about 1,000 in each core chain and is left out of the balance. No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (127 against 1,490 or 1,491 in place_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
 
 Every clock gate is an ICG whose test enable is ``scan_en``. Its functional enable includes the synchronized reset, so a gated register bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
 
@@ -232,7 +266,7 @@ The core is sized for 52% starting utilization, which is the synthesized cell ar
 
   A = (C + M) / 0.52, W = sqrt(1.4 x A), H = W / 1.4
 
-The macro area is 8 x 16.72 x 84.0 + 2 x 16.72 x 21.6 = 11,958 um². The cell area was first estimated at 9,300 um², which gives A = 21,258 / 0.52 = 40,880 um², W = 239.2 um and H = 170.9 um. The first synthesis replaces the estimate of C, and the layout scripts compute the outline from the synthesized area report. The die adds a margin of 2.16 um on every side, a whole number of sites, rows and M4 and M5 tracks. The outline is set after the first synthesis and placement and is fixed at RTL freeze. Its final figures are recorded in runs/.
+The macro area is 8 x 16.72 x 84.0 + 2 x 16.72 x 21.6 = 11,958 um². The cell area was first estimated at 9,300 um², which gives A = 21,258 / 0.52 = 40,880 um², W = 239.2 um and H = 170.9 um. The first synthesis replaced the estimate of C, and the layout scripts compute the outline from the synthesized area, with the width and height snapped to whole sites (0.054 um) and rows (0.27 um). The die adds a margin of 2.16 um on every side, a whole number of sites, rows and M4 and M5 tracks. The outline that stands at RTL freeze is given in section 13.
 
 9.2 Macro placement
 -------------------
@@ -270,7 +304,7 @@ The M7 pitch could fall to 4.64 um before the share passed 30%.
 11.2 Bumps
 ----------
 
-The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near the walk-cache corner. The offset is recorded in runs/.
+The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near the walk-cache corner. In place_third the offset is (2.5, 10.0) um from the die origin, and no key point lies farther than 35.2 um from a bump of each rail.
 
 11.3 IR drop
 ------------
@@ -282,4 +316,34 @@ The static drop on each rail is limited to 2.5% of the supply. At the slow corne
 
 A set-up step copies the ASAP7 platform and removes M8, M9, V7 and V8 from its technology LEF, routing-layer and track settings, extraction rules and layer map. Every run, sign-off included, uses that copy, and routing stops at M7. The tools that run each step are listed in tools/.
 
-The paths expected to bind at the slow corner are the leaf-to-formatter alignment with its per-context mux, the walk-cache tag compare after the macro output, the scoreboard check and the lane read mux. Only the leaf and formatter stages may be split in the RTL, and that is done before the layout is tuned if they are more than 5% short after placement.
+The paths expected to bind at the slow corner are the leaf-to-formatter alignment with its per-context mux, the walk-cache tag compare after the macro output, the scoreboard check and the lane read mux. Only the leaf and formatter stages may be split in the RTL, and that is done before the layout is tuned if they are more than 5% short after placement. No stage has been split. After global placement of place_third the only failing ends were four bits of the inbound output register, reached from the FIFO read select (-94.1 ps), and one repair pass after legalization closed them on a trial copy (+124.4 ps).
+
+13 RTL freeze
+=============
+
+The RTL is frozen at commit df81189. From that commit on, a change to the RTL needs a reason from a run report, a review or a failing test, and the change names that reason. The testbench, the constraints and the layout scripts are not frozen.
+
+At that commit all twelve runs of the top-level testbench pass in both simulators and under the bench check of sign-off. The figures of the runs are given in the following table against their goals.
+
+============================== ============== ====================
+Figure                         Goal           At df81189
+============================== ============== ====================
+``leaf_beats_per_kcycle``      at least 900   967
+``read_beats_per_kcycle``      at least 900   967
+``sgl_leaf_beats_per_kcycle``  at least 450   516
+``read_first_data_cycles``     at most 5      5 in every run
+============================== ============== ====================
+
+No routed run exists yet, so no outline has been taken from a routed database. The outline of place_third, the latest placement, stands as the target, and its die area is fixed from the freeze on. The layout scripts recompute the outline from the netlist only until the first routed run, whose outline is then kept. The figures of place_third are given in the following table.
+
+============================== ===============================
+Figure                         place_third (RTL at d16dff4)
+============================== ===============================
+Core                           257.040 x 183.600 um
+Die                            261.360 x 187.920 um
+Die area                       49,115 um²
+Starting utilization           51.96%
+Bump grid offset               (2.5, 10.0) um from the die origin
+============================== ===============================
+
+The frozen RTL differs from the netlist of place_third by three changes. ``cmd_valid`` and ``tbl_rvalid`` are registered on their own, and the ``lst_`` AR register is loaded on the handshake again with only the ``lst_arburst`` and ``lst_arsize`` check behind it. No placement of the frozen netlist is recorded yet, and the clock tree, routing and the sign-off drc, lvs and ir checks have not been run.
