@@ -144,7 +144,9 @@ A walk's status is released in the cycle in which its slot turns DONE, which is 
 3.5 Command handshake
 ---------------------
 
-``cmd_ready`` is registered. It is high only when a status entry is free for the next command, and it is low during a core reset and while any sweep runs. There are ``WALK_CONTEXTS`` status entries. An entry is taken at the command handshake and freed when its status record is taken on ``sts_``, so with ``sts_ready`` held low the block accepts at most ``WALK_CONTEXTS`` commands. A command is never held inside the block after its handshake.
+``cmd_ready`` is registered. It is high only when a status entry and a walk context are both free, and it is low during a core reset and while any sweep runs. After every cycle in which it is high it is low for one cycle, whether or not a command was taken, so it is high at most every other cycle and the block takes at most one command every two cycles. Every command waits for a free status entry and a free context, including one that will complete at once.
+
+There are ``WALK_CONTEXTS`` status entries and as many contexts. An entry is taken at the command handshake and freed when its status record is taken on ``sts_``, so with ``sts_ready`` held low the block accepts at most ``WALK_CONTEXTS`` commands. A context is taken by a PRP or SGL command that opens its slot and is freed after every table read of its walk has returned. A context can therefore stay busy after the status of its walk has been taken, and ``cmd_ready`` can stay low with every status entry free until the fabric has returned the beats of reads that the walk no longer needs. A command is never held inside the block after its handshake.
 
 ``sts_valid`` stays high and ``sts_data`` stays stable until ``sts_ready`` is high at an edge.
 
@@ -317,7 +319,7 @@ The following table gives the outcome wherever two requests can meet on one addr
    * - A read in the cycle after a command handshake
      - A read whose AR handshake is at edge h + 1 or later belongs to the new list. Its beats are held until the lines are written. A read whose AR handshake is at edge h or earlier follows the row above.
    * - Two commands to one slot
-     - A command to a slot whose previous walk has not ended gets SLOT_BUSY, also when the two handshakes are on consecutive edges. A command whose handshake comes before the status of the previous walk has been taken on ``sts_`` may either get SLOT_BUSY or open the slot, so that order is free. Once that status has been taken, the command opens the slot.
+     - A command to a slot whose previous walk has not ended gets SLOT_BUSY, also when the two handshakes are two edges apart, the closest that ``cmd_ready`` allows. A command whose handshake comes before the status of the previous walk has been taken on ``sts_`` may either get SLOT_BUSY or open the slot, so that order is free. Once that status has been taken, the command opens the slot.
    * - An invalidate and walks in flight
      - Walks in flight go on. The table entries that they use may be older or newer than the invalidate, so that order is free, but they install nothing in the walk cache once the sweep has started. Every command accepted after the invalidate sees only entries read from the tables after the sweep started. The invalidate's status returns when the sweep ends, in completion order with the walks' statuses.
    * - A ring request while one is outstanding
