@@ -5,12 +5,12 @@ Oxbow-PLB Design Review
 1 Scope
 =======
 
-The plan of Oxbow-PLB was reviewed against its requirements before any design work, by reviewers who had no part in it. Each finding was shown on a concrete failing case, and the plan was then fixed. A second review of the read ordering added four cases (S1 to S4), which were settled before the RTL of the read path was written. The rules that resulted are part of Oxbow-PLB Specification, and the port-visible outcomes are part of Oxbow-PLB Interface.
+The plan of Oxbow-PLB was reviewed against its requirements before any design work, by reviewers who had no part in it. Each finding was shown on a concrete failing case, and the plan was then fixed. A second review of the read ordering added four cases (S1 to S4), which were settled before the RTL of the read path was written. All four are fixed in the RTL. The rules that resulted are part of Oxbow-PLB Specification, and the port-visible outcomes are part of Oxbow-PLB Interface.
 
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A cover that has not produced a result yet is marked as not run yet. The bench runs have not yet been run on the full RTL.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the RTL at commit df81189, the RTL freeze, where all twelve runs pass in both simulators and under the bench check of sign-off. A cover that has not produced a result yet is marked as not run yet.
 
 .. list-table::
    :header-rows: 1
@@ -27,67 +27,67 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - ``WALK_CONTEXTS`` is limited to 8 to 16. If 16 falls short of the size, the planned size is corrected.
      - Bench run backpressure, with a walk on every context and none above ``WALK_CONTEXTS``
-     - Not run yet
+     - Passes, with 8 walks in flight at 8 contexts
    * - R2
      - Sixteen walks start at line 0 of their slots, all in group 0, while a 32-beat read alternates groups. One in-order line queue then writes 16 lines in 32 cycles, half the leaf rate.
      - Serious
      - A line queue and arbiter per group, a fill pointer over the gap-free prefix, and a sequencer that keeps one burst until it ends or holds.
      - Bench run workload (``leaf_beats_per_kcycle``, ``read_beats_per_kcycle``)
-     - Not run yet
+     - Passes, with 967 leaf and 967 read beats per 1,000 cycles. Two lines per group with one common ready had given 762 to 776, and the fix took four lines per group with a ready for each group
    * - R3
      - A 12 KB PRP list is 24 bytes long. Its only line fails (0 + 1) x 64 <= 24, so it is held and then answered SLVERR once the slot is DONE.
      - Serious
      - In DONE a beat to line L proceeds when L x 64 < fill, and the tail of the last line is written as zeros.
      - Bench run short_lists
-     - Not run yet
+     - Passes
    * - R4
      - The slot turned DONE when the walk ended while its last line still waited behind reads, so a recheck of a beat for that line returned SLVERR on a complete list.
      - Serious
      - The slot turns DONE, and its status is released, when the fill pointer reaches the final length.
      - Bench run holds (a read of the last line just behind the writer, with reads holding the group)
-     - Not run yet
+     - Passes
    * - R5
      - A command to a DONE slot reset its fill while an accepted burst waited behind ``lst_rready``, and the burst was then served lines of the new list with OKAY.
      - Serious
      - An 8-bit use count per slot, recorded at the AR handshake, with SLVERR for beats of a reused slot and for beats past the end of the starting slot.
      - Bench run reuse
-     - Not run yet
+     - Passes
    * - R6
      - The AR register, check, grant, macro read, lane register and output register put the first R handshake at edge 6.
      - Serious
      - The check, group grant and bank address are registered together at edge 1, and the macro read is issued before the check result is known.
      - ``read_first_data_cycles`` of every run that reads, and its assertion in the testbench
-     - Not run yet
+     - Passes, with 5 in every run
    * - R7
      - An unmerged SGL beat gives two lines (three with the final flush) while a queue drains one a cycle, and beat-counted back-pressure lost lines within 4 to 6 cycles.
      - Serious
      - The leaf and formatter stages stall back to the two-entry skid buffer behind ``tbl_rready``.
      - Bench run short_lists (back-to-back unmerged SGL bursts, PRP walks ending mid-line), and the SGL window of the workload run
-     - Not run yet
+     - Passes, with 516 unmerged SGL leaf beats per 1,000 cycles
    * - R8
      - With a registered ``lst_rready``, a beat was replaced in the output register in the cycle after ``lst_rready`` fell.
      - Serious
      - The ready input of each outgoing channel holds its output register in the same cycle, and reads are granted only against free entries of a five-beat output FIFO.
      - Bench run backpressure, with its protocol assertions
-     - Not run yet
+     - Passes
    * - R9
      - Eight early reads on cold walks filled the AR queue, and a ninth drive's read of a DONE slot waited for more than 1,000 cycles.
      - Serious
      - A 16-entry hold table apart from the AR queue. The limit when it is full is stated in the specification.
      - Bench run holds (16 early reads while another drive reads a DONE slot at full rate)
-     - Not run yet
+     - Passes
    * - R10
      - A ring reset after an odd number of accesses cleared the request toggle, so the core performed a ghost access and the next request matched a stale acknowledge. A core reset alone replayed the last access.
      - Serious
      - Each side holds its toggles at zero while its own or the other domain's reset is active, the core completes an access it has started, and each reset lasts at least four ``clk_ring`` cycles.
      - Bench runs reset_ring, reset_core and reset_both
-     - Not run yet
+     - Pass
    * - R11
      - Nothing cleared the tag macro at reset, so a reused root frame hit old entries. With one generation bit, a directory read issued before two invalidates was installed after both.
      - Serious
      - A sweep after every core reset with ``cmd_ready`` low, lookups held during sweeps, and a fill-permission flag per context.
      - Bench run invalidate
-     - Not run yet
+     - Passes
    * - R12
      - Strap pairs repeat every 5 um, so a 16 um bump pad on M7 covered straps of both rails and broke the maximum width of M7.
      - Serious
@@ -105,25 +105,25 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The time-out applies to FREE slots only.
      - Bench runs errors (time-out on a FREE slot) and holds (cold walks)
-     - Not run yet
+     - Pass
    * - R15
      - A synchronous reset behind a closed clock gate never reached an idle context's register bank.
      - Minor
      - The functional enable of every clock gate includes the synchronized reset.
      - Bench run reset_core, from a random start state
-     - Not run yet
+     - Passes
    * - R16
      - The budget gave 4,000 cells to trees and buffers, where hold buffers for about 1,250 macro inputs, scan repair, port buffers and the tree need about 12,000.
      - Minor
      - The budget was revised, and the count at the first placement sets ``WALK_CONTEXTS``.
      - Synthesis and placement cell counts in runs/
-     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8 (Oxbow-PLB First Placement of the Design, section 8), so the parameter is 8
+     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8, so the parameter is 8. The netlists at 8 contexts then placed 86,916 (place_second) and 87,475 (place_third), and the planned size of about 48,000 is not met (Oxbow-PLB Specification, section 1.3)
    * - R17
      - The timing fallback would have split the scoreboard check, the tag compare and the lane mux, which have one cycle each by requirement.
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - After global placement the slow-corner WNS is +42.3 ps at 16 contexts and +2.6 ps at 8, with no stage split. Routed timing not run yet
+     - No stage is split. After global placement the slow-corner WNS was +33.2 ps in place_second and -94.1 ps in place_third, whose four failing ends lie on the inbound output read select, and one trial repair pass after legalization gave +124.4 ps. Routed timing not run yet
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
@@ -135,40 +135,40 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The balance applies to the 16 core chains.
      - Chain check of the floorplan and grid check script
-     - The floorplan check passed at the first placement, with 1,787 or 1,788 flip-flops in each core chain
+     - The floorplan check passed at the first placement, with 1,787 or 1,788 flip-flops in each core chain, and on the placed DEF of place_third (27 passed, 0 failed), with 1,490 or 1,491 in each core chain and 127 in the ring chain
    * - R20
      - With one leaf burst per context, a walk across two leaf tables waited for the first burst's last beat before issuing the second.
      - Minor
      - Two leaf bursts per context on the same ID, with the second issued before the first ends.
      - Bench runs workload and cases (two-table buffers)
-     - Not run yet
+     - Pass
    * - R21
      - A 1 MiB buffer that does not start on a page needs 257 PRP entries.
      - Minor
      - A PRP transfer spans at most 256 pages, and LENGTH_ERROR is returned otherwise.
      - Bench runs cases (lengths) and errors
-     - Not run yet
+     - Pass
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious
-     - A command is admitted only with a reserved ticket, and its slot opens on the edge after the handshake.
-     - Bench run reuse (a read right after the command handshake)
-     - Not run yet
+     - A command is admitted only with a reserved ticket and a free walk context, and its slot opens on the edge after the handshake.
+     - Bench runs reuse (a read right after the command handshake) and backpressure
+     - Fixed. Both runs pass
    * - S2
      - Beat k of a burst was held while beat k + 1 of the same ID was already in the pipeline, so the later line was returned first.
      - Serious
      - A held beat cancels every younger beat of its ID in the pipeline, and the burst restarts from it.
      - Bench run holds, and the protocol model check
-     - Model check passes, and without the rule beats leave out of address order. The holds run is not run yet
+     - Fixed. Model check passes, and without the rule beats leave out of address order. The holds run passes
    * - S3
      - A burst whose slot changed while it moved into the hold table, or whose walk ended with nothing written, was never checked again and waited for ever.
      - Serious
      - A held burst is rechecked on entry, on any change of its slot's fill, state or use count, and when an older burst of its ID ends.
      - Bench run holds, and the protocol model check
-     - Model check passes, and without the recheck on entry or when an older burst ends a held burst deadlocks. The holds run is not run yet
+     - Fixed. Model check passes, and without the recheck on entry or when an older burst ends a held burst deadlocks. The holds run passes
    * - S4
      - A context whose fill permission was set again after an invalidate installed a level-3 entry that it had read before the invalidate, so later walks used the old table.
      - Serious
-     - The fill permission is set only when a context is allocated to a new command.
-     - Bench run invalidate (table changed, later walks checked)
-     - Not run yet
+     - The fill permission is set only when a context is allocated to a new command, and it is cleared in every context when a sweep starts.
+     - Bench run invalidate (table changed, later walks checked), and the unit bench of intake, walker and walk cache
+     - Fixed. The invalidate run passes, and the unit bench passes in both simulators and from a random start state
