@@ -31,16 +31,17 @@ Every view assumes the seven-layer platform that the stack set-up script (flow/s
 3 Pins
 ======
 
-Each interface lies on one edge of the block, as the following table shows. Signal pins are on M4 on the east and west edges and on M5 on the north and south edges, three tracks (0.144 um) apart, so each bus takes the span of its width. The supply pins are the M7 strap segments under the bump footprints.
+Each interface lies on one edge of the block, as the following table shows with the pin counts of place_third. Signal pins are on M4 on the east and west edges and on M5 on the north and south edges, three tracks (0.144 um) apart, so each bus takes the span of its width. The supply pins are the M7 strap segments under the bump footprints.
 
-======= ===========================================================================================
-Edge    Ports
-======= ===========================================================================================
-North   ``clk_core`` (middle of the edge), ``tbl_`` (walker AXI4 read master)
-East    ``lst_`` (inbound AXI4 read slave)
-West    ``cmd_`` and ``sts_`` (command intake and status)
-South   ``ring_``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``scan_in``, ``scan_out``
-======= ===========================================================================================
+======= ========================================================================================= =====
+Edge    Ports                                                                                     Pins
+======= ========================================================================================= =====
+North   ``clk_core`` (middle of the edge), ``tbl_`` (walker AXI4 read master)                     597
+East    ``lst_`` (inbound AXI4 read slave)                                                        563
+West    ``cmd_`` and ``sts_`` (command intake and status)                                         196
+South   ``ring_``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``scan_in``,         142
+        ``scan_out``
+======= ========================================================================================= =====
 
 The port budgets are given in Oxbow-PLB Interface, section 2. They count from the mean clock arrival at the block's registers, so the chip's timing must place the block's port registers against the same reference. Every output is driven from a flip-flop and every input goes to one, except the ready inputs ``sts_ready``, ``tbl_arready`` and ``lst_rready``, which also reach the hold enable of their channel's output register in the same cycle. The exact pin positions are in the LEF.
 
@@ -66,14 +67,24 @@ The two clocks are asynchronous, and the only crossings inside the block are the
 6 Power and bumps
 =================
 
-The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset is fixed with the floorplan and is recorded in runs/ until it is stated here. At the first placement it was (10.5, 10.5) um from the die origin (Oxbow-PLB First Placement of the Design, section 5), and it moves with the outline until RTL freeze.
+The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset follows the outline, which stands at RTL freeze and is kept from the first routed run on (Oxbow-PLB Specification, section 13). In place_third the bump grid is offset (2.5, 10.0) um from the die origin, which puts a bump of each rail within 35.2 um of both ends of the list row and of the walk-cache corner. The first placement, on a larger outline, had (10.5, 10.5) um.
 
 The static IR drop at that offset and the power of the workload run are not yet measured. The drop is limited to 2.5% of the supply on each rail and is judged at the typical corner. That limit belongs to the block alone, so the drop of the chip's own grid up to the bumps must be budgeted on top of it.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and chain 16 is the ring chain. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. The chains of the two clocks are never mixed, and every clock gate passes the clock while ``scan_en`` is high. The scan flip-flop of the library has only an inverted output, so a chain inverts its data at some stages, as the routed netlist shows. The chain lengths are not yet measured. The 16 core chains are balanced within 10% of each other.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and chain 16 is the ring chain. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. The chains of the two clocks are never mixed, and every clock gate passes the clock while ``scan_en`` is high. The 16 core chains are balanced within 10% of each other. The scan flip-flop of the library has only an inverted output, so every stage inverts the shifted value, and a chain of odd length returns its data inverted at ``scan_out``. The chains of place_third are given in the following table. The chains are stitched again in every layout run, so the routed netlist gives the final lengths.
+
+============ ============= ======================
+Chains       Clock         Flip-flops each
+============ ============= ======================
+0 to 15      ``clk_core``  1,490 (seven chains) or
+                           1,491 (nine chains)
+16           ``clk_ring``  127
+============ ============= ======================
+
+``scan_en`` is an ordinary input that reaches every scan flip-flop and clock gate (24,093 pins in place_third) through a buffer tree built after placement, in which no net drives more than 32 pins. In place_third the tree holds 1,632 buffers. The constraints treat ``scan_en`` as a constant in each mode (low in ``func``, high in ``shift``), so its delay through the tree is not timed.
 
 8 Estimates
 ===========
