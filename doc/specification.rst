@@ -342,7 +342,7 @@ Figure                         place_third (RTL at d16dff4)
 Core                           257.040 x 183.600 um
 Die                            261.360 x 187.920 um
 Die area                       49,115 um²
-Starting utilization           51.96%
+Starting utilization           52.00%
 Bump grid offset               (2.5, 10.0) um from the die origin
 ============================== ===============================
 
