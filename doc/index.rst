@@ -4,7 +4,7 @@ Oxbow-PLB Documents
 
 The documents of the block are listed below.
 
-- Oxbow-PLB Specification: function, units, pipeline, memories, ordering rules, clocks, scan, floorplan, clock tree and power grid, with the derivation of the main sizes and margins.
+- Oxbow-PLB Specification: function, units, pipeline, memories, ordering rules, clocks, scan, floorplan, clock tree and power grid, with the derivation of the main sizes and margins and the state of the design at RTL freeze.
 - Oxbow-PLB Interface: ports, records, registers, resets and the outcome of every request that can meet another.
 - Oxbow-PLB Design Review: the findings of the plan review, their fixes and the runs that cover them.
 - Oxbow-PLB Protocol Model Check: the models of the list-write and read ordering and what they found.
