@@ -207,7 +207,7 @@ DONE and L x 64 < fill                                              OKAY with th
 DONE and L x 64 >= fill                                             SLVERR
 =================================================================== =====================================================
 
-The use count is taken at the AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) carries the new count. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
+A burst carries the use count that its slot holds just after its AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) carries the new count. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
 
 5.4 First data and back-pressure
 --------------------------------
