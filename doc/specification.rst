@@ -57,7 +57,7 @@ place_second         RTL at 101c066           8        86,916
 place_third          RTL at d16dff4           8        87,475
 ==================== ======================== ======== ============
 
-Each context costs about 1,890 placed cells, the difference of the first two runs over eight contexts, so even the lower end of the range places 1.6 times the planned size. The later netlists at 8 contexts carry the RTL changes made after the sizing run and are about 10,000 cells larger, and the run records do not break that growth down. The first synthesis (Oxbow-PLB First Synthesis of the Design, sections 3 and 4) shows where the size lies beyond the contexts:
+Each context costs about 1,890 placed cells (the difference between the first two runs, divided by eight contexts), so even the lower end of the range places 1.6 times the planned size. The later netlists at 8 contexts carry the RTL changes made after the sizing run and are about 10,000 cells larger, and the run records do not break that growth down. The first synthesis (Oxbow-PLB First Synthesis of the Design, sections 3 and 4) shows where the size lies beyond the contexts:
 
 - the formatter keeps a 512-bit partial line for every context (8,355 registers at 16 contexts),
 - the list memory queues whole 64-byte lines in front of each group (section 5.3, 2,598 registers with two lines a group),
