@@ -13,9 +13,11 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
-# The margin is a whole number of sites, rows and M4/M5 tracks, so the core
-# origin and the macro grid (0.432 um in x, 2.16 um in y) line up with the die.
-CORE_MARGIN = 2.16
+# The margins are whole steps of the macro grid (0.432 um in x, 2.16 um in y),
+# so the core origin lines up with the die. The x margin is 1.4 times the y
+# margin, so the die keeps the core's 1.4:1 aspect.
+CORE_MARGIN_X = 3.024
+CORE_MARGIN_Y = 2.16
 
 
 def read_lef_sizes(paths):
@@ -79,8 +81,8 @@ def main():
     macros = sum(n for m, n in counts.items() if m in blocks)
 
     width, height = snap_outline((cell_area + macro_area) / args.utilization, args.aspect)
-    core = [CORE_MARGIN, CORE_MARGIN, CORE_MARGIN + width, CORE_MARGIN + height]
-    die = [0.0, 0.0, width + 2 * CORE_MARGIN, height + 2 * CORE_MARGIN]
+    core = [CORE_MARGIN_X, CORE_MARGIN_Y, CORE_MARGIN_X + width, CORE_MARGIN_Y + height]
+    die = [0.0, 0.0, width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]
     utilization = (cell_area + macro_area) / (width * height)
 
     with open(args.report, "w") as report:
@@ -98,12 +100,13 @@ def main():
         "macro_area_um2": round(macro_area, 3),
         "target_utilization": args.utilization,
         "target_aspect": args.aspect,
-        "core_margin_um": CORE_MARGIN,
+        "core_margin_um": [CORE_MARGIN_X, CORE_MARGIN_Y],
         "core_area": [round(v, 3) for v in core],
         "die_area": [round(v, 3) for v in die],
         "core_width_um": round(width, 3),
         "core_height_um": round(height, 3),
         "aspect": round(width / height, 4),
+        "die_aspect": round(die[2] / die[3], 4),
         "utilization": round(utilization, 4),
     }
     with open(args.json, "w") as out:
