@@ -89,3 +89,13 @@ endif
 ifneq ($(WORK_HOME),)
 include $(FLOW_DIR)/route_config.mk
 endif
+
+# ------------------------------------------------------------------ routability
+# Global routing overflowed around the inbound block and in the strip east of
+# the list row. keepout.tcl releases the block and keeps placement out of the
+# strip, and the lower density leaves room for the hold buffers of the tree.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/keepout.tcl
+export PLACE_DENSITY                = 0.55
+ifneq ($(WORK_HOME),)
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/keepout.tcl
+endif
