@@ -38,8 +38,8 @@ set ::env(CTS_ARGS) [list \
   -max_skew $::env(CLOCK_MAX_SKEW) \
   -max_slew $::env(CLOCK_MAX_SLEW) \
   -max_sink_slew $::env(CLOCK_MAX_SLEW) \
-  -sink_clustering_size 24 \
-  -sink_clustering_max_diameter 30 \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -apply_ndr none]
 
 # ------------------------------------------------------------------ estimates

@@ -83,10 +83,13 @@ flow-picture: $(FLOW_RESULTS)/3_3_place_gp.def
 
 # ------------------------------------------------------------------ clock tree to GDS
 # Routing runs on eight threads, every other stage on the four of config.mk.
-.PHONY: cts route final route-picture
+.PHONY: cts grt route final route-picture
 
 cts: flow-inputs
 	$(FLOW_MAKE) cts
+
+grt: cts
+	$(FLOW_MAKE) NUM_CORES=8 grt
 
 route: cts
 	$(FLOW_MAKE) NUM_CORES=8 route
@@ -102,3 +105,27 @@ route-picture: $(FLOW_RESULTS)/6_final.def
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/routed_full.png \
 	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_routed.tcl
 	convert $(FLOW_WORK)/routed_full.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_routed.png
+
+# ------------------------------------------------------------------ ECO
+# The ECO repairs the routed database and writes it as the fill stage of the
+# eco variant, from which the stock rules make its final report and GDS.
+ECO_RESULTS   = $(FLOW_WORK)/results/asap7/oxbow_plb/eco
+ECO_LIB_DIR   = $(FLOW_PLATFORM)/lib/NLDM
+ECO_LIBS      = $(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2[12]*)) \
+                $(ECO_LIB_DIR)/fakeram_256x128.lib $(ECO_LIB_DIR)/fakeram7_128x64.lib
+ECO_FILL      = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+.PHONY: eco
+eco: $(ECO_RESULTS)/6_final.gds
+
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(FLOW_SDC)
+	mkdir -p $(@D)
+	ECO_SLOW_LIBS="$(call ECO_LIBS,SS)" ECO_FAST_LIBS="$(call ECO_LIBS,FF)" ECO_ODB=$< \
+	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_OUT=$(@D) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=5 \
+	  $(PNR_EXE) -threads 8 -exit $(ROOT)/flow/eco.tcl > $(@D)/eco.log 2>&1
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
+	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds

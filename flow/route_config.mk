@@ -18,6 +18,8 @@ export TREE_SDC_FILE          = $(SDC_FILE)
 export CLOCK_TRUNK_WIDTH      = 0.160
 export CLOCK_MAX_SKEW         = 30
 export CLOCK_MAX_SLEW         = 65
+export CLOCK_CLUSTER_SIZE     = 24
+export CLOCK_CLUSTER_DIAMETER = 30
 export MIN_CLK_ROUTING_LAYER  = M6
 
 # ------------------------------------------------------------------ repair

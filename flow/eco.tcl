@@ -1,0 +1,94 @@
+# ============================================================================
+# eco.tcl
+# Timing ECO on the routed database
+# ============================================================================
+
+# ------------------------------------------------------------------ design
+define_corners slow fast
+foreach lib $::env(ECO_SLOW_LIBS) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(ECO_FAST_LIBS) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+set ::scan_en_free 1
+read_sdc $::env(ECO_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
+
+# ------------------------------------------------------------------ parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+proc eco_report { label } {
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -max -corner [sta::find_corner $corner]]
+    set hold [sta::worst_slack -min -corner [sta::find_corner $corner]]
+    puts [format "eco: %s, %s corner setup WNS %.1f ps, hold WNS %.1f ps" $label $corner $setup $hold]
+  }
+}
+eco_report before
+
+# ------------------------------------------------------------------ placement record
+# Cells whose master or place changes are found by comparing against this
+# record, so that only their nets are routed again.
+proc cell_states { block } {
+  set states {}
+  foreach inst [$block getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $states
+}
+
+remove_fillers
+set before [cell_states $block]
+
+# ------------------------------------------------------------------ repair
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+
+set changed {}
+dict for {name state} [cell_states $block] {
+  if { ![dict exists $before $name] || [dict get $before $name] ne $state } {
+    lappend changed $name
+  }
+}
+set nets {}
+foreach name $changed {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "eco: [llength $changed] cells changed, [dict size $nets] nets to route again"
+global_route -end_incremental
+
+# ------------------------------------------------------------------ routing
+detailed_route -output_drc $::env(ECO_OUT)/eco_route_drc.rpt -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ------------------------------------------------------------------ results
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_report after
+report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_slow_worst.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_fast_hold.rpt
+
+write_db $::env(ECO_OUT)/6_1_fill.odb
+write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
