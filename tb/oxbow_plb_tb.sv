@@ -567,12 +567,14 @@ module oxbow_plb_tb;
   command_t    command_queue [$];
   command_t    command_current;
   logic [63:0] status_expected   [int];
+  logic [63:0] status_either     [int];
   int          status_generation [int];
   int          next_tag = 1;
   int          command_percent = 100;
   int          status_percent = 100;
   longint      commands_accepted = 0;
   longint      statuses_seen = 0;
+  int          either_seen = 0;
   logic [63:0] last_status = '0;
 
   // register mirrors
@@ -614,6 +616,24 @@ module oxbow_plb_tb;
     end
     status_expected[tag] = command.status;
     status_generation[tag] = command.generation;
+    command_queue.push_back(command);
+    return tag;
+  endfunction
+
+  // A zero-length PRP command sent before the status of the slot's last walk
+  // has been taken. It may get SLOT_BUSY or open the slot, and either way the
+  // slot ends DONE with fill 0, so the bench keeps the last walk's list.
+  function automatic int send_racing(int slot, longint root);
+    command_t command;
+    int tag;
+    tag = take_tag();
+    command.data = make_command(fresh_va(0, 0), 0, 40'(root), slot, FORMAT_PRP, tag);
+    command.generation = 0;
+    command.early_reads = 0;
+    command.status = make_status(tag, slot, CODE_LENGTH_ERROR, 0, 0, 0, 0);
+    status_expected[tag] = command.status;
+    status_either[tag] = make_status(tag, slot, CODE_SLOT_BUSY, 0, 0, 0, 0);
+    status_generation[tag] = 0;
     command_queue.push_back(command);
     return tag;
   endfunction
@@ -848,6 +868,7 @@ module oxbow_plb_tb;
   function automatic void flush_core_models();
     command_queue.delete();
     status_expected.delete();
+    status_either.delete();
     status_generation.delete();
     read_queue.delete();
     for (int id = 0; id < 256; id++) begin
@@ -984,12 +1005,15 @@ module oxbow_plb_tb;
       return;
     end
     checked_statuses++;
-    if (sts_data !== status_expected[tag]) begin
+    if (status_either.exists(tag) && sts_data === status_either[tag]) begin
+      either_seen++;
+    end else if (sts_data !== status_expected[tag]) begin
       fail($sformatf("status differs: got %s, expected %s", status_text(sts_data),
                      status_text(status_expected[tag])));
     end
     generation = status_generation[tag];
     status_expected.delete(tag);
+    status_either.delete(tag);
     status_generation.delete(tag);
     if (generation != 0) begin
       slot = gen_slot[gi(generation)];
@@ -2291,7 +2315,27 @@ module oxbow_plb_tb;
     int tag;
     int first;
     int held;
+    int timeouts_before;
+    int race_tags [2][8];
+    longint root;
     traffic_defaults();
+
+    // FREE slots time out in every hold entry, with two bursts at the queue head
+    for (int even = 0; even < SLOT_COUNT - 2; even += 2) begin
+      void'(send_command(FORMAT_PRP, fresh_va(0, 0), 0, engine_root, even));
+    end
+    wait_statuses();
+    ring_write(REG_HOLD_TIMEOUT, 32'd100);
+    timeouts_before = int'(mirror_hold_timeouts);
+    for (int burst = 0; burst < 18; burst++) begin
+      send_read(2 * (burst % 8) + 1, 5 * (burst / 8), 2, 8'h20 + burst);
+    end
+    wait_reads(3000);
+    if (int'(mirror_hold_timeouts) - timeouts_before != 18) begin
+      fail($sformatf("%0d of 18 reads held on FREE slots at once timed out",
+                     int'(mirror_hold_timeouts) - timeouts_before));
+    end
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
 
     // absent entries and failed reads at every level, first and second leaf table
     for (int level = 4; level >= 1; level--) begin
@@ -2363,9 +2407,47 @@ module oxbow_plb_tb;
     wait_reads(2000);
     ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
     held = int'(mirror_hold_timeouts);
-    if (held != 2) begin
-      fail($sformatf("%0d reads of FREE slots timed out, expected 2", held));
+    if (held != 20) begin
+      fail($sformatf("%0d reads of FREE slots timed out, expected 20", held));
     end
+
+    // directory faults and length errors that end in the same cycles
+    root = new_root();
+    fabric_jitter = 6;
+    foreach (race_tags[set, index]) begin
+      race_tags[set][index] = 0;
+    end
+    for (int round = 0; round < 8; round++) begin
+      for (int index = 0; index < 8; index++) begin
+        wait_tag(race_tags[round % 2][index]);
+      end
+      for (int index = 0; index < 8; index++) begin
+        slot = 8 * (round % 2) + index;
+        if (index % 2) begin
+          race_tags[round % 2][index] = send_command(FORMAT_PRP, fresh_va(index, 0), 0, engine_root, slot);
+        end else begin
+          race_tags[round % 2][index] = send_command(index % 4 ? FORMAT_SGL : FORMAT_PRP, fresh_va(index, 0),
+                                                     4096, root, slot);
+        end
+      end
+    end
+    wait_statuses();
+    fabric_jitter = 4;
+
+    // commands that race the end of a walk on their own slot
+    for (int round = 0; round < 8; round++) begin
+      command_percent = round < 4 ? 100 : 40;
+      void'(send_command(FORMAT_PRP, fresh_va(0, 0), 0, engine_root, 9));
+      for (int racer = 0; racer < 6; racer++) begin
+        if (racer == round % 3) begin
+          void'(send_command(FORMAT_RESERVED, fresh_va(0, 0), 4096, engine_root, 9));
+        end
+        void'(send_racing(9, engine_root));
+      end
+      wait_statuses();
+    end
+    command_percent = 100;
+    $display("errors: %0d racing commands got SLOT_BUSY", either_seen);
     check_counters(1'b0);
   endtask
 
@@ -2515,6 +2597,57 @@ module oxbow_plb_tb;
       wait_tag(tag);
       wait_reads();
     end
+    fabric_rvalid_percent = 100;
+    fabric_latency = 12;
+
+    // held bursts that resume and run to their end while the writer goes on
+    for (int round = 0; round < 4; round++) begin
+      fabric_rvalid_percent = round % 2 ? 70 : 100;
+      tag = map_and_send(FORMAT_PRP, 256, 0, MAX_LENGTH, 0, 6, -1, 0);
+      wait_taken(commands_accepted + 1);
+      send_read(6, 0, 2 + round, 8'h64);
+      send_read(6, 4, 3, 8'h65);
+      send_read(6, 9, 4, 8'h66);
+      send_read(6, 2, 6, 8'h64);
+      wait_tag(tag);
+      wait_reads();
+    end
+
+    // bursts held for ID order behind FREE-slot time-outs, then run while their slot fills
+    ring_write(REG_HOLD_TIMEOUT, 32'd0);
+    fabric_latency = 8;
+    fabric_jitter = 0;
+    for (int round = 0; round < 8; round++) begin
+      fabric_rvalid_percent = round % 2 ? 50 : 100;
+      tag = map_and_send(FORMAT_PRP, 256, 0, MAX_LENGTH, 0, 6, -1, 0);
+      wait_taken(commands_accepted + 1);
+      wait_core(40 + 8 * round);
+      send_read(12, 0, 1, 8'h67);
+      send_read(6, round % 3, 3 + round % 4, 8'h67);
+      send_read(12, 1, 1, 8'h68);
+      send_read(6, 1, 2 + round % 3, 8'h68);
+      wait_tag(tag);
+      wait_reads();
+    end
+    fabric_latency = 12;
+    fabric_jitter = 4;
+
+    // the last hold entry resumed for ID order while its slot is still being written
+    ring_write(REG_HOLD_TIMEOUT, 32'd150);
+    fabric_rvalid_percent = 50;
+    for (int round = 0; round < 4; round++) begin
+      fabric_latency = 20 + 15 * round;
+      tag = map_and_send(FORMAT_PRP, 256, 0, MAX_LENGTH, 0, 6, -1, 0);
+      wait_taken(commands_accepted + 1);
+      for (int held = 0; held < 14; held++) begin
+        send_read(8 + held % 7, 3 * (held / 7), 1, 8'h90 + held);
+      end
+      send_read(14, 20, 1, 8'h9F);
+      send_read(6, round, 4 + round, 8'h9F);
+      wait_tag(tag);
+      wait_reads();
+    end
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
     fabric_rvalid_percent = 100;
     fabric_latency = 12;
   endtask
@@ -2716,6 +2849,7 @@ module oxbow_plb_tb;
     access_after_core_reset(7, tag, serial);
     finish_access_after_core_reset(tag, serial);
     wait_ready("a core reset");
+    ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after a core reset that followed its write");
     ring_expect(REG_SLOT_STATE, expected_slot_state(), "SLOT_STATE");
     check_counters(1'b1);
 
@@ -2870,6 +3004,10 @@ module oxbow_plb_tb;
     ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID");
     ring_write(REG_HOLD_TIMEOUT, 32'hABCD_1234);
     ring_expect(REG_HOLD_TIMEOUT, 32'h0000_1234, "HOLD_TIMEOUT");
+    ring_write(REG_HOLD_TIMEOUT, 32'h5A5A_A5A5);
+    ring_expect(REG_HOLD_TIMEOUT, 32'h0000_A5A5, "HOLD_TIMEOUT");
+    ring_write(REG_HOLD_TIMEOUT, 32'hA5A5_5A5A);
+    ring_expect(REG_HOLD_TIMEOUT, 32'h0000_5A5A, "HOLD_TIMEOUT");
     ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
     ring_write(REG_BLOCK_ID, 32'h1234_5678);
     ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID after a write");
@@ -2990,6 +3128,7 @@ module oxbow_plb_tb;
     int tags [SLOT_COUNT];
     logic [31:0] value;
     int walks;
+    longint taken;
     traffic_defaults();
 
     // random ready and valid gaps on every channel with mixed traffic
@@ -3033,6 +3172,34 @@ module oxbow_plb_tb;
       send_read(slot, 0, 8, 8'hC0 | slot);
     end
     wait_reads();
+
+    // sts_ready held low: one status entry a command, then a slow drain
+    status_percent = 0;
+    wait_core(4);
+    taken = commands_accepted;
+    for (int index = 0; index < 2 * walks; index++) begin
+      if (index % 2) begin
+        void'(send_command(FORMAT_RESERVED, fresh_va(0, 0), 4096, engine_root, index % SLOT_COUNT));
+      end else begin
+        void'(send_command(FORMAT_PRP, fresh_va(0, 0), 0, engine_root, index / 2));
+      end
+    end
+    wait_core(400);
+    if (commands_accepted - taken != walk_contexts || cmd_ready !== 1'b0) begin
+      fail($sformatf("%0d commands taken with sts_ready low (cmd_ready %b), expected %0d",
+                     commands_accepted - taken, cmd_ready, walk_contexts));
+    end
+    status_percent = 25;
+    wait_statuses();
+    for (int index = 0; index < 3 * walks; index++) begin
+      if (index % 3) begin
+        void'(send_command(FORMAT_RESERVED, fresh_va(0, 0), 4096, engine_root, index % SLOT_COUNT));
+      end else begin
+        void'(map_and_send(FORMAT_PRP, 2, 0, 2 * 4096, 0, index / 3));
+      end
+    end
+    wait_statuses();
+    status_percent = 100;
   endtask
 
   // ==========================================================================
