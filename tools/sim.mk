@@ -14,6 +14,9 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 
 .PHONY: bench bench-verilator
 
+# The bench's own summary of a run: its checked counts and the run's own lines.
+BENCH_CHECKED = grep -E "^(checked|$$(echo "$(1)" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')): " $(2) | sed 's/^/      /'
+
 # ------------------------------------------------------------------ lists
 # Runs are read from design.json, so both simulators and sign-off run the same set.
 # The clock-gate cell model comes from the ring unit bench's kit-cells rule.
@@ -44,6 +47,7 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	  else \
 	    printf 'FAIL  %-34s %6.1f s  %s\n' "$$args" "$$took" "$$log"; failed=$$((failed + 1)); \
 	  fi; \
+	  $(call BENCH_CHECKED,$$args,$$log); \
 	done < $(BENCH_DIR)/runs.txt; \
 	test $$failed -eq 0
 
@@ -69,6 +73,7 @@ bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DIR)/runs.txt
 	  else \
 	    printf 'FAIL  %-34s %6.1f s  %s\n' "$$args" "$$took" "$$log"; failed=$$((failed + 1)); \
 	  fi; \
+	  $(call BENCH_CHECKED,$$args,$$log); \
 	done < $(BENCH_DIR)/runs.txt; \
 	printf 'total %.1f s of processor time\n' "$$total"; \
 	test $$failed -eq 0
