@@ -25,7 +25,7 @@ test:
 	python3 tests/ci_steps.py
 
 ci-signoff-function: stack
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_function
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def
 
