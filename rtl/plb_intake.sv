@@ -220,12 +220,12 @@ module plb_intake
   end
 
   // ------------------------------------------------------------------ pending records by slot
-  logic [12:0] slot_tag   [16];
-  logic [3:0]  slot_code  [16];
-  logic [11:0] slot_bytes [16];
-  logic [8:0]  slot_count [16];
-  logic [2:0]  slot_level [16];
-  logic [8:0]  slot_pages [16];
+  logic [15:0][12:0] slot_tag;
+  logic [15:0][3:0] slot_code;
+  logic [15:0][11:0] slot_bytes;
+  logic [15:0][8:0] slot_count;
+  logic [15:0][2:0] slot_level;
+  logic [15:0][8:0] slot_pages;
 
   // Each slot keeps its tag and its walk end in banks behind their own clock
   // gates. The banks hold data only, so reset just opens the gates.
@@ -344,7 +344,7 @@ module plb_intake
 
   // ------------------------------------------------------------------ status fifo
   // Every queued record holds a ticket, so a push always finds room.
-  logic [53:0]          fifo_data [WALK_CONTEXTS];
+  logic [WALK_CONTEXTS-1:0][53:0] fifo_data;
   logic [FIFO_BITS-1:0] fifo_write;
   logic [FIFO_BITS-1:0] fifo_read;
   logic [TICKET_BITS-1:0] fifo_count;

@@ -110,15 +110,15 @@ module plb_walker
 
   // ------------------------------------------------------------------ context table
   walk_state_t  state           [N];
-  logic [26:0]  prefix          [N];
-  logic [39:0]  root            [N];
-  logic [39:0]  frame           [N];
-  logic [2:0]   level           [N];
+  logic [N-1:0][26:0] prefix;
+  logic [N-1:0][39:0] root;
+  logic [N-1:0][39:0] frame;
+  logic [N-1:0][2:0] level;
   logic         table_two       [N];
-  logic         spans           [N];
-  logic [5:0]   first_beat      [N];
-  logic [5:0]   last_beat       [N];
-  logic [8:0]   first_pages     [N];
+  logic [N-1:0] spans;
+  logic [N-1:0][5:0] first_beat;
+  logic [N-1:0][5:0] last_beat;
+  logic [N-1:0][8:0] first_pages;
   logic [2:0]   entry_lane      [N];
   logic [3:0]   stop_code       [N];
   logic [2:0]   stop_level      [N];
@@ -394,10 +394,10 @@ module plb_walker
   end
 
   // ------------------------------------------------------------------ R skid buffer
-  logic [511:0] skid_data [2];
-  logic [5:0]   skid_id   [2];
-  logic [1:0]   skid_resp [2];
-  logic         skid_last [2];
+  logic [1:0][511:0] skid_data;
+  logic [1:0][5:0] skid_id;
+  logic [1:0][1:0] skid_resp;
+  logic [1:0] skid_last;
   logic [1:0]   skid_count;
   logic         skid_read;
   logic         skid_write;
