@@ -105,8 +105,18 @@ from = ["rst_core_n", "rst_ring_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each synchronized into both clock domains"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_core_n", "rst_ring_n"]
-modes = ["shift"]
-reason = "resets stay released while the chains shift, and the scan muxes bypass the reset synchronizers"
+# ---------------------------------------------------------------- structure
+[[allow]]
+what = "constant_output"
+names = ["tbl_arsize", "tbl_arburst"]
+reason = "every table read is a 64-byte INCR beat or burst, so the walker drives size 6 and burst type INCR on every request"
+
+[[allow]]
+what = "unread_input"
+names = ["lst_araddr[0]", "lst_araddr[1]", "lst_araddr[2]", "lst_araddr[3]", "lst_araddr[4]", "lst_araddr[5]"]
+reason = "each inbound beat returns the whole 64-byte line, so the byte offset within the line is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_rid[3]", "tbl_rid[4]"]
+reason = "with eight walk contexts the context number fits tbl_rid[2:0], so the walker never issues an ID with these bits set and never reads them"
