@@ -31,3 +31,15 @@ PLACED_DEF := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def
 
 ci-signoff-early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
+
+# ------------------------------------------------------------------ sign-off
+# The whole sign-off runs on the layout after the ECO stage, then the project's
+# own checks of the targets that sign-off does not measure; either failing
+# fails the target, and both always run.
+SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
+
+signoff: eco
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
+	exit $$status
