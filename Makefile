@@ -39,7 +39,9 @@ ci-signoff-early:
 SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
 
 signoff: eco
-	status=0; \
-	signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS) || status=1; \
-	exit $$status
+	mkdir -p $(BUILD)/signoff
+	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full; \
+	  echo $$? > $(BUILD)/signoff/full.status
+	-$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS); \
+	  echo $$? > $(BUILD)/signoff/own_checks.status
+	test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(BUILD)/signoff/own_checks.status)" = 0
