@@ -33,7 +33,7 @@ foreach iterm [$trunk getITerms] {
 
 # ------------------------------------------------------------------ register leaves
 # A leaf net is one that clocks registers. Only leaves whose path to the
-# clk_core pin passes no clock gate may clock a macro.
+# clk_core pin passes no clock gate may lend their depth to a macro.
 proc ungated_leaf { net } {
   while { 1 } {
     set driver [$net getFirstOutput]
@@ -67,7 +67,11 @@ foreach inst [$block getInsts] {
 puts "post_cts: [dict size $leaves] ungated register leaves"
 
 # ------------------------------------------------------------------ macro clock pins
-# Each macro clock pin joins the leaf whose buffer lies nearest to it.
+# A macro clock pin loads as much as 40 register clock pins, so it is not
+# added to a leaf. It gets a buffer of its own, of the same cell as the
+# nearest leaf buffer and driven from that buffer's input net, so the macro
+# is clocked at the depth of the registers around it.
+set index 0
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -87,9 +91,15 @@ foreach inst [$block getInsts] {
         set best_distance $distance
       }
     }
-    $iterm connect [$block findNet $best]
-    puts [format "post_cts: %s/%s on %s, %.1f um from its buffer" \
-      [$inst getName] [[$iterm getMTerm] getName] $best [expr { $best_distance / $dbu }]]
+    set leaf_buffer [[[$block findNet $best] getFirstOutput] getInst]
+    set parent [[$leaf_buffer findITerm A] getNet]
+    $iterm connect $parent
+    set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
+      -location [list [expr { [$box xCenter] / $dbu }] [expr { [$box yCenter] / $dbu }]] \
+      -buffer_name clkbuf_macro_[incr index] -net_name clknet_macro_$index
+    puts [format "post_cts: %s on its own %s from %s, beside the leaf buffer %s" \
+      $pin_name [[$leaf_buffer getMaster] getName] [$parent getName] [$leaf_buffer getName]]
   }
 }
 

@@ -34,8 +34,12 @@ export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(FLOW_DIR)/route_global.tcl
 export SKIP_REPORT_METRICS    = 1
 
+# ------------------------------------------------------------------ final
+export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
+
 # ------------------------------------------------------------------ stage inputs
 $(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/route_config.mk
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_global.tcl
+$(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(FLOW_DIR)/final.tcl
 
 endif
