@@ -8,3 +8,14 @@ place_second,2026-12-25,101c066,global placement,33.2,0.0,,49355,,15006.2,86916,
 place_spread_3,2026-12-25,101c066,global placement,-118.9,-847.5,,,,15021.2,87136,inbound block at three times its members' area; the read select to lst_rdata lost 152 ps; not kept
 place_density_50,2026-12-25,101c066,global placement,-15.4,-75.1,,48947,,15084.0,88071,PLACE_DENSITY 0.50; trial global route overflow unchanged and 49 ps lost; not kept
 place_third,2026-12-25,d16dff4,global placement,-94.1,-337.5,,,,15032.9,87475,four ends from u_inbound.p3 into lst_rdata; one stock repair_timing pass after legalization gave +124.4 ps
+cts_gated_nets,2026-12-25,e87b1fc,CTS,13.2,0.0,-45.6,,,,,tree below a hand-placed trunk with each clock-gate output built as its own net; gated registers clocked up to 150 ps late; hold repair stopped at 16894 buffers; not kept
+route_block_ctx8,2026-12-25,e87b1fc,global route,67.0,0.0,5.0,46056,,,76839,place_contexts_8 copy with the tree from the pins; global route failed with 16726 edges short of tracks and 491% above the lane 0 macro; 4000 cells in the strip east of the row
+grt_block_2_0,2026-12-25,c0153b5,global route,63.5,0.0,5.0,70773,,15007.6,86690,frozen netlist with the strip east of the row kept out; 19025 edges short; 46.4% of tracks used
+grt_block_2_5,2026-12-25,c0153b5,global route,80.6,0.0,5.0,67160,,14890.1,86820,inbound block at 2.5 times; 17510 edges short
+grt_block_3_0,2026-12-25,c0153b5,global route,30.9,0.0,5.0,61015,,14893.5,87103,inbound block at 3.0 times; 11765 edges short
+grt_block_3_0_d55,2026-12-25,c0153b5,detailed route,42.0,0.0,5.0,55957,297211,15041.6,86898,block 3.0 and PLACE_DENSITY 0.55; 9517 edges short; detailed route with overflow allowed stopped after two passes
+grt_block_4_0_d55,2026-12-25,c0153b5,global route,74.9,0.0,5.0,56328,,15044.6,87117,block 4.0 and density 0.55; 22949 edges short along the west edge of the block
+route_first,2026-12-25,e3c6c96,route,85.5,0.0,-5.6,1095,0,16103,100497,inbound block released and strip kept out at density 0.55; no edge short of tracks; 26.5% of tracks; figures from the flow's own extraction
+signoff_first,2026-12-25,e3c6c96,sign-off,92.6,0.0,-0.5,,0,16103,100497,whole sign-off run of route_first; hold and clock slew missed at the macro leaves; ir drop on VSS 3.32%
+route_second,2026-12-25,2fb9545,route,95.9,0.0,3.2,628,0,,99149,each macro clock pin on its own buffer at the nearest leaf's depth; figures from the flow's own extraction
+signoff_second,2026-12-25,2fb9545,sign-off,102.1,0.0,1.8,,0,15983.4,99149,27 checks pass; ir drop on VSS 3.34% at the walk-cache corner and no recorded figures remain
