@@ -93,13 +93,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - No pad is drawn. Under each footprint only that bump's rail has M7 straps, and the other rail is carried across on M6.
      - Sign-off drc and lvs, and the footprint check of the floorplan and grid check script
-     - Both nets passed the grid connectivity check after the M7 cuts. Sign-off drc and lvs not run yet
+     - Both nets passed the grid connectivity check after the M7 cuts. Sign-off drc (0 markers) and lvs pass on the routed layout (run signoff_second)
    * - R13
      - For about half of the bump alignments the drop passed 2.5%, up to 3.8%, at the walk-cache corner or the east end of the list row.
      - Serious
      - The core's offset to the bump grid is chosen with the floorplan, so that each rail has a bump near both row ends and the walk-cache corner.
      - Sign-off ir, with the bump sources at the chosen offset
-     - Not run yet
+     - Open: sign-off ir gives VSS 3.34% and VDD 2.40% at the offset of route_second (run signoff_second). The walk-cache corner lies under a VDD bump, 44 to 48 um from the nearest VSS feeds
    * - R14
      - The hold time-out of 4,096 cycles also applied to FILLING slots, and a cold walk needs four or five dependent fabric round trips.
      - Minor
@@ -123,13 +123,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - No stage is split. After global placement the slow-corner WNS was +33.2 ps in place_second and -94.1 ps in place_third, whose four failing ends lie on the inbound output read select, and one trial repair pass after legalization gave +124.4 ps. Routed timing not run yet
+     - No stage is split. After global placement the slow-corner WNS was +33.2 ps in place_second and -94.1 ps in place_third, whose four failing ends lie on the inbound output read select, and one trial repair pass after legalization gave +124.4 ps. Routed, the worst setup slack is +102.1 ps and the worst hold slack +1.8 ps over every mode and corner (run signoff_second)
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
      - The trunk uses 0.16 um (five times the minimum) with double spacing.
      - Sign-off drc
-     - Not run yet
+     - Sign-off drc finds no marker on the routed layout (run signoff_second)
    * - R19
      - The ring chain holds about 200 flip-flops against about 1,000 in each core chain, so one 10% balance over all 17 chains cannot be met.
      - Minor
