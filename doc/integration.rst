@@ -67,7 +67,7 @@ The two clocks are asynchronous, and the only crossings inside the block are the
 6 Power and bumps
 =================
 
-The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset follows the outline, which stands at RTL freeze and is kept from the first routed run on (Oxbow-PLB Specification, section 13). In place_third the bump grid is offset (2.5, 10.0) um from the die origin, which puts a bump of each rail within 35.2 um of both ends of the list row and of the walk-cache corner. The first placement, on a larger outline, had (10.5, 10.5) um.
+The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset follows the outline, which stands at RTL freeze and is kept from the first routed run on (Oxbow-PLB Specification, section 13). In route_second, the layout of the last whole sign-off run, the bump grid is offset (5.0, 10.5) um from the die origin, with a VDD bump at that point. At that offset sign-off gives a static drop of 2.40% on VDD and 3.34% on VSS, whose worst point lies at the walk-cache tag macro under the VDD bump, 44 to 48 um from the nearest VSS feeds (run signoff_second). The VSS drop is above the 2.5% limit and is an open item of the block.
 
 The static IR drop at that offset and the power of the workload run are not yet measured. The drop is limited to 2.5% of the supply on each rail and is judged at the typical corner. That limit belongs to the block alone, so the drop of the chip's own grid up to the bumps must be budgeted on top of it.
 

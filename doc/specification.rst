@@ -334,16 +334,16 @@ Figure                         Goal           At df81189
 ``read_first_data_cycles``     at most 5      5 in every run
 ============================== ============== ====================
 
-No routed run exists yet, so no outline has been taken from a routed database. The outline of place_third, the latest placement, stands as the target, and its die area is fixed from the freeze on. The layout scripts recompute the outline from the netlist only until the first routed run, whose outline is then kept. The figures of place_third are given in the following table.
+The outline of the first routed layout is kept as the target from the freeze on, so its die area is fixed. The die x margin is 1.4 times the y margin, so the die keeps the 1.4:1 aspect of the core. The figures of route_second, the layout of the last whole sign-off run, are given in the following table.
 
 ============================== ===============================
-Figure                         place_third (RTL at d16dff4)
+Figure                         route_second (RTL at da3c06e)
 ============================== ===============================
 Core                           257.040 x 183.600 um
-Die                            261.360 x 187.920 um
-Die area                       49,115 um²
+Die                            263.088 x 187.920 um
+Die area                       49,439 um²
 Starting utilization           52.00%
-Bump grid offset               (2.5, 10.0) um from the die origin
+Bump grid offset               (5.0, 10.5) um from the die origin
 ============================== ===============================
 
-The frozen RTL differs from the netlist of place_third by three changes. ``cmd_valid`` and ``tbl_rvalid`` are registered on their own, and the ``lst_`` AR register is loaded on the handshake again with only the ``lst_arburst`` and ``lst_arsize`` check behind it. No placement of the frozen netlist is recorded yet, and the clock tree, routing and the sign-off drc, lvs and ir checks have not been run.
+One RTL change was made after the freeze, for a reason that a report gave: the sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it.
