@@ -26,6 +26,7 @@ set corner $::env(VIEWS_CORNER)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(VIEWS_RCX)
 write_spef $out/${name}_$corner.spef
+read_spef $out/${name}_$corner.spef
 
 # ------------------------------------------------------------------ timing model
 # Only this corner's libraries are loaded, so clock-to-output and hold arcs
