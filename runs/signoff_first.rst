@@ -88,7 +88,28 @@ Placed cells, cell area             99,149, 15,983 um2
 Utilization                         59.6%
 ==================================  =========================================
 
-4 Not checked
+4 Project checks
+=================
+
+``make own-checks`` ran on the final files of route_second and passed 10 of
+13 checks. The results are given in the table below.
+
+===============================  ======  ==============================================
+Check                            Result  Figure
+===============================  ======  ==============================================
+Clock tree, macro pins included  PASS
+Vt mix, outline, pins, macros    PASS
+Strap share, GDS layers          PASS
+Scan shift, X propagation        PASS    both netlists for X propagation
+Placed cells                     FAIL    99,149 against 40,800 to 55,200
+Port registers, netlist          FAIL    287 of 745 inputs reach a gate first
+Port registers, layout           FAIL    the same 287 inputs
+===============================  ======  ==============================================
+
+The three misses stand in signoff/pending with their causes. None of them
+comes from the routing.
+
+5 Not checked
 =============
 
 The DRC deck ran on 103 of the die's 513 windows. Power and the drop rest
