@@ -17,5 +17,5 @@ grt_block_3_0_d55,2026-12-25,c0153b5,detailed route,42.0,0.0,5.0,55957,297211,15
 grt_block_4_0_d55,2026-12-25,c0153b5,global route,74.9,0.0,5.0,56328,,15044.6,87117,block 4.0 and density 0.55; 22949 edges short along the west edge of the block
 route_first,2026-12-25,e3c6c96,route,85.5,0.0,-5.6,1095,0,16103,100497,inbound block released and strip kept out at density 0.55; no edge short of tracks; 26.5% of tracks; figures from the flow's own extraction
 signoff_first,2026-12-25,e3c6c96,sign-off,92.6,0.0,-0.5,,0,16103,100497,whole sign-off run of route_first; hold and clock slew missed at the macro leaves; ir drop on VSS 3.32%
-route_second,2026-12-25,2fb9545,route,95.9,0.0,3.2,628,0,,99149,each macro clock pin on its own buffer at the nearest leaf's depth; figures from the flow's own extraction
+route_second,2026-12-25,2fb9545,route,95.9,0.0,3.2,628,0,15983.4,99149,netlist of da3c06e; each macro clock pin on its own buffer at the nearest leaf's depth; figures from the flow's own extraction
 signoff_second,2026-12-25,2fb9545,sign-off,102.1,0.0,1.8,,0,15983.4,99149,27 checks pass; ir drop on VSS 3.34% at the walk-cache corner and no recorded figures remain

@@ -38,9 +38,10 @@ The flow had hung every macro clock pin on the nearest leaf, and that pin
 loads its leaf as much as 40 register clock pins. Each macro now has a
 buffer of its own, of the nearest leaf buffer's cell, driven from that
 buffer's input net, so the macro is clocked at the same depth as the
-registers beside it. The layout was rebuilt from the tree on (route_second
-in the run table), and the partial run then passed slack, electrical and
-clocks.
+registers beside it. The layout was rebuilt (route_second in the run
+table) from the netlist of the RTL at da3c06e, which declares some arrays
+as packed with the same logic, and the partial run then passed slack,
+electrical and clocks.
 
 3 Second run
 ============
