@@ -14,16 +14,27 @@ foreach lib $::env(ECO_FAST_LIBS) {
 read_db $::env(ECO_ODB)
 set block [ord::get_db_block]
 
-set ::clock_tree_built 1
-set ::scan_en_free 1
+# The SDC is the one the flow wrote after the tree, with the port delays
+# already counted from this layout's mean clock arrival.
 read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 
 # ------------------------------------------------------------------ parasitics
+# The extraction is written and read back for each corner, so that timing
+# sees the routed wires at both.
+proc eco_extract { label } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_OUT)/eco_$label.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_OUT)/eco_$label.spef
+  }
+}
+
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract before
 
 proc eco_report { label } {
   foreach corner {slow fast} {
@@ -85,7 +96,7 @@ global_connect
 check_placement
 
 # ------------------------------------------------------------------ results
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+eco_extract after
 eco_report after
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_slow_worst.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_fast_hold.rpt

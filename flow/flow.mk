@@ -119,10 +119,10 @@ ECO_FILL      = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(v
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(ROOT)/flow/eco.tcl $(FLOW_SDC)
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ROOT)/flow/eco.tcl
 	mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(call ECO_LIBS,SS)" ECO_FAST_LIBS="$(call ECO_LIBS,FF)" ECO_ODB=$< \
-	  ECO_SDC=$(abspath $(FLOW_SDC)) ECO_OUT=$(@D) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_OUT=$(@D) PLATFORM_DIR=$(FLOW_PLATFORM) \
 	  RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
 	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=5 \
 	  $(PNR_EXE) -threads 8 -exit $(ROOT)/flow/eco.tcl > $(@D)/eco.log 2>&1
