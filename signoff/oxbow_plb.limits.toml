@@ -104,3 +104,8 @@ min = 450
 [[goal]]
 figure = "bench_max_read_first_data_cycles"
 max = 5
+
+# Outline fixed at RTL freeze: 263.088 x 187.920 um die, 1.4:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49440
