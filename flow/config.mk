@@ -79,7 +79,7 @@ $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(OUTLINE_MK) \
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl
-$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl
+$(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_rules.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_placed.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/placed.tcl
 endif
