@@ -103,6 +103,11 @@ foreach inst [$block getInsts] {
   }
 }
 
+# ------------------------------------------------------------------ scan chains
+# The chains are stitched again by clock leaf, ahead of hold repair, so that
+# few shift paths cross between leaves.
+source $::env(FLOW_DIR)/scan_restitch.tcl
+
 # ------------------------------------------------------------------ constraints
 # Port delays now count from the mean clock arrival at the registers. The
 # scan enable is left free, so shift paths get hold repair as well.
@@ -114,6 +119,27 @@ estimate_parasitics -placement
 
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
+
+# ------------------------------------------------------------------ shift paths
+set scan_inputs 0
+set scan_failing 0
+set scan_worst 1e9
+set scan_worst_pin ""
+foreach inst [$block getInsts] {
+  if { [string match SDFH* [[$inst getMaster] getName]] } {
+    set slack [get_property [sta::db_to_sta_pin [$inst findITerm SI]] slack_min]
+    if { $slack < $scan_worst } {
+      set scan_worst $slack
+      set scan_worst_pin [$inst getName]/SI
+    }
+    if { $slack < $::env(HOLD_SLACK_MARGIN) } {
+      incr scan_failing
+    }
+    incr scan_inputs
+  }
+}
+puts [format "post_cts: before repair, SI hold WNS %.1f ps at %s, %d of %d SI pins under the %s ps margin" \
+  $scan_worst $scan_worst_pin $scan_failing $scan_inputs $::env(HOLD_SLACK_MARGIN)]
 
 # ------------------------------------------------------------------ repair
 # The platform bars the HB delay cells, which give a macro input its 50 ps

@@ -38,7 +38,8 @@ export SKIP_REPORT_METRICS    = 1
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 
 # ------------------------------------------------------------------ stage inputs
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/route_config.mk
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/route_config.mk \
+  $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_rules.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_global.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(FLOW_DIR)/final.tcl
 
