@@ -129,3 +129,19 @@ $(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb
 	$(FLOW_MAKE) FLOW_VARIANT=eco do-6_report do-gds
+
+# ------------------------------------------------------------------ shift timing
+# Shift-mode slack of the layout after the tree, and the hold buffers that
+# stand in front of scan inputs.
+SHIFT_ODB    ?= $(FLOW_RESULTS)/4_1_cts.odb
+SHIFT_OUT    ?= $(FLOW_WORK)/shift_timing
+
+.PHONY: shift-timing
+shift-timing: $(SHIFT_ODB)
+	mkdir -p $(SHIFT_OUT)
+	SHIFT_SLOW_LIBS="$(call ECO_LIBS,SS)" SHIFT_FAST_LIBS="$(call ECO_LIBS,FF)" SHIFT_ODB=$(abspath $<) \
+	  SHIFT_SDC=$(ROOT)/constraints/oxbow_plb_shift.sdc SHIFT_REPORT=$(SHIFT_OUT)/fast_hold.rpt \
+	  PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(PNR_EXE) -threads $(THREADS) -exit $(ROOT)/flow/shift_timing.tcl > $(SHIFT_OUT)/shift_timing.log 2>&1 \
+	  || { tail -n 20 $(SHIFT_OUT)/shift_timing.log; exit 1; }
+	grep '^shift_timing:' $(SHIFT_OUT)/shift_timing.log
