@@ -19,3 +19,7 @@ route_first,2026-12-25,e3c6c96,route,85.5,0.0,-5.6,1095,0,16103,100497,inbound b
 signoff_first,2026-12-25,e3c6c96,sign-off,92.6,0.0,-0.5,,0,16103,100497,whole sign-off run of route_first; hold and clock slew missed at the macro leaves; ir drop on VSS 3.32%
 route_second,2026-12-25,2fb9545,route,95.9,0.0,3.2,628,0,15983.4,99149,netlist of da3c06e; each macro clock pin on its own buffer at the nearest leaf's depth; figures from the flow's own extraction
 signoff_second,2026-12-25,2fb9545,sign-off,102.1,0.0,1.8,,0,15983.4,99149,27 checks pass; ir drop on VSS 3.34% at the walk-cache corner and no recorded figures remain
+cts_stripe_order,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,chains in the placement stripes; 9356 hold buffers at the tree and 7259 of them in front of SI pins; 14576 of 23962 shift hops cross leaves
+cts_leaf_order,2026-12-26,326ec24,CTS,88.0,0.0,5.0,,,15393.0,89885,chains stitched again by clock leaf after the tree; 2572 hold buffers and 495 of them in front of SI pins; 1557 shift hops cross leaves
+grt_stripe_order,2026-12-26,326ec24,global route,90.9,0.0,6.8,628,,15983.4,99149,restitch call taken out for the comparison; 2361 hold buffers added at global route; no edge short of tracks
+grt_leaf_order,2026-12-26,326ec24,global route,86.2,0.0,7.7,889,,15509.8,91355,1446 hold buffers added at global route; no edge short of tracks; 3.2% more wire than grt_stripe_order
