@@ -22,6 +22,7 @@ CHECKS_FINAL_NETLIST  ?= $(CHECKS_RESULTS)/6_final.v
 CHECKS_SYNTH_NETLIST  ?= $(ROOT)/$(BUILD)/synth/oxbow_plb.v
 CHECKS_CELL_REPORT    ?= $(ROOT)/$(BUILD)/synth/cells.rpt
 CHECKS_CHAINS         ?= $(ROOT)/$(BUILD)/flow/scan_chains.json
+CHECKS_PLANNED        ?= $(ROOT)/doc/planned_size.rst
 CHECKS_FUNC_SDC       ?= $(ROOT)/constraints/oxbow_plb_func.sdc
 CHECKS_SHIFT_SDC      ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
 
@@ -46,7 +47,8 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
-        check-port-registers check-port-registers-layout check-scan-shift check-xprop
+        check-port-registers check-port-registers-layout check-scan-shift check-xprop \
+        planned-size
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
@@ -99,6 +101,16 @@ check-gds-layers:
 
 check-placed-cells:
 	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+
+# ------------------------------------------------------------------ planned size
+# The table is generated from the synthesized netlist and the layout after the
+# tree, and committed with its generator. Name the run that built the layout.
+PLANNED_SIZE_DEF      ?= $(CHECKS_RESULTS)/4_1_cts.def
+PLANNED_SIZE_RUN      ?= cts_planned
+
+planned-size:
+	$(CHECKS_RUN) planned_size.py --netlist $(CHECKS_SYNTH_NETLIST) --def $(PLANNED_SIZE_DEF) \
+	  --lef $(CHECKS_LEFS) --run $(PLANNED_SIZE_RUN) --out $(CHECKS_PLANNED)
 
 # ------------------------------------------------------------------ netlist
 check-port-registers:

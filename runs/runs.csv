@@ -19,3 +19,4 @@ route_first,2026-12-25,e3c6c96,route,85.5,0.0,-5.6,1095,0,16103,100497,inbound b
 signoff_first,2026-12-25,e3c6c96,sign-off,92.6,0.0,-0.5,,0,16103,100497,whole sign-off run of route_first; hold and clock slew missed at the macro leaves; ir drop on VSS 3.32%
 route_second,2026-12-25,2fb9545,route,95.9,0.0,3.2,628,0,15983.4,99149,netlist of da3c06e; each macro clock pin on its own buffer at the nearest leaf's depth; figures from the flow's own extraction
 signoff_second,2026-12-25,2fb9545,sign-off,102.1,0.0,1.8,,0,15983.4,99149,27 checks pass; ir drop on VSS 3.34% at the walk-cache corner and no recorded figures remain
+cts_planned,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,netlist of da3c06e through the tree and its repair for the planned size per unit; 9356 hold buffers of which 7258 on scan-in paths; placed_cells passes at 96760 planned
