@@ -48,7 +48,7 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-scan-shift check-xprop \
-        planned-size
+        planned-size check-placed-cells-bad
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
@@ -100,7 +100,7 @@ check-gds-layers:
 	  --layer-map $(CHECKS_KIT_LAYER_MAP) --top $(CHECKS_GDS_TOP)
 
 check-placed-cells:
-	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) --planned $(CHECKS_PLANNED)
 
 # ------------------------------------------------------------------ planned size
 # The table is generated from the synthesized netlist and the layout after the
@@ -111,6 +111,23 @@ PLANNED_SIZE_RUN      ?= cts_planned
 planned-size:
 	$(CHECKS_RUN) planned_size.py --netlist $(CHECKS_SYNTH_NETLIST) --def $(PLANNED_SIZE_DEF) \
 	  --lef $(CHECKS_LEFS) --run $(PLANNED_SIZE_RUN) --out $(CHECKS_PLANNED)
+
+# The requirements' estimate of 48,000 as the plan must put the placed layout
+# outside the window, and the generated plan must not.
+CHECKS_BAD_PLAN       := $(ROOT)/tests/cases/checks/planned_estimate.rst
+
+check-placed-cells-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory check-placed-cells CHECKS_LAYOUT_DEF=$(CHECKS_PLACED_DEF)
+	$(MAKE) --no-print-directory check-placed-cells CHECKS_LAYOUT_DEF=$(CHECKS_PLACED_DEF) \
+	  CHECKS_PLANNED=$(CHECKS_BAD_PLAN) > $(CHECKS_DIR)/placed_cells_bad.log 2>&1; \
+	  echo $$? > $(CHECKS_DIR)/placed_cells_bad.status
+	@cat $(CHECKS_DIR)/placed_cells_bad.log
+	@test "$$(cat $(CHECKS_DIR)/placed_cells_bad.status)" != 0 \
+	  && grep -q '^placed_cells: FAIL .* placed cells lie outside' $(CHECKS_DIR)/placed_cells_bad.log \
+	  && ! grep -q '^placed_cells: cannot run' $(CHECKS_DIR)/placed_cells_bad.log \
+	  && echo "check-placed-cells-bad: the check failed on the bad plan, as it must" \
+	  || { echo "check-placed-cells-bad: FAIL, the check did not fail on the bad plan"; exit 1; }
 
 # ------------------------------------------------------------------ netlist
 check-port-registers:

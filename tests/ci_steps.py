@@ -22,12 +22,14 @@ STEPS = [
     ("sign-off function checks", "ci-signoff-function"),
     ("flow to global placement", "flow-ci"),
     ("floorplan and scan check", "check-floorplan"),
+    ("placed cells, bad plan",   "check-placed-cells-bad"),
     ("equivalence of placement", "equiv-place"),
     ("sign-off early checks",    "ci-signoff-early"),
 ]
 
 DEPENDS = {
     "check-floorplan": "flow-ci",
+    "check-placed-cells-bad": "flow-ci",
     "equiv-place": "flow-ci",
     "ci-signoff-early": "flow-ci",
 }
