@@ -360,6 +360,8 @@ def main():
         unit_rows, netlist_cells = attribute(netlist, library, unit_of_prefix)
         design = read_def(args.def_file, sections=("COMPONENTS", "PINS", "NETS"))
         layout, placed = layout_lines(design, library, netlist_cells)
+        if layout["tree"] == 0:
+            raise CheckError(f"{args.def_file} holds no clock tree buffer, so it is not a layout after the tree")
 
         facts = {
             "commit": commit,
