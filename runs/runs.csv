@@ -23,3 +23,4 @@ cts_stripe_order,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,chains in t
 cts_leaf_order,2026-12-26,326ec24,CTS,88.0,0.0,5.0,,,15393.0,89885,chains stitched again by clock leaf after the tree; 2572 hold buffers and 495 of them in front of SI pins; 1557 shift hops cross leaves
 grt_stripe_order,2026-12-26,326ec24,global route,90.9,0.0,6.8,628,,15983.4,99149,restitch call taken out for the comparison; 2361 hold buffers added at global route; no edge short of tracks
 grt_leaf_order,2026-12-26,326ec24,global route,86.2,0.0,7.7,889,,15509.8,91355,1446 hold buffers added at global route; no edge short of tracks; 3.2% more wire than grt_stripe_order
+cts_planned,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,netlist of da3c06e through the tree and its repair for the planned size per unit; 9356 hold buffers of which 7258 on scan-in paths; placed_cells passes at 96760 planned
