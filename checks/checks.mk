@@ -46,7 +46,8 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
-        check-port-registers check-port-registers-layout check-scan-shift check-xprop
+        check-port-registers check-port-registers-layout check-port-registers-cases \
+        check-scan-shift check-xprop
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
@@ -102,10 +103,36 @@ check-placed-cells:
 
 # ------------------------------------------------------------------ netlist
 check-port-registers:
-	$(CHECKS_RUN) port_registers.py --netlist $(CHECKS_SYNTH_NETLIST) --lef $(CHECKS_LEFS)
+	$(CHECKS_RUN) port_registers.py --netlist $(CHECKS_SYNTH_NETLIST) --lef $(CHECKS_LEFS) \
+	  --liberty $(call CHECKS_LIBS,SS)
 
 check-port-registers-layout:
-	$(CHECKS_RUN) port_registers.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)
+	$(CHECKS_RUN) port_registers.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) \
+	  --liberty $(call CHECKS_LIBS,SS)
+
+# ------------------------------------------------------------------ bad inputs
+# The port register check must pass every accepted shape and give exactly
+# the listed failure lines on the rejected ones. A check that cannot run
+# fails here too.
+CHECKS_PORT_CASES     := $(ROOT)/tests/cases/checks/port_registers
+CHECKS_PORT_GOOD_LOG  := $(CHECKS_DIR)/port_cases_good.log
+CHECKS_PORT_BAD_LOG   := $(CHECKS_DIR)/port_cases_bad.log
+
+check-port-registers-cases: stack
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_RUN) port_registers.py --netlist $(CHECKS_PORT_CASES)/good_ports.v --top port_cases \
+	  --lef $(CHECKS_LEFS) --liberty $(call CHECKS_LIBS,SS) > $(CHECKS_PORT_GOOD_LOG); \
+	  status=$$?; cat $(CHECKS_PORT_GOOD_LOG); \
+	  test $$status -eq 0 && grep -qx 'port_registers: PASS' $(CHECKS_PORT_GOOD_LOG)
+	$(CHECKS_RUN) port_registers.py --netlist $(CHECKS_PORT_CASES)/bad_ports.v --top port_cases \
+	  --lef $(CHECKS_LEFS) --liberty $(call CHECKS_LIBS,SS) > $(CHECKS_PORT_BAD_LOG); \
+	  status=$$?; cat $(CHECKS_PORT_BAD_LOG); missing=0; \
+	  while IFS= read -r line; do \
+	    grep -qxF "$$line" $(CHECKS_PORT_BAD_LOG) || { echo "port cases: no line '$$line'"; missing=1; }; \
+	  done < $(CHECKS_PORT_CASES)/bad_ports.expected; \
+	  test $$status -eq 1 && test $$missing -eq 0 && ! grep -q 'cannot run' $(CHECKS_PORT_BAD_LOG) \
+	    && test "$$(grep -c '^port_registers: FAIL ' $(CHECKS_PORT_BAD_LOG))" -eq "$$(wc -l < $(CHECKS_PORT_CASES)/bad_ports.expected)"
+	@echo "port cases: good_ports.v passes and bad_ports.v fails with every listed line"
 
 # ------------------------------------------------------------------ simulation inputs
 # The kit's cell Verilog is RVT only. The LVT and SLVT modules are written

@@ -442,6 +442,132 @@ def _net(design, words):
     design.nets[name] = terminals
 
 
+# ------------------------------------------------------------------ Liberty
+class LibertyCell:
+    def __init__(self, name):
+        self.name = name
+        self.directions = {}
+        self.functions = {}
+        self.state = None
+        self.next_state = None
+        self.latch = False
+
+
+_LIBERTY_ITEM = re.compile(
+    r'\b(cell|pin|ff|latch|statetable)\s*\(\s*"?([^")]*?)"?\s*\)\s*\{'
+    r'|\b(direction|function|next_state)\s*:\s*"?([^";]*?)"?\s*;')
+
+
+def read_liberty(paths):
+    """Pin directions, output functions and flip-flop state of every cell."""
+    cells = {}
+    for path in paths:
+        with open_text(path) as handle:
+            text = handle.read()
+        cell = None
+        pin = None
+        for match in _LIBERTY_ITEM.finditer(text):
+            group, name, attribute, value = match.groups()
+            if group == "cell":
+                cell = cells.setdefault(name, LibertyCell(name))
+                pin = None
+            elif cell is None:
+                continue
+            elif group == "pin":
+                pin = name
+            elif group == "ff":
+                cell.state = tuple(part.strip() for part in name.split(","))
+                pin = None
+            elif group in ("latch", "statetable"):
+                cell.latch = True
+                pin = None
+            elif attribute == "next_state":
+                cell.next_state = value
+            elif pin is not None and attribute == "direction":
+                cell.directions[pin] = value.strip().upper()
+            elif pin is not None and attribute == "function":
+                cell.functions[pin] = value.strip()
+    if not cells:
+        raise CheckError("no Liberty cell was read")
+    return cells
+
+
+_BOOLEAN_TOKEN = re.compile(r"\s*([A-Za-z_][A-Za-z0-9_\[\]]*|[01]|[!'*&+|^()])")
+
+
+def boolean_function(text):
+    """A Liberty function as a Python callable of a dict of 0/1 values, and its inputs."""
+    tokens = []
+    position = 0
+    text = text.strip()
+    while position < len(text):
+        match = _BOOLEAN_TOKEN.match(text, position)
+        if match is None:
+            raise CheckError(f"cannot parse function '{text}'")
+        tokens.append(match.group(1))
+        position = match.end()
+    names = []
+    cursor = 0
+
+    def peek():
+        return tokens[cursor] if cursor < len(tokens) else None
+
+    def take():
+        nonlocal cursor
+        cursor += 1
+        return tokens[cursor - 1]
+
+    # Precedence: not, then xor, then and (also by juxtaposition), then or.
+    def primary():
+        token = take()
+        if token == "(":
+            inner = disjunction()
+            if take() != ")":
+                raise CheckError(f"unbalanced function '{text}'")
+            result = f"({inner})"
+        elif token == "!":
+            result = f"(1 ^ {primary()})"
+        elif token in ("0", "1"):
+            result = token
+        elif re.match(r"[A-Za-z_]", token):
+            if token not in names:
+                names.append(token)
+            result = f"v[{token!r}]"
+        else:
+            raise CheckError(f"unexpected '{token}' in function '{text}'")
+        while peek() == "'":
+            take()
+            result = f"(1 ^ {result})"
+        return result
+
+    def exclusive():
+        result = primary()
+        while peek() == "^":
+            take()
+            result = f"({result} ^ {primary()})"
+        return result
+
+    def conjunction():
+        result = exclusive()
+        while peek() is not None and peek() not in ("+", "|", ")"):
+            if peek() in ("*", "&"):
+                take()
+            result = f"({result} & {exclusive()})"
+        return result
+
+    def disjunction():
+        result = conjunction()
+        while peek() in ("+", "|"):
+            take()
+            result = f"({result} | {conjunction()})"
+        return result
+
+    body = disjunction()
+    if peek() is not None:
+        raise CheckError(f"trailing '{peek()}' in function '{text}'")
+    return eval(f"lambda v: {body}"), names
+
+
 # ------------------------------------------------------------------ connectivity
 class Netlist:
     """Cells and nets of a flat netlist, with ports as terminals of PIN."""
