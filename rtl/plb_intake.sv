@@ -54,18 +54,21 @@ module plb_intake
   // ------------------------------------------------------------------ command register
   // cmd_valid is registered on its own, and the handshake is formed from it
   // and the ready that was driven with it, so cmd_valid reaches no logic
-  // ahead of its first flop.
+  // ahead of its first flop. Its register has no reset for the same reason,
+  // and the reset of cmd_ready_last masks it.
   logic         cmd_valid_q;
   logic         cmd_ready_last;
   logic         held_valid;
   logic [127:0] held_cmd;
 
   always_ff @(posedge clk) begin
+    cmd_valid_q <= cmd_valid;
+  end
+
+  always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_valid_q    <= 1'b0;
       cmd_ready_last <= 1'b0;
     end else begin
-      cmd_valid_q    <= cmd_valid;
       cmd_ready_last <= cmd_ready;
     end
   end

@@ -373,14 +373,18 @@ module plb_walker
   logic         r_in_last;
 
   // tbl_rvalid is registered on its own and qualified afterwards with the
-  // ready that was driven with it.
+  // ready that was driven with it. Its register has no reset, because a
+  // reset term would be a gate ahead of it, and the reset of r_in_ready
+  // masks it instead.
+  always_ff @(posedge clk) begin
+    r_in_rvalid <= tbl_rvalid;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      r_in_rvalid <= 1'b0;
-      r_in_ready  <= 1'b0;
+      r_in_ready <= 1'b0;
     end else begin
-      r_in_rvalid <= tbl_rvalid;
-      r_in_ready  <= tbl_rready;
+      r_in_ready <= tbl_rready;
     end
   end
 
