@@ -247,7 +247,26 @@ Ports                          Clock        Share of period  Outside (ps)  Insid
 ``ring_``                      ``clk_ring`` 35%              2,800         5,165
 ============================== ============ ================ ============= ==============
 
-Every output is driven straight from a flip-flop, and every input goes straight to one. The exception is the ready input of each outgoing channel (``lst_rready``, ``sts_ready`` and ``tbl_arready``), which drives the hold enable of its channel's output register in the same cycle, because AXI4 and valid/ready require the payload to stay stable until it is taken. ``ring_node_id`` is a strap that is static in operation and is timed as a ring input.
+Every output is driven from a flip-flop through buffers and inverters only. Every input reaches its first flip-flop through buffers and inverters, and at most one gate, which must be that flip-flop's own load-enable mux. The mux drives only the D pin of its flip-flop (through buffers and inverters), one of its data inputs is the same flip-flop's output, and its other inputs are the enable and, where the register has one, the synchronous reset. For every value of the enable and reset inputs the mux passes the port, holds the register or gives a constant, and both passing and holding must occur. In the ASAP7 netlist this gate is an AO22 or AO32 whose select inputs are one enable in both polarities, and an AO32 takes the reset as its third input. The scan mux inside a scan flip-flop is part of the cell and is not counted. A gate of any other kind breaks the rule, including an AND with the reset alone, so the registers of ``cmd_valid`` and ``tbl_rvalid`` have no reset. Each of them is qualified one edge later by the registered ready of its channel, which is reset.
+
+The ports outside the rule are listed in the following table.
+
+============================================== ===================================================================
+Ports                                          Reason
+============================================== ===================================================================
+``lst_rready``, ``sts_ready``, ``tbl_arready`` Drive the hold enable of their channel's output register in the same
+                                               cycle, because AXI4 and valid/ready require the payload to stay
+                                               stable until it is taken
+``clk_core``, ``clk_ring``                     Clocks
+``scan_en``, ``scan_in``, ``scan_out``         Scan ports, used only in ``shift``
+============================================== ===================================================================
+
+``ring_node_id`` is a strap that is static in operation and is timed as a ring input. Two groups of inputs do not meet the rule yet, and both are open sign-off items:
+
+- ``ring_in_valid`` and ``ring_in_data`` reach the take and forward logic ahead of ``ring_out``, because a flit leaves one ``clk_ring`` cycle after it arrives (Oxbow-PLB Interface, section 6.2). A register in front of that logic would add a cycle to every ring stop.
+- ``lst_arvalid`` is ANDed with ``lst_arready`` to load the AR register and to count the AR queue. Meeting the rule needs a register of its own, a handshake formed one edge later and one AR queue entry kept free for that handshake.
+
+The rule is checked on the synthesized netlist and on the final DEF (``make check-port-registers`` and ``make check-port-registers-layout``). The check takes each gate's function from the Liberty library and tries every value of the gate's enable and reset inputs.
 
 8 Modes and scan
 ================
@@ -346,4 +365,4 @@ Starting utilization           52.00%
 Bump grid offset               (5.0, 10.5) um from the die origin
 ============================== ===============================
 
-One RTL change was made after the freeze, for a reason that a report gave: the sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it.
+Two RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
