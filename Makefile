@@ -12,6 +12,11 @@ THREADS     ?= 4
 .PHONY: all test signoff views clean-build
 all: test
 
+# ------------------------------------------------------------------ layout handed on
+# Sign-off and the hand-off views read the layout after the ECO stage.
+SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
+VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
+
 # ------------------------------------------------------------------ fragments
 # Tool-specific rules live in tools/; the rest follow the source tree.
 include tools/tools.mk
@@ -36,8 +41,6 @@ ci-signoff-early:
 # The whole sign-off runs on the layout after the ECO stage, then the project's
 # own checks of the targets that sign-off does not measure; either failing
 # fails the target, and both always run.
-SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
-
 signoff: eco
 	mkdir -p $(BUILD)/signoff
 	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full; \

@@ -97,6 +97,11 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
+# A clean checkout has no routed layout, which the ECO stage and the views
+# start from, so it is built once here. An existing one is left as it is.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc &:
+	$(MAKE) --no-print-directory final
+
 # ------------------------------------------------------------------ routed picture
 route-picture: $(FLOW_RESULTS)/6_final.def
 	mkdir -p $(ROOT)/doc/figures

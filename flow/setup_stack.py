@@ -4,6 +4,7 @@
 # Seven-layer ASAP7 platform copy, M8 and above removed
 # ============================================================================
 
+import argparse
 import gzip
 import os
 import re
@@ -271,48 +272,52 @@ def check_tracks_and_layers(copy):
 # ---------------------------------------------------------------- main
 
 def main():
+    parser = argparse.ArgumentParser(description="Seven-layer copy of the ASAP7 platform")
+    parser.add_argument("--out", type=Path, default=OUT, help="folder of the copy (default build/platform/asap7_m7)")
+    out = parser.parse_args().out.resolve()
+
     if not KIT.is_dir():
         fail(f"kit platform {KIT} not found")
     for name in EXPECTED:
         if not (KIT / name).is_file():
             fail(f"expected kit file {name} is missing")
 
-    if OUT.exists():
-        shutil.rmtree(OUT)
-    OUT.parent.mkdir(parents=True, exist_ok=True)
-    shutil.copytree(KIT, OUT)
+    if out.exists():
+        shutil.rmtree(out)
+    out.parent.mkdir(parents=True, exist_ok=True)
+    shutil.copytree(KIT, out)
 
-    strip_tech_lef(OUT / TECH_LEF)
-    strip_tracks(OUT / "openRoad/make_tracks.tcl")
-    strip_set_rc(OUT / "setRC.tcl")
-    strip_rcx_rules(OUT / "rcx_patterns.rules")
-    strip_lyt(OUT / "KLayout/asap7.lyt", OUT / TECH_LEF)
-    strip_lyp(OUT / "KLayout/asap7.lyp")
-    strip_tcl_lists(OUT / "openlane/config.tcl")
-    set_routing_layer(OUT / "config.mk")
+    strip_tech_lef(out / TECH_LEF)
+    strip_tracks(out / "openRoad/make_tracks.tcl")
+    strip_set_rc(out / "setRC.tcl")
+    strip_rcx_rules(out / "rcx_patterns.rules")
+    strip_lyt(out / "KLayout/asap7.lyt", out / TECH_LEF)
+    strip_lyp(out / "KLayout/asap7.lyp")
+    strip_tcl_lists(out / "openlane/config.tcl")
+    set_routing_layer(out / "config.mk")
 
-    scanned = check_text(OUT)
-    check_gds(OUT)
-    check_tracks_and_layers(OUT)
+    scanned = check_text(out)
+    check_gds(out)
+    check_tracks_and_layers(out)
 
     # Paths for the floorplan and sign-off
     paths = {
-        "PLATFORM_DIR": OUT,
-        "TECH_LEF": OUT / TECH_LEF,
-        "SC_LEF": " ".join(str(OUT / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")),
-        "MACRO_LEF": f"{OUT / 'lef/fakeram_256x128.lef'} {OUT / 'lef/fakeram7_128x64.lef'}",
-        "LIB_DIR": OUT / "lib/NLDM",
-        "MACRO_LIB": f"{OUT / 'lib/NLDM/fakeram_256x128.lib'} {OUT / 'lib/NLDM/fakeram7_128x64.lib'}",
-        "CELL_GDS": " ".join(str(OUT / f"gds/asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")),
-        "KLAYOUT_TECH_FILE": OUT / "KLayout/asap7.lyt",
-        "KLAYOUT_LYP_FILE": OUT / "KLayout/asap7.lyp",
-        "RCX_RULES": OUT / "rcx_patterns.rules",
-        "SET_RC_TCL": OUT / "setRC.tcl",
-        "MAKE_TRACKS": OUT / "openRoad/make_tracks.tcl",
+        "PLATFORM_DIR": out,
+        "TECH_LEF": out / TECH_LEF,
+        "SC_LEF": " ".join(str(out / f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")),
+        "MACRO_LEF": f"{out / 'lef/fakeram_256x128.lef'} {out / 'lef/fakeram7_128x64.lef'}",
+        "LIB_DIR": out / "lib/NLDM",
+        "MACRO_LIB": f"{out / 'lib/NLDM/fakeram_256x128.lib'} {out / 'lib/NLDM/fakeram7_128x64.lib'}",
+        "CELL_GDS": " ".join(str(out / f"gds/asap7sc7p5t_28_{vt}_220121a.gds") for vt in ("L", "R", "SL")),
+        "KLAYOUT_TECH_FILE": out / "KLayout/asap7.lyt",
+        "KLAYOUT_LYP_FILE": out / "KLayout/asap7.lyp",
+        "RCX_RULES": out / "rcx_patterns.rules",
+        "SET_RC_TCL": out / "setRC.tcl",
+        "MAKE_TRACKS": out / "openRoad/make_tracks.tcl",
         "MAX_ROUTING_LAYER": MAX_ROUTING_LAYER,
     }
     listing = "".join(f"{key:<18} = {value}\n" for key, value in paths.items())
-    (OUT.parent / "asap7_m7.mk").write_text(listing)
+    (out.parent / "asap7_m7.mk").write_text(listing)
     print(listing, end="")
     print(f"setup_stack: {scanned} files checked, {' '.join(REMOVED)} removed, top layer {MAX_ROUTING_LAYER}")
 
