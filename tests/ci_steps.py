@@ -15,6 +15,7 @@ from pathlib import Path
 STEPS = [
     ("model tests",              "model-test"),
     ("case files current",       "cases-check"),
+    ("view check on bad views",  "views-bad-cases"),
     ("leaf and formatter bench", "unit-leaf"),
     ("walker bench",             "unit-walker"),
     ("read path bench",          "unit-read"),
