@@ -4,6 +4,7 @@
 # ============================================================================
 
 VIEWS_DIR      = $(ROOT)/$(BUILD)/views
+VIEWS_RAW      = $(VIEWS_DIR)/raw
 VIEWS_ODB      = $(VIEWS_RESULTS)/6_final.odb
 VIEWS_NAME     = oxbow_plb
 VIEWS_LIB_DIR  = $(FLOW_PLATFORM)/lib/NLDM
@@ -21,12 +22,12 @@ VIEWS_TIMING   = $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(c).li
 VIEWS_SDC      = $(foreach m,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(m).sdc)
 VIEWS_FILES    = $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).v $(VIEWS_DIR)/$(VIEWS_NAME)_physical.v \
                  $(VIEWS_DIR)/$(VIEWS_NAME).lef $(VIEWS_TIMING) $(VIEWS_SDC) \
-                 $(VIEWS_DIR)/setup_stack.py $(VIEWS_DIR)/$(VIEWS_NAME)_clocks.rpt
+                 $(VIEWS_DIR)/setup_stack.py $(VIEWS_DIR)/$(VIEWS_NAME)_clocks.rpt $(VIEWS_DIR)/$(VIEWS_NAME)_chains.rpt
 
 .PHONY: views views-check views-commit views-compare views-bad-cases
-.SECONDARY: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(c).raw.lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c)_clocks.json) \
-            $(foreach m,$(VIEWS_MODES),$(VIEWS_DIR)/$(VIEWS_NAME)_$(m)_raw.sdc) \
-            $(VIEWS_DIR)/$(VIEWS_NAME).raw.lef $(VIEWS_DIR)/$(VIEWS_NAME).raw.v $(VIEWS_DIR)/$(VIEWS_NAME)_physical.raw.v
+.SECONDARY: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_RAW)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c)_clocks.json) \
+            $(foreach m,$(VIEWS_MODES),$(VIEWS_RAW)/$(VIEWS_NAME)_$(m).sdc) \
+            $(VIEWS_RAW)/$(VIEWS_NAME).lef $(VIEWS_RAW)/$(VIEWS_NAME).v $(VIEWS_RAW)/$(VIEWS_NAME)_physical.v
 views: $(VIEWS_FILES)
 	$(MAKE) --no-print-directory views-check
 
@@ -46,20 +47,21 @@ $(VIEWS_DIR)/setup_stack.py: $(ROOT)/flow/setup_stack.py
 # One session a corner, from the function-mode SDC without its driving cell.
 # Each writes the corner's SPEF and timing model; the TT session also writes
 # the LEF abstract and both netlists.
-VIEWS_SESSION = VIEWS_ODB=$(VIEWS_ODB) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) \
+VIEWS_SESSION = VIEWS_ODB=$(VIEWS_ODB) VIEWS_NAME=$(VIEWS_NAME) VIEWS_DIR=$(VIEWS_DIR) VIEWS_RAW=$(VIEWS_RAW) \
   $(PNR_EXE) -threads $(THREADS) -exit $(ROOT)/flow/views.tcl
 
 $(VIEWS_DIR)/func_no_driver.sdc: constraints/oxbow_plb_func.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.raw.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: \
+$(VIEWS_RAW)/$(VIEWS_NAME)_%.lib $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef: \
   $(VIEWS_ODB) $(VIEWS_DIR)/func_no_driver.sdc $(ROOT)/flow/views.tcl
+	@mkdir -p $(VIEWS_RAW)
 	VIEWS_STEP=model VIEWS_CORNER=$* VIEWS_LIBS="$(call VIEWS_LIBS,$*)" VIEWS_SDC=$(VIEWS_DIR)/func_no_driver.sdc \
 	  VIEWS_RCX=$(FLOW_PLATFORM)/rcx_patterns.rules $(VIEWS_SESSION) > $(VIEWS_DIR)/$(VIEWS_NAME)_$*.log 2>&1
 
-$(VIEWS_DIR)/$(VIEWS_NAME).raw.lef $(VIEWS_DIR)/$(VIEWS_NAME).raw.v $(VIEWS_DIR)/$(VIEWS_NAME)_physical.raw.v: \
-  $(VIEWS_DIR)/$(VIEWS_NAME)_TT.raw.lib ;
+$(VIEWS_RAW)/$(VIEWS_NAME).lef $(VIEWS_RAW)/$(VIEWS_NAME).v $(VIEWS_RAW)/$(VIEWS_NAME)_physical.v: \
+  $(VIEWS_RAW)/$(VIEWS_NAME)_TT.lib ;
 
 # The clock arrivals are read with the mode's own SDC, whose driving cell on
 # the clock ports is part of every latency that the port budgets count from.
@@ -68,30 +70,35 @@ $(VIEWS_DIR)/$(VIEWS_NAME)_%_clocks.json: $(VIEWS_DIR)/$(VIEWS_NAME)_%.spef cons
 	  $(VIEWS_SESSION) > $(VIEWS_DIR)/$(VIEWS_NAME)_$*_clocks.log 2>&1
 
 # ------------------------------------------------------------------ headers
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_DIR)/$(VIEWS_NAME)_%.raw.lib $(ROOT)/flow/views_finish.py
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.lib: $(VIEWS_RAW)/$(VIEWS_NAME)_%.lib $(ROOT)/flow/views_finish.py
 	$(VIEWS_FINISH) header --kind lib $< $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_DIR)/$(VIEWS_NAME).raw.lef $(ROOT)/flow/views_finish.py
+$(VIEWS_DIR)/$(VIEWS_NAME).lef: $(VIEWS_RAW)/$(VIEWS_NAME).lef $(ROOT)/flow/views_finish.py
 	$(VIEWS_FINISH) header --kind lef $< $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_DIR)/$(VIEWS_NAME).raw.v $(ROOT)/flow/views_finish.py
+$(VIEWS_DIR)/$(VIEWS_NAME).v: $(VIEWS_RAW)/$(VIEWS_NAME).v $(ROOT)/flow/views_finish.py
 	$(VIEWS_FINISH) header --kind verilog $< $@
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_physical.v: $(VIEWS_DIR)/$(VIEWS_NAME)_physical.raw.v $(ROOT)/flow/views_finish.py
+$(VIEWS_DIR)/$(VIEWS_NAME)_physical.v: $(VIEWS_RAW)/$(VIEWS_NAME)_physical.v $(ROOT)/flow/views_finish.py
 	$(VIEWS_FINISH) header --kind verilog --physical $< $@
 
 $(VIEWS_DIR)/$(VIEWS_NAME)_clocks.rpt: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(VIEWS_NAME)_$(c)_clocks.json)
 	$(VIEWS_FINISH) clocks --output $@ $^
 
+# Chains are traced in the handed-off netlist, from each scan_out back to its
+# scan_in, and a chain that breaks fails the build.
+$(VIEWS_DIR)/$(VIEWS_NAME)_chains.rpt: $(VIEWS_DIR)/$(VIEWS_NAME).v $(ROOT)/flow/views_finish.py
+	$(VIEWS_FINISH) chains --netlist $< --output $@
+
 # ------------------------------------------------------------------ constraints
 # The mode's own SDC counts port delays from the mean clock arrival through
 # a sign-off script. The hand-off copy holds them as numbers instead.
-$(VIEWS_DIR)/$(VIEWS_NAME)_%_raw.sdc: $(VIEWS_ODB) constraints/oxbow_plb_%.sdc $(ROOT)/flow/views.tcl
-	@mkdir -p $(@D)
+$(VIEWS_RAW)/$(VIEWS_NAME)_%.sdc: $(VIEWS_ODB) constraints/oxbow_plb_%.sdc $(ROOT)/flow/views.tcl
+	@mkdir -p $(VIEWS_RAW)
 	VIEWS_STEP=mode VIEWS_MODE=$* VIEWS_LIBS="$(call VIEWS_LIBS,TT)" VIEWS_SDC=constraints/oxbow_plb_$*.sdc \
 	  $(VIEWS_SESSION) > $(VIEWS_DIR)/$(VIEWS_NAME)_$*_sdc.log 2>&1
 
-$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_DIR)/$(VIEWS_NAME)_%_raw.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_SS_clocks.json \
+$(VIEWS_DIR)/$(VIEWS_NAME)_%.sdc: $(VIEWS_RAW)/$(VIEWS_NAME)_%.sdc $(VIEWS_DIR)/$(VIEWS_NAME)_SS_clocks.json \
   $(VIEWS_DIR)/$(VIEWS_NAME)_FF_clocks.json $(ROOT)/flow/views_finish.py
 	$(VIEWS_FINISH) sdc --slow $(VIEWS_DIR)/$(VIEWS_NAME)_SS_clocks.json --fast $(VIEWS_DIR)/$(VIEWS_NAME)_FF_clocks.json $< $@
 
@@ -128,3 +135,10 @@ views-bad-cases:
 views-commit: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(filter %.lib,$(VIEWS_TIMING))
 	mkdir -p $(VIEWS_COMMIT)
 	cp $^ $(VIEWS_COMMIT)/
+
+# ------------------------------------------------------------------ integration notes
+# The pin table of the integration notes follows the committed abstract.
+.PHONY: doc-pins
+doc-pins: $(VIEWS_COMMIT)/$(VIEWS_NAME).lef constraints/oxbow_plb_func.sdc
+	python3 $(ROOT)/doc/pin_table.py --lef $(VIEWS_COMMIT)/$(VIEWS_NAME).lef --sdc constraints/oxbow_plb_func.sdc \
+	  --out $(ROOT)/doc/integration_pins.rst

@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_sdc $::env(VIEWS_SDC)
 set name $::env(VIEWS_NAME)
 set out $::env(VIEWS_DIR)
+set raw $::env(VIEWS_RAW)
 
 # ------------------------------------------------------------------ arrival helpers
 proc pin_arrival { pin } {
@@ -47,7 +48,7 @@ proc summary { arrivals } {
 # turns them into plain numbers with the arrivals of the SS and FF sessions.
 set step $::env(VIEWS_STEP)
 if { $step eq "mode" } {
-  write_sdc -no_timestamp $out/${name}_$::env(VIEWS_MODE)_raw.sdc
+  write_sdc -no_timestamp $raw/${name}_$::env(VIEWS_MODE).sdc
   exit
 }
 
@@ -116,13 +117,13 @@ read_spef $out/${name}_$corner.spef
 # Only this corner's libraries are loaded, so clock-to-output and hold arcs
 # are this corner's alone. The SDC sets no driving cell, which would
 # otherwise be counted into every arc.
-write_timing_model -library_name ${name}_$corner $out/${name}_$corner.raw.lib
+write_timing_model -library_name ${name}_$corner $raw/${name}_$corner.lib
 
 # ------------------------------------------------------------------ abstract and netlists
 # Fill, decap and tap cells have no logic, so the logical netlist leaves
 # them out. The physical netlist keeps every placed instance.
 if { $corner eq "TT" } {
-  write_abstract_lef -bloat_occupied_layers $out/$name.raw.lef
+  write_abstract_lef -bloat_occupied_layers $raw/$name.lef
 
   set physical {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -131,6 +132,6 @@ if { $corner eq "TT" } {
       dict set physical $master 1
     }
   }
-  write_verilog -remove_cells [dict keys $physical] $out/$name.raw.v
-  write_verilog -remove_cells {} $out/${name}_physical.raw.v
+  write_verilog -remove_cells [dict keys $physical] $raw/$name.v
+  write_verilog -remove_cells {} $raw/${name}_physical.v
 }

@@ -174,6 +174,60 @@ def finish_clocks(args):
     print("\n".join(lines))
 
 
+# ------------------------------------------------------------------ scan chains
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+
+
+def finish_chains(args):
+    """Chains traced in the netlist from each scan_out back to its scan_in."""
+    text = Path(args.netlist).read_text()
+    driver = {}
+    cells = {}
+    for match in INSTANCE.finditer(text):
+        master, name, body = match.groups()
+        if master in ("module", "input", "output", "wire", "assign"):
+            continue
+        pins = dict(CONNECTION.findall(body))
+        cells[name] = (master, pins)
+        for pin, net in pins.items():
+            if pin in ("Y", "QN", "Q"):
+                driver[net.strip()] = (name, pin)
+    lines = [f"{'chain':>5}  {'scan_in':<13} {'scan_out':<13} {'flip-flops':>10}  data at scan_out"]
+    failed = False
+    for index in range(args.chains):
+        net = f"scan_out[{index}]"
+        flops = 0
+        inversions = 0
+        while net != f"scan_in[{index}]":
+            if net not in driver:
+                lines.append(f"{index:>5}  chain broken at net {net}")
+                failed = True
+                break
+            name, pin = driver[net]
+            master, pins = cells[name]
+            if master.startswith("SDF"):
+                flops += 1
+                inversions += pin == "QN"
+                net = pins["SI"].strip()
+            elif master.startswith(("BUF", "HB")):
+                net = pins["A"].strip()
+            elif master.startswith(("INV", "CKINV")):
+                inversions += 1
+                net = pins["A"].strip()
+            else:
+                lines.append(f"{index:>5}  chain meets {master} {name}")
+                failed = True
+                break
+        else:
+            lines.append(f"{index:>5}  scan_in[{index}]{'':<{4 - len(str(index))}} scan_out[{index}]{'':<{4 - len(str(index))}}"
+                         f"{flops:>10}  {'inverted' if inversions % 2 else 'true'}")
+    Path(args.output).write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    if failed:
+        sys.exit("views_finish: ERROR: a scan chain could not be traced")
+
+
 # ------------------------------------------------------------------ SDC comparison
 def first_slack(path):
     """Worst slack of each path group in a report of endpoints."""
@@ -221,11 +275,15 @@ def main():
     clocks = commands.add_parser("clocks")
     clocks.add_argument("--output", required=True)
     clocks.add_argument("corners", nargs="+")
+    chains = commands.add_parser("chains")
+    chains.add_argument("--netlist", required=True)
+    chains.add_argument("--chains", type=int, default=17)
+    chains.add_argument("--output", required=True)
     compare = commands.add_parser("compare")
     compare.add_argument("folder")
     args = parser.parse_args()
     {"header": finish_header, "sdc": finish_sdc, "clocks": finish_clocks,
-     "compare": finish_compare}[args.command](args)
+     "compare": finish_compare, "chains": finish_chains}[args.command](args)
 
 
 if __name__ == "__main__":

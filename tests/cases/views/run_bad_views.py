@@ -43,6 +43,9 @@ def main():
         ("lib", lambda: ["--lib"] + [str(HERE / f"mixed_{corner}.lib") for corner in ("SS", "TT", "FF")],
          "not ordered SS > TT > FF"),
     ]
+    # The chain trace of the netlist view is a step of its own.
+    chains = [sys.executable, str(ROOT / "flow" / "views_finish.py"), "chains", "--netlist",
+              str(HERE / "broken_chain.v"), "--chains", "1", "--output", str(work / "broken_chain.rpt")]
     missed = []
     for name, arguments, expected in cases:
         try:
@@ -59,7 +62,14 @@ def main():
         else:
             print(f"bad view {name}: NOT SHOWN (exit {result.returncode}, see {work / (name + '.log')})")
             missed.append(name)
-    print(f"bad views: {len(cases) - len(missed)} of {len(cases)} shown")
+    result = subprocess.run(chains, capture_output=True, text=True)
+    (work / "chains.log").write_text(result.stdout + result.stderr)
+    if result.returncode != 0 and "chain broken at net floating" in result.stdout:
+        print("bad view chains: failed as it must (chain broken at net floating)")
+    else:
+        print(f"bad view chains: NOT SHOWN (exit {result.returncode}, see {work / 'chains.log'})")
+        missed.append("chains")
+    print(f"bad views: {len(cases) + 1 - len(missed)} of {len(cases) + 1} shown")
     return 1 if missed else 0
 
 
