@@ -81,6 +81,17 @@ model = ["tb/models/fakeram7_128x64.sv"]
 [power]
 mode = "func"
 
+# ---------------------------------------------------------------- hand-off views
+# The committed abstracts must equal a rebuild from the layout; make
+# views-commit renews them.
+[[rebuilt]]
+committed = "views/oxbow_plb.lef"
+built = "build/views/oxbow_plb.lef"
+
+[[rebuilt]]
+committed = "views/oxbow_plb_*.lib"
+built = "build/views/oxbow_plb_*.lib"
+
 # ---------------------------------------------------------------- scan
 [[inserted]]
 hold = { scan_en = 0 }
