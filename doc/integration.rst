@@ -5,88 +5,109 @@ Oxbow-PLB Integration Notes
 1 Block
 =======
 
-Oxbow-PLB (``oxbow_plb``) is one flat hard block on ASAP7 with a seven-layer metal stack. It uses M1 to M7 only and holds no shape on M8, M9, V7 or V8. It has one supply pair (VDD and VSS), is fed by flip-chip bumps on M7 straps, and draws no pad. The switch holds four instances, one for each GPU-facing x16 port. Its ports and behaviour are defined in Oxbow-PLB Interface, and its design in Oxbow-PLB Specification.
+Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is not signed off yet. Figures that have not been measured are said to be not yet measured below, and the figures that have been measured are recorded in runs/.
+The block is not signed off. The last whole sign-off run (signoff_second, on the layout route_second) failed on the static drop of VSS and on the missing recorded figures, and the ECO output from which the views are built has not been through a whole run yet.
 
 2 Views
 =======
 
-The views in the following table are delivered with the block, and ``make views`` builds them from the routed database.
+The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the ECO stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
 
-===================== =================== ============================================================================
-View                  Corners or modes    Content
-===================== =================== ============================================================================
-GDS                   None                Merged layout, standard cells and macros included, M1 to M7
-LEF                   None                Abstract with signal pins, M1 to M7 obstructions and the M7 supply pins
-Liberty               SS, TT, FF          Timing models of the routed block, one corner to each file
-Netlist               None                Routed Verilog netlist with scan chains stitched
-SPEF                  One RC set          Extracted parasitics of the routed block, for every corner
-SDC                   ``func``, ``shift`` Constraints of each mode, in ps and fF
-Stack set-up script   None                Copies the ASAP7 platform and removes M8, M9, V7 and V8 from it
-===================== =================== ============================================================================
+===================== ==================== =================================================================
+View                  Corners or modes     Content
+===================== ==================== =================================================================
+GDS                   None                 Merged layout, cells and macros included, M1 to M7
+Netlist               None                 Routed netlist with the scan chains, without fill, decap and tap
+Physical netlist      None                 The same with every fill, decap and tap cell
+LEF                   None                 Pins as placed, obstructions on M1 to M7, VDD and VSS on M7
+Liberty               SS, TT, FF           Timing model with the extracted wires, one corner a file
+SPEF                  SS, TT, FF           Extracted parasitics (one rule set, so the files hold equal wires)
+SDC                   ``func``, ``shift``  Stand-alone constraints in ps and fF, port delays as numbers
+Stack set-up script   None                 Makes the seven-layer platform from the installed ASAP7 kit
+===================== ==================== =================================================================
 
-Every view assumes the seven-layer platform that the stack set-up script (flow/setup_stack.py) makes, and the chip must be built with that same copy. The kit has one set of extraction rules, so one SPEF serves every corner. The Liberty views are written without the driving cell of the clock port, because the timing model would otherwise count it into every arc.
+Every view assumes the seven-layer platform, and the chip must be built on the same platform copy (section 8). The LEF and Liberty abstracts are also committed in ``views/``, and sign-off proves them equal to a rebuild.
 
 3 Pins
 ======
 
-Each interface lies on one edge of the block, as the following table shows with the pin counts of place_third. Signal pins are on M4 on the east and west edges and on M5 on the north and south edges, three tracks (0.144 um) apart, so each bus takes the span of its width. The supply pins are the M7 strap segments under the bump footprints.
+Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period.
 
-======= ========================================================================================= =====
-Edge    Ports                                                                                     Pins
-======= ========================================================================================= =====
-North   ``clk_core`` (middle of the edge), ``tbl_`` (walker AXI4 read master)                     597
-East    ``lst_`` (inbound AXI4 read slave)                                                        563
-West    ``cmd_`` and ``sts_`` (command intake and status)                                         196
-South   ``ring_``, ``clk_ring``, ``rst_core_n``, ``rst_ring_n``, ``scan_en``, ``scan_in``,         142
-        ``scan_out``
-======= ========================================================================================= =====
+.. include:: integration_pins.inc
 
-The port budgets are given in Oxbow-PLB Interface, section 2. They count from the mean clock arrival at the block's registers, so the chip's timing must place the block's port registers against the same reference. Every output is driven from a flip-flop and every input goes to one, except the ready inputs ``sts_ready``, ``tbl_arready`` and ``lst_rready``, which also reach the hold enable of their channel's output register in the same cycle. The exact pin positions are in the LEF.
+The budgets count from the mean clock arrival at the block's registers, so the chip's timing must place the block's port registers against the same reference. The stand-alone SDC holds them as numbers that include that arrival (section 4). Every output is driven from a flip-flop and every input goes to one, except the ready inputs ``sts_ready``, ``tbl_arready`` and ``lst_rready``, which also reach the hold enable of their channel's output register in the same cycle. No port reaches an SRAM macro without a flip-flop between them. ``ring_node_id`` is a static strap and is timed as a ring input.
 
 4 Clocks
 ========
 
-The clocks are listed in the following table.
+The clocks are given in the following table. They are asynchronous to each other in both modes.
 
-============ ==================== ============== ===============================================
-Clock        Function mode        Shift mode     Insertion delay
-============ ==================== ============== ===============================================
-``clk_core`` 875 MHz (1,142.8 ps) 100 MHz        At most 350 ps to every sink, macros included
-``clk_ring`` 125 MHz (8 ns)       100 MHz        Small tree, no bound
-============ ==================== ============== ===============================================
+============ ==================== ============== ==========================================
+Clock        Function mode        Shift mode     Insertion delay limit
+============ ==================== ============== ==========================================
+``clk_core`` 875 MHz (1,142.8 ps) 100 MHz        350 ps to every sink, macros included
+``clk_ring`` 125 MHz (8 ns)       100 MHz        None
+============ ==================== ============== ==========================================
 
-The two clocks are asynchronous, and the only crossings inside the block are the register ring handshake and the reset synchronizers. The 350 ps insertion bound matches the command processor and the fabric port beside the block, so their clocks can be balanced to the block's without a detour. The measured insertion delay and skew of the routed block are not yet measured.
+The clock arrival at the registers was measured on the ECO output of route_second by ``make views`` (flow/views.tcl as of commit cc116a1), with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (4,013 on ``clk_core`` and 83 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+
+======= ============ ============ ============ ============ ============= =============
+Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
+                     (min to max)                           (min to max)  port regs
+======= ============ ============ ============ ============ ============= =============
+SS      ``clk_core`` 195.0-222.6  209.8        240.4        195.7-218.2   22.5
+TT      ``clk_core`` 148.9-173.6  161.3        186.8        149.6-173.5   23.9
+FF      ``clk_core`` 124.0-149.9  135.7        161.0        124.5-149.8   25.3
+SS      ``clk_ring`` 49.2-50.3    49.7         54.9         49.2-50.0     0.7
+TT      ``clk_ring`` 37.7-38.7    38.2         42.1         37.7-38.5     0.8
+FF      ``clk_ring`` 31.6-32.6    32.1         35.2         31.6-32.4     0.8
+======= ============ ============ ============ ============ ============= =============
+
+The ten SRAM macro clock pins arrive at 250.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 250.3 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
 
-``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous. Each is synchronized inside the block, so the chip needs no synchronizer for them. Each must stay low for at least four ``clk_ring`` cycles (32 ns) with both clocks running, and the two may be asserted in any order or together. ``rst_core_n`` is also ARESETn of ``cmd_``, ``sts_``, ``tbl_`` and ``lst_``, so it must reset the command processor's channel, the fabric port and the drive side with the block. A ring reset alone leaves the core running, and a core reset alone leaves the ring forwarding. After a core reset ``cmd_ready`` stays low for the 128-cycle walk-cache sweep. The effect of each reset is given in Oxbow-PLB Interface, section 8.
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pins, and each is synchronized into both clock domains inside the block, so the chip needs no synchronizer for them. Each must be held low for at least four ``clk_ring`` cycles (32 ns, or 28 ``clk_core`` cycles) with both clocks running. The two may be asserted in any order and may overlap. While a domain is in reset none of its ports accepts a transfer.
+
+``rst_core_n`` is also ARESETn of ``cmd_``, ``sts_``, ``tbl_`` and ``lst_``, so the command processor, the fabric port and the drive side must drop their transfers with the block. After a core reset ``cmd_ready`` stays low for the 128-cycle walk-cache sweep. A ring reset alone leaves the core and its traffic running, and a core reset alone leaves the ring node forwarding. The effect of each reset is given in Oxbow-PLB Interface, section 8.
 
 6 Power and bumps
 =================
 
-The block is fed at its M7 straps under the bump footprints. The package grid is 50 um with VDD and VSS alternating in a checkerboard and a 16 um footprint for each bump. Under each footprint only the rail of that bump has M7 straps, so a bump never meets both rails. The block's power grid assumes one offset of the core to the bump grid, and the chip must place the block at that offset. The offset follows the outline, which stands at RTL freeze and is kept from the first routed run on (Oxbow-PLB Specification, section 13). In route_second, the layout of the last whole sign-off run, the bump grid is offset (5.0, 10.5) um from the die origin, with a VDD bump at that point. At that offset sign-off gives a static drop of 2.40% on VDD and 3.34% on VSS, whose worst point lies at the walk-cache tag macro under the VDD bump, 44 to 48 um from the nearest VSS feeds (run signoff_second). The VSS drop is above the 2.5% limit and is an open item of the block.
+The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (5.0, 10.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives each rail 32 pin shapes, the strap segments under its own footprints.
 
-The static IR drop at that offset and the power of the workload run are not yet measured. The drop is limited to 2.5% of the supply on each rail and is judged at the typical corner. That limit belongs to the block alone, so the drop of the chip's own grid up to the bumps must be budgeted on top of it.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_second it was 2.40% on VDD and 3.34% on VSS, whose worst point lies at the walk-cache tag macro, 44 to 48 um from the nearest VSS feeds. The VSS drop is an open item. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+
+Power at the sustained workload of the testbench is 93.7 mW at the typical corner (signoff_second, layout route_second, before the ECO). It was not measured on the ECO output.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and chain 16 is the ring chain. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. The chains of the two clocks are never mixed, and every clock gate passes the clock while ``scan_en`` is high. The 16 core chains are balanced within 10% of each other. The scan flip-flop of the library has only an inverted output, so every stage inverts the shifted value, and a chain of odd length returns its data inverted at ``scan_out``. The chains of place_third are given in the following table. The chains are stitched again in every layout run, so the routed netlist gives the final lengths.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output are given in the following table.
 
-============ ============= ======================
-Chains       Clock         Flip-flops each
-============ ============= ======================
-0 to 15      ``clk_core``  1,490 (seven chains) or
-                           1,491 (nine chains)
-16           ``clk_ring``  127
-============ ============= ======================
+=================== ==================================== ============ ============ ================
+Chain               Ports                                Clock        Flip-flops   Data at output
+=================== ==================================== ============ ============ ================
+0, 4, 8, 12         ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,490 each   True
+1-3, 5-7, 9-11,     ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,491 each   Inverted
+13-15
+16                  ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 127          Inverted
+=================== ==================================== ============ ============ ================
 
-``scan_en`` is an ordinary input that reaches every scan flip-flop and clock gate (24,093 pins in place_third) through a buffer tree built after placement, in which no net drives more than 32 pins. In place_third the tree holds 1,632 buffers. The constraints treat ``scan_en`` as a constant in each mode (low in ``func``, high in ``shift``), so its delay through the tree is not timed.
+``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree built after placement. The SDC treats it as a constant in each mode, so its delay through the tree is not timed.
 
-8 Estimates
-===========
+8 Metal stack and keep-outs
+===========================
 
-The Liberty views of the ``fakeram_256x128`` and ``fakeram7_128x64`` macros are typical only. Their timing at the slow and fast corners is therefore derived from the typical view with a 10% derate, and every figure that rests on it is an estimate. That includes the slack of every path into or out of a macro in the block's Liberty views. The macro power used for the IR analysis is fixed at 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so the drop figures are estimates too.
+The block's views are built on a copy of the installed ASAP7 platform that the stack set-up script makes (``setup_stack.py --out DIR``). It removes M8, M9, V7 and V8, and V9 and the pad layer that sit above them, from the technology LEF, the routing-layer and track settings, the RC settings, the extraction rules and the KLayout layer maps. Nothing else changes, so the kit's DRC and LVS decks apply as they are. The chip must be built and checked with that copy.
+
+The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5 to M7, and its LEF obstructs M1 to M7 over the whole die. It therefore leaves no routing layer free above it, and the chip must route no wire across the block and place no cell or strap of its own inside the outline. The block needs no other keep-out. Signals connect only at the edge pins of section 3, and the supply only at the M7 pins under the bumps of section 6.
+
+9 Known limits
+==============
+
+The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
+
+The views were built from an ECO output that has not been through a whole sign-off run, and they must be built again from the layout that is finally signed off. The stand-alone SDC is exact on the input ports. On the output ports it is up to 12 ps pessimistic against the block's own sign-off at SS and 4.4 ps at FF, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register.

@@ -141,4 +141,4 @@ views-commit: $(VIEWS_DIR)/$(VIEWS_NAME).lef $(filter %.lib,$(VIEWS_TIMING))
 .PHONY: doc-pins
 doc-pins: $(VIEWS_COMMIT)/$(VIEWS_NAME).lef constraints/oxbow_plb_func.sdc
 	python3 $(ROOT)/doc/pin_table.py --lef $(VIEWS_COMMIT)/$(VIEWS_NAME).lef --sdc constraints/oxbow_plb_func.sdc \
-	  --out $(ROOT)/doc/integration_pins.rst
+	  --out $(ROOT)/doc/integration_pins.inc
