@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pin_table.py
-# Pin table of the integration notes, from abstract and SDC
+# Pin table of the integration notes
 # ============================================================================
 
 import argparse

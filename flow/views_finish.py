@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # views_finish.py
-# Headers, stand-alone SDC and clock summary of the views
+# Finishing steps of the hand-off views
 # ============================================================================
 
 import argparse

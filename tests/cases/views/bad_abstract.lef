@@ -1,4 +1,8 @@
-# Abstract with a pin off its edge, a pin and an obstruction on M8, and no VSS pin
+# ============================================================================
+# bad_abstract.lef
+# Bad abstract: off-edge pin, M8 shapes, no VSS
+# ============================================================================
+
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

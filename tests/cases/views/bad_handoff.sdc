@@ -1,4 +1,8 @@
-# Hand-off SDC that still leans on the sign-off script and a reference pin
+# ============================================================================
+# bad_handoff.sdc
+# Bad hand-off SDC: sourced script and reference pin
+# ============================================================================
+
 create_clock -name clk_core -period 1142.8 [get_ports clk_core]
 set_propagated_clock [all_clocks]
 source /opt/signoff/sdc.tcl

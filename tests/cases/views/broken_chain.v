@@ -1,4 +1,8 @@
-// One-chain netlist whose second flip-flop takes its scan input from nothing
+// ============================================================================
+// broken_chain.v
+// Bad netlist: one scan chain broken at its second stage
+// ============================================================================
+
 module oxbow_plb (clk_core, scan_en, scan_in, scan_out);
   input clk_core;
   input scan_en;

@@ -1,4 +1,8 @@
-/* Corner model mixed_FF.lib: slow arc in the fast view */
+/* ============================================================================ */
+/* mixed_FF.lib                                                                 */
+/* Bad corner model FF holding the SS clock-to-output arc                       */
+/* ============================================================================ */
+
 library (blk_FF) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);

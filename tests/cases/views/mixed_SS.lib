@@ -1,4 +1,8 @@
-/* Corner model mixed_SS.lib: slow arc */
+/* ============================================================================ */
+/* mixed_SS.lib                                                                 */
+/* Corner model SS of a one-output block                                        */
+/* ============================================================================ */
+
 library (blk_SS) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);

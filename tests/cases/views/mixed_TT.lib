@@ -1,4 +1,8 @@
-/* Corner model mixed_TT.lib: typical arc */
+/* ============================================================================ */
+/* mixed_TT.lib                                                                 */
+/* Corner model TT of a one-output block                                        */
+/* ============================================================================ */
+
 library (blk_TT) {
   time_unit : "1ps";
   capacitive_load_unit (1,fF);
