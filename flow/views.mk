@@ -28,6 +28,7 @@ VIEWS_FILES    = $(VIEWS_DIR)/$(VIEWS_NAME).gds $(VIEWS_DIR)/$(VIEWS_NAME).v $(V
 .SECONDARY: $(foreach c,$(VIEWS_CORNERS),$(VIEWS_RAW)/$(VIEWS_NAME)_$(c).lib $(VIEWS_DIR)/$(VIEWS_NAME)_$(c)_clocks.json) \
             $(foreach m,$(VIEWS_MODES),$(VIEWS_RAW)/$(VIEWS_NAME)_$(m).sdc) \
             $(VIEWS_RAW)/$(VIEWS_NAME).lef $(VIEWS_RAW)/$(VIEWS_NAME).v $(VIEWS_RAW)/$(VIEWS_NAME)_physical.v
+
 views: $(VIEWS_FILES)
 	$(MAKE) --no-print-directory views-check
 
