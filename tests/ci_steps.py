@@ -16,6 +16,7 @@ STEPS = [
     ("model tests",              "model-test"),
     ("case files current",       "cases-check"),
     ("port check on bad ports",  "check-port-registers-cases"),
+    ("view check on bad views",  "views-bad-cases"),
     ("leaf and formatter bench", "unit-leaf"),
     ("walker bench",             "unit-walker"),
     ("read path bench",          "unit-read"),
