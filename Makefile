@@ -41,7 +41,7 @@ ci-signoff-early:
 # The whole sign-off runs on the layout after the ECO stage, then the project's
 # own checks of the targets that sign-off does not measure; either failing
 # fails the target, and both always run.
-signoff: eco
+signoff: eco views
 	mkdir -p $(BUILD)/signoff
 	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status

@@ -20,15 +20,17 @@ set ::bump_pitch $bump_pitch
 set footprint 16.0
 
 # ------------------------------------------------------------------ offset
-# The drop is worst at the list row's two ends and at the walk-cache corner,
+# The drop is worst at the list row's two ends and at each walk-cache macro,
 # so the offset puts a bump of each rail as near those points as the grid
-# allows. Only bumps over the core count.
+# allows. Each macro counts on its own: with only the stack's centre, the
+# corner macro sat under one rail's bump, 44 to 48 um from the other rail.
+# Only bumps over the core count.
 set row_y [expr { ([lindex $::list_row 1] + [lindex $::list_row 3]) / 2 }]
-set ::key_points [list \
-  [list [lindex $::list_row 0] $row_y] \
-  [list [lindex $::list_row 2] $row_y] \
-  [list [expr { ([lindex $::walk_cache_stack 0] + [lindex $::walk_cache_stack 2]) / 2 }] \
-        [expr { ([lindex $::walk_cache_stack 1] + [lindex $::walk_cache_stack 3]) / 2 }]]]
+set ::key_points [list [list [lindex $::list_row 0] $row_y] [list [lindex $::list_row 2] $row_y]]
+foreach name {u_walk_cache.u_sram_tag.u_macro u_walk_cache.u_sram_entry.u_macro} {
+  set box [[$block findInst $name] getBBox]
+  lappend ::key_points [list [expr { [$box xCenter] / double($dbu) }] [expr { [$box yCenter] / double($dbu) }]]
+}
 
 proc bump_rail { i j } {
   return [expr { ($i + $j) % 2 == 0 ? "VDD" : "VSS" }]

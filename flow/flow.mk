@@ -58,6 +58,10 @@ floorplan: flow-inputs
 place: flow-inputs
 	$(FLOW_MAKE) 3_3_place_gp
 
+# Any stage of the stock flow by its target name (make flow-3_place)
+flow-%: flow-inputs
+	$(FLOW_MAKE) $*
+
 # ------------------------------------------------------------------ checks
 # Both stages that run check_setup are linted: the floorplan on the netlist as
 # synthesized, the placement with the scan chains stitched.
@@ -150,3 +154,27 @@ shift-timing: $(SHIFT_ODB)
 	  $(PNR_EXE) -threads $(THREADS) -exit $(ROOT)/flow/shift_timing.tcl > $(SHIFT_OUT)/shift_timing.log 2>&1 \
 	  || { tail -n 20 $(SHIFT_OUT)/shift_timing.log; exit 1; }
 	grep '^shift_timing:' $(SHIFT_OUT)/shift_timing.log
+
+# ------------------------------------------------------------------ drop estimate
+# Static drop of both rails on a saved stage, from the instance power of a
+# sign-off power run (IR_POWER, its power/instances.tsv), for floorplan and
+# grid trials ahead of a whole run. Macros add the limits' macro power.
+IR_STAGE  ?= 4_1_cts
+IR_POWER  ?=
+IR_OUT     = $(FLOW_WORK)/ir_estimate
+IR_EXE     ?= openroad
+IR_MACRO_MW = fakeram_256x128 4.0 fakeram7_128x64 1.5
+
+.PHONY: ir-estimate
+ir-estimate: $(FLOW_RESULTS)/$(IR_STAGE).def
+	@test -n "$(IR_POWER)" && test -f "$(IR_POWER)" || { echo "ir-estimate: IR_POWER must name a power/instances.tsv"; exit 1; }
+	mkdir -p $(IR_OUT)
+	for net in VDD VSS; do \
+	  IR_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" IR_DEF=$< IR_NET=$$net IR_VOLTS=0.7 \
+	    IR_POWER=$(IR_POWER) IR_MACRO_MW="$(IR_MACRO_MW)" PLATFORM_DIR=$(FLOW_PLATFORM) \
+	    IR_OUT=$(IR_OUT)/$$net.voltage.csv \
+	    $(IR_EXE) -no_splash -no_init -threads 1 -exit $(ROOT)/flow/ir_estimate.tcl > $(IR_OUT)/$$net.log 2>&1 & \
+	done; wait
+	python3 $(ROOT)/flow/drop_map.py $(IR_OUT)/VDD.voltage.csv --supply 0.7 --png $(IR_OUT)/VDD.png > $(IR_OUT)/VDD.map
+	python3 $(ROOT)/flow/drop_map.py $(IR_OUT)/VSS.voltage.csv --supply 0 --png $(IR_OUT)/VSS.png > $(IR_OUT)/VSS.map
+	head -1 $(IR_OUT)/VDD.map $(IR_OUT)/VSS.map
