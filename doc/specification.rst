@@ -278,7 +278,7 @@ The rule is checked on the synthesized netlist and on the final DEF (``make chec
 8 Modes and scan
 ================
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (127 against 1,490 or 1,491 in place_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Once the clock tree is built the chains are stitched again, leaf by leaf, so that consecutive flip-flops share a clock leaf wherever the chain length allows. This keeps the hold repair of the shift paths to a few hundred buffers (Oxbow-PLB Scan Chains by Clock Leaf). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (127 against 1,490 or 1,491 in place_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
 
 Every clock gate is an ICG whose test enable is ``scan_en``. Its functional enable includes the synchronized reset, so a gated register bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
 
@@ -314,23 +314,23 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 11.1 Straps
 -----------
 
-The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, and about 25% is planned, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um and wide metal keeps 0.072 um of spacing. A strap pair of width w and inner spacing s therefore blocks every track whose centre lies within 2w + s + 2 x 0.072 + 0.032 um, the last term being the width of a track wire.
+The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um and wide metal keeps 0.072 um of spacing. A strap pair of width w and inner spacing s therefore blocks every track whose centre lies within 2w + s + 2 x 0.072 + 0.032 um, the last term being the width of a track wire.
 
-The share of each layer follows from that span and the pair pitch, as the following table shows.
+The share of each layer follows from that span and the pair pitch, as the following table shows. The kit allows only certain widths on these layers (0.160, 0.288, 0.416 and 0.544 um on M6, for example), and each strap is the widest that keeps its layer under the cap.
 
 ===== ============ ============= ============ ============= ===============
 Layer Strap (um)   Spacing (um)  Pitch (um)   Blocked (um)  Share
 ===== ============ ============= ============ ============= ===============
-M6    0.288        0.096         3.456        0.848         24.5%
-M7    0.544        0.128         5.632        1.392         24.7%
+M6    0.416        0.096         3.712        1.104         29.7%
+M7    0.672        0.128         5.632        1.648         29.3%
 ===== ============ ============= ============ ============= ===============
 
-The M7 pitch could fall to 4.64 um before the share passed 30%.
+The M5 straps are 0.504 um wide at a pair pitch of 5.4 um and take about 21% of the M5 tracks. They carry the current of each macro from its M4 rails up to M6, and under a bump footprint of the other rail they are that rail's only vertical path, so their width counts most at the walk-cache macros (Oxbow-PLB Grid and Bump Trials, section 2).
 
 11.2 Bumps
 ----------
 
-The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near the walk-cache corner. In place_third the offset is (2.5, 10.0) um from the die origin, and no key point lies farther than 35.2 um from a bump of each rail.
+The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near each of the two walk-cache macros, taken one by one, since a bump of one rail over the corner macro leaves the other rail's bumps 44 to 48 um away. The offset is (8.0, 3.5) um from the die origin, and no key point lies farther than 40.7 um from a bump of each rail.
 
 11.3 IR drop
 ------------
