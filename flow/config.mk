@@ -74,11 +74,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # and redone when one of them changes.
 STAGE_RESULTS = $(WORK_HOME)/results/$(PLATFORM)/$(DESIGN_NICKNAME)/base
 ifneq ($(WORK_HOME),)
-$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(OUTLINE_MK) \
+$(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(OUTLINE_MK) $(FLOW_DIR)/pins.tcl \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/stage_def.tcl
-$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl
+$(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/macro_plan.tcl
 $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl
-$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl
+$(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/macro_plan.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_rules.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_placed.tcl
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/placed.tcl

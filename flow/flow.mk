@@ -101,10 +101,14 @@ route: cts
 final: route
 	$(FLOW_MAKE) finish
 
-# A clean checkout has no routed layout, which the ECO stage and the views
-# start from, so it is built once here. An existing one is left as it is.
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc &:
+# The ECO stage and the views start from the routed layout. The stock rules
+# are always asked for it, since only they know which stage a changed netlist
+# or hook script makes stale; its date changes only when a stage is redone.
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc &: flow-always
 	$(MAKE) --no-print-directory final
+
+.PHONY: flow-always
+flow-always:
 
 # ------------------------------------------------------------------ routed picture
 route-picture: $(FLOW_RESULTS)/6_final.def
