@@ -13,8 +13,12 @@ CHECKS_GDS_TOP        ?= oxbow_plb
 # ------------------------------------------------------------------ inputs
 CHECKS_PLATFORM       ?= $(ROOT)/$(BUILD)/platform/asap7_m7
 CHECKS_RESULTS        ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/base
-CHECKS_FLOORPLAN_DEF  ?= $(CHECKS_RESULTS)/2_1_floorplan.def
-CHECKS_PLACED_DEF     ?= $(CHECKS_RESULTS)/3_3_place_gp.def
+
+# The ECO variant starts from the routed layout, so the floorplan and the
+# placement are always those of the base flow.
+CHECKS_BASE_RESULTS   ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/base
+CHECKS_FLOORPLAN_DEF  ?= $(CHECKS_BASE_RESULTS)/2_1_floorplan.def
+CHECKS_PLACED_DEF     ?= $(CHECKS_BASE_RESULTS)/3_3_place_gp.def
 CHECKS_FINAL_DEF      ?= $(CHECKS_RESULTS)/6_final.def
 CHECKS_SPEF           ?= $(CHECKS_RESULTS)/6_final.spef
 CHECKS_GDS            ?= $(CHECKS_RESULTS)/6_final.gds

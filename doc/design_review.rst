@@ -5,7 +5,7 @@ Oxbow-PLB Design Review
 1 Scope
 =======
 
-The plan of Oxbow-PLB was reviewed against its requirements before any design work, by reviewers who had no part in it. Each finding was shown on a concrete failing case, and the plan was then fixed. A second review of the read ordering added four cases (S1 to S4), which were settled before the RTL of the read path was written. All four are fixed in the RTL. The rules that resulted are part of Oxbow-PLB Specification, and the port-visible outcomes are part of Oxbow-PLB Interface.
+The plan of Oxbow-PLB was reviewed against its requirements before any design work. Each finding was shown on a concrete failing case, and the plan was then fixed. A second review of the read ordering added four cases (S1 to S4), which were settled before the RTL of the read path was written. All four are fixed in the RTL. The rules that resulted are part of Oxbow-PLB Specification, and the port-visible outcomes are part of Oxbow-PLB Interface.
 
 2 Findings
 ==========
