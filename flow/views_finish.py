@@ -177,6 +177,7 @@ def finish_clocks(args):
 # ------------------------------------------------------------------ scan chains
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\S+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(([^()]*)\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
 
 
 def finish_chains(args):
@@ -193,6 +194,8 @@ def finish_chains(args):
         for pin, net in pins.items():
             if pin in ("Y", "QN", "Q"):
                 driver[net.strip()] = (name, pin)
+    # A port whose net has another name is written as an assign.
+    aliases = {target: source for target, source in ASSIGN.findall(text)}
     lines = [f"{'chain':>5}  {'scan_in':<13} {'scan_out':<13} {'flip-flops':>10}  data at scan_out"]
     failed = False
     for index in range(args.chains):
@@ -200,6 +203,9 @@ def finish_chains(args):
         flops = 0
         inversions = 0
         while net != f"scan_in[{index}]":
+            if net not in driver and net in aliases:
+                net = aliases[net]
+                continue
             if net not in driver:
                 lines.append(f"{index:>5}  chain broken at net {net}")
                 failed = True
