@@ -13,6 +13,10 @@ module plb_read_path_tb;
   logic rst = 1'b1;
   int   cycle = 0;
 
+  // Stimulus changes at the falling edge and monitors sample at the rising
+  // edge. A task that drove or sampled a port right after the rising edge
+  // raced with the registers of that edge, and under Verilator its AR request
+  // and lst_arready were seen at different edges by the bench and the inbound.
   always #0.5 clk = ~clk;
 
   always @(posedge clk) begin
@@ -232,7 +236,7 @@ module plb_read_path_tb;
     end
     slot_open_valid <= 1'b1;
     slot_open_slot  <= 4'(slot);
-    @(posedge clk);
+    @(negedge clk);
     slot_open_valid <= 1'b0;
     gen[slot]++;
     done_state[slot] = 1'b0;
@@ -241,15 +245,15 @@ module plb_read_path_tb;
   // Lines of one list in order; gap is the largest idle time between lines.
   task automatic write_lines(int slot, int first, int count, int bytes, int gap);
     for (int line = first; line < first + count; line++) begin
-      repeat ($urandom_range(gap)) @(posedge clk);
+      repeat ($urandom_range(gap)) @(negedge clk);
       content[key(slot, gen[slot], line)] = pattern(slot, gen[slot], line, bytes);
-      line_valid <= 1'b1;
-      line_slot  <= 4'(slot);
-      line_index <= 5'(line);
-      line_data  <= pattern(slot, gen[slot], line, bytes);
-      @(posedge clk);
-      while (!line_ready) @(posedge clk);
-      line_valid <= 1'b0;
+      line_valid = 1'b1;
+      line_slot  = 4'(slot);
+      line_index = 5'(line);
+      line_data  = pattern(slot, gen[slot], line, bytes);
+      while (!line_ready) @(negedge clk);
+      @(negedge clk);
+      line_valid = 1'b0;
     end
   endtask
 
@@ -258,7 +262,7 @@ module plb_read_path_tb;
     walk_end_slot  <= 4'(slot);
     walk_end_bytes <= 12'(bytes);
     final_bytes[slot] = bytes;
-    @(posedge clk);
+    @(negedge clk);
     walk_end_valid <= 1'b0;
   endtask
 
@@ -279,15 +283,15 @@ module plb_read_path_tb;
   // ------------------------------------------------------------------ AR driver
   task automatic read(int id, int slot, int line, int beats, bit bad = 1'b0);
     burst_t burst;
-    lst_arvalid <= 1'b1;
-    lst_arid    <= 8'(id);
-    lst_araddr  <= {4'(slot), 5'(line), 6'($urandom_range(63))};
-    lst_arlen   <= 8'(beats - 1);
-    lst_arburst <= bad ? 2'd0 : BURST_INCR;
-    lst_arsize  <= SIZE_64B;
-    @(posedge clk);
-    while (!lst_arready) @(posedge clk);
-    lst_arvalid <= 1'b0;
+    lst_arvalid = 1'b1;
+    lst_arid    = 8'(id);
+    lst_araddr  = {4'(slot), 5'(line), 6'($urandom_range(63))};
+    lst_arlen   = 8'(beats - 1);
+    lst_arburst = bad ? 2'd0 : BURST_INCR;
+    lst_arsize  = SIZE_64B;
+    while (!lst_arready) @(negedge clk);
+    @(negedge clk);
+    lst_arvalid = 1'b0;
     burst.id           = id;
     burst.slot         = slot;
     burst.line         = line;
@@ -315,7 +319,7 @@ module plb_read_path_tb;
   task automatic wait_idle(int limit = 20000);
     int start;
     start = cycle;
-    while (outstanding != 0 && cycle - start < limit) @(posedge clk);
+    while (outstanding != 0 && cycle - start < limit) @(negedge clk);
     if (outstanding != 0) begin
       fail($sformatf("%0d bursts still open after %0d cycles", outstanding, limit));
       for (int id = 0; id < 256; id++) begin
@@ -326,7 +330,7 @@ module plb_read_path_tb;
       end
       $fatal(1, "read path hung");
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
   endtask
 
   // ------------------------------------------------------------------ R monitor
@@ -421,7 +425,7 @@ module plb_read_path_tb;
   // ------------------------------------------------------------------ lst_rready
   int ready_mode = 0;
 
-  always @(posedge clk) begin
+  always @(negedge clk) begin
     case (ready_mode)
       0: lst_rready <= 1'b1;
       1: lst_rready <= ($urandom_range(3) != 0);
@@ -433,7 +437,7 @@ module plb_read_path_tb;
   // ------------------------------------------------------------------ tests
   task automatic test_filled_read();
     write_list(0, 600, 0);
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     timed_read(1, 0, 0, 4);
     wait_idle();
     timed_read(2, 0, 9, 1);
@@ -450,7 +454,7 @@ module plb_read_path_tb;
         end_walk(1, 1250);
       end
       begin
-        repeat (3) @(posedge clk);
+        repeat (3) @(negedge clk);
         read(4, 1, 0, 8);
         read(5, 1, 8, 8);
         read(4, 1, 16, 4);
@@ -471,7 +475,7 @@ module plb_read_path_tb;
         end_walk(3, 300);
       end
       begin
-        repeat (2) @(posedge clk);
+        repeat (2) @(negedge clk);
         for (int i = 0; i < 8; i++) begin
           read(10 + i % 3, 2 + i % 2, $urandom_range(5), $urandom_range(1, 6));
         end
@@ -482,15 +486,15 @@ module plb_read_path_tb;
 
   task automatic test_reuse_under_back_pressure();
     write_list(4, 2048, 0);
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     ready_mode = 2;
     read(20, 4, 0, 16);
     read(21, 4, 16, 16);
-    repeat (20) @(posedge clk);
+    repeat (20) @(negedge clk);
     fork
       write_list(4, 900, 1);
       begin
-        repeat (10) @(posedge clk);
+        repeat (10) @(negedge clk);
         ready_mode = 1;
       end
     join
@@ -502,23 +506,23 @@ module plb_read_path_tb;
     int timeouts_before;
     timeouts_before = counted_timeouts;
     hold_timeout <= 16'd40;
-    @(posedge clk);
+    @(negedge clk);
     read(30, 5, 0, 2);
     read(31, 6, 3, 1);
-    repeat (10) @(posedge clk);
+    repeat (10) @(negedge clk);
     write_list(6, 256, 0);
     wait_idle();
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (counted_timeouts - timeouts_before != 1) begin
       fail($sformatf("%0d hold time-outs counted, 1 expected", counted_timeouts - timeouts_before));
     end
     hold_timeout <= HOLD_TIMEOUT_RESET;
-    @(posedge clk);
+    @(negedge clk);
   endtask
 
   task automatic test_slot_end_and_bad_bursts();
     write_list(7, 2048, 0);
-    repeat (8) @(posedge clk);
+    repeat (8) @(negedge clk);
     read(40, 7, 30, 4);
     read(41, 7, 0, 3, 1'b1);
     read(42, 7, 31, 1);
@@ -531,13 +535,13 @@ module plb_read_path_tb;
     fork
       read(50, 8, 0, 2);
       begin
-        @(posedge clk);
+        @(negedge clk);
         open_slot(8);
       end
     join
     wait_idle();
     read(51, 9, 31, 2);
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     write_list(9, 2048, 0);
     wait_idle();
 
@@ -546,7 +550,7 @@ module plb_read_path_tb;
     fork
       read(52, 10, 0, 1);
       begin
-        @(posedge clk);
+        @(negedge clk);
         end_walk(10, 0);
       end
     join
@@ -556,13 +560,13 @@ module plb_read_path_tb;
     open_slot(11);
     read(53, 11, 0, 1);
     read(53, 11, 0, 1);
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     end_walk(11, 0);
     wait_idle(200);
     open_slot(11);
     read(55, 11, 0, 1);
     read(55, 0, 0, 1);
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     write_lines(11, 0, 1, 64, 0);
     end_walk(11, 64);
     wait_idle(200);
@@ -570,7 +574,7 @@ module plb_read_path_tb;
     read(54, 12, 1, 1);
     read(54, 12, 0, 2);
     read(54, 12, 2, 1);
-    repeat (6) @(posedge clk);
+    repeat (6) @(negedge clk);
     write_lines(12, 0, 3, 192, 2);
     end_walk(12, 192);
     wait_idle(400);
@@ -611,7 +615,7 @@ module plb_read_path_tb;
         end
         begin
           for (int i = 0; i < 6; i++) begin
-            repeat ($urandom_range(4)) @(posedge clk);
+            repeat ($urandom_range(4)) @(negedge clk);
             read($urandom_range(60, 63), 13 + $urandom_range(2), $urandom_range(31), $urandom_range(1, 12));
           end
         end
@@ -628,9 +632,9 @@ module plb_read_path_tb;
       done_state[s] = 1'b0;
       final_bytes[s] = 0;
     end
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     rst <= 1'b0;
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
 
     test_filled_read();
     test_racing_writes();
@@ -642,7 +646,7 @@ module plb_read_path_tb;
     test_write_rate();
     test_random(40);
 
-    repeat (4) @(posedge clk);
+    repeat (4) @(negedge clk);
     if (counted_beats != r_beats || counted_errors != r_errors) begin
       fail($sformatf("counters %0d beats %0d errors, monitor %0d and %0d",
                      counted_beats, counted_errors, r_beats, r_errors));
