@@ -67,28 +67,41 @@ module plb_inbound
   } beat_t;
 
   // ------------------------------------------------------------------ AR register
-  logic   ar_valid_q;
-  burst_t ar_q;
-  logic   ar_ready_q;
-  logic   ar_take;
+  // The AR inputs are loaded whenever lst_arready is high, valid or not, so
+  // each input goes straight to its flip-flop. The handshake is formed one
+  // edge later from the registered copies: the loaded lst_arvalid counts only
+  // if lst_arready was high at that edge, because the register holds a stale
+  // value while lst_arready is low. For the same reason it needs no reset.
+  logic       ar_ready_q;
+  logic       ar_ready_seen;
+  logic       ar_valid_in;
+  logic       ar_valid;
+  burst_t     ar_q;
   logic [7:0] ar_use;
   logic [2:0] ar_size_q;
   logic [1:0] ar_burst_q;
   logic       ar_bad;
 
   assign lst_arready = ar_ready_q;
-  assign ar_take     = lst_arvalid && ar_ready_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ar_valid_q <= 1'b0;
+      ar_ready_seen <= 1'b0;
     end else begin
-      ar_valid_q <= ar_take;
+      ar_ready_seen <= ar_ready_q;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (ar_take) begin
+    if (ar_ready_q) begin
+      ar_valid_in <= lst_arvalid;
+    end
+  end
+
+  assign ar_valid = ar_valid_in && ar_ready_seen;
+
+  always_ff @(posedge clk) begin
+    if (ar_ready_q) begin
       ar_q.id        <= lst_arid;
       ar_q.slot      <= lst_araddr[14:11];
       ar_q.line      <= {4'd0, lst_araddr[10:6]};
@@ -122,7 +135,7 @@ module plb_inbound
   logic [7:0] head_left;
 
   always_comb begin
-    head_valid = queue_nonempty || ar_valid_q;
+    head_valid = queue_nonempty || ar_valid;
     if (queue_nonempty) begin
       head = queue[0];
     end else begin
@@ -361,7 +374,7 @@ module plb_inbound
   logic [3:0] queue_count_next;
   logic       queue_push;
 
-  assign queue_push       = ar_valid_q;
+  assign queue_push       = ar_valid;
   assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -372,7 +385,7 @@ module plb_inbound
     end else begin
       queue_count    <= queue_count_next;
       queue_nonempty <= (queue_count_next != 0);
-      ar_ready_q     <= (queue_count_next + 4'(ar_take)) < 4'(QUEUE_DEPTH);
+      ar_ready_q     <= (queue_count_next + 4'(ar_ready_q)) < 4'(QUEUE_DEPTH);
     end
   end
 
