@@ -22,16 +22,35 @@ module plb_ring_node
   input  logic [33:0] rsp_word
 );
 
+  // ------------------------------------------------------------------ input registers
+  // Every flit is registered as it arrives and judged one cycle later, so
+  // the ring inputs go straight to flip-flops and a flit leaves the node two
+  // clk_ring cycles after it arrives. The registers have no reset, because an
+  // AND with the reset would stand between the port and the flip-flop.
+  // Instead the reset is registered beside them and drops a flit that
+  // arrived in reset.
+  logic        flit_valid;
+  logic [47:0] flit_data;
+  logic        flit_in_reset;
+  logic        flit_live;
+
+  always_ff @(posedge clk) begin
+    flit_valid    <= ring_in_valid;
+    flit_data     <= ring_in_data;
+    flit_in_reset <= rst;
+  end
+
+  assign flit_live = flit_valid && !flit_in_reset;
+
   // ------------------------------------------------------------------ node id strap
-  // The strap is static in operation, so it is registered without a reset and
-  // the compare below costs no forwarding cycle.
+  // The strap is static in operation and is registered without a reset.
   logic [5:0] node_id;
 
   always_ff @(posedge clk) begin
     node_id <= ring_node_id;
   end
 
-  // ------------------------------------------------------------------ incoming flit
+  // ------------------------------------------------------------------ registered flit
   logic [5:0]  in_node;
   logic [1:0]  in_kind;
   logic [5:0]  in_address;
@@ -39,12 +58,12 @@ module plb_ring_node
   logic        in_request;
   logic        take;
 
-  assign in_node    = ring_in_data[47:42];
-  assign in_kind    = ring_in_data[41:40];
-  assign in_address = ring_in_data[37:32];
-  assign in_data    = ring_in_data[31:0];
+  assign in_node    = flit_data[47:42];
+  assign in_kind    = flit_data[41:40];
+  assign in_address = flit_data[37:32];
+  assign in_data    = flit_data[31:0];
   assign in_request = (in_kind == FLIT_READ) || (in_kind == FLIT_WRITE);
-  assign take       = ring_in_valid && in_request && (in_node == node_id);
+  assign take       = flit_live && in_request && (in_node == node_id);
 
   function automatic logic [47:0] response_flit(
     input logic [5:0]  node,
@@ -92,8 +111,8 @@ module plb_ring_node
 
   always_comb begin
     start                 = 1'b0;
-    out_valid_next        = ring_in_valid;
-    out_data_next         = ring_in_data;
+    out_valid_next        = flit_live;
+    out_data_next         = flit_data;
     waiting_next          = waiting;
     waiting_response_next = waiting_response;
 
@@ -116,7 +135,7 @@ module plb_ring_node
         out_data_next  = '0;
         start          = 1'b1;
       end
-    end else if (!ring_in_valid && waiting) begin
+    end else if (!flit_live && waiting) begin
       out_valid_next = 1'b1;
       out_data_next  = {node_id, FLIT_RESPONSE, waiting_response};
       waiting_next   = 1'b0;

@@ -1491,11 +1491,16 @@ module oxbow_plb_tb;
   ring_request_t ring_pending    [$];
   ring_request_t ring_on_bus;
   ring_request_t ring_sampled;
+  ring_request_t ring_judged;
   bit            ring_on_bus_request = 1'b0;
   bit            ring_sampled_request = 1'b0;
   logic          ring_sampled_valid = 1'b0;
   bit            ring_sampled_relaxed = 1'b0;
   logic [47:0]   ring_sampled_data = '0;
+  bit            ring_judged_request = 1'b0;
+  logic          ring_judged_valid = 1'b0;
+  bit            ring_judged_relaxed = 1'b0;
+  logic [47:0]   ring_judged_data = '0;
   logic [47:0]   ring_result  [int];
   bit            ring_dropped [int];
   int            ring_serial = 0;
@@ -1570,8 +1575,13 @@ module oxbow_plb_tb;
       if (ring_in_valid && ring_on_bus_request) begin
         ring_finish(ring_on_bus, '0, 1'b1);
       end
+      if (ring_sampled_request) begin
+        ring_finish(ring_sampled, '0, 1'b1);
+      end
       ring_sampled_valid = 1'b0;
       ring_sampled_request = 1'b0;
+      ring_judged_valid = 1'b0;
+      ring_judged_request = 1'b0;
     end else begin
       ring_reset_edges = 0;
       if (ring_release_edges < 1000) begin
@@ -1579,17 +1589,17 @@ module oxbow_plb_tb;
       end
       relaxed = ring_release_edges < 4;
 
-      // output of the flit sampled at the previous edge
+      // output of the flit that the node judged at the previous edge
       if (checks_on && $isunknown(ring_out_valid)) begin
         fail("ring_out_valid unknown");
       end
       answered = 1'b0;
-      if (ring_sampled_valid && !ring_is_ours(ring_sampled_data)) begin
-        if (!relaxed && !ring_sampled_relaxed) begin
+      if (ring_judged_valid && !ring_is_ours(ring_judged_data)) begin
+        if (!relaxed && !ring_judged_relaxed) begin
           checked_forwards++;
-          if (ring_out_valid !== 1'b1 || ring_out_data !== ring_sampled_data) begin
-            fail($sformatf("flit %h not forwarded unchanged one cycle later (out valid %b data %h)",
-                           ring_sampled_data, ring_out_valid, ring_out_data));
+          if (ring_out_valid !== 1'b1 || ring_out_data !== ring_judged_data) begin
+            fail($sformatf("flit %h not forwarded unchanged two cycles after it arrived (out valid %b data %h)",
+                           ring_judged_data, ring_out_valid, ring_out_data));
           end
         end
       end else if (ring_out_valid === 1'b1) begin
@@ -1598,8 +1608,8 @@ module oxbow_plb_tb;
             fail($sformatf("ring_out carries %h, which is neither a forward nor a response of this node", ring_out_data));
           end
         end else if (ring_out_data[39:38] == RING_RETRY) begin
-          if (ring_sampled_request && ring_pending.size() >= 2
-              && ring_pending[ring_pending.size() - 1].serial == ring_sampled.serial) begin
+          if (ring_judged_request && ring_pending.size() >= 2
+              && ring_pending[ring_pending.size() - 1].serial == ring_judged.serial) begin
             request = ring_pending.pop_back();
             ring_finish(request, ring_out_data, 1'b0);
             checked_ring_responses++;
@@ -1620,7 +1630,7 @@ module oxbow_plb_tb;
           if (ring_out_data[37:32] != request.flit[37:32]) begin
             fail($sformatf("ring response %h carries another address than its request %h", ring_out_data, request.flit));
           end
-          if (ring_sampled_request && request.serial == ring_sampled.serial) begin
+          if (ring_judged_request && request.serial == ring_judged.serial) begin
             answered = 1'b1;
           end
           ring_finish(request, ring_out_data, 1'b0);
@@ -1634,10 +1644,10 @@ module oxbow_plb_tb;
         request = ring_pending.pop_back();
         ring_finish(request, '0, 1'b1);
       end
-      if (core_strict && ring_sampled_request && !answered) begin
+      if (core_strict && ring_judged_request && !answered) begin
         foreach (ring_pending[index]) begin
-          if (ring_pending[index].serial == ring_sampled.serial) begin
-            fail($sformatf("request %h in core reset got no CORE_RESET at once", ring_sampled.flit));
+          if (ring_pending[index].serial == ring_judged.serial) begin
+            fail($sformatf("request %h in core reset got no CORE_RESET at once", ring_judged.flit));
             ring_finish(ring_pending[index], '0, 1'b1);
             ring_pending.delete(index);
             break;
@@ -1657,7 +1667,17 @@ module oxbow_plb_tb;
         end
       end
 
-      // flit that the node samples at this edge
+      // flit that the node judges at this edge, from its input register
+      ring_judged_valid = ring_sampled_valid;
+      ring_judged_data = ring_sampled_data;
+      ring_judged_relaxed = ring_sampled_relaxed;
+      ring_judged_request = ring_sampled_request;
+      if (ring_judged_request) begin
+        ring_judged = ring_sampled;
+        ring_pending.push_back(ring_judged);
+      end
+
+      // flit that the node registers at this edge
       ring_sampled_valid = ring_in_valid;
       ring_sampled_data = ring_in_data;
       ring_sampled_relaxed = relaxed;
@@ -1666,7 +1686,6 @@ module oxbow_plb_tb;
         ring_sampled = ring_on_bus;
         ring_sampled.droppable = relaxed;
         ring_sampled.sent = ring_cycle;
-        ring_pending.push_back(ring_sampled);
       end else if (ring_in_valid && ring_on_bus_request) begin
         ring_finish(ring_on_bus, '0, 1'b1);
       end

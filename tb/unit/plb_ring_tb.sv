@@ -162,7 +162,8 @@ module plb_ring_tb;
     end
     if (!rst_ring && u_ring_node.start) begin
       request_open = 1'b1;
-      request_word = {ring_in_data[41:40] == FLIT_WRITE, ring_in_data[37:32], ring_in_data[31:0]};
+      request_word = {u_ring_node.flit_data[41:40] == FLIT_WRITE, u_ring_node.flit_data[37:32],
+                      u_ring_node.flit_data[31:0]};
     end
   end
 
@@ -184,42 +185,50 @@ module plb_ring_tb;
   end
 
   // ------------------------------------------------------------------ ring cycle and slot check
-  // Inputs change at the falling edge of clk_ring. Each call drives one slot
-  // and checks the slot that the node sent for the previous one.
-  logic        last_valid = 1'b0;
-  logic [47:0] last_data  = '0;
-  logic        last_taken = 1'b0;
-  logic        last_reset = 1'b1;
+  // Inputs change at the falling edge of clk_ring. The node registers a slot
+  // at the next rising edge and sends it at the one after, so each call
+  // drives one slot and checks the slot that the previous call drove. A slot
+  // is judged by the ring reset at both of its edges.
+  logic        last_valid  = 1'b0;
+  logic [47:0] last_data   = '0;
+  logic        last_reset  = 1'b1;
+  logic        check_valid = 1'b0;
+  logic [47:0] check_data  = '0;
+  logic        check_taken = 1'b0;
+  logic        check_reset = 1'b1;
   logic [47:0] response_queue [$];
 
   task automatic ring_cycle(input logic valid, input logic [47:0] data);
     logic own_response;
+    check_valid   = last_valid;
+    check_data    = last_data;
+    check_reset   = last_reset || rst_ring;
+    check_taken   = last_valid && !check_reset && (last_data[47:42] == NODE) &&
+                    (last_data[41:40] == FLIT_READ || last_data[41:40] == FLIT_WRITE);
     ring_in_valid = valid;
     ring_in_data  = data;
     last_valid    = valid;
     last_data     = data;
     last_reset    = rst_ring;
-    last_taken    = valid && !rst_ring && (data[47:42] == NODE) &&
-                    (data[41:40] == FLIT_READ || data[41:40] == FLIT_WRITE);
     @(negedge clk_ring);
     own_response = ring_out_valid && ring_out_data[47:42] == NODE && ring_out_data[41:40] == FLIT_RESPONSE;
     checks++;
-    if (last_reset) begin
+    if (check_reset) begin
       if (ring_out_valid !== 1'b0) begin
-        fail("ring_out_valid high during ring reset");
+        fail("ring_out_valid high for a slot in ring reset");
       end
-    end else if (last_valid && !last_taken) begin
-      if (ring_out_valid !== 1'b1 || ring_out_data !== last_data) begin
-        fail($sformatf("flit %h not forwarded (out %b %h)", last_data, ring_out_valid, ring_out_data));
+    end else if (check_valid && !check_taken) begin
+      if (ring_out_valid !== 1'b1 || ring_out_data !== check_data) begin
+        fail($sformatf("flit %h not forwarded (out %b %h)", check_data, ring_out_valid, ring_out_data));
       end
     end else if (own_response) begin
       responses++;
       response_queue.push_back(ring_out_data);
-    end else if (last_taken) begin
+    end else if (check_taken) begin
       if (ring_out_valid !== 1'b0) begin
         fail($sformatf("freed slot carries %h", ring_out_data));
       end
-    end else if (ring_out_valid !== 1'b0 || ring_out_data !== last_data) begin
+    end else if (ring_out_valid !== 1'b0 || ring_out_data !== check_data) begin
       fail($sformatf("empty slot changed to %b %h", ring_out_valid, ring_out_data));
     end
   endtask
@@ -228,12 +237,13 @@ module plb_ring_tb;
     repeat (count) ring_cycle(1'b0, {$urandom, $urandom});
   endtask
 
-  // Sends one request in an empty ring and returns the response flit.
+  // Sends one request in an empty ring and returns the response flit. The
+  // responses of slots before the request are dropped.
   task automatic access(input logic write, input logic [5:0] address, input logic [31:0] data,
                         output logic [47:0] response);
     int waited;
-    response_queue.delete();
     ring_cycle(1'b1, request_flit(write, address, data));
+    response_queue.delete();
     waited = 0;
     while (response_queue.size() == 0 && waited < 40) begin
       ring_cycle(1'b0, '0);
@@ -413,10 +423,11 @@ module plb_ring_tb;
   task automatic test_retry();
     logic [47:0] response;
 
-    response_queue.delete();
     ring_cycle(1'b1, request_flit(1'b0, REG_BLOCK_ID, 32'd0));
-    for (int i = 0; i < 3; i++) begin
-      ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'(100 + i)));
+    ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'd100));
+    response_queue.delete();
+    for (int i = 1; i <= 3; i++) begin
+      ring_cycle(i < 3, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'(100 + i)));
       expect_equal(response_queue.size(), 1, "retry in the request slot");
       if (response_queue.size() != 0) begin
         expect_equal(response_queue.pop_front(), response_flit(RING_RETRY, REG_HOLD_TIMEOUT, 32'd0), "retry flit");
@@ -437,13 +448,16 @@ module plb_ring_tb;
     end
     expect_equal(response_queue.size(), 0, "no response while the ring is full");
     ring_cycle(1'b1, request_flit(1'b0, REG_HOLD_TIMEOUT, 32'd0));
-    expect_equal(response_queue.size(), 1, "waiting response in the freed slot");
-    if (response_queue.size() != 0) begin
-      expect_equal(response_queue.pop_front(), response_flit(RING_OK, REG_HOLD_TIMEOUT, 32'd0), "waiting write response");
-    end
     for (int i = 0; i < 20; i++) begin
       ring_cycle(1'b1, {~NODE, FLIT_RESPONSE, 2'b01, 6'h02, $urandom});
+      if (i == 0) begin
+        expect_equal(response_queue.size(), 1, "waiting response in the freed slot");
+        if (response_queue.size() != 0) begin
+          expect_equal(response_queue.pop_front(), response_flit(RING_OK, REG_HOLD_TIMEOUT, 32'd0), "waiting write response");
+        end
+      end
     end
+    idle_cycles(1);
     expect_equal(response_queue.size(), 0, "second response waits");
     idle_cycles(1);
     expect_equal(response_queue.size(), 1, "second response in the first empty slot");
@@ -467,11 +481,13 @@ module plb_ring_tb;
     rst_core_n = 1'b0;
     while (!rst_core_at_ring) ring_cycle(1'b1, foreign);
     ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'd66));
+    ring_cycle(1'b1, foreign);
     expect_equal(response_queue.size(), 1, "core reset answer beside a waiting response");
     if (response_queue.size() != 0) begin
       expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, REG_HOLD_TIMEOUT, 32'd0), "core reset answer beside a waiting response");
     end
-    repeat (6) ring_cycle(1'b1, foreign);
+    repeat (5) ring_cycle(1'b1, foreign);
+    idle_cycles(1);
     expect_equal(response_queue.size(), 0, "waiting response held by a full ring");
     idle_cycles(1);
     expect_equal(response_queue.size(), 1, "waiting response in core reset");
@@ -484,21 +500,22 @@ module plb_ring_tb;
 
     // Reset and request leave in the same slot, so the access is outstanding
     // when the reset reaches the ring.
-    response_queue.delete();
     rst_core_n = 1'b0;
     ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, 32'd55));
-    wait (rst_core_at_ring);
-    @(negedge clk_ring);
-    idle_cycles(2);
+    response_queue.delete();
+    while (!rst_core_at_ring) ring_cycle(1'b0, {$urandom, $urandom});
+    idle_cycles(3);
     expect_equal(response_queue.size(), 1, "outstanding access answered in core reset");
     if (response_queue.size() != 0) begin
       expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, REG_HOLD_TIMEOUT, 32'd0), "outstanding access in core reset");
     end
-    for (int i = 0; i < 4; i++) begin
-      ring_cycle(1'b1, request_flit(i[0], 6'(i), 32'd9));
-      expect_equal(response_queue.size(), 1, "core reset answer at once");
-      if (response_queue.size() != 0) begin
-        expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, 6'(i), 32'd0), "core reset answer");
+    for (int i = 0; i <= 4; i++) begin
+      ring_cycle(i < 4, request_flit(i[0], 6'(i), 32'd9));
+      if (i > 0) begin
+        expect_equal(response_queue.size(), 1, "core reset answer at once");
+        if (response_queue.size() != 0) begin
+          expect_equal(response_queue.pop_front(), response_flit(RING_CORE_RESET, 6'(i - 1), 32'd0), "core reset answer");
+        end
       end
     end
     #(RESET_LENGTH);
@@ -538,8 +555,8 @@ module plb_ring_tb;
       end
     join_none
 
-    response_queue.delete();
     ring_cycle(1'b1, request_flit(1'b1, REG_HOLD_TIMEOUT, {16'hA5A5, value}));
+    response_queue.delete();
     seen   = 1'b0;
     waited = 0;
     while (waited < 60) begin
