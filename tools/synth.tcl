@@ -74,6 +74,10 @@ report_worst_slack -max -digits 1 > [file join $out slack.rpt]
 report_tns -max -digits 1 >> [file join $out slack.rpt]
 report_checks -path_count 20 -group_path_count 20 -digits 1 > [file join $out paths.rpt]
 
+# Layout estimate behind FLOW-040, by module. The slack above counts the
+# high-fanout nets that are left to layout as unbuffered, the estimate does not.
+report_estimate -path_count 4 > [file join $out estimate.rpt]
+
 # Vt mix by instance count, macros and tie cells included
 set mix [dict create]
 foreach cell [get_cells *] {
