@@ -174,7 +174,7 @@ The fabric must return arlen + 1 beats for each read with ``tbl_rlast`` on the l
 
 The block is an AXI4 read slave on ``lst_`` with a 32 KB window. ``lst_araddr[14:11]`` is the slot, [10:6] the line and [5:0] the byte, which is ignored because every beat returns a whole 64-byte line. Beat i of a burst reads line start + i of the slot in which the burst starts. A burst has ``lst_arlen`` + 1 beats (1 to 256), and ``lst_rlast`` is high on the last. ``lst_rid`` returns ``lst_arid``. ``lst_rresp`` is OKAY (0) or SLVERR (2), and an SLVERR beat carries zero data. Every beat of a burst is returned, whatever its response.
 
-Beats of one ID return in the order of their AR handshakes, and beats of different IDs may interleave. ``lst_arready`` is registered and falls when the AR queue (8 entries) is full. ``lst_rvalid`` stays high and the R payload stays stable until ``lst_rready`` is high at an edge.
+Beats of one ID return in the order of their AR handshakes, and beats of different IDs may interleave. ``lst_arready`` is registered. The AR inputs are registered in every cycle in which ``lst_arready`` is high, and the handshake is formed from the registered copies one edge later, so a cycle in which ``lst_arready`` was high is counted as a handshake until then. ``lst_arready`` is therefore low when the AR queue (8 entries) would be full after such a handshake, and with seven entries in use it is high at most every other cycle. ``lst_rvalid`` stays high and the R payload stays stable until ``lst_rready`` is high at an edge.
 
 5.2 Slot states
 ---------------
@@ -237,7 +237,7 @@ Bits     Field
 6.2 Ring behaviour
 ------------------
 
-A flit is present in a cycle in which ``ring_in_valid`` is high. ``ring_out`` is registered, so a flit leaves one ``clk_ring`` cycle after it arrives. A read or write request whose node id equals ``ring_node_id`` is taken off the ring. Every other flit (responses, requests to other nodes and flits of the reserved kind) is forwarded unchanged one cycle later.
+A flit is present in a cycle in which ``ring_in_valid`` is high. The node registers every flit as it arrives and judges it in the next cycle, and ``ring_out`` is registered, so a flit leaves exactly two ``clk_ring`` cycles after it arrives. A read or write request whose node id equals ``ring_node_id`` is taken off the ring. Every other flit (responses, requests to other nodes and flits of the reserved kind) is forwarded unchanged two cycles after it arrives. The resets are applied to a flit when it is judged, one cycle after it arrives, except that a flit that arrives while the ring is in reset is always dropped.
 
 The response to a request has the node id ``ring_node_id``, kind 2, the address of the request, and the read data for a read or zero for a write. It leaves in an output cycle that is empty or that the node's own request has freed, so its latency depends on the traffic on the ring. One access is outstanding at a time. A request that arrives while an access is outstanding gets a RETRY response at once, in its own slot, and the outstanding access is not disturbed. If a response is waiting when a new request to the node arrives, the waiting response leaves in that slot and the new request becomes the outstanding access. Responses other than OK carry zero data.
 

@@ -268,10 +268,10 @@ Ports                                          Reason
 ``scan_en``, ``scan_in``, ``scan_out``         Scan ports, used only in ``shift``
 ============================================== ===================================================================
 
-``ring_node_id`` is a strap that is static in operation and is timed as a ring input. Two groups of inputs do not meet the rule yet, and both are open sign-off items:
+``ring_node_id`` is a strap that is static in operation and is timed as a ring input. It goes straight to its register like the other ring inputs. Two groups of inputs needed a register of their own to meet the rule:
 
-- ``ring_in_valid`` and ``ring_in_data`` reach the take and forward logic ahead of ``ring_out``, because a flit leaves one ``clk_ring`` cycle after it arrives (Oxbow-PLB Interface, section 6.2). A register in front of that logic would add a cycle to every ring stop.
-- ``lst_arvalid`` is ANDed with ``lst_arready`` to load the AR register and to count the AR queue. Meeting the rule needs a register of its own, a handshake formed one edge later and one AR queue entry kept free for that handshake.
+- ``ring_in_valid`` and ``ring_in_data`` are registered as they arrive, and the take and forward decision is made from the registered flit, so a flit leaves two ``clk_ring`` cycles after it arrives (Oxbow-PLB Interface, section 6.2). The input registers have no reset. A register of the ring reset beside them drops a flit that arrived in reset.
+- ``lst_arvalid`` and the AR payload are registered in every cycle in which ``lst_arready`` is high, and the inbound forms the handshake one edge later from the registered ``lst_arvalid`` and a registered copy of ``lst_arready``. The request enters the AR queue in the same cycle as before, so the read pipeline of section 5.2 is unchanged. ``lst_arready`` keeps one AR queue entry free for the handshake that it cannot yet see.
 
 The rule is checked on the synthesized netlist and on the final DEF (``make check-port-registers`` and ``make check-port-registers-layout``). The check takes each gate's function from the Liberty library and tries every value of the gate's enable and reset inputs.
 
@@ -372,4 +372,15 @@ Starting utilization           52.00%
 Bump grid offset               (5.0, 10.5) um from the die origin
 ============================== ===============================
 
-Two RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Three RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+
+A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
+
+============================== ============== ====================
+Figure                         Goal           After the change
+============================== ============== ====================
+``leaf_beats_per_kcycle``      at least 900   968
+``read_beats_per_kcycle``      at least 900   969
+``sgl_leaf_beats_per_kcycle``  at least 450   517
+``read_first_data_cycles``     at most 5      5 in every run
+============================== ============== ====================
