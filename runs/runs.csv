@@ -24,3 +24,4 @@ cts_leaf_order,2026-12-26,326ec24,CTS,88.0,0.0,5.0,,,15393.0,89885,chains stitch
 grt_stripe_order,2026-12-26,326ec24,global route,90.9,0.0,6.8,628,,15983.4,99149,restitch call taken out for the comparison; 2361 hold buffers added at global route; no edge short of tracks
 grt_leaf_order,2026-12-26,326ec24,global route,86.2,0.0,7.7,889,,15509.8,91355,1446 hold buffers added at global route; no edge short of tracks; 3.2% more wire than grt_stripe_order
 cts_planned,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,netlist of da3c06e through the tree and its repair for the planned size per unit; 9356 hold buffers of which 7258 on scan-in paths; placed_cells passes at 96760 planned
+synth_ports,2026-12-26,7c23a31,synthesis,-76.6,-2979.4,,,,12567.4,79075,ring inputs and lst_arvalid registered; port register check passes on 745 inputs; layout estimate +20 ps against +15 ps at 694660d; ideal-clock paths unchanged in RTL left to layout buffering
