@@ -216,6 +216,12 @@ foreach bump $bumps {
       if { $name != $rail } {
         error "footprint at $bx $by meets both rails on M7"
       }
+
+      # A strap that only grazes the footprint's edge does not land on the bump.
+      set centre [expr { ([$wire xMin] + [$wire xMax]) / 2 }]
+      if { $centre < [lindex $box 0] || $centre > [lindex $box 2] } {
+        continue
+      }
       set pin [odb::dbBPin_create [$block findBTerm $rail]]
       odb::dbBox_create $pin $m7 [$wire xMin] [expr { max([$wire yMin], [lindex $box 1]) }] \
         [$wire xMax] [expr { min([$wire yMax], [lindex $box 3]) }]
