@@ -110,7 +110,7 @@ check-placed-cells:
 # The table is generated from the synthesized netlist and the layout after the
 # tree, and committed with its generator. Name the run that built the layout.
 PLANNED_SIZE_DEF      ?= $(CHECKS_RESULTS)/4_1_cts.def
-PLANNED_SIZE_RUN      ?= cts_planned
+PLANNED_SIZE_RUN      ?= route_third
 
 planned-size:
 	$(CHECKS_RUN) planned_size.py --netlist $(CHECKS_SYNTH_NETLIST) --def $(PLANNED_SIZE_DEF) \

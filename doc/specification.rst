@@ -66,8 +66,8 @@ The estimate of about 48,000 therefore cannot be the planned size. The planned s
 The size beyond the estimate lies mainly in three places:
 
 - the 512-bit data paths, because the formatter keeps a partial line for every context, the list memory queues whole lines in front of each group (section 5.3), and the inbound unit holds a five-beat output FIFO and an output register of 512-bit beats,
-- the flip-flops themselves, because 11,101 of the 23,979 registers have an enable, which no ASAP7 flip-flop has, and every scan flip-flop has only an inverted output, so each of these registers needs a hold multiplexer or an inverter in front of it,
-- the hold repair, whose buffers sit mostly on the scan-in paths between neighbouring flip-flops of a chain, where a shift path holds no logic of its own.
+- the flip-flops themselves, because 11,101 of the 24,030 registers have an enable, which no ASAP7 flip-flop has, and every scan flip-flop has only an inverted output, so each of these registers needs a hold multiplexer or an inverter in front of it,
+- the repair after the tree, about 6,300 buffers for slew, capacitance and setup and 2,450 for hold. Once the scan chains were stitched again by clock leaf, only 497 of the hold buffers stand on scan-in paths, against 7,258 when the chains followed the placement stripes.
 
 The cell figure of 96,000 in the sign-off limits is a ceiling, set on purpose at twice the estimate because synthesis settings alone move the cell count by about half. It is not the planned size.
 
