@@ -66,7 +66,7 @@ The estimate of about 48,000 therefore cannot be the planned size. The planned s
 The size beyond the estimate lies mainly in three places:
 
 - the 512-bit data paths, because the formatter keeps a partial line for every context, the list memory queues whole lines in front of each group (section 5.3), and the inbound unit holds a five-beat output FIFO and an output register of 512-bit beats,
-- the flip-flops themselves, because 11,101 of the 24,030 registers have an enable, which no ASAP7 flip-flop has, and every scan flip-flop has only an inverted output, so each of these registers needs a hold multiplexer or an inverter in front of it,
+- the flip-flops themselves, because about 11,100 of the 24,030 registers have an enable, which no ASAP7 flip-flop has, and every scan flip-flop has only an inverted output, so each of these registers needs a hold multiplexer or an inverter in front of it,
 - the repair after the tree, about 6,300 buffers for slew, capacitance and setup and 2,450 for hold. Once the scan chains were stitched again by clock leaf, only 497 of the hold buffers stand on scan-in paths, against 7,258 when the chains followed the placement stripes.
 
 The cell figure of 96,000 in the sign-off limits is a ceiling, set on purpose at twice the estimate because synthesis settings alone move the cell count by about half. It is not the planned size.
@@ -278,7 +278,7 @@ The rule is checked on the synthesized netlist and on the final DEF (``make chec
 8 Modes and scan
 ================
 
-The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Once the clock tree is built the chains are stitched again, leaf by leaf, so that consecutive flip-flops share a clock leaf wherever the chain length allows. This keeps the hold repair of the shift paths to a few hundred buffers (Oxbow-PLB Scan Chains by Clock Leaf). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (127 against 1,490 or 1,491 in place_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
+The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Once the clock tree is built the chains are stitched again, leaf by leaf, so that consecutive flip-flops share a clock leaf wherever the chain length allows. This keeps the hold repair of the shift paths to a few hundred buffers (Oxbow-PLB Scan Chains by Clock Leaf). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (177 against 1,490 or 1,491 in route_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
 
 Every clock gate is an ICG whose test enable is ``scan_en``. Its functional enable includes the synchronized reset, so a gated register bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
 
@@ -316,13 +316,13 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 
 The grid has M1 and M2 rails, M5 vertical straps over the rows and over the macros (which take their M4 pins), and M6 horizontal and M7 vertical straps in VDD and VSS pairs. No shape lies above M7. The straps take at most 30% of the M6 and M7 tracks, which leaves the rest for both 512-bit buses and the clock trunk. On M6 and M7 the track pitch is 0.064 um and wide metal keeps 0.072 um of spacing. A strap pair of width w and inner spacing s therefore blocks every track whose centre lies within 2w + s + 2 x 0.072 + 0.032 um, the last term being the width of a track wire.
 
-The share of each layer follows from that span and the pair pitch, as the following table shows. The kit allows only certain widths on these layers (0.160, 0.288, 0.416 and 0.544 um on M6, for example), and each strap is the widest that keeps its layer under the cap.
+The share of each layer follows from that span and the pair pitch, as the following table shows. The kit allows only certain widths on these layers (0.160, 0.288, 0.416 and 0.544 um on M6, for example). The M6 strap is the widest that keeps its layer under the cap. The DRC deck limits M7 wires to 0.640 um, so the M7 strap stays at 0.544 um and its pitch is closed to 4.736 um.
 
 ===== ============ ============= ============ ============= ===============
 Layer Strap (um)   Spacing (um)  Pitch (um)   Blocked (um)  Share
 ===== ============ ============= ============ ============= ===============
 M6    0.416        0.096         3.712        1.104         29.7%
-M7    0.672        0.128         5.632        1.648         29.3%
+M7    0.544        0.128         4.736        1.392         29.4%
 ===== ============ ============= ============ ============= ===============
 
 The M5 straps are 0.504 um wide at a pair pitch of 5.4 um and take about 21% of the M5 tracks. They carry the current of each macro from its M4 rails up to M6, and under a bump footprint of the other rail they are that rail's only vertical path, so their width counts most at the walk-cache macros (Oxbow-PLB Grid and Bump Trials, section 2).
@@ -330,7 +330,7 @@ The M5 straps are 0.504 um wide at a pair pitch of 5.4 um and take about 21% of 
 11.2 Bumps
 ----------
 
-The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near each of the two walk-cache macros, taken one by one, since a bump of one rail over the corner macro leaves the other rail's bumps 44 to 48 um away. The offset is (8.0, 3.5) um from the die origin, and no key point lies farther than 40.7 um from a bump of each rail.
+The package places flip-chip bumps on a 50 um grid, VDD and VSS alternating in a checkerboard, each over a 16 um footprint. The block draws no pad. Under each footprint only the rail of that bump has M7 straps, and the M7 straps of the other rail are cut there and carried across on M6, so a footprint never meets both rails. The core's offset to the bump grid is fixed with the floorplan and chosen so that each rail has a bump near both ends of the list row and near each of the two walk-cache macros, taken one by one, since a bump of one rail over the corner macro leaves the other rail's bumps 44 to 48 um away. The offset is (8.5, 3.5) um from the die origin (route_third), and no key point lies farther than 40.7 um from a bump of each rail.
 
 11.3 IR drop
 ------------

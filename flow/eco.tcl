@@ -63,6 +63,10 @@ set before [cell_states $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+
+# Hold repair can leave a delay cell driving a long net past the slew limit,
+# so slew and capacitance are repaired after it.
+repair_design
 detailed_placement
 
 set changed {}

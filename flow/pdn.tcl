@@ -11,9 +11,10 @@ set_voltage_domain -name {CORE} -power {VDD} -ground {VSS}
 
 # ------------------------------------------------------------------ core grid
 # Straps come in VDD and VSS pairs at the widest legal widths that keep the
-# M6 and M7 straps under 30% of their tracks (29.7% and 29.3%). The M5 straps
-# are 0.504 um wide because they carry the walk-cache macros' current up from
-# their M4 rails. The block pins are drawn under the bump footprints
+# M6 and M7 straps under 30% of their tracks (29.7% and 29.4%). The deck caps
+# M7 at 0.640 um, so M7 keeps 0.544 um straps and closes its pitch instead.
+# The M5 straps are 0.504 um wide because they carry the walk-cache macros'
+# current up from their M4 rails. The block pins are drawn under the bump footprints
 # afterwards, not on every strap.
 define_pdn_grid -name {core} -voltage_domains {CORE}
 add_pdn_stripe -grid {core} -layer {M1} -width {0.018} -pitch {0.54} -offset {0} -followpins
@@ -21,7 +22,7 @@ add_pdn_stripe -grid {core} -layer {M2} -width {0.018} -pitch {0.54} -offset {0}
 add_pdn_stripe -grid {core} -layer {M5} -width {0.504} -spacing {0.072} -pitch {5.4} -offset {0.300}
 add_pdn_stripe -grid {core} -layer {M6} -width {0.416} -spacing {0.096} -pitch {3.712} -offset {0.864} \
   -snap_to_grid
-add_pdn_stripe -grid {core} -layer {M7} -width {0.672} -spacing {0.128} -pitch {5.632} -offset {1.408} \
+add_pdn_stripe -grid {core} -layer {M7} -width {0.544} -spacing {0.128} -pitch {4.736} -offset {1.408} \
   -snap_to_grid
 add_pdn_connect -grid {core} -layers {M1 M2}
 add_pdn_connect -grid {core} -layers {M2 M5}

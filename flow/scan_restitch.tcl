@@ -178,6 +178,28 @@ lappend chains [order_chain [dict get $flops clk_ring] [port_place $block "scan_
 # ------------------------------------------------------------------ stitch
 stitch_chains $block $chains
 
+# ------------------------------------------------------------------ port buffers
+# The last stage's output also drives logic, so each scan_out port gets a
+# buffer of its own at the port, as the flow gave every port before the tree.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+for { set index 0 } { $index <= $core_chains } { incr index } {
+  set port [$block findBTerm "scan_out\[$index\]"]
+  set net [$port getNet]
+  set buffer [odb::dbInst_create $block $port_buffer "scan_out_buffer_$index"]
+  set port_net [odb::dbNet_create $block "scan_out_port_$index"]
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  lassign [port_place $block "scan_out\[$index\]"] port_x port_y
+  set core [$block getCoreArea]
+  set x [expr { min(max($port_x, [$core xMin]), [$core xMax] - [$port_buffer getWidth]) }]
+  set y [expr { min(max($port_y, [$core yMin]), [$core yMax] - [$port_buffer getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+global_connect
+
 # ------------------------------------------------------------------ report
 lassign [same_leaf_hops $leaf_of] new_same new_hops
 puts "scan_restitch: shift hops within one leaf, $old_same of $old_hops before and $new_same of $new_hops now"
