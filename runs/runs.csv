@@ -25,3 +25,6 @@ grt_stripe_order,2026-12-26,326ec24,global route,90.9,0.0,6.8,628,,15983.4,99149
 grt_leaf_order,2026-12-26,326ec24,global route,86.2,0.0,7.7,889,,15509.8,91355,1446 hold buffers added at global route; no edge short of tracks; 3.2% more wire than grt_stripe_order
 cts_planned,2026-12-26,69970d7,CTS,85.9,0.0,5.0,,,15802.4,96760,netlist of da3c06e through the tree and its repair for the planned size per unit; 9356 hold buffers of which 7258 on scan-in paths; placed_cells passes at 96760 planned
 synth_ports,2026-12-26,7c23a31,synthesis,-76.6,-2979.4,,,,12567.4,79075,ring inputs and lst_arvalid registered; port register check passes on 745 inputs; layout estimate +20 ps against +15 ps at 694660d; ideal-clock paths unchanged in RTL left to layout buffering
+ir_base,2026-12-26,69970d7,sign-off,,,,,,,,signoff run --only power and ir on a rebuild of route_second; VSS 3.34% and VDD 2.40% as in signoff_second
+ir_kp5,2026-12-26,694660d,route,43.7,0.0,3.1,,0,,,grid trial with M5 0.504 um M6 0.416 um M7 0.672 um and the offset from each walk-cache macro; estimated drop VSS 13.6 mV and VDD 10.5 mV
+signoff_third,2026-12-26,080b53f,sign-off,90.5,0.0,6.6,,103,15558.4,91663,26 checks pass; M7 straps over the deck's 0.640 um width; 20 slew misses after the ECO; two scan_out ports unbuffered; drop VSS 1.85% and VDD 1.60%
