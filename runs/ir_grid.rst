@@ -109,10 +109,15 @@ edges that the floorplan keeps, so it was not taken.
 
 The grid of ir_kp5 was taken into the flow (commit 7415265): M5 straps of
 0.504 um, M6 of 0.416 um at a 3.712 um pitch, M7 of 0.672 um, and the bump
-offset chosen from the list row's ends and each walk-cache macro. The
-project's strap-share check gives 29.4% of the M6 tracks and 28.0% of the
-M7 tracks. The sign-off figures of the new layout are in the record of the
-next whole run.
+offset chosen from the list row's ends and each walk-cache macro. The whole
+run signoff_third gave 1.85% on VSS (12.9 mV, at the tag macro) and 1.60% on
+VDD, but its DRC deck allows M7 wires of at most 0.640 um, which the grid
+generator does not know. The M7 straps were therefore set back to 0.544 um
+and their pitch closed from 5.632 to 4.736 um (commit f4119b2), which keeps
+nearly the same M7 conductance per micron (0.115 against 0.119) at 29.4% of
+the tracks. Estimated at placement with the power of signoff_third, the drop
+of that grid is 12.5 mV on VSS and 9.6 mV on VDD. Its sign-off figures are
+in the record of the next whole run.
 
 5 Not checked
 =============
