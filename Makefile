@@ -15,6 +15,7 @@ all: test
 # ------------------------------------------------------------------ layout handed on
 # Sign-off and the hand-off views read the layout after the ECO stage.
 SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
+SIGNOFF_ARGS    ?=
 VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
 
 # ------------------------------------------------------------------ fragments
@@ -43,7 +44,7 @@ ci-signoff-early:
 # fails the target, and both always run.
 signoff: eco views
 	mkdir -p $(BUILD)/signoff
-	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) --out $(BUILD)/signoff/full; \
+	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
 	-$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS); \
 	  echo $$? > $(BUILD)/signoff/own_checks.status

@@ -65,8 +65,9 @@ repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Hold repair can leave a delay cell driving a long net past the slew limit,
-# so slew and capacitance are repaired after it.
-repair_design
+# so slew and capacitance are repaired after it. The margins cover the 6%
+# by which sign-off read one routed net above this session's slew.
+repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 
 set changed {}

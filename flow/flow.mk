@@ -111,9 +111,10 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc &: flow-always
 flow-always:
 
 # ------------------------------------------------------------------ routed picture
-route-picture: $(FLOW_RESULTS)/6_final.def
+# The picture is of the layout that is signed off, after the ECO stage.
+route-picture: $(ECO_RESULTS)/6_final.gds
 	mkdir -p $(ROOT)/doc/figures
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$< \
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
 	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/routed_full.png \
 	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_routed.tcl
