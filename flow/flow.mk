@@ -112,7 +112,7 @@ flow-always:
 
 # ------------------------------------------------------------------ routed picture
 # The picture is of the layout that is signed off, after the ECO stage.
-route-picture: $(ECO_RESULTS)/6_final.gds
+route-picture: $(FLOW_WORK)/results/asap7/oxbow_plb/eco/6_final.gds
 	mkdir -p $(ROOT)/doc/figures
 	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
 	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
