@@ -62,11 +62,12 @@ set before [cell_states $block]
 # ------------------------------------------------------------------ repair
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
-# Hold repair can leave a delay cell driving a long net past the slew limit,
-# so slew and capacitance are repaired after it. The margins cover the 6%
-# by which sign-off read one routed net above this session's slew.
+# Sign-off read one scan-enable net 77% slower than this session does, so
+# slew is repaired with a wide margin before hold, and hold repair, whose
+# delay cells can slow a long net again, is followed by a narrow pass.
+repair_design -slew_margin 45 -cap_margin 20
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 repair_design -slew_margin 15 -cap_margin 10
 detailed_placement
 
