@@ -29,3 +29,4 @@ ir_base,2026-12-26,69970d7,sign-off,,,,,,,,signoff run --only power and ir on a 
 ir_kp5,2026-12-26,694660d,route,43.7,0.0,3.1,,0,,,grid trial with M5 0.504 um M6 0.416 um M7 0.672 um and the offset from each walk-cache macro; estimated drop VSS 13.6 mV and VDD 10.5 mV
 signoff_third,2026-12-26,080b53f,sign-off,90.5,0.0,6.6,,103,15558.4,91663,26 checks pass; M7 straps over the deck's 0.640 um width; 20 slew misses after the ECO; two scan_out ports unbuffered; drop VSS 1.85% and VDD 1.60%
 signoff_fourth,2026-12-26,3cab317,sign-off,52.0,0.0,7.1,,0,15639.7,92869,28 checks pass; one pin 6% over the slew limit at SS; drop VSS 1.83% and VDD 1.65%; own checks 11 of 11 pass
+signoff_fifth,2026-12-26,0d6e08d,sign-off,,,,,0,,,stopped before the timing audits; one scan-enable pin still over the slew limit at SS (339 ps); DRC and drop pass

@@ -8,7 +8,8 @@ design = "design.json"
 
 [vars]
 platform = "build/platform/asap7_m7"
-results = "build/flow/results/asap7/oxbow_plb/base"
+# The layout that is signed off is the output of the ECO stage.
+results = "build/flow/results/asap7/oxbow_plb/eco"
 
 # ---------------------------------------------------------------- files
 [files]
