@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the RTL at commit df81189, the RTL freeze, where all twelve runs pass in both simulators and under the bench check of sign-off. A cover that has not produced a result yet is marked as not run yet.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, whose twelve runs all pass under the bench check of the whole sign-off run signoff_sixth (layout built at commit 9c4dc57) and in the four-state simulator (``make bench`` on the same RTL). A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - A line queue and arbiter per group, a fill pointer over the gap-free prefix, and a sequencer that keeps one burst until it ends or holds.
      - Bench run workload (``leaf_beats_per_kcycle``, ``read_beats_per_kcycle``)
-     - Passes, with 967 leaf and 967 read beats per 1,000 cycles. Two lines per group with one common ready had given 762 to 776, and the fix took four lines per group with a ready for each group
+     - Passes, with 968 leaf and 969 read beats per 1,000 cycles. Two lines per group with one common ready had given 762 to 776, and the fix took four lines per group with a ready for each group
    * - R3
      - A 12 KB PRP list is 24 bytes long. Its only line fails (0 + 1) x 64 <= 24, so it is held and then answered SLVERR once the slot is DONE.
      - Serious
@@ -63,7 +63,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - The leaf and formatter stages stall back to the two-entry skid buffer behind ``tbl_rready``.
      - Bench run short_lists (back-to-back unmerged SGL bursts, PRP walks ending mid-line), and the SGL window of the workload run
-     - Passes, with 516 unmerged SGL leaf beats per 1,000 cycles
+     - Passes, with 517 unmerged SGL leaf beats per 1,000 cycles
    * - R8
      - With a registered ``lst_rready``, a beat was replaced in the output register in the cycle after ``lst_rready`` fell.
      - Serious
@@ -93,13 +93,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - No pad is drawn. Under each footprint only that bump's rail has M7 straps, and the other rail is carried across on M6.
      - Sign-off drc and lvs, and the footprint check of the floorplan and grid check script
-     - Both nets passed the grid connectivity check after the M7 cuts. Sign-off drc (0 markers) and lvs pass on the routed layout (run signoff_second)
+     - Sign-off drc (0 markers) and lvs pass on the final layout (run signoff_sixth). The footprint check of the floorplan and grid check script runs in CI on the placed layout
    * - R13
      - For about half of the bump alignments the drop passed 2.5%, up to 3.8%, at the walk-cache corner or the east end of the list row.
      - Serious
      - The core's offset to the bump grid is chosen with the floorplan, so that each rail has a bump near both row ends and the walk-cache corner.
      - Sign-off ir, with the bump sources at the chosen offset
-     - Open: sign-off ir gives VSS 3.34% and VDD 2.40% at the offset of route_second (run signoff_second). The walk-cache corner lies under a VDD bump, 44 to 48 um from the nearest VSS feeds
+     - Closed. Sign-off ir gives 1.83% at the worst rail (run signoff_sixth), after the offset was chosen from each walk-cache macro and the M5 and M6 straps were widened (Oxbow-PLB Grid and Bump Trials). Before, it was 3.34% on VSS (signoff_second)
    * - R14
      - The hold time-out of 4,096 cycles also applied to FILLING slots, and a cold walk needs four or five dependent fabric round trips.
      - Minor
@@ -117,25 +117,25 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The budget was revised, and the count at the first placement sets ``WALK_CONTEXTS``.
      - Synthesis and placement cell counts in runs/
-     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8, so the parameter is 8. The netlists at 8 contexts then placed 86,916 (place_second) and 87,475 (place_third), far above the estimate of about 48,000, so the planned size was corrected to the count derived for each unit from the netlist at 8 contexts (Oxbow-PLB Specification, section 1.3)
+     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8, so the parameter is 8. The netlists at 8 contexts placed far above the estimate of about 48,000, so the planned size was corrected to the count derived for each unit from the netlist at 8 contexts, 89,550 (Oxbow-PLB Specification, section 1.3). The final layout places 93,156 (run signoff_sixth)
    * - R17
      - The timing fallback would have split the scoreboard check, the tag compare and the lane mux, which have one cycle each by requirement.
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - No stage is split. After global placement the slow-corner WNS was +33.2 ps in place_second and -94.1 ps in place_third, whose four failing ends lie on the inbound output read select, and one trial repair pass after legalization gave +124.4 ps. Routed, the worst setup slack is +102.1 ps and the worst hold slack +1.8 ps over every mode and corner (run signoff_second)
+     - No stage is split. Routed, the worst setup slack is +52.8 ps and the worst hold slack +1.0 ps over every mode and corner (run signoff_sixth)
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
      - The trunk uses 0.16 um (five times the minimum) with double spacing.
      - Sign-off drc
-     - Sign-off drc finds no marker on the routed layout (run signoff_second)
+     - Sign-off drc finds no marker on the final layout (run signoff_sixth)
    * - R19
      - The ring chain holds about 200 flip-flops against about 1,000 in each core chain, so one 10% balance over all 17 chains cannot be met.
      - Minor
      - The balance applies to the 16 core chains.
      - Chain check of the floorplan and grid check script
-     - The floorplan check passed at the first placement, with 1,787 or 1,788 flip-flops in each core chain, and on the placed DEF of place_third (27 passed, 0 failed), with 1,490 or 1,491 in each core chain and 127 in the ring chain
+     - The chains traced in the netlist view of the final layout hold 1,490 or 1,491 flip-flops in each core chain and 177 in the ring chain, and the chain check of the floorplan and grid check script runs in CI on the placed layout
    * - R20
      - With one leaf burst per context, a walk across two leaf tables waited for the first burst's last beat before issuing the second.
      - Minor

@@ -7,7 +7,7 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is not signed off. The last whole sign-off run (signoff_second, on the layout route_second) failed on the static drop of VSS and on the missing recorded figures, and the ECO output from which the views are built has not been through a whole run yet.
+The block is signed off. The whole sign-off run signoff_sixth gave SIGNOFF PASS on the layout built at commit 9c4dc57, and the project's own checks passed on it. The views are built from that layout.
 
 2 Views
 =======
@@ -50,21 +50,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the ECO output of route_second by ``make views`` (flow/views.tcl as of commit cc116a1), with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (4,013 on ``clk_core`` and 83 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the ECO output of route_sixth (commit 9c4dc57, the layout of run signoff_sixth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (4,007 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 195.0-222.6  209.8        240.4        195.7-218.2   22.5
-TT      ``clk_core`` 148.9-173.6  161.3        186.8        149.6-173.5   23.9
-FF      ``clk_core`` 124.0-149.9  135.7        161.0        124.5-149.8   25.3
-SS      ``clk_ring`` 49.2-50.3    49.7         54.9         49.2-50.0     0.7
-TT      ``clk_ring`` 37.7-38.7    38.2         42.1         37.7-38.5     0.8
-FF      ``clk_ring`` 31.6-32.6    32.1         35.2         31.6-32.4     0.8
+SS      ``clk_core`` 206.9-233.5  222.7        253.3        207.4-232.1   24.7
+TT      ``clk_core`` 158.2-182.9  171.3        196.5        161.5-182.9   21.4
+FF      ``clk_core`` 131.4-158.9  144.2        170.3        134.8-157.5   22.7
+SS      ``clk_ring`` 51.8-53.0    52.2         58.1         51.9-53.0     1.1
+TT      ``clk_ring`` 39.8-41.1    40.3         44.8         39.9-41.1     1.2
+FF      ``clk_ring`` 33.4-34.7    33.9         37.6         33.4-34.7     1.3
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 250.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 250.3 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 258.8 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 258.8 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -76,24 +76,23 @@ The ten SRAM macro clock pins arrive at 250.3 ps at the latest at SS (late, esti
 6 Power and bumps
 =================
 
-The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (5.0, 10.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives each rail 32 pin shapes, the strap segments under its own footprints.
+The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_second it was 2.40% on VDD and 3.34% on VSS, whose worst point lies at the walk-cache tag macro, 44 to 48 um from the nearest VSS feeds. The VSS drop is an open item. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_sixth it was 1.83% (12.8 mV) on VSS, at the walk-cache tag macro, and 1.64% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 93.7 mW at the typical corner (signoff_second, layout route_second, before the ECO). It was not measured on the ECO output.
+Power at the sustained workload of the testbench is 93.9 mW at the typical corner (signoff_sixth), of which 60.0 mW is in the macros.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output are given in the following table.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_sixth are given in the following table.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
 =================== ==================================== ============ ============ ================
-0, 4, 8, 12         ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,490 each   True
-1-3, 5-7, 9-11,     ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,491 each   Inverted
-13-15
-16                  ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 127          Inverted
+0, 5, 10            ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,490 each   True
+1-4, 6-9, 11-15     ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,491 each   Inverted
+16                  ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 177          Inverted
 =================== ==================================== ============ ============ ================
 
 ``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree built after placement. The SDC treats it as a constant in each mode, so its delay through the tree is not timed.
@@ -110,4 +109,4 @@ The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The views were built from an ECO output that has not been through a whole sign-off run, and they must be built again from the layout that is finally signed off. The stand-alone SDC is exact on the input ports. On the output ports it is up to 12 ps pessimistic against the block's own sign-off at SS and 4.4 ps at FF, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register.
+The stand-alone SDC is exact on the input ports. On the output ports it is up to 19.3 ps pessimistic against the block's own sign-off at SS and 4.6 ps at FF (``make views-compare`` on route_fifth, whose ECO differed only in its slew repair), because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register.

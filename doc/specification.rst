@@ -360,16 +360,16 @@ Figure                         Goal           At df81189
 ``read_first_data_cycles``     at most 5      5 in every run
 ============================== ============== ====================
 
-The outline of the first routed layout is kept as the target from the freeze on, so its die area is fixed. The die x margin is 1.4 times the y margin, so the die keeps the 1.4:1 aspect of the core. The figures of route_second, the layout of the last whole sign-off run, are given in the following table.
+The outline of the first routed layout is kept as the target from the freeze on, so its die area is fixed. The die x margin is 1.4 times the y margin, so the die keeps the 1.4:1 aspect of the core. The figures of route_sixth, the layout that was signed off (run signoff_sixth), are given in the following table.
 
 ============================== ===============================
-Figure                         route_second (RTL at da3c06e)
+Figure                         route_sixth (commit 9c4dc57)
 ============================== ===============================
 Core                           257.040 x 183.600 um
 Die                            263.088 x 187.920 um
 Die area                       49,439 um²
-Starting utilization           52.00%
-Bump grid offset               (5.0, 10.5) um from the die origin
+Starting utilization           51.97% (52.00% at route_second)
+Bump grid offset               (8.5, 3.5) um from the die origin
 ============================== ===============================
 
 Three RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.

@@ -77,22 +77,22 @@ tree, and ran it on the netlist of ir_base to detailed placement, and the drop w
 with the power of ir_base. The last two were also taken to the final stage.
 The results are listed in the following table, in mV.
 
-===========  =========================================================  =========  =========
-Trial        Change                                                     VSS        VDD
-===========  =========================================================  =========  =========
-ir_ref       none                                                       22.7       14.1
-ir_cap       M6 0.416 um at 3.712 um, M7 0.672 um (29.4%, 28.0% share)  19.0       12.1
-ir_m5        M5 0.312 um                                                20.0       11.7
-ir_both      ir_cap and ir_m5                                           16.8       10.0
-ir_m5w       ir_cap, M5 0.504 um                                        16.1       8.9
-ir_kp        ir_both, offset from each walk-cache macro                 14.1       11.5
-ir_kp12      ir_kp with M5 at 0.12 um                                   16.4       13.9
-ir_kp5       ir_kp with M5 at 0.504 um                                  13.2       10.1
-ir_up        ir_both, walk-cache stack raised 10.8 um                   13.3       11.1
-ir_kpup      ir_up, offset from each walk-cache macro                   12.1       11.7
-ir_kp final  routed, 0 router markers, setup +53.1 ps, hold +2.0 ps      14.6       12.0
-ir_kp5 final routed, 0 router markers, setup +43.7 ps, hold +3.1 ps      13.6       10.5
-===========  =========================================================  =========  =========
+============  =========================================================  ====  ====
+Trial         Change                                                     VSS   VDD
+============  =========================================================  ====  ====
+ir_ref        none                                                       22.7  14.1
+ir_cap        M6 0.416 um at 3.712 um, M7 0.672 um (29.4%, 28.0% share)  19.0  12.1
+ir_m5         M5 0.312 um                                                20.0  11.7
+ir_both       ir_cap and ir_m5                                           16.8  10.0
+ir_m5w        ir_cap, M5 0.504 um                                        16.1  8.9
+ir_kp         ir_both, offset from each walk-cache macro                 14.1  11.5
+ir_kp12       ir_kp with M5 at 0.12 um                                   16.4  13.9
+ir_kp5        ir_kp with M5 at 0.504 um                                  13.2  10.1
+ir_up         ir_both, walk-cache stack raised 10.8 um                   13.3  11.1
+ir_kpup       ir_up, offset from each walk-cache macro                   12.1  11.7
+ir_kp final   routed, 0 router markers, setup +53.1 ps, hold +2.0 ps     14.6  12.0
+ir_kp5 final  routed, 0 router markers, setup +43.7 ps, hold +3.1 ps     13.6  10.5
+============  =========================================================  ====  ====
 
 M6 and M7 were widened to the widest legal widths that keep the straps
 under the 30% share (the kit allows 0.160, 0.288, 0.416 and 0.544 um on

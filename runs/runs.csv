@@ -30,3 +30,4 @@ ir_kp5,2026-12-26,694660d,route,43.7,0.0,3.1,,0,,,grid trial with M5 0.504 um M6
 signoff_third,2026-12-26,080b53f,sign-off,90.5,0.0,6.6,,103,15558.4,91663,26 checks pass; M7 straps over the deck's 0.640 um width; 20 slew misses after the ECO; two scan_out ports unbuffered; drop VSS 1.85% and VDD 1.60%
 signoff_fourth,2026-12-26,3cab317,sign-off,52.0,0.0,7.1,,0,15639.7,92869,28 checks pass; one pin 6% over the slew limit at SS; drop VSS 1.83% and VDD 1.65%; own checks 11 of 11 pass
 signoff_fifth,2026-12-26,0d6e08d,sign-off,,,,,0,,,stopped before the timing audits; one scan-enable pin still over the slew limit at SS (339 ps); DRC and drop pass
+signoff_sixth,2026-12-26,9c4dc57,sign-off,52.8,0.0,1.0,,0,15654.3,93156,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; drop VSS 1.83% and VDD 1.64%
