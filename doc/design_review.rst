@@ -159,13 +159,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - A held beat cancels every younger beat of its ID in the pipeline, and the burst restarts from it.
      - Bench run holds, and the protocol model check
-     - Fixed. Model check passes, and without the rule beats leave out of address order. The holds run passes
+     - Fixed. The model check passes (``make model`` at commit 02a20cb), and without the rule beats leave out of address order. The holds run passes
    * - S3
      - A burst whose slot changed while it moved into the hold table, or whose walk ended with nothing written, was never checked again and waited for ever.
      - Serious
      - A held burst is rechecked on entry, on any change of its slot's fill, state or use count, and when an older burst of its ID ends.
      - Bench run holds, and the protocol model check
-     - Fixed. Model check passes, and without the recheck on entry or when an older burst ends a held burst deadlocks. The holds run passes
+     - Fixed. The model check passes (``make model`` at commit 02a20cb), and without the recheck on entry or when an older burst ends a held burst deadlocks. The holds run passes
    * - S4
      - A context whose fill permission was set again after an invalidate installed a level-3 entry that it had read before the invalidate, so later walks used the old table.
      - Serious
