@@ -52,7 +52,7 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-port-registers-cases \
-        check-scan-shift check-xprop planned-size check-placed-cells-bad
+        check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
@@ -105,6 +105,24 @@ check-gds-layers:
 
 check-placed-cells:
 	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) --planned $(CHECKS_PLANNED)
+
+# ------------------------------------------------------------------ register power
+# Register groups with their load rate and power, from the activity and the
+# per-instance power of a whole sign-off run on the same layout. The table is
+# committed with its generator; name the run.
+REGISTER_POWER_SIGNOFF ?= $(ROOT)/$(BUILD)/signoff/full
+REGISTER_POWER_RUN     ?= signoff_seventh
+REGISTER_POWER_TABLE   ?= $(ROOT)/runs/register_power_$(REGISTER_POWER_RUN).inc
+REGISTER_COUNTS_TABLE  ?= $(ROOT)/runs/register_counts_$(REGISTER_POWER_RUN).inc
+
+register-power:
+	$(CHECKS_RUN) register_power.py --netlist $(CHECKS_FINAL_NETLIST) --liberty $(call CHECKS_LIBS,TT) \
+	  --activity $(REGISTER_POWER_SIGNOFF)/activity/activity.tcl --power $(REGISTER_POWER_SIGNOFF)/power/instances.tsv \
+	  --run $(REGISTER_POWER_RUN) --out $(REGISTER_POWER_TABLE)
+
+register-counts:
+	$(CHECKS_RUN) register_power.py --netlist $(CHECKS_SYNTH_NETLIST) --liberty $(call CHECKS_LIBS,TT) \
+	  --run "$(REGISTER_POWER_RUN), synthesized netlist" --out $(REGISTER_COUNTS_TABLE)
 
 # ------------------------------------------------------------------ planned size
 # The table is generated from the synthesized netlist and the layout after the
