@@ -132,3 +132,14 @@ reason = "each inbound beat returns the whole 64-byte line, so the byte offset w
 what = "unread_input"
 names = ["tbl_rid[3]", "tbl_rid[4]"]
 reason = "with eight walk contexts the context number fits tbl_rid[2:0], so the walker never issues an ID with these bits set and never reads them"
+
+# ---------------------------------------------------------------- goals
+# Targets of release 1.1 beside the locked limits: power at the typical
+# corner on the sustained workload, and placed standard cells.
+[[goal]]
+figure = "power_mw"
+max = 87.0
+
+[[goal]]
+figure = "placed_cells"
+max = 82000
