@@ -63,12 +63,22 @@ set before [cell_states $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
-# Sign-off read one scan-enable net 77% slower than this session does, so
-# slew is repaired with a wide margin before hold, and hold repair, whose
-# delay cells can slow a long net again, is followed by a narrow pass.
-repair_design -slew_margin 45 -cap_margin 20
+# The router's timer gives a cell whose input is held by case analysis a
+# zero output transition, so under the function-mode case on scan_en it
+# sees only wire slew on the enable tree, while sign-off keeps the cells'
+# own transitions. Slew and capacitance are therefore repaired and reported
+# with the enable free, and the case is restored for timing.
+proc with_enable_free { script } {
+  unset_case_analysis [get_ports scan_en]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Hold repair, whose delay cells can slow a long net again, is followed by a
+# second slew pass.
+with_enable_free { repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-repair_design -slew_margin 15 -cap_margin 10
+with_enable_free { repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) }
 detailed_placement
 
 set changed {}
@@ -106,6 +116,9 @@ eco_extract after
 eco_report after
 report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_slow_worst.rpt
 report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 > $::env(ECO_OUT)/eco_fast_hold.rpt
+with_enable_free {
+  report_check_types -max_slew -max_capacitance -digits 1 > $::env(ECO_OUT)/eco_electrical.rpt
+}
 
 write_db $::env(ECO_OUT)/6_1_fill.odb
 write_sdc -no_timestamp $::env(ECO_OUT)/6_1_fill.sdc
