@@ -32,3 +32,4 @@ signoff_fourth,2026-12-26,3cab317,sign-off,52.0,0.0,7.1,,0,15639.7,92869,28 chec
 signoff_fifth,2026-12-26,0d6e08d,sign-off,,,,,0,,,stopped before the timing audits; one scan-enable pin still over the slew limit at SS (339 ps); DRC and drop pass
 signoff_sixth,2026-12-26,9c4dc57,sign-off,52.8,0.0,1.0,,0,15654.3,93156,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; drop VSS 1.83% and VDD 1.64%
 release_1_0,2026-12-26,91c0f73,sign-off,52.8,0.0,1.0,,0,15654.3,93156,release 1.0 from clean checkouts; make test 14 of 14; make signoff SIGNOFF PASS 30 checks and own checks 11 of 11; make views pass; --release SIGNOFF PASS
+eco_slew_margin,2026-12-26,ab324d9,route,52.0,0.0,7.1,,0,15639.9,92871,ECO on route_sixth's routed layout with scan_en free for slew repair at a 15% margin; 239 cells changed instead of 1299; sign-off slack and electrical only: both pass and worst slew 276.6 ps at SS
