@@ -430,11 +430,18 @@ module plb_inbound
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (hold_now && !p1_from_entry) begin
-      head_line <= p1.line;
-      head_left <= p1.left;
-    end
+  logic head_hold_clk;
+
+  plb_clock_gate u_head_hold_gate (
+    .clk         (clk),
+    .enable      (hold_now && !p1_from_entry),
+    .test_enable (scan_en),
+    .gated_clk   (head_hold_clk)
+  );
+
+  always_ff @(posedge head_hold_clk) begin
+    head_line <= p1.line;
+    head_left <= p1.left;
   end
 
   // ------------------------------------------------------------------ hold table update
@@ -518,10 +525,40 @@ module plb_inbound
       end
     end
 
-    always_ff @(posedge clk) begin
+    // The burst key loads only on allocation, its position also on a
+    // rehold, so each has a gate of its own.
+    logic   key_clk;
+    logic   position_clk;
+    burst_t alloc_burst;
+
+    assign alloc_burst = alloc_from_hold ? p1 : head;
+
+    plb_clock_gate u_key_gate (
+      .clk         (clk),
+      .enable      (alloc_here),
+      .test_enable (scan_en),
+      .gated_clk   (key_clk)
+    );
+
+    plb_clock_gate u_position_gate (
+      .clk         (clk),
+      .enable      (alloc_here || rehold_here),
+      .test_enable (scan_en),
+      .gated_clk   (position_clk)
+    );
+
+    always_ff @(posedge key_clk) begin
+      entry[e].id        <= alloc_burst.id;
+      entry[e].slot      <= alloc_burst.slot;
+      entry[e].use_count <= alloc_burst.use_count;
+      entry[e].bad       <= alloc_burst.bad;
+    end
+
+    always_ff @(posedge position_clk) begin
       if (alloc_here) begin
-        entry[e] <= alloc_from_hold ? p1 : head;
-      end else if (rehold_here) begin
+        entry[e].line <= alloc_burst.line;
+        entry[e].left <= alloc_burst.left;
+      end else begin
         entry[e].line <= p1.line;
         entry[e].left <= p1.left;
       end
@@ -599,11 +636,18 @@ module plb_inbound
   end
 
   for (genvar i = 0; i < FIFO_DEPTH; i++) begin : g_fifo
-    always_ff @(posedge clk) begin
-      if (fifo_push && (fifo_write == 3'(i))) begin
-        fifo_beat[i] <= p3;
-        fifo_data[i] <= p3_data;
-      end
+    logic entry_clk;
+
+    plb_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fifo_push && (fifo_write == 3'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      fifo_beat[i] <= p3;
+      fifo_data[i] <= p3_data;
     end
   end
 
@@ -634,17 +678,24 @@ module plb_inbound
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (out_load) begin
-      if (fifo_count != 0) begin
-        lst_rid   <= fifo_head_beat.id;
-        lst_rresp <= fifo_head_beat.resp;
-        lst_rdata <= fifo_head_data;
-      end else if (p3_valid) begin
-        lst_rid   <= p3.id;
-        lst_rresp <= p3.resp;
-        lst_rdata <= p3_data;
-      end
+  logic out_data_clk;
+
+  plb_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (out_load && ((fifo_count != 0) || p3_valid)),
+    .test_enable (scan_en),
+    .gated_clk   (out_data_clk)
+  );
+
+  always_ff @(posedge out_data_clk) begin
+    if (fifo_count != 0) begin
+      lst_rid   <= fifo_head_beat.id;
+      lst_rresp <= fifo_head_beat.resp;
+      lst_rdata <= fifo_head_data;
+    end else begin
+      lst_rid   <= p3.id;
+      lst_rresp <= p3.resp;
+      lst_rdata <= p3_data;
     end
   end
 

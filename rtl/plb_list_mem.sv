@@ -50,6 +50,8 @@ module plb_list_mem
   for (genvar g = 0; g < 2; g++) begin : g_queue
     logic [QUEUE_DEPTH-1:0] valid_shifted;
     logic [QUEUE_DEPTH-1:0] load;
+    logic [QUEUE_DEPTH-1:0] shift;
+    logic [QUEUE_DEPTH-1:0] entry_clk;
 
     assign queue_full[g] = queue_valid[g][QUEUE_DEPTH-1];
     assign push[g]       = line_valid && line_ready && (line_index[0] == g[0]);
@@ -66,15 +68,29 @@ module plb_list_mem
         assign load[e] = push[g] && !valid_shifted[e] && valid_shifted[e-1];
       end
 
-      always_ff @(posedge clk) begin
-        if (load[e]) begin
-          queue_slot[g][e] <= line_slot;
-          queue_line[g][e] <= line_index;
-          queue_data[g][e] <= line_data;
-        end else if (pop[g] && e < QUEUE_DEPTH - 1) begin
+      // The last entry only ever loads a new line.
+      if (e == QUEUE_DEPTH - 1) begin : g_last
+        assign shift[e] = 1'b0;
+      end else begin : g_inner
+        assign shift[e] = pop[g] && !load[e];
+      end
+
+      plb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load[e] || shift[e]),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk[e])
+      );
+
+      always_ff @(posedge entry_clk[e]) begin
+        if (shift[e]) begin
           queue_slot[g][e] <= queue_slot[g][(e + 1) % QUEUE_DEPTH];
           queue_line[g][e] <= queue_line[g][(e + 1) % QUEUE_DEPTH];
           queue_data[g][e] <= queue_data[g][(e + 1) % QUEUE_DEPTH];
+        end else begin
+          queue_slot[g][e] <= line_slot;
+          queue_line[g][e] <= line_index;
+          queue_data[g][e] <= line_data;
         end
       end
     end
