@@ -328,6 +328,7 @@ module oxbow_plb #(
   plb_walk_cache u_walk_cache (
     .clk           (clk_core),
     .rst           (rst_core),
+    .scan_en       (scan_en),
     .lookup_valid  (lookup_valid),
     .lookup_ready  (lookup_ready),
     .lookup_level  (lookup_level),
@@ -461,6 +462,7 @@ module oxbow_plb #(
   plb_scoreboard u_scoreboard (
     .clk             (clk_core),
     .rst             (rst_core),
+    .scan_en         (scan_en),
     .slot_open_valid (slot_open_valid),
     .slot_open_slot  (slot_open_slot),
     .slot_filling    (slot_filling),
@@ -525,6 +527,7 @@ module oxbow_plb #(
     .clk                (clk_core),
     .rst                (rst_core),
     .rst_other          (rst_ring_at_core),
+    .scan_en            (scan_en),
     .req_toggle         (ring_req_toggle),
     .req_word           (ring_req_word),
     .ack_toggle         (ring_ack_toggle),
@@ -546,6 +549,7 @@ module oxbow_plb #(
     .clk            (clk_ring),
     .rst            (rst_ring),
     .rst_other      (rst_core_at_ring),
+    .scan_en        (scan_en),
     .ring_in_valid  (ring_in_valid),
     .ring_in_data   (ring_in_data),
     .ring_out_valid (ring_out_valid),

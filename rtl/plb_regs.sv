@@ -11,6 +11,7 @@ module plb_regs
   input  logic                     clk,
   input  logic                     rst,
   input  logic                     rst_other,
+  input  logic                     scan_en,
 
   input  logic                     req_toggle,
   input  logic [38:0]              req_word,
@@ -55,18 +56,30 @@ module plb_regs
   logic        capture;
   logic        access_valid;
   logic [22:0] request;
+  logic        request_clk;
 
   assign capture = (req_seen != ack_toggle) && !access_valid && !rst_other;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       access_valid <= 1'b0;
-      request      <= '0;
     end else begin
       access_valid <= capture;
-      if (capture) begin
-        request <= {req_word[38:32], req_word[15:0]};
-      end
+    end
+  end
+
+  plb_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rst || capture),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
+      request <= '0;
+    end else begin
+      request <= {req_word[38:32], req_word[15:0]};
     end
   end
 
@@ -90,23 +103,53 @@ module plb_regs
     REG_COMMANDS, REG_ERRORS, REG_LEAF_BEATS, REG_READ_BEATS, REG_READ_ERRORS, REG_HOLD_TIMEOUTS
   };
 
+  // The leaf and read beat counters count in most cycles of a busy stream,
+  // so only the other four sit behind clock gates.
+  localparam logic [COUNTERS-1:0] COUNTER_GATED = 6'b110011;
+
   logic [COUNTERS-1:0] counter_pulse;
   logic [COUNTERS-1:0] counter_clear;
-  logic [31:0]         counter [COUNTERS];
+  logic [COUNTERS-1:0] counter_load;
+  logic [31:0]         counter      [COUNTERS];
+  logic [31:0]         counter_next [COUNTERS];
 
   assign counter_pulse = {count_hold_timeout, count_read_error, count_read_beat,
                           count_leaf_beat, count_error, count_command};
 
   // An event in the cycle of a clearing write is counted, so nothing that
   // happens after the read is lost.
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int i = 0; i < COUNTERS; i++) begin
-      if (rst) begin
-        counter[i] <= '0;
-      end else if (counter_clear[i]) begin
-        counter[i] <= {31'd0, counter_pulse[i]};
-      end else if (counter_pulse[i] && (counter[i] != '1)) begin
-        counter[i] <= counter[i] + 32'd1;
+      counter_load[i] = counter_clear[i] || (counter_pulse[i] && (counter[i] != '1));
+      counter_next[i] = counter_clear[i] ? {31'd0, counter_pulse[i]} : counter[i] + 32'd1;
+    end
+  end
+
+  for (genvar i = 0; i < COUNTERS; i++) begin : g_counter
+    if (COUNTER_GATED[i]) begin : g_gated
+      logic counter_clk;
+
+      plb_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (rst || counter_load[i]),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clk)
+      );
+
+      always_ff @(posedge counter_clk) begin
+        if (rst) begin
+          counter[i] <= '0;
+        end else begin
+          counter[i] <= counter_next[i];
+        end
+      end
+    end else begin : g_free
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          counter[i] <= '0;
+        end else if (counter_load[i]) begin
+          counter[i] <= counter_next[i];
+        end
       end
     end
   end
@@ -120,21 +163,37 @@ module plb_regs
   // ------------------------------------------------------------------ configuration and log
   logic [31:0] last_error_log;
   logic [4:0]  contexts_busy;
+  logic        timeout_clk;
+  logic        log_clk;
 
-  always_ff @(posedge clk) begin
+  plb_clock_gate u_timeout_gate (
+    .clk         (clk),
+    .enable      (rst || write_hold_timeout),
+    .test_enable (scan_en),
+    .gated_clk   (timeout_clk)
+  );
+
+  plb_clock_gate u_log_gate (
+    .clk         (clk),
+    .enable      (rst || count_error || write_last_error),
+    .test_enable (scan_en),
+    .gated_clk   (log_clk)
+  );
+
+  always_ff @(posedge timeout_clk) begin
     if (rst) begin
       hold_timeout <= HOLD_TIMEOUT_RESET;
-    end else if (write_hold_timeout) begin
+    end else begin
       hold_timeout <= access_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge log_clk) begin
     if (rst) begin
       last_error_log <= '0;
     end else if (count_error) begin
       last_error_log <= last_error;
-    end else if (write_last_error) begin
+    end else begin
       last_error_log <= '0;
     end
   end
@@ -182,10 +241,19 @@ module plb_regs
   // ------------------------------------------------------------------ response
   // An access already captured when the ring reset arrives is still
   // performed, and only the toggle is cleared, so none is left half done.
-  always_ff @(posedge clk) begin
+  logic response_clk;
+
+  plb_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rst || access_valid),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge response_clk) begin
     if (rst) begin
       rsp_word <= '0;
-    end else if (access_valid) begin
+    end else begin
       rsp_word <= {read_status, access_write ? 32'd0 : read_data};
     end
   end

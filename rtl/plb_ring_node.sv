@@ -9,6 +9,7 @@ module plb_ring_node
   input  logic        clk,
   input  logic        rst,
   input  logic        rst_other,
+  input  logic        scan_en,
 
   input  logic        ring_in_valid,
   input  logic [47:0] ring_in_data,
@@ -107,14 +108,12 @@ module plb_ring_node
   logic        out_valid_next;
   logic [47:0] out_data_next;
   logic        waiting_next;
-  logic [39:0] waiting_response_next;
 
   always_comb begin
-    start                 = 1'b0;
-    out_valid_next        = flit_live;
-    out_data_next         = flit_data;
-    waiting_next          = waiting;
-    waiting_response_next = waiting_response;
+    start          = 1'b0;
+    out_valid_next = flit_live;
+    out_data_next  = flit_data;
+    waiting_next   = waiting;
 
     // In core reset the request is answered in its own slot even when a
     // response is waiting, because no access could start to take its place.
@@ -142,31 +141,59 @@ module plb_ring_node
     end
 
     if (complete) begin
-      waiting_next          = 1'b1;
-      waiting_response_next = complete_response;
+      waiting_next = 1'b1;
     end
   end
 
   // ------------------------------------------------------------------ registers
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_out_valid   <= 1'b0;
-      ring_out_data    <= '0;
-      busy             <= 1'b0;
-      waiting          <= 1'b0;
-      waiting_response <= '0;
-      req_word         <= '0;
+      ring_out_valid <= 1'b0;
+      ring_out_data  <= '0;
+      busy           <= 1'b0;
+      waiting        <= 1'b0;
     end else begin
-      ring_out_valid   <= out_valid_next;
-      ring_out_data    <= out_data_next;
-      waiting          <= waiting_next;
-      waiting_response <= waiting_response_next;
+      ring_out_valid <= out_valid_next;
+      ring_out_data  <= out_data_next;
+      waiting        <= waiting_next;
       if (start) begin
-        busy     <= 1'b1;
-        req_word <= {in_kind == FLIT_WRITE, in_address, in_data};
+        busy <= 1'b1;
       end else if (complete) begin
         busy <= 1'b0;
       end
+    end
+  end
+
+  logic request_clk;
+  logic response_clk;
+
+  plb_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (rst || start),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  plb_clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (rst || complete),
+    .test_enable (scan_en),
+    .gated_clk   (response_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    if (rst) begin
+      req_word <= '0;
+    end else begin
+      req_word <= {in_kind == FLIT_WRITE, in_address, in_data};
+    end
+  end
+
+  always_ff @(posedge response_clk) begin
+    if (rst) begin
+      waiting_response <= '0;
+    end else begin
+      waiting_response <= complete_response;
     end
   end
 

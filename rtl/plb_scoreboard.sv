@@ -8,6 +8,7 @@ module plb_scoreboard
 (
   input  logic            clk,
   input  logic            rst,
+  input  logic            scan_en,
 
   input  logic            slot_open_valid,
   input  logic [3:0]      slot_open_slot,
@@ -56,6 +57,8 @@ module plb_scoreboard
     logic [11:0] fill_next;
     logic [1:0]  state_next;
     logic        turn_done;
+    logic        fill_clk;
+    logic        end_clk;
 
     assign open      = slot_open_valid && (slot_open_slot == s[3:0]);
     assign end_here  = walk_end_valid && (walk_end_slot == s[3:0]);
@@ -86,25 +89,53 @@ module plb_scoreboard
       end
     end
 
+    // State and fill change only while the slot fills, the walk end and the
+    // use count only on an open or a walk end.
+    plb_clock_gate u_fill_gate (
+      .clk         (clk),
+      .enable      (rst || open || (state[s] == SLOT_FILLING)),
+      .test_enable (scan_en),
+      .gated_clk   (fill_clk)
+    );
+
+    plb_clock_gate u_end_gate (
+      .clk         (clk),
+      .enable      (rst || open || end_here),
+      .test_enable (scan_en),
+      .gated_clk   (end_clk)
+    );
+
+    always_ff @(posedge fill_clk) begin
+      if (rst) begin
+        state[s] <= SLOT_FREE;
+        fill[s]  <= '0;
+      end else begin
+        state[s] <= state_next;
+        fill[s]  <= fill_next;
+      end
+    end
+
+    always_ff @(posedge end_clk) begin
+      if (rst) begin
+        final_known[s] <= 1'b0;
+        final_bytes[s] <= '0;
+        use_count[s]   <= '0;
+      end else begin
+        final_known[s] <= open ? 1'b0 : known_next;
+        final_bytes[s] <= open ? 12'd0 : final_next;
+        use_count[s]   <= use_count[s] + 8'(open);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        state[s]        <= SLOT_FREE;
-        fill[s]         <= '0;
         even_lines[s]   <= '0;
         odd_lines[s]    <= '0;
-        final_known[s]  <= 1'b0;
-        final_bytes[s]  <= '0;
-        use_count[s]    <= '0;
         slot_changed[s] <= 1'b0;
         slot_done[s]    <= 1'b0;
       end else begin
-        state[s]        <= state_next;
-        fill[s]         <= fill_next;
         even_lines[s]   <= open ? 5'd0 : even_next;
         odd_lines[s]    <= open ? 5'd0 : odd_next;
-        final_known[s]  <= open ? 1'b0 : known_next;
-        final_bytes[s]  <= open ? 12'd0 : final_next;
-        use_count[s]    <= use_count[s] + 8'(open);
         slot_changed[s] <= open || (fill_next != fill[s]) || (state_next != state[s]);
         slot_done[s]    <= !open && turn_done;
       end

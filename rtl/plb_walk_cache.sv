@@ -6,6 +6,7 @@
 module plb_walk_cache (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
 
   input  logic        lookup_valid,
   output logic        lookup_ready,
@@ -117,21 +118,34 @@ module plb_walk_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lookup_take) begin
-      read_index <= hash_index(lookup_level, lookup_prefix, lookup_root);
-      read_tag   <= make_tag(lookup_level, lookup_prefix, lookup_root);
-      read_ctx   <= lookup_ctx;
-      read_level <= lookup_level;
-    end
+  logic read_clk;
+  logic write_clk;
+
+  plb_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (lookup_take),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  plb_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (fill_take),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_index <= hash_index(lookup_level, lookup_prefix, lookup_root);
+    read_tag   <= make_tag(lookup_level, lookup_prefix, lookup_root);
+    read_ctx   <= lookup_ctx;
+    read_level <= lookup_level;
   end
 
-  always_ff @(posedge clk) begin
-    if (fill_take) begin
-      write_index <= hash_index(fill_level, fill_prefix, fill_root);
-      write_tag   <= make_tag(fill_level, fill_prefix, fill_root);
-      write_entry <= fill_entry;
-    end
+  always_ff @(posedge write_clk) begin
+    write_index <= hash_index(fill_level, fill_prefix, fill_root);
+    write_tag   <= make_tag(fill_level, fill_prefix, fill_root);
+    write_entry <= fill_entry;
   end
 
   // ------------------------------------------------------------------ macro port
@@ -183,12 +197,19 @@ module plb_walk_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      compare_tag   <= read_tag;
-      compare_ctx   <= read_ctx;
-      compare_level <= read_level;
-    end
+  logic compare_clk;
+
+  plb_clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_tag   <= read_tag;
+    compare_ctx   <= read_ctx;
+    compare_level <= read_level;
   end
 
   always_ff @(posedge clk) begin
@@ -201,12 +222,19 @@ module plb_walk_cache (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (compare_valid) begin
-      result_ctx   <= compare_ctx;
-      result_level <= compare_level;
-      result_entry <= entry_rdata;
-    end
+  logic result_clk;
+
+  plb_clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_ctx   <= compare_ctx;
+    result_level <= compare_level;
+    result_entry <= entry_rdata;
   end
 
 endmodule

@@ -104,6 +104,7 @@ module plb_read_path_tb;
   plb_scoreboard u_scoreboard (
     .clk             (clk),
     .rst             (rst),
+    .scan_en         (1'b0),
     .slot_open_valid (slot_open_valid),
     .slot_open_slot  (slot_open_slot),
     .slot_filling    (slot_filling),

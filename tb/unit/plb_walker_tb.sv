@@ -154,7 +154,7 @@ module plb_walker_tb;
   );
 
   plb_walk_cache u_walk_cache (
-    .clk(clk), .rst(rst),
+    .clk(clk), .rst(rst), .scan_en(1'b0),
     .lookup_valid(lookup_valid), .lookup_ready(lookup_ready), .lookup_level(lookup_level),
     .lookup_prefix(lookup_prefix), .lookup_root(lookup_root), .lookup_ctx(lookup_ctx),
     .result_valid(result_valid), .result_hit(result_hit), .result_ctx(result_ctx),
