@@ -150,13 +150,13 @@ module plb_inbound
   end
 
   // ------------------------------------------------------------------ hold table
-  logic [HOLDS-1:0] entry_valid;
-  logic [HOLDS-1:0] entry_streaming;
-  logic [HOLDS-1:0] entry_recheck;
-  logic [HOLDS-1:0] entry_timedout;
-  logic [3:0]       entry_older [HOLDS];
-  logic [15:0]      entry_timer [HOLDS];
-  burst_t           entry       [HOLDS];
+  logic [HOLDS-1:0]   entry_valid;
+  logic [HOLDS-1:0]   entry_streaming;
+  logic [HOLDS-1:0]   entry_recheck;
+  logic [HOLDS-1:0]   entry_timedout;
+  logic [3:0]         entry_older [HOLDS];
+  logic [15:0]        entry_timer [HOLDS];
+  burst_t [HOLDS-1:0] entry;
 
   logic [HOLDS-1:0] entry_ready;
   logic [HOLDS-1:0] entry_same_head;
@@ -603,16 +603,16 @@ module plb_inbound
   end
 
   // ------------------------------------------------------------------ output FIFO
-  beat_t        fifo_beat [FIFO_DEPTH];
-  logic [511:0] fifo_data [FIFO_DEPTH];
-  logic [2:0]   fifo_read;
-  logic [2:0]   fifo_write;
-  logic         out_load;
-  logic         fifo_pop;
-  logic         fifo_push;
-  logic [511:0] p3_data;
-  beat_t        fifo_head_beat;
-  logic [511:0] fifo_head_data;
+  beat_t [FIFO_DEPTH-1:0]       fifo_beat;
+  logic [FIFO_DEPTH-1:0][511:0] fifo_data;
+  logic [2:0]                   fifo_read;
+  logic [2:0]                   fifo_write;
+  logic                         out_load;
+  logic                         fifo_pop;
+  logic                         fifo_push;
+  logic [511:0]                 p3_data;
+  beat_t                        fifo_head_beat;
+  logic [511:0]                 fifo_head_data;
 
   assign out_load  = !out_valid || lst_rready;
   assign fifo_pop  = out_load && (fifo_count != 0);

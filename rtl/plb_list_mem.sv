@@ -35,15 +35,15 @@ module plb_list_mem
   localparam int QUEUE_DEPTH = 4;
 
   // ------------------------------------------------------------------ line queues
-  logic [QUEUE_DEPTH-1:0] queue_valid  [2];
-  logic [3:0]             queue_slot   [2][QUEUE_DEPTH];
-  logic [4:0]             queue_line   [2][QUEUE_DEPTH];
-  logic [511:0]           queue_data   [2][QUEUE_DEPTH];
-  logic [1:0]             queue_full;
-  logic [1:0]             push;
-  logic [1:0]             pop;
-  logic [1:0]             read_here;
-  logic [1:0]             queue_next_any;
+  logic [QUEUE_DEPTH-1:0]             queue_valid [2];
+  logic [1:0][QUEUE_DEPTH-1:0][3:0]   queue_slot;
+  logic [1:0][QUEUE_DEPTH-1:0][4:0]   queue_line;
+  logic [1:0][QUEUE_DEPTH-1:0][511:0] queue_data;
+  logic [1:0]                         queue_full;
+  logic [1:0]                         push;
+  logic [1:0]                         pop;
+  logic [1:0]                         read_here;
+  logic [1:0]                         queue_next_any;
 
   assign line_ready = !queue_full[line_index[0]];
 

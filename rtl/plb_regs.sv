@@ -110,8 +110,8 @@ module plb_regs
   logic [COUNTERS-1:0] counter_pulse;
   logic [COUNTERS-1:0] counter_clear;
   logic [COUNTERS-1:0] counter_load;
-  logic [31:0]         counter      [COUNTERS];
-  logic [31:0]         counter_next [COUNTERS];
+  logic [COUNTERS-1:0][31:0] counter;
+  logic [COUNTERS-1:0][31:0] counter_next;
 
   assign counter_pulse = {count_hold_timeout, count_read_error, count_read_beat,
                           count_leaf_beat, count_error, count_command};

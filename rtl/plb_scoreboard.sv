@@ -37,13 +37,13 @@ module plb_scoreboard
 );
 
   // ------------------------------------------------------------------ slot registers
-  logic [1:0]  state       [SLOTS];
-  logic [11:0] fill        [SLOTS];
-  logic [4:0]  even_lines  [SLOTS];
-  logic [4:0]  odd_lines   [SLOTS];
-  logic        final_known [SLOTS];
-  logic [11:0] final_bytes [SLOTS];
-  logic [7:0]  use_count   [SLOTS];
+  logic [SLOTS-1:0][1:0]  state;
+  logic [SLOTS-1:0][11:0] fill;
+  logic [4:0]             even_lines [SLOTS];
+  logic [4:0]             odd_lines  [SLOTS];
+  logic [SLOTS-1:0]       final_known;
+  logic [SLOTS-1:0][11:0] final_bytes;
+  logic [SLOTS-1:0][7:0]  use_count;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     logic        open;
