@@ -69,6 +69,14 @@ export PLACE_DENSITY       = 0.60
 export GPL_TIMING_DRIVEN   = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
+# The placer's own buffering is not kept: the resize step after it buffers
+# the high-fanout nets once, at their final places, which took about 2,300
+# cells off the layout after the tree in a trial. Output ports get no
+# buffer, because each is driven by its register's output inverter, which
+# repair sizes for the port's load.
+export GPL_KEEP_OVERFLOW   = 0
+export BUFFER_PORTS_ARGS   = -inputs
+
 # ------------------------------------------------------------------ stage inputs
 # The stock rules do not know the hooks, so each step is tied to its own here
 # and redone when one of them changes.

@@ -12,9 +12,9 @@ set vt [lindex [split [lindex $::env(TAP_CELL_NAME) 0] _] end]
 
 # ------------------------------------------------------------------ scan-enable tree
 # Every scan flip-flop and clock gate hangs on scan_en. Placement may already
-# have buffered it with buffers and inverter pairs; any net of the tree still driving more than 32 pins is
-# split in location order, 24 pins to a leaf buffer and the leaves 16 to a
-# branch buffer.
+# have buffered it with buffers and inverter pairs; any net of the tree still
+# driving more than 48 pins is split in location order, 44 pins to a leaf
+# buffer and the leaves 16 to a branch buffer.
 proc input_loads { net } {
   return [lmap iterm [$net getITerms] { expr { [$iterm isInputSignal] ? $iterm : [continue] } }]
 }
@@ -63,8 +63,8 @@ proc tree_nets { net } {
 set ::scan_enable_buffers 0
 set scan_enable [[$block findBTerm scan_en] getNet]
 foreach net [tree_nets $scan_enable] {
-  if { [llength [input_loads $net]] > 32 } {
-    set leaves [buffer_level $net BUFx4_ASAP7_75t_$vt 24 leaf]
+  if { [llength [input_loads $net]] > 48 } {
+    set leaves [buffer_level $net BUFx8_ASAP7_75t_$vt 44 leaf]
     if { $leaves > 16 } {
       buffer_level $net BUFx12f_ASAP7_75t_$vt 16 branch
     }
@@ -85,7 +85,7 @@ foreach net $tree {
 }
 set scan_enable_buffers [expr { [llength $tree] - 1 }]
 puts "placed: scan_en tree of $scan_enable_buffers buffers ($::scan_enable_buffers added here) to $sinks pins, at most $widest on a net"
-if { $widest > 32 } {
+if { $widest > 48 } {
   error "scan_en still drives $widest pins from one net"
 }
 
