@@ -280,7 +280,7 @@ The rule is checked on the synthesized netlist and on the final DEF (``make chec
 
 The block has two modes, ``func`` and ``shift``. In ``shift`` both clocks run at 100 MHz and ``scan_en`` is high. All flip-flops are scan flip-flops, stitched by location after global placement into 16 chains on ``clk_core`` and one chain on ``clk_ring``. Once the clock tree is built the chains are stitched again, leaf by leaf, so that consecutive flip-flops share a clock leaf wherever the chain length allows. This keeps the hold repair of the shift paths to a few hundred buffers (Oxbow-PLB Scan Chains by Clock Leaf). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, and index 16 is the ring chain. The chains of the two clocks are never mixed, so no lock-up latch is needed. The 16 core chains are balanced within 10% of each other. The ring chain is left out of the balance, because it holds far fewer flip-flops than a core chain (177 against 1,490 or 1,491 in route_third). No chain ends on the first stage of a synchronizer. ASAP7's scan flip-flop has only an inverted output, so the chains invert between stages.
 
-Every clock gate is an ICG whose test enable is ``scan_en``. Its functional enable includes the synchronized reset, so a gated register bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
+Every clock gate is an ICG whose test enable is ``scan_en``. Where the gated bank has a reset, the functional enable includes the synchronized reset, so the bank still receives clock edges during reset. The RTL reserves the scan ports and ties ``scan_out`` low, and the chains are added in the layout.
 
 9 Floorplan
 ===========
@@ -372,7 +372,7 @@ Starting utilization           51.97% (52.00% at route_second)
 Bump grid offset               (8.5, 3.5) um from the die origin
 ============================== ===============================
 
-Three RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Four RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
 A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
 
@@ -384,3 +384,67 @@ Figure                         Goal           After the change
 ``sgl_leaf_beats_per_kcycle``  at least 450   517
 ``read_first_data_cycles``     at most 5      5 in every run
 ============================== ============== ====================
+
+A fourth change holds the register banks that load only on an enable behind clock gates in place of their hold multiplexers, in the inbound unit, the list memory, the scoreboard, the walk cache, the register file and the ring node. Its reason is the power table of the run record Oxbow-PLB Power and Area Recovery (section 1). Each gate is a ``plb_clock_gate`` with ``scan_en`` at its test enable, as in the formatter, walker, leaf and intake. Its enable is the load condition of the bank, with the synchronized reset added where the bank has a reset. A bank without a reset therefore loads in exactly the cycles in which it loaded before, and the output register keeps its value through a reset. The scoreboard, walk cache, register file and ring node have a ``scan_en`` port for their gates. Banks that are written under more than one gated clock are declared as packed arrays, so that sign-off reads them as registers and not as memory cells, as with the walker and intake banks above. Register names and polarity are kept (commits 14a6bb5, 096fd7c, 4a0459b and cc9e99b).
+
+The gated groups are given in the following table. Bits are counted in the synthesized netlist, which drops register bits that nothing reads. The load share is the share of cycles in which the enable is high during the workload run of the testbench, counted on ``clk_ring`` for the ring node and on ``clk_core`` for the rest.
+
+============ =============================================== ========= ================================================ ==============
+Unit         Register group                                  Bits      Enable                                           Load share
+============ =============================================== ========= ================================================ ==============
+Inbound      ``fifo_beat[i]``, ``fifo_data[i]``, 5 entries   5 x 523   ``fifo_push && fifo_write == i``                 0
+Inbound      ``lst_rid``, ``lst_rresp``, ``lst_rdata``       522       ``out_load && (fifo_count != 0 || p3_valid)``    94.8%
+Inbound      ``entry[e]`` key fields, 16 entries             16 x 21   ``alloc_here``                                   0
+Inbound      ``entry[e].line``, ``entry[e].left``            16 x 17   ``alloc_here || rehold_here``                    0
+Inbound      ``head_line``, ``head_left``                    17        ``hold_now && !p1_from_entry``                   0
+List memory  ``queue_slot``, ``queue_line``, ``queue_data``  6 x 520   ``load[e] || shift[e]``, entries 0 to 2          50 to 60%
+List memory  The same, entry 3 of each group                 2 x 520   ``load[e]``                                      0.2%
+Scoreboard   ``state[s]``, ``fill[s]``, 16 slots             16 x 14   ``rst || open || state[s] == SLOT_FILLING``      47 to 49%
+Scoreboard   ``final_known[s]``, ``final_bytes[s]``          16 x 13   ``rst || open || end_here``                      0.4%
+Walk cache   ``read_index``, ``read_tag``, ``read_ctx``,     79        ``lookup_take``                                  8.9%
+             ``read_level``
+Walk cache   ``write_index``, ``write_tag``, ``write_entry`` 135       ``fill_take``                                    3.1%
+Walk cache   ``compare_tag``, ``compare_ctx``,               72        ``read_valid``                                   8.9%
+             ``compare_level``
+Walk cache   ``result_ctx``, ``result_level``,               48        ``compare_valid``                                8.9%
+             ``result_entry``
+Registers    ``request``                                     23        ``rst || capture``                               below 0.1%
+Registers    ``rsp_word``                                    34        ``rst || access_valid``                          below 0.1%
+Registers    ``hold_timeout``                                16        ``rst || write_hold_timeout``                    0
+Registers    ``last_error_log``                              32        ``rst || count_error || write_last_error``       0
+Registers    ``counter[i]``, i = 0, 1, 4, 5                  4 x 32    ``rst || counter_load[i]``                       3.0% for i = 0
+Ring node    ``req_word``                                    23        ``rst || start``                                 0.1%
+Ring node    ``waiting_response``                            40        ``rst || complete``                              0.1%
+============ =============================================== ========= ================================================ ==============
+
+The key fields of a hold entry are ``id``, ``slot``, ``use_count`` and ``bad``. In the list memory, ``shift[e]`` is ``pop[g] && !load[e]``, and entry 3 never shifts. The other banks that load on an enable stay on the free clock, for the reasons that the following table gives.
+
+============ ======================================== ======================================================================================================================
+Unit         Registers                                Reason
+============ ======================================== ======================================================================================================================
+Inbound      ``queue[i]``                             The enable follows ``queue_pop``, which is on the latest path of the block in synthesis
+Inbound      ``ar_q``, ``ar_size_q``, ``ar_burst_q``, ``lst_arready`` is high in 99.9% of cycles
+             ``ar_valid_in``
+Inbound      ``cur``, ``p1`` and their flags,         ``sel_valid`` is high in 94.8% of cycles
+             ``rd_group``, ``rd_addr``
+Inbound      ``p2``, ``p3``                           They load in 94.8% of cycles
+List memory  ``rd_data``                              ``read_valid_q`` is high in 94.8% of cycles
+Scoreboard   ``even_lines[s]``, ``odd_lines[s]``      Each has an enable of its own for 5 bits
+Scoreboard   ``use_count[s]``                         Behind a gate its reset drew two mutants that no run can catch, since the count is only compared with copies of itself
+Registers    ``counter[2]``, ``counter[3]``           The leaf and read beat counters count in 86% and 95% of cycles
+============ ======================================== ======================================================================================================================
+
+Synthesis gives the figures of the following table against release 1.0.
+
+================================ ============== ====================
+Figure                           Release 1.0    After the change
+================================ ============== ====================
+Cells                            79,085         69,055
+Registers                        24,030         24,030
+Registers behind a clock gate    11,133         20,117
+ICGx1 cells                      117            210
+AO32 cells                       10,650         7,619
+Slack under the layout estimate  20 ps          16 ps
+================================ ============== ====================
+
+The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. The latest path under the layout estimate lies in the leaf unit, which the change does not touch, and its slack moved between 5 and 35 ps from one step of the change to the next. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. All twelve bench runs pass in both simulators with the figures given for the third change. The read-path, ring and walker unit benches pass, the synthesized netlist is proved equal to the RTL, and the port register check and the X simulation pass on it. Sign-off's lock, design, bench, coverage and mutant checks pass, with every line and branch covered and 29 of 30 and 20 of 20 mutants caught. Power, the planned size and the layout checks have not been run on this change.
