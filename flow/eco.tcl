@@ -63,6 +63,40 @@ set before [cell_states $block]
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 
+# A leaf buffer that legalization left far from its registers drives a
+# long leaf net, and sign-off holds register clock pins to 60 ps of slew at
+# TT. Each leaf net with a register clock pin over 55 ps at the slow corner
+# gets a buffer beside its registers over 45 ps, which then drives them.
+set leaf_fixes 0
+set slow_leaves {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if { ![string match SDFH* [get_property [get_cells -of_objects $pin] ref_name]] } {
+    continue
+  }
+  if { [get_property $pin slew_max_rise] > 55.0 } {
+    dict set slow_leaves [get_full_name [get_nets -of_objects $pin]] 1
+  }
+}
+foreach net_name [dict keys $slow_leaves] {
+  set far {}
+  set x 0.0
+  set y 0.0
+  foreach pin [get_pins -of_objects [get_nets $net_name] -filter "direction == input"] {
+    if { [get_property $pin slew_max_rise] > 45.0 } {
+      lappend far [get_full_name $pin]
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr { $x + [$box xCenter] }]
+      set y [expr { $y + [$box yCenter] }]
+    }
+  }
+  set dbu [expr { double([$block getDbUnitsPerMicron]) }]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [get_pins $far] \
+    -location [list [expr { $x / [llength $far] / $dbu }] [expr { $y / [llength $far] / $dbu }]] \
+    -buffer_name clkbuf_leaf_fix_[incr leaf_fixes] -net_name clknet_leaf_fix_$leaf_fixes
+  puts "eco: leaf net $net_name, [llength $far] clock pins over 45 ps now on clkbuf_leaf_fix_$leaf_fixes"
+}
+puts "eco: $leaf_fixes leaf nets buffered for clock slew"
+
 # The router's timer gives a cell whose input is held by case analysis a
 # zero output transition, so under the function-mode case on scan_en it
 # sees only wire slew on the enable tree, while sign-off keeps the cells'
