@@ -385,7 +385,7 @@ Figure                         Goal           After the change
 ``read_first_data_cycles``     at most 5      5 in every run
 ============================== ============== ====================
 
-A fourth change holds the register banks that load only on an enable behind clock gates in place of their hold multiplexers, in the inbound unit, the list memory, the scoreboard, the walk cache, the register file and the ring node. Its reason is the power table of the run record Oxbow-PLB Power and Area Recovery (section 1). Each gate is a ``plb_clock_gate`` with ``scan_en`` at its test enable, as in the formatter, walker, leaf and intake. Its enable is the load condition of the bank, with the synchronized reset added where the bank has a reset. A bank without a reset therefore loads in exactly the cycles in which it loaded before, and the output register keeps its value through a reset. The scoreboard, walk cache, register file and ring node have a ``scan_en`` port for their gates. Banks that are written under more than one gated clock are declared as packed arrays, so that sign-off reads them as registers and not as memory cells, as with the walker and intake banks above. Register names and polarity are kept (commits 14a6bb5, 096fd7c, 4a0459b and cc9e99b).
+A fourth change holds the register banks that load only on an enable behind clock gates in place of their hold multiplexers, in the inbound unit, the list memory, the scoreboard, the walk cache, the register file and the ring node. Its reason is the power table of the run record Oxbow-PLB Power and Area Recovery (section 1). Each gate is a ``plb_clock_gate`` with ``scan_en`` at its test enable, as in the formatter, walker, leaf and intake. Its enable is the load condition of the bank, with the synchronized reset added where the bank has a reset. A bank without a reset therefore loads in exactly the cycles in which it loaded before, and the output register keeps its value through a reset. The scoreboard, walk cache, register file and ring node have a ``scan_en`` port for their gates. Banks that are written under more than one gated clock are declared as packed arrays, so that sign-off reads them as registers and not as memory cells, as with the walker and intake banks above. Register names and polarity are kept (commits 14a6bb5, 096fd7c and 4a0459b).
 
 The gated groups are given in the following table. Bits are counted in the synthesized netlist, which drops register bits that nothing reads. The load share is the share of cycles in which the enable is high during the workload run of the testbench, counted on ``clk_ring`` for the ring node and on ``clk_core`` for the rest.
 
@@ -400,7 +400,8 @@ Inbound      ``head_line``, ``head_left``                    17        ``hold_no
 List memory  ``queue_slot``, ``queue_line``, ``queue_data``  6 x 520   ``load[e] || shift[e]``, entries 0 to 2          50 to 60%
 List memory  The same, entry 3 of each group                 2 x 520   ``load[e]``                                      0.2%
 Scoreboard   ``state[s]``, ``fill[s]``, 16 slots             16 x 14   ``rst || open || state[s] == SLOT_FILLING``      47 to 49%
-Scoreboard   ``final_known[s]``, ``final_bytes[s]``          16 x 13   ``rst || open || end_here``                      0.4%
+Scoreboard   ``final_known[s]``, ``final_bytes[s]``,         16 x 21   ``rst || open || end_here``                      0.4%
+             ``use_count[s]``
 Walk cache   ``read_index``, ``read_tag``, ``read_ctx``,     79        ``lookup_take``                                  8.9%
              ``read_level``
 Walk cache   ``write_index``, ``write_tag``, ``write_entry`` 135       ``fill_take``                                    3.1%
@@ -430,7 +431,6 @@ Inbound      ``cur``, ``p1`` and their flags,         ``sel_valid`` is high in 9
 Inbound      ``p2``, ``p3``                           They load in 94.8% of cycles
 List memory  ``rd_data``                              ``read_valid_q`` is high in 94.8% of cycles
 Scoreboard   ``even_lines[s]``, ``odd_lines[s]``      Each has an enable of its own for 5 bits
-Scoreboard   ``use_count[s]``                         Behind a gate its reset drew two mutants that no run can catch, since the count is only compared with copies of itself
 Registers    ``counter[2]``, ``counter[3]``           The leaf and read beat counters count in 86% and 95% of cycles
 ============ ======================================== ======================================================================================================================
 
@@ -439,12 +439,12 @@ Synthesis gives the figures of the following table against release 1.0.
 ================================ ============== ====================
 Figure                           Release 1.0    After the change
 ================================ ============== ====================
-Cells                            79,085         69,055
+Cells                            79,085         68,710
 Registers                        24,030         24,030
-Registers behind a clock gate    11,133         20,117
+Registers behind a clock gate    11,133         20,245
 ICGx1 cells                      117            210
-AO32 cells                       10,650         7,619
-Slack under the layout estimate  20 ps          16 ps
+AO32 cells                       10,650         7,467
+Slack under the layout estimate  20 ps          35 ps
 ================================ ============== ====================
 
-The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. The latest path under the layout estimate lies in the leaf unit, which the change does not touch, and its slack moved between 5 and 35 ps from one step of the change to the next. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. All twelve bench runs pass in both simulators with the figures given for the third change. The read-path, ring and walker unit benches pass, the synthesized netlist is proved equal to the RTL, and the port register check and the X simulation pass on it. Sign-off's lock, design, bench, coverage and mutant checks pass, with every line and branch covered and 29 of 30 and 20 of 20 mutants caught. Power, the planned size and the layout checks have not been run on this change.
+The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. Sign-off's rtl check proves the final netlist of release 1.0 equal to the changed RTL, register by register from matching start states, so the block's behaviour at its ports is unchanged. All twelve bench runs pass in both simulators with the figures given for the third change, and the read-path, ring and walker unit benches pass. Every line and branch is covered, and 29 of 30 and 18 of 20 mutants are caught. The two control mutants that survive change the reset of the scoreboard's use counts behind their gate. A use count is only ever compared with copies of itself taken at allocation, so its start value is not seen at the ports, and the locked testbench cannot catch them. The layout results of the change are given in Oxbow-PLB Power and Area Recovery.
