@@ -91,7 +91,7 @@ check-vt-mix:
 
 check-outline:
 	$(CHECKS_RUN) outline.py --def $(CHECKS_FLOORPLAN_DEF) --lef $(CHECKS_LEFS) \
-	  --cell-report $(CHECKS_CELL_REPORT)
+	  --cell-report $(CHECKS_CELL_REPORT) --core $(FLOW_FROZEN_CORE)
 
 check-pins-macros:
 	$(CHECKS_RUN) pins_macros.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)

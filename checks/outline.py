@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # outline.py
-# Aspect ratio and starting utilization of the floorplan
+# Frozen core, aspect and starting utilization
 # ============================================================================
 
 import argparse
@@ -45,6 +45,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="floorplan DEF")
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cell-report", required=True, help="synthesis cell usage report")
+    parser.add_argument("--core", type=float, nargs=2, required=True, metavar=("WIDTH", "HEIGHT"),
+                        help="core fixed at RTL freeze, in um")
     args = parser.parse_args()
 
     library = read_lef(args.lef)
@@ -86,18 +88,29 @@ def main():
         if abs(aspect - ASPECT) > tolerance:
             failures.append(f"{label} aspect {aspect:.4f} is off {ASPECT} by more than {tolerance:.4f}")
 
-    # ---------------------------------------------------------------- utilization
-    # The same snap moves the core area by up to row / height + site / (2 x
-    # width) of itself. Another 0.01 point covers the rounding of the report.
+    # ---------------------------------------------------------------- frozen core
+    # The core was fixed at RTL freeze at 52% starting utilization. A later
+    # netlist keeps that core, so its own utilization may only be lower.
     core_width, core_height = core[2] - core[0], core[3] - core[1]
+    frozen_width, frozen_height = args.core
+    figures.append(f"core {core_width:.3f} x {core_height:.3f} um against {frozen_width:.3f} x "
+                   f"{frozen_height:.3f} um fixed at RTL freeze")
+    if abs(core_width - frozen_width) > 0.0005 or abs(core_height - frozen_height) > 0.0005:
+        failures.append(f"core {core_width:.3f} x {core_height:.3f} um is not the core fixed at RTL freeze "
+                        f"({frozen_width:.3f} x {frozen_height:.3f} um)")
+
+    # ---------------------------------------------------------------- utilization
+    # The snap to sites and rows moves the core area by up to row / height +
+    # site / (2 x width) of itself. Another 0.01 point covers the rounding of
+    # the report.
     core_area = core_width * core_height
     utilization = 100.0 * (cell_area + macro_area) / core_area
     tolerance = UTILIZATION_PCT * (row_height / core_height + site_width / (2 * core_width)) + 0.01
     figures.append(f"cell area {cell_area:.3f} um2 (synthesis), macro area {macro_area:.3f} um2 "
                    f"({macros} macros, LEF), core area {core_area:.3f} um2")
-    figures.append(f"utilization {utilization:.3f}% (target {UTILIZATION_PCT} +/- {tolerance:.3f})")
-    if abs(utilization - UTILIZATION_PCT) > tolerance:
-        failures.append(f"starting utilization {utilization:.3f}% is off {UTILIZATION_PCT}% "
+    figures.append(f"starting utilization {utilization:.3f}% (at most {UTILIZATION_PCT} + {tolerance:.3f})")
+    if utilization > UTILIZATION_PCT + tolerance:
+        failures.append(f"starting utilization {utilization:.3f}% is over the {UTILIZATION_PCT}% of the freeze "
                         f"by more than {tolerance:.3f} points")
     return finish(NAME, failures, figures)
 

@@ -159,9 +159,12 @@ def main():
     checks.check(all(abs(a / dbu - b) < 0.3 for a, b in zip(core, planned)),
                  f"core {[c / dbu for c in core]} spans the planned outline {planned} (rows cut by macros aside)")
     utilization = (outline["cell_area_um2"] + outline["macro_area_um2"]) / (core_width * core_height)
-    checks.check(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                 f"starting utilization {100 * utilization:.2f}% is {100 * UTILIZATION:.0f}% "
-                 f"within {100 * UTILIZATION_TOLERANCE:.1f} points")
+    # The core was fixed at RTL freeze at 52% starting utilization, so a later
+    # netlist may only fill it less.
+    checks.check(outline.get("frozen_core") is True, "the outline is the core fixed at RTL freeze")
+    checks.check(utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                 f"starting utilization {100 * utilization:.2f}% is at most {100 * UTILIZATION:.0f}% "
+                 f"plus {100 * UTILIZATION_TOLERANCE:.1f} points")
     aspect = core_width / core_height
     checks.check(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                  f"core aspect {aspect:.4f} is {ASPECT} within {ASPECT_TOLERANCE}")

@@ -46,9 +46,14 @@ $(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC)
 	cp $< $@
 	rm -f $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_WORK)/outline.mk: $(FLOW_NETLIST) $(ROOT)/flow/outline.py | $(FLOW_PLATFORM)/config.mk
+# The outline was fixed at RTL freeze, from the netlist of that time at 52%
+# starting utilization (Oxbow-PLB Specification, section 13), so the core
+# is given here and later netlists only change its utilization.
+FLOW_FROZEN_CORE = 257.040 183.600
+
+$(FLOW_WORK)/outline.mk: $(FLOW_NETLIST) $(ROOT)/flow/outline.py $(ROOT)/flow/flow.mk | $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(@D)
-	python3 $(ROOT)/flow/outline.py --netlist $(FLOW_NETLIST) --lef $(FLOW_LEFS) \
+	python3 $(ROOT)/flow/outline.py --netlist $(FLOW_NETLIST) --lef $(FLOW_LEFS) --core $(FLOW_FROZEN_CORE) \
 	  --mk $@ --json $(FLOW_WORK)/outline.json --report $(FLOW_WORK)/outline_area.rpt
 
 # ------------------------------------------------------------------ stages

@@ -65,6 +65,8 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--utilization", type=float, default=0.52)
     parser.add_argument("--aspect", type=float, default=1.4)
+    parser.add_argument("--core", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="core fixed at RTL freeze, in um; the netlist only gives its utilization")
     parser.add_argument("--mk", required=True)
     parser.add_argument("--json", required=True)
     parser.add_argument("--report", required=True)
@@ -80,7 +82,10 @@ def main():
     cells = sum(n for m, n in counts.items() if m not in blocks)
     macros = sum(n for m, n in counts.items() if m in blocks)
 
-    width, height = snap_outline((cell_area + macro_area) / args.utilization, args.aspect)
+    if args.core:
+        width, height = args.core
+    else:
+        width, height = snap_outline((cell_area + macro_area) / args.utilization, args.aspect)
     core = [CORE_MARGIN_X, CORE_MARGIN_Y, CORE_MARGIN_X + width, CORE_MARGIN_Y + height]
     die = [0.0, 0.0, width + 2 * CORE_MARGIN_X, height + 2 * CORE_MARGIN_Y]
     utilization = (cell_area + macro_area) / (width * height)
@@ -98,7 +103,8 @@ def main():
         "cell_area_um2": round(cell_area, 3),
         "macros": macros,
         "macro_area_um2": round(macro_area, 3),
-        "target_utilization": args.utilization,
+        "target_utilization": None if args.core else args.utilization,
+        "frozen_core": args.core is not None,
         "target_aspect": args.aspect,
         "core_margin_um": [CORE_MARGIN_X, CORE_MARGIN_Y],
         "core_area": [round(v, 3) for v in core],
