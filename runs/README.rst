@@ -46,10 +46,10 @@ Both SRAM macros have a typical Liberty view only, which every corner
 reads with a 10% derate. Slack on paths into or out of the macros is
 therefore an estimate.
 
-3 Recorded figures
+4 Recorded figures
 ==================
 
 ``signoff.csv`` is written by the sign-off command itself, in a whole run
 with ``--record`` (``make signoff SIGNOFF_ARGS=--record``). It holds the main
-figures of run signoff_sixth, and every later whole run checks that its
+figures of run signoff_eighth, and every later whole run checks that its
 figures lie within 2% of them (2% of the period for a slack).

@@ -33,3 +33,14 @@ signoff_fifth,2026-12-26,0d6e08d,sign-off,,,,,0,,,stopped before the timing audi
 signoff_sixth,2026-12-26,9c4dc57,sign-off,52.8,0.0,1.0,,0,15654.3,93156,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; drop VSS 1.83% and VDD 1.64%
 release_1_0,2026-12-26,91c0f73,sign-off,52.8,0.0,1.0,,0,15654.3,93156,release 1.0 from clean checkouts; make test 14 of 14; make signoff SIGNOFF PASS 30 checks and own checks 11 of 11; make views pass; --release SIGNOFF PASS
 eco_slew_margin,2026-12-26,ab324d9,route,52.0,0.0,7.1,,0,15639.9,92871,ECO on route_sixth's routed layout with scan_en free for slew repair at a 15% margin; 239 cells changed instead of 1299; sign-off slack and electrical only: both pass and worst slew 276.6 ps at SS
+synth_gated,2026-12-26,4a0459b,synthesis,35.0,0.0,,,,23190.5,68710,clock-gated RTL; 20245 of 24030 registers behind a gate; 10488 inverters on flip-flop outputs; layout estimate meets the clock with 35 ps
+grt_gated_stock,2026-12-26,096fd7c,global route,70.5,0.0,5.6,,,,,clock-gated RTL in the layout flow of release 1.0; 75209 placed and 80214 after the tree with 4053 hold buffers there and 2235 after global routing
+grt_gated_ports,2026-12-26,4a0459b,global route,45.2,0.0,,,,,82549,trial flow with input ports buffered only and scan-enable leaves of 44 pins on BUFx8; 80361 after the tree
+grt_gated_xp,2026-12-26,15acd1c,global route,95.0,0.0,5.0,,,,82069,trial synthesis with the fractional-drive cells but xp33 xp25 and xp2; 5782 inverters on flip-flop outputs; 79112 after the tree
+route_wire_price,2026-12-26,15acd1c,route,49.7,0.0,7.4,,0,,83544,trial synthesis with a wire price of 0.5; 7486 inverters on flip-flop outputs; 78819 after the tree; ECO changed 1931 cells
+route_seventh,2026-12-26,15acd1c,route,36.2,0.0,7.3,,0,,81690,clock-gated netlist with the placer's buffering not kept; 78072 after the tree and 81001 after global routing; figures of the ECO's own timing
+signoff_seventh,2026-12-26,217815c,sign-off,49.2,0.0,5.7,,0,14547.9,81690,28 checks pass; clock slew 94.5 ps at one register at TT (limit 60) whose leaf buffer stood 76 um away; power 84.1 mW; drop 1.87%; own checks 11 of 11
+route_eighth,2026-12-26,dc86788,route,36.2,0.0,7.3,,0,,81720,route_seventh with the ECO buffering long clock leaves; two leaf nets buffered; figures of the ECO's own timing
+signoff_eighth,2026-12-26,8b9b54e,sign-off,49.1,0.0,5.7,,0,14549.7,81720,SIGNOFF PASS with --record but in a die of 257.418 x 183.870 um that the outline script had sized from the smaller netlist; not taken; own checks stopped
+route_ninth,2026-12-26,7e08d16,route,53.3,0.0,8.4,,0,,81764,the netlist and flow of route_eighth in the outline fixed at RTL freeze; one leaf net buffered for clock slew; figures of the ECO's own timing
+signoff_ninth,2026-12-26,2f7fc58,sign-off,67.7,0.0,4.7,,0,14581.9,81764,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; power 84.0 mW; drop VSS 1.76% and VDD 1.50%
