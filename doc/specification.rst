@@ -66,8 +66,8 @@ The estimate of about 48,000 therefore cannot be the planned size. The planned s
 The size beyond the estimate lies mainly in three places:
 
 - the 512-bit data paths, because the formatter keeps a partial line for every context, the list memory queues whole lines in front of each group (section 5.3), and the inbound unit holds a five-beat output FIFO and an output register of 512-bit beats,
-- the flip-flops themselves, because about 11,100 of the 24,030 registers have an enable, which no ASAP7 flip-flop has, and every scan flip-flop has only an inverted output, so each of these registers needs a hold multiplexer or an inverter in front of it,
-- the repair after the tree, about 6,300 buffers for slew, capacitance and setup and 2,450 for hold. Once the scan chains were stitched again by clock leaf, only 497 of the hold buffers stand on scan-in paths, against 7,258 when the chains followed the placement stripes.
+- the flip-flops themselves, because every ASAP7 scan flip-flop has only an inverted output and no flip-flop has an enable. Of the 3,785 registers that no clock gate drives, those that load on an enable need a multiplexer in front of them, and 10,488 inverters stand on flip-flop outputs (Oxbow-PLB Power and Area Recovery, section 3),
+- the repair after the tree, about 2,800 buffers for slew, capacitance and setup and 4,230 for hold, of which 908 stand on scan-in paths. Once the scan chains were stitched again by clock leaf, the hold buffers on scan-in paths fell from 7,258 to about 500 before the banks were gated (Oxbow-PLB Scan Chains by Clock Leaf).
 
 The cell figure of 96,000 in the sign-off limits is a ceiling, set on purpose at twice the estimate because synthesis settings alone move the cell count by about half. It is not the planned size.
 
@@ -360,17 +360,18 @@ Figure                         Goal           At df81189
 ``read_first_data_cycles``     at most 5      5 in every run
 ============================== ============== ====================
 
-The outline of the first routed layout is kept as the target from the freeze on, so its die area is fixed. The die x margin is 1.4 times the y margin, so the die keeps the 1.4:1 aspect of the core. The figures of route_sixth, the layout that was signed off (run signoff_sixth), are given in the following table.
+The outline of the first routed layout is kept as the target from the freeze on, so its die area is fixed. The flow gives the outline script the core of the freeze, and a later netlist changes only its starting utilization. The die x margin is 1.4 times the y margin, so the die keeps the 1.4:1 aspect of the core. The figures of route_sixth, the layout of release 1.0 (run signoff_sixth), and of route_ninth, the layout of the clock-gated netlist (run signoff_ninth), are given in the following table.
 
-============================== ===============================
-Figure                         route_sixth (commit 9c4dc57)
-============================== ===============================
-Core                           257.040 x 183.600 um
-Die                            263.088 x 187.920 um
-Die area                       49,439 um²
-Starting utilization           51.97% (52.00% at route_second)
-Bump grid offset               (8.5, 3.5) um from the die origin
-============================== ===============================
+============================== =============================== ===============================
+Figure                         route_sixth (commit 9c4dc57)    route_ninth (commit 2f7fc58)
+============================== =============================== ===============================
+Core                           257.040 x 183.600 um            257.040 x 183.600 um
+Die                            263.088 x 187.920 um            263.088 x 187.920 um
+Die area                       49,439 um²                      49,439 um²
+Starting utilization           51.97% (52.00% at route_second) 49.70%
+Bump grid offset               (8.5, 3.5) um from the die      (8.5, 3.5) um from the die
+                               origin                          origin
+============================== =============================== ===============================
 
 Four RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
