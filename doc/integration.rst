@@ -7,7 +7,7 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off. The whole sign-off run signoff_sixth gave SIGNOFF PASS on the layout built at commit 9c4dc57, and the project's own checks passed on it. The views are built from that layout.
+The block is signed off. The whole sign-off run signoff_ninth gave SIGNOFF PASS on route_ninth, the layout built from the sources of commit 2f7fc58, and the project's own checks passed on it. The views are built from that layout.
 
 2 Views
 =======
@@ -36,7 +36,7 @@ Each interface lies on one edge, with 597 signal pins on the north edge, 563 on 
 
 .. include:: integration_pins.inc
 
-The budgets count from the mean clock arrival at the block's registers, so the chip's timing must place the block's port registers against the same reference. The stand-alone SDC holds them as numbers that include that arrival (section 4). Every output is driven from a flip-flop and every input goes to one, except the ready inputs ``sts_ready``, ``tbl_arready`` and ``lst_rready``, which also reach the hold enable of their channel's output register in the same cycle. No port reaches an SRAM macro without a flip-flop between them. ``ring_node_id`` is a static strap and is timed as a ring input.
+The budgets count from the mean clock arrival at the block's registers, so the chip's timing must place the block's port registers against the same reference. The stand-alone SDC holds them as numbers that include that arrival (section 4). Every output is driven from a flip-flop and every input goes to one, except the ready inputs ``sts_ready``, ``tbl_arready`` and ``lst_rready``, which also reach the hold enable of their channel's output register in the same cycle (for ``lst_rready``, the enable of that register's clock gate). No port reaches an SRAM macro without a flip-flop between them. ``ring_node_id`` is a static strap and is timed as a ring input.
 
 4 Clocks
 ========
@@ -50,21 +50,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the ECO output of route_sixth (commit 9c4dc57, the layout of run signoff_sixth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (4,007 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the ECO output of route_ninth (commit 2f7fc58, the layout of run signoff_ninth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 206.9-233.5  222.7        253.3        207.4-232.1   24.7
-TT      ``clk_core`` 158.2-182.9  171.3        196.5        161.5-182.9   21.4
-FF      ``clk_core`` 131.4-158.9  144.2        170.3        134.8-157.5   22.7
-SS      ``clk_ring`` 51.8-53.0    52.2         58.1         51.9-53.0     1.1
-TT      ``clk_ring`` 39.8-41.1    40.3         44.8         39.9-41.1     1.2
-FF      ``clk_ring`` 33.4-34.7    33.9         37.6         33.4-34.7     1.3
+SS      ``clk_core`` 215.5-265.7  235.3        288.2        220.7-247.0   26.3
+TT      ``clk_core`` 165.2-201.5  180.0        217.9        172.1-192.8   20.7
+FF      ``clk_core`` 136.8-173.3  150.8        188.2        143.8-168.8   25.0
+SS      ``clk_ring`` 102.6-106.5  104.9        114.4        104.6-106.5   1.9
+TT      ``clk_ring`` 77.0-80.4    79.1         86.2         78.9-80.4     1.5
+FF      ``clk_ring`` 63.3-66.1    65.0         70.5         64.7-66.1     1.3
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 258.8 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 258.8 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 299.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 299.3 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -78,14 +78,14 @@ The ten SRAM macro clock pins arrive at 258.8 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_sixth it was 1.83% (12.8 mV) on VSS, at the walk-cache tag macro, and 1.64% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_ninth it was 1.76% (12.3 mV) on VSS, at the walk-cache tag macro, and 1.50% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 93.9 mW at the typical corner (signoff_sixth), of which 60.0 mW is in the macros.
+Power at the sustained workload of the testbench is 84.0 mW at the typical corner (signoff_ninth), of which 60.0 mW is in the macros.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_sixth are given in the following table.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_ninth are given in the following table.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
@@ -109,4 +109,4 @@ The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The stand-alone SDC is exact on the input ports. On the output ports it is up to 19.3 ps pessimistic against the block's own sign-off at SS and 4.6 ps at FF (``make views-compare`` on route_fifth, whose ECO differed only in its slew repair), because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register.
+The stand-alone SDC is exact on the input ports. On the output ports it was up to 19.3 ps pessimistic against the block's own sign-off at SS and 4.6 ps at FF on route_fifth (``make views-compare``), because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. The comparison was not run on route_ninth, whose output ports are no longer buffered by the flow, so the pessimism of the current views is not measured.
