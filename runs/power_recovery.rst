@@ -275,6 +275,15 @@ SLVT share                          4.44%               3.94%
 Wire length                         920,430 um          927,574 um
 ==================================  ==================  ==================
 
+The clock-gating checks are timed with the other setup and hold checks, at
+the same OCV and uncertainty. The latest gate enable at SS is not the worst
+setup path, which lies in the leaf unit at +67.7 ps, so every gate enable
+meets its check with at least that slack, and at TT and FF the worst setup
+paths are gate enables (+226.0 ps at TT, into the inbound FIFO gates from
+``lst_rready``). The clock tree, the scan chains, the shift simulation and
+the port register rule pass in the project's own checks, with the insertion
+delay at 299.2 ps at SS, macros included, against at most 350 ps.
+
 Both targets of release 1.1 are met as sign-off goals: power 83.97 mW
 against at most 87.0 mW, and 81,764 placed cells against at most 82,000.
 The logic now draws 24.0 mW against 33.9 mW. The register table of the

@@ -44,3 +44,4 @@ route_eighth,2026-12-26,dc86788,route,36.2,0.0,7.3,,0,,81720,route_seventh with 
 signoff_eighth,2026-12-26,8b9b54e,sign-off,49.1,0.0,5.7,,0,14549.7,81720,SIGNOFF PASS with --record but in a die of 257.418 x 183.870 um that the outline script had sized from the smaller netlist; not taken; own checks stopped
 route_ninth,2026-12-26,7e08d16,route,53.3,0.0,8.4,,0,,81764,the netlist and flow of route_eighth in the outline fixed at RTL freeze; one leaf net buffered for clock slew; figures of the ECO's own timing
 signoff_ninth,2026-12-26,2f7fc58,sign-off,67.7,0.0,4.7,,0,14581.9,81764,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; power 84.0 mW; drop VSS 1.76% and VDD 1.50%
+release_1_1,2026-12-26,800179e,sign-off,67.7,0.0,4.7,,0,14581.9,81764,release 1.1 from clean checkouts; make test 14 of 14; make signoff SIGNOFF PASS 30 checks and own checks 11 of 11; make views pass; --release SIGNOFF PASS; DEF equal to route_ninth
