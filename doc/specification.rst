@@ -449,3 +449,71 @@ Slack under the layout estimate  20 ps          35 ps
 ================================ ============== ====================
 
 The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. Sign-off's rtl check proves the final netlist of release 1.0 equal to the changed RTL, register by register from matching start states, so the block's behaviour at its ports is unchanged. All twelve bench runs pass in both simulators with the figures given for the third change, and the read-path, ring and walker unit benches pass. Every line and branch is covered, and 29 of 30 and 18 of 20 mutants are caught. The two control mutants that survive change the reset of the scoreboard's use counts behind their gate. A use count is only ever compared with copies of itself taken at allocation, so its start value is not seen at the ports, and the locked testbench cannot catch them. The layout results of the change are given in Oxbow-PLB Power and Area Recovery.
+
+14 Spare cells
+==============
+
+14.1 Spare module
+-----------------
+
+The layout carries spare cells, so that a fault found after tape-out can be mended in the metal and via layers alone. They are grouped in identical modules of 16 cells each, abutted in one row, with their own tie-high and tie-low cells. The cells of a module are given in the following table. Every cell is LVT, the flavour of 96% of the block's cells, so a spare has the speed of the logic that it would stand in for. A change of flavour moves the implant layers, and is therefore not open to a metal ECO. The drive strengths are the smallest that the flow's cell set allows (it bars the xp and x1p sizes), except for the larger of the two buffers, which can drive a long net.
+
+========= ======================= ===== ========================================== ===================
+Cell      Kit cell                Count Use in a fix                               Inputs held at
+========= ======================= ===== ========================================== ===================
+``inv``   ``INVx2_ASAP7_75t_L``   2     Inversion, polarity fix                    Low
+``buf``   ``BUFx2_ASAP7_75t_L``   1     Delay, isolation                           Low
+``buf``   ``BUFx4_ASAP7_75t_L``   1     Drive of a long or loaded net              Low
+``nand``  ``NAND2x1_ASAP7_75t_L`` 2     Two-input AND terms, gating                High
+``nor``   ``NOR2x1_ASAP7_75t_L``  2     Two-input OR terms                         Low
+``aoi``   ``AOI22x1_ASAP7_75t_L`` 1     AND-OR with inversion, a 2:1 mux           Low
+``oai``   ``OAI22x1_ASAP7_75t_L`` 1     OR-AND with inversion                      Low
+``xor``   ``XOR2x1_ASAP7_75t_L``  1     Comparison, parity, conditional inversion  Low
+``xnor``  ``XNOR2x1_ASAP7_75t_L`` 1     Equality                                   Low
+``flop``  ``SDFHx1_ASAP7_75t_L``  1     A state bit (the block's scan flip-flop)   Low, clock included
+``gate``  ``ICGx1_ASAP7_75t_L``   1     A new gated clock (the block's clock gate) Low, clock included
+``tiehi`` ``TIEHIx1_ASAP7_75t_L`` 1     Constant 1 for the module                  None
+``tielo`` ``TIELOx1_ASAP7_75t_L`` 1     Constant 0 for the module                  None
+========= ======================= ===== ========================================== ===================
+
+A module is 7.398 um wide. Its cells, their order and their held inputs are listed in flow/spare_module.tsv, which the layout script and the spare-cell check both read.
+
+14.2 Count and places
+---------------------
+
+The modules stand on a square grid of 30 um pitch over the standard-cell area, so no point of that area lies farther than 30 um (Manhattan) from a module centre. Where the walker, leaf, formatter, scoreboard and inbound units hold at least 200 registers in the 30 x 30 um square around a grid cell's centre (in route_ninth, the layout of release 1.1), a module also stands at that centre, which halves the distance there. No module stands in the list-memory row, whose channels between macros, strip east of the row and gaps between pairs hold the lanes' write data, read muxes and hold buffers and are already the most crowded part of the routing, nor within a macro halo. A centre is moved to the nearest row and site within 6 um where the module clears taps, macros and keep-outs, and where no 5 um bin within 5 um of the module has more than 70% of its M2, M3, M4 or M5 tracks used in route_ninth. A centre with no such place is dropped.
+
+The plan has 67 modules, 27 of them at the centres of the dense area, and 1,072 spare cells, 1.3% of the 81,764 placed instances of release 1.1. Their places are given in the following table, which flow/spare_plan.py generates (``make spare-plan``) together with flow/spare_plan.tsv. The region is the unit with most registers within 15 um of the module, and the track use is the highest share of used tracks of any layer from M2 to M5 in the bins around it.
+
+.. include:: spare_plan.inc
+
+Registers of the list memory and the inbound unit that lie in the channels of the list row are the farthest from a module. The distances on the release layout are given in Oxbow-PLB Spare Cells and Clock Skew.
+
+14.3 State of the spare cells
+-----------------------------
+
+Every input of a spare cell is held by a tie cell of its own module: the NAND inputs by the tie-high cell, so that a NAND becomes an inverter when one tie is lifted, and every other input by the tie-low cell, so that a NOR, XOR or buffer becomes an inverter or a buffer the same way. An ECO lifts one input at a time off its tie net, and no input ever floats. Every output is left open.
+
+The spare flip-flop has its clock, data, scan input and scan enable on the tie-low net, and is in no scan chain. The clock gate has its clock, enable and test enable there too. The choices and their costs are given in the following table.
+
+============================ ============================================ ==========================================================
+Choice                       Taken because                                Cost
+============================ ============================================ ==========================================================
+Flip-flop clock tied low     On ``clk_core``, the spare flip-flops took   A fix that uses the flip-flop also moves its clock pin to
+                             the tree from 7 to 9 levels and its latency  a nearby leaf net of the tree, which adds one sink to that
+                             40 ps later, for cells that clock nothing    leaf and must be timed again
+Flip-flop in no scan chain   A chain stage would have to be cut out of    A used spare flip-flop is not scanned unless the fix also
+                             the chain by every fix that uses it          stitches it into a chain
+Clock gate clock tied low    The gate's clock pin would add a sink to     The same as for the flip-flop
+                             the tree, as the flip-flop's would
+============================ ============================================ ==========================================================
+
+14.4 Keeping the spares through the flow
+----------------------------------------
+
+Every spare instance is named ``spare_<module>_<cell>`` (``spare_07_nand_0``), and the tie nets ``spare_<module>_hi`` and ``spare_<module>_lo``. The prefix ``spare_`` is the name that an ECO and the except list of the sign-off frozen check use. The modules are inserted by flow/spares.tcl right after the taps, before any standard cell is placed, so the placer, the tree and the legalizer work around them. They are FIXED, and every spare cell and tie net is marked do-not-touch, because the placer removes buffers whose outputs are open and repair would size them otherwise. The scan stitching leaves the spare flip-flops out. The spare cells are not in the synthesized netlist. Sign-off's equiv and rtl checks compare the final netlist with it and with the RTL register by register, and a spare flip-flop, whose outputs are open, drives nothing that they compare, so neither check needs an entry for the spares. Oxbow-PLB Spare Cells and Clock Skew gives the run that shows it.
+
+14.5 Routing room
+-----------------
+
+A module was placed only where routing left room in route_ninth (section 14.2). The project's spare-cell check measures it again on the routed layout of each run: in a 10 x 10 um window centred on each module, at least 25% of the tracks of each of M2 to M5 must be free. The check also holds every module to its plan (within 3 um), every spare cell to its place and size in the floorplan, every input on its tie net and every output open, and reports the largest distance from each unit's registers to a module.

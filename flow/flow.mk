@@ -56,6 +56,22 @@ $(FLOW_WORK)/outline.mk: $(FLOW_NETLIST) $(ROOT)/flow/outline.py $(ROOT)/flow/fl
 	python3 $(ROOT)/flow/outline.py --netlist $(FLOW_NETLIST) --lef $(FLOW_LEFS) --core $(FLOW_FROZEN_CORE) \
 	  --mk $@ --json $(FLOW_WORK)/outline.json --report $(FLOW_WORK)/outline_area.rpt
 
+# ------------------------------------------------------------------ spare plan
+# The spare modules were planned on route_ninth, the layout of release 1.1,
+# from its floorplan (rows and taps), its registers (unit regions) and its
+# routed track use (make spare-usage). SPARE_PLAN_FROM names a folder with
+# those three files; the plan and its table are committed.
+SPARE_PLAN_FROM ?=
+SPARE_PLAN_LAYOUT ?= route_ninth
+
+.PHONY: spare-plan
+spare-plan: | $(FLOW_PLATFORM)/config.mk
+	@test -n "$(SPARE_PLAN_FROM)" || { echo "spare-plan: SPARE_PLAN_FROM must name a folder with" \
+	  "2_3_floorplan_tapcell.def, 6_final.def and usage.tsv"; exit 1; }
+	cd $(SPARE_PLAN_FROM) && python3 $(ROOT)/flow/spare_plan.py --floorplan 2_3_floorplan_tapcell.def \
+	  --placed 6_final.def --usage usage.tsv --lef $(FLOW_LEFS) --module $(ROOT)/flow/spare_module.tsv \
+	  --layout $(SPARE_PLAN_LAYOUT) --out $(ROOT)/flow/spare_plan.tsv --table $(ROOT)/doc/spare_plan.inc
+
 # ------------------------------------------------------------------ stages
 floorplan: flow-inputs
 	$(FLOW_MAKE) floorplan
