@@ -336,7 +336,10 @@ def main():
                 found.append((inst, pin))
         return found
 
-    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    # Spare flip-flops are kept out of the chains by design.
+    scan_flops = {n for n, c in components.items()
+                  if c[0].startswith("SDFH") and not n.startswith("spare_")}
+    spare_flops = {n for n, c in components.items() if c[0].startswith("SDFH") and n.startswith("spare_")}
     chains = []
     seen = set()
     broken = []
@@ -358,6 +361,9 @@ def main():
                  + (f" (chains {broken} do not)" if broken else ""))
     checks.check(len(seen) == len(scan_flops),
                  f"{len(seen)} of {len(scan_flops)} scan flip-flops are on a chain")
+    on_chain = [n for n in spare_flops if pin_net.get((n, "SI")) != f"spare_{n.split('_')[1]}_lo"]
+    checks.check(not on_chain, f"none of {len(spare_flops)} spare flip-flops is on a chain"
+                 + (f" ({on_chain[0]} has its SI off its tie)" if on_chain else ""))
 
     mixed = []
     for index, chain in enumerate(chains):

@@ -42,6 +42,8 @@ export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/scan_swap.tcl
 export IO_CONSTRAINTS      = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
 export POST_TAPCELL_TCL    = $(FLOW_DIR)/taps.tcl
+export SPARE_MODULE        = $(FLOW_DIR)/spare_module.tsv
+export SPARE_PLAN          = $(FLOW_DIR)/spare_plan.tsv
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
@@ -85,7 +87,8 @@ ifneq ($(WORK_HOME),)
 $(STAGE_RESULTS)/2_1_floorplan.odb: $(FLOW_DIR)/config.mk $(OUTLINE_MK) $(FLOW_DIR)/pins.tcl \
   $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/stage_def.tcl
 $(STAGE_RESULTS)/2_2_floorplan_macro.odb: $(FLOW_DIR)/macros.tcl $(FLOW_DIR)/macro_plan.tcl
-$(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl
+$(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/spares.tcl $(FLOW_DIR)/spare_module.tsv \
+  $(FLOW_DIR)/spare_plan.tsv
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/macro_plan.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_rules.tcl
 $(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_placed.tcl

@@ -88,12 +88,12 @@ proc net_domains { net } {
 
 # ------------------------------------------------------------------ collect
 # Returns the scan flip-flops by clock and marks crossing first stages in
-# ::crossing.
+# ::crossing. Spare flip-flops stay out of the chains.
 proc scan_flops { block } {
   set flops [dict create clk_core {} clk_ring {}]
   set ::crossing [dict create]
   foreach inst [$block getInsts] {
-    if { ![string match SDFH* [[$inst getMaster] getName]] } {
+    if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
       continue
     }
     set root [clock_root [[$inst findITerm CLK] getNet]]

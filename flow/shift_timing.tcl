@@ -35,7 +35,7 @@ set worst 1e9
 set failing 0
 set inputs 0
 foreach inst [$block getInsts] {
-  if { ![string match SDFH* [[$inst getMaster] getName]] } {
+  if { ![string match SDFH* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]] } {
     continue
   }
   set slack [get_property [sta::db_to_sta_pin [$inst findITerm SI]] slack_min]
