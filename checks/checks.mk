@@ -29,6 +29,9 @@ CHECKS_CHAINS         ?= $(ROOT)/$(BUILD)/flow/scan_chains.json
 CHECKS_PLANNED        ?= $(ROOT)/doc/planned_size.rst
 CHECKS_FUNC_SDC       ?= $(ROOT)/constraints/oxbow_plb_func.sdc
 CHECKS_SHIFT_SDC      ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
+CHECKS_SPARE_MODULE   ?= $(ROOT)/flow/spare_module.tsv
+CHECKS_SPARE_PLAN     ?= $(ROOT)/flow/spare_plan.tsv
+CHECKS_MAX_FUNCTIONAL ?= 82000
 
 # The stripped copy no longer names the removed layers, so their numbers
 # come from the original kit's layer map.
@@ -52,13 +55,14 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 .PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-port-registers-cases \
-        check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts
+        check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts \
+        check-spare-cells check-spare-cells-bad spare-usage
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
 CHECKS_ALL             = check-clock-tree check-vt-mix check-outline check-pins-macros check-strap-share \
                          check-gds-layers check-placed-cells check-scan-shift check-xprop \
-                         check-port-registers check-port-registers-layout
+                         check-port-registers check-port-registers-layout check-spare-cells
 CHECKS_PLACED          = check-vt-mix check-outline check-pins-macros check-placed-cells \
                          check-port-registers check-port-registers-layout
 
@@ -104,7 +108,62 @@ check-gds-layers:
 	  --layer-map $(CHECKS_KIT_LAYER_MAP) --top $(CHECKS_GDS_TOP)
 
 check-placed-cells:
-	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) --planned $(CHECKS_PLANNED)
+	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) --planned $(CHECKS_PLANNED) \
+	  --max-functional $(CHECKS_MAX_FUNCTIONAL) --spare-plan $(CHECKS_SPARE_PLAN) --spare-module $(CHECKS_SPARE_MODULE)
+
+# ------------------------------------------------------------------ spare cells
+# The spare modules are placed FIXED right after tap insertion, so the
+# final layout must hold them exactly where the tapcell DEF put them.
+CHECKS_SPARE_START_DEF ?= $(CHECKS_BASE_RESULTS)/2_3_floorplan_tapcell.def
+
+check-spare-cells:
+	$(CHECKS_RUN) spare_cells.py check --def $(CHECKS_FINAL_DEF) --start-def $(CHECKS_SPARE_START_DEF) \
+	  --lef $(CHECKS_LEFS) --module $(CHECKS_SPARE_MODULE) --plan $(CHECKS_SPARE_PLAN)
+
+# Track share per bin, which the module plan is chosen from.
+SPARE_USAGE_DEF       ?= $(CHECKS_FINAL_DEF)
+SPARE_USAGE_OUT       ?= $(CHECKS_DIR)/spare_usage.tsv
+SPARE_USAGE_BIN       ?= 5
+
+spare-usage:
+	@mkdir -p $(dir $(SPARE_USAGE_OUT))
+	$(CHECKS_RUN) spare_cells.py usage --def $(SPARE_USAGE_DEF) --lef $(CHECKS_LEFS) \
+	  --bin $(SPARE_USAGE_BIN) --out $(SPARE_USAGE_OUT)
+
+# A copy of the final DEF with the first cell of the first module moved by
+# ten sites and the first held-high input of that module on its tie-low net.
+# The check must pass the real layout and give both failures on the copy.
+CHECKS_SPARE_BAD_DEF  := $(CHECKS_DIR)/spare_bad.def
+CHECKS_SPARE_BAD_LOG  := $(CHECKS_DIR)/spare_bad.log
+
+check-spare-cells-bad:
+	@mkdir -p $(CHECKS_DIR)
+	$(MAKE) --no-print-directory check-spare-cells
+	module=$$(awk '!/^#/ && NF { print $$1; exit }' $(CHECKS_SPARE_PLAN)); \
+	moved=$$(awk '!/^#/ && NF { print $$1; exit }' $(CHECKS_SPARE_MODULE)); \
+	retied=$$(awk '!/^#/ && NF && $$3 != "-" { split($$3, pins, ","); print $$1, pins[1]; exit }' $(CHECKS_SPARE_MODULE)); \
+	test -n "$$module" && test -n "$$moved" && test -n "$$retied" \
+	  || { echo "check-spare-cells-bad: FAIL, no module, cell or held-high pin to change"; exit 1; }; \
+	echo "spare_cells: FAIL 1 spare cells moved, first spare_$${module}_$${moved}" > $(CHECKS_SPARE_BAD_LOG).expected; \
+	echo "spare_cells: FAIL spare_$${module}_$${retied} is on spare_$${module}_lo, not spare_$${module}_hi" \
+	  >> $(CHECKS_SPARE_BAD_LOG).expected; \
+	awk -v cell="spare_$${module}_$${moved}" -v pin="( spare_$${module}_$${retied} )" -v low="spare_$${module}_lo" ' \
+	  $$1 == "-" && $$2 == cell { shift = 1 } \
+	  shift && match($$0, /\( -?[0-9]+ /) { \
+	    x = substr($$0, RSTART + 2, RLENGTH - 3); \
+	    $$0 = substr($$0, 1, RSTART + 1) (x + 540) substr($$0, RSTART + RLENGTH - 1); shift = 0 } \
+	  index($$0, pin) { at = index($$0, pin); $$0 = substr($$0, 1, at - 1) substr($$0, at + length(pin) + 1) } \
+	  $$1 == "-" && $$2 == low { sub(low " ", low " " pin " ") } \
+	  { print }' $(CHECKS_FINAL_DEF) > $(CHECKS_SPARE_BAD_DEF)
+	$(MAKE) --no-print-directory check-spare-cells CHECKS_FINAL_DEF=$(CHECKS_SPARE_BAD_DEF) \
+	  > $(CHECKS_SPARE_BAD_LOG) 2>&1; echo $$? > $(CHECKS_SPARE_BAD_LOG).status
+	@cat $(CHECKS_SPARE_BAD_LOG)
+	@test "$$(cat $(CHECKS_SPARE_BAD_LOG).status)" != 0 \
+	  && grep -qxFf $(CHECKS_SPARE_BAD_LOG).expected $(CHECKS_SPARE_BAD_LOG) \
+	  && test "$$(grep -cxFf $(CHECKS_SPARE_BAD_LOG).expected $(CHECKS_SPARE_BAD_LOG))" -eq 2 \
+	  && ! grep -q '^spare_cells: cannot run' $(CHECKS_SPARE_BAD_LOG) \
+	  && echo "check-spare-cells-bad: the check failed on the moved cell and the re-tied input, as it must" \
+	  || { echo "check-spare-cells-bad: FAIL, the check did not give both failures on the bad copy"; exit 1; }
 
 # ------------------------------------------------------------------ register power
 # Register groups with their load rate and power, from the activity and the

@@ -8,6 +8,7 @@ import argparse
 import re
 
 from layout_data import CheckError, finish, open_text, read_def, read_lef, run
+from spare_cells import spare_count
 
 NAME = "placed_cells"
 TOLERANCE = 0.15
@@ -30,14 +31,23 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--planned", required=True, help="generated planned-size table")
+    parser.add_argument("--max-functional", type=int, default=None, help="most functional cells allowed")
+    parser.add_argument("--spare-plan", help="spare module plan")
+    parser.add_argument("--spare-module", help="cells of one spare module")
     args = parser.parse_args()
 
     planned = planned_size(args.planned)
+    if (args.spare_plan is None) != (args.spare_module is None):
+        raise CheckError("--spare-plan and --spare-module go together")
+    spare_planned = None if args.spare_plan is None else spare_count(args.spare_plan, args.spare_module)
 
     library = read_lef(args.lef)
     design = read_def(args.def_file, sections=("COMPONENTS",))
 
+    # Spare cells carry no function until an ECO uses them, so they are
+    # counted apart and left out of the planned window.
     cells = 0
+    spares = 0
     physical = 0
     macros = 0
     unplaced = []
@@ -47,17 +57,19 @@ def main():
             macros += 1
         elif macro.is_physical:
             physical += 1
-        elif component.status in ("PLACED", "FIXED"):
-            cells += 1
-        else:
+        elif component.status not in ("PLACED", "FIXED"):
             unplaced.append(component.name)
+        elif component.name.startswith("spare_"):
+            spares += 1
+        else:
+            cells += 1
     if cells == 0:
         raise CheckError(f"{args.def_file} has no placed standard cell")
 
     ratio = cells / planned
     low, high = planned * (1 - TOLERANCE), planned * (1 + TOLERANCE)
     figures = [
-        f"placed_cells {cells} (tap, fill and decap {physical}, macros {macros})",
+        f"placed_cells {cells} (tap, fill and decap {physical}, macros {macros}, spare cells {spares})",
         f"ratio to the planned {planned} of {args.planned}: {ratio:.3f} (window {low:.0f} to {high:.0f})",
     ]
     failures = []
@@ -65,6 +77,12 @@ def main():
         failures.append(f"{len(unplaced)} standard cells are not placed, first {unplaced[0]}")
     if not low <= cells <= high:
         failures.append(f"{cells} placed cells lie outside {low:.0f} to {high:.0f}")
+    if args.max_functional is not None and cells > args.max_functional:
+        failures.append(f"{cells} functional cells exceed the target of {args.max_functional}")
+    if spare_planned is not None:
+        figures.append(f"spare cells {spares} against {spare_planned} planned")
+        if spares != spare_planned:
+            failures.append(f"{spares} spare cells, not the {spare_planned} of the plan")
     return finish(NAME, failures, figures)
 
 

@@ -11,6 +11,7 @@ from pathlib import Path
 
 CHAINS = 17
 CORE_CHAINS = 16
+SPARE_PREFIX = "spare_"
 
 
 def main():
@@ -41,6 +42,12 @@ def main():
             problems.append(f"clock {chain['clock']}, expected {clock}")
         if chain["length"] != len(chain["cells"]) or chain["length"] == 0:
             problems.append(f"length {chain['length']} for {len(chain['cells'])} cells")
+
+        # Spare flip-flops keep SI and SE tied low for a later ECO, so one
+        # found in a chain would break the shift.
+        spares = [cell for cell in chain["cells"] if cell.startswith(SPARE_PREFIX)]
+        if spares:
+            problems.append(f"{len(spares)} spare flip-flops in the chain, first {spares[0]}")
         if problems:
             sys.exit(f"scan_chains: chain {index}: " + ", ".join(problems))
         seen.add(index)
