@@ -152,19 +152,25 @@ ECO_LIBS      = $(foreach vt,LVT RVT SLVT,$(wildcard $(ECO_LIB_DIR)/asap7sc7p5t_
 # is repaired 15% under its limit and capacitance 10% under its own.
 ECO_SLEW_MARGIN = 15
 ECO_CAP_MARGIN  = 10
+# The tree is trimmed again on the extracted wires, in the window and with
+# the SRAM lead of the tree stage (route_config.mk).
+ECO_CLOCK_TRIM_WINDOW = 34
+ECO_MACRO_CLOCK_LEAD  = 12
 ECO_FILL      = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                 DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 .PHONY: eco
 eco: $(ECO_RESULTS)/6_final.gds
 
-$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ROOT)/flow/eco.tcl $(ROOT)/flow/flow.mk
+$(ECO_RESULTS)/6_1_fill.odb: $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc $(ROOT)/flow/eco.tcl \
+  $(ROOT)/flow/clock_trim.tcl $(ROOT)/flow/flow.mk
 	mkdir -p $(@D)
 	ECO_SLOW_LIBS="$(call ECO_LIBS,SS)" ECO_FAST_LIBS="$(call ECO_LIBS,FF)" ECO_ODB=$< \
-	  ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_OUT=$(@D) PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  ECO_SDC=$(FLOW_RESULTS)/6_final.sdc ECO_OUT=$(@D) PLATFORM_DIR=$(FLOW_PLATFORM) FLOW_DIR=$(ROOT)/flow \
+	  MIN_ROUTING_LAYER=M2 MAX_ROUTING_LAYER=M7 MIN_CLK_ROUTING_LAYER=M6 MACRO_CLOCK_LEAD=$(ECO_MACRO_CLOCK_LEAD) \
 	  RCX_RULES=$(FLOW_PLATFORM)/rcx_patterns.rules FILL_CELLS="$(ECO_FILL)" \
 	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*" SETUP_SLACK_MARGIN=5 HOLD_SLACK_MARGIN=5 \
-	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) \
+	  SLEW_MARGIN=$(ECO_SLEW_MARGIN) CAP_MARGIN=$(ECO_CAP_MARGIN) CLOCK_TRIM_WINDOW=$(ECO_CLOCK_TRIM_WINDOW) \
 	  $(PNR_EXE) -threads 8 -exit $(ROOT)/flow/eco.tcl > $(@D)/eco.log 2>&1
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_1_fill.odb

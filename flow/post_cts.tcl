@@ -72,6 +72,7 @@ puts "post_cts: [dict size $leaves] ungated register leaves"
 # nearest leaf buffer and driven from that buffer's input net, so the macro
 # is clocked at the depth of the registers around it.
 set index 0
+set macro_buffers {}
 foreach inst [$block getInsts] {
   if { ![[$inst getMaster] isBlock] } {
     continue
@@ -95,9 +96,10 @@ foreach inst [$block getInsts] {
     set parent [[$leaf_buffer findITerm A] getNet]
     $iterm connect $parent
     set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-    insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
+    lappend macro_buffers [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] \
+      -load_pins [get_pins $pin_name] \
       -location [list [expr { [$box xCenter] / $dbu }] [expr { [$box yCenter] / $dbu }]] \
-      -buffer_name clkbuf_macro_[incr index] -net_name clknet_macro_$index
+      -buffer_name clkbuf_macro_[incr index] -net_name clknet_macro_$index]]
     puts [format "post_cts: %s on its own %s from %s, beside the leaf buffer %s" \
       $pin_name [[$leaf_buffer getMaster] getName] [$parent getName] [$leaf_buffer getName]]
   }
@@ -117,6 +119,101 @@ read_sdc $::env(TREE_SDC_FILE)
 set_wire_rc -clock -layers {M6 M7}
 estimate_parasitics -placement
 
+# ------------------------------------------------------------------ macro clock balance
+# Hung beside its nearest leaf, a macro was clocked up to 45 ps after the
+# latest register (release 1.1), because leaf parents stand at different
+# depths and the east strip's leaves lie three buffers deeper. Each macro
+# buffer now takes the free tree net above the leaves with a driver within
+# 60 um, and then the size, whose late arrival at the macro clock pin at
+# the slow corner lies nearest MACRO_CLOCK_LEAD ahead of the registers'
+# mean. An SRAM's write inputs need about 50 ps of hold, which an early
+# clock gives them, and its read data leaves well after the edge.
+proc late_arrival { pin } {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc register_arrivals { block } {
+  set arrivals {}
+  foreach inst [$block getInsts] {
+    if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
+      if { [clock_root [[$inst findITerm CLK] getNet]] eq "clk_core" } {
+        lappend arrivals [late_arrival [$inst getName]/CLK]
+      }
+    }
+  }
+  return $arrivals
+}
+
+set arrivals [register_arrivals $block]
+set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+set target [expr { $mean - $::env(MACRO_CLOCK_LEAD) }]
+puts [format "post_cts: clk_core registers %.1f to %.1f ps late at the slow corner, mean %.1f, macro aim %.1f" \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $mean $target]
+
+set free_nets {}
+foreach inst [$block getInsts] {
+  if { ![regexp {^(clkbuf_|clk_core_root)} [$inst getName]] || [string match clkbuf_macro* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if { $net ne "NULL" && ![dict exists $leaves [$net getName]] && [ungated_leaf $net] } {
+    set box [$inst getBBox]
+    dict set free_nets [$net getName] [list [$inst getName]/Y [$box xCenter] [$box yCenter]]
+  }
+}
+
+set macro_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+foreach buffer $macro_buffers {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if { [$iterm isInputSignal] } {
+      set sink_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  set box [$buffer getBBox]
+  set delay [expr { [late_arrival $sink_pin] - [late_arrival [$buffer getName]/A] }]
+
+  set best ""
+  set best_error 1e9
+  dict for {name net_entry} $free_nets {
+    lassign $net_entry pin x y
+    if { abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > 60.0 * $dbu } {
+      continue
+    }
+    set error [expr { abs([late_arrival $pin] + $delay - $target) }]
+    if { $error < $best_error } {
+      set best [$block findNet $name]
+      set best_error $error
+    }
+  }
+  if { $best ne "" && $best ne [[$buffer findITerm A] getNet] } {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $best
+    estimate_parasitics -placement
+  }
+
+  set best_size [[$buffer getMaster] getName]
+  set best_error [expr { abs([late_arrival $sink_pin] - $target) }]
+  foreach size $macro_sizes {
+    replace_cell [$buffer getName] $size
+    set error [expr { abs([late_arrival $sink_pin] - $target) }]
+    if { $error < $best_error } {
+      set best_size $size
+      set best_error $error
+    }
+  }
+  replace_cell [$buffer getName] $best_size
+  puts [format "post_cts: %s on %s from %s, %.1f ps late, %+.1f ps off the mean" $sink_pin $best_size \
+    [[[$buffer findITerm A] getNet] getName] [late_arrival $sink_pin] [expr { [late_arrival $sink_pin] - $mean }]]
+}
+estimate_parasitics -placement
+
+# ------------------------------------------------------------------ clock trim
+# Leaf nets that run down the channels of the list row clock their
+# registers up to 20 ps before the rest, which costs hold buffers at the
+# inbound output register. The tree is trimmed by size ahead of repair.
+source $::env(FLOW_DIR)/clock_trim.tcl
+trim_clock_tree $block $::env(CLOCK_TRIM_WINDOW) $::env(MACRO_CLOCK_LEAD) post_cts
+
 report_clock_latency -include_internal_latency > $::env(REPORTS_DIR)/4_clock_latency.rpt
 report_clock_skew > $::env(REPORTS_DIR)/4_clock_skew.rpt
 
@@ -126,7 +223,7 @@ set scan_failing 0
 set scan_worst 1e9
 set scan_worst_pin ""
 foreach inst [$block getInsts] {
-  if { [string match SDFH* [[$inst getMaster] getName]] } {
+  if { [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]] } {
     set slack [get_property [sta::db_to_sta_pin [$inst findITerm SI]] slack_min]
     if { $slack < $scan_worst } {
       set scan_worst $slack

@@ -20,12 +20,19 @@ export CLOCK_MAX_SKEW         = 30
 export CLOCK_MAX_SLEW         = 65
 export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 30
+
+# After the tree, tree cells are sized to hold the register clock pins in a
+# window of CLOCK_TRIM_WINDOW ps around their mean, and the SRAM clock pins
+# are clocked MACRO_CLOCK_LEAD ps ahead of that mean (post_cts.tcl).
+export CLOCK_TRIM_WINDOW      = 34
+export MACRO_CLOCK_LEAD       = 12
 export MIN_CLK_ROUTING_LAYER  = M6
 
 # ------------------------------------------------------------------ repair
 # Both corners are loaded in every repair. The fast corner binds hold at the
 # macro inputs, which need about 50 ps each.
 export HOLD_SLACK_MARGIN      = 5
+export GLOBAL_ROUTE_HOLD_MARGIN = 0
 export SETUP_SLACK_MARGIN     = 5
 export TNS_END_PERCENT        = 100
 
@@ -38,7 +45,7 @@ export SKIP_REPORT_METRICS    = 1
 export POST_FINAL_REPORT_TCL  = $(FLOW_DIR)/final.tcl
 
 # ------------------------------------------------------------------ stage inputs
-$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/route_config.mk \
+$(STAGE_RESULTS)/4_1_cts.odb: $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/post_cts.tcl $(FLOW_DIR)/clock_trim.tcl $(FLOW_DIR)/route_config.mk \
   $(FLOW_DIR)/scan_restitch.tcl $(FLOW_DIR)/scan_rules.tcl
 $(STAGE_RESULTS)/5_1_grt.odb: $(FLOW_DIR)/route.tcl $(FLOW_DIR)/route_global.tcl
 $(WORK_HOME)/logs/$(PLATFORM)/$(DESIGN_NICKNAME)/base/6_report.log: $(FLOW_DIR)/final.tcl
