@@ -120,6 +120,16 @@ check-spare-cells:
 	$(CHECKS_RUN) spare_cells.py check --def $(CHECKS_FINAL_DEF) --start-def $(CHECKS_SPARE_START_DEF) \
 	  --lef $(CHECKS_LEFS) --module $(CHECKS_SPARE_MODULE) --plan $(CHECKS_SPARE_PLAN)
 
+# Spare cells by kit cell and region with their power, from a sign-off run.
+SPARE_POWER_RUN     ?= $(ROOT)/$(BUILD)/signoff/full
+SPARE_POWER_LABEL   ?= signoff_tenth
+SPARE_POWER_OUT     ?= $(ROOT)/runs/spare_cells_$(SPARE_POWER_LABEL).inc
+
+.PHONY: spare-power
+spare-power:
+	$(CHECKS_RUN) spare_cells.py power --instances $(SPARE_POWER_RUN)/power/instances.tsv \
+	  --module $(CHECKS_SPARE_MODULE) --plan $(CHECKS_SPARE_PLAN) --label $(SPARE_POWER_LABEL) --out $(SPARE_POWER_OUT)
+
 # Track share per bin, which the module plan is chosen from.
 SPARE_USAGE_DEF       ?= $(CHECKS_FINAL_DEF)
 SPARE_USAGE_OUT       ?= $(CHECKS_DIR)/spare_usage.tsv

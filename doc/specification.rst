@@ -306,7 +306,7 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 10 Clock tree
 =============
 
-``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the middle of the register band, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 30.6% of the 1,142.8 ps period and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. ``clk_ring`` clocks only the ring node and needs a small tree of its own.
+``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the middle of the register band, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 30.6% of the 1,142.8 ps period and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. Each takes its own buffer, on the tree net and in the size that clock it 12 ps ahead of the registers' mean arrival, because the SRAM write inputs need about 50 ps of hold and the read data leaves long after the edge. The tree cells that drive register and macro clock pins are then sized to hold their sinks within 34 ps of that mean, once after the tree and once more in the ECO with the extracted wires. ``clk_ring`` clocks only the ring node and needs a small tree of its own.
 
 11 Power grid
 =============

@@ -59,9 +59,8 @@ proc cell_states { block } {
 remove_fillers
 set before [cell_states $block]
 
-# The router takes the layers of the flow again. Without them, clock nets
-# above the leaves that the ECO routes again left M6 and M7, and the
-# SRAM clock pins behind them came up to 20 ps later.
+# The router takes the layers of the flow again, signals on M2 to M7 and
+# clock nets above the leaves on M6 and M7, for the nets routed again.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

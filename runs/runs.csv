@@ -45,3 +45,14 @@ signoff_eighth,2026-12-26,8b9b54e,sign-off,49.1,0.0,5.7,,0,14549.7,81720,SIGNOFF
 route_ninth,2026-12-26,7e08d16,route,53.3,0.0,8.4,,0,,81764,the netlist and flow of route_eighth in the outline fixed at RTL freeze; one leaf net buffered for clock slew; figures of the ECO's own timing
 signoff_ninth,2026-12-26,2f7fc58,sign-off,67.7,0.0,4.7,,0,14581.9,81764,SIGNOFF PASS with --record; 29 checks pass; own checks 11 of 11; power 84.0 mW; drop VSS 1.76% and VDD 1.50%
 release_1_1,2026-12-26,800179e,sign-off,67.7,0.0,4.7,,0,14581.9,81764,release 1.1 from clean checkouts; make test 14 of 14; make signoff SIGNOFF PASS 30 checks and own checks 11 of 11; make views pass; --release SIGNOFF PASS; DEF equal to route_ninth
+skew_trial_1,2026-12-26,9e9afa4,route,73.3,0.0,5.9,,0,,,uncommitted flow with spare flip-flops clocked on clk_core; tree from 7 to 9 levels and latency 252.2-280.5 ps at SS; figures of the ECO's own timing; not kept
+skew_trial_2,2026-12-26,9e9afa4,CTS,74.5,0.0,5.5,,,,,skew_trial_1 with the tree builder allowed to copy clock gates; no gate copied and the same tree; not kept
+skew_trial_3,2026-12-26,9e9afa4,route,32.7,0.0,9.0,,0,,82431,spare clocks tied on a first plan; SRAM clock pins balanced to the registers' mean; skew 43.2 ps at SS; 7465 hold buffers; over 82000 functional cells
+skew_trial_5,2026-12-26,9e9afa4,route,71.5,0.0,7.4,,0,,82477,committed plan with the tree trimmed by size after the tree and in the ECO; skew 63.8 ps; SRAM pins up to 304 ps; 7561 hold buffers
+skew_trial_6,2026-12-26,9e9afa4,route,75.7,0.0,-12.8,,0,,82703,clock gates and free leaves moved to other tree nets by their registers' mean; 7748 hold buffers; hold missed after the ECO; dropped
+skew_trial_8,2026-12-26,9e9afa4,route,77.8,0.0,-4.7,,0,,81919,no balance or trim after the tree and no repair at global routing; skew 51.1 ps; two SRAM write-data pins left short by the ECO
+skew_trial_10,2026-12-26,9e9afa4,route,44.6,0.0,7.4,,0,,82291,hold repaired to 0 ps at global routing and after the tree; skew 49.0 ps; 7337 hold buffers
+skew_trial_11,2026-12-26,ecf39ab,route,72.0,0.0,1.8,,0,,81972,SRAM clock pins 12 ps ahead of the registers' mean and the size trim; hold to 0 ps at global routing; skew 50.7 ps; 7048 hold buffers
+skew_trial_13,2026-12-26,ecf39ab,route,62.8,0.0,7.4,,0,,82157,skew_trial_11 with leaf buffers moved to the middle of their registers; skew 58.5 ps; 7236 hold buffers; dropped
+route_tenth,2026-12-26,f5ff70a,route,72.0,0.0,7.4,,0,,81973,layout of release 1.2 with 67 spare modules; one SRAM write-data pin mended by a delay cell in the ECO; figures of the ECO's own timing
+signoff_tenth,2026-12-26,5dc3524,sign-off,91.6,0.0,7.3,,0,14726.5,81973,SIGNOFF PASS with --record; 29 checks pass; own checks 12 of 12; power 83.9 mW; skew 50.7 ps at SS; 7049 hold buffers; 1072 spare cells
