@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, whose twelve runs all pass under the bench check of the whole sign-off run signoff_ninth (layout built from the sources of commit 2f7fc58). In the four-state simulator (``make bench``) all twelve also pass on that RTL (run at commit c0b82dc). A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, whose twelve runs all pass under the bench check of the whole sign-off run signoff_tenth (layout built from the sources of commit 5dc3524). In the four-state simulator (``make bench``) all twelve also pass on that RTL (run at commit c0b82dc). A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -93,13 +93,13 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - No pad is drawn. Under each footprint only that bump's rail has M7 straps, and the other rail is carried across on M6.
      - Sign-off drc and lvs, and the footprint check of the floorplan and grid check script
-     - Sign-off drc (0 markers) and lvs pass on the final layout (run signoff_ninth). The footprint check of the floorplan and grid check script runs in CI on the placed layout
+     - Sign-off drc (0 markers) and lvs pass on the final layout (run signoff_tenth). The footprint check of the floorplan and grid check script runs in CI on the placed layout
    * - R13
      - For about half of the bump alignments the drop passed 2.5%, up to 3.8%, at the walk-cache corner or the east end of the list row.
      - Serious
      - The core's offset to the bump grid is chosen with the floorplan, so that each rail has a bump near both row ends and the walk-cache corner.
      - Sign-off ir, with the bump sources at the chosen offset
-     - Closed. Sign-off ir gives 1.76% at the worst rail (run signoff_ninth), after the offset was chosen from each walk-cache macro and the M5 and M6 straps were widened (Oxbow-PLB Grid and Bump Trials). Before, it was 3.34% on VSS (signoff_second)
+     - Closed. Sign-off ir gives 1.77% at the worst rail (run signoff_tenth), after the offset was chosen from each walk-cache macro and the M5 and M6 straps were widened (Oxbow-PLB Grid and Bump Trials). Before, it was 3.34% on VSS (signoff_second)
    * - R14
      - The hold time-out of 4,096 cycles also applied to FILLING slots, and a cold walk needs four or five dependent fabric round trips.
      - Minor
@@ -117,19 +117,19 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - The budget was revised, and the count at the first placement sets ``WALK_CONTEXTS``.
      - Synthesis and placement cell counts in runs/
-     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8, so the parameter is 8. The netlists at 8 contexts placed far above the estimate of about 48,000, so the planned size was corrected to the count derived for each unit from the netlist at 8 contexts (Oxbow-PLB Specification, section 1.3). It was 89,550 at release 1.0 and is 78,684 for the clock-gated netlist. The final layout places 81,764 (run signoff_ninth)
+     - Synthesis gave 84,248 cells at 16 contexts, and the first placement 92,042 at 16 and 76,913 at 8, so the parameter is 8. The netlists at 8 contexts placed far above the estimate of about 48,000, so the planned size was corrected to the count derived for each unit from the netlist at 8 contexts (Oxbow-PLB Specification, section 1.3). It was 89,550 at release 1.0 and is 78,684 for the clock-gated netlist. The final layout places 81,973, and 1,072 spare cells beside them (run signoff_tenth)
    * - R17
      - The timing fallback would have split the scoreboard check, the tag compare and the lane mux, which have one cycle each by requirement.
      - Minor
      - Only the leaf and formatter stages may be split. The other paths are closed physically.
      - Synthesis and placement timing in runs/
-     - No stage is split. Routed, the worst setup slack is +67.7 ps and the worst hold slack +4.7 ps over every mode and corner (run signoff_ninth)
+     - No stage is split. Routed, the worst setup slack is +91.6 ps and the worst hold slack +7.3 ps over every mode and corner (run signoff_tenth)
    * - R18
      - A clock rule of double width is illegal on M6 and M7, where the kit forbids even multiples of the minimum width.
      - Minor
      - The trunk uses 0.16 um (five times the minimum) with double spacing.
      - Sign-off drc
-     - Sign-off drc finds no marker on the final layout (run signoff_ninth)
+     - Sign-off drc finds no marker on the final layout (run signoff_tenth)
    * - R19
      - The ring chain holds about 200 flip-flops against about 1,000 in each core chain, so one 10% balance over all 17 chains cannot be met.
      - Minor

@@ -7,7 +7,7 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off. The whole sign-off run signoff_ninth gave SIGNOFF PASS on route_ninth, the layout built from the sources of commit 2f7fc58, and the project's own checks passed on it. The views are built from that layout.
+The block is signed off. The whole sign-off run signoff_tenth gave SIGNOFF PASS on route_tenth, the layout built from the sources of commit 5dc3524, and the project's own checks passed on it. The views are built from that layout, which carries 1,072 spare cells for metal-only fixes (section 9).
 
 2 Views
 =======
@@ -50,21 +50,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the ECO output of route_ninth (commit 2f7fc58, the layout of run signoff_ninth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the ECO output of route_tenth (commit 5dc3524, the layout of run signoff_tenth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,396 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 215.5-265.7  235.3        288.2        220.7-247.0   26.3
-TT      ``clk_core`` 165.2-201.5  180.0        217.9        172.1-192.8   20.7
-FF      ``clk_core`` 136.8-173.3  150.8        188.2        143.8-168.8   25.0
-SS      ``clk_ring`` 102.6-106.5  104.9        114.4        104.6-106.5   1.9
-TT      ``clk_ring`` 77.0-80.4    79.1         86.2         78.9-80.4     1.5
-FF      ``clk_ring`` 63.3-66.1    65.0         70.5         64.7-66.1     1.3
+SS      ``clk_core`` 222.1-269.4  249.3        288.4        227.3-267.6   40.3
+TT      ``clk_core`` 173.6-212.8  191.4        227.5        177.9-210.9   33.0
+FF      ``clk_core`` 148.7-184.2  160.5        196.8        150.8-182.2   31.5
+SS      ``clk_ring`` 101.2-105.3  103.3        114.9        102.4-103.9   1.5
+TT      ``clk_ring`` 75.9-79.7    78.2         86.6         77.5-78.8     1.3
+FF      ``clk_ring`` 62.3-66.1    64.5         71.6         63.8-65.0     1.2
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 299.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 299.3 ps against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 282.7 ps at the latest at SS (late, estimate), 12 ps ahead of the registers' mean by design, so the largest ``clk_core`` insertion delay, macros included, is 288.4 ps at a register against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -78,14 +78,14 @@ The ten SRAM macro clock pins arrive at 299.3 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_ninth it was 1.76% (12.3 mV) on VSS, at the walk-cache tag macro, and 1.50% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_tenth it was 1.77% (12.4 mV) on VSS, at the walk-cache tag macro, and 1.37% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 84.0 mW at the typical corner (signoff_ninth), of which 60.0 mW is in the macros.
+Power at the sustained workload of the testbench is 83.9 mW at the typical corner (signoff_tenth), of which 60.0 mW is in the macros and 1.4 uW in the spare cells.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_ninth are given in the following table.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table. The spare flip-flops are in no chain.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
@@ -104,8 +104,26 @@ The block's views are built on a copy of the installed ASAP7 platform that the s
 
 The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5 to M7, and its LEF obstructs M1 to M7 over the whole die. It therefore leaves no routing layer free above it, and the chip must route no wire across the block and place no cell or strap of its own inside the outline. The block needs no other keep-out. Signals connect only at the edge pins of section 3, and the supply only at the M7 pins under the bumps of section 6.
 
-9 Known limits
-==============
+9 Spare cells
+=============
+
+The block carries 67 spare modules of 16 cells each, 1,072 cells in all, for fixes made in the metal and via layers alone (Oxbow-PLB Specification, section 14). Every spare instance is named ``spare_<module>_<cell>``, for example ``spare_07_nand_0``, and the tie nets of a module ``spare_<module>_hi`` and ``spare_<module>_lo``. The spare cells are FIXED in the layout and stand in the netlist views like any other cell, with their inputs on their module's tie nets and their outputs open. The spare flip-flop's clock is tied low, so a fix that uses it also connects its clock pin to a leaf net of ``clk_core`` near the module.
+
+A fix on this base changes only metal and vias, and keeps every cell, fill included, where it stands. Its sign-off compares the fixed layout with the release layout under sign-off's frozen check, with the spare cells excepted by name, since their connections change:
+
+.. code-block:: toml
+
+   [frozen]
+   start = "build_release_1_2/flow/results/asap7/oxbow_plb/eco/6_final.def"
+   keep = ["base_layers", "pins", "pin_order", "outline"]
+   except = ["spare_*"]
+
+The release record (Oxbow-PLB Release 1.2) gives how that start layout is rebuilt from the release commit.
+
+The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
+
+10 Known limits
+===============
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 

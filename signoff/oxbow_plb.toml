@@ -134,12 +134,16 @@ names = ["tbl_rid[3]", "tbl_rid[4]"]
 reason = "with eight walk contexts the context number fits tbl_rid[2:0], so the walker never issues an ID with these bits set and never reads them"
 
 # ---------------------------------------------------------------- goals
-# Targets of release 1.1 beside the locked limits: power at the typical
-# corner on the sustained workload, and placed standard cells.
+# Targets beside the locked limits: power at the typical corner on the
+# sustained workload with the spare cells in, and placed standard cells.
+# Sign-off counts the spare cells as placed instances, so its bound is the
+# 82,000 functional cells of release 1.1 plus the plan's 1,072 spare cells
+# (67 modules of 16); the project's placed-cell check holds the functional
+# count to 82,000 and the spare count to the plan.
 [[goal]]
 figure = "power_mw"
 max = 87.0
 
 [[goal]]
 figure = "placed_cells"
-max = 82000
+max = 83072
