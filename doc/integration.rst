@@ -32,7 +32,7 @@ Every view assumes the seven-layer platform, and the chip must be built on the s
 3 Pins
 ======
 
-Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period.
+Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2.
 
 .. include:: integration_pins.inc
 
