@@ -114,11 +114,11 @@ A fix on this base changes only metal and vias, and keeps every cell, fill inclu
 .. code-block:: toml
 
    [frozen]
-   start = "build_release_1_2/flow/results/asap7/oxbow_plb/eco/6_final.def"
+   start = "RELEASE/flow/results/asap7/oxbow_plb/eco/6_final.def"
    keep = ["base_layers", "pins", "pin_order", "outline"]
    except = ["spare_*"]
 
-The release record (Oxbow-PLB Release 1.2) gives how that start layout is rebuilt from the release commit.
+RELEASE is the build folder of a checkout of the release commit in which ``make eco`` has rebuilt the layout. The release record (Oxbow-PLB Release 1.2) gives the steps and shows that the rebuild equals the release layout.
 
 The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
 

@@ -9,6 +9,9 @@ import re
 import sys
 from pathlib import Path
 
+# The spare flip-flops have their clock pins tied, so check_setup reports
+# them as unclocked. Exactly that count of unclocked pins is accepted.
+#
 # A stage log counts as checked only if it prints a header that ends in
 # "check_setup" (the stock floorplan step prints "Floorplan check_setup"),
 # because a clean check_setup prints nothing at all.
@@ -23,7 +26,18 @@ UNMATCHED = re.compile(
     r"|\S+ does nothing: .*)")
 
 
-def check_log(path):
+def spare_flops(plan, module):
+    """Spare flip-flops of the plan, whose clock pins are tied by design."""
+    rows = [line.split() for line in Path(module).read_text().splitlines()
+            if line.strip() and not line.startswith("#")]
+    modules = [line for line in Path(plan).read_text().splitlines() if line.strip() and not line.startswith("#")]
+    flops = sum(1 for row in rows if row[1].startswith("SDFH"))
+    if not rows or not modules:
+        sys.exit(f"check_constraints: FAIL, no spare module in {module} or no module in {plan}")
+    return flops * len(modules)
+
+
+def check_log(path, tied_clocks):
     faults = []
     checked = False
     lines = path.read_text(errors="replace").splitlines()
@@ -31,6 +45,8 @@ def check_log(path):
         if SETUP_HEADER.match(line):
             checked = True
         setup = SETUP_WARNING.match(line)
+        if setup and setup.group(2) == "unclocked register/latch pins" and int(setup.group(1)) == tied_clocks:
+            continue
         if setup:
             names = []
             for follow in lines[number:number + 5]:
@@ -50,14 +66,17 @@ def check_log(path):
 def main():
     parser = argparse.ArgumentParser(description="Constraint lint of layout stage logs")
     parser.add_argument("logs", nargs="+", type=Path)
+    parser.add_argument("--spare-plan", required=True, help="spare modules, whose flip-flops have tied clocks")
+    parser.add_argument("--spare-module", required=True)
     args = parser.parse_args()
+    tied_clocks = spare_flops(args.spare_plan, args.spare_module)
 
     faults = []
     for path in args.logs:
         if not path.is_file():
             faults.append(f"{path}: log not found")
             continue
-        faults.extend(check_log(path))
+        faults.extend(check_log(path, tied_clocks))
 
     for fault in faults:
         print(f"check_constraints: {fault}")

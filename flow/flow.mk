@@ -89,7 +89,8 @@ flow-%: flow-inputs
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/oxbow_plb/base
 
 flow-ci: place
-	python3 $(ROOT)/flow/check_constraints.py $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/3_3_place_gp.log
+	python3 $(ROOT)/flow/check_constraints.py $(FLOW_LOGS)/2_1_floorplan.log $(FLOW_LOGS)/3_3_place_gp.log \
+	  --spare-plan $(ROOT)/flow/spare_plan.tsv --spare-module $(ROOT)/flow/spare_module.tsv
 
 check-floorplan: $(FLOW_RESULTS)/3_3_place_gp.def
 	python3 $(ROOT)/flow/check_floorplan.py --work $(FLOW_WORK) --config $(FLOW_CONFIG) \
