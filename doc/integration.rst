@@ -127,4 +127,4 @@ The chip needs nothing for the spare cells. They draw leakage only, as given in 
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The stand-alone SDC is exact on the input ports. On the output ports it was up to 19.3 ps pessimistic against the block's own sign-off at SS and 4.6 ps at FF on route_fifth (``make views-compare``), because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. The comparison was not run on route_ninth, whose output ports are no longer buffered by the flow, so the pessimism of the current views is not measured.
+The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On route_tenth (``make views-compare`` in the release checkout of release 1.2) the worst output slack of ``clk_core`` read 8.1 ps less with the hand-off SDC at SS and 5.6 ps less at FF, and that of ``clk_ring`` 4.3 and 6.3 ps less, while every input path agreed within 0.01 ps. On route_fifth it had been up to 19.3 ps at SS.
