@@ -56,3 +56,4 @@ skew_trial_11,2026-12-26,ecf39ab,route,72.0,0.0,1.8,,0,,81972,SRAM clock pins 12
 skew_trial_13,2026-12-26,ecf39ab,route,62.8,0.0,7.4,,0,,82157,skew_trial_11 with leaf buffers moved to the middle of their registers; skew 58.5 ps; 7236 hold buffers; dropped
 route_tenth,2026-12-26,f5ff70a,route,72.0,0.0,7.4,,0,,81973,layout of release 1.2 with 67 spare modules; one SRAM write-data pin mended by a delay cell in the ECO; figures of the ECO's own timing
 signoff_tenth,2026-12-26,5dc3524,sign-off,91.6,0.0,7.3,,0,14726.5,81973,SIGNOFF PASS with --record; 29 checks pass; own checks 12 of 12; power 83.9 mW; skew 50.7 ps at SS; 7049 hold buffers; 1072 spare cells
+release_1_2,2026-12-26,c7a4d0b,sign-off,91.6,0.0,7.3,,0,14726.5,81973,release 1.2 from a clean checkout; make test 14 of 14; make signoff SIGNOFF PASS 30 checks and own checks 12 of 12; make views and views-compare pass; --release SIGNOFF PASS; DEF equal to route_tenth
