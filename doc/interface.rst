@@ -119,7 +119,7 @@ Code Name                 Meaning
 2    BAD_FORMAT           Format 3, and the slot is untouched
 3    LENGTH_ERROR         Length 0 or above 1,048,576, or a PRP buffer of more than 256 pages
 4    LIST_FULL            An SGL list would pass 128 descriptors, and the first 128 stand
-5    PAGE_FAULT           A table entry is not present
+5    PAGE_FAULT           A table entry is not present, or a directory entry has bit 7 set
 6    TABLE_READ_ERROR     A table read returned a response other than OKAY
 ==== ==================== =====================================================================
 
@@ -131,7 +131,7 @@ A command of format 3 completes at once with BAD_FORMAT, and a PRP or SGL comman
 A PRP or SGL command to a FREE or DONE slot opens the slot on the edge after its handshake edge. The slot becomes FILLING with fill 0, and its use count is incremented. The number of pages is ((va[11:0] + length - 1) >> 12) + 1. If the length is 0 or above 1,048,576, or a PRP buffer spans more than 256 pages, no table is read, the slot turns DONE with fill 0 and the status is LENGTH_ERROR. Otherwise the walk runs and ends in one of these ways:
 
 - OK, with the whole buffer listed.
-- PAGE_FAULT at a directory level, with nothing written for the pages that lie under it. A fault in the level-2 entry of the second leaf table leaves the pages of the first table listed.
+- PAGE_FAULT at a directory level, where an entry of level 4, 3 or 2 is not present or has bit 7 set (a large page), with nothing written for the pages that lie under it. A fault in the level-2 entry of the second leaf table leaves the pages of the first table listed.
 - PAGE_FAULT at the leaf, with the list ending before the faulting page.
 - TABLE_READ_ERROR on a directory read, with nothing written for the pages under it.
 - TABLE_READ_ERROR on a leaf beat, with the list ending before the first page of that beat that belongs to the buffer.

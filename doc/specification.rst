@@ -95,9 +95,9 @@ A command that opens a slot does so on the clock edge right after its handshake 
 2.2 Table walk
 --------------
 
-The walk uses virtual address bits 47:39, 38:30, 29:21 and 20:12 as the indices into the tables of levels 4, 3, 2 and 1 (the leaf). Each table is a 4 KB page of 512 entries of 8 bytes. An entry is present when bit 0 is set, and bits 51:12 hold the next frame. Large pages are not supported, so bit 7 is ignored.
+The walk uses virtual address bits 47:39, 38:30, 29:21 and 20:12 as the indices into the tables of levels 4, 3, 2 and 1 (the leaf). Each table is a 4 KB page of 512 entries of 8 bytes. An entry is present when bit 0 is set, and bits 51:12 hold the next frame. Large pages are not supported. At levels 3 and 2 a set bit 7 marks an entry that maps a 1 GB or a 2 MB page, and at level 4 the bit is reserved, so a directory entry with bit 7 set is not followed as a table pointer. At the leaf, bit 7 is not a size bit and is ignored.
 
-A walk first looks up the walk cache for its level-2 entry, then for its level-3 entry, then for its level-4 entry, one lookup a cycle. A hit at level 2 gives the leaf table at once. Otherwise the walk reads the directory entries below the hit nearest the leaf, or from the root when every lookup misses, each as a single 64-byte beat that contains the entry. A non-present directory entry ends the walk with PAGE_FAULT, and nothing is written for the pages under it.
+A walk first looks up the walk cache for its level-2 entry, then for its level-3 entry, then for its level-4 entry, one lookup a cycle. A hit at level 2 gives the leaf table at once. Otherwise the walk reads the directory entries below the hit nearest the leaf, or from the root when every lookup misses, each as a single 64-byte beat that contains the entry. A directory entry that is not present, or that has bit 7 set, ends the walk with PAGE_FAULT at the level of that entry, and nothing is written for the pages under it. The two cases give the same status, list bytes and pages listed, and neither installs the entry in the walk cache (section 2.3).
 
 The leaf table is read in INCR bursts of up to 64 beats that never leave the 4 KB table. A burst runs from the beat holding the first entry that the buffer needs to the beat holding the last. A buffer spans at most 257 pages, so it touches at most two leaf tables. While the first leaf burst streams, the walker looks up or reads the level-2 entry of the second table and issues the second leaf burst on the same ID before the first ends (next-level prefetch). A buffer that spans two leaf tables therefore streams without a fabric round trip between them. Each context has at most one directory read and two leaf bursts outstanding, and ``tbl_arid`` is {leaf flag, context number}, so AXI4 keeps the two leaf bursts of one context in order.
 
@@ -108,7 +108,7 @@ The fabric may interleave read data of different IDs by beat. The leaf and forma
 
 The walk cache holds upper-level entries in two ``fakeram7_128x64`` macros, one for tags and one for entries. It is direct mapped with 128 entries. The index is a hash of the level, the virtual-address prefix of that level and the root frame, and the tag keeps the valid bit, the level, the root frame and the prefix bits that the index does not recover (63 bits for a level-2 key). The address is registered into the macros, and the tag compare after the macro output is registered as hit or miss, so the lookup completes in the macro read cycle.
 
-All 128 entries are swept invalid after every core reset and on every invalidate command. A sweep takes 128 cycles, and ``cmd_ready`` is low and lookups wait while it runs. Each context has a fill-permission flag. The flag is set only when the context is allocated to a new command, and it is cleared in every context when a sweep starts. A context installs entries only while its flag is set, and fills that arrive during a sweep are dropped. A directory read issued before an invalidate can therefore never install an entry after it (section 6.4).
+All 128 entries are swept invalid after every core reset and on every invalidate command. A sweep takes 128 cycles, and ``cmd_ready`` is low and lookups wait while it runs. Each context has a fill-permission flag. The flag is set only when the context is allocated to a new command, and it is cleared in every context when a sweep starts. Only a directory entry that is present and has bit 7 clear is installed. A context installs entries only while its flag is set, and fills that arrive during a sweep are dropped. A directory read issued before an invalidate can therefore never install an entry after it (section 6.4).
 
 3 List formats
 ==============
@@ -373,7 +373,7 @@ Bump grid offset               (8.5, 3.5) um from the die      (8.5, 3.5) um fro
                                origin                          origin
 ============================== =============================== ===============================
 
-Four RTL changes were made after the freeze, each for a reason that a report gave. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Five RTL changes were made after the freeze, each for a reason that a report or a fault report gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
 A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
 
@@ -449,6 +449,8 @@ Slack under the layout estimate  20 ps          35 ps
 ================================ ============== ====================
 
 The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. Sign-off's rtl check proves the final netlist of release 1.0 equal to the changed RTL, register by register from matching start states, so the block's behaviour at its ports is unchanged. All twelve bench runs pass in both simulators with the figures given for the third change, and the read-path, ring and walker unit benches pass. Every line and branch is covered, and 29 of 30 and 18 of 20 mutants are caught. The two control mutants that survive change the reset of the scoreboard's use counts behind their gate. A use count is only ever compared with copies of itself taken at allocation, so its start value is not seen at the ports, and the locked testbench cannot catch them. The layout results of the change are given in Oxbow-PLB Power and Area Recovery.
+
+A fifth change ends the walk at a directory entry with bit 7 set (section 2.2). Its reason is a fault in the function of release 1.2, which followed such an entry as a pointer to a next-level table. A driver that maps a buffer with 2 MB or 1 GB pages then got a list of frames that the buffer does not own, read as page-table entries out of the data page, and no status told it so. The change is shipped as a fix in the metal and via layers of the release 1.2 layout, built from its spare cells (section 14), so the RTL is written in the form that such a fix can build. The fault condition of the directory beat gains one term, ``dir_fault = dir_error | ~dir_entry[0] | dir_entry[7]``, which is combinational logic after the existing ``dir_entry`` register. ``dir_entry[7]`` is kept by synthesis, because it feeds the walk-cache write data. No register is added or removed, and every register keeps its next-state function except through the fault condition, so the fixed layout and a synthesis of the new RTL have the same registers and can be compared register by register. Every consumer of the fault condition (the stop code and level, the state step, the frame and level update and the walk-cache fill) takes the new term at once, because they all read the one signal.
 
 14 Spare cells
 ==============
