@@ -33,6 +33,11 @@ CHECKS_SPARE_MODULE   ?= $(ROOT)/flow/spare_module.tsv
 CHECKS_SPARE_PLAN     ?= $(ROOT)/flow/spare_plan.tsv
 CHECKS_MAX_FUNCTIONAL ?= 82000
 
+# Spare pins that a metal fix connects, one row per pin. When it is empty,
+# every spare cell must be unused.
+CHECKS_FIX_LIST       ?=
+CHECKS_FIX_ARGS        = $(if $(CHECKS_FIX_LIST),--fix-list $(CHECKS_FIX_LIST))
+
 # The stripped copy no longer names the removed layers, so their numbers
 # come from the original kit's layer map.
 CHECKS_KIT_LAYER_MAP  ?= $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
@@ -56,7 +61,7 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-port-registers-cases \
         check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts \
-        check-spare-cells check-spare-cells-bad spare-usage
+        check-spare-cells check-spare-cells-bad check-spare-cells-fix-bad spare-usage
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
@@ -109,7 +114,7 @@ check-gds-layers:
 
 check-placed-cells:
 	$(CHECKS_RUN) placed_cells.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS) --planned $(CHECKS_PLANNED) \
-	  --max-functional $(CHECKS_MAX_FUNCTIONAL) --spare-plan $(CHECKS_SPARE_PLAN) --spare-module $(CHECKS_SPARE_MODULE)
+	  --max-functional $(CHECKS_MAX_FUNCTIONAL) --spare-plan $(CHECKS_SPARE_PLAN) --spare-module $(CHECKS_SPARE_MODULE) $(CHECKS_FIX_ARGS)
 
 # ------------------------------------------------------------------ spare cells
 # The spare modules are placed FIXED right after tap insertion, so the
@@ -118,7 +123,7 @@ CHECKS_SPARE_START_DEF ?= $(CHECKS_BASE_RESULTS)/2_3_floorplan_tapcell.def
 
 check-spare-cells:
 	$(CHECKS_RUN) spare_cells.py check --def $(CHECKS_FINAL_DEF) --start-def $(CHECKS_SPARE_START_DEF) \
-	  --lef $(CHECKS_LEFS) --module $(CHECKS_SPARE_MODULE) --plan $(CHECKS_SPARE_PLAN)
+	  --lef $(CHECKS_LEFS) --module $(CHECKS_SPARE_MODULE) --plan $(CHECKS_SPARE_PLAN) $(CHECKS_FIX_ARGS)
 
 # Spare cells by kit cell and region with their power, from a sign-off run.
 SPARE_POWER_RUN     ?= $(ROOT)/$(BUILD)/signoff/full
@@ -174,6 +179,76 @@ check-spare-cells-bad:
 	  && ! grep -q '^spare_cells: cannot run' $(CHECKS_SPARE_BAD_LOG) \
 	  && echo "check-spare-cells-bad: the check failed on the moved cell and the re-tied input, as it must" \
 	  || { echo "check-spare-cells-bad: FAIL, the check did not give both failures on the bad copy"; exit 1; }
+
+# Two copies of a fixed layout against its fix list: the first listed held
+# input put back on its tie net, and a held input of the first unlisted spare
+# cell moved onto the first listed net. Both checks must pass the fixed
+# layout, the spare-cell check must fail on each copy, and the placed-cell
+# check must fail on the second.
+CHECKS_FIX_BAD_DIR    := $(CHECKS_DIR)/spare_fix_bad
+
+# Moves one terminal (term) onto another net (net) in the NETS section, and
+# fails unless it finds both exactly once.
+CHECKS_MOVE_TERMINAL  := ' \
+  /^NETS / { nets = 1 } \
+  /^END NETS/ { nets = 0 } \
+  nets && (at = index($$0, term)) { $$0 = substr($$0, 1, at - 1) substr($$0, at + length(term) + 1); taken++ } \
+  nets && $$1 == "-" && $$2 == net { $$2 = net " " term; given++ } \
+  { print } \
+  END { exit !(taken == 1 && given == 1) }'
+
+define checks_fix_expect
+	$(MAKE) --no-print-directory $(1) $(2)=$(CHECKS_FIX_BAD_DIR)/$(3).def \
+	  > $(CHECKS_FIX_BAD_DIR)/$(3)_$(1).log 2>&1; status=$$?; \
+	cat $(CHECKS_FIX_BAD_DIR)/$(3)_$(1).log; \
+	test $$status -ne 0 \
+	  && grep -qxFf $(CHECKS_FIX_BAD_DIR)/$(3)_$(1).expected $(CHECKS_FIX_BAD_DIR)/$(3)_$(1).log \
+	  && ! grep -q 'cannot run' $(CHECKS_FIX_BAD_DIR)/$(3)_$(1).log \
+	  || { echo "check-spare-cells-fix-bad: FAIL, $(1) did not fail as it must on $(3).def"; exit 1; }
+endef
+
+check-spare-cells-fix-bad:
+	@test -n "$(CHECKS_FIX_LIST)" \
+	  || { echo "check-spare-cells-fix-bad: FAIL, cannot run because CHECKS_FIX_LIST names no fix list"; exit 1; }
+	@mkdir -p $(CHECKS_FIX_BAD_DIR)
+	$(MAKE) --no-print-directory check-spare-cells
+	$(MAKE) --no-print-directory check-placed-cells CHECKS_LAYOUT_DEF=$(CHECKS_FINAL_DEF)
+
+	# listed input on its tie net
+	set -- $$(awk 'FNR == 1 { file++ } \
+	  file == 1 && !/^#/ && NF { high[$$1] = "," $$3 ","; low[$$1] = "," $$4 ","; next } \
+	  file == 2 && !/^#/ && NF { cell = $$1; sub(/^spare_[0-9][0-9]_/, "", cell); \
+	    side = index(high[cell], "," $$4 ",") ? "hi" : index(low[cell], "," $$4 ",") ? "lo" : ""; \
+	    if (side != "") { print $$1, $$4, "spare_" substr($$1, 7, 2) "_" side, $$5; exit } }' \
+	  $(CHECKS_SPARE_MODULE) $(CHECKS_FIX_LIST)); \
+	test $$# -eq 4 || { echo "check-spare-cells-fix-bad: FAIL, the fix list connects no held input"; exit 1; }; \
+	echo "spare_cells: FAIL $$1 $$2 is on $$3, not $$4 of the fix list" \
+	  > $(CHECKS_FIX_BAD_DIR)/retied_check-spare-cells.expected; \
+	awk -v term="( $$1 $$2 )" -v net="$$3" $(CHECKS_MOVE_TERMINAL) $(CHECKS_FINAL_DEF) \
+	  > $(CHECKS_FIX_BAD_DIR)/retied.def \
+	  || { echo "check-spare-cells-fix-bad: FAIL, $$1 $$2 could not be moved onto $$3"; exit 1; }
+	$(call checks_fix_expect,check-spare-cells,CHECKS_FINAL_DEF,retied)
+
+	# unlisted input on a signal net
+	set -- $$(awk 'FNR == 1 { file++ } \
+	  file == 1 && !/^#/ && NF { listed[$$1] = 1; if (net == "") net = $$5; next } \
+	  file == 2 && !/^#/ && NF { modules[++count] = $$1; next } \
+	  file == 3 && !/^#/ && NF && ($$3 != "-" || $$4 != "-") { held[++cells] = $$0 } \
+	  END { for (m = 1; m <= count; m++) for (c = 1; c <= cells; c++) { \
+	    split(held[c], words); inst = "spare_" modules[m] "_" words[1]; if (inst in listed) continue; \
+	    side = words[3] != "-" ? "hi" : "lo"; split(side == "hi" ? words[3] : words[4], pins, ","); \
+	    print inst, pins[1], "spare_" modules[m] "_" side, net; exit } }' \
+	  $(CHECKS_FIX_LIST) $(CHECKS_SPARE_PLAN) $(CHECKS_SPARE_MODULE)); \
+	test $$# -eq 4 || { echo "check-spare-cells-fix-bad: FAIL, no unlisted spare input to move"; exit 1; }; \
+	echo "spare_cells: FAIL $$1 $$2 is on $$4, not $$3" > $(CHECKS_FIX_BAD_DIR)/lifted_check-spare-cells.expected; \
+	echo "placed_cells: FAIL 1 spare cells in use are not on the fix list, first $$1" \
+	  > $(CHECKS_FIX_BAD_DIR)/lifted_check-placed-cells.expected; \
+	awk -v term="( $$1 $$2 )" -v net="$$4" $(CHECKS_MOVE_TERMINAL) $(CHECKS_FINAL_DEF) \
+	  > $(CHECKS_FIX_BAD_DIR)/lifted.def \
+	  || { echo "check-spare-cells-fix-bad: FAIL, $$1 $$2 could not be moved onto $$4"; exit 1; }
+	$(call checks_fix_expect,check-spare-cells,CHECKS_FINAL_DEF,lifted)
+	$(call checks_fix_expect,check-placed-cells,CHECKS_LAYOUT_DEF,lifted)
+	@echo "check-spare-cells-fix-bad: both checks passed the fixed layout and failed on each bad copy, as they must"
 
 # ------------------------------------------------------------------ register power
 # Register groups with their load rate and power, from the activity and the

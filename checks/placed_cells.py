@@ -8,7 +8,7 @@ import argparse
 import re
 
 from layout_data import CheckError, finish, open_text, read_def, read_lef, run
-from spare_cells import spare_count
+from spare_cells import named, read_fix_list, read_module, read_plan, spares_in_use
 
 NAME = "placed_cells"
 TOLERANCE = 0.15
@@ -34,15 +34,21 @@ def main():
     parser.add_argument("--max-functional", type=int, default=None, help="most functional cells allowed")
     parser.add_argument("--spare-plan", help="spare module plan")
     parser.add_argument("--spare-module", help="cells of one spare module")
+    parser.add_argument("--fix-list", help="spare pins that a metal fix connects, with their nets")
     args = parser.parse_args()
 
     planned = planned_size(args.planned)
     if (args.spare_plan is None) != (args.spare_module is None):
         raise CheckError("--spare-plan and --spare-module go together")
-    spare_planned = None if args.spare_plan is None else spare_count(args.spare_plan, args.spare_module)
+    if args.fix_list is not None and args.spare_plan is None:
+        raise CheckError("--fix-list needs --spare-plan and --spare-module")
+    spare_plan = None if args.spare_plan is None else read_plan(args.spare_plan)
+    spare_module = None if args.spare_module is None else read_module(args.spare_module)
+    fixed = None if args.fix_list is None else {row.instance for row in read_fix_list(args.fix_list)}
 
     library = read_lef(args.lef)
-    design = read_def(args.def_file, sections=("COMPONENTS",))
+    sections = ("COMPONENTS",) if spare_plan is None else ("COMPONENTS", "NETS")
+    design = read_def(args.def_file, sections=sections)
 
     # Spare cells carry no function until an ECO uses them, so they are
     # counted apart and left out of the planned window.
@@ -79,10 +85,22 @@ def main():
         failures.append(f"{cells} placed cells lie outside {low:.0f} to {high:.0f}")
     if args.max_functional is not None and cells > args.max_functional:
         failures.append(f"{cells} functional cells exceed the target of {args.max_functional}")
-    if spare_planned is not None:
+    if spare_plan is not None:
+        spare_planned = len(spare_plan) * len(spare_module)
         figures.append(f"spare cells {spares} against {spare_planned} planned")
         if spares != spare_planned:
             failures.append(f"{spares} spare cells, not the {spare_planned} of the plan")
+        if not design.nets:
+            raise CheckError(f"{args.def_file} has no nets")
+        used = spares_in_use(design, spare_plan, spare_module, library)
+        figures.append(f"spare cells in use {len(used)}" + (f": {named(used)}" if used else ""))
+        if fixed is not None:
+            unlisted = sorted(used - fixed)
+            idle = sorted(fixed - used)
+            if unlisted:
+                failures.append(f"{len(unlisted)} spare cells in use are not on the fix list, first {unlisted[0]}")
+            if idle:
+                failures.append(f"{len(idle)} spare cells of the fix list are not in use, first {idle[0]}")
     return finish(NAME, failures, figures)
 
 

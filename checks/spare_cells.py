@@ -84,9 +84,94 @@ def read_plan(path):
     return plan
 
 
-def spare_count(plan_path, module_path):
-    """Spare cells that the plan asks for."""
-    return len(read_plan(plan_path)) * len(read_module(module_path))
+# ------------------------------------------------------------------ fix list
+class FixPin:
+    def __init__(self, line, instance, module, master, pin, net):
+        self.line = line
+        self.instance = instance
+        self.module = module
+        self.master = master
+        self.pin = pin
+        self.net = net
+
+
+def read_fix_list(path):
+    """Spare pins that a metal fix connects, one row per pin."""
+    rows = []
+    with open_text(path) as table:
+        for number, line in enumerate(table, 1):
+            stripped = line.strip()
+            if not stripped or stripped.startswith("#"):
+                continue
+            words = stripped.split()
+            if len(words) != 5:
+                raise CheckError(f"{path}:{number}: unread fix row '{stripped}'")
+            rows.append(FixPin(number, *words))
+    if not rows:
+        raise CheckError(f"{path} lists no connection")
+    return rows
+
+
+# ------------------------------------------------------------------ rest state
+TIE_PINS = {"tiehi": ("H", "hi"), "tielo": ("L", "lo")}
+TIE_NET = re.compile(r"^spare_\d\d_(hi|lo)$")
+
+
+def rest_states(cells, library):
+    """Tie side of every signal pin of a module cell when unused, None for an open output."""
+    states = {}
+    for cell in cells:
+        pins = {pin: "hi" for pin in cell.high}
+        pins.update({pin: "lo" for pin in cell.low})
+        for pin, data in library.macro(cell.master).pins.items():
+            if data["direction"] == "OUTPUT":
+                tie = TIE_PINS.get(cell.name)
+                pins[pin] = tie[1] if tie is not None and tie[0] == pin else None
+        states[cell.name] = pins
+    return states
+
+
+def terminal_nets(nets):
+    terminals = {}
+    for net, pins in nets.items():
+        for inst, pin in pins:
+            terminals[(inst, pin)] = net
+    return terminals
+
+
+def spares_in_use(design, plan, cells, library):
+    """Spare cells with a pin off its tie net or an output that reaches another pin."""
+    states = rest_states(cells, library)
+    terminals = terminal_nets(design.nets)
+    used = set()
+    for module, _, _, _ in plan:
+        held = {"hi": set(), "lo": set()}
+        for cell in cells:
+            name = f"spare_{module}_{cell.name}"
+            if name not in design.components:
+                continue
+            for pin, side in states[cell.name].items():
+                net = terminals.get((name, pin))
+                if side is not None:
+                    held[side].add((name, pin))
+                    if net != f"spare_{module}_{side}":
+                        used.add(name)
+                elif any(t != (name, pin) for t in design.nets.get(net, ())):
+                    used.add(name)
+
+        # A tie cell is in use once its net reaches a pin outside the module.
+        for cell_name, (pin, side) in TIE_PINS.items():
+            name = f"spare_{module}_{cell_name}"
+            net = design.nets.get(f"spare_{module}_{side}", ())
+            if name in design.components and any(t not in held[side] for t in net):
+                used.add(name)
+    return used
+
+
+def named(names, limit=4):
+    names = sorted(names)
+    shown = ", ".join(names[:limit])
+    return shown + (f" and {len(names) - limit} more" if len(names) > limit else "")
 
 
 # ------------------------------------------------------------------ vias
@@ -613,6 +698,32 @@ def usage(args):
 
 
 # ------------------------------------------------------------------ check
+def fix_connections(rows, expected, spares, library, failures):
+    """Listed pin to net for every fix row that names a real spare pin."""
+    listed = {}
+    for row in rows:
+        where = f"fix list line {row.line}: {row.instance} {row.pin}"
+        if row.instance not in expected:
+            failures.append(f"{where}: {row.instance} is not a spare cell of the plan")
+            continue
+        module, cell = expected[row.instance]
+        master = spares[row.instance].master if row.instance in spares else cell.master
+        pins = library.macro(master).pins
+        if row.module != module:
+            failures.append(f"{where}: module {row.module}, but the cell is in module {module}")
+        elif row.master != master:
+            failures.append(f"{where}: master {row.master}, but the cell is {master}")
+        elif row.pin not in pins or pins[row.pin]["use"] in ("POWER", "GROUND"):
+            failures.append(f"{where}: {master} has no signal pin {row.pin}")
+        elif TIE_NET.match(row.net):
+            failures.append(f"{where}: {row.net} is a tie net")
+        elif (row.instance, row.pin) in listed:
+            failures.append(f"{where}: the pin is listed twice")
+        else:
+            listed[(row.instance, row.pin)] = row.net
+    return listed
+
+
 def check(args):
     cells = read_module(args.module)
     plan = read_plan(args.plan)
@@ -706,11 +817,13 @@ def check(args):
         if names:
             failures.append(f"{len(names)} spare cells {label}, first {names[0]}")
 
+    # ------------------------------------------------------------------ fix list
+    listed = {}
+    if args.fix_list:
+        listed = fix_connections(read_fix_list(args.fix_list), expected, spares, library, failures)
+
     # ------------------------------------------------------------------ connections
-    terminals = {}
-    for net, pins in final.nets.items():
-        for inst, pin in pins:
-            terminals[(inst, pin)] = net
+    terminals = terminal_nets(final.nets)
 
     wiring = []
     for module, _, _, _ in plan:
@@ -724,18 +837,35 @@ def check(args):
                 for pin in pins:
                     wanted[side].add((name, pin))
                     net = terminals.get((name, pin))
-                    if net != f"spare_{module}_{side}":
+                    if (name, pin) in listed:
+                        if net != listed[(name, pin)]:
+                            wiring.append(f"{name} {pin} is on {net or 'no net'}, "
+                                          f"not {listed[(name, pin)]} of the fix list")
+                    elif net != f"spare_{module}_{side}":
                         wiring.append(f"{name} {pin} is on {net or 'no net'}, not spare_{module}_{side}")
             for pin, data in library.macro(cell.master).pins.items():
-                if data["direction"] != "OUTPUT" or (name, pin) in tie_nets.values():
+                if data["direction"] != "OUTPUT":
                     continue
                 net = terminals.get((name, pin))
+                if (name, pin) in listed:
+                    if net != listed[(name, pin)]:
+                        wiring.append(f"{name} {pin} is on {net or 'no net'}, "
+                                      f"not {listed[(name, pin)]} of the fix list")
+                    continue
+                if (name, pin) in tie_nets.values():
+                    continue
                 others = [t for t in final.nets.get(net, []) if t != (name, pin)]
                 if others:
                     wiring.append(f"{name} {pin} is not open: {net} reaches {others[0][0]} {others[0][1]}")
         for side, tie in tie_nets.items():
             net = f"spare_{module}_{side}"
             if tie[0] not in spares:
+                continue
+
+            # A tie cell taken into a fix leaves its held inputs undriven.
+            if tie in listed:
+                if terminals.get(tie) != net and final.nets.get(net):
+                    wiring.append(f"{net} has no driver, because {tie[0]} {tie[1]} is on the fix list")
                 continue
             if terminals.get(tie) != net:
                 wiring.append(f"{tie[0]} {tie[1]} drives {terminals.get(tie) or 'no net'}, not {net}")
@@ -744,6 +874,13 @@ def check(args):
                 wiring.append(f"{net} also reaches {foreign[0][0]} {foreign[0][1]} "
                               f"({len(foreign)} pins beyond its module)")
     failures.extend(wiring)
+
+    if args.fix_list:
+        used = spares_in_use(final, plan, cells, library)
+        idle = sorted({inst for inst, _ in listed} - used)
+        figures.append(f"spare cells in use {len(used)}" + (f": {named(used)}" if used else ""))
+        if idle:
+            failures.append(f"{len(idle)} spare cells of the fix list are not in use, first {idle[0]}")
 
     # ------------------------------------------------------------------ routing room
     half = round(ROOM_WINDOW_UM * dbu / 2)
@@ -876,6 +1013,7 @@ def main():
     audit.add_argument("--lef", nargs="+", required=True)
     audit.add_argument("--module", required=True)
     audit.add_argument("--plan", required=True)
+    audit.add_argument("--fix-list", help="spare pins that a metal fix connects, with their nets")
     energy = commands.add_parser("power", help="spare cells and their power, as a table")
     energy.add_argument("--instances", required=True, help="power/instances.tsv of a sign-off run")
     energy.add_argument("--module", required=True)
