@@ -106,7 +106,7 @@ The fabric may interleave read data of different IDs by beat. The leaf and forma
 2.3 Walk cache
 --------------
 
-The walk cache holds upper-level entries in two ``fakeram7_128x64`` macros, one for tags and one for entries. It is direct mapped with 128 entries. The index is a hash of the level, the virtual-address prefix of that level and the root frame, and the tag keeps the valid bit, the level, the root frame and the prefix bits that the index does not recover (63 bits for a level-2 key). The address is registered into the macros, and the tag compare after the macro output is registered as hit or miss, so the lookup completes in the macro read cycle.
+The walk cache holds upper-level entries in two ``fakeram7_128x64`` macros, one for tags and one for entries. It is direct mapped with 128 entries. The index is a hash of the level, the virtual-address prefix of that level and the root frame. The prefix p of an entry at level L is va[47:12 + 9(L - 1)], right-aligned in 27 bits (va[47:21] at level 2 and va[47:39] at level 4), r is the root frame, and the index is p[6:0] ^ p[13:7] ^ p[20:14] ^ p[26:21] ^ r[6:0] ^ r[13:7] ^ r[20:14] ^ r[27:21] ^ r[34:28] ^ r[39:35] ^ s, with s equal to 0x2A at level 3, 0x55 at level 4 and 0 at level 2. The tag keeps the valid bit, the level, the root frame and the prefix bits that the index does not recover (63 bits for a level-2 key). The address is registered into the macros, and the tag compare after the macro output is registered as hit or miss, so the lookup completes in the macro read cycle.
 
 All 128 entries are swept invalid after every core reset and on every invalidate command. A sweep takes 128 cycles, and ``cmd_ready`` is low and lookups wait while it runs. Each context has a fill-permission flag. The flag is set only when the context is allocated to a new command, and it is cleared in every context when a sweep starts. Only a directory entry that is present and has bit 7 clear is installed. A context installs entries only while its flag is set, and fills that arrive during a sweep are dropped. A directory read issued before an invalidate can therefore never install an entry after it (section 6.4).
 

@@ -13,7 +13,7 @@ from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from plb_model import (PAGE_BYTES, Block, Command, Format, PageTables,  # noqa: E402
+from plb_model import (LARGE_PAGE, PAGE_BYTES, Block, Command, Format, PageTables,  # noqa: E402
                        entry_address, table_index)
 
 FILE_MAGIC = 0x0CA5
@@ -21,6 +21,7 @@ FILE_VERSION = 1
 RECORD_TABLE = 0x01
 RECORD_COMMAND = 0x02
 RECORD_READ_ERRORS = 0x03
+RECORD_DIRECTORY_READS = 0x04
 RECORD_END = 0xFF
 
 MASK64 = (1 << 64) - 1
@@ -44,6 +45,8 @@ class CaseFile:
         self.tag_base = number << 8
         self.commands = []
         self.used_slots = set()
+        self.leaf_flags = None
+        self.count_reads = False
 
     # -------------------------------------------------------------- frames
     def table_frame(self):
@@ -62,8 +65,15 @@ class CaseFile:
             frames.extend(range(start, start + size))
         return frames
 
-    def entry_flags(self):
-        return self.random.choice([0x001, 0x003, 0x007, 0x023, 0x083, 0x8000_0000_0000_0063, 0x7FF0_0000_0000_0005])
+    def entry_flags(self, directory=False):
+        if self.leaf_flags and not directory:
+            return self.random.choice(self.leaf_flags)
+        flags = self.random.choice([0x001, 0x003, 0x007, 0x023, 0x083, 0x8000_0000_0000_0063, 0x7FF0_0000_0000_0005])
+
+        # A directory entry drops bit 7 after the draw, so that it stays a
+        # table pointer and the files built before the large-page fault keep
+        # their random stream.
+        return flags & ~LARGE_PAGE if directory else flags
 
     # -------------------------------------------------------------- tables
     def directory(self, table, va, level):
@@ -74,7 +84,7 @@ class CaseFile:
         if value & 1:
             return (value >> 12) & ((1 << 40) - 1)
         frame = self.table_frame()
-        self.tables.write(address, ((frame << 12) | self.entry_flags()) & MASK64)
+        self.tables.write(address, ((frame << 12) | self.entry_flags(directory=True)) & MASK64)
         return frame
 
     def leaf_table(self, root, va):
@@ -101,6 +111,18 @@ class CaseFile:
         address = entry_address(frame, va, level)
         value, _ = self.tables.read(address)
         self.tables.write(address, value & ~1)
+
+    def large_page(self, root, va, level, present=True):
+        """Sets bit 7 of the entry of `va` at `level` and keeps its frame bits,
+        so that a walk which followed it would still reach a mapped table."""
+        frame = root
+        for step in range(4, level, -1):
+            value, _ = self.tables.read(entry_address(frame, va, step))
+            frame = (value >> 12) & ((1 << 40) - 1)
+        address = entry_address(frame, va, level)
+        value, _ = self.tables.read(address)
+        value |= LARGE_PAGE
+        self.tables.write(address, value if present else value & ~1)
 
     def read_error(self, root, va, level):
         """Injects SLVERR at the 64-byte line that holds the entry of `va` at
@@ -133,13 +155,17 @@ class CaseFile:
 
     # -------------------------------------------------------------- output
     def results(self):
-        """Expected status and list bytes of each command, in file order."""
+        """Expected status, list bytes and directory reads of each command, in
+        file order."""
         block = Block()
         results = []
         for index, (command, _, while_filling) in enumerate(self.commands):
             if while_filling:
                 continue
             status = block.accept(command, self.tables)
+            reads = block.reads[command.tag]
+            if self.count_reads and (reads is None or not block.cache.exact):
+                raise AssertionError(f"{self.name}: tag {command.tag} has no fixed count of directory reads")
             follower = self.commands[index + 1] if index + 1 < len(self.commands) else None
             busy = None
             if follower and follower[2]:
@@ -149,9 +175,9 @@ class CaseFile:
             if status is None:
                 status = block.complete(command.slot)
             data = block.slots[command.slot].data if status.list_bytes else b""
-            results.append((status, data))
+            results.append((status, data, reads))
             if busy:
-                results.append((busy, b""))
+                results.append((busy, b"", None))
         return results
 
     def words(self):
@@ -179,13 +205,17 @@ class CaseFile:
             for address in errors:
                 body.append(word_text(address))
 
-        for (command, comment, _), (status, data) in zip(self.commands, self.results()):
+        for (command, comment, while_filling), (status, data, reads) in zip(self.commands, self.results()):
             if status.list_bytes != len(data):
                 raise AssertionError(f"{self.name}: tag {command.tag} list bytes disagree")
             records += 1
             body.append(f"// command tag {command.tag} slot {command.slot}: {comment}")
             body.append(f"//   expect code {status.code} bytes {status.list_bytes} entries {status.entries} "
                         f"level {status.level} pages {status.pages}")
+            if self.count_reads and not while_filling:
+                records += 1
+                body.append(f"//   expect {reads} directory reads")
+                body.append(word_text((RECORD_DIRECTORY_READS << 56) | reads))
             body.append(word_text((RECORD_COMMAND << 56) | (len(data) // 8)))
             word = command.to_word()
             body.append(word_text(word & MASK64))
@@ -230,12 +260,16 @@ def parse(text):
             if header != RECORD_END << 56 or position != len(words) - 1:
                 raise ValueError("END record is not the last word")
             break
-        sizes = {RECORD_TABLE: 2 * count, RECORD_COMMAND: 3 + count, RECORD_READ_ERRORS: count}
+        sizes = {RECORD_TABLE: 2 * count, RECORD_COMMAND: 3 + count, RECORD_READ_ERRORS: count,
+                 RECORD_DIRECTORY_READS: 0}
         if kind not in sizes:
             raise ValueError(f"word {position}: unknown record kind {kind:#x}")
         size = sizes[kind]
         if position + 1 + size > len(words):
             raise ValueError(f"word {position}: record runs past the end")
+        followed = position + 1 < len(words) and words[position + 1] >> 56 == RECORD_COMMAND
+        if kind == RECORD_DIRECTORY_READS and not followed:
+            raise ValueError(f"word {position}: directory reads record not followed by a command")
         records.append((kind, count, words[position + 1:position + 1 + size]))
         position += 1 + size
     if len(records) != expected:
@@ -454,7 +488,60 @@ def bad_format():
     return case
 
 
-CASES = [prp_basic, sgl_merge, faults, read_errors, lengths, list_full, short_lists, bad_format]
+def large_pages():
+    case = CaseFile("large_pages", 9, "directory entries with bit 7 set, leaf bit 7 and the walk cache")
+    case.leaf_flags = [0x081, 0x083, 0x0A3, 0x0E7, 0x8000_0000_0000_0083, 0x7FF0_0000_0000_0085]
+    case.count_reads = True
+
+    # Every entry with bit 7 set below keeps the pointer to a mapped table,
+    # so a walk that followed it would list the buffer and end OK.
+    root = case.table_frame()
+    cached = va_at(0x0C1, 0x041, 0x021, 0x010, 0x100)
+    level_2 = va_at(0x0C1, 0x041, 0x022, 0x030)
+    level_3 = va_at(0x0C1, 0x042, 0x001, 0x040, 0x020)
+    level_4 = va_at(0x0C2, 0x001, 0x001, 0x050)
+    same_level_3 = va_at(0x0C1, 0x041, 0x023, 0x060, 0x008)
+    same_level_4 = va_at(0x0C1, 0x043, 0x002, 0x070)
+    case.buffer(Format.PRP, cached, 5 * 4096, [2, 4], "leaf bit 7 set, walk on an empty cache", root=root)
+    case.map(root, level_2, case.data_frames([3]))
+    case.large_page(root, level_2, 2)
+    case.map(root, level_3, case.data_frames([1, 2]))
+    case.large_page(root, level_3, 3)
+    case.map(root, level_4, case.data_frames([3]))
+    case.large_page(root, level_4, 4)
+    case.map(root, same_level_3, case.data_frames([2]))
+    case.map(root, same_level_4, case.data_frames([1, 1]))
+    case.command(Format.PRP, level_2, 3 * 4096, root, "level 2 bit 7 set, in the cached level-2 table")
+    case.command(Format.SGL, level_2, 3 * 4096, root, "the same walk faults again, its entry not cached")
+    case.command(Format.SGL, level_3, 3 * 4096 - 0x20, root, "level 3 bit 7 set, in the cached level-3 table")
+    case.command(Format.PRP, level_3, 3 * 4096 - 0x20, root, "the same walk faults again, its entry not cached")
+    case.command(Format.PRP, level_4, 3 * 4096, root, "level 4 bit 7 set, in the root table")
+    case.command(Format.SGL, level_4, 3 * 4096, root, "the same walk faults again, its entry not cached")
+    case.command(Format.SGL, cached, 5 * 4096, root, "first walk again, served by its cached level-2 entry")
+    case.command(Format.PRP, same_level_3, 2 * 4096 - 0x10, root, "beside the faulting level-2 entry, cached level 3")
+    case.command(Format.SGL, same_level_4, 2 * 4096, root, "beside the faulting level-3 entry, cached level 4")
+
+    # bit 7 with bit 0 clear, at the first page
+    root = case.table_frame()
+    for level, fmt in ((4, Format.SGL), (3, Format.PRP), (2, Format.SGL)):
+        va = va_at(0x0D0 + level, 0x011, 0x012, 0x013, 0x040)
+        case.buffer(fmt, va, 4 * 4096, [4], f"level {level} bit 7 set, bit 0 clear", root=root)
+        case.large_page(root, va, level, present=False)
+
+    # bit 7 in the directory entries of the second leaf table
+    va = va_at(0x0E1, 0x021, 0x031, 0x1F8, 0x200)
+    root, _ = case.buffer(Format.PRP, va, 20 * 4096, [1] * 21, "second table level 2 bit 7 set")
+    case.large_page(root, va + 8 * PAGE_BYTES, 2)
+    va = va_at(0x0E2, 0x0FF, 0x1FF, 0x1F4, 0x010)
+    root, _ = case.buffer(Format.SGL, va, 24 * 4096, [5, 7, 13], "second table level 3 bit 7 set, past 1 GB")
+    case.large_page(root, va + 12 * PAGE_BYTES, 3)
+    va = va_at(0x0FF, 0x1FF, 0x1FF, 0x1FC)
+    root, _ = case.buffer(Format.PRP, va, 10 * 4096, [1] * 10, "second table level 4 bit 7 set, past 512 GB")
+    case.large_page(root, va + 4 * PAGE_BYTES, 4)
+    return case
+
+
+CASES = [prp_basic, sgl_merge, faults, read_errors, lengths, list_full, short_lists, bad_format, large_pages]
 
 
 def generate():

@@ -19,6 +19,9 @@ SGL_DESCRIPTOR_BYTES = 16
 VA_BITS = 48
 FRAME_MASK = (1 << 40) - 1
 USE_MASK = 0xFF
+TABLE_ENTRIES = 512
+LARGE_PAGE = 1 << 7
+CACHE_ENTRIES = 128
 
 
 class Format(IntEnum):
@@ -146,6 +149,13 @@ def entry_present(value):
     return bool(value & 1)
 
 
+def directory_follows(value):
+    """A directory entry points to a next-level table only when it is present
+    and bit 7 is clear. At levels 3 and 2 bit 7 maps a large page, and at
+    level 4 it is reserved."""
+    return entry_present(value) and not value & LARGE_PAGE
+
+
 def entry_frame(value):
     return (value >> 12) & FRAME_MASK
 
@@ -188,7 +198,7 @@ def walk(tables, va, length, root):
                 value, error = tables.read(entry_address(frame, page_va, level))
                 if error:
                     return Walk(frames, Code.TABLE_READ_ERROR, level)
-                if not entry_present(value):
+                if not directory_follows(value):
                     return Walk(frames, Code.PAGE_FAULT, level)
                 frame = entry_frame(value)
             leaf_prefix = page_va >> 21
@@ -200,6 +210,90 @@ def walk(tables, va, length, root):
             return Walk(frames, Code.PAGE_FAULT, 1)
         frames.append(entry_frame(value))
     return Walk(frames, Code.OK, 0)
+
+
+# ------------------------------------------------------------------ walk cache
+def cache_prefix(va, level):
+    """Virtual-address prefix that keys a cached entry of `level`."""
+    return (va & ((1 << VA_BITS) - 1)) >> (12 + 9 * (level - 1))
+
+
+def cache_index(level, prefix, root):
+    """Index of a key in the direct-mapped cache: the 7-bit slices of prefix
+    and root XORed with a level salt."""
+    index = {2: 0x00, 3: 0x2A, 4: 0x55}[level]
+    for value in (prefix, root):
+        while value:
+            index ^= value & (CACHE_ENTRIES - 1)
+            value >>= 7
+    return index
+
+
+class WalkCache:
+    """Entries installed by directory reads, as the count of directory reads
+    on tbl_ shows them. exact turns false after a walk whose second-table
+    prefetch may or may not have run, and a sweep makes it true again."""
+
+    def __init__(self):
+        self.lines = {}
+        self.exact = True
+
+    def sweep(self):
+        self.lines = {}
+        self.exact = True
+
+    def lookup(self, level, va, root):
+        key = (level, cache_prefix(va, level), root)
+        line = self.lines.get(cache_index(*key))
+        if line is not None and line[0] == key:
+            return entry_frame(line[1])
+        return None
+
+    def fill(self, level, va, root, value):
+        key = (level, cache_prefix(va, level), root)
+        self.lines[cache_index(*key)] = (key, value)
+
+
+def table_walk_reads(tables, cache, va, root):
+    """Directory reads to the leaf table of `va`, starting below the cached
+    entry nearest the leaf. Each entry that the walk follows is installed.
+    Returns the read count and the leaf table, or None after a stop."""
+    start = 4
+    frame = root
+    for level in (2, 3, 4):
+        hit = cache.lookup(level, va, root)
+        if hit is not None:
+            start = level - 1
+            frame = hit
+            break
+    reads = 0
+    for level in range(start, 1, -1):
+        value, error = tables.read(entry_address(frame, va, level))
+        reads += 1
+        if error or not directory_follows(value):
+            return reads, None
+        cache.fill(level, va, root, value)
+        frame = entry_frame(value)
+    return reads, frame
+
+
+def directory_reads(tables, cache, command, status):
+    """Directory reads of one walk with the cache as earlier walks left it,
+    or None where the specification leaves the count open. The second
+    table's entries are read while the first leaf burst streams, so a walk
+    that stops at a leaf stage of the first table may or may not read them."""
+    first_index = table_index(command.va, 1)
+    first_pages = TABLE_ENTRIES - first_index
+    spans = page_count(command.va, command.length) > first_pages
+    reads, leaf = table_walk_reads(tables, cache, command.va, command.root)
+    if leaf is None or not spans:
+        return reads
+    if status.code != Code.OK and status.pages < first_pages:
+        cache.exact = False
+        return None
+    second_va = ((command.va >> 21) + 1) << 21
+    more, _ = table_walk_reads(tables, cache, second_va, command.root)
+    return reads + more
 
 
 # ------------------------------------------------------------------ list building
@@ -293,25 +387,34 @@ class Slot:
 
 @dataclass
 class Block:
-    """Command outcomes, slot states and use counts. A PRP or SGL command
-    opens its slot in accept() and the walk's end is applied in complete(), so
-    a caller can hold a slot FILLING between the two."""
+    """Command outcomes, slot states, use counts and the walk cache. A PRP or
+    SGL command opens its slot in accept() and the walk's end is applied in
+    complete(), so a caller can hold a slot FILLING between the two. The
+    directory reads of each accepted command are kept by tag."""
     slots: list = field(default_factory=lambda: [Slot() for _ in range(SLOTS)])
+    cache: WalkCache = field(default_factory=WalkCache)
+    reads: dict = field(default_factory=dict)
 
     def reset(self):
         self.slots = [Slot() for _ in range(SLOTS)]
+        self.cache.sweep()
+        self.reads = {}
 
     def accept(self, command, tables):
         """Status of a command that completes at once, else None after the
         slot has opened."""
+        self.reads[command.tag] = 0
         if command.fmt == Format.RESERVED:
             return Status(command.tag, command.slot, Code.BAD_FORMAT)
         if command.fmt == Format.INVALIDATE:
+            self.cache.sweep()
             return Status(command.tag, command.slot, Code.OK)
         slot = self.slots[command.slot]
         if slot.state == SlotState.FILLING:
             return Status(command.tag, command.slot, Code.SLOT_BUSY)
         result = build(tables, command)
+        if result.status.code != Code.LENGTH_ERROR:
+            self.reads[command.tag] = directory_reads(tables, self.cache, command, result.status)
         slot.state = SlotState.FILLING
         slot.use = (slot.use + 1) & USE_MASK
         slot.fill = 0

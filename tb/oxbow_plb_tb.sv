@@ -157,6 +157,7 @@ module oxbow_plb_tb;
   int checked_registers = 0;
   int checked_reset_cycles = 0;
   int checked_case_commands = 0;
+  int checked_read_counts = 0;
   int timed_reads = 0;
   int max_first_data = 0;
 
@@ -430,7 +431,7 @@ module oxbow_plb_tb;
         table_frame = root;
         for (int step = 4; step >= 2; step--) begin
           entry = table_read(entry_address(table_frame, vpn, step));
-          table_frame = entry[0] ? longint'(entry[51:12]) : -1;
+          table_frame = (entry[0] && !entry[7]) ? longint'(entry[51:12]) : -1;
           if (table_frame < 0) begin
             break;
           end
@@ -455,7 +456,7 @@ module oxbow_plb_tb;
             code = CODE_TABLE_READ_ERROR;
             level = step;
             stop = 1'b1;
-          end else if (!entry[0]) begin
+          end else if (!entry[0] || entry[7]) begin
             code = CODE_PAGE_FAULT;
             level = step;
             stop = 1'b1;
@@ -2188,6 +2189,8 @@ module oxbow_plb_tb;
     int     second;
     int     generation;
     int     second_generation;
+    int     expect_reads;
+    longint reads_start;
     longint taken;
     path = {"tests/cases/", name, ".hex"};
     handle = $fopen(path, "r");
@@ -2217,6 +2220,7 @@ module oxbow_plb_tb;
     seen = 0;
     walked = 1'b0;
     dirty = 1'b0;
+    expect_reads = -1;
     while (1) begin
       if (position >= CASE_WORDS - 4 || case_words[position] === 64'hDEAD_0BAD_DEAD_0BAD) begin
         fail($sformatf("case file %s ends without an END record", path));
@@ -2243,6 +2247,15 @@ module oxbow_plb_tb;
           dirty = walked;
           position = position + 1 + count;
         end
+        RECORD_READS: begin
+          if (case_words[position + 1][63:56] != RECORD_COMMAND) begin
+            fail($sformatf("case file %s has a directory-reads record at word %0d and no command after it", path,
+                           position));
+            return;
+          end
+          expect_reads = count;
+          position = position + 1;
+        end
         RECORD_COMMAND: begin
           if (dirty) begin
             tag = send_command(FORMAT_INVALIDATE, '0, 0, 0, 0);
@@ -2252,6 +2265,7 @@ module oxbow_plb_tb;
           next = position + 4 + count;
           busy_next = case_words[next][63:56] == RECORD_COMMAND && case_words[next + 3][20:17] == CODE_SLOT_BUSY;
           taken = commands_accepted;
+          reads_start = directory_reads;
           fabric_hold_all = busy_next;
           tag = case_issue(position, generation);
           if (busy_next) begin
@@ -2263,6 +2277,18 @@ module oxbow_plb_tb;
           end
           case_finish(position, tag, generation);
           walked = 1'b1;
+
+          // A walk issues its directory reads before its status, and the next
+          // command waits for this list to be read back, so the count covers
+          // this command alone.
+          if (expect_reads >= 0) begin
+            checked_read_counts++;
+            if (directory_reads - reads_start != expect_reads) begin
+              fail($sformatf("case file %s tag %0d issued %0d directory reads, expected %0d", path, tag,
+                             directory_reads - reads_start, expect_reads));
+            end
+            expect_reads = -1;
+          end
           position = next;
           if (busy_next) begin
             position = position + 4 + int'(case_words[position][31:0]);
@@ -2281,15 +2307,21 @@ module oxbow_plb_tb;
   endtask
 
   task automatic run_cases();
-    string names [8];
+    string names [9];
     traffic_defaults();
-    names = '{"prp_basic", "sgl_merge", "faults", "lengths", "list_full", "short_lists", "bad_format", "read_errors"};
+    names = '{"prp_basic", "sgl_merge", "faults", "lengths", "list_full", "short_lists", "bad_format", "read_errors",
+              "large_pages"};
     foreach (names[index]) begin
       run_case_file(names[index]);
     end
     if (checked_case_commands == 0) begin
       fail("no case command was run");
     end
+    if (checked_read_counts == 0) begin
+      fail("no directory read count of a case command was checked");
+    end
+    $display("cases: %0d files, %0d case commands, %0d directory read counts", $size(names), checked_case_commands,
+             checked_read_counts);
     core_reset();
     wait_ready("the reset after the case files");
     table_memory.delete();

@@ -71,6 +71,7 @@ package oxbow_plb_tb_pkg;
   localparam logic [7:0]  RECORD_TABLE   = 8'h01;
   localparam logic [7:0]  RECORD_COMMAND = 8'h02;
   localparam logic [7:0]  RECORD_ERRORS  = 8'h03;
+  localparam logic [7:0]  RECORD_READS   = 8'h04;
   localparam logic [7:0]  RECORD_END     = 8'hFF;
 
   // ---------------------------------------------------------------- descriptor and status

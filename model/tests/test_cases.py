@@ -6,8 +6,9 @@
 import pytest
 
 import gen_cases
-from gen_cases import RECORD_COMMAND, RECORD_READ_ERRORS, RECORD_TABLE, parse
-from plb_model import Block, Code, Command, Format, PageTables, Status
+from gen_cases import RECORD_COMMAND, RECORD_DIRECTORY_READS, RECORD_READ_ERRORS, RECORD_TABLE, parse
+from plb_model import (LARGE_PAGE, Block, Code, Command, Format, PageTables, Status, entry_address,
+                       entry_frame)
 
 FILES = gen_cases.generate()
 WORD_LIMIT = 4000
@@ -16,12 +17,17 @@ WORD_LIMIT = 4000
 def replay(records):
     """Statuses and list words that the model gives for the parsed records. A
     command whose record expects SLOT_BUSY is issued while the command before
-    it still fills its slot, as the testbench does."""
+    it still fills its slot, as the testbench does. A directory-reads record
+    must equal the model's count for the command after it."""
     tables = PageTables()
     block = Block()
     results = []
     held = None
+    reads = None
     for kind, count, words in records:
+        if kind == RECORD_DIRECTORY_READS:
+            reads = count
+            continue
         if kind == RECORD_TABLE:
             for index in range(count):
                 tables.write(words[2 * index], words[2 * index + 1])
@@ -37,6 +43,9 @@ def replay(records):
             finish(block, held, results)
             held = None
         status = block.accept(command, tables)
+        if reads is not None:
+            assert block.reads[command.tag] == reads, f"tag {command.tag}"
+            reads = None
         if status is None:
             held = (command, expected, words[3:])
         else:
@@ -65,8 +74,8 @@ def test_file_parses_and_replays(name):
     records = parse(FILES[name])
     kinds = [kind for kind, _, _ in records]
     assert RECORD_COMMAND in kinds
-    assert kinds.index(RECORD_COMMAND) > max((index for index, kind in enumerate(kinds) if kind != RECORD_COMMAND),
-                                             default=-1)
+    assert kinds.index(RECORD_COMMAND) > max((index for index, kind in enumerate(kinds)
+                                              if kind not in (RECORD_COMMAND, RECORD_DIRECTORY_READS)), default=-1)
     for command, expected, status, words, listed in replay(records):
         assert expected == status
         assert words == listed
@@ -152,6 +161,105 @@ def test_list_full_and_short_lists():
 
 def test_sgl_merge_reaches_one_run_of_257_pages():
     assert any(status.entries == 1 and status.pages == 257 for status in statuses("sgl_merge.hex"))
+
+
+# ------------------------------------------------------------------ large pages
+def large_page_walks():
+    """(command, expected status, directory reads, tables) of large_pages.hex."""
+    tables = PageTables()
+    walks = []
+    reads = None
+    for kind, count, words in parse(FILES["large_pages.hex"]):
+        if kind == RECORD_TABLE:
+            for index in range(count):
+                tables.write(words[2 * index], words[2 * index + 1])
+        elif kind == RECORD_DIRECTORY_READS:
+            reads = count
+        elif kind == RECORD_COMMAND:
+            walks.append((Command.from_word(words[0] | (words[1] << 64)), Status.from_word(words[2]), reads))
+            reads = None
+    return walks, tables
+
+
+def stop_entry(tables, command, status):
+    """Value of the entry at which a walk stopped."""
+    va = ((command.va >> 12) + status.pages) << 12
+    frame = command.root
+    for level in range(4, status.level, -1):
+        frame = entry_frame(tables.read(entry_address(frame, va, level))[0])
+    return tables.read(entry_address(frame, va, status.level))[0]
+
+
+def test_large_pages_fault_at_every_directory_level():
+    walks, tables = large_page_walks()
+    found = set()
+    for command, status, _ in walks:
+        if status.code == Code.PAGE_FAULT:
+            value = stop_entry(tables, command, status)
+            assert value & LARGE_PAGE
+            found.add((status.level, bool(value & 1), status.pages > 0))
+    first_page = {(level, present, False) for level in (2, 3, 4) for present in (False, True)}
+    second_table = {(level, True, True) for level in (2, 3, 4)}
+    assert found >= first_page | second_table
+
+
+def test_large_pages_list_leaf_entries_with_bit_7():
+    walks, tables = large_page_walks()
+    listed = 0
+    for command, status, _ in walks:
+        for page in range(status.pages):
+            va = ((command.va >> 12) + page) << 12
+            frame = command.root
+            for level in (4, 3, 2):
+                frame = entry_frame(tables.read(entry_address(frame, va, level))[0])
+            assert tables.read(entry_address(frame, va, 1))[0] & LARGE_PAGE
+            listed += 1
+    assert listed >= 20
+    assert {command.fmt for command, status, _ in walks if status.code == Code.OK} == {Format.PRP, Format.SGL}
+
+
+def test_large_pages_count_the_reads_of_every_command():
+    walks, _ = large_page_walks()
+    assert all(reads is not None for _, _, reads in walks)
+
+
+def test_large_pages_walk_cache_keeps_normal_entries_only():
+    walks, _ = large_page_walks()
+    first_walk = {}
+    fault_levels = set()
+    hits = []
+    for index, (command, status, reads) in enumerate(walks):
+        key = (command.va, command.length, command.root)
+        if key not in first_walk:
+            first_walk[key] = index
+            continue
+        _, first_status, first_reads = walks[first_walk[key]]
+        if status.code == Code.PAGE_FAULT:
+            assert (status.level, reads) == (first_status.level, first_reads)
+            assert reads >= 1
+            fault_levels.add(status.level)
+        else:
+            hits.append((index, first_reads, reads, status.pages == first_status.pages))
+    assert fault_levels == {2, 3, 4}
+    assert len(hits) == 1
+    index, first_reads, reads, same_pages = hits[0]
+    assert (first_reads, reads, same_pages) == (3, 0, True)
+
+    # the walks after it are served by the cached level-3 and level-4 entries
+    later = [reads for _, status, reads in walks[index + 1:] if status.code == Code.OK]
+    assert later[:2] == [1, 2]
+
+
+def test_reads_records_only_in_the_large_page_file():
+    for name, text in FILES.items():
+        kinds = [kind for kind, _, _ in parse(text)]
+        assert (RECORD_DIRECTORY_READS in kinds) == (name == "large_pages.hex"), name
+
+
+def test_parse_refuses_a_reads_record_without_a_command():
+    text = FILES["large_pages.hex"].replace("ff00000000000000\n", "0400000000000000\nff00000000000000\n")
+    with pytest.raises(ValueError, match="not followed by a command"):
+        parse(text)
 
 
 @pytest.mark.parametrize("damage", [

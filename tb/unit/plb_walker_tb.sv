@@ -269,7 +269,7 @@ module plb_walker_tb;
         for (int level = 4; level >= 2; level--) begin
           address = entry_address(table_frame, level, page_va);
           entry   = read_entry(address);
-          if (error_line.exists(address[51:6]) || !entry[0]) begin
+          if (error_line.exists(address[51:6]) || !entry[0] || entry[7]) begin
             outcome.code  = error_line.exists(address[51:6]) ? CODE_TABLE_READ_ERROR : CODE_PAGE_FAULT;
             outcome.level = level;
             outcome.pages = i;
@@ -733,6 +733,9 @@ module plb_walker_tb;
       if (result_valid && result_hit) begin
         hits[result_level]++;
       end
+      if (fill_valid && (!fill_entry[0] || fill_entry[7])) begin
+        fail($sformatf("level-%0d entry %h installed in the walk cache", fill_level, fill_entry));
+      end
       if (result_valid && !result_hit && result_level == 3'd4) begin
         misses++;
       end
@@ -786,6 +789,7 @@ module plb_walker_tb;
     logic [47:0] va;
     logic [51:0] line;
     logic [39:0] old_table;
+    logic [47:0] large_va [5];
     longint      start_cycle;
     int          rate;
 
@@ -853,6 +857,38 @@ module plb_walker_tb;
     table_mem.delete(entry_of(ROOT_A, 48'h0000_c100_b000, 1) >> 3);
     walk(1, 3, 48'h0000_c100_0000, 4096 * 32, ROOT_A);
     wait_idle(4000);
+
+    // directory entries with bit 7 set fault and are never installed
+    map_range(ROOT_A, 48'h0600_0000_0000, 8, 40'h68_0000);
+    map_range(ROOT_A, 48'h0600_0020_0000, 4, 40'h69_0000);
+    map_range(ROOT_A, 48'h0600_4000_0000, 4, 40'h6a_0000);
+    map_range(ROOT_A, 48'h0700_0000_0000, 4, 40'h6b_0000);
+    map_range(ROOT_A, 48'h0600_801f_e000, 6, 40'h6c_0000);
+    large_va[2] = 48'h0600_0020_0000;
+    large_va[3] = 48'h0600_4000_0000;
+    large_va[4] = 48'h0700_0000_0000;
+    for (int level = 2; level <= 4; level++) begin
+      line = entry_of(ROOT_A, large_va[level], level);
+      table_mem[line[51:3]] = table_mem[line[51:3]] | 64'h80;
+    end
+    line = entry_of(ROOT_A, 48'h0600_8020_0000, 2);
+    table_mem[line[51:3]] = table_mem[line[51:3]] | 64'h80;
+    walk(0, 0, 48'h0600_0000_0000, 4096 * 8, ROOT_A);
+    wait_idle(3000);
+    for (int level = 2; level <= 4; level++) begin
+      walk(1, 1, large_va[level], 4096 * 4, ROOT_A);
+      wait_idle(3000);
+      mark = hits[level];
+      walk(0, 2, large_va[level], 4096 * 4, ROOT_A);
+      wait_idle(3000);
+      if (hits[level] != mark) fail($sformatf("level-%0d entry with bit 7 set served by the walk cache", level));
+    end
+    mark = hits[2];
+    walk(1, 3, 48'h0600_0000_0000, 4096 * 8, ROOT_A);
+    wait_idle(3000);
+    if (hits[2] == mark) fail("no level-2 hit beside an entry with bit 7 set");
+    walk(0, 4, 48'h0600_801f_e000, 4096 * 6, ROOT_A);
+    wait_idle(3000);
 
     // error responses on a directory read and on a leaf beat
     map_range(ROOT_A, 48'h0400_0000_0000, 8, 40'h64_0000);
