@@ -506,7 +506,9 @@ module plb_walker
   logic dir_fault;
   logic dir_fill;
 
-  assign dir_fault = dir_error | ~dir_entry[0];
+  // Bit 7 of a directory entry marks a large page (reserved at level 4),
+  // which is never followed; it faults as a non-present entry does.
+  assign dir_fault = dir_error | ~dir_entry[0] | dir_entry[7];
   assign dir_fill  = dir_valid & ~dir_fault & permit[dir_ctx];
 
   always_ff @(posedge clk) begin
