@@ -13,8 +13,10 @@ THREADS     ?= 4
 all: test
 
 # ------------------------------------------------------------------ layout handed on
-# Sign-off and the hand-off views read the layout after the ECO stage.
-SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
+# Release 1.3 is the metal fix of release 1.2 (flow/metal_fix.mk), so
+# sign-off and the hand-off views read the fixed layout. The all-layer flow
+# of this RTL (the ECO variant) is the next base and is not signed off.
+SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/fix
 SIGNOFF_ARGS    ?=
 VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
 
@@ -42,10 +44,10 @@ ci-signoff-early:
 # The whole sign-off runs on the layout after the ECO stage, then the project's
 # own checks of the targets that sign-off does not measure; either failing
 # fails the target, and both always run.
-signoff: eco views
+signoff: fix views
 	mkdir -p $(BUILD)/signoff
 	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
-	-$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS); \
+	-$(MAKE) --no-print-directory own-checks-fix $(FIX_CHECK_VARS); \
 	  echo $$? > $(BUILD)/signoff/own_checks.status
 	test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(BUILD)/signoff/own_checks.status)" = 0

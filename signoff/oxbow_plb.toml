@@ -8,14 +8,27 @@ design = "design.json"
 
 [vars]
 platform = "build/platform/asap7_m7"
-# The layout that is signed off is the output of the ECO stage.
-results = "build/flow/results/asap7/oxbow_plb/eco"
+# The layout that is signed off is release 1.2's layout with the metal fix
+# of the large-page fault, and the start of the fix is release 1.2's layout
+# after its ECO stage, rebuilt from the release commit.
+results = "build/flow/results/asap7/oxbow_plb/fix"
+start = "build/fix/release_1_2/build/flow/results/asap7/oxbow_plb/eco"
 
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/synth/oxbow_plb.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The fix changes wires and vias only: every cell, fill and tap keeps its
+# place, size and flavour, and the ports, clock tree, pins and outline stay.
+# No routing layer is held here, because the check counts each new via onto
+# a cell's M1 pin as a change of M1; the project's mask comparison shows
+# every layer up to M1 unchanged.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- platform
 # Every view comes from the seven-layer copy of the kit that the flow uses.
