@@ -133,15 +133,17 @@ $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.sdc &: flow-always
 flow-always:
 
 # ------------------------------------------------------------------ routed picture
-# The picture is of the layout that is signed off, after the ECO stage,
-# with the spare modules marked.
-route-picture: $(FLOW_WORK)/results/asap7/oxbow_plb/eco/6_final.gds
+# The picture is of the layout that is signed off, with the spare modules
+# marked.
+ROUTE_PICTURE_RESULTS ?= $(SIGNOFF_RESULTS)
+
+route-picture: $(ROUTE_PICTURE_RESULTS)/6_final.gds
 	mkdir -p $(ROOT)/doc/figures
-	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(ROUTE_PICTURE_RESULTS)/6_final.def \
 	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/routed_full.png \
 	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_routed.tcl
-	python3 $(ROOT)/flow/picture_spares.py --def $(ECO_RESULTS)/6_final.def --png $(FLOW_WORK)/routed_full.png \
+	python3 $(ROOT)/flow/picture_spares.py --def $(ROUTE_PICTURE_RESULTS)/6_final.def --png $(FLOW_WORK)/routed_full.png \
 	  --resolution 0.1 --out $(FLOW_WORK)/routed_spares.png
 	convert $(FLOW_WORK)/routed_spares.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_routed.png
 

@@ -130,3 +130,21 @@ fix-paths:
 	    > $(FIX_PATHS_OUT)/$$corner.rpt 2>&1 || { tail -n 20 $(FIX_PATHS_OUT)/$$corner.rpt; exit 1; }; \
 	done
 	grep -h '^fix_paths:' $(FIX_PATHS_OUT)/SS.rpt $(FIX_PATHS_OUT)/FF.rpt
+
+# ------------------------------------------------------------------ picture
+# The area of the fix, with the five changed nets drawn in the colours of
+# their layers (M2 cyan, M3 yellow, M4 magenta, M5 orange, M6 lime) and each via as a white square.
+FIX_PICTURE_AREA       = 58 156 96 176
+FIX_PICTURE_RESOLUTION = 0.02
+
+.PHONY: fix-picture
+fix-picture: $(FIX_RESULTS)/fix_record.log
+	mkdir -p $(ROOT)/doc/figures
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(FIX_RESULTS)/6_final.def \
+	  FLOW_PICTURE_LEFS="$(FLOW_PLATFORM)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)" \
+	  FLOW_PICTURE_AREA="$(FIX_PICTURE_AREA)" FLOW_PICTURE_RESOLUTION=$(FIX_PICTURE_RESOLUTION) \
+	  FLOW_PICTURE_PNG=$(FLOW_WORK)/fix_area.png $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_fix.tcl
+	python3 $(ROOT)/flow/picture_fix.py --def $(FIX_RESULTS)/6_final.def --nets $(FIX_RESULTS)/fix_nets.txt \
+	  --png $(FLOW_WORK)/fix_area.png --area "$(FIX_PICTURE_AREA)" --resolution $(FIX_PICTURE_RESOLUTION) \
+	  --out $(FLOW_WORK)/fix_nets.png
+	convert $(FLOW_WORK)/fix_nets.png -resize 900x $(ROOT)/doc/figures/oxbow_plb_fix.png
