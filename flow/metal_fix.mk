@@ -44,8 +44,10 @@ fix-start: $(FIX_RESULTS)/start_sums.log
 # ------------------------------------------------------------------ fix stage
 FIX_LIBS = $(call ECO_LIBS,$(1))
 
+# The stage reads this checkout's seven-layer platform copy, which a build
+# folder that begins empty has not made yet.
 $(FIX_RESULTS)/6_1_fill.odb $(FIX_RESULTS)/6_1_fill.sdc $(FIX_RESULTS)/fix_spares.tsv $(FIX_RESULTS)/fix_nets.txt &: \
-  $(FIX_RESULTS)/start_sums.log $(ROOT)/flow/metal_fix.tcl
+  $(FIX_RESULTS)/start_sums.log $(ROOT)/flow/metal_fix.tcl | $(FLOW_PLATFORM)/config.mk
 	mkdir -p $(FIX_RESULTS) $(FIX_LOGS)
 	FIX_SLOW_LIBS="$(call FIX_LIBS,SS)" FIX_FAST_LIBS="$(call FIX_LIBS,FF)" FIX_ODB=$(FIX_START)/6_final.odb \
 	  FIX_SDC=$(FIX_START)/6_1_fill.sdc FIX_OUT=$(FIX_RESULTS) PLATFORM_DIR=$(FLOW_PLATFORM) \
