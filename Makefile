@@ -41,10 +41,12 @@ ci-signoff-early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
 
 # ------------------------------------------------------------------ sign-off
-# The whole sign-off runs on the layout after the ECO stage, then the project's
-# own checks of the targets that sign-off does not measure; either failing
-# fails the target, and both always run.
-signoff: fix views
+# The whole sign-off runs on the layout after the metal fix stage, with the
+# netlist of this checkout's RTL for the size, equivalence and netlist
+# simulation checks, then the project's own checks of the targets that
+# sign-off does not measure; either failing fails the target, and both
+# always run.
+signoff: synth fix views
 	mkdir -p $(BUILD)/signoff
 	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
