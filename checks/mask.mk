@@ -10,7 +10,8 @@ START_SUMS_SCRIPT     := $(ROOT)/flow/start_sums.py
 
 # ------------------------------------------------------------------ inputs
 # The fix stage names its start layout, its fixed GDS and the layers that
-# the fix may change. MASK_REBUILD_GDS is a second build of the base layout.
+# the fix may change. MASK_REBUILD_GDS is a second build of the base layout,
+# or the base itself (check-mask-compare-bad).
 START_DEF             ?=
 START_GDS             ?=
 START_SUMS            ?= $(ROOT)/flow/release_1_2.sha256
@@ -69,7 +70,9 @@ check-mask-compare:
 	  --fixed $(MASK_FIXED_GDS) --top $(MASK_TOP) --layer-map $(MASK_LAYER_MAP) \
 	  --may-change $(MASK_MAY_CHANGE) $(addprefix --extra-layer ,$(MASK_EXTRA_LAYERS))
 
-# A second build of the base must show no layer differing. A copy of the
+# MASK_REBUILD_GDS, compared with the base, must show no layer differing:
+# a second build of the base where one is at hand, or else the base itself,
+# which shows only that both inputs are read alike. A copy of the
 # base with the first NAND2x1 of the top moved by one site (0.054 um) must
 # fail on the gate layer, while M1, which the cell also holds, may change.
 MASK_GOOD_LOG         := $(MASK_DIR)/mask_good.log
@@ -85,7 +88,7 @@ check-mask-compare-bad:
 	  MASK_MAY_CHANGE=$(MASK_BAD_MAY_CHANGE) > $(MASK_GOOD_LOG) 2>&1; \
 	  status=$$?; cat $(MASK_GOOD_LOG); \
 	  test $$status -eq 0 && grep -qx 'mask_compare: layers that differ: none' $(MASK_GOOD_LOG) \
-	  || { echo "check-mask-compare-bad: FAIL, the second build of the base does not compare equal"; exit 1; }
+	  || { echo "check-mask-compare-bad: FAIL, MASK_REBUILD_GDS does not compare equal to the base"; exit 1; }
 	$(CHECKS_KLAYOUT_PYTHON) -c 'import sys, klayout.db as db; \
 	  layout = db.Layout(); layout.read(sys.argv[1]); top = layout.cell(sys.argv[3]); \
 	  inst = next(inst for inst in top.each_inst() if inst.cell.name == sys.argv[4]); \

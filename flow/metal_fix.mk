@@ -99,7 +99,10 @@ FIX_CHECK_VARS = CHECKS_RESULTS=$(FIX_RESULTS) CHECKS_BASE_RESULTS=$(FIX_BASE_RE
 VIEWS_BUMPS ?= $(FIX_BASE_BUILD)/flow/bumps.json
 
 # The fix may change the masks of the routing layers and their vias; every
-# layer below V1 must equal release 1.2's.
+# layer below V1 must equal release 1.2's. No second build of release 1.2
+# is kept, so the good case of the comparison's bad-input check compares
+# the start with itself; the start checksums show that the rebuild equals
+# the release.
 FIX_MASK_LAYERS = V1,M2,V2,M3,V3,M4,V4,M5,V5,M6,V6,M7
 FIX_CHECK_VARS += MASK_BASE_GDS=$(FIX_START)/6_final.gds MASK_FIXED_GDS=$(FIX_RESULTS)/6_final.gds \
   MASK_MAY_CHANGE=$(FIX_MASK_LAYERS) START_DEF=$(FIX_START)/6_final.def START_GDS=$(FIX_START)/6_final.gds \
