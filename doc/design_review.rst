@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, whose twelve runs all pass under the bench check of the whole sign-off run signoff_tenth (layout built from the sources of commit 5dc3524). In the four-state simulator (``make bench``) all twelve also pass on that RTL (run at commit c0b82dc). A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of release 1.3, whose twelve runs all pass under the bench check of the whole sign-off run of release 1.3 (run release_1_3, on the fixed layout; Oxbow-PLB Release 1.3), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass on that RTL (Oxbow-PLB Large-Page Cases, section 5). A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -148,6 +148,12 @@ The findings are listed in the following table with their fix and the test or ru
      - A PRP transfer spans at most 256 pages, and LENGTH_ERROR is returned otherwise.
      - Bench runs cases (lengths) and errors
      - Pass
+   * - F1
+     - A directory entry with bit 7 set (a 2 MB or 1 GB page, or a reserved bit at level 4) was followed as a table pointer, so a buffer mapped with large pages got a list of frames read out of its data page, and no status said so (release 1.2).
+     - Serious
+     - Such an entry ends the walk with PAGE_FAULT at its level, as a non-present entry does, and is never installed in the walk cache (Oxbow-PLB Specification, sections 2.2 and 13). Shipped as release 1.3, a fix in the metal and via layers of release 1.2 that uses one spare NAND2.
+     - Bench run cases (case file large_pages, with directory-read counts), the walker unit bench, and sign-off's frozen, equiv and rtl checks on the fixed layout
+     - Fixed. The cases run fails on release 1.2's RTL at its first faulting command and passes on the new RTL and on the fixed layout's netlist
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

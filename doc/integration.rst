@@ -7,12 +7,19 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off. The whole sign-off run signoff_tenth gave SIGNOFF PASS on route_tenth, the layout built from the sources of commit 5dc3524, and the project's own checks passed on it. The views are built from that layout, which carries 1,072 spare cells for metal-only fixes (section 9).
+The block is signed off as release 1.3, the fix of release 1.2 in the metal and via layers alone: a directory entry with bit 7 set now ends the walk with PAGE_FAULT (Oxbow-PLB Specification, section 13, fifth change). The fix uses one spare cell, and every cell, fill included, keeps its place, size and flavour (section 9). The views are built from the fixed layout. Oxbow-PLB Release 1.3 gives its sign-off runs and figures.
+
+What the chip must take again from release 1.2:
+
+- LEF: nothing. The LEF abstract of the fixed layout equals release 1.2's byte for byte, and no pin, obstruction or supply pin moved.
+- Liberty: the new abstracts. They hold the same arcs and lines as release 1.2's, and their table values differ by at most 0.01 ps, from the extraction of the fixed layout, so timing at the chip moves by no more than that.
+- GDS, netlist and SPEF: the new files. The GDS differs from release 1.2's only on M2 to M6 and V1 to V5, and the netlist by one spare cell's connections.
+- SDC, stack set-up script, pins, clocks, resets, bumps and scan chains: unchanged.
 
 2 Views
 =======
 
-The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the ECO stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
+The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the metal fix stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
 
 ===================== ==================== =================================================================
 View                  Corners or modes     Content
@@ -32,7 +39,7 @@ Every view assumes the seven-layer platform, and the chip must be built on the s
 3 Pins
 ======
 
-Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2.
+Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2. Release 1.3 keeps release 1.2's LEF and pins unchanged.
 
 .. include:: integration_pins.inc
 
@@ -109,16 +116,15 @@ The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5
 
 The block carries 67 spare modules of 16 cells each, 1,072 cells in all, for fixes made in the metal and via layers alone (Oxbow-PLB Specification, section 14). Every spare instance is named ``spare_<module>_<cell>``, for example ``spare_07_nand_0``, and the tie nets of a module ``spare_<module>_hi`` and ``spare_<module>_lo``. The spare cells are FIXED in the layout and stand in the netlist views like any other cell, with their inputs on their module's tie nets and their outputs open. The spare flip-flop's clock is tied low, so a fix that uses it also connects its clock pin to a leaf net of ``clk_core`` near the module.
 
-A fix on this base changes only metal and vias, and keeps every cell, fill included, where it stands. Its sign-off compares the fixed layout with the release layout under sign-off's frozen check, with the spare cells excepted by name, since their connections change:
+A fix on this base changes only metal and vias, and keeps every cell, fill included, where it stands. Its sign-off compares the fixed layout with the release layout under sign-off's frozen check. Release 1.3 used this section:
 
 .. code-block:: toml
 
    [frozen]
-   start = "RELEASE/flow/results/asap7/oxbow_plb/eco/6_final.def"
-   keep = ["base_layers", "pins", "pin_order", "outline"]
-   except = ["spare_*"]
+   start = "$start/6_final.def"
+   keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-RELEASE is the build folder of a checkout of the release commit in which ``make eco`` has rebuilt the layout. The release record (Oxbow-PLB Release 1.2) gives the steps and shows that the rebuild equals the release layout.
+``$start`` is the results folder of the release's ECO stage, which the fix stage rebuilds from an export of the release commit and refuses unless its DEF and GDS match the release's checksums. The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and the project's mask comparison shows instead that every layer up to M1 is unchanged. It needs no except list: a spare cell that takes new connections keeps its place, size and flavour, and the check passed with none. The fixes made so far and the spare cells that they use are listed in Oxbow-PLB Specification, section 14.6; release 1.3 uses ``spare_54_nand_0``, and 1,071 spare cells remain.
 
 The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
 

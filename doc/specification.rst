@@ -519,3 +519,17 @@ Every spare instance is named ``spare_<module>_<cell>`` (``spare_07_nand_0``), a
 -----------------
 
 A module was placed only where routing left room in route_ninth (section 14.2). The project's spare-cell check measures it again on the routed layout of each run: in a 10 x 10 um window centred on each module, at least 25% of the tracks of each of M2 to M5 must be free. The check also holds every module to its plan (within 3 um), every spare cell to its place and size in the floorplan, every input on its tie net and every output open, and reports the largest distance from each unit's registers to a module.
+
+14.6 Fixes made with spare cells
+--------------------------------
+
+Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage connects exactly these cells, and the spare-cell check holds every other spare cell tied and open.
+
+======= ================================== ==================== ====== ==================================================================
+Release Fix                                Spare cell           Module Connections
+======= ================================== ==================== ====== ==================================================================
+1.3     Large-page directory entries fault ``spare_54_nand_0``  54     A from ``dir_entry[0]``, B from ``~dir_entry[7]`` (the register's
+        (section 13, fifth change)                                     QN), Y to the fault gate's input that took ``~dir_entry[0]``
+======= ================================== ==================== ====== ==================================================================
+
+The NAND of ``dir_entry[0]`` and ``~dir_entry[7]`` is ``~dir_entry[0] | dir_entry[7]``, the fault condition's new term together with the old one. Module 54 is the module whose NAND2 has the least sum of distances to the three cells that it joins (8.7 um to the inverter of ``dir_entry[0]``, 8.1 um to ``dir_entry[7]`` and 21.6 um to the fault gate). The other 1,071 spare cells are unused.
