@@ -12,7 +12,7 @@ oxbow_plb,hold_slack_ns,0.007292
 oxbow_plb,max_delays_ns,29.4856
 oxbow_plb,period_ns,1.1428
 oxbow_plb,power_mw,83.8563
-oxbow_plb,setup_slack_ns,0.091649
-oxbow_plb,synth_cells,68700
+oxbow_plb,setup_slack_ns,0.091648
+oxbow_plb,synth_cells,68811
 oxbow_plb,timed_endpoints,100446
-oxbow_plb,wire_length_um,922833
+oxbow_plb,wire_length_um,922857
