@@ -57,7 +57,7 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the ECO output of route_tenth (commit 5dc3524, the layout of run signoff_tenth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,396 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the ECO output of route_tenth (commit 5dc3524, the layout of run signoff_tenth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner, and measured again on the fixed layout of release 1.3 by its ``make views``, which gave the same figures, since the fix changed no clock net. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,396 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
@@ -87,12 +87,12 @@ The block is fed at its own M7 strap segments under the package bumps. The bumps
 
 The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_tenth it was 1.77% (12.4 mV) on VSS, at the walk-cache tag macro, and 1.37% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 83.9 mW at the typical corner (signoff_tenth), of which 60.0 mW is in the macros and 1.4 uW in the spare cells.
+Power at the sustained workload of the testbench is 83.9 mW at the typical corner (signoff_tenth), of which 60.0 mW is in the macros and 1.4 uW in the spare cells. The whole sign-off run of release 1.3 (release_1_3) gave the same power and drop figures to the digits given here.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table. The spare flip-flops are in no chain.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table, and ``make views`` traced the same chains in the netlist of release 1.3. The spare flip-flops are in no chain.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
@@ -133,4 +133,4 @@ The chip needs nothing for the spare cells. They draw leakage only, as given in 
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On route_tenth (``make views-compare`` in the release checkout of release 1.2) the worst output slack of ``clk_core`` read 8.1 ps less with the hand-off SDC at SS and 5.6 ps less at FF, and that of ``clk_ring`` 4.3 and 6.3 ps less, while every input path agreed within 0.01 ps. On route_fifth it had been up to 19.3 ps at SS.
+The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On route_tenth (``make views-compare`` in the release checkout of release 1.2) the worst output slack of ``clk_core`` read 8.1 ps less with the hand-off SDC at SS and 5.6 ps less at FF, and that of ``clk_ring`` 4.3 and 6.3 ps less, while every input path agreed within 0.01 ps. On the fixed layout of release 1.3 (``make views-compare`` in its release checkout) the four figures were the same to 0.1 ps (8.1, 5.6, 4.3 and 6.3 ps), and the input paths again agreed within 0.01 ps. On route_fifth it had been up to 19.3 ps at SS.

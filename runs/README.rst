@@ -51,5 +51,5 @@ therefore an estimate.
 
 ``signoff.csv`` is written by the sign-off command itself, in a whole run
 with ``--record`` (``make signoff SIGNOFF_ARGS=--record``). It holds the main
-figures of run signoff_tenth, and every later whole run checks that its
+figures of the release 1.3 run release_1_3, and every later whole run checks that its
 figures lie within 2% of them (2% of the period for a slack).
