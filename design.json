@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 1.1428,
-      "target_ns": 1.1428
+      "period_ns": 1.0,
+      "target_ns": 1.0
     },
     {
       "port": "clk_ring",

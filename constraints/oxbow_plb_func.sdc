@@ -4,7 +4,7 @@
 # ============================================================================
 
 # ---------------------------------------------------------------- clocks
-set core_period 1142.8
+set core_period 1000.0
 set ring_period 8000.0
 
 create_clock -name clk_core -period $core_period [get_ports clk_core]

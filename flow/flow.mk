@@ -221,3 +221,23 @@ ir-estimate: $(FLOW_RESULTS)/$(IR_STAGE).def
 	python3 $(ROOT)/flow/drop_map.py $(IR_OUT)/VDD.voltage.csv --supply 0.7 --png $(IR_OUT)/VDD.png > $(IR_OUT)/VDD.map
 	python3 $(ROOT)/flow/drop_map.py $(IR_OUT)/VSS.voltage.csv --supply 0 --png $(IR_OUT)/VSS.png > $(IR_OUT)/VSS.map
 	head -1 $(IR_OUT)/VDD.map $(IR_OUT)/VSS.map
+
+# ------------------------------------------------------------------ worst paths by class
+# The worst setup paths of a saved stage at SS, one per endpoint, grouped by
+# class (make paths PATHS_STAGE=3_5_place_dp). Stages before the tree are
+# timed with an ideal clock.
+PATHS_STAGE ?= 5_1_grt
+PATHS_COUNT ?= 200
+PATHS_DIR    = $(FLOW_WORK)/paths
+PATHS_TREE   = $(if $(filter 2_% 3_%,$(PATHS_STAGE)),0,1)
+PATHS_RC     = $(if $(filter 5_% 6_%,$(PATHS_STAGE)),global_routing,placement)
+
+.PHONY: paths
+paths: $(FLOW_RESULTS)/$(PATHS_STAGE).odb
+	mkdir -p $(PATHS_DIR)
+	PATHS_LIBS="$(call ECO_LIBS,SS)" PATHS_ODB=$(abspath $<) PATHS_SDC=$(ROOT)/$(FLOW_SDC) \
+	  PATHS_TREE_BUILT=$(PATHS_TREE) PATHS_PARASITICS=$(PATHS_RC) PATHS_COUNT=$(PATHS_COUNT) \
+	  PATHS_OUT=$(PATHS_DIR)/$(PATHS_STAGE).tsv PLATFORM_DIR=$(FLOW_PLATFORM) \
+	  $(PNR_EXE) -threads $(THREADS) -exit $(ROOT)/flow/paths_report.tcl > $(PATHS_DIR)/$(PATHS_STAGE).log 2>&1 \
+	  || { tail -n 20 $(PATHS_DIR)/$(PATHS_STAGE).log; exit 1; }
+	python3 $(ROOT)/flow/path_classes.py $(PATHS_DIR)/$(PATHS_STAGE).tsv --count $(PATHS_COUNT) | tee $(PATHS_DIR)/$(PATHS_STAGE).classes

@@ -7,6 +7,7 @@
 import argparse
 import json
 import math
+import os
 import re
 import sys
 
@@ -117,9 +118,13 @@ def main():
     }
     with open(args.json, "w") as out:
         json.dump(outline, out, indent=2)
-    with open(args.mk, "w") as out:
-        out.write("export DIE_AREA  = " + " ".join(f"{v:.3f}" for v in die) + "\n")
-        out.write("export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
+    # The floorplan depends on this file, so it is rewritten only when its
+    # text changes, and a new netlist of the same outline redoes nothing.
+    text = ("export DIE_AREA  = " + " ".join(f"{v:.3f}" for v in die) + "\n"
+            + "export CORE_AREA = " + " ".join(f"{v:.3f}" for v in core) + "\n")
+    if not os.path.exists(args.mk) or open(args.mk).read() != text:
+        with open(args.mk, "w") as out:
+            out.write(text)
 
     print(f"outline: cells {cells} ({cell_area:.1f} um2), macros {macros} ({macro_area:.1f} um2)")
     print(f"outline: core {width:.3f} x {height:.3f} um, aspect {width / height:.4f}, "
