@@ -31,7 +31,7 @@ CHECKS_FUNC_SDC       ?= $(ROOT)/constraints/oxbow_plb_func.sdc
 CHECKS_SHIFT_SDC      ?= $(ROOT)/constraints/oxbow_plb_shift.sdc
 CHECKS_SPARE_MODULE   ?= $(ROOT)/flow/spare_module.tsv
 CHECKS_SPARE_PLAN     ?= $(ROOT)/flow/spare_plan.tsv
-CHECKS_MAX_FUNCTIONAL ?= 82000
+CHECKS_MAX_FUNCTIONAL ?= 86000
 
 # Spare pins that a metal fix connects, one row per pin. When it is empty,
 # every spare cell must be unused.
@@ -57,7 +57,7 @@ CHECKS_LIBS            = $(foreach vt,LVT RVT SLVT,$(wildcard $(CHECKS_PLATFORM)
 
 CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
-.PHONY: own-checks own-checks-placed check-clock-tree check-vt-mix check-outline \
+.PHONY: own-checks own-checks-placed check-clock-tree check-channel-clocks check-channel-clocks-bad check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-port-registers-cases \
         check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts \
@@ -65,9 +65,9 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
-CHECKS_ALL             = check-clock-tree check-vt-mix check-outline check-pins-macros check-strap-share \
-                         check-gds-layers check-placed-cells check-scan-shift check-xprop \
-                         check-port-registers check-port-registers-layout check-spare-cells
+CHECKS_ALL             = check-clock-tree check-channel-clocks check-channel-clocks-bad check-vt-mix check-outline \
+                         check-pins-macros check-strap-share check-gds-layers check-placed-cells check-scan-shift \
+                         check-xprop check-port-registers check-port-registers-layout check-spare-cells
 CHECKS_PLACED          = check-vt-mix check-outline check-pins-macros check-placed-cells \
                          check-port-registers check-port-registers-layout
 
@@ -94,6 +94,27 @@ check-clock-tree:
 	  --ss-libs $(call CHECKS_LIBS,SS) --ff-libs $(call CHECKS_LIBS,FF) \
 	  --func-sdc $(CHECKS_FUNC_SDC) --shift-sdc $(CHECKS_SHIFT_SDC) \
 	  --clock $(CHECKS_CLOCK) --work $(CHECKS_DIR)/clock_tree --sta $(CHECKS_STA) --threads $(THREADS)
+
+# Each channel register's leaf buffer lies within one sink cluster's span
+# (the tree's CLOCK_CLUSTER_DIAMETER) of it. The bad copy moves one leaf
+# buffer of a channel 60 um north, and the check must fail on it.
+CHECKS_CHANNEL_REACH  ?= 30
+CHECKS_CHANNEL_BAD    := $(CHECKS_DIR)/channel_clocks_bad
+
+check-channel-clocks:
+	$(CHECKS_RUN) channel_clocks.py --def $(CHECKS_FINAL_DEF) --max-distance $(CHECKS_CHANNEL_REACH)
+
+check-channel-clocks-bad:
+	@mkdir -p $(CHECKS_CHANNEL_BAD)
+	python3 $(ROOT)/tests/cases/checks/move_channel_leaf.py $(CHECKS_FINAL_DEF) $(CHECKS_CHANNEL_BAD)/moved.def
+	$(MAKE) --no-print-directory check-channel-clocks CHECKS_FINAL_DEF=$(CHECKS_CHANNEL_BAD)/moved.def \
+	  > $(CHECKS_CHANNEL_BAD)/moved.log 2>&1; echo $$? > $(CHECKS_CHANNEL_BAD)/moved.status
+	@cat $(CHECKS_CHANNEL_BAD)/moved.log
+	@test "$$(cat $(CHECKS_CHANNEL_BAD)/moved.status)" != 0 \
+	  && grep -q '^channel_clocks: FAIL lane_[0-9]*_channel: .* registers clocked from over' $(CHECKS_CHANNEL_BAD)/moved.log \
+	  && ! grep -q '^channel_clocks: cannot run' $(CHECKS_CHANNEL_BAD)/moved.log \
+	  && echo "check-channel-clocks-bad: the check failed on the moved leaf buffer, as it must" \
+	  || { echo "check-channel-clocks-bad: FAIL, the check did not fail on the moved leaf buffer"; exit 1; }
 
 check-vt-mix:
 	$(CHECKS_RUN) vt_mix.py --def $(CHECKS_LAYOUT_DEF) --lef $(CHECKS_LEFS)

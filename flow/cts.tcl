@@ -27,6 +27,30 @@ foreach inst [$block getInsts] {
 }
 puts "cts: $macro_clock_pins macro clock pins taken off the clock"
 
+# ------------------------------------------------------------------ channel clock rows
+# The rows that macros.tcl kept free across each lane channel are opened,
+# so the tree can put the channel registers' leaf buffers inside it.
+set opened 0
+foreach region [$block getRegions] {
+  if { ![string match lane_*_channel [$region getName]] } {
+    continue
+  }
+  set x0 1e18
+  set x1 -1e18
+  foreach box [$region getBoundaries] {
+    set x0 [expr { min($x0, [$box xMin]) }]
+    set x1 [expr { max($x1, [$box xMax]) }]
+  }
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { [$box xMin] >= $x0 && [$box xMax] <= $x1 } {
+      odb::dbBlockage_destroy $blockage
+      incr opened
+    }
+  }
+}
+puts "cts: $opened channel clock-buffer rows opened"
+
 # ------------------------------------------------------------------ tree arguments
 # The tree is built from the clock pins, so that the builder balances the
 # branches behind the clock gates against the rest. The trunk is drawn

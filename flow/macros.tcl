@@ -122,15 +122,34 @@ for { set lane 0 } { $lane < 4 } { incr lane } {
     continue
   }
 
+  # Clock buffers join no group, so the fence alone would push the tree's
+  # leaf buffers for the channel registers out of the channel. One row
+  # across the channel in each of CLOCK_CHANNEL_BANDS equal parts stays
+  # outside the fence, under a hard blockage that cts.tcl lifts before the
+  # tree is built. The blockage leaves the row's end caps and one site
+  # beside each free.
   set region [odb::dbRegion_create $block lane_${lane}_channel]
   $region setRegionType EXCLUSIVE
-  odb::dbBox_create $region $x0 $y0 $x1 $y1
+  set bands $::env(CLOCK_CHANNEL_BANDS)
+  set site [[lindex [$block getRows] 0] getSite]
+  set row_height [$site getHeight]
+  set endcap [expr { [[[ord::get_db] findMaster $::env(TAP_CELL_NAME)] getWidth] + [$site getWidth] }]
+  set bottom $y0
+  for { set band 0 } { $band < $bands } { incr band } {
+    set middle [expr { $y0 + ($band + 0.5) * ($y1 - $y0) / double($bands) }]
+    set band_y [expr { $y0 + round(($middle - $y0) / double($row_height)) * $row_height }]
+    odb::dbBox_create $region $x0 $bottom $x1 $band_y
+    create_blockage -region [list [expr { ($x0 + $endcap) / double($dbu) }] [expr { $band_y / double($dbu) }] \
+      [expr { ($x1 - $endcap) / double($dbu) }] [expr { ($band_y + $row_height) / double($dbu) }]]
+    set bottom [expr { $band_y + $row_height }]
+  }
+  odb::dbBox_create $region $x0 $bottom $x1 $y1
   set group [odb::dbGroup_create $region lane_${lane}_channel]
   foreach inst $cells {
     $group addInst $inst
   }
-  puts [format "macros: lane %d channel %.3f-%.3f um holds %d cells, %.0f%% of its area" \
-    $lane [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] [llength $cells] [expr { 100 * $fill }]]
+  puts [format "macros: lane %d channel %.3f-%.3f um holds %d cells, %.0f%% of its area, %d clock-buffer rows" \
+    $lane [expr { $x0 / double($dbu) }] [expr { $x1 / double($dbu) }] [llength $cells] [expr { 100 * $fill }] $bands]
 }
 
 # ------------------------------------------------------------------ inbound block

@@ -8,6 +8,49 @@ source $::env(FLOW_DIR)/stage_def.tcl
 set block [ord::get_db_block]
 set dbu [expr { double([$block getDbUnitsPerMicron]) }]
 
+# ------------------------------------------------------------------ tree root
+# The builder places its root by its own rule, which moved it 30 um up the
+# die between two netlists of one floorplan and put 20 ps more latency on
+# every register. The root is set instead at the median of the clk_core
+# sink clock pins, registers and SRAMs, where the data flow puts its
+# registers: half of them lie to either side in x and in y, so the root
+# has the shortest total way to its sinks. The legalization after repair
+# puts it on a site.
+source $::env(FLOW_DIR)/scan_rules.tcl
+set sink_x {}
+set sink_y {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] eq "CLOCK" } {
+        set box [$iterm getBBox]
+        lappend sink_x [$box xCenter]
+        lappend sink_y [$box yCenter]
+      }
+    }
+    continue
+  }
+  if { ![string match SDFH* [$master getName]] || [string match spare_* [$inst getName]] } {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if { $net ne "NULL" && [clock_root $net] eq "clk_core" } {
+    set box [$inst getBBox]
+    lappend sink_x [$box xCenter]
+    lappend sink_y [$box yCenter]
+  }
+}
+set middle [expr { [llength $sink_x] / 2 }]
+set root_x [lindex [lsort -integer $sink_x] $middle]
+set root_y [lindex [lsort -integer $sink_y] $middle]
+set tree_root [$block findInst clkbuf_0_clk_core]
+set root_box [$tree_root getBBox]
+puts [format "post_cts: tree root %s moved from (%.2f, %.2f) to the sink median (%.2f, %.2f) of %d clock pins" \
+  [$tree_root getName] [expr { [$root_box xCenter] / $dbu }] [expr { [$root_box yCenter] / $dbu }] \
+  [expr { $root_x / $dbu }] [expr { $root_y / $dbu }] [llength $sink_x]]
+$tree_root setLocation [expr { $root_x - [$root_box getDX] / 2 }] [expr { $root_y - [$root_box getDY] / 2 }]
+
 # ------------------------------------------------------------------ trunk
 # A root buffer under the clk_core pin drives the trunk down to the root of
 # the tree, which the builder put near the middle of the register band.
