@@ -64,7 +64,9 @@ export SCAN_CHAIN_FILE     = $(FLOW_BUILD)/scan_chains.json
 
 # ------------------------------------------------------------------ placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins_release.tcl
 export POST_IO_PLACEMENT_TCL         = $(FLOW_DIR)/pins_placed.tcl
+export PIN_POSITIONS                 = $(FLOW_DIR)/pin_positions.tsv
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_DIR)/placed.tcl
 
 export SCAN_CHAINS_CORE    = 16
@@ -92,7 +94,7 @@ $(STAGE_RESULTS)/2_3_floorplan_tapcell.odb: $(FLOW_DIR)/taps.tcl $(FLOW_DIR)/spa
   $(FLOW_DIR)/spare_plan.tsv
 $(STAGE_RESULTS)/2_4_floorplan_pdn.odb: $(FLOW_DIR)/bumps.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/macro_plan.tcl
 $(STAGE_RESULTS)/3_1_place_gp_skip_io.odb: $(FLOW_DIR)/scan_stitch.tcl $(FLOW_DIR)/scan_rules.tcl
-$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_placed.tcl
+$(STAGE_RESULTS)/3_2_place_iop.odb: $(FLOW_DIR)/pins_release.tcl $(FLOW_DIR)/pins_placed.tcl $(FLOW_DIR)/pin_positions.tsv
 $(STAGE_RESULTS)/3_3_place_gp.odb: $(FLOW_DIR)/placed.tcl
 endif
 
