@@ -215,8 +215,11 @@ foreach buffer $macro_buffers {
   set box [$buffer getBBox]
   set delay [expr { [late_arrival $sink_pin] - [late_arrival [$buffer getName]/A] }]
 
-  set best ""
-  set best_error 1e9
+  # The present net stays unless a candidate comes nearer the aim. On the
+  # first 1.0 GHz base the root's own net was the only candidate within
+  # reach of one list macro and clocked it 117 ps early.
+  set best [[$buffer findITerm A] getNet]
+  set best_error [expr { abs([late_arrival $sink_pin] - $target) }]
   dict for {name net_entry} $free_nets {
     lassign $net_entry pin x y
     if { abs($x - [$box xCenter]) + abs($y - [$box yCenter]) > 60.0 * $dbu } {
@@ -228,7 +231,7 @@ foreach buffer $macro_buffers {
       set best_error $error
     }
   }
-  if { $best ne "" && $best ne [[$buffer findITerm A] getNet] } {
+  if { $best ne [[$buffer findITerm A] getNet] } {
     [$buffer findITerm A] disconnect
     [$buffer findITerm A] connect $best
     estimate_parasitics -placement
