@@ -49,7 +49,10 @@ def main():
         rows.sort(key=lambda row: float(row["slack_ps"]))
     except (KeyError, ValueError) as error:
         sys.exit(f"path_classes: FAIL unparsed slack: {error}")
-    rows = rows[:args.count]
+    worst = [row for row in rows if row["class_only"] == "0"][:args.count]
+    seen = {(row["startpoint"], row["endpoint"]) for row in worst}
+    extra = [row for row in rows if row["class_only"] == "1" and (row["startpoint"], row["endpoint"]) not in seen]
+    rows = worst + extra
 
     classes = {}
     for row in rows:
@@ -77,7 +80,8 @@ def main():
     for name, entry in sorted(classes.items(), key=lambda item: item[1]["slack"]):
         print(f"{name:26} {entry['count']:5d} {entry['slack']:9.1f} {entry['cells']:5d} {entry['logic']:5d} "
               f"{entry['offset']:9.1f}  {entry['worst']}")
-    print(f"path_classes: {len(rows)} paths in {len(classes)} classes")
+    print(f"path_classes: {len(worst)} worst paths and {len(extra)} more from the macros, ports and clock-gate "
+          f"enables, in {len(classes)} classes")
 
 
 if __name__ == "__main__":

@@ -51,16 +51,33 @@ proc clock_pin_of { pin } {
 }
 
 # ------------------------------------------------------------------ paths
+# The worst paths overall, then the worst few from the macros, from and to
+# the ports and into the clock-gate enables, so that each class shows up
+# even where the logic paths fill the overall list.
 set count $::env(PATHS_COUNT)
 set paths [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack]
 if { [llength $paths] == 0 } {
   puts "paths_report: FAIL no setup path found"
   exit 1
 }
+set macros [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+set enables [get_pins -quiet -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == ENA"]
+set class_paths {}
+foreach selection [list [list -from $macros] [list -from [all_inputs]] [list -to [all_outputs]] [list -to $enables]] {
+  lappend class_paths {*}[find_timing_paths -path_delay max {*}$selection -group_path_count 5 -endpoint_path_count 1]
+}
 
 set out [open $::env(PATHS_OUT) w]
-puts $out [join {slack_ps cells logic_cells launch_ps capture_ps launch_gate capture_gate start_cell startpoint endpoint} "\t"]
+puts $out [join {slack_ps cells logic_cells launch_ps capture_ps launch_gate capture_gate start_cell class_only startpoint endpoint} "\t"]
+set entries {}
 foreach path $paths {
+  lappend entries [list $path 0]
+}
+foreach path $class_paths {
+  lappend entries [list $path 1]
+}
+foreach entry $entries {
+  lassign $entry path class_only
   set cells 0
   set logic 0
   foreach point [get_property $path points] {
@@ -104,8 +121,8 @@ foreach path $paths {
       set capture_gate [clock_gate_of $clock_pin]
     }
   }
-  puts $out [format "%.1f\t%d\t%d\t%.1f\t%.1f\t%s\t%s\t%s\t%s\t%s" [get_property $path slack] $cells $logic \
-    $launch $capture $launch_gate $capture_gate $start_cell [get_full_name $start] [get_full_name $end]]
+  puts $out [format "%.1f\t%d\t%d\t%.1f\t%.1f\t%s\t%s\t%s\t%d\t%s\t%s" [get_property $path slack] $cells $logic \
+    $launch $capture $launch_gate $capture_gate $start_cell $class_only [get_full_name $start] [get_full_name $end]]
 }
 close $out
-puts "paths_report: [llength $paths] paths written to $::env(PATHS_OUT)"
+puts "paths_report: [llength $paths] worst and [llength $class_paths] class paths written to $::env(PATHS_OUT)"
