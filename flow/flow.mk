@@ -160,7 +160,7 @@ ECO_SLEW_MARGIN = 15
 ECO_CAP_MARGIN  = 10
 # The tree is trimmed again on the extracted wires, in the window and with
 # the SRAM lead of the tree stage (route_config.mk).
-ECO_CLOCK_TRIM_WINDOW = 34
+ECO_CLOCK_TRIM_WINDOW = 24
 ECO_MACRO_CLOCK_LEAD  = 12
 ECO_FILL      = $(foreach vt,L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                 DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

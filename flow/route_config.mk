@@ -16,7 +16,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export TREE_SDC_FILE          = $(SDC_FILE)
 
 export CLOCK_TRUNK_WIDTH      = 0.160
-export CLOCK_MAX_SKEW         = 30
+export CLOCK_MAX_SKEW         = 20
 export CLOCK_MAX_SLEW         = 65
 export CLOCK_CLUSTER_SIZE     = 24
 export CLOCK_CLUSTER_DIAMETER = 30
@@ -24,7 +24,7 @@ export CLOCK_CLUSTER_DIAMETER = 30
 # After the tree, tree cells are sized to hold the register clock pins in a
 # window of CLOCK_TRIM_WINDOW ps around their mean, and the SRAM clock pins
 # are clocked MACRO_CLOCK_LEAD ps ahead of that mean (post_cts.tcl).
-export CLOCK_TRIM_WINDOW      = 34
+export CLOCK_TRIM_WINDOW      = 24
 export MACRO_CLOCK_LEAD       = 12
 export MIN_CLK_ROUTING_LAYER  = M6
 
