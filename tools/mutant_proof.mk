@@ -106,7 +106,7 @@ $(MUTANT_DIR)/pair/%/synth/use_count_pair.v: $(MUTANT_PAIR_RTL) tools/mutate.py 
 	python3 tools/mutate.py $* $(MUTANT_DIR)/pair/$*/rtl $(MUTANT_PAIR_RTL)
 	rm -rf $(MUTANT_DIR)/pair/$*/synth
 	mkdir -p $(MUTANT_DIR)/pair/$*/synth
-	echo 'create_clock -name clk_core -period 1142.8 [get_ports clk_core]' > $(MUTANT_DIR)/pair/$*/synth/pair.sdc
+	echo 'create_clock -name clk_core -period 1000.0 [get_ports clk_core]' > $(MUTANT_DIR)/pair/$*/synth/pair.sdc
 	$(SYNTH_EXE) tools/mutant_synth.tcl $(MUTANT_DIR)/pair/$*/rtl $(MUTANT_DIR)/pair/$*/synth $(MUTANT_PLATFORM) \
 	  $(MUTANT_DIR)/pair/$*/synth/pair.sdc use_count_pair > $(MUTANT_DIR)/pair/$*/synth.log 2>&1 \
 	  || { tail -20 $(MUTANT_DIR)/pair/$*/synth.log; exit 1; }

@@ -5,7 +5,6 @@
 
 BENCH_DIR     := $(BUILD)/bench
 BENCH_TOP     := oxbow_plb_tb
-BENCH_PERIOD  := +period_ns=1.1428
 BENCH_JSON    = python3 -c "import json, sys; print('\n'.join(json.load(open('design.json'))$(1)))"
 BENCH_RTL     := $(shell $(call BENCH_JSON,['files']))
 BENCH_TB      := $(shell $(call BENCH_JSON,['bench']['files']))
@@ -35,12 +34,12 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	mkdir -p $(BENCH_DIR)/poppy
 	@failed=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
+	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/ +period_ns=.*//; s/[^A-Za-z0-9_]/_/g'); \
 	  seed=$$(echo "$$args" | sed -n 's/.*+seed=\([0-9]*\).*/\1/p'); \
 	  log=$(BENCH_DIR)/poppy/$$name.log; \
 	  start=$$(date +%s.%N); \
 	  $(SIM_EXE) sim -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --seed $${seed:-1} --threads 1 \
-	    $$args $(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    $$args > $$log 2>&1; status=$$?; \
 	  took=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log && ! grep -q 'BENCH FAIL' $$log; then \
 	    printf 'pass  %-34s %6.1f s\n' "$$args" "$$took"; \
@@ -63,9 +62,9 @@ $(BENCH_DIR)/verilator/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DIR)/runs.txt
 	@failed=0; total=0; \
 	while read -r args; do \
-	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/[^A-Za-z0-9_]/_/g'); \
+	  name=$$(echo "$$args" | sed 's/+test=//; s/ +seed=/_/; s/ +period_ns=.*//; s/[^A-Za-z0-9_]/_/g'); \
 	  log=$(BENCH_DIR)/verilator/$$name.log; \
-	  $(BENCH_DIR)/verilator/obj/bench +verilator+seed+1 $$args $(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	  $(BENCH_DIR)/verilator/obj/bench +verilator+seed+1 $$args > $$log 2>&1; status=$$?; \
 	  took=$$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' $$log); took=$${took:-0}; \
 	  total=$$(echo "$$total + $$took" | bc); \
 	  if [ $$status -eq 0 ] && [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
