@@ -13,10 +13,8 @@ THREADS     ?= 4
 all: test
 
 # ------------------------------------------------------------------ layout handed on
-# Release 1.3 is the metal fix of release 1.2 (flow/metal_fix.mk), so
-# sign-off and the hand-off views read the fixed layout. The all-layer flow
-# of this RTL (the ECO variant) is the next base and is not signed off.
-SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/fix
+# Sign-off and the hand-off views read the layout after the ECO stage.
+SIGNOFF_RESULTS ?= $(ROOT)/$(BUILD)/flow/results/asap7/$(DESIGN)/eco
 SIGNOFF_ARGS    ?=
 VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
 
@@ -41,15 +39,15 @@ ci-signoff-early:
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(THREADS) --out $(BUILD)/ci/signoff_early
 
 # ------------------------------------------------------------------ sign-off
-# The whole sign-off runs on the layout after the metal fix stage, with the
+# The whole sign-off runs on the layout after the ECO stage, with the
 # netlist of this checkout's RTL for the size, equivalence and netlist
 # simulation checks, then the project's own checks of the targets that
 # sign-off does not measure; either failing fails the target, and both
 # always run.
-signoff: synth fix views
+signoff: synth eco views
 	mkdir -p $(BUILD)/signoff
 	-signoff run signoff/$(DESIGN).toml -D results=$(SIGNOFF_RESULTS) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	  echo $$? > $(BUILD)/signoff/full.status
-	-$(MAKE) --no-print-directory own-checks-fix $(FIX_CHECK_VARS); \
+	-$(MAKE) --no-print-directory own-checks CHECKS_RESULTS=$(SIGNOFF_RESULTS); \
 	  echo $$? > $(BUILD)/signoff/own_checks.status
 	test "$$(cat $(BUILD)/signoff/full.status)" = 0 && test "$$(cat $(BUILD)/signoff/own_checks.status)" = 0

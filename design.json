@@ -56,18 +56,18 @@
     ],
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload +seed=1",
-      "+test=cases +seed=2",
-      "+test=errors +seed=3",
-      "+test=reuse +seed=4",
-      "+test=holds +seed=5",
-      "+test=short_lists +seed=6",
-      "+test=invalidate +seed=7",
-      "+test=reset_core +seed=8",
-      "+test=reset_ring +seed=9",
-      "+test=reset_both +seed=10",
-      "+test=ring +seed=11",
-      "+test=backpressure +seed=12"
+      "+test=workload +seed=1 +period_ns=1.0",
+      "+test=cases +seed=2 +period_ns=1.0",
+      "+test=errors +seed=3 +period_ns=1.0",
+      "+test=reuse +seed=4 +period_ns=1.0",
+      "+test=holds +seed=5 +period_ns=1.0",
+      "+test=short_lists +seed=6 +period_ns=1.0",
+      "+test=invalidate +seed=7 +period_ns=1.0",
+      "+test=reset_core +seed=8 +period_ns=1.0",
+      "+test=reset_ring +seed=9 +period_ns=1.0",
+      "+test=reset_both +seed=10 +period_ns=1.0",
+      "+test=ring +seed=11 +period_ns=1.0",
+      "+test=backpressure +seed=12 +period_ns=1.0"
     ]
   },
   "spec": "doc/specification.rst",

@@ -8,27 +8,13 @@ design = "design.json"
 
 [vars]
 platform = "build/platform/asap7_m7"
-# The layout that is signed off is release 1.2's layout with the metal fix
-# of the large-page fault, and the start of the fix is release 1.2's layout
-# after its ECO stage, rebuilt from the release commit.
-results = "build/flow/results/asap7/oxbow_plb/fix"
-start = "build/fix/release_1_2/build/flow/results/asap7/oxbow_plb/eco"
+results = "build/flow/results/asap7/oxbow_plb/eco"
 
 # ---------------------------------------------------------------- files
 [files]
 synth = "build/synth/oxbow_plb.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
-
-# ---------------------------------------------------------------- frozen
-# The fix changes wires and vias only: every cell, fill and tap keeps its
-# place, size and flavour, and the ports, clock tree, pins and outline stay.
-# No routing layer is held here, because the check counts each new via onto
-# a cell's M1 pin as a change of M1; the project's mask comparison shows
-# every layer up to M1 unchanged.
-[frozen]
-start = "$start/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
 # ---------------------------------------------------------------- platform
 # Every view comes from the seven-layer copy of the kit that the flow uses.
@@ -147,16 +133,21 @@ names = ["tbl_rid[3]", "tbl_rid[4]"]
 reason = "with eight walk contexts the context number fits tbl_rid[2:0], so the walker never issues an ID with these bits set and never reads them"
 
 # ---------------------------------------------------------------- goals
-# Targets beside the locked limits: power at the typical corner on the
-# sustained workload with the spare cells in, and placed standard cells.
-# Sign-off counts the spare cells as placed instances, so its bound is the
-# 82,000 functional cells of release 1.1 plus the plan's 1,072 spare cells
-# (67 modules of 16); the project's placed-cell check holds the functional
-# count to 82,000 and the spare count to the plan.
+# Targets of the 1.0 GHz grade beside the locked limits, whose clk_core
+# period is the longest allowed. Power is taken at the typical corner on
+# the sustained workload with the spare cells in; its bound keeps the
+# energy per cycle of the 875 MHz grade (87.0 mW x 1,000 / 875). Sign-off
+# counts the spare cells as placed instances, so its cell bound is the
+# grade's 86,000 functional cells plus the plan's 1,072 spare cells; the
+# project's placed-cell check holds each count to its own bound.
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
 [[goal]]
 figure = "power_mw"
-max = 87.0
+max = 99.4
 
 [[goal]]
 figure = "placed_cells"
-max = 83072
+max = 87072

@@ -7,7 +7,7 @@
 
 module xprop_tb;
 
-  localparam real CORE_PERIOD_NS = 1.1428;
+  localparam real CORE_PERIOD_NS = 1.0;
   localparam real RING_PERIOD_NS = 8.0;
   localparam int  RESET_RING_CYCLES = 4;
   localparam int  SETTLE_EDGES = 4;
