@@ -154,6 +154,24 @@ The findings are listed in the following table with their fix and the test or ru
      - Such an entry ends the walk with PAGE_FAULT at its level, as a non-present entry does, and is never installed in the walk cache (Oxbow-PLB Specification, sections 2.2 and 13). Shipped as release 1.3, a fix in the metal and via layers of release 1.2 that uses one spare NAND2.
      - Bench run cases (case file large_pages, with directory-read counts), the walker unit bench, and sign-off's frozen, equiv and rtl checks on the fixed layout
      - Fixed. The cases run fails on release 1.2's RTL at its first faulting command and passes on the new RTL and on the fixed layout's netlist
+   * - G1
+     - At the 1.0 GHz grade trial the list-row channels were exclusive fences, which no clock-tree buffer may enter. The leaf buffers of their 128 registers each were legalized outside the row, up to 75 um away across one or two macros, with 37 and 45 single-sink leaves in lanes 1 and 2. The ``clk_core`` registers spread over 34.7 ps at SS and hold repair took 6,034 buffers by global routing.
+     - Serious
+     - Each channel keeps one row outside its fence in each quarter of its height, under a hard blockage that is lifted just before the tree (Oxbow-PLB Specification, section 10).
+     - ``make check-channel-clocks`` on the final layout (each channel register's leaf buffer within 30 um), with its bad copy ``check-channel-clocks-bad``, and the clock-tree check
+     - Fixed. Run grade_first has every channel register on a leaf buffer within 24.1 um, and 4,179 hold buffers at global routing
+   * - G2
+     - The tree builder placed the tree's root by its own rule, which moved it about 30 um between two netlists of one floorplan (release 1.2) and put about 20 ps more latency on every register.
+     - Moderate
+     - The root is set at the median of the ``clk_core`` sink clock pins after the tree is built (Oxbow-PLB Specification, section 10).
+     - The flow's tree report (``post_cts: tree root``) and the clock-tree check
+     - Fixed. The root stands at the sink median in every run of the grade
+   * - G3
+     - At 1,000 ps the port budgets shrink with the period, and the bench must run the core clock at the signed-off period for sign-off's power check. At that period the 8 ns ring clock is exactly eight core periods, so the bench sees the two clocks at one fixed phase, with every ring edge 0.4 ns after a core edge, where at 1,142.8 ps the phase walked.
+     - Moderate
+     - The budgets are derived again at 1,000 ps (Oxbow-PLB Specification, section 7), and every bench run is given ``+period_ns=1.0``. The crossings are synchronizers and bounded delays, whose function does not depend on the phase. The fixed phase of the bench runs at 1.0 ns stays a listed weakness.
+     - Sign-off's slack and bench checks, and the bench in both simulators at 1.0 ns
+     - Covered, with the fixed phase open. Every port class keeps margin at SS in run grade_first, and all twelve bench runs pass at 1.0 ns
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

@@ -17,7 +17,7 @@ The ports are listed in the following table. The budget is the external input or
 =================== ===== ===== ============ ===== ======================================
 Port                Dir   Width Clock        Edge  Budget
 =================== ===== ===== ============ ===== ======================================
-``clk_core``        in    1                  North Clock, 875 MHz, middle of the edge
+``clk_core``        in    1                  North Clock, 1.0 GHz (875 MHz in release 1.3), middle of the edge
 ``clk_ring``        in    1                  South Clock, 125 MHz, asynchronous
 ``rst_core_n``      in    1     asynchronous South 40% of ``clk_core``
 ``rst_ring_n``      in    1     asynchronous South 40% of ``clk_ring``

@@ -10,7 +10,7 @@ Oxbow-PLB Specification
 
 Oxbow-PLB builds NVMe page lists for one GPU-facing x16 port of the storage-accelerator PCIe switch, which holds four of these blocks. A command names a virtual buffer, the root of the GPU's four-level page table and one of 16 list slots. The block walks the table, turns the physical frames of the buffer into PRP entries or SGL Data Block descriptors, writes them into a 32 KB list memory and serves that memory to the drives over an AXI4 read slave. A drive may start reading a list while it is still being written, and every read is held until the line it addresses has been written.
 
-The block is one flat level, ``oxbow_plb``, built on ASAP7 with metal up to M7 and clocked at 875 MHz. It contains ten SRAM macros and, at eight walk contexts, the standard cells planned for each unit in section 1.3. Because the design is flat, sign-off timing already covers every path, so no separate flat-timing step exists.
+The block is one flat level, ``oxbow_plb``, built on ASAP7 with metal up to M7. It comes in two speed grades of one RTL: release 1.3 runs ``clk_core`` at 875 MHz, and release 2.0 at 1.0 GHz, whose targets are given in section 7. It contains ten SRAM macros and, at eight walk contexts, the standard cells planned for each unit in section 1.3. Because the design is flat, sign-off timing already covers every path, so no separate flat-timing step exists.
 
 The ports, the command and status records, the register map and the outcome of every request that can meet another are defined in Oxbow-PLB Interface. This document describes how the block produces that behaviour and how it is sized and laid out.
 
@@ -74,7 +74,7 @@ The cell figure of 96,000 in the sign-off limits is a ceiling, set on purpose at
 1.4 Throughput
 --------------
 
-The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit beat at 875 MHz carries 512 x 0.875 = 448 Gb/s, so the port needs one read beat in every cycle. The walker side takes one 64-byte leaf beat a cycle, which holds eight entries and gives at most one 64-byte PRP line a cycle.
+The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit beat at 875 MHz carries 512 x 0.875 = 448 Gb/s, so the port needs one read beat in every cycle. At the 1.0 GHz grade the same beat carries 512 Gb/s, the raw rate of a Gen5 x16 link. The walker side takes one 64-byte leaf beat a cycle, which holds eight entries and gives at most one 64-byte PRP line a cycle.
 
 The list memory has two groups, each of which takes one access a cycle. One read and one write a cycle therefore use the whole capacity of the two groups, and both can proceed only when they fall in different groups. Consecutive lines of a slot alternate between the groups, so a streaming read and a streaming writer both alternate, and the writer takes whichever group the read leaves free. Each group has its own line queue, so a write waiting for one group never blocks a write to the other. On a group conflict the read wins and the write waits in its queue.
 
@@ -230,12 +230,12 @@ The following rules were settled while the protocol models were written (Oxbow-P
 7 Clocks and resets
 ===================
 
-The block has two clocks, which are asynchronous to each other, as the following table gives.
+The block has two clocks, which are asynchronous to each other, as the following table gives for the 1.0 GHz grade. The 875 MHz grade (release 1.3) differs only in its ``clk_core`` period of 1,142.8 ps.
 
 ============ ============================ ============================= ============================
 Clock        Function mode                Scan shift mode               Uncertainty (setup, hold)
 ============ ============================ ============================= ============================
-``clk_core`` 875 MHz (1,142.8 ps)         100 MHz                       35 ps, 8 ps
+``clk_core`` 1.0 GHz (1,000 ps)           100 MHz                       35 ps, 8 ps
 ``clk_ring`` 125 MHz (8 ns)               100 MHz, still asynchronous   35 ps, 8 ps
 ============ ============================ ============================= ============================
 
@@ -243,16 +243,32 @@ Clock domains meet only between ``plb_ring_node`` and ``plb_regs`` and in the re
 
 Each reset input is asynchronous and is synchronized into each clock domain by ``plb_reset_sync``. Every flip-flop uses a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous reset. ``rst_core_n`` is also ARESETn of both AXI4 ports and of the command and status channels. The effect of each reset and its minimum length are given in Oxbow-PLB Interface, section 8.
 
-Every port register is timed against the mean clock arrival at the registers, so the port budgets do not depend on the insertion delay. The budgets follow from the shares of the period in the requirements, as the following table shows. The inside figure is what remains for the path between the pin and its port register after the outside delay and the setup uncertainty.
+Every port register is timed against the mean clock arrival at the registers, so the port budgets do not depend on the insertion delay. The sign-off limits give the longest allowed ``clk_core`` period, 1,142.8 ps, and the port budgets as shares of the period, so the budgets tighten with the 1.0 GHz grade's 1,000 ps. The inside figure of a port is what remains for the path between the pin and its port register after the outside delay and the setup uncertainty (1,000 - outside - 35 ps). The targets of the 1.0 GHz grade are given in the following table, with the derivation of each.
 
-============================== ============ ================ ============= ==============
-Ports                          Clock        Share of period  Outside (ps)  Inside (ps)
-============================== ============ ================ ============= ==============
-``cmd_``, ``sts_``             ``clk_core`` 40%              457.1         650.7
-``tbl_``                       ``clk_core`` 50%              571.4         536.4
-``lst_``                       ``clk_core`` 45%              514.3         593.5
-``ring_``                      ``clk_ring`` 35%              2,800         5,165
-============================== ============ ================ ============= ==============
+================================ ================= ===================================================================
+Target                           1.0 GHz grade     Derivation
+================================ ================= ===================================================================
+``clk_core`` period (func)       1,000 ps          Sign-off goal ``period_ns`` at most 1.000; SS, 0.63 V, 100 C, 5%
+                                                   on-chip variation, setup uncertainty 35 ps, hold 8 ps, hold at FF
+``clk_ring`` period (func)       8,000 ps          125 MHz as before
+Scan shift                       10,000 ps         100 MHz on both clocks as before
+``cmd_``, ``sts_`` (40%)         400 ps outside    0.40 x 1,000; inside 1,000 - 400 - 35 = 565 ps (650.7 at 875 MHz)
+``tbl_`` (50%)                   500 ps outside    0.50 x 1,000; inside 1,000 - 500 - 35 = 465 ps (536.4)
+``lst_`` (45%)                   450 ps outside    0.45 x 1,000; inside 1,000 - 450 - 35 = 515 ps (593.5)
+``ring_`` (35% of ``clk_ring``)  2,800 ps outside  0.35 x 8,000; inside 8,000 - 2,800 - 35 = 5,165 ps
+``clk_core`` insertion delay     at most 350 ps    At SS, macros included; 35.0% of the period
+``clk_core`` skew                aim 40 ps         At SS, over every sink (section 10)
+Power                            at most 99.4 mW   TT, sustained workload at 1.0 GHz: 87.0 mW x 1,000 / 875, the
+                                                   875 MHz grade's energy per cycle; sign-off goal ``power_mw``
+Functional placed cells          at most 86,000    82,000 plus 5% for the faster clock
+Spare cells                      1,072             67 modules of 16 (section 14); sign-off goal ``placed_cells``
+                                                   at most 87,072, the sum
+SLVT                             at most 25%       Of all instances, as before
+Static IR drop                   at most 2.5%      Per rail, with the activity of the 1.0 GHz workload
+Grid straps                      at most 30%       Of the M6 and M7 tracks (section 11.1)
+Outline, pins and layers         as release 1.3    263.088 x 187.920 um, M1 to M7, pin edges, order and positions
+Function and checks              as release 1.3    DRC, LVS, equivalence, CDC, coverage, mutants, bench goals
+================================ ================= ===================================================================
 
 Every output is driven from a flip-flop through buffers and inverters only. Every input reaches its first flip-flop through buffers and inverters, and at most one gate, which must be that flip-flop's own load-enable mux. The mux drives only the D pin of its flip-flop (through buffers and inverters), one of its data inputs is the same flip-flop's output, and its other inputs are the enable and, where the register has one, the synchronous reset. For every value of the enable and reset inputs the mux passes the port, holds the register or gives a constant, and both passing and holding must occur. In the ASAP7 netlist this gate is an AO22 or AO32 whose select inputs are one enable in both polarities, and an AO32 takes the reset as its third input. The scan mux inside a scan flip-flop is part of the cell and is not counted. A gate of any other kind breaks the rule, including an AND with the reset alone, so the registers of ``cmd_valid`` and ``tbl_rvalid`` have no reset. Each of them is qualified one edge later by the registered ready of its channel, which is reset.
 
@@ -306,7 +322,11 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 10 Clock tree
 =============
 
-``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the middle of the register band, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 30.6% of the 1,142.8 ps period and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. Each takes its own buffer, on the tree net and in the size that clock it 12 ps ahead of the registers' mean arrival, because the SRAM write inputs need about 50 ps of hold and the read data leaves long after the edge. The tree cells that drive register and macro clock pins are then sized to hold their sinks within 34 ps of that mean, once after the tree and once more in the ECO with the extracted wires. ``clk_ring`` clocks only the ring node and needs a small tree of its own.
+``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the root of the tree, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 35.0% of the 1,000 ps period of the 1.0 GHz grade (30.6% of the 875 MHz grade's) and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. Each takes its own buffer, on the tree net and in the size that clock it 12 ps ahead of the registers' mean arrival, because the SRAM write inputs need about 50 ps of hold and the read data leaves long after the edge. The tree is built with a skew bound of 20 ps, and the tree cells that drive register and macro clock pins are then sized to hold their sinks within a 24 ps window around that mean, once after the tree and once more in the ECO with the extracted wires. The root stands at the median of the ``clk_core`` sink clock pins, registers and SRAMs, found by a query after the tree is built: half of the sinks lie on either side of it in x and in y, so the root has the shortest total way to its sinks and its place does not move with the tree builder's own rule.
+
+The channels of the list row hold each lane's write-data drivers and read register in an exclusive fence (section 9.2), which no tree buffer may enter. Each channel therefore keeps one row outside its fence in each quarter of its height, under a hard blockage that is lifted just before the tree is built, so the leaf buffers of the channel's 128 registers stand inside the channel. Without these rows the leaf buffers were legalized outside the list row, up to 75 um from their registers (Oxbow-PLB 1.0 GHz Grade Trial, section 4).
+
+``clk_ring`` clocks only the ring node and needs a small tree of its own.
 
 11 Power grid
 =============
@@ -452,6 +472,8 @@ The list memory keeps 3,121 AO32 cells, which now select between a new line and 
 
 A fifth change ends the walk at a directory entry with bit 7 set (section 2.2). Its reason is a fault in the function of release 1.2, which followed such an entry as a pointer to a next-level table. A driver that maps a buffer with 2 MB or 1 GB pages then got a list of frames that the buffer does not own, read as page-table entries out of the data page, and no status told it so. The change is shipped as a fix in the metal and via layers of the release 1.2 layout, built from its spare cells (section 14), so the RTL is written in the form that such a fix can build. The fault condition of the directory beat gains one term, ``dir_fault = dir_error | ~dir_entry[0] | dir_entry[7]``, which is combinational logic after the existing ``dir_entry`` register. ``dir_entry[7]`` is kept by synthesis, because it feeds the walk-cache write data. No register is added or removed, and every register keeps its next-state function except through the fault condition, so the fixed layout and a synthesis of the new RTL have the same registers and can be compared register by register. Every consumer of the fault condition (the stop code and level, the state step, the frame and level update and the walk-cache fill) takes the new term at once, because they all read the one signal.
 
+The 1.0 GHz grade needed no change to the RTL. At 1,000 ps the netlist of this RTL reached global routing with every path class at least 39 ps inside the period and at most 33 logic cells deep (Oxbow-PLB 1.0 GHz Grade Trial, section 3), so the leaf and formatter stages were not split and the pipeline is that of release 1.3. The grade was closed in the floorplan and the clock tree.
+
 14 Spare cells
 ==============
 
@@ -489,7 +511,7 @@ The plan has 67 modules, 27 of them at the centres of the dense area, and 1,072 
 
 .. include:: spare_plan.inc
 
-Registers of the list memory and the inbound unit that lie in the channels of the list row are the farthest from a module. The distances on the release layout are given in Oxbow-PLB Spare Cells and Clock Skew.
+Registers of the list memory and the inbound unit that lie in the channels of the list row are the farthest from a module. The distances on the release layout are given in Oxbow-PLB Spare Cells and Clock Skew. The 1.0 GHz grade keeps the floorplan, rows and taps of release 1.3, so the plan's grid is unchanged, and its dense-area centres stay those drawn from the registers of release 1.1. The base of release 2.0 carries the same plan, and the spare-cell check gives each unit's farthest register from a module on it (Oxbow-PLB Release 2.0).
 
 14.3 State of the spare cells
 -----------------------------

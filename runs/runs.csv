@@ -61,3 +61,6 @@ fix_first,2026-12-26,62ec8a1,route,72.0,0.0,7.4,,0,14726.5,81973,metal fix of th
 signoff_eleventh,2026-12-26,75a7ca6,sign-off,91.6,0.0,7.3,,0,14726.5,81973,whole run on the fixed layout in a build folder that began empty; size; equiv and gatesim failed for want of the new RTL's netlist (make signoff now synthesizes first) and passed in an --only run after make synth (synth_cells 68811); the other 27 checks passed; frozen 7 of 7; power 83.9 mW; skew 50.7 ps at SS
 release_1_3,2026-12-27,5946d9e,sign-off,91.6,0.0,7.3,,0,14726.5,81973,release 1.3 (metal fix of release 1.2) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 30 checks and own checks 18 of 18; make views and views-compare pass; --release SIGNOFF PASS 31 checks; fixed DEF equal to signoff_eleventh; frozen 7 of 7 with 5 nets rerouted; setup through the fix +423.6 ps SS and hold +103.1 ps FF
 grade_trial,2026-12-27,041e35b,global route,41.9,0.0,4.9,396,,,81776,release 1.3 RTL and settings at a 1000 ps clk_core period through global routing; every path class keeps 39 ps or more; channel registers clocked from leaf buffers outside the list-row channel fences; 6034 hold buffers
+grade_first,2026-12-27,7f4e648,sign-off,54.2,0.0,8.0,57,0,,80238,channel clock-buffer rows and tree root at the sink median; whole sign-off run passed every check but rebuilt and record (views of release 1.3); power 88.4 mW; routed skew 90.0 ps at SS from one early SRAM clock; pins moved by the pin placer
+grade_second,2026-12-27,04dfd5b,route,37.6,0.0,6.9,86,,,,pins at release 1.3's positions; figures of the ECO's own timing; routed skew 140.0 ps at SS because the macro balance put an SRAM buffer on the root's net
+grade_third,2026-12-27,0c09359,route,35.3,0.0,7.3,300,,,82025,SRAM clock buffers keep their net unless a candidate is nearer the aim; figures of the ECO's own timing; routed skew 48.3 ps at SS; 6605 hold buffers
