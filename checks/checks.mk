@@ -96,9 +96,11 @@ check-clock-tree:
 	  --clock $(CHECKS_CLOCK) --work $(CHECKS_DIR)/clock_tree --sta $(CHECKS_STA) --threads $(THREADS)
 
 # Each channel register's leaf buffer lies within one sink cluster's span
-# (the tree's CLOCK_CLUSTER_DIAMETER) of it. The bad copy moves one leaf
-# buffer of a channel 60 um north, and the check must fail on it.
-CHECKS_CHANNEL_REACH  ?= 30
+# (the tree's CLOCK_CLUSTER_DIAMETER, 30 um) plus the pitch of the channel's
+# clock-buffer rows (10.5 um), into which legalization moves the leaf. A
+# leaf legalized out of the list row lies 70 um or more away. The bad copy
+# moves one leaf buffer of a channel 60 um north, and the check must fail.
+CHECKS_CHANNEL_REACH  ?= 40
 CHECKS_CHANNEL_BAD    := $(CHECKS_DIR)/channel_clocks_bad
 
 check-channel-clocks:

@@ -157,7 +157,7 @@ The findings are listed in the following table with their fix and the test or ru
    * - G1
      - At the 1.0 GHz grade trial the list-row channels were exclusive fences, which no clock-tree buffer may enter. The leaf buffers of their 128 registers each were legalized outside the row, up to 75 um away across one or two macros, with 37 and 45 single-sink leaves in lanes 1 and 2. The ``clk_core`` registers spread over 34.7 ps at SS and hold repair took 6,034 buffers by global routing.
      - Serious
-     - Each channel keeps one row outside its fence in each quarter of its height, under a hard blockage that is lifted just before the tree (Oxbow-PLB Specification, section 10).
+     - Each channel keeps one row outside its fence in each eighth of its height, under a hard blockage that is lifted just before the tree (Oxbow-PLB Specification, section 10).
      - ``make check-channel-clocks`` on the final layout (each channel register's leaf buffer within 30 um), with its bad copy ``check-channel-clocks-bad``, and the clock-tree check
      - Fixed. Run grade_first has every channel register on a leaf buffer within 24.1 um, and 4,179 hold buffers at global routing
    * - G2

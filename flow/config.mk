@@ -48,7 +48,7 @@ export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_DIR)/bumps.tcl
 
 export MACRO_PLACE_HALO    = 1.08 1.08
-export CLOCK_CHANNEL_BANDS = 4
+export CLOCK_CHANNEL_BANDS = 8
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 export INBOUND_BLOCK_SPREAD ?= 2.0
