@@ -7,19 +7,20 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off as release 1.3, the fix of release 1.2 in the metal and via layers alone: a directory entry with bit 7 set now ends the walk with PAGE_FAULT (Oxbow-PLB Specification, section 13, fifth change). The fix uses one spare cell, and every cell, fill included, keeps its place, size and flavour (section 9). The views are built from the fixed layout. Oxbow-PLB Release 1.3 gives its sign-off runs and figures.
+The block is signed off as release 2.0, the 1.0 GHz grade: a new all-layer base of the RTL of release 1.3, closed with ``clk_core`` at 1,000 ps and every other target of release 1.3 held. Release 1.3, the metal fix of release 1.2, stays the 875 MHz grade and is rebuilt from its own commit. Oxbow-PLB Release 2.0 gives the sign-off runs and figures of the grade.
 
-What the chip must take again from release 1.2:
+What the chip must take again from release 1.3:
 
-- LEF: nothing. The LEF abstract of the fixed layout equals release 1.2's byte for byte, and no pin, obstruction or supply pin moved.
-- Liberty: the new abstracts. They hold the same arcs and lines as release 1.2's, and their table values differ by at most 0.01 ps, from the extraction of the fixed layout, so timing at the chip moves by no more than that.
-- GDS, netlist and SPEF: the new files. The GDS differs from release 1.2's only on M2 to M6 and V1 to V5, and the netlist by one spare cell's connections.
-- SDC, stack set-up script, pins, clocks, resets, bumps and scan chains: unchanged.
+- LEF: nothing. The LEF abstract of release 2.0 equals release 1.3's byte for byte: every signal pin is placed at its release 1.3 position, and no obstruction or supply pin moved. No port path needed a pin to move.
+- Liberty: the new abstracts, one a corner, written from the new layout at 1,000 ps. Every arc changes, because every cell and wire of the base is new.
+- SDC: the new stand-alone ``func`` SDC, with ``clk_core`` at 1,000 ps and the port delays as shares of it (section 4). The ``shift`` SDC is unchanged.
+- GDS, netlist and SPEF: the new files of the new base.
+- Stack set-up script, pins, resets, bumps and scan ports: unchanged. The scan chains keep their ports and lengths (section 7).
 
 2 Views
 =======
 
-The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the metal fix stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
+The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the ECO stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
 
 ===================== ==================== =================================================================
 View                  Corners or modes     Content
@@ -39,7 +40,7 @@ Every view assumes the seven-layer platform, and the chip must be built on the s
 3 Pins
 ======
 
-Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2. Release 1.3 keeps release 1.2's LEF and pins unchanged.
+Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2. Release 1.3 keeps release 1.2's LEF and pins unchanged, and release 2.0 places every signal pin at its release 1.3 position (flow/pin_positions.tsv, written from that LEF by flow/pin_table.py) before the pin placer runs.
 
 .. include:: integration_pins.inc
 
@@ -53,25 +54,25 @@ The clocks are given in the following table. They are asynchronous to each other
 ============ ==================== ============== ==========================================
 Clock        Function mode        Shift mode     Insertion delay limit
 ============ ==================== ============== ==========================================
-``clk_core`` 875 MHz (1,142.8 ps) 100 MHz        350 ps to every sink, macros included
+``clk_core`` 1.0 GHz (1,000 ps)    100 MHz        350 ps to every sink, macros included
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the ECO output of route_tenth (commit 5dc3524, the layout of run signoff_tenth) by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner, and measured again on the fixed layout of release 1.3 by its ``make views``, which gave the same figures, since the fix changed no clock net. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,396 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the layout of release 2.0 by ``make views`` in its release checkout, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 222.1-269.4  249.3        288.4        227.3-267.6   40.3
-TT      ``clk_core`` 173.6-212.8  191.4        227.5        177.9-210.9   33.0
-FF      ``clk_core`` 148.7-184.2  160.5        196.8        150.8-182.2   31.5
-SS      ``clk_ring`` 101.2-105.3  103.3        114.9        102.4-103.9   1.5
-TT      ``clk_ring`` 75.9-79.7    78.2         86.6         77.5-78.8     1.3
-FF      ``clk_ring`` 62.3-66.1    64.5         71.6         63.8-65.0     1.2
+SS      ``clk_core`` 234.1-259.0  245.0        279.2        239.1-254.7   15.6
+TT      ``clk_core`` 178.8-198.6  187.6        213.8        182.9-194.5   11.7
+FF      ``clk_core`` 147.7-168.1  156.9        180.8        150.9-166.7   15.8
+SS      ``clk_ring`` 103.6-106.5  105.5        116.1        104.7-106.1   1.4
+TT      ``clk_ring`` 77.5-80.6    79.7         87.2         79.2-80.5     1.2
+FF      ``clk_ring`` 63.5-66.7    65.8         71.6         65.3-66.5     1.1
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 282.7 ps at the latest at SS (late, estimate), 12 ps ahead of the registers' mean by design, so the largest ``clk_core`` insertion delay, macros included, is 288.4 ps at a register against the 350 ps limit. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 278.1 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 279.2 ps at a register against the 350 ps limit. The earliest SRAM pin, that of ``u_list_mem.u_sram_g1_l2``, arrives 37 ps ahead of the registers' mean (Oxbow-PLB Release 2.0). Against release 1.3, the chip sees a ``clk_core`` latency about 4 ps lower at the mean (249.3 ps at SS before) and a port-register spread of 15.6 ps instead of 40.3 ps. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -85,14 +86,14 @@ The ten SRAM macro clock pins arrive at 282.7 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In signoff_tenth it was 1.77% (12.4 mV) on VSS, at the walk-cache tag macro, and 1.37% on VDD. The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the release run of release 2.0, with the activity of the workload at 1.0 GHz, it was 1.90% (13.3 mV) on VSS and 1.47% on VDD (1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 83.9 mW at the typical corner (signoff_tenth), of which 60.0 mW is in the macros and 1.4 uW in the spare cells. The whole sign-off run of release 1.3 (release_1_3) gave the same power and drop figures to the digits given here.
+Power at the sustained workload of the testbench is 88.9 mW at the typical corner at 1.0 GHz (release 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table, and ``make views`` traced the same chains in the netlist of release 1.3. The spare flip-flops are in no chain.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table, and ``make views`` traced the same chains, with the same lengths and polarities, in the netlists of releases 1.3 and 2.0. The spare flip-flops are in no chain.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
@@ -116,7 +117,7 @@ The block routes signals on M2 to M7 and carries its power grid on M1, M2 and M5
 
 The block carries 67 spare modules of 16 cells each, 1,072 cells in all, for fixes made in the metal and via layers alone (Oxbow-PLB Specification, section 14). Every spare instance is named ``spare_<module>_<cell>``, for example ``spare_07_nand_0``, and the tie nets of a module ``spare_<module>_hi`` and ``spare_<module>_lo``. The spare cells are FIXED in the layout and stand in the netlist views like any other cell, with their inputs on their module's tie nets and their outputs open. The spare flip-flop's clock is tied low, so a fix that uses it also connects its clock pin to a leaf net of ``clk_core`` near the module.
 
-A fix on this base changes only metal and vias, and keeps every cell, fill included, where it stands. Its sign-off compares the fixed layout with the release layout under sign-off's frozen check. Release 1.3 used this section:
+A fix on this base changes only metal and vias, and keeps every cell, fill included, where it stands. Its sign-off compares the fixed layout with the release layout under sign-off's frozen check. Release 1.3, the fix of release 1.2, used this section, with ``$start`` the results folder of the release's ECO stage rebuilt from the release commit:
 
 .. code-block:: toml
 
@@ -124,7 +125,7 @@ A fix on this base changes only metal and vias, and keeps every cell, fill inclu
    start = "$start/6_final.def"
    keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-``$start`` is the results folder of the release's ECO stage, which the fix stage rebuilds from an export of the release commit and refuses unless its DEF and GDS match the release's checksums. The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and the project's mask comparison shows instead that every layer up to M1 is unchanged. It needs no except list: a spare cell that takes new connections keeps its place, size and flavour, and the check passed with none. The fixes made so far and the spare cells that they use are listed in Oxbow-PLB Specification, section 14.6; release 1.3 uses ``spare_54_nand_0``, and 1,071 spare cells remain.
+The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and a mask comparison shows instead that every layer up to M1 is unchanged. It needed no except list. Release 2.0 carries the whole plan with no spare cell in use, so a later fix of release 2.0 starts from its ECO stage in the same way. The fixes made so far are listed in Oxbow-PLB Specification, section 14.6, and the fix of release 1.3 lies only in that release.
 
 The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
 
@@ -133,4 +134,4 @@ The chip needs nothing for the spare cells. They draw leakage only, as given in 
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On route_tenth (``make views-compare`` in the release checkout of release 1.2) the worst output slack of ``clk_core`` read 8.1 ps less with the hand-off SDC at SS and 5.6 ps less at FF, and that of ``clk_ring`` 4.3 and 6.3 ps less, while every input path agreed within 0.01 ps. On the fixed layout of release 1.3 (``make views-compare`` in its release checkout) the four figures were the same to 0.1 ps (8.1, 5.6, 4.3 and 6.3 ps), and the input paths again agreed within 0.01 ps. On route_fifth it had been up to 19.3 ps at SS.
+The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On the layout of release 2.0 (``make views-compare`` in its release checkout) the worst output slack of ``clk_core`` read 14.0 ps less with the hand-off SDC at SS and 6.6 ps less at FF, and that of ``clk_ring`` 4.5 and 2.6 ps less, while every input path agreed within 0.01 ps. On release 1.3 the four figures were 8.1, 5.6, 4.3 and 6.3 ps.

@@ -545,7 +545,7 @@ A module was placed only where routing left room in route_ninth (section 14.2). 
 14.6 Fixes made with spare cells
 --------------------------------
 
-Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage connects exactly these cells, and the spare-cell check holds every other spare cell tied and open.
+Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage of that release connects exactly these cells, and the spare-cell check holds every other spare cell tied and open. Release 2.0 is a new base with the fix's logic synthesized in, so it uses no spare cell, and the fix below lies only in release 1.3.
 
 ======= ================================== ==================== ====== ==================================================================
 Release Fix                                Spare cell           Module Connections

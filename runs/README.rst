@@ -50,6 +50,7 @@ therefore an estimate.
 ==================
 
 ``signoff.csv`` is written by the sign-off command itself, in a whole run
-with ``--record`` (``make signoff SIGNOFF_ARGS=--record``). It holds the main
-figures of the release 1.3 run release_1_3, and every later whole run checks that its
-figures lie within 2% of them (2% of the period for a slack).
+with ``--record`` (``make signoff SIGNOFF_ARGS=--record``). It holds the
+main figures of the release 2.0 run release_2_0, and every later whole run
+checks that its figures lie within 2% of them (2% of the period for a
+slack).

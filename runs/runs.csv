@@ -64,3 +64,5 @@ grade_trial,2026-12-27,041e35b,global route,41.9,0.0,4.9,396,,,81776,release 1.3
 grade_first,2026-12-27,7f4e648,sign-off,54.2,0.0,8.0,57,0,,80238,channel clock-buffer rows and tree root at the sink median; whole sign-off run passed every check but rebuilt and record (views of release 1.3); power 88.4 mW; routed skew 90.0 ps at SS from one early SRAM clock; pins moved by the pin placer
 grade_second,2026-12-27,04dfd5b,route,37.6,0.0,6.9,86,,,,pins at release 1.3's positions; figures of the ECO's own timing; routed skew 140.0 ps at SS because the macro balance put an SRAM buffer on the root's net
 grade_third,2026-12-27,0c09359,route,35.3,0.0,7.3,300,,,82025,SRAM clock buffers keep their net unless a candidate is nearer the aim; figures of the ECO's own timing; routed skew 48.3 ps at SS; 6605 hold buffers
+grade_fourth,2026-12-27,5b0632e,route,38.8,0.0,5.9,164,,,81157,tree skew bound 20 ps and trim window 24 ps; figures of the ECO's own timing; routed skew 38.4 ps at SS; 5407 hold buffers; built again in a first release attempt on b69a0db (make test 14 of 14; SIGNOFF PASS with 28 checks) where the channel check failed with 11 lane 1 registers on a leaf 75.4 um away
+grade_fifth,2026-12-27,4255fc7,route,33.2,0.0,7.9,58,,,81402,eight clock-buffer rows a channel; figures of the ECO's own timing; every channel register on a leaf inside its channel; routed registers within 26.3 ps and skew 52.3 ps at SS set by one SRAM clock pin; 5915 hold buffers; the layout of release 2.0
