@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of release 1.3, whose twelve runs all pass under the bench check of the whole sign-off run of release 1.3 (run release_1_3, on the fixed layout; Oxbow-PLB Release 1.3), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass on that RTL (Oxbow-PLB Large-Page Cases, section 5). A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of releases 1.3 and 2.0, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.0 (run release_2_0; Oxbow-PLB Release 2.0), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +33,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - A line queue and arbiter per group, a fill pointer over the gap-free prefix, and a sequencer that keeps one burst until it ends or holds.
      - Bench run workload (``leaf_beats_per_kcycle``, ``read_beats_per_kcycle``)
-     - Passes, with 968 leaf and 969 read beats per 1,000 cycles. Two lines per group with one common ready had given 762 to 776, and the fix took four lines per group with a ready for each group
+     - Passes, with 968 leaf and 968 read beats per 1,000 cycles at 1.0 ns (969 read beats at 1,142.8 ps). Two lines per group with one common ready had given 762 to 776, and the fix took four lines per group with a ready for each group
    * - R3
      - A 12 KB PRP list is 24 bytes long. Its only line fails (0 + 1) x 64 <= 24, so it is held and then answered SLVERR once the slot is DONE.
      - Serious
@@ -63,7 +63,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Serious
      - The leaf and formatter stages stall back to the two-entry skid buffer behind ``tbl_rready``.
      - Bench run short_lists (back-to-back unmerged SGL bursts, PRP walks ending mid-line), and the SGL window of the workload run
-     - Passes, with 517 unmerged SGL leaf beats per 1,000 cycles
+     - Passes, with 516 unmerged SGL leaf beats per 1,000 cycles at 1.0 ns (517 at 1,142.8 ps)
    * - R8
      - With a registered ``lst_rready``, a beat was replaced in the output register in the cycle after ``lst_rready`` fell.
      - Serious
