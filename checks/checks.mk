@@ -357,15 +357,20 @@ check-port-registers-cases: stack
 CHECKS_SIM_DIR        := $(CHECKS_DIR)/sim
 CHECKS_CELLS_V        := $(CHECKS_SIM_DIR)/cells.v
 CHECKS_CHAIN_TXT      := $(CHECKS_SIM_DIR)/chains.txt
+CHECKS_ORDER_TXT      := $(CHECKS_SIM_DIR)/scan_order.txt
+CHECKS_ORDER_PROBE    := $(CHECKS_SIM_DIR)/scan_order_cells.sv
 CHECKS_SIM_MODELS      = $(CHECKS_CELLS_V) $(ROOT)/tb/models/fakeram_256x128.sv $(ROOT)/tb/models/fakeram7_128x64.sv
 
 $(CHECKS_CELLS_V): $(ROOT)/checks/cell_models.py $(CHECKS_KIT_MODELS)
 	@mkdir -p $(@D)
 	$(CHECKS_RUN) cell_models.py --kit-models $(CHECKS_KIT_MODELS) --lef $(CHECKS_CELL_LEFS) --out $@
 
+# The order list and the probe module that reads each listed flip-flop are
+# written with the lengths, from the same chain file and netlist.
 $(CHECKS_CHAIN_TXT): FORCE_CHECK_LISTS
 	@mkdir -p $(@D)
-	$(CHECKS_RUN) scan_chains.py --chains $(CHECKS_CHAINS) --out $@
+	$(CHECKS_RUN) scan_chains.py --chains $(CHECKS_CHAINS) --netlist $(CHECKS_FINAL_NETLIST) --out $@ \
+	  --order-out $(CHECKS_ORDER_TXT) --probe-out $(CHECKS_ORDER_PROBE)
 
 # One file list per netlist; the simulator rules live with the tools.
 $(CHECKS_SIM_DIR)/%.f: $(CHECKS_CELLS_V) FORCE_CHECK_LISTS
