@@ -17,7 +17,7 @@ define checks_poppy
 endef
 
 check-scan-shift:
-	@$(call checks_poppy,scan_final,scan_shift_tb,+chains=$(CHECKS_CHAIN_TXT),scan_shift)
+	@$(call checks_poppy,scan_final,scan_shift_tb,+chains=$(CHECKS_CHAIN_TXT) +order=$(CHECKS_ORDER_TXT),scan_shift)
 
 check-xprop:
 	@$(call checks_poppy,xprop_synth,xprop_tb,,xprop)
