@@ -376,13 +376,14 @@ $(CHECKS_CHAIN_TXT): FORCE_CHECK_LISTS
 $(CHECKS_SIM_DIR)/%.f: $(CHECKS_CELLS_V) FORCE_CHECK_LISTS
 	@test -f "$(CHECKS_NETLIST_$*)" || { echo "checks: netlist '$(CHECKS_NETLIST_$*)' is missing"; exit 1; }
 	@mkdir -p $(@D)
-	printf '%s\n' $(CHECKS_SIM_MODELS) $(CHECKS_NETLIST_$*) $(ROOT)/tb/netlist/$(CHECKS_BENCH_$*).sv > $@
+	printf '%s\n' $(CHECKS_SIM_MODELS) $(CHECKS_NETLIST_$*) $(CHECKS_PROBE_$*) $(ROOT)/tb/netlist/$(CHECKS_BENCH_$*).sv > $@
 
 # The simulator runs of these two targets are with the tools.
 check-scan-shift: $(CHECKS_SIM_DIR)/scan_final.f $(CHECKS_CHAIN_TXT)
 check-xprop: $(CHECKS_SIM_DIR)/xprop_synth.f $(CHECKS_SIM_DIR)/xprop_final.f
 
 CHECKS_NETLIST_scan_final  = $(CHECKS_FINAL_NETLIST)
+CHECKS_PROBE_scan_final    = $(CHECKS_ORDER_PROBE)
 CHECKS_NETLIST_xprop_synth = $(CHECKS_SYNTH_NETLIST)
 CHECKS_NETLIST_xprop_final = $(CHECKS_FINAL_NETLIST)
 CHECKS_BENCH_scan_final    = scan_shift_tb
