@@ -60,14 +60,14 @@ CHECKS_RUN             = cd $(ROOT)/checks && $(CHECKS_PYTHON)
 .PHONY: own-checks own-checks-placed check-clock-tree check-channel-clocks check-channel-clocks-bad check-vt-mix check-outline \
         check-pins-macros check-strap-share check-gds-layers check-placed-cells \
         check-port-registers check-port-registers-layout check-port-registers-cases \
-        check-scan-shift check-xprop planned-size check-placed-cells-bad register-power register-counts \
+        check-scan-shift check-scan-shift-bad check-xprop planned-size check-placed-cells-bad register-power register-counts \
         check-spare-cells check-spare-cells-bad check-spare-cells-fix-bad spare-usage
 
 # ------------------------------------------------------------------ groups
 # Every check runs even after one has failed, so one pass lists every miss.
 CHECKS_ALL             = check-clock-tree check-channel-clocks check-channel-clocks-bad check-vt-mix check-outline \
                          check-pins-macros check-strap-share check-gds-layers check-placed-cells check-scan-shift \
-                         check-xprop check-port-registers check-port-registers-layout check-spare-cells
+                         check-scan-shift-bad check-xprop check-port-registers check-port-registers-layout check-spare-cells
 CHECKS_PLACED          = check-vt-mix check-outline check-pins-macros check-placed-cells \
                          check-port-registers check-port-registers-layout
 
@@ -389,6 +389,36 @@ CHECKS_NETLIST_xprop_final = $(CHECKS_FINAL_NETLIST)
 CHECKS_BENCH_scan_final    = scan_shift_tb
 CHECKS_BENCH_xprop_synth   = xprop_tb
 CHECKS_BENCH_xprop_final   = xprop_tb
+
+# ------------------------------------------------------------------ scan order, bad inputs
+# Copies of the chain file, each run through the scan shift check in a
+# folder of its own. With two cells of chain 3 swapped the simulation must
+# fail on exactly those two, while the chain lengths still pass. A renamed
+# cell, 16 or 18 chains and a missing file must each end in cannot run.
+CHECKS_SCAN_BAD       := $(CHECKS_DIR)/scan_order_bad
+
+define checks_scan_expect
+	rm -rf $(CHECKS_SCAN_BAD)/$(1); \
+	$(MAKE) --no-print-directory check-scan-shift CHECKS_CHAINS=$(CHECKS_SCAN_BAD)/$(1).json \
+	  CHECKS_SIM_DIR=$(CHECKS_SCAN_BAD)/$(1) CHECKS_CELLS_V=$(CHECKS_CELLS_V) > $(CHECKS_SCAN_BAD)/$(1).log 2>&1; \
+	status=$$?; cat $(CHECKS_SCAN_BAD)/$(1).log; \
+	logs="$(CHECKS_SCAN_BAD)/$(1).log $$(ls $(CHECKS_SCAN_BAD)/$(1)/scan_final.log 2>/dev/null)"; missing=0; \
+	while IFS= read -r line; do \
+	  cat $$logs | grep -qF -- "$$line" || { echo "check-scan-shift-bad: no line '$$line' for $(1).json"; missing=1; }; \
+	done < $(CHECKS_SCAN_BAD)/$(1).expected; \
+	test $$status -ne 0 && test $$missing -eq 0 $(2) \
+	  || { echo "check-scan-shift-bad: FAIL, the check did not fail as it must on $(1).json"; exit 1; }
+endef
+
+check-scan-shift-bad:
+	@mkdir -p $(CHECKS_SCAN_BAD)
+	$(CHECKS_PYTHON) $(ROOT)/tests/cases/checks/scan_order_cases.py --chains $(CHECKS_CHAINS) --out $(CHECKS_SCAN_BAD)
+	@$(call checks_scan_expect,swapped,&& ! cat $$logs | grep -q 'cannot run')
+	@$(call checks_scan_expect,renamed,)
+	@$(call checks_scan_expect,sixteen,)
+	@$(call checks_scan_expect,eighteen,)
+	@$(call checks_scan_expect,missing,)
+	@echo "check-scan-shift-bad: the check failed on the swapped cells and could not run on the other four files, as it must"
 
 .PHONY: FORCE_CHECK_LISTS
 FORCE_CHECK_LISTS:
