@@ -322,7 +322,7 @@ The leaf and formatter stages lie in the band above the list row, under the ``tb
 10 Clock tree
 =============
 
-``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the root of the tree, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 35.0% of the 1,000 ps period of the 1.0 GHz grade (30.6% of the 875 MHz grade's) and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. Each takes its own buffer, on the tree net and in the size that clock it 12 ps ahead of the registers' mean arrival, because the SRAM write inputs need about 50 ps of hold and the read data leaves long after the edge. The tree is built with a skew bound of 20 ps, and the tree cells that drive register and macro clock pins are then sized to hold their sinks within a 24 ps window around that mean, once after the tree and once more in the ECO with the extracted wires. The root stands at the median of the ``clk_core`` sink clock pins, registers and SRAMs, found by a query after the tree is built: half of the sinks lie on either side of it in x and in y, so the root has the shortest total way to its sinks and its place does not move with the tree builder's own rule.
+``clk_core`` enters at the middle of the north edge. A designed trunk on M6 and M7 runs from the pin to the root of the tree, at a width of 0.16 um (five times the minimum width, because the kit forbids even multiples of the minimum on M6 and M7) with double spacing. Below the trunk a tree is built to an insertion delay of at most 350 ps at every sink, macro clock pins included. The bound is 35.0% of the 1,000 ps period of the 1.0 GHz grade (30.6% of the 875 MHz grade's) and matches the command processor and fabric port beside the block. The macro clock pins are hung on the register tree after it is built, so the macros are not clocked early on a separate tree. Each takes its own buffer, on the tree net and in the size that clock it 12 ps ahead of the registers' mean arrival, because the SRAM write inputs need about 50 ps of hold and the read data leaves long after the edge. A macro that no tree net within 60 um clocks late enough, so that it would still arrive more than 6 ps ahead of that aim, gets up to two more buffers of the tree's sizes in series on its branch, found by a query of the arrivals and sized with its own buffer. The tree is built with a skew bound of 20 ps, and the tree cells that drive register and macro clock pins are then sized to hold their sinks within a 24 ps window around that mean, once after the tree and once more in the ECO with the extracted wires. The root stands at the median of the ``clk_core`` sink clock pins, registers and SRAMs, found by a query after the tree is built: half of the sinks lie on either side of it in x and in y, so the root has the shortest total way to its sinks and its place does not move with the tree builder's own rule.
 
 The channels of the list row hold each lane's write-data drivers and read register in an exclusive fence (section 9.2), which no tree buffer may enter. Each channel therefore keeps one row outside its fence in each eighth of its height, eight rows of 10 um, under a hard blockage that is lifted just before the tree is built, so the leaf buffers of the channel's 128 registers stand inside the channel. Without these rows the leaf buffers were legalized outside the list row, up to 75 um from their registers (Oxbow-PLB 1.0 GHz Grade Trial, section 4).
 

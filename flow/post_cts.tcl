@@ -206,6 +206,7 @@ foreach inst [$block getInsts] {
 }
 
 set macro_sizes {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set delay_index 0
 foreach buffer $macro_buffers {
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if { [$iterm isInputSignal] } {
@@ -248,7 +249,40 @@ foreach buffer $macro_buffers {
     }
   }
   replace_cell [$buffer getName] $best_size
-  puts [format "post_cts: %s on %s from %s, %.1f ps late, %+.1f ps off the mean" $sink_pin $best_size \
+
+  # A macro that no free net within reach clocks late enough gets further
+  # buffers of the tree's own sizes between its buffer and its pin, one at
+  # a time while the aim is missed by more than MACRO_CLOCK_TOLERANCE ps on
+  # the early side. Each stage is sized with the stages before it.
+  set stages [list $buffer]
+  while { [late_arrival $sink_pin] < $target - $::env(MACRO_CLOCK_TOLERANCE) && [llength $stages] < 3 } {
+    set delay_buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [lindex $macro_sizes 0] \
+      -load_pins [get_pins $sink_pin] \
+      -location [list [expr { [$box xCenter] / $dbu }] [expr { [$box yCenter] / $dbu }]] \
+      -buffer_name clkbuf_macro_delay_[incr delay_index] -net_name clknet_macro_delay_$delay_index]]
+    lappend stages $delay_buffer
+    estimate_parasitics -placement
+    foreach stage $stages {
+      set best_size [[$stage getMaster] getName]
+      set best_error [expr { abs([late_arrival $sink_pin] - $target) }]
+      foreach size $macro_sizes {
+        replace_cell [$stage getName] $size
+        set error [expr { abs([late_arrival $sink_pin] - $target) }]
+        if { $error < $best_error } {
+          set best_size $size
+          set best_error $error
+        }
+      }
+      replace_cell [$stage getName] $best_size
+    }
+    puts [format "post_cts: %s delayed by %s, %.1f ps late" $sink_pin [$delay_buffer getName] [late_arrival $sink_pin]]
+  }
+
+  set sizes {}
+  foreach stage $stages {
+    lappend sizes [[$stage getMaster] getName]
+  }
+  puts [format "post_cts: %s on %s from %s, %.1f ps late, %+.1f ps off the mean" $sink_pin [join $sizes +] \
     [[[$buffer findITerm A] getNet] getName] [late_arrival $sink_pin] [expr { [late_arrival $sink_pin] - $mean }]]
 }
 estimate_parasitics -placement

@@ -23,9 +23,11 @@ export CLOCK_CLUSTER_DIAMETER = 30
 
 # After the tree, tree cells are sized to hold the register clock pins in a
 # window of CLOCK_TRIM_WINDOW ps around their mean, and the SRAM clock pins
-# are clocked MACRO_CLOCK_LEAD ps ahead of that mean (post_cts.tcl).
+# are clocked MACRO_CLOCK_LEAD ps ahead of that mean (post_cts.tcl). An SRAM
+# more than MACRO_CLOCK_TOLERANCE ps earlier still gets a delay buffer.
 export CLOCK_TRIM_WINDOW      = 24
 export MACRO_CLOCK_LEAD       = 12
+export MACRO_CLOCK_TOLERANCE  = 6
 export MIN_CLK_ROUTING_LAYER  = M6
 
 # ------------------------------------------------------------------ repair
