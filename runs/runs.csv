@@ -67,3 +67,4 @@ grade_third,2026-12-27,0c09359,route,35.3,0.0,7.3,300,,,82025,SRAM clock buffers
 grade_fourth,2026-12-27,5b0632e,route,38.8,0.0,5.9,164,,,81157,tree skew bound 20 ps and trim window 24 ps; figures of the ECO's own timing; routed skew 38.4 ps at SS; 5407 hold buffers; built again in a first release attempt on b69a0db (make test 14 of 14; SIGNOFF PASS with 28 checks) where the channel check failed with 11 lane 1 registers on a leaf 75.4 um away
 grade_fifth,2026-12-27,4255fc7,route,33.2,0.0,7.9,58,,,81402,eight clock-buffer rows a channel; figures of the ECO's own timing; every channel register on a leaf inside its channel; routed registers within 26.3 ps and skew 52.3 ps at SS set by one SRAM clock pin; 5915 hold buffers; the layout of release 2.0
 release_2_0,2026-12-27,2a6a10e,sign-off,39.9,0.0,7.0,,0,14708.7,81402,release 2.0 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 28 checks and own checks 14 of 14; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 3 of 3, record 19 of 19); DEF equal to grade_fifth; skew 52.3 ps at SS against the 40 ps aim
+skew_first,2026-12-27,eb1afd9,route,43.1,0.0,6.0,75,,,81295,release 2.0 netlist with a delay buffer on an SRAM clock branch that no tree net clocks late enough; setup and hold from sign-off's slack check; skew 35.2 ps at SS and 28.5 ps at FF; insertion 281.2 ps; 5775 hold buffers; channel check farthest leaf 31.1 um
