@@ -2502,6 +2502,91 @@ module oxbow_plb_tb;
     check_counters(1'b0);
   endtask
 
+  // ---------------------------------------------------------------- statuses that end close together
+  // Slot 0 gets a walk that faults at its level-4 entry and a higher slot a
+  // one-page walk. The fabric holds both beats and returns them a swept number
+  // of cycles apart, while BAD_FORMAT records take the status path in every
+  // other cycle. At some offset and phase the higher slot turns DONE in a
+  // BAD_FORMAT cycle and slot 0 in the next, so its record waits while slot 0's
+  // is released, and both must still leave.
+  localparam int CLOSE_SPREAD = 6;
+  localparam int CLOSE_STREAM = 14;
+
+  task automatic run_close_statuses();
+    longint      root;
+    logic [47:0] va;
+    longint      address;
+    int          fault_tag;
+    int          walk_tag;
+    int          fault_id;
+    int          walk_id;
+    int          waited;
+    int          pairs;
+    longint      start;
+    traffic_defaults();
+    fabric_jitter = 0;
+    pairs = 0;
+
+    for (int slot = 1; slot < SLOT_COUNT; slot++) begin
+      for (int offset = -CLOSE_SPREAD; offset <= CLOSE_SPREAD; offset++) begin
+        for (int phase = 0; phase < 2; phase++) begin
+          root = new_root();
+          va = fresh_va(0, 0);
+          address = entry_address(root, longint'(va[47:12]), 4) & ~64'h3F;
+          table_delay[address >> 6] = 100000;
+          fabric_hold_leaf = 1'b1;
+          fault_tag = send_command(FORMAT_PRP, va, 4096, root, 0);
+          walk_tag = map_and_send(FORMAT_PRP, 1, 0, 4096, 0, slot);
+
+          // both beats waiting in the fabric
+          fault_id = -1;
+          walk_id = -1;
+          waited = 0;
+          while ((fault_id < 0 || walk_id < 0) && waited < 500) begin
+            @(posedge clk_core);
+            waited++;
+            for (int id = 0; id < 64; id++) begin
+              if (fabric_queue[id].size() > 0 && id >= 32) begin
+                walk_id = id;
+              end else if (fabric_queue[id].size() > 0 && fabric_queue[id][0].address == address) begin
+                fault_id = id;
+              end
+            end
+          end
+          table_delay.delete(address >> 6);
+          if (fault_id < 0 || walk_id < 0) begin
+            fail($sformatf("the beats of slots 0 and %0d were not both asked for after %0d cycles", slot, waited));
+            fabric_hold_leaf = 1'b0;
+            return;
+          end
+
+          // released offset cycles apart beside the BAD_FORMAT stream
+          for (int command = 0; command < CLOSE_STREAM; command++) begin
+            void'(send_command(FORMAT_RESERVED, fresh_va(0, 0), 4096, engine_root, slot));
+          end
+          start = cycle + 2 + phase;
+          fabric_queue[fault_id][0].ready = start + (offset < 0 ? -offset : 0);
+          fabric_queue[walk_id][0].ready = start + (offset > 0 ? offset : 0);
+          fabric_hold_leaf = 1'b0;
+          wait_tag(fault_tag, 400);
+          wait_tag(walk_tag, 400);
+          wait_statuses(400);
+
+          // A lost record keeps its status entry for good, so the sweep stops
+          // at the first one and the run goes on without it.
+          if (status_expected.num() > 0) begin
+            status_expected.delete();
+            return;
+          end
+          pairs++;
+        end
+      end
+    end
+    $display("close statuses: %0d walks on slots 1 to %0d against a fault on slot 0, %0d BAD_FORMAT commands each",
+             pairs, SLOT_COUNT - 1, CLOSE_STREAM);
+    traffic_defaults();
+  endtask
+
   // ---------------------------------------------------------------- reuse
   task automatic run_reuse();
     int tag;
@@ -3269,7 +3354,10 @@ module oxbow_plb_tb;
     case (test_name)
       "workload":     run_workload();
       "cases":        run_cases();
-      "errors":       run_errors();
+      "errors": begin
+        run_errors();
+        run_close_statuses();
+      end
       "reuse":        run_reuse();
       "holds":        run_holds();
       "short_lists":  run_short_lists();
