@@ -28,6 +28,11 @@ MUTATIONS = {
         "        use_count[s]   <= use_count[s] + 8'(open);",
         "        use_count[s]   <= use_count[s];",
     ),
+    "release_mask_bit5_set": (
+        "plb_intake.sv", 302,
+        "      release_pending <= release_request & ~(slot_grant ? (16'd1 << release_slot) : 16'd0);",
+        "      release_pending <= release_request & ~(slot_grant ? ((16'd1 << release_slot) | 16'h0020) : 16'd0);",
+    ),
 }
 
 
