@@ -51,13 +51,16 @@ bench: $(BENCH_DIR)/files.f $(BENCH_DIR)/runs.txt
 	test $$failed -eq 0
 
 # ------------------------------------------------------------------ Verilator
+# $(call BENCH_VERILATE,FILE_LIST,OBJECT_DIR,LOG) builds the bench binary OBJECT_DIR/bench.
+BENCH_VERILATE = verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
+	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
+	  --Mdir $(2) -o bench -f $(1) \
+	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(3) 2>&1 \
+	  || (tail -n 30 $(3); exit 1)
+
 $(BENCH_DIR)/verilator/obj/bench: $(BENCH_DIR)/files.f $(BENCH_SOURCES)
 	mkdir -p $(BENCH_DIR)/verilator
-	verilator --binary --timing --timescale 1ns/1ps -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style \
-	  --x-initial unique --x-assign unique --top-module $(BENCH_TOP) \
-	  --Mdir $(BENCH_DIR)/verilator/obj -o bench -f $(BENCH_DIR)/files.f \
-	  -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" > $(BENCH_DIR)/verilator/build.log 2>&1 \
-	  || (tail -n 30 $(BENCH_DIR)/verilator/build.log; exit 1)
+	$(call BENCH_VERILATE,$(BENCH_DIR)/files.f,$(BENCH_DIR)/verilator/obj,$(BENCH_DIR)/verilator/build.log)
 
 bench-verilator: $(BENCH_DIR)/verilator/obj/bench $(BENCH_DIR)/runs.txt
 	@failed=0; total=0; \
