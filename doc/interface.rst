@@ -297,6 +297,13 @@ Both                   Both effects above
 
 A register access that the core has started when the ring reset arrives is completed, so a write may take effect even though its response is lost. After a reset of either domain alone the core performs no access that the ring node did not send after that reset, and no access twice. After a core reset requests that arrive from the fourth ``clk_ring`` edge after ``rst_core_n`` rises are served normally. After a ring reset the node handles flits that arrive from the fourth ``clk_ring`` edge after ``rst_ring_n`` rises, and earlier ones may be dropped.
 
+8.3 Clock relation
+------------------
+
+``clk_ring`` runs at 125 MHz (8 ns) and may run as slow as 100 MHz (10 ns). It is asynchronous to ``clk_core``, so its edges may fall at any point of the ``clk_core`` period, and its period need not be a whole number of ``clk_core`` periods, which lets the phase between the clocks drift. The minimum reset length of section 8.1 is four periods of the ``clk_ring`` in use, which is 40 ns at 10 ns.
+
+The testbench gives each run a ``clk_ring`` period in whole picoseconds from 8,000 to 10,000 (``+ring_period_ps``) and the delay of its first rising edge after a ``clk_core`` rising edge (``+ring_phase_ps``). Both hold for the whole run, without jitter, so the phase moves in every ``clk_ring`` cycle by the amount by which the period exceeds a whole number of ``clk_core`` periods. Every run starts at a phase of its own. The runs that sweep the phase (``+phase_sweep``) use a period that is not a whole number of ``clk_core`` periods, and the others use 8.0 ns. Each run reports the phases of the register accesses that crossed between the clocks in 50 ps bins of the ``clk_core`` period, and a sweep run fails if any bin stays empty.
+
 9 Requests that meet
 ====================
 

@@ -15,6 +15,10 @@ module oxbow_plb_tb;
 
   real    core_period_ns = 1.1428;
   real    ring_period_ns = 8.0;
+  int     ring_period_ps = 8000;
+  int     ring_phase_ps  = 400;
+  real    reset_min_ns   = 32.0;
+  bit     phase_sweep    = 1'b0;
   string  test_name      = "workload";
   int     seed           = 1;
   longint watchdog_cycles = 400000;
@@ -28,13 +32,26 @@ module oxbow_plb_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", core_period_ns));
+    void'($value$plusargs("ring_period_ps=%d", ring_period_ps));
+    void'($value$plusargs("ring_phase_ps=%d", ring_phase_ps));
+    phase_sweep = $test$plusargs("phase_sweep");
+    ring_period_ns = ring_period_ps / 1000.0;
+    reset_min_ns = 4.0 * ring_period_ns;
     #0.3;
     forever #(core_period_ns / 2.0) clk_core = ~clk_core;
   end
 
+  // The first ring edge comes ring_phase_ps after a core edge. A ring period
+  // that is not a whole number of core periods makes that phase walk.
   initial begin
-    #0.7;
-    forever #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+    #0.1;
+    #(0.2 + core_period_ns / 2.0 + 4.0 + ring_phase_ps / 1000.0);
+    forever begin
+      clk_ring = 1'b1;
+      #((ring_period_ps / 2) / 1000.0);
+      clk_ring = 1'b0;
+      #((ring_period_ps - ring_period_ps / 2) / 1000.0);
+    end
   end
 
   // Every bench variable that several processes read is written with a
@@ -186,6 +203,89 @@ module oxbow_plb_tb;
 
   function automatic bit chance(int percent);
     return int'(random32() % 100) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Clock phases of the ring crossing
+  // ==========================================================================
+
+  localparam int PHASE_BIN_PS   = 50;
+  localparam int PHASE_BINS_MAX = 64;
+
+  longint core_edge_ps = 0;
+  int     phase_ring_to_core [PHASE_BINS_MAX] = '{default: 0};
+  int     phase_core_to_ring [PHASE_BINS_MAX] = '{default: 0};
+  int     phase_crossings = 0;
+
+  // The simulator truncates $realtime to whole units inside a cast, so it
+  // passes through a real first.
+  function automatic longint now_ps();
+    real now_ns;
+    now_ns = $realtime;
+    return longint'(now_ns * 1000.0);
+  endfunction
+
+  function automatic int core_period_ps();
+    return int'(core_period_ns * 1000.0);
+  endfunction
+
+  function automatic int phase_bins();
+    return (core_period_ps() + PHASE_BIN_PS - 1) / PHASE_BIN_PS;
+  endfunction
+
+  always @(posedge clk_core) core_edge_ps = now_ps();
+
+  // A ring edge that meets a core edge in the same time step reads 0 either way.
+  function automatic int ring_edge_phase();
+    return int'((now_ps() - core_edge_ps) % core_period_ps());
+  endfunction
+
+  // The request toggle leaves on the ring edge that judges the request. The
+  // acknowledge leaves on a core edge a whole number of core periods after
+  // the core first samples the request, so modulo the core period it lies as
+  // far after that ring edge as the next core edge does.
+  function automatic void record_crossing(int phase);
+    phase_crossings++;
+    phase_ring_to_core[phase / PHASE_BIN_PS]++;
+    phase_core_to_ring[((core_period_ps() - phase) % core_period_ps()) / PHASE_BIN_PS]++;
+  endfunction
+
+  function automatic void report_phases();
+    string header;
+    string ring_row;
+    string core_row;
+    int    fewest_ring;
+    int    fewest_core;
+    header = "phase bin from (ps)";
+    ring_row = "ring to core       ";
+    core_row = "core to ring       ";
+    fewest_ring = phase_ring_to_core[0];
+    fewest_core = phase_core_to_ring[0];
+    for (int bin = 0; bin < phase_bins(); bin++) begin
+      header = {header, $sformatf("%5d", bin * PHASE_BIN_PS)};
+      ring_row = {ring_row, $sformatf("%5d", phase_ring_to_core[bin])};
+      core_row = {core_row, $sformatf("%5d", phase_core_to_ring[bin])};
+      fewest_ring = phase_ring_to_core[bin] < fewest_ring ? phase_ring_to_core[bin] : fewest_ring;
+      fewest_core = phase_core_to_ring[bin] < fewest_core ? phase_core_to_ring[bin] : fewest_core;
+    end
+    $display("phase: ring period %0d ps, first ring edge %0d ps after a core edge, %0d crossings%s", ring_period_ps,
+             ring_phase_ps, phase_crossings, phase_sweep ? ", sweep asked" : "");
+    $display("%s", header);
+    $display("%s", ring_row);
+    $display("%s", core_row);
+    $display("phase: fewest crossings in a bin %0d ring to core, %0d core to ring", fewest_ring, fewest_core);
+    if (phase_sweep) begin
+      for (int bin = 0; bin < phase_bins(); bin++) begin
+        if (phase_ring_to_core[bin] == 0) begin
+          fail($sformatf("phase bin %0d to %0d ps of the ring-to-core crossings stayed empty", bin * PHASE_BIN_PS,
+                         (bin + 1) * PHASE_BIN_PS));
+        end
+        if (phase_core_to_ring[bin] == 0) begin
+          fail($sformatf("phase bin %0d to %0d ps of the core-to-ring crossings stayed empty", bin * PHASE_BIN_PS,
+                         (bin + 1) * PHASE_BIN_PS));
+        end
+      end
+    end
   endfunction
 
   // ==========================================================================
@@ -1486,6 +1586,7 @@ module oxbow_plb_tb;
     int          serial;
     bit          droppable;
     longint      sent;
+    int          phase_ps;
   } ring_request_t;
 
   ring_request_t ring_send_queue [$];
@@ -1625,6 +1726,9 @@ module oxbow_plb_tb;
         end else begin
           request = ring_pending.pop_front();
           checked_ring_responses++;
+          if (ring_out_data[39:38] == RING_OK || ring_out_data[39:38] == RING_BAD_ADDRESS) begin
+            record_crossing(request.phase_ps);
+          end
           if ((request.flit[41:40] == KIND_WRITE || ring_out_data[39:38] != RING_OK) && ring_out_data[31:0] != 0) begin
             fail($sformatf("ring response %h to %h carries data", ring_out_data, request.flit));
           end
@@ -1675,6 +1779,7 @@ module oxbow_plb_tb;
       ring_judged_request = ring_sampled_request;
       if (ring_judged_request) begin
         ring_judged = ring_sampled;
+        ring_judged.phase_ps = ring_edge_phase();
         ring_pending.push_back(ring_judged);
       end
 
@@ -1716,6 +1821,7 @@ module oxbow_plb_tb;
     request.serial = ring_serial;
     request.droppable = 1'b0;
     request.sent = 0;
+    request.phase_ps = 0;
     serial = ring_serial;
     ring_send_queue.push_back(request);
   endtask
@@ -1913,15 +2019,16 @@ module oxbow_plb_tb;
     wait_reads(limit);
   endtask
 
-  task automatic core_reset(input real low_ns = 32.0);
+  // A length of zero gives the minimum, four ring periods.
+  task automatic core_reset(input real low_ns = 0.0);
     rst_core_n = 1'b0;
-    #(low_ns);
+    #(low_ns > 0.0 ? low_ns : reset_min_ns);
     rst_core_n = 1'b1;
   endtask
 
-  task automatic ring_reset(input real low_ns = 32.0);
+  task automatic ring_reset(input real low_ns = 0.0);
     rst_ring_n = 1'b0;
-    #(low_ns);
+    #(low_ns > 0.0 ? low_ns : reset_min_ns);
     rst_ring_n = 1'b1;
   endtask
 
@@ -1940,6 +2047,9 @@ module oxbow_plb_tb;
     random_state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hD6E8_FEB8_6659_FD93);
     void'(random32());
     ring_node_id = 6'(random_range(1, 62));
+    if (ring_period_ps < 8000 || ring_period_ps > 10000) begin
+      fail($sformatf("ring period %0d ps lies outside 8,000 to 10,000 ps", ring_period_ps));
+    end
     #5;
     rst_core_n = 1'b0;
     rst_ring_n = 1'b0;
@@ -2955,23 +3065,108 @@ module oxbow_plb_tb;
     wait_reads();
   endtask
 
+  // ---------------------------------------------------------------- stepped resets
+  function automatic logic [31:0] block_id_value();
+    return {16'h0B50, 8'd16, 8'(walk_contexts)};
+  endfunction
+
+  // Reset points 0.9 core periods apart from the flit on ring_in to its
+  // response seven ring periods later, so every core and ring cycle of the
+  // request toggle, both synchronizers and the response is hit.
+  function automatic int crossing_steps();
+    return int'(7.0 * ring_period_ns / (0.9 * core_period_ns)) + 1;
+  endfunction
+
+  // Queues a read of BLOCK_ID (even steps) or a write of HOLD_TIMEOUT (odd
+  // steps) and returns at the ring edge that puts it on ring_in.
+  task automatic stepped_access(input int step, input logic [31:0] written, output int serial, output bit write);
+    write = step % 2;
+    if (write) begin
+      ring_send(KIND_WRITE, REG_HOLD_TIMEOUT, written, serial);
+    end else begin
+      ring_send(KIND_READ, REG_BLOCK_ID, '0, serial);
+    end
+    wait_ring(1);
+  endtask
+
+  task automatic check_stepped_response(input logic [47:0] response, input bit dropped, input bit may_drop,
+                                        input bit write, input string what);
+    if (dropped && !may_drop) begin
+      fail($sformatf("ring access across %s was lost", what));
+    end else if (!dropped && response[39:38] != RING_OK && response[39:38] != RING_CORE_RESET) begin
+      fail($sformatf("ring access across %s answered %h", what, response));
+    end else if (!dropped && !write && response[39:38] == RING_OK && response[31:0] != block_id_value()) begin
+      fail($sformatf("BLOCK_ID read across %s returned %h", what, response[31:0]));
+    end
+  endtask
+
+  // Both resets at the minimum length, in one of four orders.
+  task automatic both_resets(input int order);
+    real lead;
+    lead = reset_min_ns / 4.0;
+    case (order)
+      0: begin
+        rst_core_n = 1'b0;
+        rst_ring_n = 1'b0;
+        #(reset_min_ns);
+        rst_core_n = 1'b1;
+        rst_ring_n = 1'b1;
+      end
+      1: begin
+        rst_core_n = 1'b0;
+        #(lead);
+        rst_ring_n = 1'b0;
+        #(reset_min_ns - lead);
+        rst_core_n = 1'b1;
+        #(lead);
+        rst_ring_n = 1'b1;
+      end
+      2: begin
+        rst_ring_n = 1'b0;
+        #(lead);
+        rst_core_n = 1'b0;
+        #(reset_min_ns - lead);
+        rst_ring_n = 1'b1;
+        #(lead);
+        rst_core_n = 1'b1;
+      end
+      default: begin
+        rst_ring_n = 1'b0;
+        rst_core_n = 1'b0;
+        #(reset_min_ns + lead);
+        rst_ring_n = 1'b1;
+        #3;
+        rst_core_n = 1'b1;
+      end
+    endcase
+  endtask
+
+  // Random core inputs and other nodes' flits, with the checks off.
+  task automatic random_start();
+    checks_on = 1'b0;
+    garbage_mode = 1'b1;
+    ring_foreign_percent = 40;
+    wait_core(300);
+    garbage_mode = 1'b0;
+    ring_foreign_percent = 0;
+  endtask
+
   // ---------------------------------------------------------------- core reset
   task automatic run_reset_core();
     int tag;
     int serial;
+    int steps;
+    bit write;
     logic [47:0] response;
     bit dropped;
     traffic_defaults();
 
     // random start state, then a core reset at the minimum length
-    checks_on = 1'b0;
-    garbage_mode = 1'b1;
-    wait_core(300);
-    garbage_mode = 1'b0;
+    random_start();
     rst_core_n = 1'b0;
     #6;
     checks_on = 1'b1;
-    #26;
+    #(reset_min_ns - 6.0);
     rst_core_n = 1'b1;
     access_after_core_reset(6, tag, serial);
     finish_access_after_core_reset(tag, serial);
@@ -2994,7 +3189,7 @@ module oxbow_plb_tb;
       engine_on = 1'b1;
       wait_core(random_range(400, 2500));
       engine_mask = 16'hFFFF & ~(16'h1 << round);
-      core_reset(32.0 + round * 13.0);
+      core_reset(reset_min_ns + round * 13.0);
       access_after_core_reset(round, tag, serial);
       finish_access_after_core_reset(tag, serial);
       wait_core(1500);
@@ -3002,62 +3197,70 @@ module oxbow_plb_tb;
       engine_mask = 16'hFFFF;
     end
 
-    // core reset in each cycle of a ring register access
-    for (int offset = 0; offset < 16; offset++) begin
-      ring_send(KIND_READ, REG_BLOCK_ID, '0, serial);
-      wait_ring(1);
-      #(offset * 4.1);
+    // core reset in each cycle of a ring register access; a write that the
+    // core performed is undone by the reset, and one replayed after it shows
+    steps = crossing_steps();
+    for (int step = 0; step < steps; step++) begin
+      stepped_access(step, 32'(200 + step), serial, write);
+      #(step * 0.9 * core_period_ns);
       core_reset();
       ring_wait(serial, response, dropped);
-      if (dropped || (response[39:38] != RING_OK && response[39:38] != RING_CORE_RESET)) begin
-        fail($sformatf("ring access across a core reset answered %h (lost %b)", response, dropped));
-      end
+      check_stepped_response(response, dropped, 1'b0, write,
+                             $sformatf("a core reset %0.1f ns after the flit", step * 0.9 * core_period_ns));
       wait_ready("a core reset in a ring access");
-      ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after a core reset");
+      ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after a core reset in an access");
     end
+    $display("reset_core: core reset at %0d points of a ring access", steps);
   endtask
 
   // ---------------------------------------------------------------- ring reset
   task automatic run_reset_ring();
     int serial;
-    logic [47:0] response;
-    bit dropped;
+    int steps;
+    bit write;
     logic [31:0] value;
     logic [31:0] held_value;
     logic [31:0] written;
     traffic_defaults();
+
+    // random start state of the ring side: other nodes' flits and requests in flight
+    ring_foreign_percent = 50;
+    for (int request = 0; request < 3; request++) begin
+      ring_send(KIND_READ, REG_BLOCK_ID, '0, serial);
+    end
+    wait_ring(random_range(1, 12));
+    ring_reset();
+    ring_foreign_percent = 0;
+    ring_expect(REG_BLOCK_ID, block_id_value(), "BLOCK_ID after a ring reset from a random state");
 
     // ring reset alone while the core works, beside other nodes' flits
     ring_foreign_percent = 20;
     engine_on = 1'b1;
     wait_core(800);
     ring_reset();
-    ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID after a ring reset");
+    ring_expect(REG_BLOCK_ID, block_id_value(), "BLOCK_ID after a ring reset");
     wait_core(800);
-    ring_reset(45.0);
+    ring_reset(reset_min_ns + 13.0);
     drain();
 
-    // in each cycle of an access, after odd and even access counts
+    // in each cycle of an access, after odd and even access counts; a write
+    // cut by the reset may or may not take effect, and never twice
     held_value = 32'd4096;
+    steps = crossing_steps();
     for (int parity = 0; parity < 2; parity++) begin
-      for (int offset = 0; offset < 14; offset++) begin
+      for (int step = 0; step < steps; step++) begin
         for (int access = 0; access <= parity; access++) begin
-          ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID");
+          ring_expect(REG_BLOCK_ID, block_id_value(), "BLOCK_ID");
         end
-        written = 32'(100 + 16 * offset + parity);
-        if (offset % 2) begin
-          ring_send(KIND_WRITE, REG_HOLD_TIMEOUT, written, serial);
-        end else begin
-          ring_send(KIND_READ, REG_BLOCK_ID, '0, serial);
-        end
-        wait_ring(1);
-        #(offset * 4.3);
+        written = 32'(1000 * (parity + 1) + step);
+        stepped_access(step, written, serial, write);
+        #(step * 0.9 * core_period_ns);
         ring_reset();
         ring_read(REG_HOLD_TIMEOUT, value);
         checked_registers++;
-        if (value != held_value && !(offset % 2 && value == written)) begin
+        if (value != held_value && !(write && value == written)) begin
           fail($sformatf("HOLD_TIMEOUT reads %h after a ring reset in an access, expected %h%s", value, held_value,
-                         offset % 2 ? $sformatf(" or %h", written) : ""));
+                         write ? $sformatf(" or %h", written) : ""));
         end
         held_value = value;
         ring_write(REG_HOLD_TIMEOUT, held_value + 1);
@@ -3066,53 +3269,40 @@ module oxbow_plb_tb;
       end
     end
     ring_foreign_percent = 0;
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
     ring_expect(REG_COMMANDS, 32'(mirror_commands), "COMMANDS after ring resets");
+    $display("reset_ring: ring reset at %0d points of a ring access, twice", steps);
   endtask
 
   // ---------------------------------------------------------------- both resets
   task automatic run_reset_both();
     int tag;
     int serial;
+    int steps;
+    bit write;
+    logic [47:0] response;
+    bit dropped;
     traffic_defaults();
+
+    // random start state, then both resets together at the minimum length
+    random_start();
+    rst_core_n = 1'b0;
+    rst_ring_n = 1'b0;
+    #6;
+    checks_on = 1'b1;
+    #(reset_min_ns - 6.0);
+    rst_core_n = 1'b1;
+    rst_ring_n = 1'b1;
+    access_after_core_reset(6, tag, serial);
+    finish_access_after_core_reset(tag, serial);
+    wait_ready("both resets from a random state");
+
+    // both resets in mid-traffic, in four orders
     for (int round = 0; round < 4; round++) begin
       engine_on = 1'b1;
       wait_core(random_range(500, 1500));
       engine_mask = 16'hFFFF & ~(16'h1 << round);
-      case (round)
-        0: begin
-          rst_core_n = 1'b0;
-          rst_ring_n = 1'b0;
-          #32;
-          rst_core_n = 1'b1;
-          rst_ring_n = 1'b1;
-        end
-        1: begin
-          rst_core_n = 1'b0;
-          #16;
-          rst_ring_n = 1'b0;
-          #16;
-          rst_core_n = 1'b1;
-          #16;
-          rst_ring_n = 1'b1;
-        end
-        2: begin
-          rst_ring_n = 1'b0;
-          #12;
-          rst_core_n = 1'b0;
-          #20;
-          rst_ring_n = 1'b1;
-          #12;
-          rst_core_n = 1'b1;
-        end
-        default: begin
-          rst_ring_n = 1'b0;
-          rst_core_n = 1'b0;
-          #40;
-          rst_ring_n = 1'b1;
-          #3;
-          rst_core_n = 1'b1;
-        end
-      endcase
+      both_resets(round);
       access_after_core_reset(round, tag, serial);
       finish_access_after_core_reset(tag, serial);
       wait_ready("both resets");
@@ -3121,6 +3311,21 @@ module oxbow_plb_tb;
       drain();
       engine_mask = 16'hFFFF;
     end
+
+    // both resets in each cycle of a ring register access, the orders in turn
+    steps = crossing_steps();
+    for (int step = 0; step < steps; step++) begin
+      stepped_access(step, 32'(300 + step), serial, write);
+      #(step * 0.9 * core_period_ns);
+      both_resets(step % 4);
+      ring_wait(serial, response, dropped);
+      check_stepped_response(response, dropped, 1'b1, write,
+                             $sformatf("both resets %0.1f ns after the flit", step * 0.9 * core_period_ns));
+      wait_ready("both resets in a ring access");
+      ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after both resets in an access");
+      ring_expect(REG_BLOCK_ID, block_id_value(), "BLOCK_ID after both resets in an access");
+    end
+    $display("reset_both: both resets at %0d points of a ring access", steps);
   endtask
 
   // ---------------------------------------------------------------- ring
@@ -3239,7 +3444,7 @@ module oxbow_plb_tb;
 
     // forwarding of other nodes' flits beside register traffic
     ring_foreign_percent = 45;
-    for (int round = 0; round < 30; round++) begin
+    for (int round = 0; round < 60; round++) begin
       ring_expect(REG_BLOCK_ID, {16'h0B50, 8'd16, 8'(walk_contexts)}, "BLOCK_ID beside ring traffic");
     end
     ring_foreign_percent = 0;
@@ -3347,8 +3552,9 @@ module oxbow_plb_tb;
     case (test_name)
       "workload":     watchdog_cycles = 60000;
       "cases":        watchdog_cycles = 120000;
-      "errors":       watchdog_cycles = 60000;
-      default:        watchdog_cycles = 80000;
+      "errors":       watchdog_cycles = 80000;
+      "reset_ring":   watchdog_cycles = 200000;
+      default:        watchdog_cycles = 120000;
     endcase
     start_run();
     case (test_name)
@@ -3374,6 +3580,7 @@ module oxbow_plb_tb;
     if (timed_reads == 0) begin
       fail("no read to a filled line was timed");
     end
+    report_phases();
     $display("FIGURE read_first_data_cycles %0d", max_first_data);
     $display("checked: %0d statuses, %0d case commands, %0d read beats (%0d SLVERR), %0d leaf beats, %0d table reads",
              checked_statuses, checked_case_commands, checked_read_beats, checked_slverr_beats, checked_leaf_beats,
