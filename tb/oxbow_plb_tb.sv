@@ -175,6 +175,7 @@ module oxbow_plb_tb;
   int checked_reset_cycles = 0;
   int checked_case_commands = 0;
   int checked_read_counts = 0;
+  int checked_large_walks = 0;
   int timed_reads = 0;
   int max_first_data = 0;
 
@@ -767,6 +768,11 @@ module oxbow_plb_tb;
   longint fabric_leaf_beats = 0;
   longint directory_reads = 0;
 
+  // Tables under the root of the large-page walk in flight, whose reads are counted apart.
+  bit     large_frame [longint];
+  int     large_directory_reads = 0;
+  int     large_leaf_reads = 0;
+
   // ==========================================================================
   // Drive masters (lst_)
   // ==========================================================================
@@ -1155,6 +1161,13 @@ module oxbow_plb_tb;
     checked_table_reads++;
     if (!tbl_arid[5]) begin
       directory_reads++;
+    end
+    if (large_frame.exists(longint'(tbl_araddr) >> 12)) begin
+      if (tbl_arid[5]) begin
+        large_leaf_reads++;
+      end else begin
+        large_directory_reads++;
+      end
     end
     if (tbl_arsize != AXI_SIZE64 || tbl_arburst != AXI_INCR || tbl_araddr[5:0] != 0) begin
       fail($sformatf("table read with arsize %0d arburst %0d address %h", tbl_arsize, tbl_arburst, tbl_araddr));
@@ -2471,6 +2484,164 @@ module oxbow_plb_tb;
     wait_reads();
   endtask
 
+  // Walk-cache index of an upper-level entry.
+  function automatic int cache_index(int level, longint vpn, longint root);
+    logic [26:0] prefix;
+    logic [39:0] frame;
+    logic [6:0]  index;
+    prefix = 27'(vpn >> (9 * (level - 1)));
+    frame = 40'(root);
+    index = prefix[6:0] ^ prefix[13:7] ^ prefix[20:14] ^ 7'(prefix[26:21]) ^ frame[6:0] ^ frame[13:7] ^ frame[20:14]
+            ^ frame[27:21] ^ frame[34:28] ^ 7'(frame[39:35]);
+    if (level == 3) begin
+      index = index ^ 7'h2A;
+    end else if (level == 4) begin
+      index = index ^ 7'h55;
+    end
+    return int'(index);
+  endfunction
+
+  // Directory reads of one walk on a root of its own, with the walk's own
+  // fills kept in cache (index -> level and prefix). Another walk's fill can
+  // only evict an entry, so the count of a walk with every lookup missing
+  // bounds it from above. Leaf tables reached are counted in leaf_tables.
+  function automatic int model_directory_reads(logic [47:0] va, int pages, longint root, ref longint cache [int],
+                                               output int leaf_tables);
+    longint vpn;
+    longint key;
+    logic [63:0] entry;
+    int reads;
+    int first;
+    reads = 0;
+    leaf_tables = 0;
+    for (int page = 0; page < pages; page++) begin
+      vpn = longint'(va[47:12]) + page;
+      if (page == 0 || vpn[8:0] == 0) begin
+        first = 4;
+        for (int level = 2; level <= 4; level++) begin
+          key = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+          if (cache.exists(cache_index(level, vpn, root)) && cache[cache_index(level, vpn, root)] == key) begin
+            first = level - 1;
+            break;
+          end
+        end
+        for (int level = first; level >= 2; level--) begin
+          reads++;
+          entry = table_read(directory_address(root, vpn, level));
+          if (!entry[0] || entry[7]) begin
+            return reads;
+          end
+          cache[cache_index(level, vpn, root)] = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+        end
+        leaf_tables++;
+      end
+    end
+    return reads;
+  endfunction
+
+  // Walks on roots of their own, each with one directory entry of bit 7 set,
+  // beside the traffic engine on slots 0 to 13. Every walk may be repeated on
+  // the other slot, where the entries that the first walk installed serve it.
+  task automatic large_page_walks(input int walks);
+    longint      root;
+    longint      vpn;
+    longint      boundary;
+    longint      address;
+    logic [47:0] va;
+    logic [63:0] entry;
+    longint      cache [int];
+    longint      empty [int];
+    int          level;
+    int          pages;
+    int          offset;
+    int          format;
+    int          length;
+    int          tag;
+    int          repeats;
+    int          fewest;
+    int          most;
+    int          leaf_tables;
+    int          unused;
+    int          exact;
+    int          directory_at_status;
+    int          leaf_at_status;
+    bit          second;
+    exact = 0;
+    for (int walk = 0; walk < walks; walk++) begin
+      level = 4 - walk % 3;
+      pages = random_range(2, 40);
+      second = chance(50);
+      offset = chance(50) ? 0 : random_range(0, 4095) & ~7;
+
+      // buffer across a table boundary of the level for a fault in the second leaf table
+      root = new_root();
+      if (second) begin
+        boundary = longint'(random_range(1, level == 4 ? 255 : 65535)) << (9 * (level - 1));
+        vpn = boundary - random_range(1, pages - 1);
+      end else begin
+        vpn = (longint'(random32()) << 3) ^ longint'(random_range(0, 7));
+        boundary = vpn;
+      end
+      va = 48'(vpn << 12) | 48'(offset);
+      map_buffer(root, va, pages, 40);
+      for (int page = 0; page < pages; page++) begin
+        if (chance(30)) begin
+          address = directory_address(root, longint'(va[47:12]) + page, 1);
+          table_write(address, table_read(address) | 64'h80);
+        end
+      end
+      large_frame.delete();
+      large_frame[root] = 1'b1;
+      for (int page = 0; page < pages; page++) begin
+        for (int step = 3; step >= 1; step--) begin
+          large_frame[directory_address(root, longint'(va[47:12]) + page, step) >> 12] = 1'b1;
+        end
+      end
+      address = directory_address(root, boundary, level);
+      entry = table_read(address) | 64'h80;
+      if (chance(25)) begin
+        entry[0] = 1'b0;
+      end
+      table_write(address, entry);
+
+      cache.delete();
+      format = chance(50) ? FORMAT_PRP : FORMAT_SGL;
+      length = pages * 4096 - offset - random_range(0, 4000);
+      repeats = chance(50) ? 2 : 1;
+      for (int round = 0; round < repeats; round++) begin
+        empty.delete();
+        most = model_directory_reads(va, pages, root, empty, unused);
+        fewest = model_directory_reads(va, pages, root, cache, leaf_tables);
+        large_directory_reads = 0;
+        large_leaf_reads = 0;
+        tag = send_command(format, va, length, root, 14 + round);
+        wait_tag(tag);
+        directory_at_status = large_directory_reads;
+        leaf_at_status = large_leaf_reads;
+        checked_large_walks++;
+        if (large_directory_reads < fewest || large_directory_reads > most) begin
+          fail($sformatf("large-page walk tag %0d (bit 7 at level %0d, %s table, walk %0d) issued %0d directory reads, expected %0d to %0d",
+                         tag, level, second ? "second" : "first", round + 1, large_directory_reads, fewest, most));
+        end
+        if (large_leaf_reads != leaf_tables) begin
+          fail($sformatf("large-page walk tag %0d (bit 7 at level %0d, %s table) issued %0d leaf bursts, expected %0d",
+                         tag, level, second ? "second" : "first", large_leaf_reads, leaf_tables));
+        end
+        if (large_directory_reads == fewest) begin
+          exact++;
+        end
+        send_read(14 + round, 0, SLOT_LINES, 8'hB0 + round);
+        wait_id(8'hB0 + round);
+        if (large_directory_reads != directory_at_status || large_leaf_reads != leaf_at_status) begin
+          fail($sformatf("large-page walk tag %0d issued table reads after its status", tag));
+        end
+      end
+    end
+    large_frame.delete();
+    $display("errors: %0d large-page walks, %0d with the fewest directory reads that the cache allows", checked_large_walks,
+             exact);
+  endtask
+
   task automatic run_errors();
     int slot;
     int tag;
@@ -2609,6 +2780,17 @@ module oxbow_plb_tb;
     end
     command_percent = 100;
     $display("errors: %0d racing commands got SLOT_BUSY", either_seen);
+
+    // directory entries of bit 7 at every level beside random traffic
+    engine_kind = TRAFFIC_MIXED;
+    engine_mask = 16'h3FFF;
+    engine_on = 1'b1;
+    large_page_walks(30);
+    drain();
+    engine_mask = 16'hFFFF;
+    if (checked_large_walks == 0) begin
+      fail("no large-page walk was checked");
+    end
     check_counters(1'b0);
   endtask
 
