@@ -45,7 +45,7 @@ module oxbow_plb_tb;
   // that is not a whole number of core periods makes that phase walk.
   initial begin
     #0.1;
-    #(0.2 + core_period_ns / 2.0 + 4.0 + ring_phase_ps / 1000.0);
+    #(0.2 + core_period_ns / 2.0 + 3.0 + ring_phase_ps / 1000.0);
     forever begin
       clk_ring = 1'b1;
       #((ring_period_ps / 2) / 1000.0);
@@ -2566,12 +2566,18 @@ module oxbow_plb_tb;
     int          directory_at_status;
     int          leaf_at_status;
     bit          second;
+    string       table_name;
     exact = 0;
     for (int walk = 0; walk < walks; walk++) begin
       level = 4 - walk % 3;
       pages = random_range(2, 40);
       second = chance(50);
       offset = chance(50) ? 0 : random_range(0, 4095) & ~7;
+      if (second) begin
+        table_name = "second";
+      end else begin
+        table_name = "first";
+      end
 
       // buffer across a table boundary of the level for a fault in the second leaf table
       root = new_root();
@@ -2621,11 +2627,11 @@ module oxbow_plb_tb;
         checked_large_walks++;
         if (large_directory_reads < fewest || large_directory_reads > most) begin
           fail($sformatf("large-page walk tag %0d (bit 7 at level %0d, %s table, walk %0d) issued %0d directory reads, expected %0d to %0d",
-                         tag, level, second ? "second" : "first", round + 1, large_directory_reads, fewest, most));
+                         tag, level, table_name, round + 1, large_directory_reads, fewest, most));
         end
         if (large_leaf_reads != leaf_tables) begin
           fail($sformatf("large-page walk tag %0d (bit 7 at level %0d, %s table) issued %0d leaf bursts, expected %0d",
-                         tag, level, second ? "second" : "first", large_leaf_reads, leaf_tables));
+                         tag, level, table_name, large_leaf_reads, leaf_tables));
         end
         if (large_directory_reads == fewest) begin
           exact++;
