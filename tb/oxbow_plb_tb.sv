@@ -269,8 +269,13 @@ module oxbow_plb_tb;
       fewest_ring = phase_ring_to_core[bin] < fewest_ring ? phase_ring_to_core[bin] : fewest_ring;
       fewest_core = phase_core_to_ring[bin] < fewest_core ? phase_core_to_ring[bin] : fewest_core;
     end
-    $display("phase: ring period %0d ps, first ring edge %0d ps after a core edge, %0d crossings%s", ring_period_ps,
-             ring_phase_ps, phase_crossings, phase_sweep ? ", sweep asked" : "");
+    if (phase_sweep) begin
+      $display("phase: ring period %0d ps, first ring edge %0d ps after a core edge, %0d crossings, sweep asked",
+               ring_period_ps, ring_phase_ps, phase_crossings);
+    end else begin
+      $display("phase: ring period %0d ps, first ring edge %0d ps after a core edge, %0d crossings", ring_period_ps,
+               ring_phase_ps, phase_crossings);
+    end
     $display("%s", header);
     $display("%s", ring_row);
     $display("%s", core_row);
