@@ -393,7 +393,7 @@ Bump grid offset               (8.5, 3.5) um from the die      (8.5, 3.5) um fro
                                origin                          origin
 ============================== =============================== ===============================
 
-Five RTL changes were made after the freeze, each for a reason that a report or a fault report gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Six RTL changes were made after the freeze, each for a reason that a report, a fault report or a failing test gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
 A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
 
@@ -473,6 +473,8 @@ The list memory keeps 3,121 AO32 cells, which now select between a new line and 
 A fifth change ends the walk at a directory entry with bit 7 set (section 2.2). Its reason is a fault in the function of release 1.2, which followed such an entry as a pointer to a next-level table. A driver that maps a buffer with 2 MB or 1 GB pages then got a list of frames that the buffer does not own, read as page-table entries out of the data page, and no status told it so. The change is shipped as a fix in the metal and via layers of the release 1.2 layout, built from its spare cells (section 14), so the RTL is written in the form that such a fix can build. The fault condition of the directory beat gains one term, ``dir_fault = dir_error | ~dir_entry[0] | dir_entry[7]``, which is combinational logic after the existing ``dir_entry`` register. ``dir_entry[7]`` is kept by synthesis, because it feeds the walk-cache write data. No register is added or removed, and every register keeps its next-state function except through the fault condition, so the fixed layout and a synthesis of the new RTL have the same registers and can be compared register by register. Every consumer of the fault condition (the stop code and level, the state step, the frame and level update and the walk-cache fill) takes the new term at once, because they all read the one signal.
 
 The 1.0 GHz grade needed no change to the RTL. At 1,000 ps the netlist of this RTL reached global routing with every path class at least 39 ps inside the period and at most 33 logic cells deep (Oxbow-PLB 1.0 GHz Grade Trial, section 3), so the leaf and formatter stages were not split and the pipeline is that of release 1.3. The grade was closed in the floorplan and the clock tree.
+
+A sixth change, in release 2.1, resets the register file's response word to CORE_RESET with zero data, where it was reset to zero (status OK). Its reason is a failing test. The reset_core run of the testbench, once it stepped the core reset across a ring access in steps of 0.9 core periods and checked the read data, found a BLOCK_ID read answered OK with zero data whenever ``rst_core_n`` fell between 16.2 and 28.8 ns after the request flit, at every ring phase tried (Oxbow-PLB Bench Clock Phases and Large Pages, section 4). The core's reset takes effect two or three ``clk_core`` edges after the pin falls and clears the acknowledge toggle, while the ring node sees the core reset only two or three ``clk_ring`` edges after the pin. A toggle that drops from one to zero in that window, or an acknowledge given just before the reset, ends the outstanding access with the word that the reset left. With the word reset to CORE_RESET such an access is answered CORE_RESET with zero data, as Oxbow-PLB Interface, section 6.2, requires of an access across a core reset. The toggles, the synchronizers and the ring node are unchanged, and no register is added or removed. All twelve bench runs pass on the changed RTL, the reset_core run included.
 
 14 Spare cells
 ==============

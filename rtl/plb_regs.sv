@@ -250,9 +250,13 @@ module plb_regs
     .gated_clk   (response_clk)
   );
 
+  // The core reset clears the toggle well before the ring node sees that
+  // reset, and a toggle that drops to zero then completes an outstanding
+  // access. The word is reset to CORE_RESET, so that access is answered
+  // with CORE_RESET and zero data, as every access across a core reset is.
   always_ff @(posedge response_clk) begin
     if (rst) begin
-      rsp_word <= '0;
+      rsp_word <= {RING_CORE_RESET, 32'd0};
     end else begin
       rsp_word <= {read_status, access_write ? 32'd0 : read_data};
     end

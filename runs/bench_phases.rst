@@ -149,8 +149,14 @@ acknowledge that the core gave just before its reset, as the end of the
 access and forms the response from the cleared word, status OK and data
 zero. The window is about 13 ns wide and does not depend on the phase. The
 earlier loop stepped by 4.1 ns and never looked at the read data, so it did
-not show. The RTL was not changed. The run stays in as a failing run, and
-sign-off's bench check lists it as pending.
+not show.
+
+The finding is the reason for the sixth RTL change (Oxbow-PLB
+Specification, section 13). The register file's response word is now reset
+to CORE_RESET with zero data, so an access that the cleared toggle ends is
+answered CORE_RESET. On the changed RTL the reset_core run passes, and
+sign-off's bench check passes 16 of 16 items with coverage at 100% of
+lines and branches (run func21, section 6).
 
 5 Failing demonstrations
 ========================
@@ -206,6 +212,11 @@ checkout in the build folder, with only the read-data check of the
 stepped core reset taken out, was run through the same three checks and
 gave coverage of 100% (1,404 of 1,404 lines and 568 of 568 branches).
 
+On the RTL of release 2.1, with the response word reset to CORE_RESET,
+the same checks and the mutants were run again into build/signoff/func21.
+The design check passed 14 of 14 items, the bench check 16 of 16 and the
+coverage check 3 of 3, with 1,404 of 1,404 lines and 568 of 568 branches.
+
 The results before and after the change are compared in the following
 table.
 
@@ -219,7 +230,7 @@ Core, ring, both reset points          16, 28, 0              63, 126, 63
 Large-page walks in random traffic     0                      46 (30 buffers, 16 repeated)
 Leaf, read, SGL beats per 1,000 cycles 968, 968, 516          968, 968, 516
 First read data (cycles)               5                      5
-Line and branch coverage               100%, 100%             not measured (100%, 100% on the copy)
+Line and branch coverage               100%, 100%             100%, 100% (func21, RTL of release 2.1)
 ====================================== ====================== ======================================
 
 The workload run keeps the clocks of release 2.0, with its first ring edge
@@ -229,9 +240,8 @@ unchanged.
 7 Not run
 =========
 
-The mutant and netlist-simulation checks of sign-off were not run. Both
-need every run to pass without a mutant, so both will fail on the
-reset_core run until the finding is fixed. The runs were not repeated in
+The netlist-simulation check of sign-off was not run on these bench
+changes alone. It runs in the release steps. The runs were not repeated in
 the four-state simulator (``make bench``), and each used the single seed of
 design.json. The core-to-ring phase is not seen at a port. It is derived
 from the request's phase, so the two rows of a table do not fill
@@ -240,4 +250,4 @@ synchronizer than that. The phase bins span the core period, so the ring
 period only enters through its remainder. For a walk whose bit-7 entry lies
 on the second leaf table's path at level 2 or 3, the directory reads are
 checked against a range, not an exact count. The finding was diagnosed from
-the bench's lines and the RTL, not from a waveform, and no fix was tried.
+the bench's lines and the RTL, not from a waveform.
