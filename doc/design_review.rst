@@ -167,11 +167,47 @@ The findings are listed in the following table with their fix and the test or ru
      - The flow's tree report (``post_cts: tree root``) and the clock-tree check
      - Fixed. The root stands at the sink median in every run of the grade
    * - G3
-     - At 1,000 ps the port budgets shrink with the period, and the bench must run the core clock at the signed-off period for sign-off's power check. At that period the 8 ns ring clock is exactly eight core periods, so the bench sees the two clocks at one fixed phase, with every ring edge 0.4 ns after a core edge, where at 1,142.8 ps the phase walked.
+     - At 1,000 ps the port budgets shrink with the period, and the bench must run the core clock at the signed-off period for sign-off's power check. At that period the 8 ns ring clock is exactly eight core periods, so the bench saw the two clocks at one fixed phase, with every ring edge 0.4 ns after a core edge, where at 1,142.8 ps the phase walked.
      - Moderate
-     - The budgets are derived again at 1,000 ps (Oxbow-PLB Specification, section 7), and every bench run is given ``+period_ns=1.0``. The crossings are synchronizers and bounded delays, whose function does not depend on the phase. The fixed phase of the bench runs at 1.0 ns stays a listed weakness.
-     - Sign-off's slack and bench checks, and the bench in both simulators at 1.0 ns
-     - Covered, with the fixed phase open. Every port class keeps margin at SS in run grade_first, and all twelve bench runs pass at 1.0 ns
+     - The budgets are derived again at 1,000 ps (Oxbow-PLB Specification, section 7), and every bench run is given ``+period_ns=1.0``. In release 2.1 every bench run starts the ring clock at a phase of its own, and the reset_core, reset_ring, reset_both and ring runs use periods of 8,007, 8,019, 8,011 and 9,871 ps, so the phase walks through the core period. Each run tables its ring crossings in 50 ps bins, and a sweep run fails on an empty bin (Oxbow-PLB Interface, section 8.3).
+     - Sign-off's slack and bench checks; the four sweep runs; ``make bench-phase-fail``, which passes only when the ring run at exactly 8.0 ns fails its sweep
+     - Closed. The four sweep runs fill all 20 bins in both directions (fewest 2 to 19 a bin), and all twelve runs pass at 1.0 ns on the RTL of release 2.1 (run func21)
+   * - G4
+     - In release 2.0 the clock pin of the list macro ``u_sram_g1_l2`` arrived 37 ps ahead of the registers' mean at SS, because no tree net within reach of its buffer clocked it later. It set the ``clk_core`` skew at 52.3 ps against the 40 ps aim.
+     - Minor
+     - A macro that still arrives more than 6 ps ahead of its aim after the net and size choice gets up to two buffers of the tree's sizes in series on its branch, found by a query of the arrivals (Oxbow-PLB Specification, section 10).
+     - The clock-tree check on the final layout, and the flow's tree report (``post_cts: ... delayed by``)
+     - Fixed. Run skew_first gives 35.2 ps at SS on the netlist of release 2.0, and the layout of release 2.1 29.9 ps
+   * - V1
+     - A core reset that fell between 16.2 and 28.8 ns after a register read's request flit made the ring node answer the read OK with zero data. The core's reset cleared the acknowledge toggle two or three core edges after the pin, while the ring node saw the reset only two or three ring edges after it, and took the dropped toggle, or an acknowledge given just before the reset, as the end of the access.
+     - Serious
+     - The response word is reset to CORE_RESET with zero data, so such an access is answered CORE_RESET (Oxbow-PLB Specification, section 13, the sixth change).
+     - Bench run reset_core, which steps the core reset across a ring access in steps of 0.9 core periods at a walking phase and checks the read data
+     - Fixed. The run fails on the RTL of release 2.0 at 8 to 10 of its points at every phase tried, and passes on the RTL of release 2.1
+   * - V2
+     - A walk whose status waits while another slot's status is released was not met by the bench at 1.0 ns, so a release mask that also clears slot 5's wait (mutant 23 of sign-off's draw) lost that slot's status and survived.
+     - Moderate
+     - None in the RTL. The errors run sweeps a level-4 fault on slot 0 against a one-page walk on each other slot, at 13 offsets and 2 phases, beside a stream of BAD_FORMAT commands, and checks every status.
+     - Bench run errors, and ``make mutant-bench``, which passes only when that run fails on the mutant
+     - Closed. The run passes on the design and fails on the mutant, and sign-off counts mutant 23 as caught (29 of 30)
+   * - V3
+     - No random traffic of the bench wrote a directory entry with bit 7 set, so only the large-pages case file met the large-page term.
+     - Moderate
+     - None in the RTL. The errors run writes 30 buffers with a bit-7 entry at level 4, 3 or 2, half repeated on a second slot, with the status and the directory reads predicted.
+     - Bench run errors, and ``make bench-large-page-fail``, which passes only when that run fails on a walker without the term
+     - Closed. The run passes on the design, and fails on the changed walker with wrong statuses and read counts
+   * - V4
+     - The shift simulation of the layout netlist checked chain lengths and inversion, not the order of the flip-flops, so a chain file with two flip-flops swapped passed.
+     - Moderate
+     - The simulation reads every listed flip-flop in the layout netlist and checks that it switches at the edges of its listed chain and position, for all 17 chains.
+     - ``make check-scan-shift`` and ``make check-scan-shift-bad`` (own checks of ``make signoff``)
+     - Closed. 24,030 flip-flops in 17 chains with none off their position on release 2.0's layout, and the swapped chain file fails on exactly the two cells
+   * - V5
+     - Mutant 17 of sign-off's draw leaves the queued-line valid bits of list group 1 set through a core reset, and survives the bench.
+     - Minor
+     - None. The lines that it writes during and just after the reset belong to FREE slots, which no read can reach, and opening a slot clears its written-line counts.
+     - Port traces of all twelve bench runs on the design and on the mutant, which are equal (Oxbow-PLB Mutant Tests, section 3)
+     - Open as a survivor. No test can show it at the ports, and no proof was made
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious
