@@ -21,7 +21,7 @@ VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
 # ------------------------------------------------------------------ fragments
 # Tool-specific rules live in tools/; the rest follow the source tree.
 include tools/tools.mk
-include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk checks/*.mk))
+include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk checks/*.mk formal/*.mk))
 
 clean-build:
 	rm -rf $(BUILD)/*

@@ -1,0 +1,111 @@
+# ============================================================================
+# formal.mk
+# Induction proofs of the use-count mutants
+# ============================================================================
+
+FORMAL_DIR    := $(BUILD)/formal
+FORMAL_RTL    := rtl/plb_pkg.sv rtl/plb_reset_sync.sv rtl/plb_clock_gate.sv rtl/plb_scoreboard.sv rtl/plb_inbound.sv
+FORMAL_MITER  := formal/clock_gate_box.sv formal/use_count_side.sv formal/use_count_miter.sv
+FORMAL_SCRIPT := formal/mutate_scoreboard.py formal/clock_gate_enable.py formal/share_registers.py
+FORMAL_LIMIT  ?= 3600
+SBY           ?= sby
+FORMAL_YOSYS  ?= yosys
+
+# ------------------------------------------------------------------ jobs
+# Each job is mutation, defines, proof kind and expected status. A prove job
+# is k-induction of the miter and its invariants; a search job is a bounded
+# search of the same miter for a failing assertion. Jobs that must pass are
+# the two sign-off mutants' readings, and the others must fail.
+FORMAL_JOB_prove_98            := signoff_98 none prove PASS
+FORMAL_JOB_prove_unreset       := use_count_unreset none prove PASS
+FORMAL_JOB_prove_reset_odd     := use_count_reset_odd none prove PASS
+FORMAL_JOB_search_109          := signoff_109 none search FAIL
+FORMAL_JOB_search_no_increment := use_count_no_increment none search FAIL
+FORMAL_JOB_claim_no_increment  := use_count_no_increment CLAIM_ONLY search FAIL
+FORMAL_JOB_wrong_offset_98     := signoff_98 WRONG_OFFSET search FAIL
+FORMAL_JOB_reuse_109           := signoff_109 CLAIM_ONLY,REUSE_SEQUENCE reuse FAIL
+FORMAL_JOB_reuse_98            := signoff_98 CLAIM_ONLY,REUSE_SEQUENCE reuse PASS
+
+FORMAL_JOBS := prove_98 prove_unreset prove_reset_odd search_109 search_no_increment claim_no_increment \
+               wrong_offset_98 reuse_109 reuse_98
+
+# Induction depth in cycles, and the depths of the searches. The reuse
+# sequence checks its burst at cycle 174.
+FORMAL_PROVE_DEPTH  := 1
+FORMAL_SEARCH_DEPTH := 24
+FORMAL_REUSE_DEPTH  := 200
+
+formal_word = $(word $(2),$(FORMAL_JOB_$(1)))
+comma       := ,
+
+.PHONY: formal-use-count formal-summary formal-gate-lemma $(addprefix formal-job-,$(FORMAL_JOBS))
+
+formal-use-count: formal-gate-lemma $(addprefix formal-job-,$(FORMAL_JOBS))
+	@$(MAKE) --no-print-directory formal-summary
+
+# ------------------------------------------------------------------ miter of one job
+# The scoreboard copy carries the mutation and its own module name. The
+# flattened miter then has its clock gates turned into flop enables and the
+# equal registers of the mutant shared with the original's.
+$(FORMAL_DIR)/%/miter.json: $(FORMAL_RTL) $(FORMAL_MITER) $(FORMAL_SCRIPT) formal/formal.mk
+	rm -rf $(FORMAL_DIR)/$*
+	mkdir -p $(FORMAL_DIR)/$*
+	python3 formal/mutate_scoreboard.py $(call formal_word,$*,1) rtl/plb_scoreboard.sv \
+	  $(FORMAL_DIR)/$*/scoreboard_mutant.sv > $(FORMAL_DIR)/$*/mutate.log
+	$(FORMAL_YOSYS) -q -l $(FORMAL_DIR)/$*/read.log -p "read_slang \
+	  $(if $(filter-out none,$(call formal_word,$*,2)),$(addprefix -D ,$(subst $(comma), ,$(call formal_word,$*,2)))) \
+	  $(FORMAL_RTL) $(FORMAL_DIR)/$*/scoreboard_mutant.sv $(FORMAL_MITER) --top use_count_miter; \
+	  hierarchy -top use_count_miter; proc; opt_clean; memory_map; opt_clean; \
+	  write_json $(FORMAL_DIR)/$*/read.json" > /dev/null
+	python3 formal/clock_gate_enable.py $(FORMAL_DIR)/$*/read.json $(FORMAL_DIR)/$*/gated.json --top use_count_miter
+	python3 formal/share_registers.py $(FORMAL_DIR)/$*/gated.json $@ --top use_count_miter
+
+# ------------------------------------------------------------------ one job
+# The solver's status file is the result; a time-out or an error leaves
+# another word there and fails the job whatever it was expected to give.
+$(addprefix formal-job-,$(FORMAL_JOBS)): formal-job-%: $(FORMAL_DIR)/%/miter.json
+	kind=$(call formal_word,$*,3); \
+	case $$kind in \
+	  prove)  mode=prove; engine="smtbmc yices"; depth=$(FORMAL_PROVE_DEPTH) ;; \
+	  search) mode=bmc; engine="abc bmc3"; depth=$(FORMAL_SEARCH_DEPTH) ;; \
+	  reuse)  mode=bmc; engine="abc bmc3"; depth=$(FORMAL_REUSE_DEPTH) ;; \
+	esac; \
+	sed -e "s/@MODE@/$$mode/" -e "s/@ENGINE@/$$engine/" -e "s/@DEPTH@/$$depth/" -e "s/@LIMIT@/$(FORMAL_LIMIT)/" \
+	  formal/use_count.sby > $(FORMAL_DIR)/$*/job.sby
+	cd $(FORMAL_DIR)/$* && rm -rf job && \
+	  { /usr/bin/time -f '%e' -o wall.txt $(SBY) -f job.sby > job.log 2>&1; true; }
+	@status=$$(cat $(FORMAL_DIR)/$*/job/status 2>/dev/null | cut -d' ' -f1); \
+	 echo "$*: $${status:-none}, expected $(call formal_word,$*,4), $$(cat $(FORMAL_DIR)/$*/wall.txt) s"; \
+	 grep -E "Assert failed|failed assertion" $(FORMAL_DIR)/$*/job.log | head -3 | cut -c1-200 || true
+
+# ------------------------------------------------------------------ clock gate lemma
+# The enable that clock_gate_enable.py puts in place of each gate is proved
+# against the gate's latch behaviour, and a flop that ignores SE must fail.
+formal-gate-lemma: formal/clock_gate_cell.sv formal/clock_gate_lemma.sv formal/clock_gate_lemma.sby
+	mkdir -p $(FORMAL_DIR)
+	rm -rf $(FORMAL_DIR)/gate_lemma_*
+	for task in right wrong; do \
+	  $(SBY) -f formal/clock_gate_lemma.sby -d $(FORMAL_DIR)/gate_lemma_$$task $$task \
+	    > $(FORMAL_DIR)/gate_lemma_$$task.log 2>&1; \
+	done; true
+	@for task in right wrong; do \
+	  echo "gate_lemma_$$task: $$(cut -d' ' -f1 $(FORMAL_DIR)/gate_lemma_$$task/status 2>/dev/null || echo none)"; \
+	done
+
+# ------------------------------------------------------------------ summary
+formal-summary:
+	@printf '%-22s %-24s %-8s %-8s %-8s %s\n' job mutation expected status wall_s result; \
+	bad=0; \
+	$(foreach job,$(FORMAL_JOBS), \
+	  status=$$(cut -d' ' -f1 $(FORMAL_DIR)/$(job)/job/status 2>/dev/null || echo none); \
+	  wall=$$(tail -1 $(FORMAL_DIR)/$(job)/wall.txt 2>/dev/null || echo none); \
+	  if [ "$$status" = "$(call formal_word,$(job),4)" ]; then result=pass; else result=FAIL; bad=1; fi; \
+	  printf '%-22s %-24s %-8s %-8s %-8s %s\n' $(job) $(call formal_word,$(job),1) \
+	    $(call formal_word,$(job),4) $$status $$wall $$result;) \
+	for task in right wrong; do \
+	  status=$$(cut -d' ' -f1 $(FORMAL_DIR)/gate_lemma_$$task/status 2>/dev/null || echo none); \
+	  if [ $$task = right ]; then want=PASS; else want=FAIL; fi; \
+	  if [ "$$status" = "$$want" ]; then result=pass; else result=FAIL; bad=1; fi; \
+	  printf '%-22s %-24s %-8s %-8s %-8s %s\n' gate_lemma_$$task none $$want $$status none $$result; \
+	done; \
+	exit $$bad
