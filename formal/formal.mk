@@ -75,7 +75,7 @@ $(addprefix formal-job-,$(FORMAL_JOBS)): formal-job-%: $(FORMAL_DIR)/%/miter.jso
 	cd $(FORMAL_DIR)/$* && rm -rf job && \
 	  { /usr/bin/time -f '%e' -o wall.txt $(SBY) -f job.sby > job.log 2>&1; true; }
 	@status=$$(cat $(FORMAL_DIR)/$*/job/status 2>/dev/null | cut -d' ' -f1); \
-	 echo "$*: $${status:-none}, expected $(call formal_word,$*,4), $$(cat $(FORMAL_DIR)/$*/wall.txt) s"; \
+	 echo "$*: $${status:-none}, expected $(call formal_word,$*,4), $$(tail -1 $(FORMAL_DIR)/$*/wall.txt) s"; \
 	 grep -E "Assert failed|failed assertion" $(FORMAL_DIR)/$*/job.log | head -3 | cut -c1-200 || true
 
 # ------------------------------------------------------------------ clock gate lemma
