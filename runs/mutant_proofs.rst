@@ -208,3 +208,192 @@ The following was not run or not settled.
 - The counterexample of the control was not turned into a unit-bench
   test, because the control is not a sign-off mutant. No counterexample
   exists for mutants 98 and 109, so no unit-bench test was added.
+
+7 Third Attempt: Induction on an Open Solver
+============================================
+
+7.1 What the Two Mutants Change
+-------------------------------
+
+The mutated netlist that the sign-off mutant check writes for release
+2.0's run shows that each of the two mutants changes one slot only, and
+that mutant 109 is not the reset value that the earlier jobs assumed. The
+check reads the flattened design, so its multiplexer is that of one
+generated slot.
+
+==============  ====  ===========================================================
+Mutant          Slot  Change in the mutated netlist
+==============  ====  ===========================================================
+98              10    The reset select of the count is ANDed with the mutant's
+                      inverted select, so slot 10 loads ``use_count + open`` in
+                      reset, as ``use_count_unreset`` does for every slot
+109             13    Bit 0 of the multiplexer output is ORed with the mutant's
+                      select, so every value that slot 13's count loads has
+                      bit 0 set, in reset and out of it
+==============  ====  ===========================================================
+
+Under mutant 109 slot 13 counts 1, 3, 5 and so on, two steps for each
+open, and comes back to the same value after 128 opens where the
+original needs 256. ``use_count_reset_odd`` sets only the reset value,
+and the earlier proofs of section 4 therefore did not address mutant 109.
+``formal/mutate_scoreboard.py`` writes both sign-off mutants as the
+netlist has them (``signoff_98`` and ``signoff_109``) beside the three
+readings of the earlier jobs.
+
+7.2 Miter
+---------
+
+The miter ``formal/use_count_miter.sv`` holds two copies of the pair of
+section 2 (``formal/use_count_side.sv``), one with the original scoreboard
+and one with a renamed, mutated copy that the build writes into its own
+folder. All inputs are shared, ``scan_en`` included, and the reset enters
+through each side's own synchronizer. The miter asserts in every cycle
+that the outputs of the two sides are equal, from the same power-up of
+both sides. It is flattened, and then two scripts prepare it for the
+solver.
+
+============================  ===================================================================
+Step                          What it does
+============================  ===================================================================
+clock_gate_enable.py          Moves each of the 402 flops behind the 142 clock-gate cells onto
+                              ``clk_core`` with ENA or SE as its enable
+share_registers.py            Reads every register of the mutant side that holds no use count
+                              from the original's register, and asserts that the two next values
+                              are equal (5,098 bits shared, 344 kept on each side)
+clock_gate_lemma.sv           Proves the enable against the gate's latch, with the clock toggling
+                              at every solver step, and fails when SE is left out of the enable
+============================  ===================================================================
+
+Sharing is a speculative reduction. While every asserted next value
+agrees, the reduced miter steps exactly as the full one does, so a proof
+of the reduced miter carries over and its first failing assertion is a
+real difference. Without it the solver had to prove the two sides equal
+bit by bit, and did not finish the second step of the base case in 20
+minutes with the gate latches, or the second frame of a bounded search in
+5 minutes with the enables.
+
+7.3 Invariant
+-------------
+
+The offset of a copy is the difference between the two sides' copies. It
+must equal the difference between the two sides' counts of the copy's
+slot, modulo 256. The invariant states this for the burst in the current
+stage, the issue stage, the candidate register, every AR queue entry
+below ``queue_count`` and every valid hold entry. Until the first reset
+it holds for every copy, valid or not, since both sides have run the same
+logic from the same power-up. The offset is read off the two counts, so
+no constant per slot is needed, and mutant 98 may take a new offset at
+each reset because the reset clears every valid flag on the same edge.
+Six facts of the original's inbound port after reset complete the
+induction, as the table shows.
+
+==================  ==================================================================
+Assertion           Statement
+==================  ==================================================================
+queue_flag_kept     ``queue_nonempty`` equals ``queue_count != 0``
+queue_room_kept     ``queue_count + ar_ready_seen + ar_ready_q`` is at most 8
+busy_queued         ``head_busy`` implies a nonempty AR queue
+current_busy        A current burst from the queue head implies ``head_busy``
+issue_busy          An issued beat from the queue head implies ``head_busy``
+issue_before        A valid current burst and a valid issue stage hold the same burst,
+                    and the issue stage is not its last beat
+==================  ==================================================================
+
+Each of the last five was added after a failed induction step showed an
+unreachable state of the inbound port without it.
+
+7.4 Results
+-----------
+
+``make formal-use-count`` builds and runs every job, the clock-gate lemma
+included, and ``make formal-summary`` judges the last results. A job
+passes only on its expected status, so a time-out, an error or an
+undecided induction fails it. Prove jobs run k-induction with
+``smtbmc yices`` at depth 1, and search jobs a bounded search of the same
+miter with ``abc bmc3``. The lemma and the search jobs ran through
+make. The two prove jobs ran by hand, as section 7.6 says.
+
+==========================  ============================  ========  ==============================  ===========
+Job                         Mutation and switches         Expected  Result                          Wall time
+==========================  ============================  ========  ==============================  ===========
+gate_lemma_right            none                          PASS      PASS                            1 s
+gate_lemma_wrong            SE left out                   FAIL      FAIL at step 1                  1 s
+search_no_increment         ``use_count_no_increment``    FAIL      FAIL, offset at step 1          31.5 s
+claim_no_increment          same, claim only              FAIL      FAIL, ``chk_result`` at step 1  30.7 s
+wrong_offset_98             ``signoff_98``, offset 0      FAIL      FAIL, queue offset at step 4    33.1 s
+search_109                  ``signoff_109``               FAIL      FAIL, offset at step 1          37.9 s
+reuse_109                   ``signoff_109``, sequence     FAIL      FAIL, ``chk_result`` step 174   95.7 s
+reuse_98                    ``signoff_98``, sequence      PASS      PASS, no difference             68.6 s
+prove_98                    ``signoff_98``                PASS      no answer, stopped at 1,500 s   1,500 s
+prove_reset_odd             ``use_count_reset_odd``       PASS      no answer, stopped at 1,610 s   1,610 s
+prove_unreset               ``use_count_unreset``         PASS      not run
+==========================  ============================  ========  ==============================  ===========
+
+The search jobs of ``signoff_109`` and ``use_count_no_increment`` fail
+the offset invariant at step 1, before any reset, because an open or a
+walk end then moves the two counts apart by more than an offset.
+``claim_no_increment`` leaves the invariant out and fails on the next
+value of ``chk_result``, which by the argument of section 7.2 is a real
+difference of the two sides. The deliberately wrong invariant, which
+states that the copies of the two sides are equal, fails at step 4. There
+a copy of slot 10 enters the AR queue after mutant 98 has kept its count
+(32 against 0) through the reset.
+
+7.5 Counterexample of Mutant 109
+--------------------------------
+
+``reuse_109`` drives the pair with a fixed sequence (``REUSE_SEQUENCE``
+in the miter) and fails at cycle 174. There the burst of slot 13 is
+checked with the copy it took when it was accepted. The original's count is 128
+against a copy of 0, so it loads ``CHECK_ERROR``, while the mutant's
+count has come back to 1 against a copy of 1 and it loads ``CHECK_HOLD``.
+The original then returns an SLVERR beat for ID 2 and the mutant holds
+the burst. ``reuse_98`` runs the same sequence on mutant 98 and finds no
+difference in 200 cycles.
+
+At the ports of the block the same sequence reads as follows. A bench
+test of it must catch mutant 109.
+
+#. Reset the block, and hold ``lst_rready`` low from then on.
+#. Issue a read with ``lst_arburst`` FIXED and ``lst_arlen`` 7. Its beats
+   are answered SLVERR without a check, and six of them fill the output
+   register and the output FIFO, which stops the inbound port.
+#. Issue a read of slot 13, line 0, INCR, 64-byte beats, ``lst_arlen`` 0
+   and another ID. It waits in the AR queue with slot 13's use count.
+#. With ``lst_rready`` still low, run 128 commands that name slot 13,
+   each to its status before the next, since a command to a FILLING slot
+   is refused. Short PRP lists keep each walk short.
+#. Raise ``lst_rready``. The design returns SLVERR for the read of slot
+   13, because its list was replaced 128 times. Under mutant 109 the use
+   count matches again, and the read returns OKAY with the data of the
+   last list.
+
+The sequence was run on the pair only. It was not run on the whole block
+or in a simulator.
+
+7.6 Not Run, and Known Weaknesses
+---------------------------------
+
+- Neither ``prove_98`` nor ``prove_reset_odd`` was decided. Both were
+  run from a build of the same inputs outside ``make``, because the make
+  jobs were added later. The base case of ``prove_98`` passed in 134 s,
+  and its induction step was still open when its limit of 1,500 s ended
+  it. The induction step of ``prove_reset_odd`` was stopped after 1,610 s
+  to stay within the time of the work. Mutant 98 therefore stays
+  undecided, and ``make formal-use-count`` fails on both jobs. ABC's PDR
+  on the same reduced miter, with all outputs folded into one and the
+  equal registers merged, did not finish its first frame in 4 minutes.
+- ``prove_unreset`` was not run, to stay within the thread budget.
+- The sign-off draw is unchanged and keeps counting both mutants as
+  survivors. Mutant 109 is not equivalent and needs a bench test, as in
+  section 7.5.
+- The control fails only from a power-up before any reset. A sequence
+  that shows it after reset, as ``reuse_109`` does for mutant 109, was
+  not added.
+- The output difference of ``reuse_109`` follows from ``chk_result`` by
+  the design, and was not itself reached by the solver, because the
+  reduced miter stops at the first difference and the full miter did not
+  get past its first step.
+- ``scan_en`` is a free input of the miter, so the proof also covers scan
+  shifting with the clock gates open. The enable replacement is proved
+  for one gate and one flop, not for the whole miter.
