@@ -13,9 +13,9 @@ FORMAL_YOSYS  ?= yosys
 
 # ------------------------------------------------------------------ jobs
 # Each job is mutation, defines, proof kind and expected status. A prove job
-# is k-induction of the miter and its invariants; a search job is a bounded
-# search of the same miter for a failing assertion. Jobs that must pass are
-# the two sign-off mutants' readings, and the others must fail.
+# is k-induction of the miter and its invariants and must pass; a search
+# job is a bounded search of the same miter for a failing assertion and must
+# find one, except reuse_98, which must find none.
 FORMAL_JOB_prove_98            := signoff_98 none prove PASS
 FORMAL_JOB_prove_unreset       := use_count_unreset none prove PASS
 FORMAL_JOB_prove_reset_odd     := use_count_reset_odd none prove PASS
