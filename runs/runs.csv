@@ -68,3 +68,9 @@ grade_fourth,2026-12-27,5b0632e,route,38.8,0.0,5.9,164,,,81157,tree skew bound 2
 grade_fifth,2026-12-27,4255fc7,route,33.2,0.0,7.9,58,,,81402,eight clock-buffer rows a channel; figures of the ECO's own timing; every channel register on a leaf inside its channel; routed registers within 26.3 ps and skew 52.3 ps at SS set by one SRAM clock pin; 5915 hold buffers; the layout of release 2.0
 release_2_0,2026-12-27,2a6a10e,sign-off,39.9,0.0,7.0,,0,14708.7,81402,release 2.0 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 28 checks and own checks 14 of 14; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 3 of 3, record 19 of 19); DEF equal to grade_fifth; skew 52.3 ps at SS against the 40 ps aim
 skew_first,2026-12-27,eb1afd9,route,43.1,0.0,6.0,75,,,81295,release 2.0 netlist with a delay buffer on an SRAM clock branch that no tree net clocks late enough; setup and hold from sign-off's slack check; skew 35.2 ps at SS and 28.5 ps at FF; insertion 281.2 ps; 5775 hold buffers; channel check farthest leaf 31.1 um
+scan_order,2026-12-27,c9c2745,shift simulation,,,,,,,,order check of the 17 scan chains on release 2.0's layout netlist: 24030 flip-flops and 96120 checks with none off their position in 11.3 s; a chain file with two cells of chain 3 swapped fails on exactly those two
+bench_phases,2026-12-27,8a591d1,bench,,,,,,,,ring phase walked in the reset and ring runs and bit-7 directory entries in the errors run; all 20 phase bins filled in the four sweep runs; bench 6.9 s; the reset_core run fails on the RTL of release 2.0 with a BLOCK_ID read answered OK with zero data across a core reset
+mutant_tests,2026-12-27,b3208d3,bench,,,,,,,,errors run sweeps walks that end close together; passes on the design and fails on mutant 23 by hand; sign-off mutants 29 of 30 and 18 of 20 on the RTL of release 2.0; mutant 17 leaves all port traces of the twelve runs unchanged
+proof_third,2026-12-27,6c2094f,formal,,,,,,,,offset-invariant induction of use-count mutants 98 and 109 on the scoreboard and inbound pair; 109 not equivalent (difference after 128 opens of slot 13 with a burst waiting); 98 undecided after 1500 s; controls and a wrong invariant fail
+func21,2026-12-27,03e2905,function checks,,,,,,,,sign-off design bench coverage and mutants on the RTL of release 2.1 (response word reset to CORE_RESET); bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20
+flow21,2026-12-27,03e2905,sign-off slack,52.5,0.0,7.3,38,,,,layout of the RTL of release 2.1 with the SRAM branch delay (five list macros delayed); sign-off slack electrical and clocks only: 36 of 36 and 13 of 13 and 16 of 16; clock skew 30.9 ps and port skew 13.2 ps (sign-off); project clock-tree check skew 29.9 ps at SS and 29.0 ps at FF; insertion 285.5 ps; channel farthest leaf 19.4 um
