@@ -9,9 +9,10 @@ import shutil
 import sys
 from pathlib import Path
 
-# Each mutation replaces one whole source line, which must read exactly as
-# given, so that a change to the RTL stops the job instead of mutating the
-# wrong statement.
+# Each mutation replaces whole source lines, each of which must read exactly
+# as given, so that a change to the RTL stops the job instead of mutating the
+# wrong statement. A mutation of one line gives its line number, original and
+# replacement directly, and one of several lines a tuple of such triples.
 MUTATIONS = {
     "use_count_unreset": (
         "plb_scoreboard.sv", 122,
@@ -33,6 +34,16 @@ MUTATIONS = {
         "      release_pending <= release_request & ~(slot_grant ? (16'd1 << release_slot) : 16'd0);",
         "      release_pending <= release_request & ~(slot_grant ? ((16'd1 << release_slot) | 16'h0020) : 16'd0);",
     ),
+    "use_count_bit0_set": (
+        "plb_scoreboard.sv", (
+            (122,
+             "        use_count[s]   <= '0;",
+             "        use_count[s]   <= 8'(s == 13);"),
+            (126,
+             "        use_count[s]   <= use_count[s] + 8'(open);",
+             "        use_count[s]   <= (use_count[s] + 8'(open)) | 8'(s == 13);"),
+        ),
+    ),
 }
 
 
@@ -43,7 +54,11 @@ def main():
     parser.add_argument("sources", type=Path, nargs="+", help="original sources to copy")
     args = parser.parse_args()
 
-    file_name, line_number, original, replacement = MUTATIONS[args.mutation]
+    file_name, *edits = MUTATIONS[args.mutation]
+    if isinstance(edits[0], int):
+        edits = [edits]
+    else:
+        edits = edits[0]
 
     # Fresh copy of every source
     if args.target.exists():
@@ -52,17 +67,18 @@ def main():
     for source in args.sources:
         shutil.copy2(source, args.target / source.name)
 
-    # One line replaced
+    # Lines replaced
     path = args.target / file_name
     lines = path.read_text().split("\n")
-    found = lines[line_number - 1]
-    if found != original:
-        sys.exit(f"mutate.py: {file_name}:{line_number} reads {found!r}, expected {original!r}")
-    lines[line_number - 1] = replacement
+    for line_number, original, replacement in edits:
+        found = lines[line_number - 1]
+        if found != original:
+            sys.exit(f"mutate.py: {file_name}:{line_number} reads {found!r}, expected {original!r}")
+        lines[line_number - 1] = replacement
+        print(f"{args.mutation}: {file_name}:{line_number}")
+        print(f"  - {original.strip()}")
+        print(f"  + {replacement.strip()}")
     path.write_text("\n".join(lines))
-    print(f"{args.mutation}: {file_name}:{line_number}")
-    print(f"  - {original.strip()}")
-    print(f"  + {replacement.strip()}")
 
 
 if __name__ == "__main__":
