@@ -2942,6 +2942,63 @@ module oxbow_plb_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------- stale read across many opens
+  // The FIXED burst ahead of the slot's read cannot pass the check while
+  // lst_rready is low, so the read's only beat is checked after all the
+  // opens. 128 opens leave the 8-bit use count unequal to its copy, and the
+  // beat must return SLVERR.
+  localparam int STALE_OPENS  = 128;
+  localparam int FILLER_BEATS = 32;
+
+  task automatic run_stale_read_after_opens();
+    int tag;
+    int slverr_before;
+    int waited;
+    traffic_defaults();
+    for (int slot = 0; slot < SLOT_COUNT; slot++) begin
+      wait_reads();
+
+      // inbound port stopped ahead of the read
+      read_ready_percent = 0;
+      wait_core(2);
+      slverr_before = checked_slverr_beats;
+      send_read(slot, 0, FILLER_BEATS, 8'h60, -1, AXI_SIZE64, AXI_FIXED);
+      send_read(slot, 0, 1, 8'h61);
+      waited = 0;
+      while ((read_queue.size() > 0 || lst_arvalid) && waited < 200) begin
+        @(posedge clk_core);
+        waited++;
+      end
+      if (reads_outstanding != 2) begin
+        fail($sformatf("%0d reads accepted ahead of the opens of slot %0d, 2 expected", reads_outstanding, slot));
+      end
+
+      // opens, the last with a one-page list
+      for (int open = 1; open <= STALE_OPENS; open++) begin
+        if (open < STALE_OPENS) begin
+          tag = send_command(open % 2 == 0 ? FORMAT_PRP : FORMAT_SGL, fresh_va(0, 0), 0, engine_root, slot);
+        end else begin
+          tag = map_and_send(FORMAT_PRP, 1, 0, 4096, 0, slot);
+        end
+        wait_tag(tag);
+      end
+
+      // old read answered once the port runs again
+      read_ready_percent = 100;
+      wait_reads();
+      if (checked_slverr_beats - slverr_before != FILLER_BEATS + 1) begin
+        fail($sformatf("read of slot %0d accepted before %0d opens: %0d SLVERR beats with the FIXED burst, %0d expected",
+                       slot, STALE_OPENS, checked_slverr_beats - slverr_before, FILLER_BEATS + 1));
+      end
+
+      // new read of the last list
+      send_read(slot, 0, 1, 8'h62);
+      wait_reads();
+    end
+    $display("reuse: a read of each of %0d slots, held behind a FIXED burst, checked after %0d opens",
+             SLOT_COUNT, STALE_OPENS);
+  endtask
+
   // ---------------------------------------------------------------- holds
   task automatic run_holds();
     int tags [SLOT_COUNT];
@@ -3757,7 +3814,10 @@ module oxbow_plb_tb;
         run_errors();
         run_close_statuses();
       end
-      "reuse":        run_reuse();
+      "reuse": begin
+        run_reuse();
+        run_stale_read_after_opens();
+      end
       "holds":        run_holds();
       "short_lists":  run_short_lists();
       "invalidate":   run_invalidate();
