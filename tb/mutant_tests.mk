@@ -15,6 +15,14 @@ mutant-bench: mutant-bench-release_mask_bit5_set
 
 mutant-bench-release_mask_bit5_set: MUTANT_RUN := errors
 
+# use_count_bit0_set is mutant 109 of the control draw. It holds bit 0 of every
+# value loaded into the use count of slot 13 at 1, so that count steps by two
+# and repeats after 128 opens, which the reuse run's read across 128 opens of
+# its slot shows.
+mutant-bench: mutant-bench-use_count_bit0_set
+
+mutant-bench-use_count_bit0_set: MUTANT_RUN := reuse
+
 # ------------------------------------------------------------------ mutated bench
 # The RTL is copied with one mutation applied, and the bench is built from the
 # copy in place of rtl/, so the checkout itself is never changed.
