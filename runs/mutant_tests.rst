@@ -184,3 +184,144 @@ The following was not run or stays open.
 - A hand copy of each of the other 14 bits of the release mask was not
   simulated. The monitor showed only that the sweep makes every slot
   from 1 to 15 wait while slot 0 is released.
+
+6 Mutant 109
+============
+
+6.1 Fault
+---------
+
+Mutant 109 of the control draw holds bit 0 at 1 in the value that is
+loaded into a scoreboard use count (rtl/plb_scoreboard.sv, line 119, the
+input mux of ``use_count``). It acts on slot 13's copy of the register
+and on every load, the reset and each open alike. Slot 13's count
+therefore resets to 1 and steps by two on every open (1, 3, 5 and so on),
+so it repeats after 128 opens, where the design's count repeats after 256.
+
+The Oxbow-PLB Proofs of the Use-Count Mutants took mutant 109 for a reset
+to 1 in every slot (``use_count_reset_odd``). That change moves every
+count by a constant and cannot be seen at the ports, but it is not the
+change that sign-off makes, and the argument of section 5 of that record
+does not cover sign-off's mutant.
+
+A burst carries the use count of its slot from its AR handshake, and a
+beat whose slot count differs at its check returns SLVERR (Oxbow-PLB
+Interface, section 5.3). The count has 8 bits and every open increments
+it (Oxbow-PLB Specification, section 5.1), so after 128 opens it still
+differs, and a beat checked then must return SLVERR. Under the mutant the
+count of slot 13 matches again after 128 opens, and the beat returns OKAY
+with the line of the newest list, which breaks the rule that a beat never
+returns a line of a list opened after its AR handshake.
+
+6.2 Test
+--------
+
+The reuse run now ends with ``run_stale_read_after_opens``, which takes
+each of the 16 slots in turn. With ``lst_rready`` held low, a 32-beat
+FIXED read, whose beats all return SLVERR, fills the output register and
+FIFO, and a one-beat INCR read of line 0 of the slot waits behind it in
+the AR queue. A burst leaves the AR queue only when its last beat has
+passed the check, and no beat is granted without a free FIFO entry
+(Oxbow-PLB Specification, sections 5.3 and 6.5), so the read is not
+checked before ``lst_rready`` rises.
+
+The slot is then opened 128 times, each command after the status of the
+one before. The first 127 are zero-length commands, PRP and SGL in turn,
+which open the slot and end at once with LENGTH_ERROR, and the last maps
+a one-page PRP list, so the slot ends DONE with line 0 readable. Once
+``lst_rready`` rises the run requires exactly 33 SLVERR beats, 32 of the
+FIXED read and the old read's own, beside the bench's other checks of
+every beat. A new read of line 0 must then return the last list's line.
+The zero-length commands take about 18 cycles each, and the whole step
+about 2,400 cycles a slot.
+
+``make mutant-bench`` now also applies ``use_count_bit0_set`` from
+tools/mutate.py, which changes lines 122 and 126 of the scoreboard for
+slot 13 as sign-off does, and passes only if the reuse run fails on that
+copy.
+
+6.3 Runs
+--------
+
+The runs are listed in the following table. The mutant column is the
+hand-applied copy, except for the sign-off row.
+
+==========================================  ====================================  ====================================
+Run                                         Design                                Mutant 109
+==========================================  ====================================  ====================================
+reuse run, Verilator                        BENCH PASS, 43,185 cycles, 1.3 s      BENCH FAIL at cycle 38,338, slot 13
+reuse run, four-state simulator             BENCH PASS, 1.6 s                     BENCH FAIL at cycle 38,338, slot 13
+``make bench-verilator THREADS=2``          12 of 12 pass                         not run
+``make bench``                              12 of 12 pass                         not run
+``make mutant-bench-use_count_bit0_set``    not applicable                        pass, the reuse run fails
+sign-off's own mutant run                   not applicable                        caught by ``test=reuse,seed=4``
+==========================================  ====================================  ====================================
+
+The reuse run took 4,753 cycles before the change. Both simulators fail
+the mutant at the same beat:
+
+.. code-block:: text
+
+   BENCH FAIL [reuse] core cycle 38338, 38338800: OKAY beat where SLVERR is due (ID 97 slot 13 line 0 size 6 burst 1 generation 0)
+   BENCH FAIL [reuse] core cycle 38339, 38339800: read of slot 13 accepted before 128 opens: 32 SLVERR beats with the FIXED burst, 33 expected
+   BENCH FAIL: 2 failed checks in run reuse
+
+The target itself was seen to fail when given a run that does not catch
+the mutant (``make mutant-bench-use_count_bit0_set MUTANT_RUN=errors``):
+
+.. code-block:: text
+
+   FAIL  +test=errors +seed=3 +ring_phase_ps=275 +ring_period_ps=8000 +period_ns=1.0 passes on mutant use_count_bit0_set, which it must catch
+
+6.4 Sign-off figures
+--------------------
+
+Sign-off was run with the command of section 4 on branch reuse109, with
+the RTL unchanged. The draw is the same as that of run func21, the last
+run of this check before the change: the 56 mutants have the same numbers
+and changes, and only mutant 109's verdict differs. The figures are
+compared in the following table.
+
+==============================  ================================  ======================================
+Figure                          Run func21                        This branch (build/signoff_mutants)
+==============================  ================================  ======================================
+Mutants, all modules            29 of 30 (96.7%)                  29 of 30 (96.7%)
+Mutants, control logic          18 of 20 (90%)                    19 of 20 (95%)
+Survivors                       17 and 98, 109                    17 and 98
+Lines, branches                 100% (1,404), 100% (568)          100% (1,404), 100% (568)
+Bench, all runs together        6.78 s                            7.02 s
+reuse run                       4,753 cycles                      43,185 cycles
+Workload figures                968, 968, 516, 5                  968, 968, 516, 5
+==============================  ================================  ======================================
+
+The run gave SIGNOFF PARTIAL, with design, bench, coverage and mutants
+passed (14 of 14, 16 of 16, 3 of 3 and 2 of 2 items). Its mutant check
+took 525 s and reports these lines:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 525 s
+           note: survivor 17 (all): bit 0 of a constant inverted in 'memwr_v2', in the logic of u_list_mem.queue_valid
+           note: survivor 98 (control): rtl/plb_scoreboard.sv:119: u_formatter.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_scoreboard.use_count
+
+   109,control,caught,"test=reuse,seed=4,ring_phase_ps=525,ring_period_ps=8000,period_ns=1.0","rtl/plb_scoreboard.sv:119: bit 0 of the value after 'if (rst) begin' stuck at 1, in the logic of u_scoreboard.use_count (Yosys's $mux, pin Y, bit 0 of 8)"
+
+6.5 Not run, and open
+---------------------
+
+The following was not run or stays open.
+
+- The design's own count repeats after 256 opens. A read that waits
+  behind a stopped port across exactly 256 opens of its slot is then
+  checked against an equal count and returns the newest list's line,
+  which the last rule of section 5.3 of the Oxbow-PLB Interface forbids.
+  The interface does not bound the opens that may pass while a read
+  waits. This follows from the RTL and was not simulated.
+- The Oxbow-PLB Proofs of the Use-Count Mutants and section 13 of the
+  Oxbow-PLB Specification still describe mutant 109 as a change of the
+  reset value that the ports cannot show.
+- Only slot 13 and bit 0 were applied by hand. The step covers all 16
+  slots, but other bits of the count were not tried.
+- ``make mutant-bench`` was not run as a whole, since the copy with
+  ``release_mask_bit5_set`` was not rebuilt, and gatesim was not run.
+- Mutant 98 stays a survivor of the control draw.
