@@ -208,6 +208,24 @@ The findings are listed in the following table with their fix and the test or ru
      - None. The lines that it writes during and just after the reset belong to FREE slots, which no read can reach, and opening a slot clears its written-line counts.
      - Port traces of all twelve bench runs on the design and on the mutant, which are equal (Oxbow-PLB Mutant Tests, section 3)
      - Open as a survivor. No test can show it at the ports, and no proof was made
+   * - V6
+     - Mutant 109 of sign-off's control draw holds bit 0 of every value loaded into slot 13's use count, so that count repeats after 128 opens. A read that waits in the AR queue behind a stopped inbound port while its slot opens 128 times then returned OKAY with the newest list's line, and the bench had no such case. The earlier proofs had modelled the mutant as a reset value of one.
+     - Moderate
+     - None in the RTL. The reuse run holds a one-beat read of each slot behind a 32-beat FIXED burst with ``lst_rready`` low across 128 opens of that slot, and requires SLVERR.
+     - Bench run reuse, and ``make mutant-bench``, which passes only when that run fails on the mutant
+     - Closed for the mutant, which sign-off counts as caught (19 of 20 in control logic)
+   * - V7
+     - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and would return a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. This was found by reading the RTL and was not simulated.
+     - Moderate
+     - None in release 2.1. A read can wait that long only while the drive holds ``lst_rready`` low or behind a held burst, through at least 256 complete walks of its own slot.
+     - No test
+     - Open
+   * - V8
+     - Mutant 98 of sign-off's control draw (slot 10's use count not cleared by reset) survives the bench. A third proof, an induction over an offset invariant on every copy of the count, passed its base case but gave no answer on its induction step within 1,500 s.
+     - Minor
+     - None. The offset between the two counts of a slot is fixed from the last reset on, and every copy in flight carries the same offset, so no port is expected to show it.
+     - ``make formal-use-count`` (Oxbow-PLB Proofs of the Use-Count Mutants, section 7)
+     - Open as an undecided survivor
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

@@ -468,7 +468,7 @@ AO32 cells                       10,650         7,467
 Slack under the layout estimate  20 ps          35 ps
 ================================ ============== ====================
 
-The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. Sign-off's rtl check proves the final netlist of release 1.0 equal to the changed RTL, register by register from matching start states, so the block's behaviour at its ports is unchanged. All twelve bench runs pass in both simulators with the figures given for the third change, and the read-path, ring and walker unit benches pass. Every line and branch is covered, and 29 of 30 and 18 of 20 mutants are caught. The two control mutants that survive change the reset of the scoreboard's use counts behind their gate. A use count is only ever compared with copies of itself taken at allocation, so its start value is not seen at the ports, and the locked testbench cannot catch them. The layout results of the change are given in Oxbow-PLB Power and Area Recovery.
+The list memory keeps 3,121 AO32 cells, which now select between a new line and the next queue entry. Every new gate enable meets the clock in synthesis with at least 85 ps to spare, the least being the enable of a register file counter. Sign-off's rtl check proves the final netlist of release 1.0 equal to the changed RTL, register by register from matching start states, so the block's behaviour at its ports is unchanged. All twelve bench runs pass in both simulators with the figures given for the third change, and the read-path, ring and walker unit benches pass. Every line and branch is covered, and 29 of 30 and 18 of 20 mutants are caught. The two control mutants that survive change the reset of the scoreboard's use counts behind their gate. A use count is only ever compared with copies of itself taken at allocation, so its start value is not seen at the ports, and the locked testbench cannot catch them. In release 2.1 a proof search found that the second of them (mutant 109 of sign-off's control draw) holds bit 0 of every value that slot 13's count loads, not only its reset value, so that count repeats after 128 opens, and the reuse run of the testbench now catches it. The first (mutant 98, the count of slot 10 not cleared by reset) still survives (Oxbow-PLB Proofs of the Use-Count Mutants, section 7). The layout results of the change are given in Oxbow-PLB Power and Area Recovery.
 
 A fifth change ends the walk at a directory entry with bit 7 set (section 2.2). Its reason is a fault in the function of release 1.2, which followed such an entry as a pointer to a next-level table. A driver that maps a buffer with 2 MB or 1 GB pages then got a list of frames that the buffer does not own, read as page-table entries out of the data page, and no status told it so. The change is shipped as a fix in the metal and via layers of the release 1.2 layout, built from its spare cells (section 14), so the RTL is written in the form that such a fix can build. The fault condition of the directory beat gains one term, ``dir_fault = dir_error | ~dir_entry[0] | dir_entry[7]``, which is combinational logic after the existing ``dir_entry`` register. ``dir_entry[7]`` is kept by synthesis, because it feeds the walk-cache write data. No register is added or removed, and every register keeps its next-state function except through the fault condition, so the fixed layout and a synthesis of the new RTL have the same registers and can be compared register by register. Every consumer of the fault condition (the stop code and level, the state step, the frame and level update and the walk-cache fill) takes the new term at once, because they all read the one signal.
 
