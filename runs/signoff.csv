@@ -3,16 +3,16 @@ oxbow_plb,bench_leaf_beats_per_kcycle,968
 oxbow_plb,bench_read_beats_per_kcycle,968
 oxbow_plb,bench_read_first_data_cycles,5
 oxbow_plb,bench_sgl_leaf_beats_per_kcycle,516
-oxbow_plb,cell_area_um2,14708.7
+oxbow_plb,cell_area_um2,14724
 oxbow_plb,core_area_um2,47192.5
 oxbow_plb,die_area_um2,49439.5
 oxbow_plb,excepted_endpoints,246
 oxbow_plb,exceptions,12
-oxbow_plb,hold_slack_ns,0.006991
+oxbow_plb,hold_slack_ns,0.007318
 oxbow_plb,max_delays_ns,29.2
 oxbow_plb,period_ns,1
-oxbow_plb,power_mw,88.8509
-oxbow_plb,setup_slack_ns,0.0399
-oxbow_plb,synth_cells,69105
+oxbow_plb,power_mw,88.8889
+oxbow_plb,setup_slack_ns,0.052464
+oxbow_plb,synth_cells,69326
 oxbow_plb,timed_endpoints,100446
-oxbow_plb,wire_length_um,880713
+oxbow_plb,wire_length_um,876443
