@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of releases 1.3 and 2.0, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.0 (run release_2_0; Oxbow-PLB Release 2.0), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of release 2.1, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.1 (run release_2_1; Oxbow-PLB Release 2.1), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1

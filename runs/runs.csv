@@ -74,3 +74,4 @@ mutant_tests,2026-12-27,b3208d3,bench,,,,,,,,errors run sweeps walks that end cl
 proof_third,2026-12-27,6c2094f,formal,,,,,,,,offset-invariant induction of use-count mutants 98 and 109 on the scoreboard and inbound pair; 109 not equivalent (difference after 128 opens of slot 13 with a burst waiting); 98 undecided after 1500 s; controls and a wrong invariant fail
 func21,2026-12-27,03e2905,function checks,,,,,,,,sign-off design bench coverage and mutants on the RTL of release 2.1 (response word reset to CORE_RESET); bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20
 flow21,2026-12-27,03e2905,sign-off slack,52.5,0.0,7.3,38,,,,layout of the RTL of release 2.1 with the SRAM branch delay (five list macros delayed); sign-off slack electrical and clocks only: 36 of 36 and 13 of 13 and 16 of 16; clock skew 30.9 ps and port skew 13.2 ps (sign-off); project clock-tree check skew 29.9 ps at SS and 29.0 ps at FF; insertion 285.5 ps; channel farthest leaf 19.4 um
+release_2_1,2026-12-27,954a524,sign-off,52.5,0.0,7.3,,0,14724.0,81513,release 2.1 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 29 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 2 of 2, record 19 of 19); DEF equal to flow21; skew 29.9 ps at SS with SRAM pins; mutants 29 of 30 and 19 of 20
