@@ -7,15 +7,16 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off as release 2.0, the 1.0 GHz grade: a new all-layer base of the RTL of release 1.3, closed with ``clk_core`` at 1,000 ps and every other target of release 1.3 held. Release 1.3, the metal fix of release 1.2, stays the 875 MHz grade and is rebuilt from its own commit. Oxbow-PLB Release 2.0 gives the sign-off runs and figures of the grade.
+The block is signed off as release 2.1, the 1.0 GHz grade: the outline, pins and spare plan of release 2.0, with one RTL change to the register file's response to a core reset and a new layout. Release 2.0 (the same grade) and release 1.3 (875 MHz) are rebuilt from their own commits. Oxbow-PLB Release 2.1 gives the sign-off runs and figures of the release.
 
-What the chip must take again from release 1.3:
+What the chip must take again from release 2.0:
 
-- LEF: nothing. The LEF abstract of release 2.0 equals release 1.3's byte for byte: every signal pin is placed at its release 1.3 position, and no obstruction or supply pin moved. No port path needed a pin to move.
-- Liberty: the new abstracts, one a corner, written from the new layout at 1,000 ps. Every arc changes, because every cell and wire of the base is new.
-- SDC: the new stand-alone ``func`` SDC, with ``clk_core`` at 1,000 ps and the port delays as shares of it (section 4). The ``shift`` SDC is unchanged.
-- GDS, netlist and SPEF: the new files of the new base.
+- LEF: nothing. The LEF abstract of release 2.1 equals release 2.0's, and so release 1.3's, byte for byte. No pin, obstruction or supply pin moved.
+- Liberty: the new abstracts, one a corner, written from the new layout. Every arc changes, because the netlist and the layout are new.
+- SDC: the new stand-alone ``func`` SDC, whose port delays count from the new clock arrivals (section 4). The ``shift`` SDC is unchanged.
+- GDS, netlist and SPEF: the new files of the new layout.
 - Stack set-up script, pins, resets, bumps and scan ports: unchanged. The scan chains keep their ports and lengths (section 7).
+- Behaviour: a register access across a core reset is now answered CORE_RESET in every case. Release 2.0 could answer a read OK with zero data when ``rst_core_n`` fell while the read was in flight (Oxbow-PLB Design Review, V1).
 
 2 Views
 =======
@@ -40,7 +41,7 @@ Every view assumes the seven-layer platform, and the chip must be built on the s
 3 Pins
 ======
 
-Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2. Release 1.3 keeps release 1.2's LEF and pins unchanged, and release 2.0 places every signal pin at its release 1.3 position (flow/pin_positions.tsv, written from that LEF by flow/pin_table.py) before the pin placer runs.
+Each interface lies on one edge, with 597 signal pins on the north edge, 563 on the east, 142 on the south and 196 on the west. Pins are on M5 on the north and south edges and on M4 on the east and west edges, each 0.024 um wide and 0.084 um deep. The following table gives every port with its edge, the range of its pin centres along that edge (x on the north and south edges, y on the east and west edges, from the die origin), its clock and its budget in the ``func`` mode. The budget is the external delay, the same for input and output, as a share of the clock period. In the ``shift`` mode every port has 40% of the 10 ns period. Against release 1.1, 1,076 pins moved along their edges, by at most 37.4 um (``lst_rdata[137]``), because the pin placer follows the cells and the spare modules changed the placement. Every pin keeps its edge, layer and group, but the chip must take the LEF of release 1.2. Release 1.3 keeps release 1.2's LEF and pins unchanged, and release 2.0 places every signal pin at its release 1.3 position (flow/pin_positions.tsv, written from that LEF by flow/pin_table.py) before the pin placer runs, and release 2.1 keeps those positions.
 
 .. include:: integration_pins.inc
 
@@ -58,21 +59,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the layout of release 2.0 by ``make views`` in its release checkout, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the layout of release 2.1 by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,393 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 234.1-259.0  245.0        279.2        239.1-254.7   15.6
-TT      ``clk_core`` 178.8-198.6  187.6        213.8        182.9-194.5   11.7
-FF      ``clk_core`` 147.7-168.1  156.9        180.8        150.9-166.7   15.8
-SS      ``clk_ring`` 103.6-106.5  105.5        116.1        104.7-106.1   1.4
-TT      ``clk_ring`` 77.5-80.6    79.7         87.2         79.2-80.5     1.2
-FF      ``clk_ring`` 63.5-66.7    65.8         71.6         65.3-66.5     1.1
+SS      ``clk_core`` 241.8-265.8  252.2        286.4        241.9-264.0   22.1
+TT      ``clk_core`` 182.1-206.6  193.5        222.2        186.3-203.9   17.6
+FF      ``clk_core`` 149.7-176.7  162.2        189.5        156.5-172.8   16.3
+SS      ``clk_ring`` 103.9-106.1  105.0        114.5        104.8-106.1   1.3
+TT      ``clk_ring`` 78.2-80.4    79.4         86.2         79.2-80.4     1.2
+FF      ``clk_ring`` 64.5-66.4    65.6         71.1         65.2-66.4     1.2
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 278.1 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 279.2 ps at a register against the 350 ps limit. The earliest SRAM pin, that of ``u_list_mem.u_sram_g1_l2``, arrives 37 ps ahead of the registers' mean (Oxbow-PLB Release 2.0). Against release 1.3, the chip sees a ``clk_core`` latency about 4 ps lower at the mean (249.3 ps at SS before) and a port-register spread of 15.6 ps instead of 40.3 ps. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 276.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 286.4 ps at a register against the 350 ps limit. The project's clock-tree check reads a skew of 29.9 ps at SS over every ``clk_core`` register and SRAM clock pin (late arrivals from 256.4 to 286.3 ps, release 2.1's make signoff run), where in release 2.0 the SRAM pin of ``u_list_mem.u_sram_g1_l2``, 37 ps ahead of the registers' mean, set it at 52.3 ps. Against release 2.0, the chip sees a ``clk_core`` latency about 7 ps higher at the mean (245.0 ps at SS before) and a port-register spread of 22.1 ps instead of 15.6 ps. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -86,14 +87,14 @@ The ten SRAM macro clock pins arrive at 278.1 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the release run of release 2.0, with the activity of the workload at 1.0 GHz, it was 1.90% (13.3 mV) on VSS and 1.47% on VDD (1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the sign-off run of release 2.1, with the activity of the workload at 1.0 GHz, it was 1.91% (13.3 mV) on VSS and 1.47% on VDD (1.90% and 1.47% in release 2.0, 1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 88.9 mW at the typical corner at 1.0 GHz (release 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
+Power at the sustained workload of the testbench is 88.9 mW at the typical corner at 1.0 GHz (release 2.1, as in release 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table, and ``make views`` traced the same chains, with the same lengths and polarities, in the netlists of releases 1.3 and 2.0. The spare flip-flops are in no chain.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains traced in the netlist of the ECO output of route_tenth are given in the following table, and ``make views`` traced the same chains, with the same lengths and polarities, in the netlists of releases 1.3, 2.0 and 2.1. In release 2.1 the shift simulation of the layout netlist also checks the order of every flip-flop in each chain against the chain file that the flow wrote. The spare flip-flops are in no chain.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
@@ -125,7 +126,7 @@ A fix on this base changes only metal and vias, and keeps every cell, fill inclu
    start = "$start/6_final.def"
    keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and a mask comparison shows instead that every layer up to M1 is unchanged. It needed no except list. Release 2.0 carries the whole plan with no spare cell in use, so a later fix of release 2.0 starts from its ECO stage in the same way. The fixes made so far are listed in Oxbow-PLB Specification, section 14.6, and the fix of release 1.3 lies only in that release.
+The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and a mask comparison shows instead that every layer up to M1 is unchanged. It needed no except list. Releases 2.0 and 2.1 carry the whole plan with no spare cell in use, so a later fix of either starts from its ECO stage in the same way. The fixes made so far are listed in Oxbow-PLB Specification, section 14.6, and the fix of release 1.3 lies only in that release.
 
 The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
 
@@ -134,4 +135,4 @@ The chip needs nothing for the spare cells. They draw leakage only, as given in 
 
 The ``fakeram_256x128`` and ``fakeram7_128x64`` macros have a typical Liberty view only. The block's sign-off reads it at SS and FF with a 10% derate, so the slack of every path into or out of a macro and the macro clock arrivals at SS and FF are estimates. The drop and power figures of section 6 rest on fixed macro power and are estimates too.
 
-The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On the layout of release 2.0 (``make views-compare`` in its release checkout) the worst output slack of ``clk_core`` read 14.0 ps less with the hand-off SDC at SS and 6.6 ps less at FF, and that of ``clk_ring`` 4.5 and 2.6 ps less, while every input path agreed within 0.01 ps. On release 1.3 the four figures were 8.1, 5.6, 4.3 and 6.3 ps.
+The stand-alone SDC is exact on the input ports. On the output ports it is pessimistic against the block's own sign-off, because a numeric delay earns no reconvergence credit for the clock path that it shares with the launching register. On the layout of release 2.1 (``make views-compare`` in its release checkout) the worst output slack of ``clk_core`` read 25.6 ps less with the hand-off SDC at SS and 4.7 ps less at FF, and that of ``clk_ring`` 8.1 and 4.9 ps less, while every input path agreed within 0.01 ps. On release 2.0 the four figures were 14.0, 6.6, 4.5 and 2.6 ps, and on release 1.3 8.1, 5.6, 4.3 and 6.3 ps.
