@@ -18,7 +18,6 @@ PRP_ENTRY_BYTES = 8
 SGL_DESCRIPTOR_BYTES = 16
 VA_BITS = 48
 FRAME_MASK = (1 << 40) - 1
-USE_MASK = 0xFF
 TABLE_ENTRIES = 512
 LARGE_PAGE = 1 << 7
 CACHE_ENTRIES = 128
@@ -378,7 +377,7 @@ def build(tables, command):
 @dataclass
 class Slot:
     state: int = SlotState.FREE
-    use: int = 0
+    generation: int = 0
     fill: int = 0
     final: int = 0
     data: bytes = b""
@@ -387,10 +386,10 @@ class Slot:
 
 @dataclass
 class Block:
-    """Command outcomes, slot states, use counts and the walk cache. A PRP or
-    SGL command opens its slot in accept() and the walk's end is applied in
-    complete(), so a caller can hold a slot FILLING between the two. The
-    directory reads of each accepted command are kept by tag."""
+    """Command outcomes, slot states, list generations and the walk cache. A
+    PRP or SGL command opens its slot in accept() and the walk's end is
+    applied in complete(), so a caller can hold a slot FILLING between the
+    two. The directory reads of each accepted command are kept by tag."""
     slots: list = field(default_factory=lambda: [Slot() for _ in range(SLOTS)])
     cache: WalkCache = field(default_factory=WalkCache)
     reads: dict = field(default_factory=dict)
@@ -416,7 +415,7 @@ class Block:
         if result.status.code != Code.LENGTH_ERROR:
             self.reads[command.tag] = directory_reads(tables, self.cache, command, result.status)
         slot.state = SlotState.FILLING
-        slot.use = (slot.use + 1) & USE_MASK
+        slot.generation += 1
         slot.fill = 0
         slot.final = len(result.data)
         slot.data = result.data
@@ -444,13 +443,15 @@ class Block:
         data = self.slots[slot_number].data[line * LINE_BYTES:(line + 1) * LINE_BYTES]
         return data + bytes(LINE_BYTES - len(data))
 
-    def check(self, slot_number, line, use_at_request, burst_ok=True):
+    def check(self, slot_number, line, generation_at_request, burst_ok=True):
         """Outcome of one read beat of line `line` (0 to 31 within its slot
-        when the burst stays in the slot)."""
+        when the burst stays in the slot). The generation counts the opens of
+        the slot since reset and never wraps, so a read accepted before any
+        number of later opens is answered ERROR."""
         slot = self.slots[slot_number]
         if not burst_ok or line >= SLOT_LINES:
             return Check.ERROR
-        if use_at_request != slot.use:
+        if generation_at_request != slot.generation:
             return Check.ERROR
         if slot.state == SlotState.FREE:
             return Check.HOLD

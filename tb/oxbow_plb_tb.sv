@@ -647,6 +647,7 @@ module oxbow_plb_tb;
   int     slot_old_generation [SLOT_COUNT];
   longint slot_open_cycle     [SLOT_COUNT];
   bit     slot_walking        [SLOT_COUNT];
+  int     slot_opens          [SLOT_COUNT];
 
   function automatic logic [31:0] expected_slot_state();
     logic [31:0] state;
@@ -658,6 +659,10 @@ module oxbow_plb_tb;
 
   function automatic int generation_at(int slot, longint when);
     return when >= slot_open_cycle[slot] ? slot_generation[slot] : slot_old_generation[slot];
+  endfunction
+
+  function automatic int opens_at(int slot, longint when);
+    return when >= slot_open_cycle[slot] ? slot_opens[slot] : slot_opens[slot] - 1;
   endfunction
 
   // ==========================================================================
@@ -832,6 +837,60 @@ module oxbow_plb_tb;
     reads_issued++;
   endfunction
 
+  // Reads that the held_read_opens run judges, by ID * SLOT_COUNT + slot
+  typedef struct {
+    string      place;
+    int         opens_at_ar;
+    int         generation;
+    bit         accepted;
+    bit         answered;
+    int         opens;
+    logic [1:0] response;
+    logic [1:0] expected;
+    bit         newest_line;
+  } held_read_t;
+
+  held_read_t held_reads [int];
+
+  function automatic int held_key(int id, int slot);
+    return id * SLOT_COUNT + slot;
+  endfunction
+
+  // The read check of the reference model, on generations that never wrap.
+  // A beat of a list older than the slot's current one, of a FREE slot or
+  // past the list end is answered SLVERR.
+  function automatic logic [1:0] model_response(int slot, int line, int generation);
+    if (generation == 0 || generation != slot_generation[slot] || line * 64 >= gen_final[gi(generation)]) begin
+      return AXI_SLVERR;
+    end
+    return AXI_OKAY;
+  endfunction
+
+  function automatic string response_text(logic [1:0] response);
+    return response == AXI_OKAY ? "OKAY" : response == AXI_SLVERR ? "SLVERR" : $sformatf("rresp %0d", response);
+  endfunction
+
+  function automatic void held_read_answer(int slot, int line, int id);
+    int           key;
+    logic [1:0]   expected;
+    logic [511:0] newest;
+    key = held_key(id, slot);
+    expected = model_response(slot, line, held_reads[key].generation);
+    newest = gen_line[gi(slot_generation[slot])][line];
+    held_reads[key].answered = 1'b1;
+    held_reads[key].opens = slot_opens[slot] - held_reads[key].opens_at_ar;
+    held_reads[key].response = lst_rresp;
+    held_reads[key].expected = expected;
+    held_reads[key].newest_line = lst_rresp == AXI_OKAY && lst_rdata === newest;
+    if (!held_reads[key].accepted) begin
+      fail($sformatf("held read of slot %0d (ID 0x%0h) answered before its AR handshake was seen", slot, id));
+    end else if (lst_rresp !== expected) begin
+      fail($sformatf("held read of slot %0d after %0d opens (%s, ID 0x%0h): %s%s, expected %s", slot,
+                     held_reads[key].opens, held_reads[key].place, id, response_text(lst_rresp),
+                     held_reads[key].newest_line ? " with the newest list's line" : "", response_text(expected)));
+    end
+  endfunction
+
   // ==========================================================================
   // Traffic engine: each slot walks, is read back and is used again
   // ==========================================================================
@@ -997,6 +1056,7 @@ module oxbow_plb_tb;
       slot_old_generation[slot] = 0;
       slot_open_cycle[slot] = 0;
       slot_walking[slot] = 1'b0;
+      slot_opens[slot] = 0;
       engine_busy[slot] = 0;
       engine_pending[slot] = 0;
     end
@@ -1094,6 +1154,7 @@ module oxbow_plb_tb;
       slot_generation[slot] = generation;
       slot_open_cycle[slot] = cycle + 1;
       slot_walking[slot] = 1'b1;
+      slot_opens[slot]++;
       index = gi(generation);
       if (command_current.early_reads > 0 && gen_owner[index] >= 0) begin
         engine_reads(gen_owner[index], generation, 1'b1);
@@ -1298,6 +1359,11 @@ module oxbow_plb_tb;
     read.ar_cycle = cycle;
     read.generation = generation_at(read.slot, cycle);
     read.hold_timeout = hold_timeout_value;
+    if (held_reads.exists(held_key(read.id, read.slot))) begin
+      held_reads[held_key(read.id, read.slot)].accepted = 1'b1;
+      held_reads[held_key(read.id, read.slot)].opens_at_ar = opens_at(read.slot, cycle);
+      held_reads[held_key(read.id, read.slot)].generation = read.generation;
+    end
     generation = read.generation;
     index = gi(generation);
     if (reads_outstanding == 0 && !timed_active && generation != 0 && lst_rready
@@ -1358,6 +1424,9 @@ module oxbow_plb_tb;
 
     if (lst_rlast !== last) begin
       fail($sformatf("rlast %b on beat %0d of a %0d-beat read (ID %0d)", lst_rlast, read.beat, read.length + 1, id));
+    end
+    if (read.beat == 0 && held_reads.exists(held_key(id, read.slot))) begin
+      held_read_answer(read.slot, line, id);
     end
 
     expect_error = read.size != AXI_SIZE64 || read.burst != AXI_INCR || line >= SLOT_LINES
@@ -2999,6 +3068,219 @@ module oxbow_plb_tb;
              SLOT_COUNT, STALE_OPENS);
   endtask
 
+  // ---------------------------------------------------------------- reads held across many opens
+  // Each phase stops the inbound port behind a FIXED burst and runs 512
+  // rounds, each opening every slot of the phase once, the last with a
+  // one-page list. Reads of line 0 wait in the AR queue from different
+  // rounds, and one more waits in the hold table behind a read of a FREE slot
+  // with the same ID, until that slot opens after the last round. Every read
+  // is accepted while its slot is FREE or holds an empty list, so SLVERR is
+  // its answer whenever the design checks it, and a use count that wraps
+  // shows as OKAY with the newest list's line.
+  localparam int HELD_PHASES         = 2;
+  localparam int HELD_ROUNDS         = 512;
+  localparam int HELD_QUEUE_READS    = 4;
+  localparam int HELD_HOLD_TIMEOUT   = 65535;
+  localparam int HELD_FILLER_ID      = 8'h60;
+  localparam int HELD_QUEUE_ID       = 8'h40;
+  localparam int HELD_HOLD_ID        = 8'h48;
+  localparam int HELD_NEW_LIST_ID    = 8'h62;
+
+  int held_queue_slot  [HELD_PHASES][HELD_QUEUE_READS] = '{'{0, 5, 10, 15}, '{15, 6, 11, 1}};
+  int held_queue_after [HELD_PHASES][HELD_QUEUE_READS] = '{'{0, 255, 256, 257}, '{0, 255, 256, 257}};
+  int held_hold_slot   [HELD_PHASES] = '{3, 7};
+  int held_hold_opens  [HELD_PHASES] = '{256, 257};
+  int held_free_slot   [HELD_PHASES] = '{12, 13};
+  int held_tags [$];
+
+  function automatic void held_open(int slot, bit listed);
+    if (listed) begin
+      held_tags.push_back(map_and_send(FORMAT_PRP, 1, 0, 4096, 0, slot));
+    end else begin
+      held_tags.push_back(send_command(slot_opens[slot] % 2 == 0 ? FORMAT_PRP : FORMAT_SGL, fresh_va(0, 0), 0,
+                                       engine_root, slot));
+    end
+  endfunction
+
+  task automatic held_wait_tags();
+    foreach (held_tags[index]) begin
+      wait_tag(held_tags[index]);
+    end
+    held_tags.delete();
+  endtask
+
+  task automatic held_accept(input int slot, input int id, input string place, input int outstanding);
+    held_read_t watch;
+    int waited;
+    watch.place = place;
+    watch.opens_at_ar = 0;
+    watch.generation = 0;
+    watch.accepted = 1'b0;
+    watch.answered = 1'b0;
+    watch.opens = 0;
+    watch.response = AXI_OKAY;
+    watch.expected = AXI_OKAY;
+    watch.newest_line = 1'b0;
+    held_reads[held_key(id, slot)] = watch;
+    send_read(slot, 0, 1, id);
+    waited = 0;
+    while ((read_queue.size() > 0 || lst_arvalid) && waited < 200) begin
+      @(posedge clk_core);
+      waited++;
+    end
+    if (reads_outstanding != outstanding) begin
+      fail($sformatf("%0d reads outstanding after the read of slot %0d (%s), %0d expected", reads_outstanding, slot,
+                     place, outstanding));
+    end
+  endtask
+
+  task automatic held_read_phase(input int phase);
+    int     slot;
+    int     outstanding;
+    int     waited;
+    longint free_start;
+    bit     filler_out;
+    wait_reads();
+
+    // slots holding a list are emptied first
+    for (int index = 0; index <= HELD_QUEUE_READS; index++) begin
+      slot = index < HELD_QUEUE_READS ? held_queue_slot[phase][index] : held_hold_slot[phase];
+      if (slot_generation[slot] != 0 && gen_final[gi(slot_generation[slot])] > 0) begin
+        held_open(slot, 1'b0);
+      end
+    end
+    held_wait_tags();
+
+    // inbound port stopped
+    read_ready_percent = 0;
+    wait_core(2);
+    outstanding = 0;
+
+    // hold table: a read of a FREE slot, then the read under test with its ID
+    free_start = cycle;
+    if (slot_generation[held_free_slot[phase]] != 0) begin
+      fail($sformatf("slot %0d is not FREE at the start of phase %0d", held_free_slot[phase], phase));
+    end
+    send_read(held_free_slot[phase], 0, 1, HELD_HOLD_ID + phase);
+    outstanding += 2;
+    held_accept(held_hold_slot[phase], HELD_HOLD_ID + phase, "hold table", outstanding);
+
+    // AR queue: the FIXED burst, then the reads accepted before the first round
+    send_read(held_queue_slot[phase][0], 0, FILLER_BEATS, HELD_FILLER_ID, -1, AXI_SIZE64, AXI_FIXED);
+    outstanding++;
+    for (int index = 0; index < HELD_QUEUE_READS; index++) begin
+      if (held_queue_after[phase][index] == 0) begin
+        outstanding++;
+        held_accept(held_queue_slot[phase][index], HELD_QUEUE_ID + index, "AR queue", outstanding);
+      end
+    end
+
+    // The FIXED burst reaches the output only if both held reads left the AR queue.
+    filler_out = 1'b0;
+    waited = 0;
+    while (!filler_out && waited < 200) begin
+      @(posedge clk_core);
+      filler_out = lst_rvalid === 1'b1 && lst_rid == 8'(HELD_FILLER_ID);
+      waited++;
+    end
+    if (!filler_out) begin
+      fail($sformatf("phase %0d: the FIXED burst did not reach the R channel, so the reads ahead of it did not %s",
+                     phase, "enter the hold table"));
+    end
+
+    // rounds of opens, reads joining the AR queue between them
+    for (int round = 1; round <= HELD_ROUNDS; round++) begin
+      for (int index = 0; index < HELD_QUEUE_READS; index++) begin
+        held_open(held_queue_slot[phase][index], round == HELD_ROUNDS);
+      end
+      if (round > HELD_ROUNDS - held_hold_opens[phase]) begin
+        held_open(held_hold_slot[phase], round == HELD_ROUNDS);
+      end
+      held_wait_tags();
+      for (int index = 0; index < HELD_QUEUE_READS; index++) begin
+        if (held_queue_after[phase][index] == round) begin
+          outstanding++;
+          held_accept(held_queue_slot[phase][index], HELD_QUEUE_ID + index, "AR queue", outstanding);
+        end
+      end
+    end
+
+    // the FREE slot opens, which ends the hold of the read ahead in its ID
+    held_open(held_free_slot[phase], 1'b0);
+    held_wait_tags();
+    if (cycle - free_start >= HELD_HOLD_TIMEOUT) begin
+      fail($sformatf("phase %0d took %0d cycles, longer than the hold time-out of %0d", phase, cycle - free_start,
+                     HELD_HOLD_TIMEOUT));
+    end
+
+    // answers once the port runs again, then a read of each newest list
+    read_ready_percent = 100;
+    wait_reads();
+    for (int index = 0; index < HELD_QUEUE_READS; index++) begin
+      send_read(held_queue_slot[phase][index], 0, 1, HELD_NEW_LIST_ID);
+    end
+    send_read(held_hold_slot[phase], 0, 1, HELD_NEW_LIST_ID);
+    wait_reads();
+  endtask
+
+  task automatic run_held_read_opens();
+    logic [SLOT_COUNT-1:0] opens_slots [int];
+    int matched;
+    int in_hold_table;
+    int slot;
+    int opens;
+    traffic_defaults();
+    ring_write(REG_HOLD_TIMEOUT, 32'(HELD_HOLD_TIMEOUT));
+    for (int phase = 0; phase < HELD_PHASES; phase++) begin
+      held_read_phase(phase);
+    end
+    ring_expect(REG_HOLD_TIMEOUTS, 32'(mirror_hold_timeouts), "HOLD_TIMEOUTS after the held reads");
+    if (mirror_hold_timeouts != 0) begin
+      fail($sformatf("%0d held reads ended by the hold time-out", mirror_hold_timeouts));
+    end
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
+
+    // per-read results and the counts that the run must cover
+    matched = 0;
+    in_hold_table = 0;
+    foreach (held_reads[key]) begin
+      slot = key % SLOT_COUNT;
+      if (!held_reads[key].answered) begin
+        fail($sformatf("held read of slot %0d (ID 0x%0h) was never answered", slot, key / SLOT_COUNT));
+        continue;
+      end
+      opens = held_reads[key].opens;
+      $display("held read: slot %2d, %3d opens, %-10s: %s, expected %s", slot, opens, held_reads[key].place,
+               response_text(held_reads[key].response), response_text(held_reads[key].expected));
+      if (!opens_slots.exists(opens)) begin
+        opens_slots[opens] = '0;
+      end
+      opens_slots[opens][slot] = 1'b1;
+      if (held_reads[key].response == held_reads[key].expected) begin
+        matched++;
+      end
+      if (held_reads[key].place == "hold table") begin
+        in_hold_table++;
+      end
+    end
+    foreach (opens_slots[count]) begin
+      if (count != 255 && count != 256 && count != 257 && count != HELD_ROUNDS) begin
+        fail($sformatf("a held read saw %0d opens of its slot, not 255, 256, 257 or 512", count));
+      end
+    end
+    for (int index = 0; index < HELD_QUEUE_READS; index++) begin
+      opens = HELD_ROUNDS - held_queue_after[0][index];
+      if (!opens_slots.exists(opens) || $countones(opens_slots[opens]) < 2) begin
+        fail($sformatf("%0d opens were seen by fewer than two slots", opens));
+      end
+    end
+    if (in_hold_table == 0) begin
+      fail("no held read waited in the hold table");
+    end
+    $display("held_read_opens: %0d of %0d reads held across 255 to 512 opens answered as the model gives, %0d %s",
+             matched, held_reads.num(), in_hold_table, "of them in the hold table");
+  endtask
+
   // ---------------------------------------------------------------- holds
   task automatic run_holds();
     int tags [SLOT_COUNT];
@@ -3815,10 +4097,14 @@ module oxbow_plb_tb;
         run_close_statuses();
       end
       "reuse": begin
+        if ($test$plusargs("held_read_opens")) begin
+          run_held_read_opens();
+        end
         run_reuse();
         run_stale_read_after_opens();
       end
       "holds":        run_holds();
+      "held_read_opens": run_held_read_opens();
       "short_lists":  run_short_lists();
       "invalidate":   run_invalidate();
       "reset_core":   run_reset_core();

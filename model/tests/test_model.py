@@ -260,16 +260,16 @@ def test_slot_opens_fills_and_is_reused(tables):
     block = Block()
     assert block.slots[3].state == SlotState.FREE
     assert block.accept(command(Format.PRP, va, 2 * PAGE_BYTES, slot=3), tables) is None
-    assert (block.slots[3].state, block.slots[3].use, block.slots[3].fill) == (SlotState.FILLING, 1, 0)
+    assert (block.slots[3].state, block.slots[3].generation, block.slots[3].fill) == (SlotState.FILLING, 1, 0)
     busy = block.accept(command(Format.SGL, va, PAGE_BYTES, slot=3, tag=2), tables)
     assert busy == Status(2, 3, Code.SLOT_BUSY)
-    assert block.slots[3].use == 1
+    assert block.slots[3].generation == 1
     status = block.complete(3)
     assert status == Status(1, 3, Code.OK, list_bytes=16, entries=2, pages=2)
     assert (block.slots[3].state, block.slots[3].fill) == (SlotState.DONE, 16)
     assert block.line(3, 0) == (0x900 << 12).to_bytes(8, "little") + (0x950 << 12).to_bytes(8, "little") + bytes(48)
     assert block.run(command(Format.SGL, va, PAGE_BYTES, slot=3, tag=3), tables).code == Code.OK
-    assert block.slots[3].use == 2
+    assert block.slots[3].generation == 2
     assert block.slot_state_word() == 2 << 6
 
 
@@ -280,14 +280,14 @@ def test_immediate_outcomes_leave_the_slot(tables):
     assert block.slots[5] == block.slots[6] == block.slots[0]
     length_error = block.run(command(Format.PRP, 0, 0, slot=7), tables)
     assert length_error == Status(1, 7, Code.LENGTH_ERROR)
-    assert (block.slots[7].state, block.slots[7].use, block.slots[7].fill) == (SlotState.DONE, 1, 0)
+    assert (block.slots[7].state, block.slots[7].generation, block.slots[7].fill) == (SlotState.DONE, 1, 0)
 
 
-def test_use_count_wraps_at_eight_bits(tables):
+def test_generation_counts_every_open(tables):
     block = Block()
     for _ in range(257):
         block.run(command(Format.PRP, 0, 0, slot=1), tables)
-    assert block.slots[1].use == 1
+    assert block.slots[1].generation == 257
 
 
 def test_read_checks(tables):
