@@ -44,3 +44,14 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_job,$(EQUIV_ROOT)/equiv_place,$(EQUIV_PLACE_NETLIST),$(SYNTH_DIR)/stages)
+
+# ------------------------------------------------------------------ release 2.2 ECO
+# The routed netlist with the logic patch applied, against the patched RTL,
+# with the hints of the patched copy's synthesis.
+ECO_PATCH_NETLIST ?= $(BUILD)/eco/patch/patched.v
+
+.PHONY: equiv-eco-patch
+
+equiv-eco-patch: EQUIV_RTL = $(ECO_SYNTH_DIR)/rtl/plb_pkg.sv $(filter-out %/plb_pkg.sv,$(sort $(wildcard $(ECO_SYNTH_DIR)/rtl/*.sv)))
+equiv-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
+	$(call equiv_job,$(realpath $(BUILD))/eco/equiv_patch,$(ECO_PATCH_NETLIST),$(ECO_SYNTH_DIR)/stages)

@@ -6,6 +6,9 @@
 set root     [file normalize [file join [file dirname [info script]] ..]]
 set platform [file join $root build platform asap7_m7]
 set out      [file join $root build synth]
+if {[info exists ::env(SYNTH_OUT)]} {
+    set out [file normalize $::env(SYNTH_OUT)]
+}
 set lib_dir  [file join $platform lib NLDM]
 
 if {![file isdirectory $platform]} {
