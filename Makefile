@@ -21,7 +21,7 @@ VIEWS_RESULTS   ?= $(SIGNOFF_RESULTS)
 # ------------------------------------------------------------------ fragments
 # Tool-specific rules live in tools/; the rest follow the source tree.
 include tools/tools.mk
-include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk checks/*.mk formal/*.mk))
+include $(sort $(wildcard tb/*.mk model/*.mk model/murphi/*.mk flow/*.mk checks/*.mk formal/*.mk eco/*.mk))
 
 clean-build:
 	rm -rf $(BUILD)/*
@@ -30,8 +30,8 @@ clean-build:
 test:
 	python3 tests/ci_steps.py
 
-ci-signoff-function: stack
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_function
+ci-signoff-function: stack eco-rtl
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/ci/signoff_function
 
 PLACED_DEF := $(BUILD)/flow/results/asap7/$(DESIGN)/base/3_3_place_gp.def
 

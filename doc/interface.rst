@@ -199,7 +199,7 @@ Condition                                                           Outcome
 =================================================================== =====================================================
 ``lst_arsize`` is not 6 or ``lst_arburst`` is not INCR              SLVERR
 Line past 31 of the slot in which the burst started                 SLVERR
-Use count of the slot differs from its value at the AR handshake    SLVERR
+The slot has opened since the AR handshake, any number of times    SLVERR
 FREE                                                                Held, and SLVERR once HOLD_TIMEOUT cycles have passed
 FILLING and (L + 1) x 64 <= fill                                    OKAY with the line
 FILLING and (L + 1) x 64 > fill                                     Held without limit
@@ -207,7 +207,7 @@ DONE and L x 64 < fill                                              OKAY with th
 DONE and L x 64 >= fill                                             SLVERR
 =================================================================== =====================================================
 
-A burst carries the use count that its slot holds just after its AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) carries the new count. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
+A burst belongs to the list that its slot holds just after its AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) belongs to the new list. A read accepted while a slot holds one list is never answered with a line of a later list of that slot, whatever the number of opens, and a beat checked after any later open of its slot returns SLVERR. Releases up to 2.1 compare an 8-bit use count taken at the handshake, which repeats after 256 opens, so there a read that waits across 256 opens of its slot, or a multiple of 256, is answered as if the slot had not opened. Release 2.2 keeps the count and marks every waiting read of a slot whose count wraps from 255 to 0. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
 
 5.4 First data and back-pressure
 --------------------------------

@@ -393,7 +393,7 @@ Bump grid offset               (8.5, 3.5) um from the die      (8.5, 3.5) um fro
                                origin                          origin
 ============================== =============================== ===============================
 
-Six RTL changes were made after the freeze, each for a reason that a report, a fault report or a failing test gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Seven RTL changes were made after the freeze, each for a reason that a report, a fault report or a failing test gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
 A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
 
@@ -475,6 +475,25 @@ A fifth change ends the walk at a directory entry with bit 7 set (section 2.2). 
 The 1.0 GHz grade needed no change to the RTL. At 1,000 ps the netlist of this RTL reached global routing with every path class at least 39 ps inside the period and at most 33 logic cells deep (Oxbow-PLB 1.0 GHz Grade Trial, section 3), so the leaf and formatter stages were not split and the pipeline is that of release 1.3. The grade was closed in the floorplan and the clock tree.
 
 A sixth change, in release 2.1, resets the register file's response word to CORE_RESET with zero data, where it was reset to zero (status OK). Its reason is a failing test. The reset_core run of the testbench, once it stepped the core reset across a ring access in steps of 0.9 core periods and checked the read data, found a BLOCK_ID read answered OK with zero data whenever ``rst_core_n`` fell between 16.2 and 28.8 ns after the request flit, at every ring phase tried (Oxbow-PLB Bench Clock Phases and Large Pages, section 4). The core's reset takes effect two or three ``clk_core`` edges after the pin falls and clears the acknowledge toggle, while the ring node sees the core reset only two or three ``clk_ring`` edges after the pin. A toggle that drops from one to zero in that window, or an acknowledge given just before the reset, ends the outstanding access with the word that the reset left. With the word reset to CORE_RESET such an access is answered CORE_RESET with zero data, as Oxbow-PLB Interface, section 6.2, requires of an access across a core reset. The toggles, the synchronizers and the ring node are unchanged, and no register is added or removed. All twelve bench runs pass on the changed RTL, the reset_core run included.
+
+A seventh change, in release 2.2, makes the read check exact at any number of opens. Its reason is a failing test. The reuse run of the testbench, with ``+held_read_opens``, holds one-beat reads of ten slots behind a stopped inbound port while their slots open 255, 256, 257 and 512 times, and on the RTL of release 2.1 the six reads held across 256 and 512 opens were answered OKAY with a line of the newest list (Oxbow-PLB Release 2.2, section 2). The use count of a slot is eight bits wide, so after 256 opens it equals the copy that a waiting read carries, and Oxbow-PLB Interface, section 5.3, forbids such an answer whatever the number of opens.
+
+Three ways to meet the rule were weighed. A wider count only moves the wrap, so it does not meet the rule. A flag on every read record that any open of its slot sets would meet it, but the counts would then never decide an outcome, so the 8-bit count of each slot and its copies in 27 read records (344 register bits) would stay in the layout as dead weight or be removed from the routed database. The change keeps the count and adds one flag to each read record, which an open that takes its slot's count from 255 back to 0 sets. A read whose count is equal and whose flag is clear has seen no open, because fewer than 256 opens since its copy was taken always leave the count unequal, and 256 or more pass through the wrap. The check answers ERROR when the counts differ or the flag is set.
+
+The scoreboard gives the wrap as ``wrap_valid`` (an open of a slot whose count is 255) and ``wrap_slot``. The flags stand beside the records, not in the ``burst_t`` fields, so that every existing register keeps its name and bit position. Each record takes its flag where it takes its count and carries it where the record moves, so a wrap in the cycle in which a count is taken is kept too. The registers that the change adds are given in the following table.
+
+============ =============================== ====== ==================================================================
+Unit         Register                        Bits   Loads
+============ =============================== ====== ==================================================================
+Inbound      ``queue_wrapped[i]``            8      With ``queue[i]`` on a push or a shift, else keeps and collects
+Inbound      ``entry_wrapped[e]``            16     From ``p1`` or the head on allocation, else keeps and collects
+Inbound      ``cand_wrapped``                1      From the picked hold entry in every cycle
+Inbound      ``cur_wrapped``, ``p1_wrapped`` 2      From the selected record when ``sel_valid``, else keeps and collects
+============ =============================== ====== ==================================================================
+
+Every flag is a plain flip-flop of the free ``clk_core`` with no reset, because it is read only with a valid record, and the record loads it. The check gains one term. ``chk_wrapped`` is selected from ``cur_wrapped``, ``cand_wrapped`` or the head's flag by the same registered selects as ``chk_use``, and is ORed with the 8-bit comparison that it stands beside, so the check still completes in the cycle of the selection. No register is removed, and every existing register keeps its next-state function except ``chk_result``.
+
+The change is shipped as a functional ECO on the routed database of release 2.1 (section 14 and Oxbow-PLB Release 2.2). The RTL of release 2.1 stays in rtl/, and the change is a patch in eco/ that the build applies to a copy. A synthesis of the patched copy has 27 more registers and 488 more cells than that of release 2.1 (69,824 against 69,336), which is the cost of the change as a fresh build would pay it.
 
 14 Spare cells
 ==============

@@ -1,0 +1,164 @@
+# ============================================================================
+# oxbow_plb_eco.toml
+# Sign-off configuration of the release 2.2 functional ECO
+# ============================================================================
+
+include = "signoff/oxbow_plb.limits.toml"
+name = "oxbow_plb-eco"
+design = "eco/design.json"
+
+[vars]
+platform = "build/platform/asap7_m7"
+results = "build/flow/results/asap7/oxbow_plb/eco22"
+start = "build/flow/results/asap7/oxbow_plb/eco"
+
+# ---------------------------------------------------------------- files
+[files]
+synth = "build/eco/synth/oxbow_plb.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+# ---------------------------------------------------------------- frozen
+# The start is release 2.1's routed layout, rebuilt from this checkout's
+# unpatched RTL and scripts. Only the ECO's own cells may be added, and only
+# the cells that its patch replaces, with the fill under new cells, may go.
+[frozen]
+start = "$start/6_final.def"
+keep = ["ports", "placement", "pins", "pin_order", "outline"]
+
+# ---------------------------------------------------------------- platform
+# Every view comes from the seven-layer copy of the kit that the flow uses.
+[platform]
+lef = ["$platform/lef/asap7_tech_1x_201209.lef",
+       "$platform/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
+gds = ["$platform/gds/asap7sc7p5t_28_L_220121a.gds",
+       "$platform/gds/asap7sc7p5t_28_R_220121a.gds",
+       "$platform/gds/asap7sc7p5t_28_SL_220121a.gds"]
+
+# ---------------------------------------------------------------- corners
+# The kit's corners, with the extraction rules of the seven-layer stack
+[[corner]]
+name = "SS"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_SS_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_SS_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_SS_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_TT_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_TT_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_TT_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+lib = ["$platform/lib/NLDM/asap7sc7p5t_*_LVT_FF_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_RVT_FF_nldm_2[12]*",
+       "$platform/lib/NLDM/asap7sc7p5t_*_SLVT_FF_nldm_2[12]*"]
+rcx = "$platform/rcx_patterns.rules"
+
+# ---------------------------------------------------------------- modes
+[[mode]]
+name = "func"
+sdc = ["constraints/oxbow_plb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/oxbow_plb_shift.sdc"]
+
+# ---------------------------------------------------------------- macros
+# Both SRAMs have a typical view only. The kit ships no model of the 128x64
+# and an OR-on-write model of the 256x128, so the project's own are used.
+[[macro]]
+name = "fakeram_256x128"
+lef = "$platform/lef/fakeram_256x128.lef"
+lib = "$platform/lib/NLDM/fakeram_256x128.lib"
+model = ["tb/models/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeram7_128x64"
+lef = "$platform/lef/fakeram7_128x64.lef"
+lib = "$platform/lib/NLDM/fakeram7_128x64.lib"
+model = ["tb/models/fakeram7_128x64.sv"]
+
+# ---------------------------------------------------------------- power
+# Each rail is fed at its own M7 strap segments under its own bump
+# footprints (50 um checkerboard), which the layout makes the rail's block
+# pins, so the drop is judged from the bumps without separate sources.
+[power]
+mode = "func"
+
+# ---------------------------------------------------------------- hand-off views
+# The committed abstracts must equal a rebuild from the layout; make
+# views-commit renews them.
+[[rebuilt]]
+committed = "views/oxbow_plb.lef"
+built = "build/views/oxbow_plb.lef"
+
+[[rebuilt]]
+committed = "views/oxbow_plb_*.lib"
+built = "build/views/oxbow_plb_*.lib"
+
+# ---------------------------------------------------------------- scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------- crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.req_toggle*", "u_regs.ack_toggle*"]
+reason = "register ring request and acknowledge toggles between clk_ring and clk_core"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_word*", "u_regs.rsp_word*"]
+reason = "request and response words held stable until the other side's synchronized toggle takes them"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_ring_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each synchronized into both clock domains"
+
+# ---------------------------------------------------------------- structure
+[[allow]]
+what = "constant_output"
+names = ["tbl_arsize", "tbl_arburst"]
+reason = "every table read is a 64-byte INCR beat or burst, so the walker drives size 6 and burst type INCR on every request"
+
+[[allow]]
+what = "unread_input"
+names = ["lst_araddr[0]", "lst_araddr[1]", "lst_araddr[2]", "lst_araddr[3]", "lst_araddr[4]", "lst_araddr[5]"]
+reason = "each inbound beat returns the whole 64-byte line, so the byte offset within the line is ignored"
+
+[[allow]]
+what = "unread_input"
+names = ["tbl_rid[3]", "tbl_rid[4]"]
+reason = "with eight walk contexts the context number fits tbl_rid[2:0], so the walker never issues an ID with these bits set and never reads them"
+
+# ---------------------------------------------------------------- goals
+# Targets of the 1.0 GHz grade beside the locked limits, whose clk_core
+# period is the longest allowed. Power is taken at the typical corner on
+# the sustained workload with the spare cells in; its bound keeps the
+# energy per cycle of the 875 MHz grade (87.0 mW x 1,000 / 875). Sign-off
+# counts the spare cells as placed instances, so its cell bound is the
+# grade's 86,000 functional cells plus the plan's 1,072 spare cells; the
+# project's placed-cell check holds each count to its own bound.
+[[goal]]
+figure = "period_ns"
+max = 1.000
+
+[[goal]]
+figure = "power_mw"
+max = 99.4
+
+[[goal]]
+figure = "placed_cells"
+max = 87072
+
