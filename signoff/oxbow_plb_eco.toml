@@ -25,6 +25,9 @@ gds = "$results/6_final.gds"
 [frozen]
 start = "$start/6_final.def"
 keep = ["ports", "placement", "pins", "pin_order", "outline"]
+except = ["_103829_", "_103868_", "_103961_", "_104012_", "_104058_", "_104062_", "_104063_",
+          "_108183_", "_108184_", "_108404_", "_111266_", "_111267_", "_111594_"]
+reason = "the 13 gates of chk_result's old next-state logic, which the patch replaces and which nothing else reads"
 
 # ---------------------------------------------------------------- platform
 # Every view comes from the seven-layer copy of the kit that the flow uses.
