@@ -49,6 +49,8 @@ equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NETLIST)
 # The routed netlist with the logic patch applied, against the patched RTL,
 # with the hints of the patched copy's synthesis.
 ECO_PATCH_NETLIST ?= $(BUILD)/eco/patch/patched.v
+ECO_SYNTH_DIR     ?= $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/oxbow_plb.v
 ECO_START_DIR     ?= $(BUILD)/flow/results/asap7/oxbow_plb/eco
 
 .PHONY: equiv-eco-patch

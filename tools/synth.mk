@@ -27,8 +27,11 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) | $(SYNTH_PLATFORM)
 # ------------------------------------------------------------------ patched copy
 # The release 2.2 ECO's logic comes from a synthesis of the patched copy with
 # the same script and libraries.
-ECO_SYNTH_DIR     := $(BUILD)/eco/synth
-ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/oxbow_plb.v
+# tools/ is read before eco/eco.mk, so the copy's paths are set here too.
+ECO_RTL           ?= $(BUILD)/eco/rtl
+ECO_STAMP         ?= $(ECO_RTL)/.patched
+ECO_SYNTH_DIR     ?= $(BUILD)/eco/synth
+ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/oxbow_plb.v
 
 .PHONY: eco-synth
 
