@@ -213,19 +213,31 @@ The findings are listed in the following table with their fix and the test or ru
      - Moderate
      - None in the RTL. The reuse run holds a one-beat read of each slot behind a 32-beat FIXED burst with ``lst_rready`` low across 128 opens of that slot, and requires SLVERR.
      - Bench run reuse, and ``make mutant-bench``, which passes only when that run fails on the mutant
-     - Closed for the mutant, which sign-off counts as caught (19 of 20 in control logic)
+     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). In release 2.2 it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. By reading it then changes no port, and no proof was made (Oxbow-PLB Logic Patch of Release 2.2, section 3)
    * - V7
-     - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and would return a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. This was found by reading the RTL and was not simulated.
+     - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and returns a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. Found by reading the RTL of release 2.1, then shown by the held-read test of the reuse run, in which the six reads held across 256 and 512 opens return OKAY with the newest list's line (Oxbow-PLB Reads Held Across Many Opens, section 2).
      - Moderate
-     - None in release 2.1. A read can wait that long only while the drive holds ``lst_rready`` low or behind a held burst, through at least 256 complete walks of its own slot.
-     - No test
-     - Open
+     - Release 2.2 flags every read record (AR queue, hold table, candidate, current burst, issue stage) when its slot's count wraps from 255 to 0 after the record's count was taken, and the check answers ERROR on a set flag (Oxbow-PLB Specification, section 13, the seventh change). It is built as a functional ECO on release 2.1's routed database.
+     - Bench run reuse with ``+held_read_opens`` (10 held reads across 255 to 512 opens, two in the hold table), and the fault table of the release 2.2 configuration, in which the patched copy with release 2.1's check must fail that run
+     - Fixed in release 2.2. The run fails on the RTL of release 2.1 and passes on the patched copy. Open in release 2.1 and in the 875 MHz grade (release 1.3)
    * - V8
      - Mutant 98 of sign-off's control draw (slot 10's use count not cleared by reset) survives the bench. A third proof, an induction over an offset invariant on every copy of the count, passed its base case but gave no answer on its induction step within 1,500 s.
      - Minor
      - None. The offset between the two counts of a slot is fixed from the last reset on, and every copy in flight carries the same offset, so no port is expected to show it.
      - ``make formal-use-count`` (Oxbow-PLB Proofs of the Use-Count Mutants, section 7)
-     - Open as an undecided survivor
+     - Open as an undecided survivor, in release 2.2 too
+   * - V9
+     - The logic patch of release 2.2 gives its 27 flag registers as plain flip-flops of synthesis on the clock port, with no chain. A layout built from it as given would not be full scan, the flags would be unknown in capture, and they would be clocked ahead of the tree.
+     - Minor
+     - The ECO stage swaps each flag to the scan flip-flop, hangs it on an ungated ``clk_core`` leaf within 30 um and a scan-enable leaf, and stitches it into the nearest chain (7 into chain 1, 20 into chain 2). The chain file is renewed with the layout.
+     - ``make eco-func-scan`` (the shift simulation of the ECO netlist with the renewed chain file, 24,057 flip-flops) and ``make eco-func-scan-stale``, which must fail with the old chain file
+     - Closed. Every flag is on a leaf within 9.6 um, and the shift simulation passes with none off its position
+   * - V10
+     - The read-path unit bench instantiates the scoreboard and inbound without ``chk_wrapped``, ``wrap_valid`` and ``wrap_slot``, so on the patched copy of release 2.2 those inputs float, and the fix had no unit-level test.
+     - Minor
+     - A patch of the unit bench in eco/ connects the three ports, checks that ``wrap_valid`` rises exactly on every 256th open of a slot, and holds reads across 255, 256 and 257 opens at every place a record can wait, with the wrap landing at each edge from the AR handshake through the issue stages, and with later beats of 12- and 16-beat INCR bursts checked after it.
+     - ``make unit-read-eco`` (the patched bench on the patched copy, in both simulators and from a random state), and ``make unit-read-eco-bad``, which passes only when the same bench on the patched copy with release 2.1's check fails on reads held across 256 opens at all seven places and on nothing else
+     - Closed. 2,629 beats, every place met by at least one wrap; on release 2.1's check 260 beats return OKAY after 256 opens
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

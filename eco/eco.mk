@@ -3,10 +3,11 @@
 # Patched source copy of the release 2.2 ECO
 # ============================================================================
 
-ECO_DIR     := $(BUILD)/eco
-ECO_RTL     := $(ECO_DIR)/rtl
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
-ECO_STAMP   := $(ECO_RTL)/.patched
+ECO_DIR        := $(BUILD)/eco
+ECO_RTL        := $(ECO_DIR)/rtl
+ECO_TB_PATCHES := $(sort $(wildcard eco/*_tb.patch))
+ECO_PATCHES    := $(filter-out $(ECO_TB_PATCHES),$(sort $(wildcard eco/*.patch)))
+ECO_STAMP      := $(ECO_RTL)/.patched
 
 .PHONY: eco-rtl
 
@@ -46,3 +47,51 @@ $(ECO_PATCH): $(ECO_START_DIR)/6_final.v $(ECO_SYNTH_NETLIST) flow/eco_patch.py
 	python3 flow/eco_patch.py --routed $(ECO_START_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 	  --liberty '$(ECO_PATCH_LIBS)' --hold scan_en=0 --width 16384 --changed '$(ECO_PATCH_FORCED)' \
 	  --out $@ --report $(@D)/patch.rpt --netlist $(@D)/patched.v --bad-netlist $(@D)/swapped_pins.v
+
+# ------------------------------------------------------------------ unit bench
+# The read-path unit bench connects the ports that the patch adds, so it is
+# patched too and runs only on the patched copy.
+ECO_TB       := $(ECO_DIR)/tb
+ECO_TB_STAMP := $(ECO_TB)/.patched
+
+.PHONY: eco-tb unit-read-eco unit-read-eco-bad
+
+eco-tb: $(ECO_TB_STAMP)
+
+$(ECO_TB_STAMP): $(wildcard tb/unit/*.sv) $(ECO_TB_PATCHES) eco/eco.mk
+	rm -rf $(ECO_DIR)/tb_src
+	mkdir -p $(ECO_DIR)/tb_src/tb
+	cp -r tb/unit $(ECO_DIR)/tb_src/tb/
+	for patch in $(ECO_TB_PATCHES); do \
+	  patch -d $(ECO_DIR)/tb_src -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	rm -rf $(ECO_TB)
+	mv $(ECO_DIR)/tb_src/tb $(ECO_TB)
+	rm -rf $(ECO_DIR)/tb_src
+	touch $@
+
+ECO_READ_BENCH := $(ECO_TB)/unit/plb_read_path_tb.sv
+
+unit-read-eco: $(ECO_STAMP) $(ECO_TB_STAMP)
+	$(MAKE) --no-print-directory unit-read UNIT_READ_RTL=$(ECO_RTL) UNIT_READ_BENCH=$(ECO_READ_BENCH) \
+	  UNIT_READ_DIR=$(ECO_DIR)/unit_read
+
+# The same bench on the patched copy with release 2.1's read check, made
+# with the sign-off fault patch, must fail on exactly the reads held across
+# 256 opens.
+ECO_CHECK_2_1 := $(ECO_DIR)/check_2_1
+
+$(ECO_CHECK_2_1)/rtl/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES) tests/faults/scoreboard_2_1.patch eco/eco.mk
+	rm -rf $(ECO_CHECK_2_1)
+	mkdir -p $(ECO_CHECK_2_1)/eco
+	cp -r rtl $(ECO_CHECK_2_1)/
+	cp $(ECO_PATCHES) $(ECO_CHECK_2_1)/eco/
+	patch -d $(ECO_CHECK_2_1) -p1 --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/scoreboard_2_1.patch
+	for patch in $(ECO_CHECK_2_1)/eco/*.patch; do \
+	  patch -d $(ECO_CHECK_2_1) -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	touch $@
+
+unit-read-eco-bad: $(ECO_CHECK_2_1)/rtl/.patched $(ECO_TB_STAMP)
+	$(MAKE) --no-print-directory unit-read-fails UNIT_READ_RTL=$(ECO_CHECK_2_1)/rtl UNIT_READ_BENCH=$(ECO_READ_BENCH) \
+	  UNIT_READ_DIR=$(ECO_DIR)/unit_read_2_1

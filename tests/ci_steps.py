@@ -13,20 +13,22 @@ from pathlib import Path
 # Each step is a make target; a later step still runs after a failure so
 # that one landing reports every broken check at once.
 STEPS = [
-    ("model tests",              "model-test"),
-    ("case files current",       "cases-check"),
-    ("port check on bad ports",  "check-port-registers-cases"),
-    ("view check on bad views",  "views-bad-cases"),
-    ("leaf and formatter bench", "unit-leaf"),
-    ("walker bench",             "unit-walker"),
-    ("read path bench",          "unit-read"),
-    ("register ring bench",      "unit-ring"),
-    ("sign-off function checks", "ci-signoff-function"),
-    ("flow to global placement", "flow-ci"),
-    ("floorplan and scan check", "check-floorplan"),
-    ("placed cells, bad plan",   "check-placed-cells-bad"),
-    ("equivalence of placement", "equiv-place"),
-    ("sign-off early checks",    "ci-signoff-early"),
+    ("model tests",                 "model-test"),
+    ("case files current",          "cases-check"),
+    ("port check on bad ports",     "check-port-registers-cases"),
+    ("view check on bad views",     "views-bad-cases"),
+    ("leaf and formatter bench",    "unit-leaf"),
+    ("walker bench",                "unit-walker"),
+    ("read path bench",             "unit-read"),
+    ("read path bench, 2.2 copy",   "unit-read-eco"),
+    ("read path bench, 2.1 check",  "unit-read-eco-bad"),
+    ("register ring bench",         "unit-ring"),
+    ("sign-off function checks",    "ci-signoff-function"),
+    ("flow to global placement",    "flow-ci"),
+    ("floorplan and scan check",    "check-floorplan"),
+    ("placed cells, bad plan",      "check-placed-cells-bad"),
+    ("equivalence of placement",    "equiv-place"),
+    ("sign-off early checks",       "ci-signoff-early"),
 ]
 
 DEPENDS = {
