@@ -136,6 +136,8 @@ flow-always:
 # The picture is of the layout that is signed off, with the spare modules
 # marked.
 ROUTE_PICTURE_RESULTS ?= $(SIGNOFF_RESULTS)
+# The cells that the release 2.2 patch added are marked in magenta.
+ROUTE_PICTURE_CELLS   ?= ^eco_u|_wrapped
 
 route-picture: $(ROUTE_PICTURE_RESULTS)/6_final.gds
 	mkdir -p $(ROOT)/doc/figures
@@ -144,7 +146,7 @@ route-picture: $(ROUTE_PICTURE_RESULTS)/6_final.gds
 	  FLOW_PICTURE_PNG=$(FLOW_WORK)/routed_full.png \
 	  $(PICTURE_EXE) -no_init -exit $(ROOT)/flow/picture_routed.tcl
 	python3 $(ROOT)/flow/picture_spares.py --def $(ROUTE_PICTURE_RESULTS)/6_final.def --png $(FLOW_WORK)/routed_full.png \
-	  --resolution 0.1 --out $(FLOW_WORK)/routed_spares.png
+	  --resolution 0.1 --out $(FLOW_WORK)/routed_spares.png $(if $(ROUTE_PICTURE_CELLS),--cells '$(ROUTE_PICTURE_CELLS)')
 	convert $(FLOW_WORK)/routed_spares.png -resize 800x $(ROOT)/doc/figures/oxbow_plb_routed.png
 
 # ------------------------------------------------------------------ ECO

@@ -16,6 +16,7 @@ def main():
     parser.add_argument("--png", required=True, help="picture of the die, drawn at --resolution")
     parser.add_argument("--resolution", type=float, required=True, help="um per pixel")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--cells", help="regular expression of further cells to mark, such as a patch's")
     args = parser.parse_args()
 
     text = Path(args.def_file).read_text()
@@ -44,9 +45,21 @@ def main():
         top = (die[3] - y1 - 0.27 - 3.0) / args.resolution
         bottom = (die[3] - y0 + 3.0) / args.resolution
         draws += ["-draw", f"rectangle {left:.0f},{top:.0f} {right:.0f},{bottom:.0f}"]
+    # Cells of a patch are single sites, so each gets a filled square of 4 um.
+    dots = []
+    if args.cells:
+        pattern = re.compile(args.cells)
+        for match in re.finditer(r"^\s*- (\S+) \S+ .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", body, re.M):
+            if pattern.search(match.group(1).replace("\\", "")):
+                x = (int(match.group(2)) / units - die[0]) / args.resolution
+                y = (die[3] - int(match.group(3)) / units) / args.resolution
+                half = 2.0 / args.resolution
+                dots += ["-draw", f"rectangle {x - half:.0f},{y - half:.0f} {x + half:.0f},{y + half:.0f}"]
+        if not dots:
+            raise SystemExit(f"{args.def_file}: no cell matches {args.cells}")
     subprocess.run(["convert", args.png, "-fill", "none", "-stroke", "yellow", "-strokewidth", "12", *draws,
-                    args.out], check=True)
-    print(f"picture_spares: {len(modules)} modules marked on {args.out}")
+                    "-fill", "magenta", "-stroke", "none", *dots, args.out], check=True)
+    print(f"picture_spares: {len(modules)} modules and {len(dots) // 2} further cells marked on {args.out}")
 
 
 if __name__ == "__main__":

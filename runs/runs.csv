@@ -75,3 +75,8 @@ proof_third,2026-12-27,6c2094f,formal,,,,,,,,offset-invariant induction of use-c
 func21,2026-12-27,03e2905,function checks,,,,,,,,sign-off design bench coverage and mutants on the RTL of release 2.1 (response word reset to CORE_RESET); bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20
 flow21,2026-12-27,03e2905,sign-off slack,52.5,0.0,7.3,38,,,,layout of the RTL of release 2.1 with the SRAM branch delay (five list macros delayed); sign-off slack electrical and clocks only: 36 of 36 and 13 of 13 and 16 of 16; clock skew 30.9 ps and port skew 13.2 ps (sign-off); project clock-tree check skew 29.9 ps at SS and 29.0 ps at FF; insertion 285.5 ps; channel farthest leaf 19.4 um
 release_2_1,2026-12-27,954a524,sign-off,52.5,0.0,7.3,,0,14724.0,81513,release 2.1 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 29 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 2 of 2, record 19 of 19); DEF equal to flow21; skew 29.9 ps at SS with SRAM pins; mutants 29 of 30 and 19 of 20
+held_reads,2026-12-27,24d2b75,bench,,,,,,,,reuse run with +held_read_opens: ten one-beat reads held behind a stopped inbound port across 255 256 257 and 512 opens of their slots; on the RTL of release 2.1 the six held across 256 and 512 opens return OKAY with the newest list's line (first at core cycle 13331); on the patched copy of e1dc314 all ten return SLVERR
+eco_patch,2026-12-27,e1dc314,logic patch,,,,,,,,synthesis of the patched copy against the routed netlist of release 2.1 by simulation of both: 27 new registers and 340 cells; 13 cells removed; chk_result's two D pins moved; the patched routed netlist proved equal to the patched RTL; a copy with the two pins swapped found different
+func22,2026-12-27,e1dc314,function checks,,,,,,,,sign-off design bench coverage and mutants of the release 2.2 configuration on the patched copy; bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20; mutant 109 now survives because the wrap flag covers its repeat after 128 opens
+eco_func_first,2026-12-27,c9f260c,ECO,23.5,0.0,7.5,,0,,82007,functional ECO stage on release 2.1's routed database with the patch of eco_patch: 507 cells added (319 patch gates; 27 scan flip-flops; 161 repair cells); 21 spare gates used; 33 start cells to another Vt; 1025 nets routed again; +11315 um of wire; shift simulation passes with the renewed chain file and fails with the old one; stage's own extraction
+signoff22_first,2026-12-27,5bd4334,sign-off,33.2,0.0,7.3,,0,14779.8,82007,first whole sign-off of the release 2.2 configuration on the layout of eco_func_first: 30 checks pass (frozen 6 of 6 with 13 replaced gates excepted; faults 4 of 4; equiv; rtl; mutants 29 of 30 and 18 of 20); rebuilt fails on the Liberty abstracts of release 2.1 (renewed in 292a134) and record on a missing row; own checks 15 of 15; skew 31.8 ps at SS; clock slew 43.9 ps
