@@ -3,9 +3,12 @@
 # Top-level testbench runs in both simulators
 # ============================================================================
 
-BENCH_DIR     := $(BUILD)/bench
+# The design description and output folder may be given on the command line,
+# so the same rules run an ECO's patched copy (eco/eco.mk).
+BENCH_DESIGN  ?= design.json
+BENCH_DIR     ?= $(BUILD)/bench
 BENCH_TOP     := oxbow_plb_tb
-BENCH_JSON    = python3 -c "import json, sys; print('\n'.join(json.load(open('design.json'))$(1)))"
+BENCH_JSON    = python3 -c "import json, sys; print('\n'.join(json.load(open('$(BENCH_DESIGN)'))$(1)))"
 BENCH_RTL     := $(shell $(call BENCH_JSON,['files']))
 BENCH_TB      := $(shell $(call BENCH_JSON,['bench']['files']))
 BENCH_MODELS  := $(sort $(wildcard tb/models/*.sv))
@@ -17,15 +20,15 @@ BENCH_SOURCES := $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_TB)
 BENCH_CHECKED = grep -E "^(checked|$$(echo "$(1)" | sed -n 's/.*+test=\([a-z_]*\).*/\1/p')): " $(2) | sed 's/^/      /'
 
 # ------------------------------------------------------------------ lists
-# Runs are read from design.json, so both simulators and sign-off run the same set.
+# Runs are read from the design description, so both simulators and sign-off run the same set.
 # The clock-gate cell model comes from the ring unit bench's kit-cells rule.
-$(BENCH_DIR)/files.f: design.json $(BENCH_SOURCES) kit-cells
+$(BENCH_DIR)/files.f: $(BENCH_DESIGN) $(BENCH_SOURCES) kit-cells
 	mkdir -p $(BENCH_DIR)
 	printf '%s\n' $(KIT_CELL_MODEL) $(BENCH_SOURCES) > $@.new
 	cmp -s $@.new $@ || mv $@.new $@
 	rm -f $@.new
 
-$(BENCH_DIR)/runs.txt: design.json
+$(BENCH_DIR)/runs.txt: $(BENCH_DESIGN)
 	mkdir -p $(BENCH_DIR)
 	$(call BENCH_JSON,['bench']['plusargs']) > $@
 
