@@ -95,3 +95,11 @@ $(ECO_CHECK_2_1)/rtl/.patched: $(wildcard rtl/*.sv) $(ECO_PATCHES) tests/faults/
 unit-read-eco-bad: $(ECO_CHECK_2_1)/rtl/.patched $(ECO_TB_STAMP)
 	$(MAKE) --no-print-directory unit-read-fails UNIT_READ_RTL=$(ECO_CHECK_2_1)/rtl UNIT_READ_BENCH=$(ECO_READ_BENCH) \
 	  UNIT_READ_DIR=$(ECO_DIR)/unit_read_2_1
+
+# ------------------------------------------------------------------ top-level bench
+# The runs of the release 2.2 design description on the patched copy, in
+# both simulators, as bench and bench-verilator run release 2.1's.
+.PHONY: bench-eco
+
+bench-eco: $(ECO_STAMP)
+	$(MAKE) --no-print-directory bench bench-verilator BENCH_DESIGN=eco/design.json BENCH_DIR=$(ECO_DIR)/bench
