@@ -34,7 +34,7 @@ $(ECO_STAMP): $(wildcard rtl/*.sv) $(ECO_PATCHES) eco/eco.mk
 # values seldom give.
 ECO_PATCH_DIR    := $(ECO_DIR)/patch
 ECO_PATCH        := $(ECO_PATCH_DIR)/patch.json
-ECO_START_DIR    ?= $(BUILD)/flow/results/asap7/oxbow_plb/eco
+ECO_START_DIR    ?= $(ROOT)/$(BUILD)/flow/results/asap7/oxbow_plb/eco
 ECO_PATCH_LIBS   := $(BUILD)/platform/asap7_m7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_SS_nldm_2[12]*
 ECO_PATCH_FORCED := u_scoreboard\.chk_result.*
 
@@ -42,7 +42,8 @@ ECO_PATCH_FORCED := u_scoreboard\.chk_result.*
 
 eco-patch: $(ECO_PATCH)
 
-$(ECO_PATCH): $(ECO_START_DIR)/6_final.v $(ECO_SYNTH_NETLIST) flow/eco_patch.py
+# The stock final rules write the start's netlist with its GDS.
+$(ECO_PATCH): $(ECO_START_DIR)/6_final.gds $(ECO_SYNTH_NETLIST) flow/eco_patch.py
 	mkdir -p $(@D)
 	python3 flow/eco_patch.py --routed $(ECO_START_DIR)/6_final.v --new $(ECO_SYNTH_NETLIST) \
 	  --liberty '$(ECO_PATCH_LIBS)' --hold scan_en=0 --width 16384 --changed '$(ECO_PATCH_FORCED)' \

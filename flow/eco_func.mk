@@ -15,7 +15,7 @@ FLOW_PLATFORM     ?= $(ROOT)/$(BUILD)/platform/asap7_m7
 
 ECO_FUNC_START    ?= $(FLOW_WORK)/results/asap7/oxbow_plb/eco
 ECO_FUNC_SUMS     ?= $(ROOT)/flow/release_2_1.sha256
-ECO_FUNC_PATCH    ?= $(ROOT)/$(ECO_PATCH)
+ECO_FUNC_PATCH    ?= $(ECO_PATCH)
 ECO_FUNC_CHAINS   ?= $(FLOW_WORK)/scan_chains.json
 ECO_FUNC_VARIANT  ?= eco22
 ECO_FUNC_RESULTS   = $(FLOW_WORK)/results/asap7/oxbow_plb/$(ECO_FUNC_VARIANT)
