@@ -51,7 +51,6 @@ equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NETLIST)
 ECO_PATCH_NETLIST ?= $(BUILD)/eco/patch/patched.v
 ECO_SYNTH_DIR     ?= $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/oxbow_plb.v
-ECO_START_DIR     ?= $(BUILD)/flow/results/asap7/oxbow_plb/eco
 
 .PHONY: equiv-eco-patch
 
