@@ -16,3 +16,20 @@ oxbow_plb,setup_slack_ns,0.052464
 oxbow_plb,synth_cells,69326
 oxbow_plb,timed_endpoints,100446
 oxbow_plb,wire_length_um,876443
+oxbow_plb-eco,bench_leaf_beats_per_kcycle,968
+oxbow_plb-eco,bench_read_beats_per_kcycle,968
+oxbow_plb-eco,bench_read_first_data_cycles,5
+oxbow_plb-eco,bench_sgl_leaf_beats_per_kcycle,516
+oxbow_plb-eco,cell_area_um2,14779.8
+oxbow_plb-eco,core_area_um2,47192.5
+oxbow_plb-eco,die_area_um2,49439.5
+oxbow_plb-eco,excepted_endpoints,246
+oxbow_plb-eco,exceptions,12
+oxbow_plb-eco,hold_slack_ns,0.007318
+oxbow_plb-eco,max_delays_ns,29.2
+oxbow_plb-eco,period_ns,1
+oxbow_plb-eco,power_mw,88.9555
+oxbow_plb-eco,setup_slack_ns,0.033191
+oxbow_plb-eco,synth_cells,69814
+oxbow_plb-eco,timed_endpoints,100554
+oxbow_plb-eco,wire_length_um,887734
