@@ -4,18 +4,35 @@
 # ============================================================================
 
 FORMAL_DIR    := $(BUILD)/formal
-FORMAL_RTL    := rtl/plb_pkg.sv rtl/plb_reset_sync.sv rtl/plb_clock_gate.sv rtl/plb_scoreboard.sv rtl/plb_inbound.sv
+FORMAL_RTL    := plb_pkg.sv plb_reset_sync.sv plb_clock_gate.sv plb_scoreboard.sv plb_inbound.sv
 FORMAL_MITER  := formal/clock_gate_box.sv formal/use_count_side.sv formal/use_count_miter.sv
 FORMAL_SCRIPT := formal/mutate_scoreboard.py formal/clock_gate_enable.py formal/share_registers.py
-FORMAL_LIMIT  ?= 3600
+FORMAL_LIMIT  ?= 1800
 SBY           ?= sby
+FORMAL_ABC    ?= yosys-abc
 FORMAL_YOSYS  ?= yosys
 
+# ------------------------------------------------------------------ RTL folders
+# A job reads FORMAL_RTL_DIR unless its fifth word is eco, which takes the
+# patched copy of release 2.2 and connects its wrap ports.
+FORMAL_RTL_DIR ?= rtl
+
+formal_eco = $(filter eco,$(call formal_word,$(1),5))
+formal_rtl = $(addprefix $(if $(call formal_eco,$(1)),$(ECO_RTL),$(FORMAL_RTL_DIR))/,$(FORMAL_RTL))
+formal_defines = $(filter-out none,$(subst $(comma), ,$(call formal_word,$(1),2))) $(if $(call formal_eco,$(1)),WRAP_FLAGS)
+
 # ------------------------------------------------------------------ jobs
-# Each job is mutation, defines, proof kind and expected status. A prove job
-# is k-induction of the miter and its invariants and must pass; a search
-# job is a bounded search of the same miter for a failing assertion and must
-# find one, except reuse_98, which must find none.
+# Each job is mutation, defines, proof kind, expected status and, for the
+# release 2.2 jobs, the folder word eco. A prove job is k-induction of the
+# miter and its invariants and must pass; a search job is a bounded search
+# of the same miter for a failing assertion and must find one, except
+# reuse_98 and reuse_109_eco, which must find none. An induct job is the
+# same k-induction with a bounded search as base case and ABC's induction
+# as step. prove_109_rtl is that of mutant 109 on release 2.1, where the
+# mutant is not equivalent: its base case passes and its induction step
+# must fail, which leaves the status UNKNOWN. prove_109_scan leaves scan_en
+# free, under which the RTL model overwrites a hold entry's key under a
+# stale wrap flag, and must fail its induction step too.
 FORMAL_JOB_prove_98            := signoff_98 none prove PASS
 FORMAL_JOB_prove_unreset       := use_count_unreset none prove PASS
 FORMAL_JOB_prove_reset_odd     := use_count_reset_odd none prove PASS
@@ -25,13 +42,21 @@ FORMAL_JOB_claim_no_increment  := use_count_no_increment CLAIM_ONLY search FAIL
 FORMAL_JOB_wrong_offset_98     := signoff_98 WRONG_OFFSET search FAIL
 FORMAL_JOB_reuse_109           := signoff_109 CLAIM_ONLY,REUSE_SEQUENCE reuse FAIL
 FORMAL_JOB_reuse_98            := signoff_98 CLAIM_ONLY,REUSE_SEQUENCE reuse PASS
+FORMAL_JOB_prove_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF induct PASS eco
+FORMAL_JOB_prove_109_rtl       := signoff_109 INVARIANT_109,SCAN_OFF induct UNKNOWN
+FORMAL_JOB_prove_109_scan      := signoff_109 INVARIANT_109 induct UNKNOWN eco
+FORMAL_JOB_wrong_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF,WRONG_109 search FAIL eco
+FORMAL_JOB_reuse_109_eco       := signoff_109 INVARIANT_109,REUSE_SEQUENCE reuse PASS eco
+FORMAL_JOB_reuse_109_rtl       := signoff_109 INVARIANT_109,REUSE_SEQUENCE reuse FAIL
 
 FORMAL_JOBS := prove_98 prove_unreset prove_reset_odd search_109 search_no_increment claim_no_increment \
-               wrong_offset_98 reuse_109 reuse_98
+               wrong_offset_98 reuse_109 reuse_98 prove_109_eco prove_109_rtl prove_109_scan wrong_109_eco \
+               reuse_109_eco reuse_109_rtl
 
 # Induction depth in cycles, and the depths of the searches. The reuse
 # sequence checks its burst at cycle 174.
 FORMAL_PROVE_DEPTH  := 1
+FORMAL_INDUCT_DEPTH := 2
 FORMAL_SEARCH_DEPTH := 24
 FORMAL_REUSE_DEPTH  := 200
 
@@ -47,18 +72,22 @@ formal-use-count: formal-gate-lemma $(addprefix formal-job-,$(FORMAL_JOBS))
 # The scoreboard copy carries the mutation and its own module name. The
 # flattened miter then has its clock gates turned into flop enables and the
 # equal registers of the mutant shared with the original's.
-$(FORMAL_DIR)/%/miter.json: $(FORMAL_RTL) $(FORMAL_MITER) $(FORMAL_SCRIPT) formal/formal.mk
+$(addprefix $(ECO_RTL)/,$(FORMAL_RTL)): $(ECO_STAMP) ;
+
+.SECONDEXPANSION:
+$(FORMAL_DIR)/%/miter.json: $$(call formal_rtl,$$*) $(FORMAL_MITER) $(FORMAL_SCRIPT) formal/formal.mk
 	rm -rf $(FORMAL_DIR)/$*
 	mkdir -p $(FORMAL_DIR)/$*
-	python3 formal/mutate_scoreboard.py $(call formal_word,$*,1) rtl/plb_scoreboard.sv \
+	python3 formal/mutate_scoreboard.py $(call formal_word,$*,1) $(filter %/plb_scoreboard.sv,$(call formal_rtl,$*)) \
 	  $(FORMAL_DIR)/$*/scoreboard_mutant.sv > $(FORMAL_DIR)/$*/mutate.log
 	$(FORMAL_YOSYS) -q -l $(FORMAL_DIR)/$*/read.log -p "read_slang \
-	  $(if $(filter-out none,$(call formal_word,$*,2)),$(addprefix -D ,$(subst $(comma), ,$(call formal_word,$*,2)))) \
-	  $(FORMAL_RTL) $(FORMAL_DIR)/$*/scoreboard_mutant.sv $(FORMAL_MITER) --top use_count_miter; \
+	  $(addprefix -D ,$(call formal_defines,$*)) \
+	  $(call formal_rtl,$*) $(FORMAL_DIR)/$*/scoreboard_mutant.sv $(FORMAL_MITER) --top use_count_miter; \
 	  hierarchy -top use_count_miter; proc; opt_clean; memory_map; opt_clean; \
 	  write_json $(FORMAL_DIR)/$*/read.json" > /dev/null
 	python3 formal/clock_gate_enable.py $(FORMAL_DIR)/$*/read.json $(FORMAL_DIR)/$*/gated.json --top use_count_miter
-	python3 formal/share_registers.py $(FORMAL_DIR)/$*/gated.json $@ --top use_count_miter
+	python3 formal/share_registers.py $(FORMAL_DIR)/$*/gated.json $@ --top use_count_miter \
+	  $(if $(call formal_eco,$*),--wrap-flags)
 
 # ------------------------------------------------------------------ one job
 # The solver's status file is the result; a time-out or an error leaves
@@ -67,15 +96,28 @@ $(addprefix formal-job-,$(FORMAL_JOBS)): formal-job-%: $(FORMAL_DIR)/%/miter.jso
 	kind=$(call formal_word,$*,3); \
 	case $$kind in \
 	  prove)  mode=prove; engine="smtbmc yices"; depth=$(FORMAL_PROVE_DEPTH) ;; \
+	  induct) mode=bmc; engine="abc bmc3"; depth=$(FORMAL_INDUCT_DEPTH) ;; \
 	  search) mode=bmc; engine="abc bmc3"; depth=$(FORMAL_SEARCH_DEPTH) ;; \
 	  reuse)  mode=bmc; engine="abc bmc3"; depth=$(FORMAL_REUSE_DEPTH) ;; \
 	esac; \
 	sed -e "s/@MODE@/$$mode/" -e "s/@ENGINE@/$$engine/" -e "s/@DEPTH@/$$depth/" -e "s/@LIMIT@/$(FORMAL_LIMIT)/" \
 	  formal/use_count.sby > $(FORMAL_DIR)/$*/job.sby
-	cd $(FORMAL_DIR)/$* && rm -rf job && \
+	cd $(FORMAL_DIR)/$* && rm -rf job verdict induct.log induct_wall.txt && \
 	  { /usr/bin/time -f '%e' -o wall.txt $(SBY) -f job.sby > job.log 2>&1; true; }
-	@status=$$(cat $(FORMAL_DIR)/$*/job/status 2>/dev/null | cut -d' ' -f1); \
-	 echo "$*: $${status:-none}, expected $(call formal_word,$*,4), $$(tail -1 $(FORMAL_DIR)/$*/wall.txt) s"; \
+	cd $(FORMAL_DIR)/$* && status=$$(cut -d' ' -f1 job/status 2>/dev/null); \
+	  if [ $(call formal_word,$*,3) = induct ] && [ "$$status" = PASS ]; then \
+	    { /usr/bin/time -f '%e' -o induct_wall.txt timeout $(FORMAL_LIMIT) $(FORMAL_ABC) -c \
+	        "read_aiger job/model/design_aiger.aig; fold; strash; orpos; ind -F $(FORMAL_INDUCT_DEPTH) -v" \
+	        > induct.log 2>&1; true; }; \
+	    if grep -q "^Networks are equivalent" induct.log; then status=PASS; \
+	    elif grep -q "^Networks are UNDECIDED" induct.log; then status=UNKNOWN; \
+	    elif grep -q "Command exited with non-zero status 124" induct_wall.txt; then status=TIMEOUT; \
+	    else status=ERROR; fi; \
+	  fi; \
+	  echo "$${status:-none}" > verdict
+	@echo "$*: $$(cat $(FORMAL_DIR)/$*/verdict), expected $(call formal_word,$*,4)," \
+	   "$$(tail -1 $(FORMAL_DIR)/$*/wall.txt) s$$(test -f $(FORMAL_DIR)/$*/induct_wall.txt && \
+	   echo " + induction $$(tail -1 $(FORMAL_DIR)/$*/induct_wall.txt) s")"; \
 	 grep -E "Assert failed|failed assertion" $(FORMAL_DIR)/$*/job.log | head -3 | cut -c1-200 || true
 
 # ------------------------------------------------------------------ clock gate lemma
@@ -97,7 +139,7 @@ formal-summary:
 	@printf '%-22s %-24s %-8s %-8s %-8s %s\n' job mutation expected status wall_s result; \
 	bad=0; \
 	$(foreach job,$(FORMAL_JOBS), \
-	  status=$$(cut -d' ' -f1 $(FORMAL_DIR)/$(job)/job/status 2>/dev/null || echo none); \
+	  status=$$(cat $(FORMAL_DIR)/$(job)/verdict 2>/dev/null || echo none); \
 	  wall=$$(tail -1 $(FORMAL_DIR)/$(job)/wall.txt 2>/dev/null || echo none); \
 	  if [ "$$status" = "$(call formal_word,$(job),4)" ]; then result=pass; else result=FAIL; bad=1; fi; \
 	  printf '%-22s %-24s %-8s %-8s %-8s %s\n' $(job) $(call formal_word,$(job),1) \

@@ -46,13 +46,16 @@ def main():
 
     lines = args.source.read_text().split("\n")
 
-    # Lines checked before they are replaced
+    # Lines checked before they are replaced. The release 2.2 copy has four
+    # more port lines above them, so a line is found by its text, which must
+    # occur exactly once.
     for (number, original), replacement in MUTATIONS[args.mutation]:
-        found = lines[number - 1]
-        if found != original:
-            sys.exit(f"mutate_scoreboard.py: line {number} reads {found!r}, expected {original!r}")
-        lines[number - 1] = replacement
-        print(f"{args.mutation}: line {number}: {replacement.strip()}")
+        found = [index for index, line in enumerate(lines) if line == original]
+        if len(found) != 1:
+            sys.exit(f"mutate_scoreboard.py: {original.strip()!r} found {len(found)} times, expected once")
+        index = found[0]
+        lines[index] = replacement
+        print(f"{args.mutation}: line {index + 1} (release 2.1 line {number}): {replacement.strip()}")
 
     # Module renamed so that both copies elaborate side by side
     text = "\n".join(lines)

@@ -22,6 +22,15 @@ SEPARATE = [
     ("u_inbound.entry", 38, range(1, 9)),
 ] + [(f"u_inbound.queue[{i}]", 38, range(1, 9)) for i in range(8)]
 
+# The wrap flags of release 2.2 follow the count, so they stay separate too
+WRAP_FLAGS = [
+    ("u_inbound.cur_wrapped", 1, range(0, 1)),
+    ("u_inbound.p1_wrapped", 1, range(0, 1)),
+    ("u_inbound.cand_wrapped", 1, range(0, 1)),
+    ("u_inbound.queue_wrapped", 1, range(0, 1)),
+    ("u_inbound.entry_wrapped", 1, range(0, 1)),
+]
+
 REGISTER_TYPES = ("$dff", "$dffe")
 
 
@@ -34,6 +43,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--top", required=True)
+    parser.add_argument("--wrap-flags", action="store_true", help="keep the wrap flags of release 2.2 apart")
     args = parser.parse_args()
 
     design = json.load(open(args.source))
@@ -54,7 +64,7 @@ def main():
 
     # Bits kept on both sides, whatever other names they carry
     kept = set()
-    for local, width, field in SEPARATE:
+    for local, width, field in SEPARATE + (WRAP_FLAGS if args.wrap_flags else []):
         for side in (ORIGINAL, MUTANT):
             if side + local not in netnames:
                 sys.exit(f"share_registers.py: {side + local} not found")

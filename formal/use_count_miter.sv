@@ -99,6 +99,17 @@ module use_count_miter (
     .count_hold_timeout (mutant_out.count_hold_timeout)
   );
 
+`ifdef SCAN_OFF
+  // ------------------------------------------------------------------ functional mode
+  // With scan_en high the RTL opens the key gates of the hold table but not
+  // the wrap flags, so a record's key can be overwritten under a stale flag.
+  // Real shifting moves every flop through the chain, which this model does
+  // not show, so jobs that set SCAN_OFF claim functional mode only.
+  always_comb begin
+    scan_off: assume (!scan_en);
+  end
+
+`endif
   // ------------------------------------------------------------------ claim
   always_comb begin
     outputs_equal: assert (original_out == mutant_out);
@@ -126,6 +137,43 @@ module use_count_miter (
 `endif
   endfunction
 
+  // ------------------------------------------------------------------ wrap flags
+  // Release 2.1 has no wrap flags, so its records read as never wrapped.
+  logic       original_cur_wrapped;
+  logic       mutant_cur_wrapped;
+  logic       original_p1_wrapped;
+  logic       mutant_p1_wrapped;
+  logic       original_cand_wrapped;
+  logic       mutant_cand_wrapped;
+  logic [7:0] original_queue_wrapped;
+  logic [7:0] mutant_queue_wrapped;
+  logic [15:0] original_entry_wrapped;
+  logic [15:0] mutant_entry_wrapped;
+
+`ifdef WRAP_FLAGS
+  assign original_cur_wrapped   = `ORIGINAL_INBOUND.cur_wrapped;
+  assign mutant_cur_wrapped     = `MUTANT_INBOUND.cur_wrapped;
+  assign original_p1_wrapped    = `ORIGINAL_INBOUND.p1_wrapped;
+  assign mutant_p1_wrapped      = `MUTANT_INBOUND.p1_wrapped;
+  assign original_cand_wrapped  = `ORIGINAL_INBOUND.cand_wrapped;
+  assign mutant_cand_wrapped    = `MUTANT_INBOUND.cand_wrapped;
+  assign original_queue_wrapped = `ORIGINAL_INBOUND.queue_wrapped;
+  assign mutant_queue_wrapped   = `MUTANT_INBOUND.queue_wrapped;
+  assign original_entry_wrapped = `ORIGINAL_INBOUND.entry_wrapped;
+  assign mutant_entry_wrapped   = `MUTANT_INBOUND.entry_wrapped;
+`else
+  assign original_cur_wrapped   = 1'b0;
+  assign mutant_cur_wrapped     = 1'b0;
+  assign original_p1_wrapped    = 1'b0;
+  assign mutant_p1_wrapped      = 1'b0;
+  assign original_cand_wrapped  = 1'b0;
+  assign mutant_cand_wrapped    = 1'b0;
+  assign original_queue_wrapped = '0;
+  assign mutant_queue_wrapped   = '0;
+  assign original_entry_wrapped = '0;
+  assign mutant_entry_wrapped   = '0;
+`endif
+
   // ------------------------------------------------------------------ same power-up
   // The claim pairs each power-up of one side with the same power-up of the
   // other, so the first step starts both from one state.
@@ -143,6 +191,11 @@ module use_count_miter (
     for (int e = 0; e < 16; e++) begin
       copies_same &= (`ORIGINAL_INBOUND.entry[e].use_count == `MUTANT_INBOUND.entry[e].use_count);
     end
+    copies_same &= (original_cur_wrapped == mutant_cur_wrapped)
+                && (original_p1_wrapped == mutant_p1_wrapped)
+                && (original_cand_wrapped == mutant_cand_wrapped)
+                && (original_queue_wrapped == mutant_queue_wrapped)
+                && (original_entry_wrapped == mutant_entry_wrapped);
     if (first_step) begin
       power_up_same: assume (counts_same && copies_same);
     end
@@ -259,6 +312,14 @@ module use_count_miter (
                && (`ORIGINAL_INBOUND.count_read_beat == `MUTANT_INBOUND.count_read_beat)
                && (`ORIGINAL_INBOUND.count_read_error == `MUTANT_INBOUND.count_read_error);
 
+`ifdef INVARIANT_109
+    // Mutant 109 changes slot 13's count before the first reset too, so its
+    // claim starts from a power-up that the synchronizer already holds in
+    // reset.
+    if (first_step) begin
+      power_up_reset: assume (`ORIGINAL_RESET.rst_out);
+    end
+`endif
     if (first_step) begin
       power_up_registers: assume (reset_same && scoreboard_same && ar_same && queue_same
                                   && table_same && stages_same && output_same);
@@ -344,6 +405,102 @@ module use_count_miter (
       issue_queued:     assert (!`ORIGINAL_INBOUND.p1_valid || `ORIGINAL_INBOUND.p1_from_entry
                                 || (`ORIGINAL_INBOUND.queue_count != 0));
     end
+  end
+
+`ifdef INVARIANT_109
+  // ------------------------------------------------------------------ records of slot 13 under mutant 109
+  // From the first reset on the mutant's count of slot 13 is 2U+1 (mod 256)
+  // where U is the design's, and every other count is equal. A record of
+  // slot 13 taken at count c holds 2c+1 in the mutant. The design's flag f
+  // is set by an open from 255, the mutant's flag g by an open from 127 or
+  // 255, so g follows f. While f is clear the count has not passed 255 since
+  // c was taken, so U >= c, and g is clear only while U stays in c's half.
+  // The two checks then agree: the design fails on U != c or f, and the
+  // mutant on U[6:0] != c[6:0] or g.
+  localparam logic [3:0] MUTANT_SLOT = 4'd13;
+
+  // The induction step starts from no power-up of its own, so it is told
+  // that only the first step precedes the reset.
+  always_comb begin
+    reset_from_start: assert (reset_seen || first_step);
+  end
+
+  function automatic logic record_kept(
+    input logic [7:0] original_copy,
+    input logic [7:0] mutant_copy,
+    input logic       original_wrapped,
+    input logic       mutant_wrapped,
+    input logic [3:0] slot
+  );
+    logic [7:0] count;
+    count = `ORIGINAL_SCOREBOARD.use_count[slot];
+    if (slot != MUTANT_SLOT) begin
+      return (mutant_copy == original_copy) && (mutant_wrapped == original_wrapped);
+    end
+`ifdef WRONG_109
+    // Deliberately wrong: the reading of use_count_reset_odd, one apart.
+    return mutant_copy == 8'(original_copy + 8'd1);
+`else
+    return (mutant_copy == {original_copy[6:0], 1'b1})
+        && (!original_wrapped || mutant_wrapped)
+        && (original_wrapped || (count >= original_copy))
+        && (original_wrapped || (count != original_copy) || !mutant_wrapped)
+        && (mutant_wrapped || ((count[7] == original_copy[7]) && (count[6:0] >= original_copy[6:0])));
+`endif
+  endfunction
+
+  for (genvar s = 0; s < 16; s++) begin : g_count_kept
+    always_comb begin
+      if (reset_seen) begin
+        if (4'(s) == MUTANT_SLOT) begin
+`ifdef WRONG_109
+          count_kept: assert (`MUTANT_SCOREBOARD.use_count[s] == 8'(`ORIGINAL_SCOREBOARD.use_count[s] + 8'd1));
+`else
+          count_kept: assert (`MUTANT_SCOREBOARD.use_count[s] == {`ORIGINAL_SCOREBOARD.use_count[s][6:0], 1'b1});
+`endif
+        end else begin
+          count_equal: assert (`MUTANT_SCOREBOARD.use_count[s] == `ORIGINAL_SCOREBOARD.use_count[s]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    if (reset_seen && `ORIGINAL_INBOUND.cur_valid) begin
+      current_kept: assert (record_kept(`ORIGINAL_INBOUND.cur.use_count, `MUTANT_INBOUND.cur.use_count,
+                                        original_cur_wrapped, mutant_cur_wrapped, `ORIGINAL_INBOUND.cur.slot));
+    end
+    if (reset_seen && `ORIGINAL_INBOUND.p1_valid) begin
+      issue_kept: assert (record_kept(`ORIGINAL_INBOUND.p1.use_count, `MUTANT_INBOUND.p1.use_count,
+                                      original_p1_wrapped, mutant_p1_wrapped, `ORIGINAL_INBOUND.p1.slot));
+    end
+    if (reset_seen && `ORIGINAL_INBOUND.cand_valid) begin
+      candidate_kept: assert (record_kept(`ORIGINAL_INBOUND.cand.use_count, `MUTANT_INBOUND.cand.use_count,
+                                          original_cand_wrapped, mutant_cand_wrapped, `ORIGINAL_INBOUND.cand.slot));
+    end
+  end
+
+  for (genvar i = 0; i < 8; i++) begin : g_queue_kept
+    always_comb begin
+      if (reset_seen && (4'(i) < `ORIGINAL_INBOUND.queue_count)) begin
+        queue_kept: assert (record_kept(`ORIGINAL_INBOUND.queue[i].use_count, `MUTANT_INBOUND.queue[i].use_count,
+                                        original_queue_wrapped[i], mutant_queue_wrapped[i],
+                                        `ORIGINAL_INBOUND.queue[i].slot));
+      end
+    end
+  end
+
+  for (genvar e = 0; e < 16; e++) begin : g_entry_kept
+    always_comb begin
+      if (reset_seen && `ORIGINAL_INBOUND.entry_valid[e]) begin
+        entry_kept: assert (record_kept(`ORIGINAL_INBOUND.entry[e].use_count, `MUTANT_INBOUND.entry[e].use_count,
+                                        original_entry_wrapped[e], mutant_entry_wrapped[e],
+                                        `ORIGINAL_INBOUND.entry[e].slot));
+      end
+    end
+  end
+`else
+  always_comb begin
     if (!reset_seen || `ORIGINAL_INBOUND.cur_valid) begin
       current_offset: assert (offset_kept(`ORIGINAL_INBOUND.cur.use_count, `MUTANT_INBOUND.cur.use_count,
                                           `ORIGINAL_INBOUND.cur.slot));
@@ -375,6 +532,7 @@ module use_count_miter (
       end
     end
   end
+`endif
 `endif
 
 endmodule

@@ -5,7 +5,8 @@
 
 // The pair is wired as in oxbow_plb: the reset comes through the same
 // two-flop synchronizer as rst_core, and every other net between the pair
-// and the rest of the block is a port.
+// and the rest of the block is a port. WRAP_FLAGS connects the wrap ports
+// of the release 2.2 copy.
 module use_count_side #(
   parameter bit MUTANT = 1'b0
 ) (
@@ -63,6 +64,9 @@ module use_count_side #(
   logic [4:0]      chk_line;
   logic [7:0]      chk_use;
   logic [1:0]      chk_result;
+  logic            chk_wrapped;
+  logic            wrap_valid;
+  logic [3:0]      wrap_slot;
   logic [16*8-1:0] slot_use;
   logic [15:0]     slot_changed;
 
@@ -94,6 +98,11 @@ module use_count_side #(
       .chk_slot        (chk_slot),
       .chk_line        (chk_line),
       .chk_use         (chk_use),
+`ifdef WRAP_FLAGS
+      .chk_wrapped     (chk_wrapped),
+      .wrap_valid      (wrap_valid),
+      .wrap_slot       (wrap_slot),
+`endif
       .chk_result      (chk_result),
       .slot_use        (slot_use),
       .slot_state      (slot_state),
@@ -120,6 +129,11 @@ module use_count_side #(
       .chk_slot        (chk_slot),
       .chk_line        (chk_line),
       .chk_use         (chk_use),
+`ifdef WRAP_FLAGS
+      .chk_wrapped     (chk_wrapped),
+      .wrap_valid      (wrap_valid),
+      .wrap_slot       (wrap_slot),
+`endif
       .chk_result      (chk_result),
       .slot_use        (slot_use),
       .slot_state      (slot_state),
@@ -148,6 +162,11 @@ module use_count_side #(
     .chk_slot           (chk_slot),
     .chk_line           (chk_line),
     .chk_use            (chk_use),
+`ifdef WRAP_FLAGS
+    .chk_wrapped        (chk_wrapped),
+    .wrap_valid         (wrap_valid),
+    .wrap_slot          (wrap_slot),
+`endif
     .chk_result         (chk_result),
     .slot_use           (slot_use),
     .slot_state         (slot_state),

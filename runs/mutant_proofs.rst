@@ -397,3 +397,197 @@ or in a simulator.
 - ``scan_en`` is a free input of the miter, so the proof also covers scan
   shifting with the clock gates open. The enable replacement is proved
   for one gate and one flop, not for the whole miter.
+
+8 Mutant 109 in Release 2.2
+===========================
+
+8.1 Claim
+---------
+
+Release 2.2 flags every read record of a slot when that slot's use count
+wraps from 255 to 0 after the record's count was taken, and the read check
+answers ERROR on a set flag. Mutant 109 (``signoff_109``) sets bit 0 of
+every value that slot 13's count loads. From any reset on, the mutant's
+count of slot 13 is therefore 2U+1 (mod 256), where U is the design's
+count, and the mutant's count wraps at every 128th open. Both wraps set the
+flag of a waiting record, so the read of section 7.5 is answered SLVERR by
+both designs. By reading, the mutant then changes no port of release 2.2
+(Oxbow-PLB Logic Patch of Release 2.2, section 3). This section proves
+that for the scoreboard and inbound pair, and the argument of section 2
+carries it to the block's ports.
+
+The claim differs from that of section 7 in two ways:
+
+- Both sides start from one power-up in which the reset synchronizer
+  already holds ``rst_core`` high. Mutant 109 changes slot 13's count
+  before the first reset too, so the cycles from power-up to the first
+  ``rst_core`` are not covered. A later reset is an input, and is covered.
+- ``scan_en`` is held at 0. With ``scan_en`` high, the RTL opens the key
+  gates of the hold table but leaves the wrap flags to their own logic, so
+  a hold entry can take a new record's key and count under the flag of the
+  old record. Real shifting moves every flop through the chains, which the
+  RTL model does not show. The claim is therefore one of functional mode.
+
+8.2 Invariant
+-------------
+
+A record is taken at count c with the design's flag f and, in the mutant,
+with count c' and flag g. Records of every other slot hold the same count
+and flag in both designs, and every other count is equal. For a record of
+slot 13, the following table gives the terms of ``record_kept`` in
+``formal/use_count_miter.sv`` (define ``INVARIANT_109``). U is the
+design's current count of slot 13. Each term is asserted for the current
+burst, the issue stage, the candidate register, every AR queue entry below
+``queue_count`` and every valid hold entry, and the facts of the
+inbound port in section 7.3 are kept.
+
+==================  =================================================  ================================
+Term                Statement                                          Reason
+==================  =================================================  ================================
+count_kept          the mutant's count is 2U+1                         the mutation, from reset
+copy                c' equals 2c+1                                     taken from the counts
+flag order          f implies g                                        an open from 255 sets both
+design below        without f, U is at least c                         U has not wrapped since c
+no early flag       without f and with U equal to c, g is clear        no open since c was taken
+same half           without g, U[7] equals c[7] and U[6:0] >= c[6:0]   no open from 127 since c
+==================  =================================================  ================================
+
+With these terms the two checks agree. The design answers ERROR on U not
+equal to c or on f, and the mutant on U[6:0] not equal to c[6:0] or on g.
+With f set both flags are set. With f clear and g set, U differs from c.
+With both clear, U and c lie in the same half, so the two comparisons give
+the same answer. ``reset_from_start`` asserts that only the first step
+precedes the reset, so the induction step cannot start from a state before
+it.
+
+8.3 Changes to the Setup
+------------------------
+
+The following changes were made to ``formal/`` for these jobs.
+
+============================  ================================================================
+File                          Change
+============================  ================================================================
+formal.mk                     ``FORMAL_RTL_DIR`` (default rtl) names the RTL folder, and a job
+                              whose fifth word is eco reads the patched copy of ``make eco-rtl``
+                              with ``WRAP_FLAGS`` set. A new job kind, induct, is described
+                              below. Each job writes its verdict into ``verdict``, which
+                              ``make formal-summary`` reads. ``FORMAL_LIMIT`` is 1,800 s.
+use_count_side.sv             Connects ``chk_wrapped``, ``wrap_valid`` and ``wrap_slot`` under
+                              ``WRAP_FLAGS``
+use_count_miter.sv            Wrap flags of both sides (0 for release 2.1), the invariant of
+                              section 8.2, the wrong invariant ``WRONG_109`` and the
+                              functional-mode assumption ``SCAN_OFF``
+share_registers.py            ``--wrap-flags`` keeps the 27 flag bits of each side apart
+                              (5,098 bits shared, 371 kept)
+mutate_scoreboard.py          Finds each mutated line by its text, which must occur exactly
+                              once, since the patched copy has four more lines above it
+use_count.sby                 Maps muxes, shifts and logic cells to single bits before the
+                              last optimization, so that the mutant's shared bits merge with
+                              the original's where a wide cell also carries a kept bit
+============================  ================================================================
+
+The bit-level mapping leaves two of the shared-register assertions of
+``share_registers.py`` open, those of ``chk_result`` and
+``count_hold_timeout``. All others fold to a constant. Even so, the
+induction step of ``smtbmc yices`` on the miter of ``prove_109_eco`` gave
+no answer within 900 s. Two runs by hand on the same miter did not finish
+within 900 s either: the induction step of ``smtbmc z3``, and ABC's PDR on
+the outputs one by one, which proved 27 of them. An induct job therefore runs a bounded
+search of depth 2 with ``abc bmc3`` as its base case, and then ABC's
+induction (``fold; strash; orpos; ind -F 2``) on the AIGER model that the
+search wrote. It passes only when the search passes and ABC reports the
+networks equivalent. A time-out, an error or an undecided step fails it.
+
+8.4 Results
+-----------
+
+The jobs were run through ``make formal-job-NAME`` from commit c657ff9
+with the changes of section 8.3, at most three side by side and each on
+one thread. Wall times are those of the search, plus that of ABC's
+induction for an induct job. The following table gives the results.
+
+=================  ==================================  ========  ===================================  ================
+Job                Mutation, defines and RTL           Expected  Result                               Wall time
+=================  ==================================  ========  ===================================  ================
+prove_109_eco      ``signoff_109``, invariant, 2.2     PASS      PASS, step proved by ABC             19.8 s + 608.8 s
+prove_109_rtl      ``signoff_109``, invariant, 2.1     UNKNOWN   UNKNOWN, step fails                  19.2 s + 0.2 s
+prove_109_scan     ``signoff_109``, ``scan_en`` free   UNKNOWN   UNKNOWN, step fails                  19.3 s + 0.2 s
+wrong_109_eco      ``signoff_109``, ``WRONG_109``      FAIL      FAIL, ``count_kept`` at step 2       19.4 s
+reuse_109_eco      ``signoff_109``, sequence, 2.2      PASS      PASS, no failure in 200 steps        913.5 s
+reuse_109_rtl      ``signoff_109``, sequence, 2.1      FAIL      FAIL, ``queue_kept`` at step 158     547.0 s
+=================  ==================================  ========  ===================================  ================
+
+On release 2.1 the induction step fails because no flag marks a wrap. An
+earlier run of the same miter with ``smtbmc yices`` showed the state in
+2 s: a record of slot 13 enters the issue stage at count 255 as the slot
+opens, so the design's count becomes 0 below the copy with no flag set.
+The wrong invariant states the reading of ``use_count_reset_odd`` (the
+mutant's count one above the design's) and fails at the second step, on
+the first open of slot 13 after the reset. The first run of
+``prove_109_eco`` left ``scan_en`` free and failed its induction step in
+2 s on hold entry 14. That entry held a record of slot 13 with the
+mutant's flag set, and ``scan_en`` opened its key gate, so the entry took
+the head's record of slot 1 under the old flags. That run led to
+``SCAN_OFF``.
+
+The two reuse jobs drive the sequence of section 7.5 with the invariant in
+place. On release 2.2 no assertion fails in 200 steps, so the invariant
+and the claim hold along the trace on which release 2.1 differs. On
+release 2.1 the invariant fails at step 158, the step after the 128th open,
+on the bursts of slot 13 in the AR queue and the current stage, 16 steps
+before ``reuse_109`` sees ``chk_result`` differ. Together with
+``prove_109_rtl`` this shows that the same invariant, read against the RTL
+without wrap flags, is false there and not merely too weak.
+
+8.5 Not Run, and Known Weaknesses
+---------------------------------
+
+- The induction step rests on ABC's ``ind`` command, whose handling of the
+  folded constraints is taken from its own output. The steps of
+  ``prove_109_rtl`` and ``prove_109_scan`` show that it can fail on this
+  miter. No independent check of the proof, such as an invariant given
+  back to a second solver, was made.
+- The claim does not cover the cycles before the first reset, nor
+  ``scan_en`` high. Whether the difference under ``scan_en`` can reach a
+  port from reset, through scan shifting of the real chains, was not
+  examined.
+- The shared-register reduction and the clock-gate enables of section 7.2
+  are used as they stand. The argument of section 2 that carries the
+  pair's result to the block's ports is not checked by a tool.
+- ``make formal-use-count`` fails, because ``prove_98``, ``prove_unreset``
+  and ``prove_reset_odd`` reach the 1,800 s limit (section 8.6).
+- The sign-off draw still counts mutant 109 as a survivor in release 2.2.
+
+8.6 The Whole Suite Again
+-------------------------
+
+``make -j 3 formal-use-count`` was then run as a whole at commit 1ec239d
+with the changes of section 8.3, which land with this section, while a release run used four other threads. ``make formal-summary`` gave
+the following lines. Every job of mutant 109 and every control gave its
+expected verdict. The three prove jobs of section 7 reached the limit of
+1,800 s, as ``prove_98`` and ``prove_reset_odd`` were undecided before and
+``prove_unreset`` was not run, so the bit-level mapping decided none of
+them either. The search's wall time of an induct job is given, and ABC's
+induction of ``prove_109_eco`` took 632 s more.
+
+.. code-block:: text
+
+   job                    mutation                 expected status   wall_s   result
+   prove_98               signoff_98               PASS     TIMEOUT  1801.99  FAIL
+   prove_unreset          use_count_unreset        PASS     TIMEOUT  1801.61  FAIL
+   prove_reset_odd        use_count_reset_odd      PASS     TIMEOUT  1801.35  FAIL
+   search_109             signoff_109              FAIL     FAIL     26.06    pass
+   search_no_increment    use_count_no_increment   FAIL     FAIL     27.51    pass
+   claim_no_increment     use_count_no_increment   FAIL     FAIL     23.17    pass
+   wrong_offset_98        signoff_98               FAIL     FAIL     26.90    pass
+   reuse_109              signoff_109              FAIL     FAIL     71.04    pass
+   reuse_98               signoff_98               PASS     PASS     46.86    pass
+   prove_109_eco          signoff_109              PASS     PASS     22.71    pass
+   prove_109_rtl          signoff_109              UNKNOWN  UNKNOWN  20.63    pass
+   prove_109_scan         signoff_109              UNKNOWN  UNKNOWN  20.42    pass
+   wrong_109_eco          signoff_109              FAIL     FAIL     20.15    pass
+   reuse_109_eco          signoff_109              PASS     PASS     966.96   pass
+   reuse_109_rtl          signoff_109              FAIL     FAIL     564.58   pass
+   gate_lemma_right       none                     PASS     PASS     none     pass
+   gate_lemma_wrong       none                     FAIL     FAIL     none     pass
