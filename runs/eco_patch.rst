@@ -76,7 +76,7 @@ repeat follows an open from 255, which the fix takes as a wrap, so a read
 that waits across 128 opens is flagged and answered SLVERR, as on the
 design. By reading, the count reaches the ports only through the read
 check, so the mutant may change no port of release 2.2, and no bench run
-can catch it. No proof of that was made. A fault entry for it was tried in
+can catch it. A fourth proof shows, for the scoreboard and inbound pair in functional mode and from a power-up already in reset, that the mutant changes no output of release 2.2: k-induction over an invariant of slot 13's records, whose step ABC's induction proved in 632 s after yices gave no answer in 900 s; the same job fails on release 2.1's RTL and with a wrong invariant (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). A fault entry for it was tried in
 the release 2.2 fault table and was not caught (16 of 16 bench items pass
 on the mutant, 176 s), so the table leaves it out.
 

@@ -23,12 +23,12 @@ opens after the last round. HOLD_TIMEOUT is 65,535 during the test, and the
 run checks that no hold timed out. The slots of the reads are given in the
 following table.
 
-======== ============================ ===================================
-Phase    AR queue (512, 257, 256, 255) Hold table
-======== ============================ ===================================
-1        0, 5, 10, 15                 3 (256 opens), behind FREE slot 12
-2        15, 6, 11, 1                 7 (257 opens), behind FREE slot 13
-======== ============================ ===================================
+======== ============================== ===================================
+Phase    AR queue (512, 257, 256, 255)  Hold table
+======== ============================== ===================================
+1        0, 5, 10, 15                   3 (256 opens), behind FREE slot 12
+2        15, 6, 11, 1                   7 (257 opens), behind FREE slot 13
+======== ============================== ===================================
 
 Each read is accepted while its slot is FREE or holds an empty list, so
 SLVERR is its only legal answer whenever the design checks it. The

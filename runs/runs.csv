@@ -80,3 +80,6 @@ eco_patch,2026-12-27,e1dc314,logic patch,,,,,,,,synthesis of the patched copy ag
 func22,2026-12-27,e1dc314,function checks,,,,,,,,sign-off design bench coverage and mutants of the release 2.2 configuration on the patched copy; bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20; mutant 109 now survives because the wrap flag covers its repeat after 128 opens
 eco_func_first,2026-12-27,c9f260c,ECO,23.5,0.0,7.5,,0,,82007,functional ECO stage on release 2.1's routed database with the patch of eco_patch: 507 cells added (319 patch gates; 27 scan flip-flops; 161 repair cells); 21 spare gates used; 33 start cells to another Vt; 1025 nets routed again; +11315 um of wire; shift simulation passes with the renewed chain file and fails with the old one; stage's own extraction
 signoff22_first,2026-12-27,5bd4334,sign-off,33.2,0.0,7.3,,0,14779.8,82007,first whole sign-off of the release 2.2 configuration on the layout of eco_func_first: 30 checks pass (frozen 6 of 6 with 13 replaced gates excepted; faults 4 of 4; equiv; rtl; mutants 29 of 30 and 18 of 20); rebuilt fails on the Liberty abstracts of release 2.1 (renewed in 292a134) and record on a missing row; own checks 15 of 15; skew 31.8 ps at SS; clock slew 43.9 ps
+release_2_2_first,2026-12-27,292a134,sign-off,,,,,,,,release steps of 2.2 from a clean checkout: make test 16 of 16 (716 s); make signoff stopped at once because the ECO stage named its patch by an absolute path with no rule from an empty build folder; fixed in 666e33b
+proof109,2026-12-27,1ec239d,formal,,,,,,,,fourth proof of the use-count mutants: with wrap flags mutant 109 changes no output of the scoreboard and inbound pair (functional mode; from a power-up in reset); induction step proved by ABC in 632 s after yices gave no answer in 900 s; fails on release 2.1's RTL and with a wrong invariant; prove_98 prove_unreset and prove_reset_odd reach 1800 s
+release_2_2,2026-12-27,7fa1ac8,sign-off,33.2,0.0,7.3,,0,14779.8,82007,release 2.2 (1.0 GHz grade; functional ECO of release 2.1) from a clean checkout; make test 16 of 16; make signoff --record SIGNOFF PASS 31 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 32 checks (record 19 of 19; frozen 6 of 6; faults 4 of 4); ECO DEF equal to eco_func_first and start DEF equal to release 2.1's; skew 31.8 ps at SS; mutants 29 of 30 and 18 of 20
