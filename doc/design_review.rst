@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the RTL of release 2.1, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.1 (run release_2_1; Oxbow-PLB Release 2.1), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the patched copy of release 2.2, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.2 (run release_2_2; Oxbow-PLB Release 2.2), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench-eco``) all twelve also pass at 1.0 ns. On the RTL of release 2.1 the same runs pass except the reuse run with ``+held_read_opens``. A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The findings are listed in the following table with their fix and the test or ru
      - Moderate
      - None in the RTL. The reuse run holds a one-beat read of each slot behind a 32-beat FIXED burst with ``lst_rready`` low across 128 opens of that slot, and requires SLVERR.
      - Bench run reuse, and ``make mutant-bench``, which passes only when that run fails on the mutant
-     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). In release 2.2 it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. By reading it then changes no port, and no proof was made (Oxbow-PLB Logic Patch of Release 2.2, section 3)
+     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). In release 2.2 it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. A fourth proof shows that it changes no output of the scoreboard and inbound pair of release 2.2 in functional mode, from a power-up in reset, and fails on release 2.1 (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). Sign-off still counts it as a survivor
    * - V7
      - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and returns a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. Found by reading the RTL of release 2.1, then shown by the held-read test of the reuse run, in which the six reads held across 256 and 512 opens return OKAY with the newest list's line (Oxbow-PLB Reads Held Across Many Opens, section 2).
      - Moderate
@@ -262,3 +262,32 @@ The findings are listed in the following table with their fix and the test or ru
      - The fill permission is set only when a context is allocated to a new command, and it is cleared in every context when a sweep starts.
      - Bench run invalidate (table changed, later walks checked), and the unit bench of intake, walker and walk cache
      - Fixed. The invalidate run passes, and the unit bench passes in both simulators and from a random start state
+
+3 Cases of the seventh change
+=============================
+
+The fix of V7 (Oxbow-PLB Specification, section 13, the seventh change) was reviewed by working cases through the patched RTL, apart from its design. The cases and the basis of each result are given in the following table. A review bench of the list memory, scoreboard and inbound, run in the four-state simulator outside the repository (142 scenarios, 2,601 beats, no line of a later list on the patched RTL and 498 on release 2.1's), gave the results marked so. It is not kept, and the committed tests named in the table cover the same cases except where the table says otherwise. No fault of the rule, and no changed outcome of a read already specified, was found. The two side findings are V9 and V10.
+
+==== ========================================================= ====================================================================
+Case Situation                                                 Result and basis
+==== ========================================================= ====================================================================
+1    A slot opened at the AR handshake edge, in the cycle      Holds. The count is taken in the cycle after the handshake, and
+     its count is taken, and in each cycle of the issue        every record and stage ORs in the wrap of that cycle. The patched
+     stages, the open being the wrap or not                    unit bench places the wrap at each edge from the handshake to +16
+2    The hold table full, a read behind a held burst of its    Holds. The patched unit bench holds reads in the hold table, at
+     ID, moves between queue, table, candidate and issue       allocation, in the candidate and at its selection. The full table
+                                                               rests on the review bench and on reading
+3    HOLD_TIMEOUT ending a hold                                A timed-out beat is forced to SLVERR without a check, so the flag
+                                                               does not matter. The review bench met it; the held-read test keeps
+                                                               HOLD_TIMEOUT at 65,535 and checks that no hold timed out
+4    FIXED and INCR bursts, later beats after a wrap           Holds. FIXED bursts and lines past 31 are forced. The patched unit
+                                                               bench checks the later beats of 12- and 16-beat INCR bursts
+5    A core reset and a ring reset in the middle of a hold     Holds. A core reset clears every record's valid bit and the counts,
+                                                               and each flag is written when its record is made (review bench).
+                                                               The ring reset does not reach the inbound unit (reading)
+6    Scan shift and capture                                    The patch gave the flags as plain flip-flops, so the ECO stage
+                                                               makes them scan flip-flops and stitches them into chains (V9). In
+                                                               capture they are ordinary registers of ``clk_core``
+7    Flags of empty queue places, X after power-up             Holds. A flag is read only with a valid record, and every flag is
+                                                               written when its record is made (reading, and the four-state runs)
+==== ========================================================= ====================================================================

@@ -199,7 +199,7 @@ Condition                                                           Outcome
 =================================================================== =====================================================
 ``lst_arsize`` is not 6 or ``lst_arburst`` is not INCR              SLVERR
 Line past 31 of the slot in which the burst started                 SLVERR
-The slot has opened since the AR handshake, any number of times    SLVERR
+The slot has opened after the AR handshake, any number of times     SLVERR
 FREE                                                                Held, and SLVERR once HOLD_TIMEOUT cycles have passed
 FILLING and (L + 1) x 64 <= fill                                    OKAY with the line
 FILLING and (L + 1) x 64 > fill                                     Held without limit

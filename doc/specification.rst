@@ -493,7 +493,7 @@ Inbound      ``cur_wrapped``, ``p1_wrapped`` 2      From the selected record whe
 
 Every flag is a plain flip-flop of the free ``clk_core`` with no reset, because it is read only with a valid record, and the record loads it. The check gains one term. ``chk_wrapped`` is selected from ``cur_wrapped``, ``cand_wrapped`` or the head's flag by the same registered selects as ``chk_use``, and is ORed with the 8-bit comparison that it stands beside, so the check still completes in the cycle of the selection. No register is removed, and every existing register keeps its next-state function except ``chk_result``.
 
-The change is shipped as a functional ECO on the routed database of release 2.1 (section 14 and Oxbow-PLB Release 2.2). The RTL of release 2.1 stays in rtl/, and the change is a patch in eco/ that the build applies to a copy. A synthesis of the patched copy has 27 more registers and 488 more cells than that of release 2.1 (69,824 against 69,336), which is the cost of the change as a fresh build would pay it.
+The change is shipped as a functional ECO on the routed database of release 2.1 (section 14 and Oxbow-PLB Release 2.2). The RTL of release 2.1 stays in rtl/, and the change is a patch in eco/ that the build applies to a copy. A synthesis of the patched copy has 27 more registers and 488 more cells than that of release 2.1 (69,824 against 69,336), which is the cost of the change as a fresh build would pay it. On the routed database of release 2.1 the ECO stage adds 319 patch gates, 21 spare cells in place of others, the 27 flags as scan flip-flops and 161 repair cells, removes the 13 gates of the old check, and moves no cell (Oxbow-PLB Functional ECO eco_func_first). The wrap flag also covers the one surviving use-count mutant that release 2.1's bench catches (mutant 109, whose count repeats after 128 opens, but only across an open from 255), so the release 2.2 bench does not catch it, and a proof shows it changes no output of the scoreboard and inbound pair in functional mode (Oxbow-PLB Design Review, V6).
 
 14 Spare cells
 ==============
@@ -566,7 +566,7 @@ A module was placed only where routing left room in route_ninth (section 14.2). 
 14.6 Fixes made with spare cells
 --------------------------------
 
-Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage of that release connects exactly these cells, and the spare-cell check holds every other spare cell tied and open. Release 2.0 is a new base with the fix's logic synthesized in, so it uses no spare cell, and the fix below lies only in release 1.3.
+Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage of that release connects exactly these cells, and the spare-cell check holds every other spare cell tied and open. Release 2.0 is a new base with the fix's logic synthesized in, so it uses no spare cell, and the first fix below lies only in release 1.3.
 
 ======= ================================== ==================== ====== ==================================================================
 Release Fix                                Spare cell           Module Connections
@@ -575,4 +575,21 @@ Release Fix                                Spare cell           Module Connectio
         (section 13, fifth change)                                     QN), Y to the fault gate's input that took ``~dir_entry[0]``
 ======= ================================== ==================== ====== ==================================================================
 
-The NAND of ``dir_entry[0]`` and ``~dir_entry[7]`` is ``~dir_entry[0] | dir_entry[7]``, the fault condition's new term together with the old one. Module 54 is the module whose NAND2 has the least sum of distances to the three cells that it joins (8.7 um to the inverter of ``dir_entry[0]``, 8.1 um to ``dir_entry[7]`` and 21.6 um to the fault gate). The other 1,071 spare cells are unused.
+The NAND of ``dir_entry[0]`` and ``~dir_entry[7]`` is ``~dir_entry[0] | dir_entry[7]``, the fault condition's new term together with the old one. Module 54 is the module whose NAND2 has the least sum of distances to the three cells that it joins (8.7 um to the inverter of ``dir_entry[0]``, 8.1 um to ``dir_entry[7]`` and 21.6 um to the fault gate).
+
+Release 2.2 is a functional ECO on the routed layout of release 2.1 (section 13, the seventh change), which adds cells of its own beside the spares. Its stage takes a spare cell in place of a patch gate of the same function whose place lies within 20 um of an unused spare, and so uses the 21 spare cells of the following table. Each is named with the patch gate that it stands for, and the largest distance is given for each module.
+
+====== ===== ============================================================================================= ========
+Module Cells Spare cell (patch gate)                                                                       Farthest
+====== ===== ============================================================================================= ========
+05     2     ``spare_05_inv_0`` (eco_u234), ``spare_05_inv_1`` (eco_u6)                                    11.5 um
+06     2     ``spare_06_inv_0`` (eco_u208), ``spare_06_inv_1`` (eco_u252)                                  17.8 um
+07     6     ``spare_07_inv_0`` (eco_u133), ``spare_07_inv_1`` (eco_u27), ``spare_07_nand_1`` (eco_u174),  19.3 um
+             ``spare_07_nor_1`` (eco_u514), ``spare_07_xnor_0`` (eco_u183), ``spare_07_xor_0`` (eco_u224)
+08     3     ``spare_08_inv_1`` (eco_u138), ``spare_08_xnor_0`` (eco_u511), ``spare_08_xor_0`` (eco_u181)  19.9 um
+09     5     ``spare_09_inv_0`` (eco_u128), ``spare_09_inv_1`` (eco_u131), ``spare_09_nand_0`` (eco_u566), 19.4 um
+             ``spare_09_nand_1`` (eco_u539), ``spare_09_xor_0`` (eco_u226)
+17     3     ``spare_17_inv_0`` (eco_u110), ``spare_17_inv_1`` (eco_u114), ``spare_17_xor_0`` (eco_u521)   15.6 um
+====== ===== ============================================================================================= ========
+
+The spare flip-flops were not used for the 27 new registers, because a used spare takes the register's name only by a rename, which the spare plan and the chain file do not follow. The other 1,051 spare cells of release 2.2 are unused, and the release 1.3 fix lies only in that release.
