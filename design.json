@@ -59,7 +59,7 @@
       "+test=workload +seed=1 +ring_phase_ps=900 +ring_period_ps=8000 +period_ns=1.0",
       "+test=cases +seed=2 +ring_phase_ps=150 +ring_period_ps=8000 +period_ns=1.0",
       "+test=errors +seed=3 +ring_phase_ps=275 +ring_period_ps=8000 +period_ns=1.0",
-      "+test=reuse +seed=4 +ring_phase_ps=525 +ring_period_ps=8000 +period_ns=1.0",
+      "+test=reuse +seed=4 +ring_phase_ps=525 +ring_period_ps=8000 +held_read_opens +period_ns=1.0",
       "+test=holds +seed=5 +ring_phase_ps=650 +ring_period_ps=8000 +period_ns=1.0",
       "+test=short_lists +seed=6 +ring_phase_ps=775 +ring_period_ps=8000 +period_ns=1.0",
       "+test=invalidate +seed=7 +ring_phase_ps=400 +ring_period_ps=8000 +period_ns=1.0",

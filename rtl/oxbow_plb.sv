@@ -210,7 +210,10 @@ module oxbow_plb #(
   logic [3:0]               chk_slot;
   logic [4:0]               chk_line;
   logic [7:0]               chk_use;
+  logic                     chk_wrapped;
   logic [1:0]               chk_result;
+  logic                     wrap_valid;
+  logic [3:0]               wrap_slot;
   logic [16*8-1:0]          slot_use;
   logic [16*2-1:0]          slot_state;
   logic [15:0]              slot_changed;
@@ -479,7 +482,10 @@ module oxbow_plb #(
     .chk_slot        (chk_slot),
     .chk_line        (chk_line),
     .chk_use         (chk_use),
+    .chk_wrapped     (chk_wrapped),
     .chk_result      (chk_result),
+    .wrap_valid      (wrap_valid),
+    .wrap_slot       (wrap_slot),
     .slot_use        (slot_use),
     .slot_state      (slot_state),
     .slot_changed    (slot_changed)
@@ -506,7 +512,10 @@ module oxbow_plb #(
     .chk_slot           (chk_slot),
     .chk_line           (chk_line),
     .chk_use            (chk_use),
+    .chk_wrapped        (chk_wrapped),
     .chk_result         (chk_result),
+    .wrap_valid         (wrap_valid),
+    .wrap_slot          (wrap_slot),
     .slot_use           (slot_use),
     .slot_state         (slot_state),
     .slot_changed       (slot_changed),

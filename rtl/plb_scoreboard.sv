@@ -29,7 +29,11 @@ module plb_scoreboard
   input  logic [3:0]      chk_slot,
   input  logic [4:0]      chk_line,
   input  logic [7:0]      chk_use,
+  input  logic            chk_wrapped,
   output logic [1:0]      chk_result,
+
+  output logic            wrap_valid,
+  output logic [3:0]      wrap_slot,
 
   output logic [16*8-1:0] slot_use,
   output logic [16*2-1:0] slot_state,
@@ -146,6 +150,12 @@ module plb_scoreboard
     assign slot_use[8*s +: 8]     = use_count[s];
   end
 
+  // ------------------------------------------------------------------ use count wrap
+  // An open that takes a slot's count from 255 back to 0. Every read record
+  // of that slot keeps it, so a later equal count is never taken as a match.
+  assign wrap_valid = slot_open_valid && (&use_count[slot_open_slot]);
+  assign wrap_slot  = slot_open_slot;
+
   // ------------------------------------------------------------------ read check
   logic [11:0] check_fill;
   logic [1:0]  check_state;
@@ -161,7 +171,7 @@ module plb_scoreboard
   assign line_start  = {1'b0, chk_line, 6'd0};
 
   always_comb begin
-    if (check_use != chk_use) begin
+    if ((check_use != chk_use) || chk_wrapped) begin
       check_next = CHECK_ERROR;
     end else if (check_state == SLOT_FREE) begin
       check_next = CHECK_HOLD;

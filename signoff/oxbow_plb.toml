@@ -151,3 +151,23 @@ max = 99.4
 [[goal]]
 figure = "placed_cells"
 max = 87072
+
+# ---------------------------------------------------------------- faults
+# Each RTL fault patches rtl/. Mutant 109 of the control draw is not here:
+# with the wrap flag it changes no port (see the design review, V6), and
+# the reuse run passes on it.
+[[fault]]
+patch = "tests/faults/scoreboard_2_1.patch"
+fails = "bench:run/test=reuse,seed=4,ring_phase_ps=525,ring_period_ps=8000,held_read_opens,period_ns=1.0"
+
+[[fault]]
+patch = "tests/faults/release_mask_bit5_set.patch"
+fails = "bench:run/test=errors,seed=3,ring_phase_ps=275,ring_period_ps=8000,period_ns=1.0"
+
+[[fault]]
+patch = "tests/faults/large_page_ignored.patch"
+fails = "bench:run/test=errors,seed=3,ring_phase_ps=275,ring_period_ps=8000,period_ns=1.0"
+
+[[fault]]
+patch = "tests/faults/ring_fixed_phase.patch"
+fails = "bench:run/test=ring,seed=11,ring_phase_ps=590,ring_period_ps=8000,phase_sweep,period_ns=1.0"

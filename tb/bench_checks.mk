@@ -51,3 +51,21 @@ bench-large-page-fail: $(LARGE_PAGE_DIR)/obj/bench
 	@$(call BENCH_MUST_FAIL,$(LARGE_PAGE_DIR)/errors.log,status differs: .* expected .* code 5 )
 	grep -E '^BENCH FAIL|^errors: ' $(LARGE_PAGE_DIR)/errors.log | head -n 8
 	@echo "bench-large-page-fail: the errors run failed on the walker without the large-page term"
+
+# ------------------------------------------------------------------ release 2.1 read check
+# The read-path unit bench on a copy with release 2.1's read check, made with
+# the sign-off fault patch, must fail on exactly the reads held across a
+# multiple of 256 opens.
+UNIT_READ_BAD_DIR := $(BENCH_CHECK_DIR)/check_2_1
+
+.PHONY: unit-read-bad
+
+$(UNIT_READ_BAD_DIR)/rtl/.patched: $(wildcard rtl/*.sv) tests/faults/scoreboard_2_1.patch
+	rm -rf $(UNIT_READ_BAD_DIR)
+	mkdir -p $(UNIT_READ_BAD_DIR)
+	cp -r rtl $(UNIT_READ_BAD_DIR)/
+	patch -d $(UNIT_READ_BAD_DIR) -p1 --batch --fuzz=0 --no-backup-if-mismatch < tests/faults/scoreboard_2_1.patch
+	touch $@
+
+unit-read-bad: $(UNIT_READ_BAD_DIR)/rtl/.patched
+	$(MAKE) --no-print-directory unit-read-fails UNIT_READ_RTL=$(UNIT_READ_BAD_DIR)/rtl UNIT_READ_DIR=$(UNIT_READ_BAD_DIR)/unit_read
