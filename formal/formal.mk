@@ -13,17 +13,23 @@ FORMAL_ABC    ?= yosys-abc
 FORMAL_YOSYS  ?= yosys
 
 # ------------------------------------------------------------------ RTL folders
-# A job reads FORMAL_RTL_DIR unless its fifth word is eco, which takes the
-# patched copy of release 2.2 and connects its wrap ports.
+# A job reads rtl/ and connects its wrap ports when its fifth word is wrap.
+# The other jobs are those of release 2.1, whose RTL has no wrap flags; they
+# read that release's units from commit 954a524 of this repository.
 FORMAL_RTL_DIR ?= rtl
+FORMAL_RTL_2_1 := $(FORMAL_DIR)/rtl_2_1
 
-formal_eco = $(filter eco,$(call formal_word,$(1),5))
-formal_rtl = $(addprefix $(if $(call formal_eco,$(1)),$(ECO_RTL),$(FORMAL_RTL_DIR))/,$(FORMAL_RTL))
+formal_eco = $(filter wrap,$(call formal_word,$(1),5))
+formal_rtl = $(addprefix $(if $(call formal_eco,$(1)),$(FORMAL_RTL_DIR),$(FORMAL_RTL_2_1))/,$(FORMAL_RTL))
 formal_defines = $(filter-out none,$(subst $(comma), ,$(call formal_word,$(1),2))) $(if $(call formal_eco,$(1)),WRAP_FLAGS)
+
+$(addprefix $(FORMAL_RTL_2_1)/,$(FORMAL_RTL)): $(FORMAL_RTL_2_1)/%:
+	mkdir -p $(@D)
+	git -C $(ROOT) show 954a524:rtl/$* > $@
 
 # ------------------------------------------------------------------ jobs
 # Each job is mutation, defines, proof kind, expected status and, for the
-# release 2.2 jobs, the folder word eco. A prove job is k-induction of the
+# jobs on rtl/, the word wrap. A prove job is k-induction of the
 # miter and its invariants and must pass; a search job is a bounded search
 # of the same miter for a failing assertion and must find one, except
 # reuse_98 and reuse_109_eco, which must find none. An induct job is the
@@ -42,11 +48,11 @@ FORMAL_JOB_claim_no_increment  := use_count_no_increment CLAIM_ONLY search FAIL
 FORMAL_JOB_wrong_offset_98     := signoff_98 WRONG_OFFSET search FAIL
 FORMAL_JOB_reuse_109           := signoff_109 CLAIM_ONLY,REUSE_SEQUENCE reuse FAIL
 FORMAL_JOB_reuse_98            := signoff_98 CLAIM_ONLY,REUSE_SEQUENCE reuse PASS
-FORMAL_JOB_prove_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF induct PASS eco
+FORMAL_JOB_prove_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF induct PASS wrap
 FORMAL_JOB_prove_109_rtl       := signoff_109 INVARIANT_109,SCAN_OFF induct UNKNOWN
-FORMAL_JOB_prove_109_scan      := signoff_109 INVARIANT_109 induct UNKNOWN eco
-FORMAL_JOB_wrong_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF,WRONG_109 search FAIL eco
-FORMAL_JOB_reuse_109_eco       := signoff_109 INVARIANT_109,REUSE_SEQUENCE reuse PASS eco
+FORMAL_JOB_prove_109_scan      := signoff_109 INVARIANT_109 induct UNKNOWN wrap
+FORMAL_JOB_wrong_109_eco       := signoff_109 INVARIANT_109,SCAN_OFF,WRONG_109 search FAIL wrap
+FORMAL_JOB_reuse_109_eco       := signoff_109 INVARIANT_109,REUSE_SEQUENCE reuse PASS wrap
 FORMAL_JOB_reuse_109_rtl       := signoff_109 INVARIANT_109,REUSE_SEQUENCE reuse FAIL
 
 FORMAL_JOBS := prove_98 prove_unreset prove_reset_odd search_109 search_no_increment claim_no_increment \
@@ -72,8 +78,6 @@ formal-use-count: formal-gate-lemma $(addprefix formal-job-,$(FORMAL_JOBS))
 # The scoreboard copy carries the mutation and its own module name. The
 # flattened miter then has its clock gates turned into flop enables and the
 # equal registers of the mutant shared with the original's.
-$(addprefix $(ECO_RTL)/,$(FORMAL_RTL)): $(ECO_STAMP) ;
-
 .SECONDEXPANSION:
 $(FORMAL_DIR)/%/miter.json: $$(call formal_rtl,$$*) $(FORMAL_MITER) $(FORMAL_SCRIPT) formal/formal.mk
 	rm -rf $(FORMAL_DIR)/$*
