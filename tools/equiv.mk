@@ -44,27 +44,3 @@ equiv-synth: $(SYNTH_NETLIST)
 
 equiv-place: $(EQUIV_PLACE_NETLIST) $(SYNTH_NETLIST)
 	$(call equiv_job,$(EQUIV_ROOT)/equiv_place,$(EQUIV_PLACE_NETLIST),$(SYNTH_DIR)/stages)
-
-# ------------------------------------------------------------------ release 2.2 ECO
-# The routed netlist with the logic patch applied, against the patched RTL,
-# with the hints of the patched copy's synthesis.
-ECO_PATCH_NETLIST ?= $(BUILD)/eco/patch/patched.v
-ECO_SYNTH_DIR     ?= $(BUILD)/eco/synth
-ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/oxbow_plb.v
-
-.PHONY: equiv-eco-patch
-
-equiv-eco-patch: EQUIV_RTL = $(ECO_SYNTH_DIR)/rtl/plb_pkg.sv $(filter-out %/plb_pkg.sv,$(sort $(wildcard $(ECO_SYNTH_DIR)/rtl/*.sv)))
-equiv-eco-patch: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
-	$(call equiv_job,$(realpath $(BUILD))/eco/equiv_patch,$(ECO_PATCH_NETLIST),$(ECO_SYNTH_DIR)/stages)
-
-# The patched netlist with the nets of its two changed pins swapped must fail
-# the same job with a difference, not with a run that cannot decide.
-.PHONY: equiv-eco-patch-bad
-
-equiv-eco-patch-bad: EQUIV_RTL = $(ECO_SYNTH_DIR)/rtl/plb_pkg.sv $(filter-out %/plb_pkg.sv,$(sort $(wildcard $(ECO_SYNTH_DIR)/rtl/*.sv)))
-equiv-eco-patch-bad: $(ECO_PATCH_NETLIST) $(ECO_SYNTH_NETLIST)
-	-$(call equiv_job,$(realpath $(BUILD))/eco/equiv_patch_bad,$(dir $(ECO_PATCH_NETLIST))swapped_pins.v,$(ECO_SYNTH_DIR)/stages)
-	grep -q 'Verdict: NOT-EQUIVALENT' $(realpath $(BUILD))/eco/equiv_patch_bad/run.log \
-	  || { echo "equiv-eco-patch-bad: the netlist with swapped pins was not shown different"; exit 1; }
-	@echo "equiv-eco-patch-bad: the netlist with swapped pins differs from the patched RTL"

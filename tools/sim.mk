@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The design description and output folder may be given on the command line,
-# so the same rules run an ECO's patched copy (eco/eco.mk).
+# so the same rules run a copy of the sources.
 BENCH_DESIGN  ?= design.json
 BENCH_DIR     ?= $(BUILD)/bench
 BENCH_TOP     := oxbow_plb_tb

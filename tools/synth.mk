@@ -23,26 +23,3 @@ $(SYNTH_NETLIST): $(SYNTH_SOURCES) | $(SYNTH_PLATFORM)
 	grep -E 'FLOW-04[0-2]' $(SYNTH_DIR)/synth.log
 	cat $(SYNTH_DIR)/vt_mix.rpt
 	awk '$$1 == "SL" && $$3 + 0 > $(SYNTH_SLVT_LIMIT) { print "synth: SLVT share " $$3 " is over $(SYNTH_SLVT_LIMIT)%"; bad = 1 } END { exit bad }' $(SYNTH_DIR)/vt_mix.rpt
-
-# ------------------------------------------------------------------ patched copy
-# The release 2.2 ECO's logic comes from a synthesis of the patched copy with
-# the same script and libraries.
-# tools/ is read before eco/eco.mk, so the copy's paths are set here too.
-ECO_RTL           ?= $(BUILD)/eco/rtl
-ECO_STAMP         ?= $(ECO_RTL)/.patched
-ECO_SYNTH_DIR     ?= $(BUILD)/eco/synth
-ECO_SYNTH_NETLIST ?= $(ECO_SYNTH_DIR)/oxbow_plb.v
-
-.PHONY: eco-synth
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-$(ECO_SYNTH_NETLIST): $(ECO_STAMP) $(wildcard constraints/*.sdc) tools/synth.tcl | $(SYNTH_PLATFORM)
-	rm -rf $(ECO_SYNTH_DIR)/rtl
-	mkdir -p $(ECO_SYNTH_DIR)/rtl
-	cp $(ECO_RTL)/*.sv $(ECO_SYNTH_DIR)/rtl/
-	SYNTH_OUT=$(ECO_SYNTH_DIR) $(SYNTH_EXE) --run-record $(ECO_SYNTH_DIR)/run_record.txt tools/synth.tcl \
-	  > $(ECO_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-04[0-2]' $(ECO_SYNTH_DIR)/synth.log
-	cat $(ECO_SYNTH_DIR)/vt_mix.rpt
-	awk '$$1 == "SL" && $$3 + 0 > $(SYNTH_SLVT_LIMIT) { print "synth: SLVT share " $$3 " is over $(SYNTH_SLVT_LIMIT)%"; bad = 1 } END { exit bad }' $(ECO_SYNTH_DIR)/vt_mix.rpt

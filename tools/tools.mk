@@ -12,4 +12,4 @@ EQUIV_EXE   := eqcheck
 # set here because the other fragments name it in their prerequisites.
 KIT_CELL_MODEL := $(BUILD)/unit_ring/kit_cells.v
 
-include $(sort $(filter-out tools/tools.mk,$(wildcard tools/*.mk)))
+include $(sort $(filter-out tools/tools.mk tools/eco.mk,$(wildcard tools/*.mk)))

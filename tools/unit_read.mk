@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The RTL folder, bench and output folder may be given on the command line,
-# so the same rules run an ECO's patched copy (eco/eco.mk).
+# so the same rules run a copy of the sources.
 UNIT_READ_RTL   ?= rtl
 UNIT_READ_BENCH ?= tb/unit/plb_read_path_tb.sv
 UNIT_READ_DIR   ?= $(BUILD)/unit_read
