@@ -325,7 +325,8 @@ module oxbow_plb #(
     .leaf_beat_data          (leaf_beat_data),
     .leaf_beat_error         (leaf_beat_error),
     .leaf_done_valid         (leaf_done_valid),
-    .leaf_done_ctx           (leaf_done_ctx)
+    .leaf_done_ctx           (leaf_done_ctx),
+    .count_leaf_beat         (count_leaf_beat)
   );
 
   plb_walk_cache u_walk_cache (
@@ -397,8 +398,7 @@ module oxbow_plb #(
     .run_level         (run_level),
     .run_pages         (run_pages),
     .run_count         (run_count),
-    .run_bytes         (run_bytes),
-    .count_leaf_beat   (count_leaf_beat)
+    .run_bytes         (run_bytes)
   );
 
   plb_formatter #(

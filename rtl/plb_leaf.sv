@@ -51,9 +51,7 @@ module plb_leaf
   output logic [2:0]            run_level,
   output logic [PAGE_BITS-1:0]  run_pages,
   output logic [COUNT_BITS-1:0] run_count,
-  output logic [FILL_BITS-1:0]  run_bytes,
-
-  output logic                  count_leaf_beat
+  output logic [FILL_BITS-1:0]  run_bytes
 );
 
   localparam int N          = WALK_CONTEXTS;
@@ -355,13 +353,9 @@ module plb_leaf
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      tick_block      <= 1'b0;
-      count_leaf_beat <= 1'b0;
-    end else begin
-      count_leaf_beat <= take_beat;
-      if (advance) begin
-        tick_block <= issue_tick;
-      end
+      tick_block <= 1'b0;
+    end else if (advance) begin
+      tick_block <= issue_tick;
     end
   end
 

@@ -68,7 +68,9 @@ module plb_walker
   output logic [511:0]             leaf_beat_data,
   output logic                     leaf_beat_error,
   input  logic                     leaf_done_valid,
-  input  logic [4:0]               leaf_done_ctx
+  input  logic [4:0]               leaf_done_ctx,
+
+  output logic                     count_leaf_beat
 );
 
   localparam int N  = WALK_CONTEXTS;
@@ -480,6 +482,16 @@ module plb_walker
   assign leaf_beat_ctx   = 5'(head_ctx);
   assign leaf_beat_data  = head_data;
   assign leaf_beat_error = head_resp != RESP_OKAY;
+
+  // Every leaf beat taken at the head is counted, also one that is
+  // discarded because its walk has ended.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_leaf_beat <= 1'b0;
+    end else begin
+      count_leaf_beat <= head_take & head_leaf;
+    end
+  end
 
   // ------------------------------------------------------------------ directory beat
   logic        dir_valid;

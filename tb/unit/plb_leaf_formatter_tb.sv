@@ -41,7 +41,6 @@ module plb_leaf_formatter_tb;
   logic                  leaf_beat_error  = 1'b0;
   logic                  leaf_done_valid;
   logic [4:0]            leaf_done_ctx;
-  logic                  count_leaf_beat;
 
   logic                  run_valid;
   logic                  run_ready;
@@ -118,8 +117,7 @@ module plb_leaf_formatter_tb;
     .run_level         (run_level),
     .run_pages         (run_pages),
     .run_count         (run_count),
-    .run_bytes         (run_bytes),
-    .count_leaf_beat   (count_leaf_beat)
+    .run_bytes         (run_bytes)
   );
 
   plb_formatter #(
@@ -459,7 +457,7 @@ module plb_leaf_formatter_tb;
       ticks_seen++;
     end
     if (!rst && $isunknown({leaf_beat_ready, run_valid, run_ready, line_valid,
-                            walk_end_valid, leaf_done_valid, count_leaf_beat})) begin
+                            walk_end_valid, leaf_done_valid})) begin
       fail("control output unknown after reset");
     end
   end

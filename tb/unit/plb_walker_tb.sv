@@ -106,6 +106,7 @@ module plb_walker_tb;
   logic         leaf_beat_error;
   logic         leaf_done_valid = 1'b0;
   logic [4:0]   leaf_done_ctx   = '0;
+  logic         count_leaf_beat;
 
   // ------------------------------------------------------------------ units
   plb_intake #(.WALK_CONTEXTS(N)) u_intake (
@@ -150,7 +151,8 @@ module plb_walker_tb;
     .leaf_beat_valid(leaf_beat_valid), .leaf_beat_ready(leaf_beat_ready),
     .leaf_beat_ctx(leaf_beat_ctx), .leaf_beat_data(leaf_beat_data),
     .leaf_beat_error(leaf_beat_error),
-    .leaf_done_valid(leaf_done_valid), .leaf_done_ctx(leaf_done_ctx)
+    .leaf_done_valid(leaf_done_valid), .leaf_done_ctx(leaf_done_ctx),
+    .count_leaf_beat(count_leaf_beat)
   );
 
   plb_walk_cache u_walk_cache (
@@ -470,6 +472,19 @@ module plb_walker_tb;
   bit          full_rate = 1'b0;
   leaf_ctx_t   leaf [N];
   int          leaf_beats = 0;
+  int          fabric_leaf_beats = 0;
+  int          counted_leaf_beats = 0;
+
+  // LEAF_BEATS counts every leaf beat taken from the fabric, also one that
+  // the walker discards after its walk has ended.
+  always @(posedge clk) begin
+    if (!rst && tbl_rvalid && tbl_rready && tbl_rid[5]) begin
+      fabric_leaf_beats++;
+    end
+    if (!rst && count_leaf_beat) begin
+      counted_leaf_beats++;
+    end
+  end
   logic [47:0] walk_va [N];
 
   always @(posedge clk) begin
@@ -792,6 +807,8 @@ module plb_walker_tb;
     logic [47:0] large_va [5];
     longint      start_cycle;
     int          rate;
+    int          fault_fabric;
+    int          fault_counted;
 
     for (int l = 0; l < 5; l++) begin
       hits[l] = 0;
@@ -857,6 +874,27 @@ module plb_walker_tb;
     table_mem.delete(entry_of(ROOT_A, 48'h0000_c100_b000, 1) >> 3);
     walk(1, 3, 48'h0000_c100_0000, 4096 * 32, ROOT_A);
     wait_idle(4000);
+
+    // a 256-page walk that faults on its first leaf entry: every beat of the
+    // 32-beat burst is counted, although the walk ends before most arrive
+    map_range(ROOT_A, 48'h0800_0000_0000, 256, 40'h70_0000);
+    table_mem.delete(entry_of(ROOT_A, 48'h0800_0000_0000, 1) >> 3);
+    fabric_latency = 8;
+    mark = leaf_beats;
+    fault_fabric = fabric_leaf_beats;
+    fault_counted = counted_leaf_beats;
+    walk(0, 12, 48'h0800_0000_0000, 1048576, ROOT_A);
+    wait_idle(4000);
+    fabric_latency = 20;
+    $display("RESULT faulted walk: %0d leaf beats taken, %0d counted, %0d handed on",
+             fabric_leaf_beats - fault_fabric, counted_leaf_beats - fault_counted, leaf_beats - mark);
+    if (fabric_leaf_beats - fault_fabric != 32 || counted_leaf_beats - fault_counted != 32) begin
+      fail($sformatf("faulted walk: %0d leaf beats taken and %0d counted, 32 expected",
+                     fabric_leaf_beats - fault_fabric, counted_leaf_beats - fault_counted));
+    end
+    if (leaf_beats - mark >= 32) begin
+      fail("faulted walk: no leaf beat was discarded");
+    end
 
     // directory entries with bit 7 set fault and are never installed
     map_range(ROOT_A, 48'h0600_0000_0000, 8, 40'h68_0000);
@@ -1003,6 +1041,10 @@ module plb_walker_tb;
              hits[2], hits[3], hits[4], misses, overlap_bursts, two_table_bursts, busy_peak);
     $display("RESULT commands %0d statuses %0d leaf beats %0d stale fills blocked %0d",
              accepted, statuses, leaf_beats, stale_fills_blocked);
+    $display("RESULT leaf beats taken %0d counted %0d", fabric_leaf_beats, counted_leaf_beats);
+    if (counted_leaf_beats != fabric_leaf_beats) begin
+      fail($sformatf("%0d leaf beats counted, %0d taken from the fabric", counted_leaf_beats, fabric_leaf_beats));
+    end
     if (busy_peak != N) fail($sformatf("only %0d walks in flight", busy_peak));
     if (errors != 0 || statuses != accepted) begin
       $fatal(1, "FAIL %0d errors, %0d of %0d statuses", errors, statuses, accepted);
