@@ -494,6 +494,7 @@ module plb_inbound
   // ------------------------------------------------------------------ hold table update
   logic [HOLDS-1:0] entry_expire;
   logic [HOLDS-1:0] expire_first;
+  logic [HOLDS-1:0] entry_times_out;
 
   for (genvar e = 0; e < HOLDS; e++) begin : g_expire
     assign entry_expire[e] = entry_valid[e] && !entry_streaming[e] && !entry_timedout[e] && entry_free_slot[e] && (entry_timer[e] >= hold_timeout);
@@ -503,11 +504,14 @@ module plb_inbound
   // expires in the same cycle follows one cycle later.
   assign expire_first = entry_expire & (~entry_expire + 1'b1);
 
+  // Only an expiry that marks its entry is counted. A resume of the entry in
+  // the same cycle takes precedence, and the entry expires again once it
+  // waits.
   always_ff @(posedge clk) begin
     if (rst) begin
       count_hold_timeout <= 1'b0;
     end else begin
-      count_hold_timeout <= |entry_expire;
+      count_hold_timeout <= |entry_times_out;
     end
   end
 
@@ -525,6 +529,8 @@ module plb_inbound
     assign free_here   = entry_freed && (p1_index == e[3:0]);
     assign older_ends  = entry_freed && entry_valid[e] && (p1_index != e[3:0]) && (entry[e].id == p1.id) && (entry_older[e] != 0);
     assign waiting     = entry_valid[e] && !entry_streaming[e];
+
+    assign entry_times_out[e] = expire_first[e] && !alloc_here && !free_here && !resume_here && !rehold_here;
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -560,10 +566,10 @@ module plb_inbound
         if (older_ends) begin
           entry_older[e] <= entry_older[e] - 4'd1;
         end
-        if (waiting && (slot_changed[entry[e].slot] || (older_ends && (entry_older[e] == 1)) || expire_first[e])) begin
+        if (waiting && (slot_changed[entry[e].slot] || (older_ends && (entry_older[e] == 1)) || entry_times_out[e])) begin
           entry_recheck[e] <= 1'b1;
         end
-        if (expire_first[e]) begin
+        if (entry_times_out[e]) begin
           entry_timedout[e] <= 1'b1;
         end
         if (waiting && entry_free_slot[e] && !entry_timedout[e] && (entry_timer[e] != 16'hFFFF)) begin

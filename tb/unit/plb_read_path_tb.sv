@@ -1047,6 +1047,58 @@ module plb_read_path_tb;
     expect_wrap_at("a hold table allocation", wrap_at_allocation);
   endtask
 
+  // ------------------------------------------------------------------ hold time-out count
+  // One read of a FREE slot at each HOLD_TIMEOUT from 0 to 4, with a burst
+  // of another ID on a finished list accepted from three cycles before it
+  // to three after it, so the expiry meets the resume at every phase. Every
+  // timed-out burst counts once.
+  task automatic test_timeout_count();
+    int mark;
+    write_list(7, 2048, 0);
+    for (int timeout = 0; timeout <= 4; timeout++) begin
+      for (int offset = -3; offset <= 3; offset++) begin
+        hold_timeout <= 16'(timeout);
+        @(negedge clk);
+        mark = counted_timeouts;
+        if (offset < 0) begin
+          read(111, 7, 0, 3);
+          repeat (-offset - 1) @(negedge clk);
+          read(110, 5, 0, 1);
+        end else begin
+          read(110, 5, 0, 1);
+          repeat (offset) @(negedge clk);
+          read(111, 7, 0, 3);
+        end
+        wait_idle();
+        if (counted_timeouts - mark != 1) begin
+          fail($sformatf("HOLD_TIMEOUT %0d, offset %0d: %0d time-outs counted for one burst",
+                         timeout, offset, counted_timeouts - mark));
+        end
+      end
+    end
+
+    // three held bursts released by a smaller value written while they
+    // wait, of three IDs and of one
+    for (int ids = 3; ids >= 1; ids -= 2) begin
+      hold_timeout <= HOLD_TIMEOUT_RESET;
+      @(negedge clk);
+      mark = counted_timeouts;
+      read(112, 5, 0, 4);
+      read((ids == 3) ? 113 : 112, 5, 8, 4);
+      read((ids == 3) ? 114 : 112, 5, 16, 8);
+      repeat (40) @(negedge clk);
+      hold_timeout <= 16'd10;
+      wait_idle();
+      $display("read path: three held bursts of 4, 4 and 8 beats, %0d IDs, counted %0d time-outs",
+               ids, counted_timeouts - mark);
+      if (counted_timeouts - mark != 3) begin
+        fail($sformatf("%0d time-outs counted for three timed-out bursts of %0d IDs", counted_timeouts - mark, ids));
+      end
+    end
+    hold_timeout <= HOLD_TIMEOUT_RESET;
+    @(negedge clk);
+  endtask
+
   // ------------------------------------------------------------------ sequence
   initial begin
     for (int s = 0; s < 16; s++) begin
@@ -1068,6 +1120,7 @@ module plb_read_path_tb;
     test_write_rate();
     test_random(40);
     test_use_count_wrap();
+    test_timeout_count();
 
     repeat (4) @(negedge clk);
     if (counted_beats != r_beats || counted_errors != r_errors) begin
