@@ -143,6 +143,7 @@ module plb_inbound
   logic [QUEUE_DEPTH-1:0] queue_wrapped;
   logic [3:0] queue_count;
   logic       queue_nonempty;
+  logic       queue_many;
   logic       queue_pop;
   logic       head_valid;
   burst_t     head;
@@ -152,22 +153,33 @@ module plb_inbound
   logic [8:0] head_line;
   logic [7:0] head_left;
 
+  burst_t     queue0_burst;
+  burst_t     register_burst;
+
+  // A resumed head is always in the queue.
+  always_comb begin
+    queue0_burst = queue[0];
+    if (head_resumed) begin
+      queue0_burst.line = head_line;
+      queue0_burst.left = head_left;
+    end
+    register_burst           = ar_q;
+    register_burst.use_count = ar_use;
+    register_burst.bad       = ar_bad;
+  end
+
+  assign head_valid   = queue_nonempty || ar_valid;
+  assign head         = queue_nonempty ? queue0_burst : register_burst;
   assign head_wrapped = queue_nonempty && queue_wrapped[0];
 
-  always_comb begin
-    head_valid = queue_nonempty || ar_valid;
-    if (queue_nonempty) begin
-      head = queue[0];
-    end else begin
-      head = ar_q;
-      head.use_count = ar_use;
-      head.bad       = ar_bad;
-    end
-    if (head_resumed) begin
-      head.line = head_line;
-      head.left = head_left;
-    end
-  end
+  // The burst behind the head may start while the head's last beat is at
+  // the check. It is queue place 1, or the AR register when the queue
+  // holds only the head.
+  logic       next_valid;
+  logic [7:0] next_id;
+
+  assign next_valid = queue_many || (queue_nonempty && ar_valid);
+  assign next_id    = queue_many ? queue[1].id : ar_q.id;
 
   // ------------------------------------------------------------------ hold table
   logic [HOLDS-1:0]   entry_valid;
@@ -180,11 +192,16 @@ module plb_inbound
   burst_t [HOLDS-1:0] entry;
 
   logic [HOLDS-1:0] entry_ready;
+  logic [HOLDS-1:0] entry_follows;
   logic [HOLDS-1:0] entry_same_head;
+  logic [HOLDS-1:0] entry_holds_head;
+  logic [HOLDS-1:0] entry_same_next;
   logic [HOLDS-1:0] entry_free_slot;
   logic             table_full;
   logic [3:0]       free_index;
   logic             head_blocked;
+  logic             head_held_up;
+  logic             next_blocked;
   logic [4:0]       head_older;
   logic [4:0]       head_older_left;
 
@@ -205,18 +222,26 @@ module plb_inbound
   end
 
   for (genvar e = 0; e < HOLDS; e++) begin : g_entry_view
-    assign entry_ready[e]     = entry_valid[e] && !entry_streaming[e] && entry_recheck[e] && (entry_older[e] == 0);
-    assign entry_same_head[e] = entry_valid[e] && (entry[e].id == head.id);
-    assign entry_free_slot[e] = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
+    assign entry_ready[e]      = entry_valid[e] && !entry_streaming[e] && entry_recheck[e] && (entry_older[e] == 0);
+    assign entry_same_head[e]  = entry_valid[e] && (entry[e].id == head.id);
+    assign entry_holds_head[e] = entry_same_head[e] && !(p1_entry_last && (p1_index == e[3:0]));
+    assign entry_same_next[e]  = entry_valid[e] && (entry[e].id == next_id);
+    assign entry_free_slot[e]  = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
   end
 
+  // A head whose only older burst of its ID has its last beat at the check
+  // is not held up by it, but it is cancelled if that beat holds.
   assign table_full   = &entry_valid;
   assign head_blocked = |entry_same_head;
+  assign head_held_up = |entry_holds_head;
+  assign next_blocked = |entry_same_next;
 
   // ------------------------------------------------------------------ entry candidate
   // The next hold entry to resume is picked one cycle ahead, so that the
   // table's priority encoder stays off the path into the check.
   logic       cand_valid;
+  logic       cand_follows;
+  logic       cand_usable;
   logic [3:0] cand_index;
   burst_t     cand;
   logic       cand_timedout;
@@ -232,6 +257,9 @@ module plb_inbound
   logic       p1_from_entry;
   logic [3:0] p1_index;
   logic       p1_forced;
+  logic       p1_last;
+  logic       p1_entry_last;
+  logic       p1_queue_last;
   burst_t     p1;
 
   logic       p2_valid;
@@ -247,10 +275,14 @@ module plb_inbound
   logic       pass_now;
   logic       end_now;
   logic       cancel;
+  logic       cur_at_check;
   logic       credit;
   logic       sel_valid;
+  logic       sel_start;
+  logic       sel_stop_on_hold;
   logic       sel_from_entry;
   logic       sel_from_head;
+  logic       sel_from_next;
   logic       sel_from_cand;
   logic [3:0] sel_index;
   logic       sel_timedout;
@@ -258,43 +290,95 @@ module plb_inbound
   logic       sel_forced;
   logic [2:0] in_flight;
 
-  assign hold_now = p1_valid && !p1_forced && (chk_result == CHECK_HOLD);
-  assign pass_now = p1_valid && !hold_now;
-  assign end_now  = pass_now && (p1.left == 0);
-  assign cancel   = hold_now && cur_valid && (cur_from_entry == p1_from_entry) && (!cur_from_entry || (cur_index == p1_index));
+  assign hold_now      = p1_valid && !p1_forced && (chk_result == CHECK_HOLD);
+  assign pass_now      = p1_valid && !hold_now;
+  assign end_now       = pass_now && p1_last;
+  assign cur_at_check  = (cur_from_entry == p1_from_entry) && (!cur_from_entry || (cur_index == p1_index));
+  assign cancel        = hold_now && cur_valid && cur_at_check;
 
   assign in_flight = 3'(p1_valid) + 3'(p2_valid) + 3'(p3_valid);
   assign credit    = (4'(in_flight) + 4'(fifo_count) + 4'(out_valid)) <= 4'(FIFO_DEPTH);
 
+  // The source is chosen from registered state only. A burst that starts
+  // behind a last beat at the check (the burst behind the queue head, a
+  // following candidate, or a head held up only by that beat) is stopped if
+  // the beat holds, so hold_now only gates the valid.
+  logic take_cur;
+  logic take_cand;
+  logic take_next;
+  logic take_head;
+
+  assign take_cur  = cur_valid;
+  assign take_cand = !cur_valid && cand_usable;
+  assign take_next = !cur_valid && !cand_usable && p1_queue_last;
+  assign take_head = !cur_valid && !cand_usable && !take_next;
+
   always_comb begin
-    sel_valid      = 1'b0;
-    sel_from_entry = 1'b0;
-    sel_from_head  = 1'b0;
-    sel_from_cand  = 1'b0;
-    sel_index      = cur_index;
-    sel_timedout   = cur_timedout;
-    sel            = cur;
-    sel_wrapped    = cur_wrapped;
-    if (cur_valid) begin
-      sel_valid      = credit && !cancel;
-      sel_from_entry = cur_from_entry;
-      sel_from_head  = !cur_from_entry;
-    end else if (cand_valid) begin
-      sel_valid      = credit;
-      sel_from_entry = 1'b1;
-      sel_from_cand  = 1'b1;
-      sel_index      = cand_index;
-      sel_timedout   = cand_timedout;
-      sel            = cand;
-      sel_wrapped    = cand_wrapped;
+    sel_start        = 1'b0;
+    sel_stop_on_hold = 1'b0;
+    sel_from_entry   = 1'b0;
+    sel_from_head    = 1'b0;
+    sel_from_next    = 1'b0;
+    sel_from_cand    = 1'b0;
+    sel_index        = cur_index;
+    sel_timedout     = 1'b0;
+    if (take_cur) begin
+      sel_start        = credit;
+      sel_stop_on_hold = cur_at_check;
+      sel_from_entry   = cur_from_entry;
+      sel_from_head    = !cur_from_entry;
+      sel_timedout     = cur_timedout;
+    end else if (take_cand) begin
+      sel_start        = credit;
+      sel_stop_on_hold = cand_follows;
+      sel_from_entry   = 1'b1;
+      sel_from_cand    = 1'b1;
+      sel_index        = cand_index;
+      sel_timedout     = cand_timedout;
+    end else if (take_next) begin
+      sel_start        = credit && next_valid && !next_blocked;
+      sel_stop_on_hold = 1'b1;
+      sel_from_next    = 1'b1;
     end else begin
-      sel_valid      = credit && head_valid && !head_busy && !head_wait && !head_blocked;
-      sel_from_head  = 1'b1;
-      sel_timedout   = 1'b0;
-      sel            = head;
-      sel_wrapped    = head_wrapped;
+      sel_start        = credit && head_valid && !head_busy && !head_wait && !head_held_up;
+      sel_stop_on_hold = head_blocked;
+      sel_from_head    = 1'b1;
     end
   end
+
+  // The burst is one AND-OR of five registered sources, so the check and
+  // the bank address see a single mux level.
+  logic take_queue0;
+  logic take_queue1;
+  logic take_register;
+
+  assign take_queue0   = take_head && queue_nonempty;
+  assign take_queue1   = take_next && queue_many;
+  assign take_register = (take_head && !queue_nonempty) || (take_next && !queue_many);
+
+  assign sel = ({$bits(burst_t){take_cur}} & cur)
+             | ({$bits(burst_t){take_cand}} & cand)
+             | ({$bits(burst_t){take_queue0}} & queue0_burst)
+             | ({$bits(burst_t){take_queue1}} & queue[1])
+             | ({$bits(burst_t){take_register}} & register_burst);
+
+  assign sel_wrapped = (take_cur && cur_wrapped)
+                    || (take_cand && cand_wrapped)
+                    || (take_queue0 && queue_wrapped[0])
+                    || (take_queue1 && queue_wrapped[1]);
+
+  assign sel_valid = sel_start && !(hold_now && sel_stop_on_hold);
+
+  // The valids of the candidate and of the burst behind the head on their
+  // own, so that the pick and the queue control do not wait for the head's
+  // ID compare
+  logic cand_offered;
+  logic cand_taken;
+  logic next_taken;
+
+  assign cand_offered = take_cand && credit;
+  assign cand_taken   = cand_offered && !(hold_now && cand_follows);
+  assign next_taken   = take_next && credit && next_valid && !next_blocked && !hold_now;
 
   assign sel_forced = sel.bad || sel.line[8] || (sel.line[7:5] != 0) || sel_timedout;
 
@@ -354,11 +438,17 @@ module plb_inbound
   end
 
   // ------------------------------------------------------------------ issue stage
+  // The last beat in the issue stage, split by source, is registered with
+  // its valid, because the next burst's source is chosen from it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      p1_valid <= 1'b0;
+      p1_valid      <= 1'b0;
+      p1_entry_last <= 1'b0;
+      p1_queue_last <= 1'b0;
     end else begin
-      p1_valid <= sel_valid;
+      p1_valid      <= sel_valid;
+      p1_entry_last <= sel_valid && sel_from_entry && (sel.left == 8'd0);
+      p1_queue_last <= sel_valid && !sel_from_entry && (sel.left == 8'd0);
     end
   end
 
@@ -367,6 +457,7 @@ module plb_inbound
       p1_from_entry <= sel_from_entry;
       p1_index      <= sel_index;
       p1_forced     <= sel_forced;
+      p1_last       <= (sel.left == 8'd0);
       p1            <= sel;
     end
   end
@@ -386,7 +477,7 @@ module plb_inbound
     if (pass_now) begin
       p2.id   <= p1.id;
       p2.resp <= (p1_forced || (chk_result == CHECK_ERROR)) ? RESP_SLVERR : RESP_OKAY;
-      p2.last <= (p1.left == 0);
+      p2.last <= p1_last;
     end
     if (p2_valid) begin
       p3 <= p2;
@@ -402,7 +493,7 @@ module plb_inbound
   logic alloc_from_head;
 
   assign alloc_from_hold = hold_now && !p1_from_entry && !table_full;
-  assign head_to_table   = head_valid && queue_nonempty && !head_busy && head_blocked && !table_full;
+  assign head_to_table   = head_valid && queue_nonempty && !head_busy && head_held_up && !table_full;
   assign alloc_from_head = head_to_table;
   assign queue_pop       = (end_now && !p1_from_entry) || alloc_from_hold || head_to_table;
 
@@ -416,10 +507,12 @@ module plb_inbound
     if (rst) begin
       queue_count    <= '0;
       queue_nonempty <= 1'b0;
+      queue_many     <= 1'b0;
       ar_ready_q     <= 1'b0;
     end else begin
       queue_count    <= queue_count_next;
       queue_nonempty <= (queue_count_next != 0);
+      queue_many     <= (queue_count_next > 4'd1);
       ar_ready_q     <= (queue_count_next + 4'(ar_ready_q)) < 4'(QUEUE_DEPTH);
     end
   end
@@ -459,7 +552,7 @@ module plb_inbound
       head_resumed <= 1'b0;
     end else begin
       if (queue_pop) begin
-        head_busy    <= 1'b0;
+        head_busy    <= next_taken;
         head_wait    <= 1'b0;
         head_resumed <= 1'b0;
       end else if (hold_now && !p1_from_entry) begin
@@ -524,7 +617,7 @@ module plb_inbound
     logic waiting;
 
     assign alloc_here  = (alloc_from_hold || alloc_from_head) && (free_index == e[3:0]);
-    assign resume_here = sel_valid && sel_from_cand && (cand_index == e[3:0]);
+    assign resume_here = cand_taken && (cand_index == e[3:0]);
     assign rehold_here = hold_now && p1_from_entry && (p1_index == e[3:0]);
     assign free_here   = entry_freed && (p1_index == e[3:0]);
     assign older_ends  = entry_freed && entry_valid[e] && (p1_index != e[3:0]) && (entry[e].id == p1.id) && (entry_older[e] != 0);
@@ -538,20 +631,13 @@ module plb_inbound
         entry_streaming[e] <= 1'b0;
         entry_recheck[e]   <= 1'b0;
         entry_timedout[e]  <= 1'b0;
-        entry_older[e]     <= '0;
         entry_timer[e]     <= '0;
       end else if (alloc_here) begin
         entry_valid[e]     <= 1'b1;
         entry_streaming[e] <= 1'b0;
         entry_timedout[e]  <= 1'b0;
         entry_timer[e]     <= '0;
-        if (alloc_from_hold) begin
-          entry_recheck[e] <= 1'b1;
-          entry_older[e]   <= '0;
-        end else begin
-          entry_recheck[e] <= (head_older_left == 0);
-          entry_older[e]   <= head_older_left[3:0];
-        end
+        entry_recheck[e]   <= alloc_from_hold || (head_older_left == 0);
       end else if (free_here) begin
         entry_valid[e]     <= 1'b0;
         entry_streaming[e] <= 1'b0;
@@ -563,9 +649,6 @@ module plb_inbound
         entry_streaming[e] <= 1'b0;
         entry_recheck[e]   <= slot_changed[entry[e].slot] || entry_timedout[e];
       end else begin
-        if (older_ends) begin
-          entry_older[e] <= entry_older[e] - 4'd1;
-        end
         if (waiting && (slot_changed[entry[e].slot] || (older_ends && (entry_older[e] == 1)) || entry_times_out[e])) begin
           entry_recheck[e] <= 1'b1;
         end
@@ -575,6 +658,19 @@ module plb_inbound
         if (waiting && entry_free_slot[e] && !entry_timedout[e] && (entry_timer[e] != 16'hFFFF)) begin
           entry_timer[e] <= entry_timer[e] + 16'd1;
         end
+      end
+    end
+
+    // The count of older bursts is kept apart from the update above, because
+    // an entry that follows its last older burst resumes in the cycle in
+    // which that burst ends, and the count must still fall.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        entry_older[e] <= '0;
+      end else if (alloc_here) begin
+        entry_older[e] <= alloc_from_hold ? 4'd0 : head_older_left[3:0];
+      end else if (older_ends) begin
+        entry_older[e] <= entry_older[e] - 4'd1;
       end
     end
 
@@ -627,13 +723,34 @@ module plb_inbound
   end
 
   // ------------------------------------------------------------------ candidate pick
+  // An entry that waits only for older bursts of its ID whose last beats
+  // are the one offered now and the one at the check is picked to follow
+  // them. The offered beat is taken from the current burst or the
+  // candidate registers, ahead of the valid, so a beat that is not taken
+  // leaves the issue stage empty and the follower unusable. An offered
+  // candidate leaves the pick also when a hold stops it, which keeps
+  // hold_now out of the priority encoder; it is picked again later.
+  logic             offer_entry_last;
+  logic [7:0]       offer_id;
+  logic             check_same_offer;
   logic [HOLDS-1:0] pick_mask;
   logic [HOLDS-1:0] pick_first;
   logic [3:0]       pick_index;
 
+  assign offer_entry_last = cur_valid ? (cur_from_entry && (cur.left == 8'd0)) : (cand_usable && (cand.left == 8'd0));
+  assign offer_id         = cur_valid ? cur.id : cand.id;
+  // With a last beat at the check no current burst is left, so the offer
+  // is the candidate.
+  assign check_same_offer = p1_entry_last && (p1.id == cand.id);
+
+  for (genvar e = 0; e < HOLDS; e++) begin : g_follow
+    assign entry_follows[e] = entry_valid[e] && !entry_streaming[e] && offer_entry_last && (entry[e].id == offer_id)
+                            && ((entry_older[e] == 4'd1) || ((entry_older[e] == 4'd2) && check_same_offer));
+  end
+
   always_comb begin
-    pick_mask = entry_ready;
-    if (sel_valid && sel_from_cand) begin
+    pick_mask = entry_ready | entry_follows;
+    if (cand_offered) begin
       pick_mask[cand_index] = 1'b0;
     end
   end
@@ -649,16 +766,25 @@ module plb_inbound
     end
   end
 
+  // A candidate that follows the last beat of an older burst of its ID is
+  // usable only if that beat is taken into the issue stage in this cycle.
+  logic pick_follows;
+
+  assign pick_follows = |(pick_first & ~entry_ready);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      cand_valid <= 1'b0;
+      cand_valid  <= 1'b0;
+      cand_usable <= 1'b0;
     end else begin
-      cand_valid <= |pick_mask;
+      cand_valid  <= |pick_mask;
+      cand_usable <= (|pick_mask) && (!pick_follows || sel_valid);
     end
   end
 
   always_ff @(posedge clk) begin
     cand_index    <= pick_index;
+    cand_follows  <= pick_follows;
     cand          <= entry[pick_index];
     cand_timedout <= entry_timedout[pick_index];
     cand_wrapped  <= entry_wrapped[pick_index] || wrap_hit(entry[pick_index].slot);

@@ -501,6 +501,71 @@ module plb_read_path_tb;
     end
   endtask
 
+  // ------------------------------------------------------------------ sequencer probes
+  // The sequencer may start a burst while the last beat of the burst ahead
+  // of it is at the check. These count the cycles in which that beat held
+  // while the burst behind it was offered, so a directed case can tell that
+  // it met the cancellation.
+  bit probe_any  = 1'b0;
+  int probe_id   = -1;
+  int probe_slot = 0;
+  int probe_line = 0;
+  int next_offered_at_hold  = 0;
+  int entry_offered_at_hold = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_inbound.hold_now && (u_inbound.p1.left == 0)) begin
+      if (!u_inbound.p1_from_entry && !u_inbound.cur_valid && !u_inbound.sel_from_cand && (probe_any || ((int'(u_inbound.sel.id) == probe_id)
+          && (int'(u_inbound.sel.slot) == probe_slot) && (int'(u_inbound.sel.line) == probe_line)))) begin
+        next_offered_at_hold++;
+        if (chk_valid) begin
+          fail("a burst offered behind a held last beat reached the check");
+        end
+      end
+      if (u_inbound.p1_from_entry && u_inbound.cand_valid && (u_inbound.cand.id == u_inbound.p1.id)
+          && (u_inbound.cand_index != u_inbound.p1_index) && (int'(u_inbound.cand.id) == probe_id)) begin
+        entry_offered_at_hold++;
+        if (chk_valid && (chk_slot == u_inbound.cand.slot) && (chk_line == u_inbound.cand.line[4:0])) begin
+          fail("a held burst offered behind a held last beat of its ID reached the check");
+        end
+      end
+    end
+  end
+
+  // Starts behind a last beat at the check, by kind of the burst started
+  int started_behind_queue = 0;
+  int started_behind_entry = 0;
+  int head_behind_entry    = 0;
+
+  always @(posedge clk) begin
+    if (!rst && u_inbound.p1_valid && (u_inbound.p1.left == 0) && !u_inbound.cur_valid) begin
+      if (u_inbound.sel_valid && !u_inbound.p1_from_entry) begin
+        started_behind_queue++;
+      end
+      if (u_inbound.sel_valid && u_inbound.p1_from_entry && (u_inbound.sel.id == u_inbound.p1.id)) begin
+        if (u_inbound.sel_from_cand) begin
+          started_behind_entry++;
+        end else begin
+          head_behind_entry++;
+        end
+      end
+    end
+  end
+
+  // R handshakes of one ID by cycle, for the gap between bursts
+  int gap_id = -1;
+  int gap_cycles [$];
+
+  always @(posedge clk) begin
+    if (!rst && lst_rvalid && lst_rready && (int'(lst_rid) == gap_id)) begin
+      gap_cycles.push_back(cycle);
+    end
+  end
+
+  function automatic int idle_between(int first, int last);
+    return gap_cycles[last] - gap_cycles[first] - (last - first);
+  endfunction
+
   // ------------------------------------------------------------------ lst_rready
   int ready_mode = 0;
 
@@ -1099,6 +1164,249 @@ module plb_read_path_tb;
     @(negedge clk);
   endtask
 
+  // ------------------------------------------------------------------ read rate of short bursts
+  // ARs wait in the AR queue all through the window, every line is written
+  // and lst_rready is high, so no beat holds and the port must return at
+  // least 900 beats per 1,000 cycles whatever the burst length.
+  task automatic rate_run(int beats, int ids);
+    int count;
+    int first;
+    int start_beats;
+    int start_cycle;
+    int rate;
+    count = 1400 / beats;
+    fork
+      begin
+        for (int i = 0; i < count; i++) begin
+          int line;
+          line = (i * beats) % 32;
+          if (line + beats > 32) begin
+            line = 0;
+          end
+          read((ids == 1) ? 120 : i % ids, (i % 2 == 0) ? 4 : 7, line, beats);
+        end
+      end
+      begin
+        first = r_beats;
+        while (r_beats == first) @(negedge clk);
+        repeat (100) @(negedge clk);
+        start_beats = r_beats;
+        start_cycle = cycle;
+        repeat (1000) @(negedge clk);
+        rate = (r_beats - start_beats) * 1000 / (cycle - start_cycle);
+      end
+    join
+    wait_idle();
+    $display("read path: %0d-beat bursts, %s: %0d beats per 1000 cycles", beats,
+             (ids == 1) ? "one ID" : $sformatf("%0d IDs in turn", ids), rate);
+    if (rate < 900) begin
+      fail($sformatf("%0d-beat bursts with %0d IDs: %0d beats per 1000 cycles", beats, ids, rate));
+    end
+  endtask
+
+  task automatic test_read_rate();
+    write_list(4, 2048, 0);
+    write_list(7, 2048, 0);
+    ready_mode = 0;
+    rate_run(1, 8);
+    rate_run(2, 8);
+    rate_run(4, 8);
+    rate_run(8, 8);
+    rate_run(1, 1);
+    rate_run(2, 1);
+  endtask
+
+  // ------------------------------------------------------------------ bursts behind a held last beat
+  // Fills the hold table with reads of the unwritten slot 10, so that
+  // writes to other slots never recheck them.
+  task automatic fill_table(int count);
+    while (slot_filling[10]) @(negedge clk);
+    open_slot(10);
+    for (int i = 0; i < count; i++) begin
+      read(200 + i, 10, i, 1);
+    end
+    repeat (30) @(negedge clk);
+  endtask
+
+  task automatic empty_table();
+    write_lines(10, 0, 32, 2048, 0);
+    end_walk(10, 2048);
+  endtask
+
+  // A one-beat read of an unwritten line of slot 12 holds at its check,
+  // with a 2-beat read of a finished list queued behind it. The sequencer
+  // offers the second burst in the cycle of that check, and the hold
+  // cancels it. With one ID the second burst must still follow the first;
+  // with the hold table full the held read stays at the head of the AR
+  // queue and the second waits behind it.
+  task automatic next_behind_hold(int second_id, bit table_full);
+    int mark;
+    while (slot_filling[12]) @(negedge clk);
+    open_slot(12);
+    write_lines(12, 0, 4, 2048, 0);
+    if (table_full) begin
+      fill_table(16);
+      if (!(&u_inbound.entry_valid)) begin
+        fail("hold table not full before the held read");
+      end
+    end
+    mark       = next_offered_at_hold;
+    probe_id   = second_id;
+    probe_slot = 7;
+    probe_line = 3;
+    read(130, 12, 6, 1);
+    read(second_id, 7, 3, 2);
+    repeat (20) @(negedge clk);
+    probe_id = -1;
+    if (next_offered_at_hold == mark) begin
+      fail($sformatf("id %0d, table full %0b: the next burst was not offered in the cycle its elder held",
+                     second_id, table_full));
+    end
+    write_lines(12, 4, 28, 2048, 0);
+    end_walk(12, 2048);
+    if (table_full) begin
+      empty_table();
+    end
+    wait_idle();
+  endtask
+
+  // A read of slot 12 holds in the hold table, and three reads of its ID on
+  // a finished list wait behind it there. Once its line is written the four
+  // bursts must follow one another without an idle cycle.
+  task automatic test_same_id_release();
+    int total;
+    while (slot_filling[12]) @(negedge clk);
+    open_slot(12);
+    write_lines(12, 0, 2, 2048, 0);
+    gap_id = 140;
+    gap_cycles.delete();
+    read(140, 12, 5, 1);
+    read(140, 7, 0, 2);
+    read(140, 7, 4, 1);
+    read(140, 7, 8, 3);
+    total = 7;
+    repeat (20) @(negedge clk);
+    write_lines(12, 2, 30, 2048, 0);
+    end_walk(12, 2048);
+    wait_idle();
+    $display("read path: four held bursts of one ID released with %0d idle cycles between them",
+             idle_between(0, total - 1));
+    if (gap_cycles.size() != total || idle_between(0, total - 1) != 0) begin
+      fail($sformatf("held bursts of one ID: %0d beats with %0d idle cycles between them",
+                     gap_cycles.size(), idle_between(0, total - 1)));
+    end
+    gap_id = -1;
+  endtask
+
+  // A 2-beat read of slot 12 streams from the hold table with its second
+  // line unwritten, while a read of its ID waits behind it. The last beat
+  // holds in the cycle in which the waiting burst is offered, which the hold
+  // cancels; both then follow in order once the line is written.
+  task automatic test_entry_behind_hold();
+    int mark;
+    while (slot_filling[12]) @(negedge clk);
+    open_slot(12);
+    write_lines(12, 0, 2, 2048, 0);
+    mark     = entry_offered_at_hold;
+    probe_id = 150;
+    read(150, 12, 2, 2);
+    read(150, 7, 6, 2);
+    repeat (10) @(negedge clk);
+    write_lines(12, 2, 1, 2048, 0);
+    repeat (10) @(negedge clk);
+    probe_id = -1;
+    if (entry_offered_at_hold == mark) begin
+      fail("the held burst behind a held last beat of its ID was not offered");
+    end
+    write_lines(12, 3, 29, 2048, 0);
+    end_walk(12, 2048);
+    wait_idle();
+  endtask
+
+  // The hold table is full, one of its bursts waits on slot 12, and a read
+  // of that burst's ID on a finished list waits at the head of the AR queue.
+  // It must start in the cycle of the held burst's last check.
+  task automatic test_head_behind_entry();
+    while (slot_filling[12]) @(negedge clk);
+    open_slot(12);
+    write_lines(12, 0, 2, 2048, 0);
+    gap_id = 160;
+    gap_cycles.delete();
+    read(160, 12, 4, 1);
+    fill_table(15);
+    if (!(&u_inbound.entry_valid)) begin
+      fail("hold table not full before the queued read");
+    end
+    read(160, 7, 9, 2);
+    repeat (10) @(negedge clk);
+    write_lines(12, 2, 3, 2048, 0);
+    repeat (20) @(negedge clk);
+    $display("read path: queue head released behind a held burst of its ID with %0d idle cycles",
+             (gap_cycles.size() == 3) ? idle_between(0, 2) : -1);
+    if (gap_cycles.size() != 3 || idle_between(0, 2) != 0) begin
+      fail($sformatf("queue head behind a held burst of its ID: %0d beats, %0d idle cycles",
+                     gap_cycles.size(), (gap_cycles.size() == 3) ? idle_between(0, 2) : -1));
+    end
+    gap_id = -1;
+    write_lines(12, 5, 27, 2048, 0);
+    end_walk(12, 2048);
+    empty_table();
+    wait_idle();
+  endtask
+
+  // Short bursts of two IDs into lists that are still being written, so
+  // that bursts start behind last beats that hold and pass in every mix.
+  task automatic test_random_short(int rounds);
+    for (int round = 0; round < rounds; round++) begin
+      ready_mode = (round % 2 == 0) ? 0 : 3;
+      fork
+        begin
+          int slot;
+          slot = 13 + round % 3;
+          write_list(slot, $urandom_range(64, 2048), $urandom_range(2));
+        end
+        begin
+          for (int i = 0; i < 12; i++) begin
+            int slot;
+            int line;
+            int beats;
+            slot  = ($urandom_range(3) == 0) ? 7 : 13 + $urandom_range(2);
+            beats = $urandom_range(1, 3);
+            line  = $urandom_range(32 - beats);
+            read(170 + $urandom_range(1), slot, line, beats);
+          end
+        end
+      join
+    end
+    wait_idle();
+    ready_mode = 0;
+  endtask
+
+  task automatic test_back_to_back();
+    int queue_starts;
+    int entry_starts;
+    int next_stops;
+    write_list(7, 2048, 0);
+    next_behind_hold(131, 1'b0);
+    next_behind_hold(130, 1'b0);
+    next_behind_hold(131, 1'b1);
+    next_behind_hold(130, 1'b1);
+    test_same_id_release();
+    test_entry_behind_hold();
+    test_head_behind_entry();
+    queue_starts = started_behind_queue;
+    entry_starts = started_behind_entry;
+    next_stops   = next_offered_at_hold;
+    probe_any    = 1'b1;
+    test_random_short(60);
+    probe_any    = 1'b0;
+    $display("read path: random short bursts started %0d behind the AR queue head, %0d behind a hold entry, %0d offered behind a held last beat",
+             started_behind_queue - queue_starts, started_behind_entry - entry_starts, next_offered_at_hold - next_stops);
+    if (started_behind_queue == queue_starts || started_behind_entry == entry_starts) begin
+      fail("random short bursts never started behind a last beat at the check");
+    end
+  endtask
+
   // ------------------------------------------------------------------ sequence
   initial begin
     for (int s = 0; s < 16; s++) begin
@@ -1121,6 +1429,8 @@ module plb_read_path_tb;
     test_random(40);
     test_use_count_wrap();
     test_timeout_count();
+    test_read_rate();
+    test_back_to_back();
 
     repeat (4) @(negedge clk);
     if (counted_beats != r_beats || counted_errors != r_errors) begin
