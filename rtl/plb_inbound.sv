@@ -187,6 +187,7 @@ module plb_inbound
   logic [HOLDS-1:0]   entry_recheck;
   logic [HOLDS-1:0]   entry_timedout;
   logic [HOLDS-1:0]   entry_wrapped;
+  logic [HOLDS-1:0]   entry_wrapped_next;
   logic [3:0]         entry_older [HOLDS];
   logic [15:0]        entry_timer [HOLDS];
   burst_t [HOLDS-1:0] entry;
@@ -682,11 +683,15 @@ module plb_inbound
 
     assign alloc_burst = alloc_from_hold ? p1 : head;
 
+    // The flag with this cycle's wrap is also what the pick loads, so no
+    // slot compare follows the candidate mux.
+    assign entry_wrapped_next[e] = entry_wrapped[e] || wrap_hit(entry[e].slot);
+
     always_ff @(posedge clk) begin
       if (alloc_here) begin
         entry_wrapped[e] <= (alloc_from_hold ? p1_wrapped : head_wrapped) || wrap_hit(alloc_burst.slot);
       end else begin
-        entry_wrapped[e] <= entry_wrapped[e] || wrap_hit(entry[e].slot);
+        entry_wrapped[e] <= entry_wrapped_next[e];
       end
     end
 
@@ -787,7 +792,7 @@ module plb_inbound
     cand_follows  <= pick_follows;
     cand          <= entry[pick_index];
     cand_timedout <= entry_timedout[pick_index];
-    cand_wrapped  <= entry_wrapped[pick_index] || wrap_hit(entry[pick_index].slot);
+    cand_wrapped  <= entry_wrapped_next[pick_index];
   end
 
   // ------------------------------------------------------------------ output FIFO
