@@ -515,8 +515,10 @@ module plb_read_path_tb;
 
   always @(posedge clk) begin
     if (!rst && u_inbound.hold_now && (u_inbound.p1.left == 0)) begin
-      if (!u_inbound.p1_from_entry && !u_inbound.cur_valid && !u_inbound.sel_from_cand && (probe_any || ((int'(u_inbound.sel.id) == probe_id)
-          && (int'(u_inbound.sel.slot) == probe_slot) && (int'(u_inbound.sel.line) == probe_line)))) begin
+      if (!u_inbound.p1_from_entry && !u_inbound.cur_valid && !u_inbound.sel_from_cand
+          && (probe_any ? (u_inbound.sel != u_inbound.queue[0])
+                        : ((int'(u_inbound.sel.id) == probe_id) && (int'(u_inbound.sel.slot) == probe_slot)
+                           && (int'(u_inbound.sel.line) == probe_line)))) begin
         next_offered_at_hold++;
         if (chk_valid) begin
           fail("a burst offered behind a held last beat reached the check");
@@ -539,7 +541,7 @@ module plb_read_path_tb;
 
   always @(posedge clk) begin
     if (!rst && u_inbound.p1_valid && (u_inbound.p1.left == 0) && !u_inbound.cur_valid) begin
-      if (u_inbound.sel_valid && !u_inbound.p1_from_entry) begin
+      if (u_inbound.sel_valid && !u_inbound.p1_from_entry && !u_inbound.sel_from_cand) begin
         started_behind_queue++;
       end
       if (u_inbound.sel_valid && u_inbound.p1_from_entry && (u_inbound.sel.id == u_inbound.p1.id)) begin
