@@ -225,16 +225,12 @@ module plb_inbound
   for (genvar e = 0; e < HOLDS; e++) begin : g_entry_view
     assign entry_ready[e]      = entry_valid[e] && !entry_streaming[e] && entry_recheck[e] && (entry_older[e] == 0);
     assign entry_same_head[e]  = entry_valid[e] && (entry[e].id == head.id);
-    assign entry_holds_head[e] = entry_same_head[e] && !(p1_entry_last && (p1_index == e[3:0]));
     assign entry_same_next[e]  = entry_valid[e] && (entry[e].id == next_id);
     assign entry_free_slot[e]  = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
   end
 
-  // A head whose only older burst of its ID has its last beat at the check
-  // is not held up by it, but it is cancelled if that beat holds.
   assign table_full   = &entry_valid;
   assign head_blocked = |entry_same_head;
-  assign head_held_up = |entry_holds_head;
   assign next_blocked = |entry_same_next;
 
   // ------------------------------------------------------------------ entry candidate
@@ -296,6 +292,14 @@ module plb_inbound
   assign end_now       = pass_now && p1_last;
   assign cur_at_check  = (cur_from_entry == p1_from_entry) && (!cur_from_entry || (cur_index == p1_index));
   assign cancel        = hold_now && cur_valid && cur_at_check;
+
+  // A head whose only older burst of its ID has its last beat at the check
+  // is not held up by it, but it is cancelled if that beat holds.
+  for (genvar e = 0; e < HOLDS; e++) begin : g_head_hold
+    assign entry_holds_head[e] = entry_same_head[e] && !(p1_entry_last && (p1_index == e[3:0]));
+  end
+
+  assign head_held_up = |entry_holds_head;
 
   assign in_flight = 3'(p1_valid) + 3'(p2_valid) + 3'(p3_valid);
   assign credit    = (4'(in_flight) + 4'(fifo_count) + 4'(out_valid)) <= 4'(FIFO_DEPTH);
