@@ -688,8 +688,10 @@ module plb_inbound
     assign alloc_burst = alloc_from_hold ? p1 : head;
 
     // The flag with this cycle's wrap is also what the pick loads, so no
-    // slot compare follows the candidate mux.
-    assign entry_wrapped_next[e] = entry_wrapped[e] || wrap_hit(entry[e].slot);
+    // slot compare follows the candidate mux. The compare is written out,
+    // because a continuous assignment would not follow the function's
+    // reads of wrap_valid and wrap_slot in simulation.
+    assign entry_wrapped_next[e] = entry_wrapped[e] || (wrap_valid && (wrap_slot == entry[e].slot));
 
     always_ff @(posedge clk) begin
       if (alloc_here) begin
