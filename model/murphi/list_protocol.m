@@ -18,6 +18,7 @@ const
   CANCEL_YOUNGER    : 1;
   RECHECK_ENTRY     : 1;
   RECHECK_OLDER_END : 1;
+  CANCEL_NEXT       : 1;
 
 type
   SlotT   : 0..SLOTS-1;
@@ -145,6 +146,20 @@ function older_open(b : BurstT) : boolean;
 begin
   return exists o : BurstT do
     o < b & burst_id[o] = burst_id[b] & burst[o].phase != ENDED
+  endexists;
+end;
+
+function last_in_flight(o : BurstT) : boolean;
+begin
+  return burst[o].phase = ACTIVE & burst[o].next = burst_len[o];
+end;
+
+-- An older burst of the ID whose last check is in flight does not block,
+-- because a held result cancels the checks of its ID behind it.
+function older_blocks(b : BurstT) : boolean;
+begin
+  return exists o : BurstT do
+    o < b & burst_id[o] = burst_id[b] & burst[o].phase != ENDED & !last_in_flight(o)
   endexists;
 end;
 
@@ -310,14 +325,21 @@ begin
   accepted := accepted + 1;
 end;
 
+-- A burst can start while the last check of the burst ahead is in flight,
+-- also a held burst that waits only for that burst of its ID.
 rule "issue a beat"
-  (burst[b].phase = QUEUED | burst[b].phase = ACTIVE | (burst[b].phase = HELD & burst[b].recheck)) &
-  burst[b].next < burst_len[b] & !older_open(b) & check_count < CHECKS &
-  !(exists o : BurstT do o != b & burst[o].phase = ACTIVE endexists) &
+  (burst[b].phase = QUEUED | burst[b].phase = ACTIVE |
+   (burst[b].phase = HELD & (burst[b].recheck | older_open(b)))) &
+  burst[b].next < burst_len[b] & !older_blocks(b) & check_count < CHECKS &
+  !(exists o : BurstT do o != b & burst[o].phase = ACTIVE & !last_in_flight(o) endexists) &
   !(exists o : BurstT do o < b & burst[o].phase = QUEUED endexists)
 ==>
 var k : BeatT;
 begin
+  cover "burst issued while the last check of another is in flight"
+    burst[b].phase != ACTIVE & exists o : BurstT do o != b & last_in_flight(o) endexists;
+  cover "burst issued while the last check of an older burst of its ID is in flight"
+    burst[b].phase != ACTIVE & older_open(b);
   k := burst[b].next;
   burst[b].phase := ACTIVE;
   burst[b].recheck := false;
@@ -377,6 +399,8 @@ var k : BeatT;
 var g : GroupT;
 var d : TagT;
 var none : TagT;
+var c : BurstT;
+var kept : 0..CHECKS;
 begin
   b := checks[0].burst;
   k := checks[0].beat;
@@ -389,16 +413,34 @@ begin
     burst[b].phase := HELD;
     burst[b].next := k;
     burst[b].recheck := RECHECK_ENTRY = 1;
-    if CANCEL_YOUNGER = 1 then
-      for i : 0..CHECKS-1 do
-        if i < check_count & !checks[i].forced then
-          reserved[addr(checks[i].burst, checks[i].beat) % 2] :=
-            reserved[addr(checks[i].burst, checks[i].beat) % 2] - 1;
+
+    -- younger checks of the held burst, and of a burst of its ID started behind it
+    kept := 0;
+    for i : 0..CHECKS-1 do
+      if i < check_count then
+        c := checks[i].burst;
+        if (c = b & CANCEL_YOUNGER = 1) |
+           (c != b & burst_id[c] = burst_id[b] & CANCEL_NEXT = 1) then
+          if !checks[i].forced then
+            reserved[addr(c, checks[i].beat) % 2] := reserved[addr(c, checks[i].beat) % 2] - 1;
+          endif;
+          if c != b & burst[c].phase = ACTIVE then
+            burst[c].phase := HELD;
+            burst[c].next := checks[i].beat;
+            burst[c].recheck := false;
+          endif;
+        else
+          checks[kept] := checks[i];
+          kept := kept + 1;
         endif;
-      endfor;
-      undefine checks;
-      check_count := 0;
-    endif;
+      endif;
+    endfor;
+    for i : 0..CHECKS-1 do
+      if i >= kept then
+        undefine checks[i];
+      endif;
+    endfor;
+    check_count := kept;
   else
     if checks[0].result = R_PROCEED then
       d := mem[g][bank(burst_slot[b], addr(b, k))];

@@ -17,9 +17,15 @@ const
   TIMEOUT    : 1;
 
   -- ordering rules, set to 0 to show the fault each one removes
-  CANCEL_YOUNGER    : 1;
-  RECHECK_ENTRY     : 1;
-  RECHECK_OLDER_END : 1;
+  CANCEL_YOUNGER     : 1;
+  RECHECK_ENTRY      : 1;
+  RECHECK_OLDER_END  : 1;
+  CANCEL_NEXT        : 1;
+  CANCEL_WAITER      : 1;
+  OLDER_END_AT_START : 1;
+
+  -- starts behind a last beat at the check, set to 0 for the idle cycle
+  EARLY_START        : 1;
 
 type
   SlotT   : 0..SLOTS-1;
@@ -284,9 +290,12 @@ end;
 -- Inputs per edge: lst_rready, an AR handshake, one writer action and one
 -- slot open. Writer actions: 0 idle, 1..2 line of slot a-1, 3..4 walk end
 -- with a full last line, 5..6 walk end with a half-filled last line.
-ruleset ready : boolean; arrive : boolean; act : 0..6; open : 0..SLOTS do
+-- The start behind a last beat at the check is taken only with early set, so
+-- a sequencer that passes it up is checked as well.
+ruleset ready : boolean; arrive : boolean; act : 0..6; open : 0..SLOTS; early : boolean do
 rule "edge"
   (arrive -> (exists b : BurstT do !burst[b].arrived endexists)) &
+  (early -> (EARLY_START = 1 & p1.valid & p1.beat = burst_len[p1.burst] - 1)) &
   (open > 0 -> (sb[open-1].state != FILLING & opens < OPENS)) &
   (act >= 1 & act <= 2 -> (walk[act-1].active & !walk[act-1].ended &
                            walk[act-1].lines < LINES &
@@ -314,6 +323,10 @@ var old_fill    : array [SlotT] of HalfT;
 var old_state   : array [SlotT] of StateT;
 var old_use     : array [SlotT] of GenT;
 var move_head   : boolean;
+var last_check  : boolean;
+var next_ok     : boolean;
+var next        : BurstT;
+var waiter_ok   : boolean;
 var waiting     : array [EntryT] of boolean;
 var was_waiting : boolean;
 var new_burst   : BurstT;
@@ -337,6 +350,25 @@ begin
     old_state[ss] := sb[ss].state;
     old_use[ss] := sb[ss].use;
   endfor;
+
+  -- last beat of a streaming burst at the check
+  -- The burst behind it may start in the same cycle and is cancelled if that
+  -- beat holds. Behind a queue head this holds for any ID, so that the head
+  -- stays the only busy burst of the queue.
+  last_check := early & p1.valid & p1.beat = burst_len[p1.burst] - 1 &
+                source_streaming(p1);
+  next_ok := false;
+  undefine next;
+  if last_check & p1.src = SRC_QUEUE then
+    if queue_count > 1 then
+      next := queue[1];
+      next_ok := true;
+    elsif ar_valid then
+      next := ar_burst;
+      next_ok := true;
+    endif;
+  endif;
+  waiter_ok := last_check & p1.src = SRC_ENTRY & !(hold_now & CANCEL_WAITER = 1);
 
   -- sequencer
   sel_valid := false;
@@ -367,7 +399,9 @@ begin
     else
       for e : EntryT do
         if !sel_valid & entry[e].valid & !entry[e].streaming &
-           entry[e].recheck & entry[e].older = 0 then
+           ((entry[e].recheck & entry[e].older = 0) |
+            (waiter_ok & entry[e].older = 1 & e != p1.entry &
+             burst_id[entry[e].burst] = burst_id[p1.burst])) then
           sel_valid := true;
           sel_burst := entry[e].burst;
           sel_beat := burst[entry[e].burst].resume;
@@ -375,14 +409,31 @@ begin
           sel_entry := e;
         endif;
       endfor;
-      if !sel_valid & head_ok & !head_busy & !head_wait & !id_blocked(head) then
+      if !sel_valid & head_ok & !head_busy & !head_wait &
+         (!id_blocked(head) |
+          (waiter_ok & same_id_entries(head) = 1 & burst_id[head] = burst_id[p1.burst])) then
         sel_valid := true;
         sel_burst := head;
         sel_beat := burst[head].resume;
         sel_src := SRC_QUEUE;
       endif;
+      if !sel_valid & next_ok & !id_blocked(next) & !(hold_now & CANCEL_NEXT = 1) then
+        sel_valid := true;
+        sel_burst := next;
+        sel_beat := burst[next].resume;
+        sel_src := SRC_QUEUE;
+      endif;
     endif;
   endif;
+
+  -- back-to-back starts
+  cover "queue burst issued in the cycle after the last beat of the one ahead"
+    p1.valid & p1.src = SRC_QUEUE & !hold_now &
+    sel_valid & sel_src = SRC_QUEUE & sel_burst != p1.burst;
+  cover "burst issued in the cycle after the last beat of an older held burst of its ID"
+    p1.valid & p1.src = SRC_ENTRY & !hold_now &
+    sel_valid & sel_burst != p1.burst & burst_id[sel_burst] = burst_id[p1.burst];
+
   move_head := head_ok & queue_count > 0 & !head_busy &
                !(sel_valid & sel_src = SRC_QUEUE) & id_blocked(head);
   if sel_valid then
@@ -465,7 +516,8 @@ begin
         if p1.src = SRC_ENTRY then
           for e : EntryT do
             if e != p1.entry & entry[e].valid &
-               burst_id[entry[e].burst] = burst_id[p1.burst] & entry[e].older > 0 then
+               burst_id[entry[e].burst] = burst_id[p1.burst] & entry[e].older > 0 &
+               (OLDER_END_AT_START = 1 | !(sel_valid & sel_src = SRC_ENTRY & sel_entry = e)) then
               entry[e].older := entry[e].older - 1;
               if entry[e].older = 0 & RECHECK_OLDER_END = 1 then
                 entry[e].recheck := true;
