@@ -2576,11 +2576,12 @@ module oxbow_plb_tb;
   endfunction
 
   // Directory reads of one walk on a root of its own, with the walk's own
-  // fills kept in cache (index -> level and prefix). Another walk's fill can
-  // only evict an entry, so the count of a walk with every lookup missing
-  // bounds it from above. Leaf tables reached are counted in leaf_tables.
+  // fills kept in cache (index -> level and prefix) if keep_fills is set.
+  // Another walk's fill can evict any of them, even between the two leaf
+  // tables of one walk, so only the count without fills bounds it from above.
+  // Leaf tables reached are counted in leaf_tables.
   function automatic int model_directory_reads(logic [47:0] va, int pages, longint root, ref longint cache [int],
-                                               output int leaf_tables);
+                                               input bit keep_fills, output int leaf_tables);
     longint vpn;
     longint key;
     logic [63:0] entry;
@@ -2605,7 +2606,9 @@ module oxbow_plb_tb;
           if (!entry[0] || entry[7]) begin
             return reads;
           end
-          cache[cache_index(level, vpn, root)] = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+          if (keep_fills) begin
+            cache[cache_index(level, vpn, root)] = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+          end
         end
         leaf_tables++;
       end
@@ -2690,8 +2693,8 @@ module oxbow_plb_tb;
       repeats = chance(50) ? 2 : 1;
       for (int round = 0; round < repeats; round++) begin
         empty.delete();
-        most = model_directory_reads(va, pages, root, empty, unused);
-        fewest = model_directory_reads(va, pages, root, cache, leaf_tables);
+        most = model_directory_reads(va, pages, root, empty, 1'b0, unused);
+        fewest = model_directory_reads(va, pages, root, cache, 1'b1, leaf_tables);
         large_directory_reads = 0;
         large_leaf_reads = 0;
         tag = send_command(format, va, length, root, 14 + round);
