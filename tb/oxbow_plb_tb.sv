@@ -2066,6 +2066,26 @@ module oxbow_plb_tb;
     end
   endtask
 
+  // Every table read answered, so no leaf beat is left to take.
+  task automatic wait_fabric_idle(input int limit = 20000);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = tbl_rvalid || tbl_arvalid === 1'b1;
+      for (int id = 0; id < 64; id++) begin
+        busy |= fabric_queue[id].size() > 0;
+      end
+      if (busy) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("table reads still outstanding after %0d cycles", limit));
+    end
+  endtask
+
   function automatic bit id_busy(int id);
     foreach (read_queue[index]) begin
       if (read_queue[index].id == id) begin
@@ -2209,14 +2229,13 @@ module oxbow_plb_tb;
   endtask
 
   // Every counter against the bench's own count, with the walks quiet.
-  task automatic check_counters(input bit with_leaf_beats);
+  task automatic check_counters();
     wait_core(20);
+    wait_fabric_idle();
     ring_expect(REG_COMMANDS, 32'(mirror_commands), "COMMANDS");
     ring_expect(REG_ERRORS, 32'(mirror_errors), "ERRORS");
     ring_expect(REG_LAST_ERROR, mirror_last_error, "LAST_ERROR");
-    if (with_leaf_beats) begin
-      ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS");
-    end
+    ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS");
     ring_expect(REG_READ_BEATS, 32'(mirror_read_beats), "READ_BEATS");
     ring_expect(REG_READ_ERRORS, 32'(mirror_read_errors), "READ_ERRORS");
     ring_expect(REG_HOLD_TIMEOUTS, 32'(mirror_hold_timeouts), "HOLD_TIMEOUTS");
@@ -2725,6 +2744,49 @@ module oxbow_plb_tb;
              exact);
   endtask
 
+  // The first leaf entry of a 256-page PRP buffer is absent, so the walk ends
+  // on the first beat of its 32-beat burst while the fabric still sends the rest.
+  localparam int FAULT_BURST_BEATS = MAX_PRP_PAGES / 8;
+
+  task automatic leaf_beats_after_fault();
+    longint      root;
+    logic [47:0] va;
+    longint      address;
+    longint      handed;
+    logic [31:0] value;
+    int          tag;
+    core_reset();
+    wait_ready("the reset before the leaf-beat count");
+    fabric_latency = 8;
+    fabric_jitter = 0;
+    fabric_interleave = 1'b0;
+    fabric_rvalid_percent = 100;
+
+    root = new_root();
+    va = fresh_va(0, 0);
+    map_buffer(root, va, MAX_PRP_PAGES, 0);
+    address = directory_address(root, longint'(va[47:12]), 1);
+    table_write(address, table_read(address) & ~64'h1);
+    handed = fabric_leaf_beats;
+    tag = send_command(FORMAT_PRP, va, MAX_LENGTH, root, 0);
+    wait_tag(tag);
+    wait_fabric_idle();
+    if (fabric_leaf_beats - handed != FAULT_BURST_BEATS) begin
+      fail($sformatf("the fabric handed over %0d leaf beats of the walk that faults on its first entry, not %0d",
+                     fabric_leaf_beats - handed, FAULT_BURST_BEATS));
+    end
+
+    ring_read(REG_LEAF_BEATS, value);
+    checked_registers++;
+    if (value != FAULT_BURST_BEATS) begin
+      fail($sformatf("LEAF_BEATS reads %0d after a walk that faulted on the first of %0d leaf beats, expected %0d",
+                     value, FAULT_BURST_BEATS, FAULT_BURST_BEATS));
+    end
+    $display("errors: LEAF_BEATS %0d after a walk that faulted on the first of %0d leaf beats", value,
+             FAULT_BURST_BEATS);
+    traffic_defaults();
+  endtask
+
   task automatic run_errors();
     int slot;
     int tag;
@@ -2734,6 +2796,9 @@ module oxbow_plb_tb;
     int race_tags [2][8];
     longint root;
     traffic_defaults();
+
+    // leaf beats of a walk that has ended
+    leaf_beats_after_fault();
 
     // FREE slots time out in every hold entry, with two bursts at the queue head
     for (int even = 0; even < SLOT_COUNT - 2; even += 2) begin
@@ -2874,7 +2939,7 @@ module oxbow_plb_tb;
     if (checked_large_walks == 0) begin
       fail("no large-page walk was checked");
     end
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------- statuses that end close together
@@ -3717,7 +3782,7 @@ module oxbow_plb_tb;
     wait_ready("a core reset");
     ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after a core reset that followed its write");
     ring_expect(REG_SLOT_STATE, expected_slot_state(), "SLOT_STATE");
-    check_counters(1'b1);
+    check_counters();
 
     // core reset in mid-traffic
     for (int round = 0; round < 3; round++) begin
@@ -3913,7 +3978,7 @@ module oxbow_plb_tb;
     send_read(14, 0, 1, 8'h11);
     wait_reads();
     ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
-    check_counters(1'b1);
+    check_counters();
     fabric_hold_all = 1'b1;
     tag = map_and_send(FORMAT_PRP, 8, 0, 8 * 4096, 0, 12);
     wait_taken(commands_accepted + 1);
@@ -4119,6 +4184,10 @@ module oxbow_plb_tb;
     endcase
     drain();
     probe_read();
+
+    // every leaf beat handed over since the counters were last cleared
+    wait_fabric_idle();
+    ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS at the end of the run");
     if (timed_reads == 0) begin
       fail("no read to a filled line was timed");
     end
