@@ -698,6 +698,8 @@ module oxbow_plb_tb;
   longint      mirror_read_errors = 0;
   longint      mirror_hold_timeouts = 0;
   int          hold_timeout_value = HOLD_TIMEOUT_DEFAULT;
+  bit          hold_timeout_writing = 1'b0;
+  int          hold_timeout_written = HOLD_TIMEOUT_DEFAULT;
 
   function automatic int take_tag();
     int tag;
@@ -799,6 +801,7 @@ module oxbow_plb_tb;
     int           beat;
     int           owner;
     int           hold_timeout;
+    int           hold_timeout_most;
     bit           errored;
   } read_t;
 
@@ -832,6 +835,7 @@ module oxbow_plb_tb;
     read.beat = 0;
     read.owner = owner;
     read.hold_timeout = hold_timeout_value;
+    read.hold_timeout_most = hold_timeout_value;
     read.errored = 1'b0;
     read_queue.push_back(read);
     reads_issued++;
@@ -1359,6 +1363,11 @@ module oxbow_plb_tb;
     read.ar_cycle = cycle;
     read.generation = generation_at(read.slot, cycle);
     read.hold_timeout = hold_timeout_value;
+    read.hold_timeout_most = hold_timeout_value;
+    if (hold_timeout_writing) begin
+      read.hold_timeout = hold_timeout_value < hold_timeout_written ? hold_timeout_value : hold_timeout_written;
+      read.hold_timeout_most = hold_timeout_value > hold_timeout_written ? hold_timeout_value : hold_timeout_written;
+    end
     if (held_reads.exists(held_key(read.id, read.slot))) begin
       held_reads[held_key(read.id, read.slot)].accepted = 1'b1;
       held_reads[held_key(read.id, read.slot)].opens_at_ar = opens_at(read.slot, cycle);
@@ -1454,9 +1463,9 @@ module oxbow_plb_tb;
                        read.slot, cycle - read.ar_cycle, read.hold_timeout));
       end else if (read.generation == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
                    && read.burst == AXI_INCR && slot_generation[read.slot] == 0 && read.beat == 0
-                   && cycle - read.ar_cycle > read.hold_timeout + 300) begin
+                   && cycle - read.ar_cycle > read.hold_timeout_most + 300) begin
         fail($sformatf("read of FREE slot %0d ended %0d cycles after its AR, long after the hold time-out of %0d",
-                       read.slot, cycle - read.ar_cycle, read.hold_timeout));
+                       read.slot, cycle - read.ar_cycle, read.hold_timeout_most));
       end
       if (read.generation == 0 && read.beat == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
           && read.burst == AXI_INCR && slot_generation[read.slot] == 0) begin
@@ -1961,9 +1970,27 @@ module oxbow_plb_tb;
     end
   endtask
 
+  // A new HOLD_TIMEOUT may or may not apply to bursts already held, so each
+  // burst in flight keeps the lowest and the highest value that it may use.
   task automatic ring_write(input logic [5:0] address, input logic [31:0] data);
     logic [1:0] status;
     logic [31:0] value;
+    int written;
+    if (address == REG_HOLD_TIMEOUT) begin
+      written = int'(data[15:0]);
+      hold_timeout_writing = 1'b1;
+      hold_timeout_written = written;
+      for (int id = 0; id < 256; id++) begin
+        for (int index = 0; index < read_outstanding[id].size(); index++) begin
+          if (written < read_outstanding[id][index].hold_timeout) begin
+            read_outstanding[id][index].hold_timeout = written;
+          end
+          if (written > read_outstanding[id][index].hold_timeout_most) begin
+            read_outstanding[id][index].hold_timeout_most = written;
+          end
+        end
+      end
+    end
     ring_access(1'b1, address, data, status, value);
     if (status != RING_OK) begin
       fail($sformatf("ring write of register %h answered with status %0d", address, status));
@@ -1971,6 +1998,7 @@ module oxbow_plb_tb;
     if (address == REG_HOLD_TIMEOUT && status == RING_OK) begin
       hold_timeout_value = int'(data[15:0]);
     end
+    hold_timeout_writing = 1'b0;
   endtask
 
   task automatic ring_expect(input logic [5:0] address, input logic [31:0] expected, input string what);
@@ -3350,6 +3378,92 @@ module oxbow_plb_tb;
   endtask
 
   // ---------------------------------------------------------------- holds
+  // Bursts of FREE slots at short hold time-outs: one alone with its AR at
+  // four cycle offsets, two with their ARs up to eight cycles apart, and
+  // three of 4, 4 and 8 beats, also held under a long time-out and released
+  // by a short one. Each burst ends by the time-out exactly once.
+  localparam int HOLD_OFFSETS = 4;
+  localparam int HOLD_GAPS    = 8;
+  localparam int HOLD_LONG    = 1000;
+  localparam int HOLD_SHORT   = 16;
+  localparam int HOLD_BURSTS  = 3;
+
+  int hold_burst_slot  [HOLD_BURSTS] = '{8, 9, 10};
+  int hold_burst_line  [HOLD_BURSTS] = '{0, 4, 8};
+  int hold_burst_beats [HOLD_BURSTS] = '{4, 4, 8};
+
+  // Each burst is sent gap cycles after the one before, and the first at a
+  // cycle offset modulo HOLD_OFFSETS unless offset is negative. A release
+  // value of 0 or more is written once every burst is held.
+  task automatic expire_bursts(input int count, input bit long_bursts, input int offset, input int gap,
+                               input int release_value, input string what);
+    logic [31:0] count_start;
+    logic [31:0] count_now;
+    int          slverr_before;
+    int          beats;
+    int          length;
+    wait_reads();
+    ring_read(REG_HOLD_TIMEOUTS, count_start);
+    checked_registers++;
+    slverr_before = checked_slverr_beats;
+    while (offset >= 0 && cycle % HOLD_OFFSETS != offset) begin
+      @(posedge clk_core);
+    end
+    beats = 0;
+    for (int burst = 0; burst < count; burst++) begin
+      if (burst > 0) begin
+        wait_core(gap);
+      end
+      length = long_bursts ? hold_burst_beats[burst] : 1;
+      send_read(hold_burst_slot[burst], long_bursts ? hold_burst_line[burst] : 0, length, 8'h3A + burst);
+      beats += length;
+    end
+    if (release_value >= 0) begin
+      wait_core(100);
+      if (reads_outstanding != count || checked_slverr_beats != slverr_before) begin
+        fail($sformatf("%0d of %0d bursts of FREE slots held before the release (%s), %0d beats returned",
+                       reads_outstanding, count, what, checked_slverr_beats - slverr_before));
+      end
+      ring_write(REG_HOLD_TIMEOUT, 32'(release_value));
+    end
+    wait_reads(3 * HOLD_LONG);
+
+    ring_read(REG_HOLD_TIMEOUTS, count_now);
+    checked_registers++;
+    $display("holds: %s: HOLD_TIMEOUTS rose by %0d", what, count_now - count_start);
+    if (count_now - count_start != count) begin
+      fail($sformatf("HOLD_TIMEOUTS rose by %0d for %s, expected %0d", count_now - count_start, what, count));
+    end
+    if (checked_slverr_beats - slverr_before != beats) begin
+      fail($sformatf("%s gave %0d SLVERR beats, expected %0d", what, checked_slverr_beats - slverr_before, beats));
+    end
+  endtask
+
+  task automatic hold_timeout_counts();
+    core_reset();
+    wait_ready("the reset before the hold time-out counts");
+    ring_expect(REG_SLOT_STATE, 32'h0, "SLOT_STATE after the reset before the hold time-out counts");
+    for (int hold_value = 1; hold_value <= 2; hold_value++) begin
+      ring_write(REG_HOLD_TIMEOUT, 32'(hold_value));
+      for (int offset = 0; offset < HOLD_OFFSETS; offset++) begin
+        expire_bursts(1, 1'b0, offset, 0, -1,
+                      $sformatf("one burst of slot 8 at HOLD_TIMEOUT %0d, AR at cycle offset %0d", hold_value, offset));
+      end
+      for (int gap = 0; gap < HOLD_GAPS; gap++) begin
+        expire_bursts(2, 1'b0, -1, gap, -1,
+                      $sformatf("two bursts of slots 8 and 9 at HOLD_TIMEOUT %0d, the second sent %0d cycles later",
+                                hold_value, gap));
+      end
+      expire_bursts(HOLD_BURSTS, 1'b1, -1, 0, -1,
+                    $sformatf("bursts of 4, 4 and 8 beats at HOLD_TIMEOUT %0d", hold_value));
+    end
+    ring_write(REG_HOLD_TIMEOUT, 32'(HOLD_LONG));
+    expire_bursts(HOLD_BURSTS, 1'b1, -1, 0, HOLD_SHORT,
+                  $sformatf("bursts of 4, 4 and 8 beats held under HOLD_TIMEOUT %0d and released by %0d", HOLD_LONG,
+                            HOLD_SHORT));
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
+  endtask
+
   task automatic run_holds();
     int tags [SLOT_COUNT];
     int tag;
@@ -3361,6 +3475,9 @@ module oxbow_plb_tb;
     logic [47:0] va;
     longint address;
     traffic_defaults();
+
+    // hold time-outs counted once a burst
+    hold_timeout_counts();
 
     // a finished list on slot 15 for the full-rate reader
     tag = map_and_send(FORMAT_PRP, 256, 0, MAX_LENGTH, 0, 15, -1, 0);
