@@ -2311,6 +2311,74 @@ module oxbow_plb_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // Short bursts of finished lists with no list write, so no group conflict
+  // can occur, at least four ARs always waiting on the drive side, and IDs 0
+  // to 7 in turn. The last case gives every burst ID 0.
+  localparam int SHORT_SLOTS   = 8;
+  localparam int SHORT_WAITING = 4;
+  localparam int SHORT_START   = 500;
+  localparam int SHORT_WINDOW  = 5000;
+  localparam int SHORT_CASES   = 7;
+  localparam int SHORT_LEAST   = 900;
+
+  int short_beats [SHORT_CASES] = '{1, 2, 4, 8, 16, 32, 1};
+
+  task automatic short_read_rate();
+    int     beats;
+    int     burst;
+    int     rate;
+    int     lowest;
+    bit     one_id;
+    string  ids;
+    longint start;
+    longint counted;
+    longint window_start;
+    traffic_defaults();
+    for (int slot = 0; slot < SHORT_SLOTS; slot++) begin
+      void'(map_and_send(FORMAT_PRP, MAX_PRP_PAGES, 0, MAX_LENGTH, 0, slot, -1, 0));
+    end
+    wait_statuses();
+    wait_reads();
+
+    lowest = 1000;
+    for (int number = 0; number < SHORT_CASES; number++) begin
+      beats = short_beats[number];
+      one_id = number == SHORT_CASES - 1;
+      if (one_id) begin
+        ids = "ID 0 alone";
+      end else begin
+        ids = "IDs 0 to 7 in turn";
+      end
+      burst = 0;
+      start = cycle;
+      window_start = read_beats;
+      while (cycle < start + SHORT_START + SHORT_WINDOW) begin
+        while (read_queue.size() < SHORT_WAITING + 1) begin
+          send_read(burst % SHORT_SLOTS, ((burst / SHORT_SLOTS) * beats) % SLOT_LINES, beats,
+                    one_id ? 0 : burst % SHORT_SLOTS);
+          burst++;
+        end
+        if (cycle == start + SHORT_START) begin
+          window_start = read_beats;
+        end
+        @(posedge clk_core);
+      end
+      counted = read_beats - window_start;
+      rate = int'(counted * 1000 / SHORT_WINDOW);
+      wait_reads();
+      $display("workload: %0d-beat bursts, %s: %0d read beats in %0d cycles, %0d per 1,000 cycles", beats, ids,
+               counted, SHORT_WINDOW, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      if (rate < SHORT_LEAST) begin
+        fail($sformatf("%0d-beat bursts of finished lists (%s) gave %0d read beats per 1,000 cycles, below %0d",
+                       beats, ids, rate, SHORT_LEAST));
+      end
+    end
+    $display("FIGURE short_read_beats_per_kcycle %0d", lowest);
+  endtask
+
   task automatic run_workload();
     longint leaf_start;
     longint read_start;
@@ -2350,6 +2418,9 @@ module oxbow_plb_tb;
     leaf_count = fabric_leaf_beats - leaf_start;
     $display("FIGURE sgl_leaf_beats_per_kcycle %0d", leaf_count * 1000 / span);
     drain();
+
+    // short bursts at the full read rate
+    short_read_rate();
   endtask
 
   // ---------------------------------------------------------------- cases
@@ -4267,7 +4338,7 @@ module oxbow_plb_tb;
   initial begin
     #0.1;
     case (test_name)
-      "workload":     watchdog_cycles = 60000;
+      "workload":     watchdog_cycles = 110000;
       "cases":        watchdog_cycles = 120000;
       "errors":       watchdog_cycles = 80000;
       "reset_ring":   watchdog_cycles = 200000;
