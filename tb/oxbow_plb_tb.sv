@@ -698,6 +698,8 @@ module oxbow_plb_tb;
   longint      mirror_read_errors = 0;
   longint      mirror_hold_timeouts = 0;
   int          hold_timeout_value = HOLD_TIMEOUT_DEFAULT;
+  bit          hold_timeout_writing = 1'b0;
+  int          hold_timeout_written = HOLD_TIMEOUT_DEFAULT;
 
   function automatic int take_tag();
     int tag;
@@ -799,6 +801,7 @@ module oxbow_plb_tb;
     int           beat;
     int           owner;
     int           hold_timeout;
+    int           hold_timeout_most;
     bit           errored;
   } read_t;
 
@@ -832,6 +835,7 @@ module oxbow_plb_tb;
     read.beat = 0;
     read.owner = owner;
     read.hold_timeout = hold_timeout_value;
+    read.hold_timeout_most = hold_timeout_value;
     read.errored = 1'b0;
     read_queue.push_back(read);
     reads_issued++;
@@ -1359,6 +1363,11 @@ module oxbow_plb_tb;
     read.ar_cycle = cycle;
     read.generation = generation_at(read.slot, cycle);
     read.hold_timeout = hold_timeout_value;
+    read.hold_timeout_most = hold_timeout_value;
+    if (hold_timeout_writing) begin
+      read.hold_timeout = hold_timeout_value < hold_timeout_written ? hold_timeout_value : hold_timeout_written;
+      read.hold_timeout_most = hold_timeout_value > hold_timeout_written ? hold_timeout_value : hold_timeout_written;
+    end
     if (held_reads.exists(held_key(read.id, read.slot))) begin
       held_reads[held_key(read.id, read.slot)].accepted = 1'b1;
       held_reads[held_key(read.id, read.slot)].opens_at_ar = opens_at(read.slot, cycle);
@@ -1454,9 +1463,9 @@ module oxbow_plb_tb;
                        read.slot, cycle - read.ar_cycle, read.hold_timeout));
       end else if (read.generation == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
                    && read.burst == AXI_INCR && slot_generation[read.slot] == 0 && read.beat == 0
-                   && cycle - read.ar_cycle > read.hold_timeout + 300) begin
+                   && cycle - read.ar_cycle > read.hold_timeout_most + 300) begin
         fail($sformatf("read of FREE slot %0d ended %0d cycles after its AR, long after the hold time-out of %0d",
-                       read.slot, cycle - read.ar_cycle, read.hold_timeout));
+                       read.slot, cycle - read.ar_cycle, read.hold_timeout_most));
       end
       if (read.generation == 0 && read.beat == 0 && line < SLOT_LINES && read.size == AXI_SIZE64
           && read.burst == AXI_INCR && slot_generation[read.slot] == 0) begin
@@ -1961,9 +1970,27 @@ module oxbow_plb_tb;
     end
   endtask
 
+  // A new HOLD_TIMEOUT may or may not apply to bursts already held, so each
+  // burst in flight keeps the lowest and the highest value that it may use.
   task automatic ring_write(input logic [5:0] address, input logic [31:0] data);
     logic [1:0] status;
     logic [31:0] value;
+    int written;
+    if (address == REG_HOLD_TIMEOUT) begin
+      written = int'(data[15:0]);
+      hold_timeout_writing = 1'b1;
+      hold_timeout_written = written;
+      for (int id = 0; id < 256; id++) begin
+        for (int index = 0; index < read_outstanding[id].size(); index++) begin
+          if (written < read_outstanding[id][index].hold_timeout) begin
+            read_outstanding[id][index].hold_timeout = written;
+          end
+          if (written > read_outstanding[id][index].hold_timeout_most) begin
+            read_outstanding[id][index].hold_timeout_most = written;
+          end
+        end
+      end
+    end
     ring_access(1'b1, address, data, status, value);
     if (status != RING_OK) begin
       fail($sformatf("ring write of register %h answered with status %0d", address, status));
@@ -1971,6 +1998,7 @@ module oxbow_plb_tb;
     if (address == REG_HOLD_TIMEOUT && status == RING_OK) begin
       hold_timeout_value = int'(data[15:0]);
     end
+    hold_timeout_writing = 1'b0;
   endtask
 
   task automatic ring_expect(input logic [5:0] address, input logic [31:0] expected, input string what);
@@ -2063,6 +2091,26 @@ module oxbow_plb_tb;
                    read_outstanding[id][0].line, read_outstanding[id][0].beat, read_outstanding[id][0].length + 1);
         end
       end
+    end
+  endtask
+
+  // Every table read answered, so no leaf beat is left to take.
+  task automatic wait_fabric_idle(input int limit = 20000);
+    int waited;
+    bit busy;
+    waited = 0;
+    do begin
+      busy = tbl_rvalid || tbl_arvalid === 1'b1;
+      for (int id = 0; id < 64; id++) begin
+        busy |= fabric_queue[id].size() > 0;
+      end
+      if (busy) begin
+        @(posedge clk_core);
+        waited++;
+      end
+    end while (busy && waited < limit);
+    if (busy) begin
+      fail($sformatf("table reads still outstanding after %0d cycles", limit));
     end
   endtask
 
@@ -2209,14 +2257,13 @@ module oxbow_plb_tb;
   endtask
 
   // Every counter against the bench's own count, with the walks quiet.
-  task automatic check_counters(input bit with_leaf_beats);
+  task automatic check_counters();
     wait_core(20);
+    wait_fabric_idle();
     ring_expect(REG_COMMANDS, 32'(mirror_commands), "COMMANDS");
     ring_expect(REG_ERRORS, 32'(mirror_errors), "ERRORS");
     ring_expect(REG_LAST_ERROR, mirror_last_error, "LAST_ERROR");
-    if (with_leaf_beats) begin
-      ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS");
-    end
+    ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS");
     ring_expect(REG_READ_BEATS, 32'(mirror_read_beats), "READ_BEATS");
     ring_expect(REG_READ_ERRORS, 32'(mirror_read_errors), "READ_ERRORS");
     ring_expect(REG_HOLD_TIMEOUTS, 32'(mirror_hold_timeouts), "HOLD_TIMEOUTS");
@@ -2264,6 +2311,74 @@ module oxbow_plb_tb;
   // ==========================================================================
 
   // ---------------------------------------------------------------- workload
+  // Short bursts of finished lists with no list write, so no group conflict
+  // can occur, at least four ARs always waiting on the drive side, and IDs 0
+  // to 7 in turn. The last case gives every burst ID 0.
+  localparam int SHORT_SLOTS   = 8;
+  localparam int SHORT_WAITING = 4;
+  localparam int SHORT_START   = 500;
+  localparam int SHORT_WINDOW  = 5000;
+  localparam int SHORT_CASES   = 7;
+  localparam int SHORT_LEAST   = 900;
+
+  int short_beats [SHORT_CASES] = '{1, 2, 4, 8, 16, 32, 1};
+
+  task automatic short_read_rate();
+    int     beats;
+    int     burst;
+    int     rate;
+    int     lowest;
+    bit     one_id;
+    string  ids;
+    longint start;
+    longint counted;
+    longint window_start;
+    traffic_defaults();
+    for (int slot = 0; slot < SHORT_SLOTS; slot++) begin
+      void'(map_and_send(FORMAT_PRP, MAX_PRP_PAGES, 0, MAX_LENGTH, 0, slot, -1, 0));
+    end
+    wait_statuses();
+    wait_reads();
+
+    lowest = 1000;
+    for (int number = 0; number < SHORT_CASES; number++) begin
+      beats = short_beats[number];
+      one_id = number == SHORT_CASES - 1;
+      if (one_id) begin
+        ids = "ID 0 alone";
+      end else begin
+        ids = "IDs 0 to 7 in turn";
+      end
+      burst = 0;
+      start = cycle;
+      window_start = read_beats;
+      while (cycle < start + SHORT_START + SHORT_WINDOW) begin
+        while (read_queue.size() < SHORT_WAITING + 1) begin
+          send_read(burst % SHORT_SLOTS, ((burst / SHORT_SLOTS) * beats) % SLOT_LINES, beats,
+                    one_id ? 0 : burst % SHORT_SLOTS);
+          burst++;
+        end
+        if (cycle == start + SHORT_START) begin
+          window_start = read_beats;
+        end
+        @(posedge clk_core);
+      end
+      counted = read_beats - window_start;
+      rate = int'(counted * 1000 / SHORT_WINDOW);
+      wait_reads();
+      $display("workload: %0d-beat bursts, %s: %0d read beats in %0d cycles, %0d per 1,000 cycles", beats, ids,
+               counted, SHORT_WINDOW, rate);
+      if (rate < lowest) begin
+        lowest = rate;
+      end
+      if (rate < SHORT_LEAST) begin
+        fail($sformatf("%0d-beat bursts of finished lists (%s) gave %0d read beats per 1,000 cycles, below %0d",
+                       beats, ids, rate, SHORT_LEAST));
+      end
+    end
+    $display("FIGURE short_read_beats_per_kcycle %0d", lowest);
+  endtask
+
   task automatic run_workload();
     longint leaf_start;
     longint read_start;
@@ -2303,6 +2418,9 @@ module oxbow_plb_tb;
     leaf_count = fabric_leaf_beats - leaf_start;
     $display("FIGURE sgl_leaf_beats_per_kcycle %0d", leaf_count * 1000 / span);
     drain();
+
+    // short bursts at the full read rate
+    short_read_rate();
   endtask
 
   // ---------------------------------------------------------------- cases
@@ -2576,11 +2694,12 @@ module oxbow_plb_tb;
   endfunction
 
   // Directory reads of one walk on a root of its own, with the walk's own
-  // fills kept in cache (index -> level and prefix). Another walk's fill can
-  // only evict an entry, so the count of a walk with every lookup missing
-  // bounds it from above. Leaf tables reached are counted in leaf_tables.
+  // fills kept in cache (index -> level and prefix) if keep_fills is set.
+  // Another walk's fill can evict any of them, even between the two leaf
+  // tables of one walk, so only the count without fills bounds it from above.
+  // Leaf tables reached are counted in leaf_tables.
   function automatic int model_directory_reads(logic [47:0] va, int pages, longint root, ref longint cache [int],
-                                               output int leaf_tables);
+                                               input bit keep_fills, output int leaf_tables);
     longint vpn;
     longint key;
     logic [63:0] entry;
@@ -2605,7 +2724,9 @@ module oxbow_plb_tb;
           if (!entry[0] || entry[7]) begin
             return reads;
           end
-          cache[cache_index(level, vpn, root)] = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+          if (keep_fills) begin
+            cache[cache_index(level, vpn, root)] = (longint'(level) << 40) | (vpn >> (9 * (level - 1)));
+          end
         end
         leaf_tables++;
       end
@@ -2690,8 +2811,8 @@ module oxbow_plb_tb;
       repeats = chance(50) ? 2 : 1;
       for (int round = 0; round < repeats; round++) begin
         empty.delete();
-        most = model_directory_reads(va, pages, root, empty, unused);
-        fewest = model_directory_reads(va, pages, root, cache, leaf_tables);
+        most = model_directory_reads(va, pages, root, empty, 1'b0, unused);
+        fewest = model_directory_reads(va, pages, root, cache, 1'b1, leaf_tables);
         large_directory_reads = 0;
         large_leaf_reads = 0;
         tag = send_command(format, va, length, root, 14 + round);
@@ -2722,6 +2843,49 @@ module oxbow_plb_tb;
              exact);
   endtask
 
+  // The first leaf entry of a 256-page PRP buffer is absent, so the walk ends
+  // on the first beat of its 32-beat burst while the fabric still sends the rest.
+  localparam int FAULT_BURST_BEATS = MAX_PRP_PAGES / 8;
+
+  task automatic leaf_beats_after_fault();
+    longint      root;
+    logic [47:0] va;
+    longint      address;
+    longint      handed;
+    logic [31:0] value;
+    int          tag;
+    core_reset();
+    wait_ready("the reset before the leaf-beat count");
+    fabric_latency = 8;
+    fabric_jitter = 0;
+    fabric_interleave = 1'b0;
+    fabric_rvalid_percent = 100;
+
+    root = new_root();
+    va = fresh_va(0, 0);
+    map_buffer(root, va, MAX_PRP_PAGES, 0);
+    address = directory_address(root, longint'(va[47:12]), 1);
+    table_write(address, table_read(address) & ~64'h1);
+    handed = fabric_leaf_beats;
+    tag = send_command(FORMAT_PRP, va, MAX_LENGTH, root, 0);
+    wait_tag(tag);
+    wait_fabric_idle();
+    if (fabric_leaf_beats - handed != FAULT_BURST_BEATS) begin
+      fail($sformatf("the fabric handed over %0d leaf beats of the walk that faults on its first entry, not %0d",
+                     fabric_leaf_beats - handed, FAULT_BURST_BEATS));
+    end
+
+    ring_read(REG_LEAF_BEATS, value);
+    checked_registers++;
+    if (value != FAULT_BURST_BEATS) begin
+      fail($sformatf("LEAF_BEATS reads %0d after a walk that faulted on the first of %0d leaf beats, expected %0d",
+                     value, FAULT_BURST_BEATS, FAULT_BURST_BEATS));
+    end
+    $display("errors: LEAF_BEATS %0d after a walk that faulted on the first of %0d leaf beats", value,
+             FAULT_BURST_BEATS);
+    traffic_defaults();
+  endtask
+
   task automatic run_errors();
     int slot;
     int tag;
@@ -2731,6 +2895,9 @@ module oxbow_plb_tb;
     int race_tags [2][8];
     longint root;
     traffic_defaults();
+
+    // leaf beats of a walk that has ended
+    leaf_beats_after_fault();
 
     // FREE slots time out in every hold entry, with two bursts at the queue head
     for (int even = 0; even < SLOT_COUNT - 2; even += 2) begin
@@ -2871,7 +3038,7 @@ module oxbow_plb_tb;
     if (checked_large_walks == 0) begin
       fail("no large-page walk was checked");
     end
-    check_counters(1'b0);
+    check_counters();
   endtask
 
   // ---------------------------------------------------------------- statuses that end close together
@@ -3282,6 +3449,92 @@ module oxbow_plb_tb;
   endtask
 
   // ---------------------------------------------------------------- holds
+  // Bursts of FREE slots at short hold time-outs: one alone with its AR at
+  // four cycle offsets, two with their ARs up to eight cycles apart, and
+  // three of 4, 4 and 8 beats, also held under a long time-out and released
+  // by a short one. Each burst ends by the time-out exactly once.
+  localparam int HOLD_OFFSETS = 4;
+  localparam int HOLD_GAPS    = 8;
+  localparam int HOLD_LONG    = 1000;
+  localparam int HOLD_SHORT   = 16;
+  localparam int HOLD_BURSTS  = 3;
+
+  int hold_burst_slot  [HOLD_BURSTS] = '{8, 9, 10};
+  int hold_burst_line  [HOLD_BURSTS] = '{0, 4, 8};
+  int hold_burst_beats [HOLD_BURSTS] = '{4, 4, 8};
+
+  // Each burst is sent gap cycles after the one before, and the first at a
+  // cycle offset modulo HOLD_OFFSETS unless offset is negative. A release
+  // value of 0 or more is written once every burst is held.
+  task automatic expire_bursts(input int count, input bit long_bursts, input int offset, input int gap,
+                               input int release_value, input string what);
+    logic [31:0] count_start;
+    logic [31:0] count_now;
+    int          slverr_before;
+    int          beats;
+    int          length;
+    wait_reads();
+    ring_read(REG_HOLD_TIMEOUTS, count_start);
+    checked_registers++;
+    slverr_before = checked_slverr_beats;
+    while (offset >= 0 && cycle % HOLD_OFFSETS != offset) begin
+      @(posedge clk_core);
+    end
+    beats = 0;
+    for (int burst = 0; burst < count; burst++) begin
+      if (burst > 0) begin
+        wait_core(gap);
+      end
+      length = long_bursts ? hold_burst_beats[burst] : 1;
+      send_read(hold_burst_slot[burst], long_bursts ? hold_burst_line[burst] : 0, length, 8'h3A + burst);
+      beats += length;
+    end
+    if (release_value >= 0) begin
+      wait_core(100);
+      if (reads_outstanding != count || checked_slverr_beats != slverr_before) begin
+        fail($sformatf("%0d of %0d bursts of FREE slots held before the release (%s), %0d beats returned",
+                       reads_outstanding, count, what, checked_slverr_beats - slverr_before));
+      end
+      ring_write(REG_HOLD_TIMEOUT, 32'(release_value));
+    end
+    wait_reads(3 * HOLD_LONG);
+
+    ring_read(REG_HOLD_TIMEOUTS, count_now);
+    checked_registers++;
+    $display("holds: %s: HOLD_TIMEOUTS rose by %0d", what, count_now - count_start);
+    if (count_now - count_start != count) begin
+      fail($sformatf("HOLD_TIMEOUTS rose by %0d for %s, expected %0d", count_now - count_start, what, count));
+    end
+    if (checked_slverr_beats - slverr_before != beats) begin
+      fail($sformatf("%s gave %0d SLVERR beats, expected %0d", what, checked_slverr_beats - slverr_before, beats));
+    end
+  endtask
+
+  task automatic hold_timeout_counts();
+    core_reset();
+    wait_ready("the reset before the hold time-out counts");
+    ring_expect(REG_SLOT_STATE, 32'h0, "SLOT_STATE after the reset before the hold time-out counts");
+    for (int hold_value = 1; hold_value <= 2; hold_value++) begin
+      ring_write(REG_HOLD_TIMEOUT, 32'(hold_value));
+      for (int offset = 0; offset < HOLD_OFFSETS; offset++) begin
+        expire_bursts(1, 1'b0, offset, 0, -1,
+                      $sformatf("one burst of slot 8 at HOLD_TIMEOUT %0d, AR at cycle offset %0d", hold_value, offset));
+      end
+      for (int gap = 0; gap < HOLD_GAPS; gap++) begin
+        expire_bursts(2, 1'b0, -1, gap, -1,
+                      $sformatf("two bursts of slots 8 and 9 at HOLD_TIMEOUT %0d, the second sent %0d cycles later",
+                                hold_value, gap));
+      end
+      expire_bursts(HOLD_BURSTS, 1'b1, -1, 0, -1,
+                    $sformatf("bursts of 4, 4 and 8 beats at HOLD_TIMEOUT %0d", hold_value));
+    end
+    ring_write(REG_HOLD_TIMEOUT, 32'(HOLD_LONG));
+    expire_bursts(HOLD_BURSTS, 1'b1, -1, 0, HOLD_SHORT,
+                  $sformatf("bursts of 4, 4 and 8 beats held under HOLD_TIMEOUT %0d and released by %0d", HOLD_LONG,
+                            HOLD_SHORT));
+    ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
+  endtask
+
   task automatic run_holds();
     int tags [SLOT_COUNT];
     int tag;
@@ -3293,6 +3546,9 @@ module oxbow_plb_tb;
     logic [47:0] va;
     longint address;
     traffic_defaults();
+
+    // hold time-outs counted once a burst
+    hold_timeout_counts();
 
     // a finished list on slot 15 for the full-rate reader
     tag = map_and_send(FORMAT_PRP, 256, 0, MAX_LENGTH, 0, 15, -1, 0);
@@ -3714,7 +3970,7 @@ module oxbow_plb_tb;
     wait_ready("a core reset");
     ring_expect(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT, "HOLD_TIMEOUT after a core reset that followed its write");
     ring_expect(REG_SLOT_STATE, expected_slot_state(), "SLOT_STATE");
-    check_counters(1'b1);
+    check_counters();
 
     // core reset in mid-traffic
     for (int round = 0; round < 3; round++) begin
@@ -3910,7 +4166,7 @@ module oxbow_plb_tb;
     send_read(14, 0, 1, 8'h11);
     wait_reads();
     ring_write(REG_HOLD_TIMEOUT, HOLD_TIMEOUT_DEFAULT);
-    check_counters(1'b1);
+    check_counters();
     fabric_hold_all = 1'b1;
     tag = map_and_send(FORMAT_PRP, 8, 0, 8 * 4096, 0, 12);
     wait_taken(commands_accepted + 1);
@@ -4082,7 +4338,7 @@ module oxbow_plb_tb;
   initial begin
     #0.1;
     case (test_name)
-      "workload":     watchdog_cycles = 60000;
+      "workload":     watchdog_cycles = 110000;
       "cases":        watchdog_cycles = 120000;
       "errors":       watchdog_cycles = 80000;
       "reset_ring":   watchdog_cycles = 200000;
@@ -4116,6 +4372,10 @@ module oxbow_plb_tb;
     endcase
     drain();
     probe_read();
+
+    // every leaf beat handed over since the counters were last cleared
+    wait_fabric_idle();
+    ring_expect(REG_LEAF_BEATS, 32'(mirror_leaf_beats), "LEAF_BEATS at the end of the run");
     if (timed_reads == 0) begin
       fail("no read to a filled line was timed");
     end
