@@ -78,8 +78,11 @@ model = ["tb/models/fakeram7_128x64.sv"]
 # Each rail is fed at its own M7 strap segments under its own bump
 # footprints (50 um checkerboard), which the layout makes the rail's block
 # pins, so the drop is judged from the bumps without separate sources.
+# Power is taken over the workload run's sustained walks and reads, up to
+# its read-only phase of short bursts.
 [power]
 mode = "func"
+to_ns = "sustained_end_ns"
 
 # ---------------------------------------------------------------- hand-off views
 # The committed abstracts must equal a rebuild from the layout; make
@@ -151,6 +154,12 @@ max = 99.4
 [[goal]]
 figure = "placed_cells"
 max = 87072
+
+# Back-to-back bursts of one to 32 beats of finished lists: one read beat a
+# cycle with no group conflict, as the sustained workload asks
+[[goal]]
+figure = "bench_short_read_beats_per_kcycle"
+min = 900
 
 # ---------------------------------------------------------------- faults
 # Each RTL fault patches rtl/. Mutant 109 of the control draw is not here:

@@ -2419,6 +2419,10 @@ module oxbow_plb_tb;
     $display("FIGURE sgl_leaf_beats_per_kcycle %0d", leaf_count * 1000 / span);
     drain();
 
+    // Sign-off takes power over the run up to here, the sustained walks and
+    // reads, and not over the read-only phase that follows.
+    $display("FIGURE sustained_end_ns %0d", $time);
+
     // short bursts at the full read rate
     short_read_rate();
   endtask
