@@ -449,6 +449,17 @@ module use_count_miter (
 `endif
   endfunction
 
+`ifdef WRAP_FLAGS
+  // The sequencer's registered selects agree with the records that they
+  // pick, so a picked record is always one that the claims below bind.
+  always_comb begin
+    if (reset_seen) begin
+      usable_valid: assert (!`ORIGINAL_INBOUND.cand_usable || `ORIGINAL_INBOUND.cand_valid);
+      queue_many:   assert (`ORIGINAL_INBOUND.queue_many == (`ORIGINAL_INBOUND.queue_count > 4'd1));
+    end
+  end
+`endif
+
   for (genvar s = 0; s < 16; s++) begin : g_count_kept
     always_comb begin
       if (reset_seen) begin

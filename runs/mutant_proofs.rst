@@ -591,3 +591,58 @@ induction of ``prove_109_eco`` took 632 s more.
    reuse_109_rtl          signoff_109              FAIL     FAIL     564.58   pass
    gate_lemma_right       none                     PASS     PASS     none     pass
    gate_lemma_wrong       none                     FAIL     FAIL     none     pass
+
+9 Release 2.3
+=============
+
+Release 2.3 changes the sequencer of the inbound unit (Oxbow-PLB
+Specification, section 13, the eighth change), which the miter holds on
+both sides. ``make -j 3 formal-use-count`` was run at commit 0a9d5a7, with
+the jobs of the wrap flags reading rtl/ and the jobs of release 2.1
+reading that release's units from commit 954a524, while a release run
+used four other threads. Every control and every search or reuse job gave
+its expected verdict, and so did both jobs on release 2.1's units. The
+prove jobs of mutant 98 and the two reset mutants reached the 1,800 s
+limit as before.
+
+``prove_109_eco`` did not pass. Its base case passed, and ABC's induction
+step ended UNDECIDED at depth 2 after 0.30 s, where on release 2.2 it was
+proved in 632 s, so the invariant of section 8 is not inductive on the new
+sequencer. The new selects take a hold candidate on a registered
+``cand_usable`` and the burst behind the queue head on a registered
+``queue_many``, and the invariant binds the candidate's and the queue's
+records only through ``cand_valid`` and ``queue_count``. Two claims that
+tie them (``usable_valid`` and ``queue_many`` in
+formal/use_count_miter.sv, under the wrap flags only) were added and
+the job run again: the step was UNDECIDED at depth 2 after 0.96 s. ABC's
+induction at depths 3 and 4 on the same model gave no answer within 900 s
+each (run by hand on the job's AIGER file). No trace of the failing step
+was obtained, since yices gave no answer on the step within 900 s.
+
+The summary of the suite is given below, with ``prove_109_eco`` as run
+again with the two added claims.
+
+.. code-block:: text
+
+   job                    mutation                 expected status   wall_s   result
+   prove_98               signoff_98               PASS     TIMEOUT  1801.73  FAIL
+   prove_unreset          use_count_unreset        PASS     TIMEOUT  1802.17  FAIL
+   prove_reset_odd        use_count_reset_odd      PASS     TIMEOUT  1801.93  FAIL
+   search_109             signoff_109              FAIL     FAIL     32.83    pass
+   search_no_increment    use_count_no_increment   FAIL     FAIL     33.81    pass
+   claim_no_increment     use_count_no_increment   FAIL     FAIL     29.21    pass
+   wrong_offset_98        signoff_98               FAIL     FAIL     31.95    pass
+   reuse_109              signoff_109              FAIL     FAIL     95.96    pass
+   reuse_98               signoff_98               PASS     PASS     62.34    pass
+   prove_109_eco          signoff_109              PASS     UNKNOWN  31.48    FAIL
+   prove_109_rtl          signoff_109              UNKNOWN  UNKNOWN  28.35    pass
+   prove_109_scan         signoff_109              UNKNOWN  UNKNOWN  21.52    pass
+   wrong_109_eco          signoff_109              FAIL     FAIL     22.74    pass
+   reuse_109_eco          signoff_109              PASS     PASS     1353.47  pass
+   reuse_109_rtl          signoff_109              FAIL     FAIL     793.23   pass
+   gate_lemma_right       none                     PASS     PASS     none     pass
+   gate_lemma_wrong       none                     FAIL     FAIL     none     pass
+
+Mutant 109 is therefore unproved on release 2.3. The reuse sequence of
+128 opens still passes on it (``reuse_109_eco``) and fails on release
+2.1's units (``reuse_109_rtl``), and sign-off's draw counts it a survivor.
