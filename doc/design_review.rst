@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, the patched copy of release 2.2, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.2 (run release_2_2; Oxbow-PLB Release 2.2), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench-eco``) all twelve also pass at 1.0 ns. On the RTL of release 2.1 the same runs pass except the reuse run with ``+held_read_opens``. A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, release 2.3's, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.3 (run release_2_3; Oxbow-PLB Release 2.3), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -207,37 +207,55 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - None. The lines that it writes during and just after the reset belong to FREE slots, which no read can reach, and opening a slot clears its written-line counts.
      - Port traces of all twelve bench runs on the design and on the mutant, which are equal (Oxbow-PLB Mutant Tests, section 3)
-     - Open as a survivor. No test can show it at the ports, and no proof was made
+     - Open as a survivor, mutant 16 of release 2.3's draw. No test can show it at the ports, and no proof was made
    * - V6
      - Mutant 109 of sign-off's control draw holds bit 0 of every value loaded into slot 13's use count, so that count repeats after 128 opens. A read that waits in the AR queue behind a stopped inbound port while its slot opens 128 times then returned OKAY with the newest list's line, and the bench had no such case. The earlier proofs had modelled the mutant as a reset value of one.
      - Moderate
      - None in the RTL. The reuse run holds a one-beat read of each slot behind a 32-beat FIXED burst with ``lst_rready`` low across 128 opens of that slot, and requires SLVERR.
      - Bench run reuse, and ``make mutant-bench``, which passes only when that run fails on the mutant
-     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). In release 2.2 it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. A fourth proof shows that it changes no output of the scoreboard and inbound pair of release 2.2 in functional mode, from a power-up in reset, and fails on release 2.1 (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). Sign-off still counts it as a survivor
+     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). From release 2.2 on it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. A fourth proof showed that it changes no output of the scoreboard and inbound pair of release 2.2 in functional mode, from a power-up in reset, and fails on release 2.1 (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). On release 2.3's sequencer the same invariant is no longer inductive (ABC's induction step is undecided at depth 2), so the mutant is unproved there. Sign-off counts it as a survivor, mutant 110 of release 2.3's control draw
    * - V7
      - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and returns a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. Found by reading the RTL of release 2.1, then shown by the held-read test of the reuse run, in which the six reads held across 256 and 512 opens return OKAY with the newest list's line (Oxbow-PLB Reads Held Across Many Opens, section 2).
      - Moderate
-     - Release 2.2 flags every read record (AR queue, hold table, candidate, current burst, issue stage) when its slot's count wraps from 255 to 0 after the record's count was taken, and the check answers ERROR on a set flag (Oxbow-PLB Specification, section 13, the seventh change). It is built as a functional ECO on release 2.1's routed database.
-     - Bench run reuse with ``+held_read_opens`` (10 held reads across 255 to 512 opens, two in the hold table), and the fault table of the release 2.2 configuration, in which the patched copy with release 2.1's check must fail that run
-     - Fixed in release 2.2. The run fails on the RTL of release 2.1 and passes on the patched copy. Open in release 2.1 and in the 875 MHz grade (release 1.3)
+     - Release 2.2 flags every read record (AR queue, hold table, candidate, current burst, issue stage) when its slot's count wraps from 255 to 0 after the record's count was taken, and the check answers ERROR on a set flag (Oxbow-PLB Specification, section 13, the seventh change). Release 2.2 built it as a functional ECO on release 2.1's routed database, and from release 2.3 on it is part of rtl/.
+     - Bench run reuse with ``+held_read_opens`` (10 held reads across 255 to 512 opens, two in the hold table), and the fault table of the sign-off configuration, in which the RTL with release 2.1's check must fail that run
+     - Fixed from release 2.2 on. The run fails on the RTL of release 2.1 and passes on releases 2.2 and 2.3. Open in release 2.1 and in the 875 MHz grade (release 1.3)
    * - V8
      - Mutant 98 of sign-off's control draw (slot 10's use count not cleared by reset) survives the bench. A third proof, an induction over an offset invariant on every copy of the count, passed its base case but gave no answer on its induction step within 1,500 s.
      - Minor
      - None. The offset between the two counts of a slot is fixed from the last reset on, and every copy in flight carries the same offset, so no port is expected to show it.
      - ``make formal-use-count`` (Oxbow-PLB Proofs of the Use-Count Mutants, section 7)
-     - Open as an undecided survivor, in release 2.2 too
+     - Open as an undecided survivor, in releases 2.2 and 2.3 too
    * - V9
      - The logic patch of release 2.2 gives its 27 flag registers as plain flip-flops of synthesis on the clock port, with no chain. A layout built from it as given would not be full scan, the flags would be unknown in capture, and they would be clocked ahead of the tree.
      - Minor
      - The ECO stage swaps each flag to the scan flip-flop, hangs it on an ungated ``clk_core`` leaf within 30 um and a scan-enable leaf, and stitches it into the nearest chain (7 into chain 1, 20 into chain 2). The chain file is renewed with the layout.
      - ``make eco-func-scan`` (the shift simulation of the ECO netlist with the renewed chain file, 24,057 flip-flops) and ``make eco-func-scan-stale``, which must fail with the old chain file
-     - Closed. Every flag is on a leaf within 9.6 um, and the shift simulation passes with none off its position
+     - Closed for release 2.2. Every flag is on a leaf within 9.6 um, and the shift simulation passes with none off its position. Release 2.3 synthesizes the flags with the rest of the RTL, so the flow swaps and stitches them like every other flip-flop
    * - V10
      - The read-path unit bench instantiates the scoreboard and inbound without ``chk_wrapped``, ``wrap_valid`` and ``wrap_slot``, so on the patched copy of release 2.2 those inputs float, and the fix had no unit-level test.
      - Minor
-     - A patch of the unit bench in eco/ connects the three ports, checks that ``wrap_valid`` rises exactly on every 256th open of a slot, and holds reads across 255, 256 and 257 opens at every place a record can wait, with the wrap landing at each edge from the AR handshake through the issue stages, and with later beats of 12- and 16-beat INCR bursts checked after it.
-     - ``make unit-read-eco`` (the patched bench on the patched copy, in both simulators and from a random state), and ``make unit-read-eco-bad``, which passes only when the same bench on the patched copy with release 2.1's check fails on reads held across 256 opens at all seven places and on nothing else
-     - Closed. 2,629 beats, every place met by at least one wrap; on release 2.1's check 260 beats return OKAY after 256 opens
+     - The unit bench connects the three ports, checks that ``wrap_valid`` rises exactly on every 256th open of a slot, and holds reads across 255, 256 and 257 opens at every place a record can wait, with the wrap landing at each edge from the AR handshake through the issue stages, and with later beats of 12- and 16-beat INCR bursts checked after it.
+     - ``make unit-read`` (in both simulators and from a random state), and ``make unit-read-bad``, which passes only when the same bench on the RTL with release 2.1's check fails on reads held across 256 opens at all seven places and on nothing else
+     - Closed. Every place is met by at least one wrap (12,699 beats in all in the four-state run of release 2.3's bench); on release 2.1's check 260 beats return OKAY after 256 opens
+   * - V11
+     - LEAF_BEATS counted the beats handed to the entry checks, not the beats taken, so a walk that ended while its leaf burst still arrived left the rest uncounted. A 256-page PRP walk that faults on its first leaf entry, with the fabric answering after 8 cycles, counted 6 of its 32 beats.
+     - Minor
+     - The pulse comes from the walker's R head on every leaf beat that it takes, discarded beats included (Oxbow-PLB Specification, section 13, the eighth change).
+     - Bench run errors (that walk, LEAF_BEATS read over the ring, 32 required), and in every run LEAF_BEATS against the leaf beats that the bench's fabric handed over
+     - Fixed in release 2.3. On release 2.2 the errors run reads 6, and the end-of-run check fails in the errors, reuse, reset_ring and backpressure runs. Open in releases 2.2 and earlier and in the 875 MHz grade
+   * - V12
+     - HOLD_TIMEOUTS counted every expiring hold entry, while the entry is marked timed out only in the last branch of its update. An expiry in the cycle in which the entry resumed for its recheck was counted and not marked, so the burst held again and was counted twice. One burst of a FREE slot at HOLD_TIMEOUT 1 added 2.
+     - Minor
+     - The pulse counts only an expiry that marks its entry.
+     - Bench run holds: one burst at HOLD_TIMEOUT 1 and 2 at four offsets, two bursts at eight spacings, three bursts of 4, 4 and 8 beats held at 1 and 2, and three bursts released by a smaller value written while they waited, each required to add one per burst
+     - Fixed in release 2.3. On release 2.2 the cases at HOLD_TIMEOUT 1 add 2 a burst, and the two- and three-burst cases add 3 or 4 for two and 4 for three. A lone burst at HOLD_TIMEOUT 2 and the release by a smaller value add one per burst on release 2.2 too, so those two cases do not show the fault. Open in releases 2.2 and earlier and in the 875 MHz grade
+   * - V13
+     - A burst left the AR queue only when its last beat had passed the check, so one idle cycle followed every burst from the queue, and bursts of n beats gave n / (n + 1) of the port's rate (500 read beats per 1,000 cycles for one-beat bursts, 888 for 8-beat), against the 900 of Oxbow-PLB Specification, section 1.4. Held bursts of one ID lost two cycles between them.
+     - Serious
+     - The sequencer starts the next burst in the cycle in which the last beat ahead of it is at the check, and cancels it if that beat holds, whatever its ID (Oxbow-PLB Specification, section 6.5). The protocol models take the rule with the cancellation as a switch.
+     - Bench run workload (bursts of 1 to 32 beats, and one-beat bursts of one ID, at least 900 each, ``short_read_beats_per_kcycle``), the read-path unit bench (``make unit-read``), and the protocol model check
+     - Fixed in release 2.3, with 1000 beats per 1,000 cycles in every case. On release 2.2 the workload run gives 500, 666, 800, 888, 941 and 969 and fails. The models pass, and without the cancellation bursts of one ID leave out of order (Oxbow-PLB Protocol Model Check). Open in releases 2.2 and earlier and in the 875 MHz grade
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

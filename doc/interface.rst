@@ -207,12 +207,12 @@ DONE and L x 64 < fill                                              OKAY with th
 DONE and L x 64 >= fill                                             SLVERR
 =================================================================== =====================================================
 
-A burst belongs to the list that its slot holds just after its AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) belongs to the new list. A read accepted while a slot holds one list is never answered with a line of a later list of that slot, whatever the number of opens, and a beat checked after any later open of its slot returns SLVERR. Releases up to 2.1 compare an 8-bit use count taken at the handshake, which repeats after 256 opens, so there a read that waits across 256 opens of its slot, or a multiple of 256, is answered as if the slot had not opened. Release 2.2 keeps the count and marks every waiting read of a slot whose count wraps from 255 to 0. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
+A burst belongs to the list that its slot holds just after its AR handshake edge, so a burst whose AR handshake falls on the edge on which its slot opens (section 9) belongs to the new list. A read accepted while a slot holds one list is never answered with a line of a later list of that slot, whatever the number of opens, and a beat checked after any later open of its slot returns SLVERR. Releases up to 2.1 compare an 8-bit use count taken at the handshake, which repeats after 256 opens, so there a read that waits across 256 opens of its slot, or a multiple of 256, is answered as if the slot had not opened. From release 2.2 on the block keeps the count and marks every waiting read of a slot whose count wraps from 255 to 0. A held beat holds up the later beats of its ID but not other IDs. When a hold ends in SLVERR, the held beat and every remaining beat of its burst return SLVERR. The hold time-out applies only while the slot is FREE, and the count starts when the burst is first held. HOLD_TIMEOUT 0 ends a hold at once. A beat never returns a line before that line has been written, and it never returns a line of a list opened after its AR handshake.
 
 5.4 First data and back-pressure
 --------------------------------
 
-The first R handshake of a burst comes at most five edges after its AR handshake, provided the first line is readable (OKAY in section 5.3), no other burst is in the inbound pipeline and ``lst_rready`` is high. With ``lst_rready`` held high and lines readable, a burst streams one beat a cycle. The testbench reports this latency as ``read_first_data_cycles``.
+The first R handshake of a burst comes at most five edges after its AR handshake, provided the first line is readable (OKAY in section 5.3), no other burst is in the inbound pipeline and ``lst_rready`` is high. With ``lst_rready`` held high and lines readable, a burst streams one beat a cycle, and the next burst follows its last beat without an idle cycle. The testbench reports this latency as ``read_first_data_cycles``.
 
 Up to 16 held bursts wait in the hold table while the bursts behind them go on. When the hold table is full, a burst that must hold waits at the head of the AR queue and holds up every burst behind it until a held burst leaves the table.
 
@@ -258,7 +258,7 @@ Address Name              Access Content
 0x04    COMMANDS          RC     Commands accepted on ``cmd_``
 0x05    ERRORS            RC     Status records with a code other than OK
 0x06    LAST_ERROR        RC     [31] valid, [20:8] tag, [7:4] slot, [3:0] code of the newest record not OK
-0x07    LEAF_BEATS        RC     Leaf beats taken
+0x07    LEAF_BEATS        RC     Leaf beats taken on ``tbl_``, the discarded beats of ended walks included
 0x08    READ_BEATS        RC     R beats sent on ``lst_``
 0x09    READ_ERRORS       RC     R beats sent with SLVERR
 0x0A    HOLD_TIMEOUTS     RC     Bursts ended by the hold time-out

@@ -78,7 +78,7 @@ The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit b
 
 The list memory has two groups, each of which takes one access a cycle. One read and one write a cycle therefore use the whole capacity of the two groups, and both can proceed only when they fall in different groups. Consecutive lines of a slot alternate between the groups, so a streaming read and a streaming writer both alternate, and the writer takes whichever group the read leaves free. Each group has its own line queue, so a write waiting for one group never blocks a write to the other. On a group conflict the read wins and the write waits in its queue.
 
-An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL.
+An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL. Consecutive bursts follow each other without an idle cycle (section 6.5), so short bursts need one beat a cycle too. In the same run, bursts of 1, 2, 4, 8, 16 and 32 beats of finished lists, with no list write and at least four ARs waiting, must each give at least 900 read beats per 1,000 cycles (``short_read_beats_per_kcycle`` is the lowest).
 
 2 Commands and walks
 ====================
@@ -191,7 +191,7 @@ Each group queues four lines, and the formatter hands over a line whenever the q
 6 Ordering rules
 ================
 
-The ordering of list writes against inbound reads was model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units was written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, and with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
+The ordering of list writes against inbound reads was model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units was written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks, and with a start behind a held last beat not cancelled (section 6.5), bursts of one ID leave out of order. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
 
 6.1 Admission
 -------------
@@ -201,7 +201,7 @@ A command is admitted only with a reserved ticket and a free walk context (secti
 6.2 Held beats and ID order
 ---------------------------
 
-Beats of one ID return in order, and different IDs may interleave by beat. A beat whose registered check says held cancels every younger beat of its ID that is already in the pipeline, and its burst, together with every later burst of that ID, restarts from the held beat. A later line can therefore never be returned ahead of a held one. A burst that is held only because an older burst of its ID is held waits in the hold table too.
+Beats of one ID return in order, and different IDs may interleave by beat. A beat whose registered check says held cancels every younger beat of its ID that is already in the pipeline, and its burst, together with every later burst of that ID, restarts from the held beat. A held last beat also cancels the beat of a burst that started behind it in the same cycle (section 6.5), whatever that burst's ID. A later line can therefore never be returned ahead of a held one. A burst that is held only because an older burst of its ID is held waits in the hold table too.
 
 6.3 Rechecks
 ------------
@@ -222,10 +222,11 @@ The following rules were settled while the protocol models were written (Oxbow-P
 - A burst takes its use count from the scoreboard in the cycle after its AR handshake, which is the state that its first check also sees.
 - A burst that enters the hold table from the AR queue is rechecked once, right away. A burst that holds again is rechecked only if its slot changed at the edge of its check or it has timed out. An unconditional recheck would read the macro every other cycle and keep the group from the writer.
 - When the hold table is full, the held head of the AR queue stays there and is issued again only after its slot changes or a table entry is freed, for the same reason.
-- A burst waits for every older burst of its ID, including one whose last beat is still at the check. A burst leaves the AR queue only when its last beat has passed the check, so consecutive bursts from the queue are one idle cycle apart.
+- In the cycle in which a burst's last beat is at the check, the sequencer may start the burst that follows it. That is the burst behind the AR queue head (the AR register when the queue holds only the head) unless a hold entry of its ID waits, a hold entry whose only older bursts of its ID left are the one at the check and the one whose last beat is being issued, or a queue head whose only blocking entry is the burst at the check. If that last beat holds, the started beat is cancelled whatever its ID, so a burst never passes a held older burst of its ID and the queue head stays the only busy burst of the AR queue. Consecutive bursts therefore leave without an idle cycle.
+- The older-burst count of a hold entry falls when an older burst of its ID ends, also in the cycle in which the entry starts. A queue head that starts behind the burst at the check does not move into the hold table in that cycle.
 - A burst that moves into the hold table to wait for ID order in the cycle in which the older burst of its ID ends does not count that burst, and a burst that enters with no older burst left is rechecked at once. Without this the burst waited for ever in the first draft of the cycle model.
 - The sequencer keeps a streaming burst until it ends or holds and never leaves it to free a group for the writer.
-- The hold time-out counts only while a burst waits in the hold table and its slot is FREE. A head that waits because the table is full does not count.
+- The hold time-out counts only while a burst waits in the hold table and its slot is FREE. A head that waits because the table is full does not count. HOLD_TIMEOUTS counts a burst once, in the cycle in which its entry is marked timed out, and an expiry that a resume of the same entry pre-empts is counted when it marks the entry later.
 
 7 Clocks and resets
 ===================
@@ -393,7 +394,7 @@ Bump grid offset               (8.5, 3.5) um from the die      (8.5, 3.5) um fro
                                origin                          origin
 ============================== =============================== ===============================
 
-Seven RTL changes were made after the freeze, each for a reason that a report, a fault report or a failing test gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
+Eight RTL changes were made after the freeze, each for a reason that a report, a fault report or a failing test gave. The first four are these. The sign-off rtl check stopped on memory cells that it could not map, so the walker's context banks and R buffer and the intake's slot records and status FIFO are declared as packed arrays (commit da3c06e). The logic is unchanged, and all twelve bench runs pass on it. The port register check found ``cmd_valid`` and ``tbl_rvalid`` on the reset AND of their registers, so those registers have no reset (commit 5ad3055). All twelve bench runs pass in both simulators, and the figures of the table above are unchanged.
 
 A third change followed from the same check, which found 50 of 745 inputs on logic ahead of their first flip-flop. ``ring_in_valid`` and ``ring_in_data`` reached the take and forward logic, and ``lst_arvalid`` reached the AND with ``lst_arready`` that loaded the AR register and counted the AR queue. Both now go straight to registers (section 7, commits a276354 and 08eb97f). This changes the ring specification, because a flit now leaves the node two ``clk_ring`` cycles after it arrives instead of one. The AR handshake is formed one edge after it occurs at the port, and a burst enters the AR queue in the same cycle as before. The read-path unit bench now drives its inputs at the falling edge, because its AR driver raced with the inbound registers under Verilator once ``lst_arready`` loaded the AR register (commit 894e93e). All twelve bench runs pass in both simulators, and the port register check passes on the synthesized netlist. Synthesis meets the clock under its layout estimate with 20 ps to spare, against 15 ps before the change (Oxbow-PLB Synthesis of the Port Register Fix, section 2). The figures of this change are given in the following table.
 
@@ -493,7 +494,25 @@ Inbound      ``cur_wrapped``, ``p1_wrapped`` 2      From the selected record whe
 
 Every flag is a plain flip-flop of the free ``clk_core`` with no reset, because it is read only with a valid record, and the record loads it. The check gains one term. ``chk_wrapped`` is selected from ``cur_wrapped``, ``cand_wrapped`` or the head's flag by the same registered selects as ``chk_use``, and is ORed with the 8-bit comparison that it stands beside, so the check still completes in the cycle of the selection. No register is removed, and every existing register keeps its next-state function except ``chk_result``.
 
-The change is shipped as a functional ECO on the routed database of release 2.1 (section 14 and Oxbow-PLB Release 2.2). The RTL of release 2.1 stays in rtl/, and the change is a patch in eco/ that the build applies to a copy. A synthesis of the patched copy has 27 more registers and 488 more cells than that of release 2.1 (69,824 against 69,336), which is the cost of the change as a fresh build would pay it. On the routed database of release 2.1 the ECO stage adds 319 patch gates, 21 spare cells in place of others, the 27 flags as scan flip-flops and 161 repair cells, removes the 13 gates of the old check, and moves no cell (Oxbow-PLB Functional ECO eco_func_first). The wrap flag also covers the one surviving use-count mutant that release 2.1's bench catches (mutant 109, whose count repeats after 128 opens, but only across an open from 255), so the release 2.2 bench does not catch it, and a proof shows it changes no output of the scoreboard and inbound pair in functional mode (Oxbow-PLB Design Review, V6).
+Release 2.2 shipped the change as a functional ECO on the routed database of release 2.1 (section 14 and Oxbow-PLB Release 2.2), with the change as a patch in eco/ that its build applied to a copy of release 2.1's RTL. From release 2.3 on the change is part of rtl/, and the layout is a new run. A synthesis of that RTL has 27 more registers and 488 more cells than that of release 2.1 (69,824 against 69,336), which is the cost of the change in a fresh build. On the routed database of release 2.1 the ECO stage of release 2.2 added 319 patch gates, 21 spare cells in place of others, the 27 flags as scan flip-flops and 161 repair cells, removed the 13 gates of the old check, and moved no cell (Oxbow-PLB Functional ECO eco_func_first). The wrap flag also covers the one surviving use-count mutant that release 2.1's bench catches (mutant 109, whose count repeats after 128 opens, but only across an open from 255), so the bench from release 2.2 on does not catch it, and a proof shows it changes no output of the scoreboard and inbound pair in functional mode (Oxbow-PLB Design Review, V6).
+
+An eighth change, in release 2.3, mends three faults that release 2.2 showed at its ports (Oxbow-PLB Design Review, V11 to V13). Each reason is a failing test of the testbench, and the runs are recorded in Oxbow-PLB Counters and Short Bursts.
+
+- LEAF_BEATS counted the leaf beats handed to the entry checks, so the beats that the walker's R head takes and discards after a walk has ended were left out. A 256-page walk that faults on its first leaf entry gave 6 where the fabric handed over 32. The pulse now comes from the R head, on every leaf beat that it takes.
+- HOLD_TIMEOUTS counted every expiring hold entry, but the entry is marked timed out only when no allocation, resume, rehold or free of it falls in the same cycle. A resume in the cycle of the expiry left the entry unmarked, so the burst was held again and counted a second time. The pulse now counts only an expiry that marks its entry.
+- A burst left the AR queue only when its last beat had passed the check, so one idle cycle followed every burst from the queue, and one-beat bursts gave 500 read beats per 1,000 cycles. Held bursts of one ID lost two cycles between them, and a head blocked by a held burst of its ID one. The sequencer now starts the following burst in the cycle in which the last beat is at the check, and cancels it if that beat holds (section 6.5). The sources are selected from registers only, so the check result only gates the valid, as the cancellation of section 6.2 did, and the check still completes in one cycle. The older-burst count of a hold entry is updated apart from the entry's other branches, because a resume in the cycle in which the older burst ends would otherwise drop the decrement and leave the entry waiting for ever.
+
+A synthesis of the changed RTL has 70,214 cells and 24,062 registers, against 69,824 and 24,057, and meets the clock under its layout estimate with 37 ps to spare. No outcome of Oxbow-PLB Interface, sections 5 and 9, changes, and the first read data still leaves five edges after the AR handshake. The figures of the testbench are given in the following table.
+
+=================================== ============== =========== ===========
+Figure                              Goal           Release 2.2 Release 2.3
+=================================== ============== =========== ===========
+``short_read_beats_per_kcycle``     at least 900   500         1000
+``leaf_beats_per_kcycle``           at least 900   968         968
+``read_beats_per_kcycle``           at least 900   968         967
+``sgl_leaf_beats_per_kcycle``       at least 450   516         514
+``read_first_data_cycles``          at most 5      5           5
+=================================== ============== =========== ===========
 
 14 Spare cells
 ==============
@@ -566,7 +585,7 @@ A module was placed only where routing left room in route_ninth (section 14.2). 
 14.6 Fixes made with spare cells
 --------------------------------
 
-Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage of that release connects exactly these cells, and the spare-cell check holds every other spare cell tied and open. Release 2.0 is a new base with the fix's logic synthesized in, so it uses no spare cell, and the first fix below lies only in release 1.3.
+Each fix made in the metal and via layers of a release is listed in the following table with the spare cells that it uses. The fix stage of that release connects exactly these cells, and the spare-cell check holds every other spare cell tied and open. Releases 2.0 and 2.3 are new layouts with every change synthesized in, so they use no spare cell, and the first fix below lies only in release 1.3.
 
 ======= ================================== ==================== ====== ==================================================================
 Release Fix                                Spare cell           Module Connections
@@ -577,7 +596,7 @@ Release Fix                                Spare cell           Module Connectio
 
 The NAND of ``dir_entry[0]`` and ``~dir_entry[7]`` is ``~dir_entry[0] | dir_entry[7]``, the fault condition's new term together with the old one. Module 54 is the module whose NAND2 has the least sum of distances to the three cells that it joins (8.7 um to the inverter of ``dir_entry[0]``, 8.1 um to ``dir_entry[7]`` and 21.6 um to the fault gate).
 
-Release 2.2 is a functional ECO on the routed layout of release 2.1 (section 13, the seventh change), which adds cells of its own beside the spares. Its stage takes a spare cell in place of a patch gate of the same function whose place lies within 20 um of an unused spare, and so uses the 21 spare cells of the following table. Each is named with the patch gate that it stands for, and the largest distance is given for each module.
+Release 2.2 is a functional ECO on the routed layout of release 2.1 (section 13, the seventh change), which adds cells of its own beside the spares. Its stage took a spare cell in place of a patch gate of the same function whose place lay within 20 um of an unused spare, and so used the 21 spare cells of the following table. Each is named with the patch gate that it stands for, and the largest distance is given for each module.
 
 ====== ===== ============================================================================================= ========
 Module Cells Spare cell (patch gate)                                                                       Farthest
@@ -592,4 +611,4 @@ Module Cells Spare cell (patch gate)                                            
 17     3     ``spare_17_inv_0`` (eco_u110), ``spare_17_inv_1`` (eco_u114), ``spare_17_xor_0`` (eco_u521)   15.6 um
 ====== ===== ============================================================================================= ========
 
-The spare flip-flops were not used for the 27 new registers, because a used spare takes the register's name only by a rename, which the spare plan and the chain file do not follow. The other 1,051 spare cells of release 2.2 are unused, and the release 1.3 fix lies only in that release.
+The spare flip-flops were not used for the 27 new registers, because a used spare takes the register's name only by a rename, which the spare plan and the chain file do not follow. The other 1,051 spare cells of release 2.2 are unused.
