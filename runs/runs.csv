@@ -66,7 +66,7 @@ grade_second,2026-12-27,04dfd5b,route,37.6,0.0,6.9,86,,,,pins at release 1.3's p
 grade_third,2026-12-27,0c09359,route,35.3,0.0,7.3,300,,,82025,SRAM clock buffers keep their net unless a candidate is nearer the aim; figures of the ECO's own timing; routed skew 48.3 ps at SS; 6605 hold buffers
 grade_fourth,2026-12-27,5b0632e,route,38.8,0.0,5.9,164,,,81157,tree skew bound 20 ps and trim window 24 ps; figures of the ECO's own timing; routed skew 38.4 ps at SS; 5407 hold buffers; built again in a first release attempt on b69a0db (make test 14 of 14; SIGNOFF PASS with 28 checks) where the channel check failed with 11 lane 1 registers on a leaf 75.4 um away
 grade_fifth,2026-12-27,4255fc7,route,33.2,0.0,7.9,58,,,81402,eight clock-buffer rows a channel; figures of the ECO's own timing; every channel register on a leaf inside its channel; routed registers within 26.3 ps and skew 52.3 ps at SS set by one SRAM clock pin; 5915 hold buffers; the layout of release 2.0
-release_2_0,2026-12-27,2a6a10e,sign-off,39.9,0.0,7.0,,0,14708.7,81402,release 2.0 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 28 checks and own checks 14 of 14; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 3 of 3, record 19 of 19); DEF equal to grade_fifth; skew 52.3 ps at SS against the 40 ps aim
+release_2_0,2026-12-27,2a6a10e,sign-off,39.9,0.0,7.0,,0,14708.7,81402,release 2.0 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 28 checks and own checks 14 of 14; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 3 of 3; record 19 of 19); DEF equal to grade_fifth; skew 52.3 ps at SS against the 40 ps aim
 skew_first,2026-12-27,eb1afd9,route,43.1,0.0,6.0,75,,,81295,release 2.0 netlist with a delay buffer on an SRAM clock branch that no tree net clocks late enough; setup and hold from sign-off's slack check; skew 35.2 ps at SS and 28.5 ps at FF; insertion 281.2 ps; 5775 hold buffers; channel check farthest leaf 31.1 um
 scan_order,2026-12-27,c9c2745,shift simulation,,,,,,,,order check of the 17 scan chains on release 2.0's layout netlist: 24030 flip-flops and 96120 checks with none off their position in 11.3 s; a chain file with two cells of chain 3 swapped fails on exactly those two
 bench_phases,2026-12-27,8a591d1,bench,,,,,,,,ring phase walked in the reset and ring runs and bit-7 directory entries in the errors run; all 20 phase bins filled in the four sweep runs; bench 6.9 s; the reset_core run fails on the RTL of release 2.0 with a BLOCK_ID read answered OK with zero data across a core reset
@@ -74,7 +74,7 @@ mutant_tests,2026-12-27,b3208d3,bench,,,,,,,,errors run sweeps walks that end cl
 proof_third,2026-12-27,6c2094f,formal,,,,,,,,offset-invariant induction of use-count mutants 98 and 109 on the scoreboard and inbound pair; 109 not equivalent (difference after 128 opens of slot 13 with a burst waiting); 98 undecided after 1500 s; controls and a wrong invariant fail
 func21,2026-12-27,03e2905,function checks,,,,,,,,sign-off design bench coverage and mutants on the RTL of release 2.1 (response word reset to CORE_RESET); bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20
 flow21,2026-12-27,03e2905,sign-off slack,52.5,0.0,7.3,38,,,,layout of the RTL of release 2.1 with the SRAM branch delay (five list macros delayed); sign-off slack electrical and clocks only: 36 of 36 and 13 of 13 and 16 of 16; clock skew 30.9 ps and port skew 13.2 ps (sign-off); project clock-tree check skew 29.9 ps at SS and 29.0 ps at FF; insertion 285.5 ps; channel farthest leaf 19.4 um
-release_2_1,2026-12-27,954a524,sign-off,52.5,0.0,7.3,,0,14724.0,81513,release 2.1 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 29 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 2 of 2, record 19 of 19); DEF equal to flow21; skew 29.9 ps at SS with SRAM pins; mutants 29 of 30 and 19 of 20
+release_2_1,2026-12-27,954a524,sign-off,52.5,0.0,7.3,,0,14724.0,81513,release 2.1 (1.0 GHz grade) from a clean checkout; make test 14 of 14; make signoff --record SIGNOFF PASS 29 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 30 checks (lock 2 of 2; record 19 of 19); DEF equal to flow21; skew 29.9 ps at SS with SRAM pins; mutants 29 of 30 and 19 of 20
 held_reads,2026-12-27,24d2b75,bench,,,,,,,,reuse run with +held_read_opens: ten one-beat reads held behind a stopped inbound port across 255 256 257 and 512 opens of their slots; on the RTL of release 2.1 the six held across 256 and 512 opens return OKAY with the newest list's line (first at core cycle 13331); on the patched copy of e1dc314 all ten return SLVERR
 eco_patch,2026-12-27,e1dc314,logic patch,,,,,,,,synthesis of the patched copy against the routed netlist of release 2.1 by simulation of both: 27 new registers and 340 cells; 13 cells removed; chk_result's two D pins moved; the patched routed netlist proved equal to the patched RTL; a copy with the two pins swapped found different
 func22,2026-12-27,e1dc314,function checks,,,,,,,,sign-off design bench coverage and mutants of the release 2.2 configuration on the patched copy; bench 16 of 16; coverage 100% and 100%; mutants 29 of 30 and 18 of 20; mutant 109 now survives because the wrap flag covers its repeat after 128 opens
@@ -83,3 +83,8 @@ signoff22_first,2026-12-27,5bd4334,sign-off,33.2,0.0,7.3,,0,14779.8,82007,first 
 release_2_2_first,2026-12-27,292a134,sign-off,,,,,,,,release steps of 2.2 from a clean checkout: make test 16 of 16 (716 s); make signoff stopped at once because the ECO stage named its patch by an absolute path with no rule from an empty build folder; fixed in 666e33b
 proof109,2026-12-27,1ec239d,formal,,,,,,,,fourth proof of the use-count mutants: with wrap flags mutant 109 changes no output of the scoreboard and inbound pair (functional mode; from a power-up in reset); induction step proved by ABC in 632 s after yices gave no answer in 900 s; fails on release 2.1's RTL and with a wrong invariant; prove_98 prove_unreset and prove_reset_odd reach 1800 s
 release_2_2,2026-12-27,7fa1ac8,sign-off,33.2,0.0,7.3,,0,14779.8,82007,release 2.2 (1.0 GHz grade; functional ECO of release 2.1) from a clean checkout; make test 16 of 16; make signoff --record SIGNOFF PASS 31 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 32 checks (record 19 of 19; frozen 6 of 6; faults 4 of 4); ECO DEF equal to eco_func_first and start DEF equal to release 2.1's; skew 31.8 ps at SS; mutants 29 of 30 and 18 of 20
+newrun_first,2026-12-28,312f035,ECO,35.2,0.0,7.6,,,,,flow from synthesis through the timing ECO stage on rtl/ holding release 2.2's RTL (the eco/ patch applied) as a new run with release 2.1's scripts; flow's final report; 4.6 minutes at 4 threads
+signoff_newrun_first,2026-12-28,312f035,sign-off,43.1,0.0,6.8,,0,14827,82957,whole sign-off of the newrun_first layout under signoff/oxbow_plb.toml: 29 checks pass; rebuilt fails on release 2.2's Liberty abstracts (LEF equal); faults 3 of 4 because the fixed-phase patch still named eco/design.json (fixed in 8be5fd3); own checks 15 of 15
+mend_first,2026-12-28,9f9949e,ECO,40.4,0.0,8.5,,,,,flow on the mended RTL (LEAF_BEATS; HOLD_TIMEOUTS; starts behind a last beat at the check); synthesis 70214 cells with +37 ps estimate; flow's final report; its DEF is the one released
+proof23,2026-12-28,0a9d5a7,formal,,,,,,,,use-count proofs on release 2.3's RTL: prove_109_eco UNDECIDED at depth 2 (0.30 s; 0.96 s with two added claims) where release 2.2's step was proved; depths 3 and 4 gave no answer in 900 s; controls as expected; prove_98 prove_unreset prove_reset_odd at 1800 s
+release_2_3,2026-12-28,0a9d5a7,sign-off,50.3,0.0,8.0,,0,14812.7,82527,release 2.3 (1.0 GHz grade; new run) from a clean checkout: make test 15 of 15 (second checkout; the first lacked pytest); make signoff --record SIGNOFF PASS 30 checks and own checks 15 of 15; make views and views-compare pass; short bursts 1000 per 1000 cycles; skew 31.6 ps at SS; mutants 29 of 30 and 18 of 20
