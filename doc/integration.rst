@@ -7,23 +7,23 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off as release 2.2, the 1.0 GHz grade: the routed layout of release 2.1 with a functional ECO that makes the read check exact at any number of opens (Oxbow-PLB Specification, section 13, the seventh change). The outline, pins and spare plan are those of releases 2.0 and 2.1. Releases 2.1 and 2.0 (the same grade) and release 1.3 (875 MHz) are rebuilt from their own commits. Oxbow-PLB Release 2.2 gives the sign-off runs and figures of the release.
+The block is signed off as release 2.3, the 1.0 GHz grade: a new layout of the RTL that carries the exact read check of release 2.2 and mends three faults of release 2.2 (Oxbow-PLB Specification, section 13, the seventh and eighth changes). The outline, pins and spare plan are those of releases 2.0 to 2.2. Releases 2.2, 2.1 and 2.0 (the same grade) and release 1.3 (875 MHz) are rebuilt from their own commits. Oxbow-PLB Release 2.3 gives the sign-off runs and figures of the release.
 
-What the chip must take again from release 2.1:
+What the chip must take again from release 2.2:
 
-- LEF: nothing. The LEF abstract of release 2.2 equals release 2.1's, and so release 2.0's and 1.3's, byte for byte. No pin, obstruction or supply pin moved.
-- Liberty: the new abstracts, one a corner, written from the ECO layout. Most arcs move by a few tenths of a ps. The setup and hold constraints of some ``lst_`` inputs move by up to 20 ps at SS, because the patch joins the inbound logic behind them.
-- SDC: the new stand-alone ``func`` SDC, whose port delays count from the clock arrivals of the ECO layout (section 4). The ``shift`` SDC is unchanged.
-- GDS, netlist and SPEF: the new files of the ECO layout. Release 2.1's cells keep their places, and 507 cells are added beside the inbound unit.
-- Scan: chain 1 grows from 1,491 to 1,498 flip-flops and now gives its data at ``scan_out[1]`` true, and chain 2 grows from 1,491 to 1,511 and stays inverted (section 7). The other chains, the ports and the order of their flip-flops are unchanged, and every new stage is a flag register of the fix.
-- Spare cells: 21 are in use (section 9).
+- LEF: nothing. The LEF abstract of release 2.3 equals release 2.2's, and so release 2.1's, 2.0's and 1.3's, byte for byte. No pin, obstruction or supply pin moved.
+- Liberty: the new abstracts, one a corner, written from the new layout.
+- SDC: the new stand-alone ``func`` SDC, whose port delays count from the clock arrivals of the new layout (section 4). The ``shift`` SDC is unchanged.
+- GDS, netlist and SPEF: the new files. Every cell is placed anew, and only the macros, the spare modules and the pins stand where they stood.
+- Scan: every chain is stitched anew, and its length and the sense of its data at ``scan_out`` change (section 7). The ports are unchanged.
+- Spare cells: none in use (section 9).
 - Stack set-up script, pins, resets and bumps: unchanged.
-- Behaviour: a read that waits while its slot opens 256 times, or any multiple of 256, is now answered SLVERR, as is a read across any other number of opens. Release 2.1 answered such a read OKAY with a line of the newest list (Oxbow-PLB Design Review, V7). No other outcome changes.
+- Behaviour: LEAF_BEATS counts every leaf beat taken on ``tbl_``, HOLD_TIMEOUTS counts each burst ended by the time-out once, and the next list burst follows the last beat of the one ahead without an idle cycle, so bursts of every length return one beat a cycle (Oxbow-PLB Design Review, V11 to V13). Release 2.2 counted fewer leaf beats after a walk had ended, counted some timed-out bursts twice, and left one idle cycle after every burst from the AR queue. No outcome of a read or command changes.
 
 2 Views
 =======
 
-The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after the ECO stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
+The views in the following table are delivered with the block. ``make views`` builds them in ``build/views/`` from the routed layout after its timing ECO stage, and the notes on each file are given in Oxbow-PLB Hand-off Views.
 
 ===================== ==================== =================================================================
 View                  Corners or modes     Content
@@ -61,21 +61,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the layout of release 2.2 by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,393 on ``clk_core`` and 106 on ``clk_ring``; the 27 flags of release 2.2 are none of them), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the layout of release 2.3 by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 241.8-268.2  252.3        288.9        242.5-264.0   21.5
-TT      ``clk_core`` 182.1-206.6  193.7        222.2        186.8-203.9   17.2
-FF      ``clk_core`` 149.7-177.2  162.3        190.1        156.6-172.8   16.2
-SS      ``clk_ring`` 103.9-106.1  105.0        114.5        104.8-106.1   1.3
-TT      ``clk_ring`` 78.2-80.4    79.4         86.2         79.2-80.4     1.2
-FF      ``clk_ring`` 64.5-66.4    65.6         71.1         65.2-66.4     1.2
+SS      ``clk_core`` 241.5-269.7  256.9        291.9        241.5-265.5   23.9
+TT      ``clk_core`` 187.9-212.4  199.8        228.8        191.5-211.7   20.3
+FF      ``clk_core`` 156.7-183.6  169.7        197.4        162.7-183.6   20.9
+SS      ``clk_ring`` 102.2-105.2  104.4        114.8        103.9-105.2   1.4
+TT      ``clk_ring`` 76.3-80.1    79.0         86.3         78.9-80.1     1.2
+FF      ``clk_ring`` 62.3-66.2    65.3         71.0         65.2-66.2     1.0
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 276.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 288.9 ps at a register against the 350 ps limit. The project's clock-tree check reads a skew of 31.8 ps at SS over every ``clk_core`` register and SRAM clock pin (late arrivals from 256.9 to 288.7 ps, latest at a scoreboard use count, release 2.2's make signoff run), against 29.9 ps in release 2.1. The new flags hang on existing leaves of the tree, which were routed again, so the latest register arrival rose by 2.4 ps at SS, and the mean by 0.1 ps. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 291.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 291.9 ps at a register against the 350 ps limit. The project's clock-tree check reads a skew of 31.6 ps at SS over every ``clk_core`` register and SRAM clock pin (late arrivals from 260.4 to 292.0 ps, latest at a leaf-unit register, release 2.3's make signoff run), against 31.8 ps in release 2.2, and 34.0 ps at FF. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -89,22 +89,20 @@ The ten SRAM macro clock pins arrive at 276.3 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the sign-off run of release 2.2, with the activity of the workload at 1.0 GHz, it was 1.91% (13.3 mV) on VSS and 1.47% on VDD, as in release 2.1 (1.90% and 1.47% in release 2.0, 1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the sign-off run of release 2.3, with the activity of the workload at 1.0 GHz, it was 1.90% (13.3 mV) on VSS and 1.47% on VDD (1.91% and 1.47% in releases 2.2 and 2.1, 1.90% and 1.47% in release 2.0, 1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 89.0 mW at the typical corner at 1.0 GHz (release 2.2, 88.9 mW in releases 2.1 and 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
+Power at the sustained workload of the testbench is 88.9 mW at the typical corner at 1.0 GHz (release 2.3, 89.0 mW in release 2.2 and 88.9 mW in releases 2.1 and 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains that ``make views`` traced in the netlist of release 2.2 are given in the following table. Releases 1.3, 2.0 and 2.1 had 1,491 flip-flops in chains 1 and 2 too, with their data inverted at the output. The ECO of release 2.2 stitched 7 flag registers into chain 1 and 20 into chain 2, each beside its nearest chain member, and renewed the chain file. The shift simulation of the layout netlist checks the order of every flip-flop in each chain against that file. The spare flip-flops are in no chain.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains that ``make views`` traced in the netlist of release 2.3 are given in the following table. The flow stitches every chain anew in each new layout, so their lengths and the sense of their data at the output follow the layout. The shift simulation of the layout netlist checks the order of every flip-flop in each chain against that file. The spare flip-flops are in no chain.
 
 =================== ==================================== ============ ============ ================
 Chain               Ports                                Clock        Flip-flops   Data at output
 =================== ==================================== ============ ============ ================
-0, 5, 10            ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,490 each   True
-1                   ``scan_in[1]``, ``scan_out[1]``      ``clk_core`` 1,498        True
-2                   ``scan_in[2]``, ``scan_out[2]``      ``clk_core`` 1,511        Inverted
-3, 4, 6-9, 11-15    ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,491 each   Inverted
+0, 5, 10            ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,492 each   True
+1-4, 6-9, 11-15     ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,493 each   Inverted
 16                  ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 177          Inverted
 =================== ==================================== ============ ============ ================
 
@@ -130,7 +128,7 @@ A fix on this base changes only metal and vias, and keeps every cell, fill inclu
    start = "$start/6_final.def"
    keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 
-The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and a mask comparison shows instead that every layer up to M1 is unchanged. It needed no except list. Releases 2.0 and 2.1 carry the whole plan with no spare cell in use. Release 2.2 is a functional ECO, which adds cells, so its frozen check keeps the ports, placement, pins, pin order and outline, with the 13 replaced gates of the old check excepted. Its stage used 21 spare cells in place of patch gates, listed in Oxbow-PLB Specification, section 14.6, so 1,051 spare cells are left for a later fix of release 2.2. The fixes made so far are listed in Oxbow-PLB Specification, section 14.6, and the fix of release 1.3 lies only in that release.
+The section holds no routing layer, since the frozen check counts a new via between M1 and M2 as a change of M1, and a mask comparison shows instead that every layer up to M1 is unchanged. It needed no except list. Releases 2.0, 2.1 and 2.3 carry the whole plan with no spare cell in use, so all 1,072 are free for a fix of release 2.3. Release 2.2 is a functional ECO, which adds cells, so its frozen check kept the ports, placement, pins, pin order and outline, with the 13 replaced gates of the old check excepted. Its stage used 21 spare cells in place of patch gates, listed in Oxbow-PLB Specification, section 14.6. The fixes made so far are listed in Oxbow-PLB Specification, section 14.6, and the fix of release 1.3 lies only in that release.
 
 The chip needs nothing for the spare cells. They draw leakage only, as given in Oxbow-PLB Spare Cells and Clock Skew, section 1.
 

@@ -136,8 +136,9 @@ flow-always:
 # The picture is of the layout that is signed off, with the spare modules
 # marked.
 ROUTE_PICTURE_RESULTS ?= $(SIGNOFF_RESULTS)
-# The cells that the release 2.2 patch added are marked in magenta.
-ROUTE_PICTURE_CELLS   ?= ^eco_u|_wrapped
+# Further cells can be marked in magenta by a regular expression of their
+# names.
+ROUTE_PICTURE_CELLS   ?=
 
 route-picture: $(ROUTE_PICTURE_RESULTS)/6_final.gds
 	mkdir -p $(ROOT)/doc/figures
