@@ -80,7 +80,7 @@ The ten SRAM macro clock pins arrive at 276.3 ps at the latest at SS (late, esti
 5 Resets
 ========
 
-``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pins, and each is synchronized into both clock domains inside the block, so the chip needs no synchronizer for them. Each must be held low for at least four ``clk_ring`` cycles (32 ns, or 28 ``clk_core`` cycles) with both clocks running. The two may be asserted in any order and may overlap. While a domain is in reset none of its ports accepts a transfer.
+``rst_core_n`` and ``rst_ring_n`` are active low and asynchronous at the pins, and each is synchronized into both clock domains inside the block, so the chip needs no synchronizer for them. Each must be held low for at least four periods of the ``clk_ring`` in use (32 ns at 125 MHz, 40 ns at 100 MHz) with both clocks running. The two may be asserted in any order and may overlap. While a domain is in reset none of its ports accepts a transfer.
 
 ``rst_core_n`` is also ARESETn of ``cmd_``, ``sts_``, ``tbl_`` and ``lst_``, so the command processor, the fabric port and the drive side must drop their transfers with the block. After a core reset ``cmd_ready`` stays low for the 128-cycle walk-cache sweep. A ring reset alone leaves the core and its traffic running, and a core reset alone leaves the ring node forwarding. The effect of each reset is given in Oxbow-PLB Interface, section 8.
 

@@ -75,16 +75,16 @@ All valid/ready channels follow the AXI4 rules. A source never withdraws valid a
 
 A command is a 128-bit descriptor on ``cmd_data``, laid out as the following table shows.
 
-======== ==================================================================================
+======== =====================================================================================================================================
 Bits     Field
-======== ==================================================================================
-47:0     Buffer virtual address in bytes
-68:48    Length in bytes, 1 to 1,048,576
+======== =====================================================================================================================================
+47:0     Buffer virtual address in bytes. For PRP, va[1:0] must be 0, because an NVMe PRP entry is dword aligned. An unaligned buffer uses SGL
+68:48    Length in bytes, 1 to 1,048,576. va + length must not exceed 2\ :sup:`48`
 108:69   Root frame, which is physical address bits 51:12 of the level-4 table
 112:109  List slot
 114:113  Format: 0 PRP, 1 SGL, 2 walk-cache invalidate, 3 reserved
 127:115  Command tag (13 bits), returned in the status record
-======== ==================================================================================
+======== =====================================================================================================================================
 
 3.2 Status record
 -----------------
@@ -128,7 +128,7 @@ Code Name                 Meaning
 
 A command of format 3 completes at once with BAD_FORMAT, and a PRP or SGL command to a FILLING slot completes at once with SLOT_BUSY. Neither touches the slot.
 
-A PRP or SGL command to a FREE or DONE slot opens the slot on the edge after its handshake edge. The slot becomes FILLING with fill 0, and its use count is incremented. The number of pages is ((va[11:0] + length - 1) >> 12) + 1. If the length is 0 or above 1,048,576, or a PRP buffer spans more than 256 pages, no table is read, the slot turns DONE with fill 0 and the status is LENGTH_ERROR. Otherwise the walk runs and ends in one of these ways:
+A PRP or SGL command to a FREE or DONE slot opens the slot on the edge after its handshake edge. The slot becomes FILLING with fill 0, and its use count is incremented. The number of pages is ((va[11:0] + length - 1) >> 12) + 1. If the length is 0 or above 1,048,576, or a PRP buffer spans more than 256 pages, no table is read, the slot turns DONE with fill 0 and the status is LENGTH_ERROR. That status passes through the walker and the leaf stages, so it is released no earlier than 15 cycles after the handshake edge, and later while the leaf stages stall or pass the ends of other walks, and commands that complete at once can overtake it. Otherwise the walk runs and ends in one of these ways:
 
 - OK, with the whole buffer listed.
 - PAGE_FAULT at a directory level, where an entry of level 4, 3 or 2 is not present or has bit 7 set (a large page), with nothing written for the pages that lie under it. A fault in the level-2 entry of the second leaf table leaves the pages of the first table listed.
@@ -136,6 +136,8 @@ A PRP or SGL command to a FREE or DONE slot opens the slot on the edge after its
 - TABLE_READ_ERROR on a directory read, with nothing written for the pages under it.
 - TABLE_READ_ERROR on a leaf beat, with the list ending before the first page of that beat that belongs to the buffer.
 - LIST_FULL, with the first 128 descriptors standing and fill 2,048.
+
+When several pages cannot be listed, the first in buffer order gives the code and the fault level.
 
 An invalidate (format 2) starts a sweep of all 128 walk-cache entries, and its status (OK) is returned when the sweep ends. Its slot field is ignored and echoed.
 
@@ -162,7 +164,7 @@ Directory entry  {0, context}      0                       (table frame << 12) +
 Leaf burst       {1, context}      beats - 1, 0 to 63      (leaf frame << 12) + 64 x first beat
 ================ ================= ======================= =====================================================
 
-The context number lies from 0 to ``WALK_CONTEXTS`` - 1. A leaf burst runs from the beat holding the first entry that the buffer needs in that table to the beat holding the last, and it never crosses the 4 KB table. Each context has at most one directory read and two leaf bursts outstanding, so at most 3 x ``WALK_CONTEXTS`` reads are outstanding. Which directory reads a walk issues depends on the walk cache, but every read lies on the walk of its command, starting from the root frame. Commands that complete at once, LENGTH_ERROR and invalidates issue no table read.
+The context number lies from 0 to ``WALK_CONTEXTS`` - 1. A leaf burst runs from the beat holding the first entry that the buffer needs in that table to the beat holding the last, and it never crosses the 4 KB table. Each context has at most one directory read and two leaf bursts outstanding, so at most 3 x ``WALK_CONTEXTS`` reads are outstanding. Which directory reads a walk issues depends on the walk cache, but every read lies on the walk of its command, starting from the root frame. Commands that complete at once, LENGTH_ERROR and invalidates issue no table read. A read granted before its walk ended may appear on ``tbl_`` after the walk's status has been released.
 
 The fabric must return arlen + 1 beats for each read with ``tbl_rlast`` on the last, and it must return reads of one ID in order. It may interleave beats of different IDs. A response other than OKAY ends the walk with TABLE_READ_ERROR (section 3.4). The block takes every beat that it has asked for, also after its walk has ended, and discards the beats that it no longer needs. ``tbl_rready`` may be low in any cycle, because the leaf stages stall when the list memory queues are full.
 
@@ -231,7 +233,7 @@ Bits     Field
 41:40    Kind: 0 read request, 1 write request, 2 response, 3 reserved
 39:38    Response status: 0 OK, 1 RETRY, 2 CORE_RESET, 3 BAD_ADDRESS (zero in a request)
 37:32    Register word address
-31:0     Write data in a write request, or read data in a response
+31:0     Write data in a write request, or read data in a response, ignored in a read request
 ======== ============================================================================================
 
 6.2 Ring behaviour
@@ -241,7 +243,7 @@ A flit is present in a cycle in which ``ring_in_valid`` is high. The node regist
 
 The response to a request has the node id ``ring_node_id``, kind 2, the address of the request, and the read data for a read or zero for a write. It leaves in an output cycle that is empty or that the node's own request has freed, so its latency depends on the traffic on the ring. One access is outstanding at a time. A request that arrives while an access is outstanding gets a RETRY response at once, in its own slot, and the outstanding access is not disturbed. If a response is waiting when a new request to the node arrives, the waiting response leaves in that slot and the new request becomes the outstanding access. Responses other than OK carry zero data.
 
-While the core is in reset, every request to the node is answered with CORE_RESET without reaching the core, and an outstanding access completes with CORE_RESET. While the ring is in reset, the node takes and sends nothing, ``ring_out_valid`` is low, and arriving flits are dropped.
+While the core is in reset, every request to the node is answered with CORE_RESET at once in its own slot, also while an access is outstanding. Such a request never reaches the core, a response that was waiting keeps waiting for an empty slot, and an outstanding access completes with CORE_RESET. While the ring is in reset, the node takes and sends nothing, ``ring_out_valid`` is low, and arriving flits are dropped.
 
 7 Registers
 ===========
@@ -264,7 +266,7 @@ Address Name              Access Content
 0x0A    HOLD_TIMEOUTS     RC     Bursts ended by the hold time-out
 ======= ================= ====== ===============================================================================
 
-Other addresses answer BAD_ADDRESS. A write to an RO register is ignored and answered OK. An RC register returns its count on a read, and any write clears it, whatever the data. Counters are 32 bits wide and saturate. Bits not listed read as zero and ignore writes. COMMANDS counts every handshake on ``cmd_``, invalidates and commands that complete at once included.
+Other addresses answer BAD_ADDRESS. A write to an RO register is ignored and answered OK. An RC register returns its count on a read, which leaves it unchanged, and any write clears it, whatever the data. ERRORS and LAST_ERROR take a record when it is released (section 3.4). Counters are 32 bits wide and saturate. Bits not listed read as zero and ignore writes. COMMANDS counts every handshake on ``cmd_``, invalidates and commands that complete at once included.
 
 8 Resets
 ========
@@ -272,7 +274,7 @@ Other addresses answer BAD_ADDRESS. A write to an RO register is ignored and ans
 8.1 Reset rules
 ---------------
 
-Both resets are active low and asynchronous at the pins, and each is synchronized into each clock domain by two flip-flops. Each reset must be held low for at least four ``clk_ring`` cycles (32 ns, or 28 ``clk_core`` cycles), with both clocks running. That length covers both synchronizers, the other domain's view of the reset and the longest register access. The two resets may be asserted in any order and may overlap.
+Both resets are active low and asynchronous at the pins, and each is synchronized into each clock domain by two flip-flops. Each reset must be held low for at least four periods of the ``clk_ring`` in use (32 ns at 125 MHz, 40 ns at 100 MHz), with both clocks running. That length covers both synchronizers, the other domain's view of the reset and the longest register access. The two resets may be asserted in any order and may overlap.
 
 A domain is in reset from its synchronized reset's rise to its fall. The synchronized reset rises within three edges of the domain's clock after the pin falls, and it falls so that the domain's logic acts again from the third or fourth edge after the pin rises. A transfer that completes between the fall of the pin and the start of the reset is dropped with the reset. While a domain is in reset none of its ports accepts a transfer. ``cmd_ready``, ``tbl_rready`` and ``lst_arready`` are low, and ``sts_valid``, ``tbl_arvalid``, ``lst_rvalid`` and ``ring_out_valid`` are low.
 
@@ -300,7 +302,7 @@ A register access that the core has started when the ring reset arrives is compl
 8.3 Clock relation
 ------------------
 
-``clk_ring`` runs at 125 MHz (8 ns) and may run as slow as 100 MHz (10 ns). It is asynchronous to ``clk_core``, so its edges may fall at any point of the ``clk_core`` period, and its period need not be a whole number of ``clk_core`` periods, which lets the phase between the clocks drift. The minimum reset length of section 8.1 is four periods of the ``clk_ring`` in use, which is 40 ns at 10 ns.
+``clk_ring`` runs at 125 MHz (8 ns) and may run as slow as 100 MHz (10 ns). It is asynchronous to ``clk_core``, so its edges may fall at any point of the ``clk_core`` period, and its period need not be a whole number of ``clk_core`` periods, which lets the phase between the clocks drift.
 
 The testbench gives each run a ``clk_ring`` period in whole picoseconds from 8,000 to 10,000 (``+ring_period_ps``) and the delay of its first rising edge after a ``clk_core`` rising edge (``+ring_phase_ps``). Both hold for the whole run, without jitter, so the phase moves in every ``clk_ring`` cycle by the amount by which the period exceeds a whole number of ``clk_core`` periods. Every run starts at a phase of its own. The runs that sweep the phase (``+phase_sweep``) use a period that is not a whole number of ``clk_core`` periods, and the others use 8.0 ns. Each run reports the phases of the register accesses that crossed between the clocks in 50 ps bins of the ``clk_core`` period, and a sweep run fails if any bin stays empty.
 

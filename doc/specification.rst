@@ -113,7 +113,7 @@ All 128 entries are swept invalid after every core reset and on every invalidate
 3 List formats
 ==============
 
-For PRP, every page of the buffer gives one 8-byte entry. Entry 0 is the first frame shifted left by 12 with the byte offset of the buffer (virtual address bits 11:0) in its low bits, and every later entry is its frame shifted left by 12. A slot holds at most 256 entries, so a PRP transfer that spans more than 256 pages completes with LENGTH_ERROR before any table read. The number of pages is ((va[11:0] + length - 1) >> 12) + 1.
+For PRP, every page of the buffer gives one 8-byte entry. Entry 0 is the first frame shifted left by 12 with the byte offset of the buffer (virtual address bits 11:0) in its low bits, and every later entry is its frame shifted left by 12. A slot holds at most 256 entries, so a PRP transfer that spans more than 256 pages completes with LENGTH_ERROR before any table read. The number of pages is ((va[11:0] + length - 1) >> 12) + 1. For PRP, va[1:0] must be 0, because an NVMe PRP entry is dword aligned. An unaligned buffer uses SGL.
 
 For SGL, every run of consecutive frames (frame i + 1 equal to frame i plus one) gives one 16-byte Data Block descriptor. Bytes 7:0 hold the address, which is the first frame of the run shifted left by 12 (with the byte offset for the first run). Bytes 11:8 hold the length in bytes of the part of the buffer within the run, and bytes 15:12 are zero (type 0h, Data Block). The last run is cut at the end of the buffer. A list holds at most 128 descriptors, and a walk that would write a 129th ends with LIST_FULL after the first 128.
 
