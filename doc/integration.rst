@@ -18,7 +18,7 @@ What the chip must take again from release 2.2:
 - Scan: every chain is stitched anew, and its length and the sense of its data at ``scan_out`` change (section 7). The ports are unchanged.
 - Spare cells: none in use (section 9).
 - Stack set-up script, pins, resets and bumps: unchanged.
-- Behaviour: LEAF_BEATS counts every leaf beat taken on ``tbl_``, HOLD_TIMEOUTS counts each burst ended by the time-out once, and the next list burst follows the last beat of the one ahead without an idle cycle, so bursts of every length return one beat a cycle (Oxbow-PLB Design Review, V11 to V13). Release 2.2 counted fewer leaf beats after a walk had ended, counted some timed-out bursts twice, and left one idle cycle after every burst from the AR queue. No outcome of a read or command changes.
+- Behaviour: LEAF_BEATS counts every leaf beat taken on ``tbl_``, HOLD_TIMEOUTS counts each burst ended by the time-out once, and list bursts of every length return one beat a cycle, a burst starting behind the last beat of the one ahead (Oxbow-PLB Design Review, V11 to V13; Oxbow-PLB Interface, section 5.4 lists the cases, all with a hold or the hold table, in which the next burst leaves later). Release 2.2 counted fewer leaf beats after a walk had ended, counted some timed-out bursts twice, and left one idle cycle after every burst from the AR queue. No outcome of a read or command changes.
 
 2 Views
 =======

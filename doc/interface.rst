@@ -214,7 +214,18 @@ A burst belongs to the list that its slot holds just after its AR handshake edge
 5.4 First data and back-pressure
 --------------------------------
 
-The first R handshake of a burst comes at most five edges after its AR handshake, provided the first line is readable (OKAY in section 5.3), no other burst is in the inbound pipeline and ``lst_rready`` is high. With ``lst_rready`` held high and lines readable, a burst streams one beat a cycle, and the next burst follows its last beat without an idle cycle. The testbench reports this latency as ``read_first_data_cycles``.
+The first R handshake of a burst comes at most five edges after its AR handshake, provided the first line is readable (OKAY in section 5.3), no other burst is in the inbound pipeline and ``lst_rready`` is high. The testbench reports this latency as ``read_first_data_cycles``.
+
+With ``lst_rready`` held high, a burst whose lines pass the check (OKAY or SLVERR in section 5.3) streams one beat a cycle, and the next burst that has been handshaken and whose lines pass follows its last beat without an idle cycle, except in the following cases, which all involve a hold or the hold table:
+
+- A burst that waited in the hold table for an older burst of its ID leaves one cycle late when a one-beat burst of another ID leaves between them.
+- A burst that moves from the head of the AR queue into the hold table, to wait for an older burst of its ID, in the cycle in which that burst's last beat enters the pipeline leaves two cycles late. One cycle earlier or later it follows without an idle cycle.
+- A burst of the AR queue that must wait in the hold table for an older burst of its ID moves there from the queue head, one burst a cycle, and the bursts behind it start only then. While a burst from the hold table streams, the moves cost nothing; behind a burst from the AR queue, n such bursts leave n + 1 idle cycles.
+- A beat whose check holds returns nothing and stops the beat that started behind it. A burst of the AR queue that holds leaves two idle cycles at its first check and one (a one-beat burst) or two more at its recheck on entering the hold table, and every later recheck that holds again (Oxbow-PLB Specification, section 6.3) costs one to three cycles.
+- A burst that waits in the hold table for its line starts at most four cycles after the line becomes readable.
+- While the hold table is full, as described below.
+
+The figures come from the burst-gap probe of the read path (Oxbow-PLB Idle Cycles Between List Bursts), which found no other case.
 
 Up to 16 held bursts wait in the hold table while the bursts behind them go on. When the hold table is full, a burst that must hold waits at the head of the AR queue and holds up every burst behind it until a held burst leaves the table.
 

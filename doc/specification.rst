@@ -78,7 +78,7 @@ The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit b
 
 The list memory has two groups, each of which takes one access a cycle. One read and one write a cycle therefore use the whole capacity of the two groups, and both can proceed only when they fall in different groups. Consecutive lines of a slot alternate between the groups, so a streaming read and a streaming writer both alternate, and the writer takes whichever group the read leaves free. Each group has its own line queue, so a write waiting for one group never blocks a write to the other. On a group conflict the read wins and the write waits in its queue.
 
-An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL. Consecutive bursts follow each other without an idle cycle (section 6.5), so short bursts need one beat a cycle too. In the same run, bursts of 1, 2, 4, 8, 16 and 32 beats of finished lists, with no list write and at least four ARs waiting, must each give at least 900 read beats per 1,000 cycles (``short_read_beats_per_kcycle`` is the lowest).
+An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL. A burst can start behind the last beat of the one ahead (section 6.5), so short bursts of finished lists, with no burst holding or waiting in the hold table, take one beat a cycle too; Oxbow-PLB Interface, section 5.4 lists the cases in which the next burst leaves later. In the same run, bursts of 1, 2, 4, 8, 16 and 32 beats of finished lists, with no list write and at least four ARs waiting, must each give at least 900 read beats per 1,000 cycles (``short_read_beats_per_kcycle`` is the lowest).
 
 2 Commands and walks
 ====================
@@ -222,7 +222,7 @@ The following rules were settled while the protocol models were written (Oxbow-P
 - A burst takes its use count from the scoreboard in the cycle after its AR handshake, which is the state that its first check also sees.
 - A burst that enters the hold table from the AR queue is rechecked once, right away. A burst that holds again is rechecked only if its slot changed at the edge of its check or it has timed out. An unconditional recheck would read the macro every other cycle and keep the group from the writer.
 - When the hold table is full, the held head of the AR queue stays there and is issued again only after its slot changes or a table entry is freed, for the same reason.
-- In the cycle in which a burst's last beat is at the check, the sequencer may start the burst that follows it. That is the burst behind the AR queue head (the AR register when the queue holds only the head) unless a hold entry of its ID waits, a hold entry whose only older bursts of its ID left are the one at the check and the one whose last beat is being issued, or a queue head whose only blocking entry is the burst at the check. If that last beat holds, the started beat is cancelled whatever its ID, so a burst never passes a held older burst of its ID and the queue head stays the only busy burst of the AR queue. Consecutive bursts therefore leave without an idle cycle.
+- In the cycle in which a burst's last beat is at the check, the sequencer may start the burst that follows it. That is the burst behind the AR queue head (the AR register when the queue holds only the head) unless a hold entry of its ID waits, a hold entry whose only older bursts of its ID left are the one at the check and the one whose last beat is being issued, or a queue head whose only blocking entry is the burst at the check. If that last beat holds, the started beat is cancelled whatever its ID, so a burst never passes a held older burst of its ID and the queue head stays the only busy burst of the AR queue. The hold entry that follows is picked one cycle ahead, in the cycle in which the last beat of its older burst is issued, and the lowest entry that is ready or follows wins the pick; a burst that enters the table in that cycle is not seen by it. The cases in which the next burst therefore leaves later are listed in Oxbow-PLB Interface, section 5.4.
 - The older-burst count of a hold entry falls when an older burst of its ID ends, also in the cycle in which the entry starts. A queue head that starts behind the burst at the check does not move into the hold table in that cycle.
 - A burst that moves into the hold table to wait for ID order in the cycle in which the older burst of its ID ends does not count that burst, and a burst that enters with no older burst left is rechecked at once. Without this the burst waited for ever in the first draft of the cycle model.
 - The sequencer keeps a streaming burst until it ends or holds and never leaves it to free a group for the writer.
