@@ -423,7 +423,7 @@ module oxbow_plb_tb;
   // Expected lists (one generation per opening of a slot)
   // ==========================================================================
 
-  localparam int GENERATIONS = 2048;
+  localparam int GENERATIONS = 4096;
 
   int           generation_count = 0;
   int           gen_slot      [GENERATIONS];
@@ -902,6 +902,7 @@ module oxbow_plb_tb;
   localparam int TRAFFIC_PRP_FULL     = 0;
   localparam int TRAFFIC_SGL_UNMERGED = 1;
   localparam int TRAFFIC_MIXED        = 2;
+  localparam int TRAFFIC_PRP_REGION   = 3;
 
   bit          engine_on = 1'b0;
   int          engine_kind = TRAFFIC_PRP_FULL;
@@ -913,6 +914,7 @@ module oxbow_plb_tb;
   int          engine_pending    [SLOT_COUNT];
   logic [47:0] engine_va         [SLOT_COUNT];
   int          engine_pages      [SLOT_COUNT];
+  logic [47:0] engine_region     [SLOT_COUNT] = '{default: '0};
   longint      engine_commands = 0;
 
   function automatic void engine_start(int slot);
@@ -931,6 +933,19 @@ module oxbow_plb_tb;
         length = MAX_LENGTH;
         merge = 0;
         va = fresh_va(0, 0);
+      end
+      // Each slot maps its own 2 MB region again, so the level-2 entry of
+      // every walk stays in the walk cache.
+      TRAFFIC_PRP_REGION: begin
+        format = FORMAT_PRP;
+        offset = 0;
+        pages = MAX_PRP_PAGES;
+        length = MAX_LENGTH;
+        merge = 0;
+        if (engine_region[slot] == '0) begin
+          engine_region[slot] = fresh_va(0, 0);
+        end
+        va = engine_region[slot];
       end
       TRAFFIC_SGL_UNMERGED: begin
         format = FORMAT_SGL;
@@ -998,6 +1013,89 @@ module oxbow_plb_tb;
     if (engine_pending[slot] <= 0) begin
       engine_busy[slot] = 0;
       unmap_buffer(engine_root, engine_va[slot], engine_pages[slot]);
+    end
+  endfunction
+
+  // ---------------------------------------------------------------- early reads of lists being written
+  // Each row of the early-read phase gives the bursts that a drive sends
+  // ahead of the walker on a list, on every list or every fourth one.
+  localparam int         EARLY_ROWS        = 8;
+  localparam int         EARLY_BURSTS_MOST = 16;
+  localparam logic [7:0] EARLY_ID_BASE     = 8'h80;
+
+  string  early_names      [EARLY_ROWS] = '{"no early reads",
+                                             "last line of every list",
+                                             "last four lines of every list",
+                                             "whole list in four 8-beat bursts of four IDs, every list allowed",
+                                             "whole list in four 8-beat bursts of four IDs, every fourth list",
+                                             "last four lines of every fourth list",
+                                             "whole list in one 32-beat burst, every list",
+                                             "whole list in four 8-beat bursts of one ID, every list allowed"};
+  int     early_bursts     [EARLY_ROWS] = '{0, 1, 1, 4, 4, 1, 1, 4};
+  int     early_beats      [EARLY_ROWS] = '{0, 1, 4, 8, 8, 4, 32, 8};
+  int     early_first_line [EARLY_ROWS] = '{0, 31, 28, 0, 0, 28, 0, 0};
+  int     early_every      [EARLY_ROWS] = '{1, 1, 1, 1, 4, 4, 1, 1};
+  bit     early_one_id     [EARLY_ROWS] = '{0, 0, 0, 0, 0, 0, 0, 1};
+
+  int     early_row           = -1;
+  longint early_lists         = 0;
+  longint early_lists_read    = 0;
+  longint early_lists_skipped = 0;
+  longint early_ahead_bursts  = 0;
+
+  // Early bursts queued, on the bus or not yet ended. A burst to a list that
+  // has just turned DONE still counts until its last beat, so the bound is
+  // kept with some margin.
+  function automatic int early_bursts_open();
+    int open;
+    open = 0;
+    foreach (read_queue[index]) begin
+      if (read_queue[index].id >= EARLY_ID_BASE) begin
+        open++;
+      end
+    end
+    if (lst_arvalid && lst_arid >= EARLY_ID_BASE) begin
+      open++;
+    end
+    for (int id = EARLY_ID_BASE; id < 256; id++) begin
+      open += read_outstanding[id].size();
+    end
+    return open;
+  endfunction
+
+  // The early bursts of one list go out ahead of every queued drive read
+  // that is not yet on the bus, behind the early bursts already waiting.
+  function automatic void send_early_read(int slot, int line, int beats, int id);
+    read_t read;
+    int    position;
+    send_read(slot, line, beats, id, slot);
+    read = read_queue.pop_back();
+    position = 0;
+    while (position < read_queue.size() && read_queue[position].id >= EARLY_ID_BASE) begin
+      position++;
+    end
+    read_queue.insert(position, read);
+    engine_pending[slot]++;
+  endfunction
+
+  function automatic void early_list_reads(int slot);
+    int bursts;
+    int beats;
+    int id;
+    early_lists++;
+    bursts = early_bursts[early_row];
+    beats = early_beats[early_row];
+    if (bursts == 0 || (early_lists - 1) % early_every[early_row] != 0) begin
+      return;
+    end
+    if (early_bursts_open() + bursts > EARLY_BURSTS_MOST) begin
+      early_lists_skipped++;
+      return;
+    end
+    early_lists_read++;
+    for (int burst = 0; burst < bursts; burst++) begin
+      id = EARLY_ID_BASE + 4 * slot + (early_one_id[early_row] ? 0 : burst);
+      send_early_read(slot, early_first_line[early_row] + burst * beats, beats, id);
     end
   endfunction
 
@@ -1161,7 +1259,11 @@ module oxbow_plb_tb;
       slot_opens[slot]++;
       index = gi(generation);
       if (command_current.early_reads > 0 && gen_owner[index] >= 0) begin
-        engine_reads(gen_owner[index], generation, 1'b1);
+        if (early_row >= 0) begin
+          early_list_reads(gen_owner[index]);
+        end else begin
+          engine_reads(gen_owner[index], generation, 1'b1);
+        end
       end
     end
   endfunction
@@ -1375,6 +1477,14 @@ module oxbow_plb_tb;
     end
     generation = read.generation;
     index = gi(generation);
+
+    // an early burst whose first line still waits for its leaf beat
+    if (early_row >= 0 && read.id >= EARLY_ID_BASE && generation != 0 && read.line < SLOT_LINES
+        && gen_tracked[index] && gen_need[index][read.line] >= 0
+        && gen_seen[index][gen_need[index][read.line]] == 0) begin
+      early_ahead_bursts++;
+    end
+
     if (reads_outstanding == 0 && !timed_active && generation != 0 && lst_rready
         && generation == slot_generation[read.slot] && gen_done[index]
         && read.line * 64 < gen_final[index] && read.size == AXI_SIZE64 && read.burst == AXI_INCR) begin
@@ -2379,6 +2489,155 @@ module oxbow_plb_tb;
     $display("FIGURE short_read_beats_per_kcycle %0d", lowest);
   endtask
 
+  // Early reads of lists that are being written. PRP walks of 256 pages run
+  // back to back on slots 0 to 7, and drives read finished lists in slots 8
+  // to 15 with four bursts always waiting. Each row adds its own early reads
+  // of the lists being written.
+  localparam int EARLY_WALK_SLOTS   = 8;
+  localparam int EARLY_DONE_FIRST   = 8;
+  localparam int EARLY_COMMANDS     = 2;
+  localparam int EARLY_WAITING      = 4;
+  localparam int EARLY_LATENCY      = 60;
+  localparam int EARLY_WARM_UP      = 1000;
+  localparam int EARLY_WINDOW       = 4000;
+  localparam int EARLY_LEAST        = 900;
+
+  int early_next_slot = 0;
+  int early_oldest = 0;
+
+  function automatic void early_commands();
+    int waiting;
+    int slot;
+
+    // No list may take the record of a finished list in slots 8 to 15.
+    if (generation_count + 1 - early_oldest >= GENERATIONS) begin
+      return;
+    end
+
+    waiting = command_queue.size() + (cmd_valid ? 1 : 0);
+    for (int step = 0; step < EARLY_WALK_SLOTS && waiting < EARLY_COMMANDS; step++) begin
+      slot = (early_next_slot + step) % EARLY_WALK_SLOTS;
+      if (engine_busy[slot] == 0 && !slot_walking[slot]) begin
+        engine_start(slot);
+        waiting++;
+        early_next_slot = slot + 1;
+      end
+    end
+  endfunction
+
+  function automatic void early_drive_reads();
+    int waiting;
+    waiting = 0;
+    foreach (read_queue[index]) begin
+      if (read_queue[index].id < EARLY_ID_BASE) begin
+        waiting++;
+      end
+    end
+    while (waiting < EARLY_WAITING) begin
+      send_read(random_range(EARLY_DONE_FIRST, SLOT_COUNT - 1), 8 * random_range(0, 3), 8, random_range(0, 3));
+      waiting++;
+    end
+  endfunction
+
+  task automatic early_read_rate();
+    int     window;
+    int     leaf_rate;
+    int     read_rate;
+    int     lowest_leaf;
+    int     lowest_read;
+    longint start;
+    longint leaf_start;
+    longint read_start;
+    longint lists_start;
+    longint read_early_start;
+    longint skipped_start;
+    longint ahead_start;
+
+    window = EARLY_WINDOW;
+    void'($value$plusargs("early_window=%d", window));
+    if (window > EARLY_WINDOW) begin
+      watchdog_cycles = watchdog_cycles + EARLY_ROWS * (window - EARLY_WINDOW);
+    end
+
+    // finished lists for the drives
+    traffic_defaults();
+    for (int slot = EARLY_DONE_FIRST; slot < SLOT_COUNT; slot++) begin
+      void'(map_and_send(FORMAT_PRP, MAX_PRP_PAGES, 0, MAX_LENGTH, 0, slot, -1, 0));
+    end
+    wait_statuses();
+    wait_reads();
+    early_oldest = slot_generation[EARLY_DONE_FIRST];
+    for (int slot = EARLY_DONE_FIRST; slot < SLOT_COUNT; slot++) begin
+      if (gen_final[gi(slot_generation[slot])] != SLOT_BYTES) begin
+        fail($sformatf("slot %0d holds %0d bytes before the early-read phase, not a full list", slot,
+                       gen_final[gi(slot_generation[slot])]));
+      end
+    end
+
+    // walks with a fixed fabric latency, beats back to back
+    fabric_latency = EARLY_LATENCY;
+    fabric_jitter = 0;
+    fabric_interleave = 1'b0;
+    engine_kind = TRAFFIC_PRP_REGION;
+    engine_read = 1'b0;
+    engine_early = 1'b1;
+    engine_on = 1'b0;
+
+    lowest_leaf = 1000;
+    lowest_read = 1000;
+    for (int row = 0; row < EARLY_ROWS; row++) begin
+      early_row = row;
+      start = cycle;
+      leaf_start = fabric_leaf_beats;
+      read_start = read_beats;
+      lists_start = early_lists;
+      read_early_start = early_lists_read;
+      skipped_start = early_lists_skipped;
+      ahead_start = early_ahead_bursts;
+      while (cycle < start + EARLY_WARM_UP + window) begin
+        early_commands();
+        early_drive_reads();
+        if (cycle == start + EARLY_WARM_UP) begin
+          leaf_start = fabric_leaf_beats;
+          read_start = read_beats;
+          lists_start = early_lists;
+          read_early_start = early_lists_read;
+          skipped_start = early_lists_skipped;
+          ahead_start = early_ahead_bursts;
+        end
+        @(posedge clk_core);
+      end
+      leaf_rate = int'((fabric_leaf_beats - leaf_start) * 1000 / window);
+      read_rate = int'((read_beats - read_start) * 1000 / window);
+      $display("workload: early reads row %0d, %s: %0d leaf and %0d read beats per 1,000 cycles over %0d cycles, %0d of %0d lists read early, %0d skipped at the %0d-burst bound, %0d bursts ahead of their leaf beat",
+               row + 1, early_names[row], leaf_rate, read_rate, window, early_lists_read - read_early_start,
+               early_lists - lists_start, early_lists_skipped - skipped_start, EARLY_BURSTS_MOST,
+               early_ahead_bursts - ahead_start);
+      if (early_bursts[row] > 0 && early_ahead_bursts == ahead_start) begin
+        fail($sformatf("early reads row %0d (%s) had no burst accepted ahead of the leaf beat of its line", row + 1,
+                       early_names[row]));
+      end
+      lowest_leaf = leaf_rate < lowest_leaf ? leaf_rate : lowest_leaf;
+      lowest_read = read_rate < lowest_read ? read_rate : lowest_read;
+      if (leaf_rate < EARLY_LEAST || read_rate < EARLY_LEAST) begin
+        fail($sformatf("early reads row %0d (%s) gave %0d leaf and %0d read beats per 1,000 cycles, below %0d",
+                       row + 1, early_names[row], leaf_rate, read_rate, EARLY_LEAST));
+      end
+    end
+
+    // Commands still waiting are taken with no early reads.
+    early_row = 0;
+    drain();
+    early_row = -1;
+    if (generation_count + 1 - early_oldest >= GENERATIONS) begin
+      fail($sformatf("walks stopped after %0d lists, the most that the list records hold beside slots %0d to %0d",
+                     generation_count - early_oldest, EARLY_DONE_FIRST, SLOT_COUNT - 1));
+    end
+    traffic_defaults();
+    $display("FIGURE early_leaf_beats_per_kcycle %0d", lowest_leaf);
+    $display("FIGURE early_read_beats_per_kcycle %0d", lowest_read);
+  endtask
+
   task automatic run_workload();
     longint leaf_start;
     longint read_start;
@@ -2425,6 +2684,9 @@ module oxbow_plb_tb;
 
     // short bursts at the full read rate
     short_read_rate();
+
+    // early reads of lists while the walker writes them
+    early_read_rate();
   endtask
 
   // ---------------------------------------------------------------- cases
@@ -4342,7 +4604,7 @@ module oxbow_plb_tb;
   initial begin
     #0.1;
     case (test_name)
-      "workload":     watchdog_cycles = 110000;
+      "workload":     watchdog_cycles = 160000;
       "cases":        watchdog_cycles = 120000;
       "errors":       watchdog_cycles = 80000;
       "reset_ring":   watchdog_cycles = 200000;
