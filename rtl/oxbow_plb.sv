@@ -216,7 +216,15 @@ module oxbow_plb #(
   logic [3:0]               wrap_slot;
   logic [16*8-1:0]          slot_use;
   logic [16*2-1:0]          slot_state;
-  logic [15:0]              slot_changed;
+  logic [15:0]              slot_event;
+  logic [1:0]               line_event_valid;
+  logic [3:0]               line_event_slot0;
+  logic [3:0]               line_event_slot1;
+  logic [5:0]               line_event_lines0;
+  logic [5:0]               line_event_lines1;
+  logic [3:0]               pre_slot;
+  logic [4:0]               pre_line;
+  logic                     pre_hold;
 
   logic [15:0]              hold_timeout;
   logic                     count_read_beat;
@@ -488,7 +496,15 @@ module oxbow_plb #(
     .wrap_slot       (wrap_slot),
     .slot_use        (slot_use),
     .slot_state      (slot_state),
-    .slot_changed    (slot_changed)
+    .slot_event        (slot_event),
+    .line_event_valid  (line_event_valid),
+    .line_event_slot0  (line_event_slot0),
+    .line_event_slot1  (line_event_slot1),
+    .line_event_lines0 (line_event_lines0),
+    .line_event_lines1 (line_event_lines1),
+    .pre_slot          (pre_slot),
+    .pre_line          (pre_line),
+    .pre_hold          (pre_hold)
   );
 
   plb_inbound u_inbound (
@@ -518,7 +534,15 @@ module oxbow_plb #(
     .wrap_slot          (wrap_slot),
     .slot_use           (slot_use),
     .slot_state         (slot_state),
-    .slot_changed       (slot_changed),
+    .slot_event         (slot_event),
+    .line_event_valid   (line_event_valid),
+    .line_event_slot0   (line_event_slot0),
+    .line_event_slot1   (line_event_slot1),
+    .line_event_lines0  (line_event_lines0),
+    .line_event_lines1  (line_event_lines1),
+    .pre_slot           (pre_slot),
+    .pre_line           (pre_line),
+    .pre_hold           (pre_hold),
     .rd_valid           (rd_valid),
     .rd_group           (rd_group),
     .rd_addr            (rd_addr),

@@ -34,7 +34,16 @@ module plb_inbound
   input  logic [3:0]      wrap_slot,
   input  logic [16*8-1:0] slot_use,
   input  logic [16*2-1:0] slot_state,
-  input  logic [15:0]     slot_changed,
+  input  logic [15:0]     slot_event,
+  input  logic [1:0]      line_event_valid,
+  input  logic [3:0]      line_event_slot0,
+  input  logic [3:0]      line_event_slot1,
+  input  logic [5:0]      line_event_lines0,
+  input  logic [5:0]      line_event_lines1,
+
+  output logic [3:0]      pre_slot,
+  output logic [4:0]      pre_line,
+  input  logic            pre_hold,
 
   output logic            rd_valid,
   output logic            rd_group,
@@ -132,6 +141,16 @@ module plb_inbound
     return wrap_valid && (wrap_slot == slot);
   endfunction
 
+  // ------------------------------------------------------------------ wake events
+  // A burst held at line is checked again only after an event that can
+  // change its result: an open or state change of its slot, or a written
+  // line that takes the slot's line count past it.
+  function automatic logic wakes(input logic [3:0] slot, input logic [8:0] line);
+    return slot_event[slot]
+        || (line_event_valid[0] && (line_event_slot0 == slot) && (line < {3'd0, line_event_lines0}))
+        || (line_event_valid[1] && (line_event_slot1 == slot) && (line < {3'd0, line_event_lines1}));
+  endfunction
+
   logic             head_wrapped;
   logic             sel_wrapped;
   logic             cur_wrapped;
@@ -181,6 +200,25 @@ module plb_inbound
   assign next_valid = queue_many || (queue_nonempty && ar_valid);
   assign next_id    = queue_many ? queue[1].id : ar_q.id;
 
+  // A new burst whose first line would hold goes from the AR register
+  // straight into the hold table, so it never takes the issue stage. It
+  // must be behind at least two queue places, which keeps the register out
+  // of this cycle's pick, and no queue burst of its ID may be ahead of it.
+  // Bursts of more than eight beats take their first check in the queue:
+  // the two idle cycles of that check are small beside their length, and
+  // once woken in the table they would run ahead of the whole queue.
+  logic [QUEUE_DEPTH-1:0] queue_same_register;
+  logic                   register_same_queue;
+
+  assign pre_slot = ar_q.slot;
+  assign pre_line = ar_q.line[4:0];
+
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : g_queue_same
+    assign queue_same_register[i] = (4'(i) < queue_count) && (queue[i].id == ar_q.id);
+  end
+
+  assign register_same_queue = |queue_same_register;
+
   // ------------------------------------------------------------------ hold table
   logic [HOLDS-1:0]   entry_valid;
   logic [HOLDS-1:0]   entry_streaming;
@@ -205,6 +243,9 @@ module plb_inbound
   logic             next_blocked;
   logic [4:0]       head_older;
   logic [4:0]       head_older_left;
+  logic [HOLDS-1:0] entry_same_register;
+  logic [4:0]       register_older;
+  logic [4:0]       register_older_left;
 
   always_comb begin
     free_index = '0;
@@ -216,9 +257,11 @@ module plb_inbound
   end
 
   always_comb begin
-    head_older = '0;
+    head_older     = '0;
+    register_older = '0;
     for (int e = 0; e < HOLDS; e++) begin
-      head_older = head_older + 5'(entry_same_head[e]);
+      head_older     = head_older + 5'(entry_same_head[e]);
+      register_older = register_older + 5'(entry_same_register[e]);
     end
   end
 
@@ -226,6 +269,7 @@ module plb_inbound
     assign entry_ready[e]      = entry_valid[e] && !entry_streaming[e] && entry_recheck[e] && (entry_older[e] == 0);
     assign entry_same_head[e]  = entry_valid[e] && (entry[e].id == head.id);
     assign entry_same_next[e]  = entry_valid[e] && (entry[e].id == next_id);
+    assign entry_same_register[e] = entry_valid[e] && (entry[e].id == ar_q.id);
     assign entry_free_slot[e]  = (slot_state[2*entry[e].slot +: 2] == SLOT_FREE);
   end
 
@@ -491,21 +535,25 @@ module plb_inbound
 
   // ------------------------------------------------------------------ queue control
   // An older burst of the head's ID that ends in this cycle no longer counts.
-  assign head_older_left = head_older - 5'(end_now && p1_from_entry && (p1.id == head.id));
+  assign head_older_left     = head_older - 5'(end_now && p1_from_entry && (p1.id == head.id));
+  assign register_older_left = register_older - 5'(end_now && p1_from_entry && (p1.id == ar_q.id));
 
   logic head_to_table;
   logic alloc_from_hold;
   logic alloc_from_head;
+  logic alloc_from_register;
 
-  assign alloc_from_hold = hold_now && !p1_from_entry && !table_full;
-  assign head_to_table   = head_valid && queue_nonempty && !head_busy && head_held_up && !table_full;
-  assign alloc_from_head = head_to_table;
-  assign queue_pop       = (end_now && !p1_from_entry) || alloc_from_hold || head_to_table;
+  assign alloc_from_hold     = hold_now && !p1_from_entry && !table_full;
+  assign head_to_table       = head_valid && queue_nonempty && !head_busy && head_held_up && !table_full;
+  assign alloc_from_head     = head_to_table;
+  assign alloc_from_register = ar_valid && queue_many && (ar_q.left < 8'd8) && !ar_bad && pre_hold && !register_same_queue
+                            && !table_full && !alloc_from_hold && !alloc_from_head;
+  assign queue_pop           = (end_now && !p1_from_entry) || alloc_from_hold || head_to_table;
 
   logic [3:0] queue_count_next;
   logic       queue_push;
 
-  assign queue_push       = ar_valid;
+  assign queue_push       = ar_valid && !alloc_from_register;
   assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
@@ -562,13 +610,13 @@ module plb_inbound
         head_resumed <= 1'b0;
       end else if (hold_now && !p1_from_entry) begin
         head_busy    <= 1'b0;
-        head_wait    <= !slot_changed[p1.slot];
+        head_wait    <= !wakes(p1.slot, p1.line);
         head_resumed <= 1'b1;
       end else begin
         if (sel_from_head && sel_valid) begin
           head_busy <= 1'b1;
         end
-        if (head_wait && (slot_changed[head.slot] || entry_freed)) begin
+        if (head_wait && (wakes(head.slot, head.line) || entry_freed)) begin
           head_wait <= 1'b0;
         end
       end
@@ -621,7 +669,7 @@ module plb_inbound
     logic older_ends;
     logic waiting;
 
-    assign alloc_here  = (alloc_from_hold || alloc_from_head) && (free_index == e[3:0]);
+    assign alloc_here  = (alloc_from_hold || alloc_from_head || alloc_from_register) && (free_index == e[3:0]);
     assign resume_here = cand_taken && (cand_index == e[3:0]);
     assign rehold_here = hold_now && p1_from_entry && (p1_index == e[3:0]);
     assign free_here   = entry_freed && (p1_index == e[3:0]);
@@ -642,7 +690,7 @@ module plb_inbound
         entry_streaming[e] <= 1'b0;
         entry_timedout[e]  <= 1'b0;
         entry_timer[e]     <= '0;
-        entry_recheck[e]   <= alloc_from_hold || (head_older_left == 0);
+        entry_recheck[e]   <= alloc_from_hold ? wakes(p1.slot, p1.line) : (alloc_from_head && (head_older_left == 0));
       end else if (free_here) begin
         entry_valid[e]     <= 1'b0;
         entry_streaming[e] <= 1'b0;
@@ -652,9 +700,9 @@ module plb_inbound
         entry_recheck[e]   <= 1'b0;
       end else if (rehold_here) begin
         entry_streaming[e] <= 1'b0;
-        entry_recheck[e]   <= slot_changed[entry[e].slot] || entry_timedout[e];
+        entry_recheck[e]   <= wakes(p1.slot, p1.line) || entry_timedout[e];
       end else begin
-        if (waiting && (slot_changed[entry[e].slot] || (older_ends && (entry_older[e] == 1)) || entry_times_out[e])) begin
+        if (waiting && (wakes(entry[e].slot, entry[e].line) || (older_ends && (entry_older[e] == 1)) || entry_times_out[e])) begin
           entry_recheck[e] <= 1'b1;
         end
         if (entry_times_out[e]) begin
@@ -673,7 +721,7 @@ module plb_inbound
       if (rst) begin
         entry_older[e] <= '0;
       end else if (alloc_here) begin
-        entry_older[e] <= alloc_from_hold ? 4'd0 : head_older_left[3:0];
+        entry_older[e] <= alloc_from_hold ? 4'd0 : alloc_from_head ? head_older_left[3:0] : register_older_left[3:0];
       end else if (older_ends) begin
         entry_older[e] <= entry_older[e] - 4'd1;
       end
@@ -685,7 +733,7 @@ module plb_inbound
     logic   position_clk;
     burst_t alloc_burst;
 
-    assign alloc_burst = alloc_from_hold ? p1 : head;
+    assign alloc_burst = alloc_from_hold ? p1 : alloc_from_head ? head : register_burst;
 
     // The flag with this cycle's wrap is also what the pick loads, so no
     // slot compare follows the candidate mux. The compare is written out,
@@ -695,7 +743,7 @@ module plb_inbound
 
     always_ff @(posedge clk) begin
       if (alloc_here) begin
-        entry_wrapped[e] <= (alloc_from_hold ? p1_wrapped : head_wrapped) || wrap_hit(alloc_burst.slot);
+        entry_wrapped[e] <= (alloc_from_hold ? p1_wrapped : alloc_from_head && head_wrapped) || wrap_hit(alloc_burst.slot);
       end else begin
         entry_wrapped[e] <= entry_wrapped_next[e];
       end

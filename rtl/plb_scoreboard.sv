@@ -37,7 +37,16 @@ module plb_scoreboard
 
   output logic [16*8-1:0] slot_use,
   output logic [16*2-1:0] slot_state,
-  output logic [15:0]     slot_changed
+  output logic [15:0]     slot_event,
+  output logic [1:0]      line_event_valid,
+  output logic [3:0]      line_event_slot0,
+  output logic [3:0]      line_event_slot1,
+  output logic [5:0]      line_event_lines0,
+  output logic [5:0]      line_event_lines1,
+
+  input  logic [3:0]      pre_slot,
+  input  logic [4:0]      pre_line,
+  output logic            pre_hold
 );
 
   // ------------------------------------------------------------------ slot registers
@@ -135,12 +144,12 @@ module plb_scoreboard
       if (rst) begin
         even_lines[s]   <= '0;
         odd_lines[s]    <= '0;
-        slot_changed[s] <= 1'b0;
+        slot_event[s]   <= 1'b0;
         slot_done[s]    <= 1'b0;
       end else begin
         even_lines[s]   <= open ? 5'd0 : even_next;
         odd_lines[s]    <= open ? 5'd0 : odd_next;
-        slot_changed[s] <= open || (fill_next != fill[s]) || (state_next != state[s]);
+        slot_event[s]   <= open || (state_next != state[s]);
         slot_done[s]    <= !open && turn_done;
       end
     end
@@ -155,6 +164,39 @@ module plb_scoreboard
   // of that slot keeps it, so a later equal count is never taken as a match.
   assign wrap_valid = slot_open_valid && (&use_count[slot_open_slot]);
   assign wrap_slot  = slot_open_slot;
+
+  // ------------------------------------------------------------------ line events
+  // A line written to a filling slot is announced with the slot's new line
+  // count, read from the fill in the cycle after the write. A held read
+  // waits for the event that covers its line, for a slot event (open or
+  // state change) or for its time-out, so the fill moving elsewhere in the
+  // slot costs it no check.
+  logic [1:0] line_written;
+  logic [3:0] written_slot0;
+  logic [3:0] written_slot1;
+
+  assign line_written[0] = wr_done_valid[0] && (state[wr_done_slot0] == SLOT_FILLING)
+                        && !(slot_open_valid && (slot_open_slot == wr_done_slot0));
+  assign line_written[1] = wr_done_valid[1] && (state[wr_done_slot1] == SLOT_FILLING)
+                        && !(slot_open_valid && (slot_open_slot == wr_done_slot1));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      line_event_valid <= '0;
+    end else begin
+      line_event_valid <= line_written;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    written_slot0 <= wr_done_slot0;
+    written_slot1 <= wr_done_slot1;
+  end
+
+  assign line_event_slot0  = written_slot0;
+  assign line_event_slot1  = written_slot1;
+  assign line_event_lines0 = fill[written_slot0][11:6];
+  assign line_event_lines1 = fill[written_slot1][11:6];
 
   // ------------------------------------------------------------------ read check
   logic [11:0] check_fill;
@@ -181,6 +223,17 @@ module plb_scoreboard
       check_next = (line_start < check_fill) ? CHECK_PROCEED : CHECK_ERROR;
     end
   end
+
+  // ------------------------------------------------------------------ pre-check
+  // The hold test alone for a burst whose use count is taken in this cycle,
+  // so it needs no use compare.
+  logic [11:0] pre_fill;
+  logic [1:0]  pre_state;
+
+  assign pre_fill  = fill[pre_slot];
+  assign pre_state = state[pre_slot];
+  assign pre_hold  = (pre_state == SLOT_FREE)
+                  || ((pre_state == SLOT_FILLING) && ({6'({1'b0, pre_line} + 6'd1), 6'd0} > pre_fill));
 
   // The result loads every cycle, so chk_valid only masks it at the end.
   always_ff @(posedge clk) begin

@@ -61,7 +61,15 @@ module plb_read_path_tb;
   logic [3:0]   wrap_slot;
   logic [127:0] slot_use;
   logic [31:0]  slot_state;
-  logic [15:0]  slot_changed;
+  logic [15:0]  slot_event;
+  logic [1:0]   line_event_valid;
+  logic [3:0]   line_event_slot0;
+  logic [3:0]   line_event_slot1;
+  logic [5:0]   line_event_lines0;
+  logic [5:0]   line_event_lines1;
+  logic [3:0]   pre_slot;
+  logic [4:0]   pre_line;
+  logic         pre_hold;
 
   logic         lst_arvalid = 1'b0;
   logic         lst_arready;
@@ -130,7 +138,15 @@ module plb_read_path_tb;
     .wrap_slot       (wrap_slot),
     .slot_use        (slot_use),
     .slot_state      (slot_state),
-    .slot_changed    (slot_changed)
+    .slot_event        (slot_event),
+    .line_event_valid  (line_event_valid),
+    .line_event_slot0  (line_event_slot0),
+    .line_event_slot1  (line_event_slot1),
+    .line_event_lines0 (line_event_lines0),
+    .line_event_lines1 (line_event_lines1),
+    .pre_slot          (pre_slot),
+    .pre_line          (pre_line),
+    .pre_hold          (pre_hold)
   );
 
   plb_inbound u_inbound (
@@ -160,7 +176,15 @@ module plb_read_path_tb;
     .wrap_slot          (wrap_slot),
     .slot_use           (slot_use),
     .slot_state         (slot_state),
-    .slot_changed       (slot_changed),
+    .slot_event         (slot_event),
+    .line_event_valid   (line_event_valid),
+    .line_event_slot0   (line_event_slot0),
+    .line_event_slot1   (line_event_slot1),
+    .line_event_lines0  (line_event_lines0),
+    .line_event_lines1  (line_event_lines1),
+    .pre_slot           (pre_slot),
+    .pre_line           (pre_line),
+    .pre_hold           (pre_hold),
     .rd_valid           (rd_valid),
     .rd_group           (rd_group),
     .rd_addr            (rd_addr),
