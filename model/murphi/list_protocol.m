@@ -19,6 +19,7 @@ const
   RECHECK_ENTRY     : 1;
   RECHECK_OLDER_END : 1;
   CANCEL_NEXT       : 1;
+  LINE_EVENT        : 1;
 
 type
   SlotT   : 0..SLOTS-1;
@@ -55,6 +56,7 @@ type
     result : ResultT;
     done   : boolean;
     forced : boolean;
+    woken  : boolean;
   end;
 
   BurstRecT : record
@@ -105,10 +107,10 @@ var
   wq_count    : array [GroupT] of 0..WQ_DEPTH;
   reserved    : array [GroupT] of 0..CHECKS;
 
-  -- inbound: checks in flight, change notices, R channel
+  -- inbound: checks in flight, wake events, R channel
   checks      : array [0..CHECKS-1] of CheckT;
   check_count : 0..CHECKS;
-  changed     : array [SlotT] of boolean;
+  slot_notice : array [SlotT] of boolean;
   rq          : array [0..0] of BeatRecT;
   rq_count    : 0..1;
   finished    : boolean;
@@ -163,9 +165,55 @@ begin
   endexists;
 end;
 
+function result(b : BurstT; l : AddrT) : ResultT;
+var s : SlotT;
+begin
+  s := burst_slot[b];
+  if burst[b].use != use[s] then
+    return R_ERROR;
+  elsif state[s] = FREE then
+    return R_HOLD;
+  elsif state[s] = FILLING then
+    return (2 * (l + 1) <= fill(s)) ? R_PROCEED : R_HOLD;
+  endif;
+  return (2 * l < fill(s)) ? R_PROCEED : R_ERROR;
+end;
+
+function pre_hold(b : BurstT) : boolean;
+var s : SlotT;
+begin
+  s := burst_slot[b];
+  return state[s] = FREE | (state[s] = FILLING & 2 * (burst_line[b] + 1) > fill(s));
+end;
+
 procedure note_change(s : SlotT);
 begin
-  changed[s] := true;
+  slot_notice[s] := true;
+end;
+
+-- A line event is taken with its write, so it carries the line count after
+-- the write and also marks a check result of the slot that is in flight.
+procedure line_event(s : SlotT);
+var n : 0..LINES;
+begin
+  n := fill(s) / 2;
+  cover "line event that leaves a held burst waiting"
+    exists b : BurstT do
+      burst[b].phase = HELD & burst_slot[b] = s & !burst[b].recheck & addr(b, burst[b].next) >= n
+    endexists;
+  if LINE_EVENT = 1 then
+    for b : BurstT do
+      if burst[b].phase = HELD & burst_slot[b] = s & addr(b, burst[b].next) < n then
+        burst[b].recheck := true;
+      endif;
+    endfor;
+    for i : 0..CHECKS-1 do
+      if i < check_count & checks[i].done & !checks[i].forced & burst_slot[checks[i].burst] = s &
+         addr(checks[i].burst, checks[i].beat) < n then
+        checks[i].woken := true;
+      endif;
+    endfor;
+  endif;
 end;
 
 procedure try_done(s : SlotT);
@@ -174,6 +222,7 @@ begin
     state[s] := DONE;
     assert !done_msg[s] "second done notice before the first was taken";
     done_msg[s] := true;
+    note_change(s);
   endif;
 end;
 
@@ -277,7 +326,6 @@ begin
   end_msg[s] := false;
   known[s] := true;
   final[s] := end_final[s];
-  note_change(s);
   try_done(s);
 end;
 end;
@@ -308,7 +356,7 @@ begin
   endfor;
   undefine wq[g][wq_count[g]-1];
   wq_count[g] := wq_count[g] - 1;
-  note_change(s);
+  line_event(s);
   try_done(s);
 end;
 end;
@@ -322,6 +370,22 @@ begin
   burst[b].phase := QUEUED;
   burst[b].use := use[burst_slot[b]];
   burst[b].next := 0;
+  accepted := accepted + 1;
+end;
+
+-- A burst whose first line would hold goes straight into the hold table,
+-- with its use count taken at the same time and no recheck, while an older
+-- burst is still in the AR queue.
+rule "AR handshake into the hold table"
+  burst[b].phase = IDLE & accepted = b & pre_hold(b) &
+  (exists o : BurstT do o < b & (burst[o].phase = QUEUED | burst[o].phase = ACTIVE) endexists)
+==>
+begin
+  cover "burst enters the hold table at acceptance" true;
+  burst[b].phase := HELD;
+  burst[b].use := use[burst_slot[b]];
+  burst[b].next := 0;
+  burst[b].recheck := false;
   accepted := accepted + 1;
 end;
 
@@ -347,6 +411,7 @@ begin
   checks[check_count].burst := b;
   checks[check_count].beat := k;
   checks[check_count].forced := addr(b, k) >= LINES | burst[b].timedout;
+  checks[check_count].woken := false;
   if checks[check_count].forced then
     checks[check_count].done := true;
     checks[check_count].result := R_ERROR;
@@ -379,15 +444,7 @@ begin
   s := burst_slot[b];
   l := addr(b, checks[i].beat);
   checks[i].done := true;
-  if burst[b].use != use[s] then
-    checks[i].result := R_ERROR;
-  elsif state[s] = FREE then
-    checks[i].result := R_HOLD;
-  elsif state[s] = FILLING then
-    checks[i].result := (2 * (l + 1) <= fill(s)) ? R_PROCEED : R_HOLD;
-  else
-    checks[i].result := (2 * l < fill(s)) ? R_PROCEED : R_ERROR;
-  endif;
+  checks[i].result := result(b, l);
 end;
 end;
 
@@ -409,10 +466,10 @@ begin
     reserved[g] := reserved[g] - 1;
   endif;
   if checks[0].result = R_HOLD then
+    burst[b].recheck := RECHECK_ENTRY = 1 & checks[0].woken;
     pop_check();
     burst[b].phase := HELD;
     burst[b].next := k;
-    burst[b].recheck := RECHECK_ENTRY = 1;
 
     -- younger checks of the held burst, and of a burst of its ID started behind it
     kept := 0;
@@ -456,15 +513,22 @@ begin
   endif;
 end;
 
+-- A wake event also marks a check of the slot whose result is in flight, so
+-- that a beat that holds takes the events seen after its check.
 ruleset s : SlotT do
-rule "inbound takes a change notice"
-  changed[s]
+rule "inbound takes a slot event"
+  slot_notice[s]
 ==>
 begin
-  changed[s] := false;
+  slot_notice[s] := false;
   for b : BurstT do
     if burst[b].phase = HELD & burst_slot[b] = s then
       burst[b].recheck := true;
+    endif;
+  endfor;
+  for i : 0..CHECKS-1 do
+    if i < check_count & checks[i].done & !checks[i].forced & burst_slot[checks[i].burst] = s then
+      checks[i].woken := true;
     endif;
   endfor;
 end;
@@ -505,6 +569,16 @@ begin
   undefine rq;
   rq_count := 0;
 end;
+
+-- ---------------------------------------------------------------- wake-up
+-- A held burst that its next check would let go has a slot event pending,
+-- so it is never left waiting on a line that has been written.
+invariant "held burst left waiting on a written line"
+  forall b : BurstT do
+    (burst[b].phase = HELD & !burst[b].recheck & !older_open(b) & !burst[b].timedout)
+    ->
+    (result(b, addr(b, burst[b].next)) = R_HOLD | slot_notice[burst_slot[b]])
+  endforall;
 
 -- ---------------------------------------------------------------- completion
 -- Toggled once every burst is served, so that only a stuck burst reads as a
@@ -550,7 +624,7 @@ begin
     end_msg[s] := false;
     undefine end_final[s];
     walking[s] := false;
-    changed[s] := false;
+    slot_notice[s] := false;
   endfor;
   opens := 0;
   for g : GroupT do

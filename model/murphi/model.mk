@@ -6,8 +6,8 @@
 MODEL_DIR                 := model/murphi
 MODEL_BUILD               := $(BUILD)/murphi
 MODEL_NAMES               := list_protocol read_pipeline
-MODEL_RULES               := CANCEL_YOUNGER RECHECK_ENTRY RECHECK_OLDER_END CANCEL_NEXT
-MODEL_RULES_read_pipeline := CANCEL_WAITER OLDER_END_AT_START
+MODEL_RULES               := CANCEL_YOUNGER RECHECK_ENTRY RECHECK_OLDER_END CANCEL_NEXT LINE_EVENT
+MODEL_RULES_read_pipeline := CANCEL_WAITER OLDER_END_AT_START DIRECT_ID DIRECT_OLDER
 MODEL_LIMIT_S             := 600
 RUMUR                     ?= rumur
 MODEL_CC                  ?= gcc
@@ -81,7 +81,8 @@ model-table-full:
 
 # ------------------------------------------------------------------ covers
 # Without the start behind a last beat at the check the cycle model must still
-# pass every property and miss both covers, so that the covers are seen to fail.
+# pass every property and miss both back-to-back covers, so that they are seen
+# to fail. The other covers do not depend on that start.
 model-no-early:
 	@mkdir -p $(MODEL_BUILD)
 	sed "s/^\(  EARLY_START *\): 1;/\1: 0;/" $(MODEL_DIR)/read_pipeline.m > $(MODEL_BUILD)/read_pipeline_no_EARLY_START.m
@@ -90,7 +91,8 @@ model-no-early:
 	@log=$(MODEL_BUILD)/read_pipeline_no_EARLY_START.log; \
 	  timeout $(MODEL_LIMIT_S) $(MODEL_BUILD)/read_pipeline_no_EARLY_START > $$log 2>&1; \
 	  grep -E "states, .* rules fired" $$log | sed "s/^\s*/read_pipeline_no_EARLY_START: /"; \
-	  if ! grep -q "Status:" $$log || grep -q "error trace for" $$log || grep -q 'cover .* hit [0-9]' $$log || ! grep -q 'cover .* not hit' $$log; then \
-	    echo "model: read_pipeline_no_EARLY_START should pass every property and miss every cover, see $$log" >&2; exit 1; \
+	  if ! grep -q "Status:" $$log || grep -q "error trace for" $$log || grep -q 'cover ".*the last beat.*" hit [0-9]' $$log || \
+	     [ $$(grep -c 'cover ".*the last beat.*" not hit' $$log) -ne 2 ]; then \
+	    echo "model: read_pipeline_no_EARLY_START should pass every property and miss both back-to-back covers, see $$log" >&2; exit 1; \
 	  fi; \
-	  echo "read_pipeline_no_EARLY_START: misses every cover as expected"
+	  echo "read_pipeline_no_EARLY_START: misses both back-to-back covers as expected"

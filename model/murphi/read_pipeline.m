@@ -23,6 +23,13 @@ const
   CANCEL_NEXT        : 1;
   CANCEL_WAITER      : 1;
   OLDER_END_AT_START : 1;
+  LINE_EVENT         : 1;
+  DIRECT_ID          : 1;
+  DIRECT_OLDER       : 1;
+
+  -- direct entry from the AR register: 1 lets the model take it whenever the
+  -- register is not picked, 0 only with two queue places taken as in the RTL
+  DIRECT_ANY         : 1;
 
   -- starts behind a last beat at the check, set to 0 for the idle cycle
   EARLY_START        : 1;
@@ -109,6 +116,11 @@ type
     gen  : GenT;
   end;
 
+  LineEventT : record
+    valid : boolean;
+    slot  : SlotT;
+  end;
+
   BurstRecT : record
     arrived  : boolean;
     use      : GenT;
@@ -148,7 +160,8 @@ var
 
   -- scoreboard
   sb          : array [SlotT] of SlotRecT;
-  changed     : array [SlotT] of boolean;
+  slot_event  : array [SlotT] of boolean;
+  line_event  : array [GroupT] of LineEventT;
 
   -- list memory and writers
   mem         : array [GroupT] of array [BankT] of TagT;
@@ -210,6 +223,36 @@ begin
     endif;
     return R_ERROR;
   endswitch;
+end;
+
+-- Wake events seen in this cycle. A line event carries the line count of
+-- its slot read in the event cycle.
+function wakes(s : SlotT; l : AddrT) : boolean;
+begin
+  if slot_event[s] then
+    return true;
+  endif;
+  if LINE_EVENT = 1 then
+    for g : GroupT do
+      if line_event[g].valid & line_event[g].slot = s & 2 * l + 2 <= fill(s) then
+        return true;
+      endif;
+    endfor;
+  endif;
+  return false;
+end;
+
+function pre_hold(b : BurstT) : boolean;
+var s : SlotT;
+begin
+  s := burst_slot[b];
+  return sb[s].state = FREE |
+         (sb[s].state = FILLING & 2 * (burst_line[b] + 1) > fill(s));
+end;
+
+function queue_has_id(b : BurstT) : boolean;
+begin
+  return exists i : BurstT do i < queue_count & burst_id[queue[i]] = burst_id[b] endexists;
 end;
 
 function free_entry() : 0..HOLDS;
@@ -292,9 +335,11 @@ end;
 -- with a full last line, 5..6 walk end with a half-filled last line.
 -- The start behind a last beat at the check is taken only with early set, so
 -- a sequencer that passes it up is checked as well.
-ruleset ready : boolean; arrive : boolean; act : 0..6; open : 0..SLOTS; early : boolean do
+ruleset ready : boolean; arrive : boolean; act : 0..6; open : 0..SLOTS; early : boolean;
+        direct : boolean do
 rule "edge"
   (arrive -> (exists b : BurstT do !burst[b].arrived endexists)) &
+  (direct -> (DIRECT_ANY = 1 & ar_valid & queue_count < 2 & pre_hold(ar_burst))) &
   (early -> (EARLY_START = 1 & p1.valid & p1.beat = burst_len[p1.burst] - 1)) &
   (open > 0 -> (sb[open-1].state != FILLING & opens < OPENS)) &
   (act >= 1 & act <= 2 -> (walk[act-1].active & !walk[act-1].ended &
@@ -319,7 +364,6 @@ var fe          : 0..HOLDS;
 var s           : SlotT;
 var w           : SlotT;
 var g           : GroupT;
-var old_fill    : array [SlotT] of HalfT;
 var old_state   : array [SlotT] of StateT;
 var old_use     : array [SlotT] of GenT;
 var move_head   : boolean;
@@ -332,6 +376,19 @@ var was_waiting : boolean;
 var new_burst   : BurstT;
 var take        : boolean;
 var nb          : BeatRecT;
+var table_full  : boolean;
+var free_first  : 0..HOLDS;
+var allocated   : boolean;
+var p1_woken    : boolean;
+var entry_woken : array [EntryT] of boolean;
+var head_woken  : boolean;
+var entry_ends  : boolean;
+var queue_many  : boolean;
+var reg_hold    : boolean;
+var reg_same    : boolean;
+var reg_older   : 0..HOLDS;
+var take_direct : boolean;
+var new_event   : array [GroupT] of LineEventT;
 begin
   -- combinational view of this cycle
   hold_now := p1.valid & !p1.forced & p1.result = R_HOLD;
@@ -345,8 +402,54 @@ begin
     waiting[e] := entry[e].valid & !entry[e].streaming;
   endfor;
   was_waiting := head_wait;
+
+  -- wake events of this cycle
+  p1_woken := p1.valid & !p1.forced &
+              wakes(burst_slot[p1.burst], burst_line[p1.burst] + p1.beat);
+  for e : EntryT do
+    entry_woken[e] := waiting[e] &
+      wakes(burst_slot[entry[e].burst], burst_line[entry[e].burst] + burst[entry[e].burst].resume);
+  endfor;
+  head_woken := head_wait & queue_count > 0 &
+    wakes(burst_slot[queue[0]], burst_line[queue[0]] + burst[queue[0]].resume);
+
+  cover "line event that leaves a held burst waiting"
+    exists e : EntryT do
+      waiting[e] & !entry[e].recheck & !entry_woken[e] &
+      exists g : GroupT do
+        line_event[g].valid & line_event[g].slot = burst_slot[entry[e].burst]
+      endexists
+    endexists;
+
+  -- line events of this edge, one per write port
+  for gg : GroupT do
+    undefine new_event[gg];
+    new_event[gg].valid := write_go[gg] & sb[wq[gg][0].slot].state = FILLING &
+                           !(open > 0 & open - 1 = wq[gg][0].slot);
+    if new_event[gg].valid then
+      new_event[gg].slot := wq[gg][0].slot;
+    endif;
+  endfor;
+
+  -- pre-check of the AR register
+  table_full := free_entry() = HOLDS;
+  free_first := free_entry();
+  allocated := false;
+  queue_many := queue_count >= 2;
+  entry_ends := p1.valid & !hold_now & p1.src = SRC_ENTRY &
+                p1.beat = burst_len[p1.burst] - 1 & source_streaming(p1);
+  reg_hold := false;
+  reg_same := false;
+  reg_older := 0;
+  if ar_valid then
+    reg_hold := pre_hold(ar_burst);
+    reg_same := queue_has_id(ar_burst);
+    reg_older := same_id_entries(ar_burst);
+    if entry_ends & burst_id[p1.burst] = burst_id[ar_burst] then
+      reg_older := reg_older - 1;
+    endif;
+  endif;
   for ss : SlotT do
-    old_fill[ss] := fill(ss);
     old_state[ss] := sb[ss].state;
     old_use[ss] := sb[ss].use;
   endfor;
@@ -485,7 +588,7 @@ begin
       endif;
       if p1.src = SRC_ENTRY then
         entry[p1.entry].streaming := false;
-        entry[p1.entry].recheck := RECHECK_ENTRY = 1 & changed[s];
+        entry[p1.entry].recheck := RECHECK_ENTRY = 1 & p1_woken;
       else
         head_busy := false;
         fe := free_entry();
@@ -493,12 +596,13 @@ begin
           entry[fe].valid := true;
           entry[fe].burst := p1.burst;
           entry[fe].streaming := false;
-          entry[fe].recheck := RECHECK_ENTRY = 1;
+          entry[fe].recheck := RECHECK_ENTRY = 1 & p1_woken;
           entry[fe].older := 0;
           entry[fe].timer := 0;
           pop_queue();
+          allocated := true;
         else
-          head_wait := !(RECHECK_ENTRY = 1 & changed[s]);
+          head_wait := !(RECHECK_ENTRY = 1 & p1_woken);
         endif;
       endif;
     elsif !hold_now then
@@ -583,6 +687,7 @@ begin
       entry[fe].timer := 0;
       pop_queue();
       head_wait := false;
+      allocated := true;
     endif;
   endif;
 
@@ -656,7 +761,7 @@ begin
   -- hold entries: rechecks and the FREE time-out
   for e : EntryT do
     if waiting[e] & entry[e].valid & !entry[e].streaming then
-      if changed[burst_slot[entry[e].burst]] then
+      if entry_woken[e] then
         entry[e].recheck := true;
       endif;
       if sb[burst_slot[entry[e].burst]].state = FREE & !burst[entry[e].burst].timedout then
@@ -669,22 +774,37 @@ begin
       endif;
     endif;
   endfor;
-  if was_waiting & head_wait & queue_count > 0 then
-    if changed[burst_slot[queue[0]]] then
-      head_wait := false;
-    endif;
+  if was_waiting & head_wait & head_woken then
+    head_wait := false;
   endif;
 
-  -- slot change pulses, visible in the next cycle
+  -- slot and line events, visible in the next cycle
   for ss : SlotT do
-    changed[ss] := fill(ss) != old_fill[ss] | sb[ss].state != old_state[ss] |
-                   sb[ss].use != old_use[ss];
+    slot_event[ss] := sb[ss].state != old_state[ss] | sb[ss].use != old_use[ss];
   endfor;
+  line_event := new_event;
 
-  -- AR register into the queue, use count recorded on acceptance
+  -- AR register into the hold table or the queue
+  -- The register is never picked in a cycle with two queue places taken. With
+  -- DIRECT_ANY the model may also take the entry behind fewer, as long as
+  -- the register is not picked.
   if ar_valid then
-    queue[queue_count] := ar_burst;
-    queue_count := queue_count + 1;
+    take_direct := reg_hold & !table_full & !allocated &
+                   (DIRECT_ID = 0 | !reg_same) &
+                   (queue_many | direct) &
+                   !(sel_valid & sel_src = SRC_QUEUE & sel_burst = ar_burst);
+    if take_direct then
+      cover "burst enters the hold table from the AR register" true;
+      entry[free_first].valid := true;
+      entry[free_first].burst := ar_burst;
+      entry[free_first].streaming := false;
+      entry[free_first].recheck := false;
+      entry[free_first].older := (DIRECT_OLDER = 1) ? reg_older : 0;
+      entry[free_first].timer := 0;
+    else
+      queue[queue_count] := ar_burst;
+      queue_count := queue_count + 1;
+    endif;
   endif;
   ar_valid := false;
   undefine ar_burst;
@@ -750,7 +870,7 @@ begin
     sb[s].known := false;
     sb[s].final := 0;
     sb[s].use := 0;
-    changed[s] := false;
+    slot_event[s] := false;
     walk[s].active := false;
     walk[s].lines := 0;
     walk[s].ended := false;
@@ -764,10 +884,26 @@ begin
     undefine wq[g];
     wq_count[g] := 0;
   endfor;
+  for g : GroupT do
+    undefine line_event[g];
+    line_event[g].valid := false;
+  endfor;
   opens := 0;
   finished := false;
 end;
 end;
+
+-- ---------------------------------------------------------------- wake-up
+-- A waiting burst that its next check would let go has a wake event in this
+-- cycle, so it is never left waiting on a line that has been written.
+invariant "held burst left waiting on a written line"
+  forall e : EntryT do
+    (entry[e].valid & !entry[e].streaming & !entry[e].recheck & entry[e].older = 0 &
+     !burst[entry[e].burst].timedout)
+    ->
+    (check(entry[e].burst, burst[entry[e].burst].resume) = R_HOLD |
+     wakes(burst_slot[entry[e].burst], burst_line[entry[e].burst] + burst[entry[e].burst].resume))
+  endforall;
 
 -- ---------------------------------------------------------------- completion
 -- Once every burst has been served the model keeps toggling this flag, so a
