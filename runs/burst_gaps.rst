@@ -5,7 +5,7 @@ Oxbow-PLB Idle Cycles Between List Bursts
 1 Question
 ==========
 
-Release 2.3's documents said that the next list burst follows the last beat of the one ahead without an idle cycle. A one-beat burst of another ID that leaves between a burst of the hold table and the follower that waited for it leaves one idle cycle, on legal input. This record gives the runs that looked for every other case in which the RTL leaves an idle cycle between bursts whose lines pass the check, and what they found. The documents now list the cases once, in Oxbow-PLB Interface, section 5.4. No RTL, test or layout changed. Sections 2 to 5 ran on release 2.3's RTL. Section 6 gives the runs on the RTL with wake events and direct entry.
+Release 2.3's documents said that the next list burst follows the last beat of the one ahead without an idle cycle. A one-beat burst of another ID that leaves between a burst of the hold table and the follower that waited for it leaves one idle cycle, on legal input. This record gives the runs that looked for every other case in which the RTL leaves an idle cycle between bursts whose lines pass the check, and what they found. Sections 2 to 5 ran on release 2.3's RTL, for which no RTL, test or layout changed. Section 6 repeats the runs on release 2.4's RTL, which rechecks a held burst only on an event that can release it and moves a new burst whose first line is unwritten straight into the hold table, and gives the cases that Oxbow-PLB Interface, section 5.4, now lists. Sections 2 to 5 ran on release 2.3's RTL. Section 6 gives the runs on the RTL with wake events and direct entry.
 
 2 Probe
 =======
@@ -84,7 +84,7 @@ Every idle cycle found between bursts whose lines pass the check comes from a ho
 6.1 Change
 ----------
 
-This section ran on the RTL with wake events and direct entry (commit COMMIT). The scoreboard announces, one cycle after the change, a slot event (an open or a change of state) and up to two line events a cycle, each with the slot's new line count. A held burst whose next line is L is rechecked only after a slot event of its slot, a line event of its slot with a line count above L, the end of the last older burst of its ID, or its time-out. A burst that holds at its check takes its recheck flag from the events of the cycle in which the hold result arrives, and so does the head of the AR queue that waits while the hold table is full. A burst in the AR register whose first line would hold moves straight into the hold table, without taking the issue stage, when at least two queue places are taken, no queue burst has its ID, the table is not full, no other burst enters the table in that cycle and its burst type is good. Otherwise it enters the AR queue as before.
+This section ran on the RTL with wake events and direct entry (commit 772ebeb, release 2.4's RTL). The scoreboard announces, one cycle after the change, a slot event (an open or a change of state) and up to two line events a cycle, each with the slot's new line count. A held burst whose next line is L is rechecked only after a slot event of its slot, a line event of its slot with a line count above L, the end of the last older burst of its ID, or its time-out. A burst that holds at its check takes its recheck flag from the events of the cycle in which the hold result arrives, and so does the head of the AR queue that waits while the hold table is full. A burst in the AR register whose first line would hold moves straight into the hold table, without taking the issue stage, when at least two queue places are taken, no queue burst has its ID, the table is not full, no other burst enters the table in that cycle, its burst type is good and it has at most eight beats. The sweep's bursts have at most eight beats, so the last condition decides nothing in it. Otherwise it enters the AR queue as before.
 
 6.2 Probe
 ---------
@@ -118,7 +118,7 @@ The rules were checked by hand on printed cycles (``+show_class`` and ``+show_de
 6.4 Results
 -----------
 
-Run: ``make -j 4 burst-gaps`` and ``make burst-gaps-bad`` on 2026-12-28 on the RTL with wake events and direct entry. The random sweep (four seeds, 1,092,860 beats passed the check, the same stimulus as section 3) left no lost cycle unclassified and gave no woken_hold hold. The lost cycles by class are given in the following table.
+Run: ``make -j 4 burst-gaps`` and ``make burst-gaps-bad`` on 2026-12-28 on the RTL with wake events and direct entry, first without the eight-beat condition and again on commit 772ebeb, where every line of the summary was the same. The random sweep (four seeds, 1,092,860 beats passed the check, the same stimulus as section 3) left no lost cycle unclassified and gave no woken_hold hold. The lost cycles by class are given in the following table.
 
 ================== ============
 Class              Lost cycles
