@@ -61,7 +61,7 @@ The cycle model advances the read pipeline one rising edge at a time, with every
 - the output FIFO with read grants against free entries, and the output register held by ``lst_rready``,
 - two write queues, the per-group written-line counts, the fill pointer, the slot states and the registered slot and line events of the scoreboard, computed as in the RTL.
 
-The RTL takes the entry from the AR register only with at least two AR queue places taken, so that the register cannot be picked in that cycle. Two bursts never reach that case. The cycle model therefore lets a further input of each edge take the entry in any cycle in which the register is not picked, and always takes it with two places taken. The RTL moves the register into the queue in every other case, which the model also does when that input is low, so every sequence of the RTL is among those checked. ``DIRECT_ANY`` set to 0 gives the condition of the RTL alone, under which two bursts never take the entry.
+The RTL takes the entry from the AR register only with at least two AR queue places taken, so that the register cannot be picked in that cycle, and only for bursts of at most eight beats. Two bursts never reach that case. The cycle model therefore lets a further input of each edge take the entry in any cycle in which the register is not picked, and always takes it with two places taken. The RTL moves the register into the queue in every other case, longer bursts included, which the model also does when that input is low, so every sequence of the RTL is among those checked. ``DIRECT_ANY`` set to 0 gives the condition of the RTL alone, under which two bursts never take the entry.
 
 1.3 Sizes
 ---------
