@@ -220,7 +220,14 @@ module use_count_miter (
                    && (`ORIGINAL_SCOREBOARD.fill == `MUTANT_SCOREBOARD.fill)
                    && (`ORIGINAL_SCOREBOARD.final_known == `MUTANT_SCOREBOARD.final_known)
                    && (`ORIGINAL_SCOREBOARD.final_bytes == `MUTANT_SCOREBOARD.final_bytes)
+`ifdef WRAP_FLAGS
+                   && (`ORIGINAL_SCOREBOARD.slot_event == `MUTANT_SCOREBOARD.slot_event)
+                   && (`ORIGINAL_SCOREBOARD.line_event_valid == `MUTANT_SCOREBOARD.line_event_valid)
+                   && (`ORIGINAL_SCOREBOARD.written_slot0 == `MUTANT_SCOREBOARD.written_slot0)
+                   && (`ORIGINAL_SCOREBOARD.written_slot1 == `MUTANT_SCOREBOARD.written_slot1)
+`else
                    && (`ORIGINAL_SCOREBOARD.slot_changed == `MUTANT_SCOREBOARD.slot_changed)
+`endif
                    && (`ORIGINAL_SCOREBOARD.slot_done == `MUTANT_SCOREBOARD.slot_done)
                    && (`ORIGINAL_SCOREBOARD.chk_result == `MUTANT_SCOREBOARD.chk_result);
     for (int s = 0; s < 16; s++) begin

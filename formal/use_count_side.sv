@@ -69,6 +69,15 @@ module use_count_side #(
   logic [3:0]      wrap_slot;
   logic [16*8-1:0] slot_use;
   logic [15:0]     slot_changed;
+  logic [15:0]     slot_event;
+  logic [1:0]      line_event_valid;
+  logic [3:0]      line_event_slot0;
+  logic [3:0]      line_event_slot1;
+  logic [5:0]      line_event_lines0;
+  logic [5:0]      line_event_lines1;
+  logic [3:0]      pre_slot;
+  logic [4:0]      pre_line;
+  logic            pre_hold;
 
   plb_reset_sync u_reset_core (
     .clk      (clk_core),
@@ -106,7 +115,19 @@ module use_count_side #(
       .chk_result      (chk_result),
       .slot_use        (slot_use),
       .slot_state      (slot_state),
+`ifdef WRAP_FLAGS
+      .slot_event      (slot_event),
+      .line_event_valid(line_event_valid),
+      .line_event_slot0(line_event_slot0),
+      .line_event_slot1(line_event_slot1),
+      .line_event_lines0(line_event_lines0),
+      .line_event_lines1(line_event_lines1),
+      .pre_slot        (pre_slot),
+      .pre_line        (pre_line),
+      .pre_hold        (pre_hold)
+`else
       .slot_changed    (slot_changed)
+`endif
     );
   end else begin : g_scoreboard
     plb_scoreboard u_scoreboard (
@@ -137,7 +158,19 @@ module use_count_side #(
       .chk_result      (chk_result),
       .slot_use        (slot_use),
       .slot_state      (slot_state),
+`ifdef WRAP_FLAGS
+      .slot_event      (slot_event),
+      .line_event_valid(line_event_valid),
+      .line_event_slot0(line_event_slot0),
+      .line_event_slot1(line_event_slot1),
+      .line_event_lines0(line_event_lines0),
+      .line_event_lines1(line_event_lines1),
+      .pre_slot        (pre_slot),
+      .pre_line        (pre_line),
+      .pre_hold        (pre_hold)
+`else
       .slot_changed    (slot_changed)
+`endif
     );
   end
 
@@ -170,7 +203,19 @@ module use_count_side #(
     .chk_result         (chk_result),
     .slot_use           (slot_use),
     .slot_state         (slot_state),
+`ifdef WRAP_FLAGS
+    .slot_event         (slot_event),
+    .line_event_valid   (line_event_valid),
+    .line_event_slot0   (line_event_slot0),
+    .line_event_slot1   (line_event_slot1),
+    .line_event_lines0  (line_event_lines0),
+    .line_event_lines1  (line_event_lines1),
+    .pre_slot           (pre_slot),
+    .pre_line           (pre_line),
+    .pre_hold           (pre_hold),
+`else
     .slot_changed       (slot_changed),
+`endif
     .rd_valid           (rd_valid),
     .rd_group           (rd_group),
     .rd_addr            (rd_addr),
