@@ -61,7 +61,15 @@ module use_count_pair (
   logic [7:0]      chk_use;
   logic [1:0]      chk_result;
   logic [16*8-1:0] slot_use;
-  logic [15:0]     slot_changed;
+  logic [15:0]  slot_event;
+  logic [1:0]   line_event_valid;
+  logic [3:0]   line_event_slot0;
+  logic [3:0]   line_event_slot1;
+  logic [5:0]   line_event_lines0;
+  logic [5:0]   line_event_lines1;
+  logic [3:0]   pre_slot;
+  logic [4:0]   pre_line;
+  logic         pre_hold;
 
   plb_reset_sync u_reset_core (
     .clk      (clk_core),
@@ -92,7 +100,15 @@ module use_count_pair (
     .chk_result      (chk_result),
     .slot_use        (slot_use),
     .slot_state      (slot_state),
-    .slot_changed    (slot_changed)
+    .slot_event        (slot_event),
+    .line_event_valid  (line_event_valid),
+    .line_event_slot0  (line_event_slot0),
+    .line_event_slot1  (line_event_slot1),
+    .line_event_lines0 (line_event_lines0),
+    .line_event_lines1 (line_event_lines1),
+    .pre_slot          (pre_slot),
+    .pre_line          (pre_line),
+    .pre_hold          (pre_hold)
   );
 
   plb_inbound u_inbound (
@@ -119,7 +135,15 @@ module use_count_pair (
     .chk_result         (chk_result),
     .slot_use           (slot_use),
     .slot_state         (slot_state),
-    .slot_changed       (slot_changed),
+    .slot_event         (slot_event),
+    .line_event_valid   (line_event_valid),
+    .line_event_slot0   (line_event_slot0),
+    .line_event_slot1   (line_event_slot1),
+    .line_event_lines0  (line_event_lines0),
+    .line_event_lines1  (line_event_lines1),
+    .pre_slot           (pre_slot),
+    .pre_line           (pre_line),
+    .pre_hold           (pre_hold),
     .rd_valid           (rd_valid),
     .rd_group           (rd_group),
     .rd_addr            (rd_addr),
