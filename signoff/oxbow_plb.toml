@@ -161,6 +161,17 @@ max = 87072
 figure = "bench_short_read_beats_per_kcycle"
 min = 900
 
+# Sustained PRP walks on slots 0 to 7 with early reads of the lists being
+# written, beside reads of finished lists: the lowest of eight cases, in
+# leaf and in read beats
+[[goal]]
+figure = "bench_early_leaf_beats_per_kcycle"
+min = 900
+
+[[goal]]
+figure = "bench_early_read_beats_per_kcycle"
+min = 900
+
 # ---------------------------------------------------------------- faults
 # Each RTL fault patches rtl/. Mutant 109 of the control draw is not here:
 # with the wrap flag it changes no port (see the design review, V6), and
@@ -180,3 +191,7 @@ fails = "bench:run/test=errors,seed=3,ring_phase_ps=275,ring_period_ps=8000,peri
 [[fault]]
 patch = "tests/faults/ring_fixed_phase.patch"
 fails = "bench:run/test=ring,seed=11,ring_phase_ps=590,ring_period_ps=8000,phase_sweep,period_ns=1.0"
+
+[[fault]]
+patch = "tests/faults/read_path_2_3.patch"
+fails = "bench:run/test=workload,seed=1,ring_phase_ps=900,ring_period_ps=8000,period_ns=1.0"
