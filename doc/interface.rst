@@ -220,10 +220,12 @@ With ``lst_rready`` held high, a burst whose lines pass the check (OKAY or SLVER
 
 - A burst that waited in the hold table for an older burst of its ID leaves one cycle late when a one-beat burst of another ID leaves between them.
 - A burst that moves from the head of the AR queue into the hold table, to wait for an older burst of its ID, in the cycle in which that burst's last beat enters the pipeline leaves two cycles late. One cycle earlier or later it follows without an idle cycle.
-- A burst of the AR queue that must wait in the hold table for an older burst of its ID moves there from the queue head, one burst a cycle, and the bursts behind it start only then. While a burst from the hold table streams, the moves cost nothing; behind a burst from the AR queue, n such bursts leave n + 1 idle cycles.
-- A beat whose check holds returns nothing and stops the beat that started behind it. A burst of the AR queue that holds leaves two idle cycles at its first check and one (a one-beat burst) or two more at its recheck on entering the hold table, and every later recheck that holds again (Oxbow-PLB Specification, section 6.3) costs one to three cycles.
-- A burst that waits in the hold table for its line starts at most four cycles after the line becomes readable.
-- While the hold table is full, as described below.
+- A burst of the AR queue that must wait in the hold table for an older burst of its ID moves there from the queue head, one burst a cycle, and the bursts behind it start only then. While a burst from the hold table streams, the moves cost nothing. Behind a burst from the AR queue, n such bursts leave n + 1 idle cycles.
+- A beat whose check holds returns nothing and stops the beat that started behind it, which leaves one to three idle cycles. A burst of at most eight beats whose first line is unwritten when it is handshaken moves into the hold table without a check, and costs nothing, when at least two bursts are in the AR queue, none of them has its ID, the table has a free entry and no other burst enters it in that cycle (Oxbow-PLB Specification, section 6.5). Otherwise it holds at its first check.
+- A held burst is checked again only after its line is written, its slot changes state, the last older burst of its ID ends or it times out (Oxbow-PLB Specification, section 6.3). Only the recheck after an older burst's end can hold again, which happens when the burst's own line is still unwritten.
+- A burst that streams and reaches a line not yet written holds at that line, and so does it at each such line that it reaches after it resumes.
+- A burst that waits in the hold table for its line is issued two cycles after the line becomes readable, and later only while other beats take the issue stage.
+- While the hold table is full, as described below. The held head of the AR queue is then checked again when a table entry is freed, which also costs one to three idle cycles.
 
 The figures come from the burst-gap probe of the read path (Oxbow-PLB Idle Cycles Between List Bursts), which found no other case.
 

@@ -78,7 +78,7 @@ The inbound port must carry the 448 Gb/s payload of a Gen5 x16 port. A 512-bit b
 
 The list memory has two groups, each of which takes one access a cycle. One read and one write a cycle therefore use the whole capacity of the two groups, and both can proceed only when they fall in different groups. Consecutive lines of a slot alternate between the groups, so a streaming read and a streaming writer both alternate, and the writer takes whichever group the read leaves free. Each group has its own line queue, so a write waiting for one group never blocks a write to the other. On a group conflict the read wins and the write waits in its queue.
 
-An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL. A burst can start behind the last beat of the one ahead (section 6.5), so short bursts of finished lists, with no burst holding or waiting in the hold table, take one beat a cycle too; Oxbow-PLB Interface, section 5.4 lists the cases in which the next burst leaves later. In the same run, bursts of 1, 2, 4, 8, 16 and 32 beats of finished lists, with no list write and at least four ARs waiting, must each give at least 900 read beats per 1,000 cycles (``short_read_beats_per_kcycle`` is the lowest).
+An unmerged SGL beat gives eight descriptors of 16 bytes, which is two lines, so unmerged SGL walks are taken at one leaf beat every two cycles. The sustained workload run of the testbench must show at least 900 leaf beats and 900 read beats per 1,000 cycles at once for PRP walks, and at least 450 leaf beats per 1,000 cycles for unmerged SGL. A burst can start behind the last beat of the one ahead (section 6.5), so short bursts of finished lists, with no burst holding or waiting in the hold table, take one beat a cycle too; Oxbow-PLB Interface, section 5.4 lists the cases in which the next burst leaves later. In the same run, bursts of 1, 2, 4, 8, 16 and 32 beats of finished lists, with no list write and at least four ARs waiting, must each give at least 900 read beats per 1,000 cycles (``short_read_beats_per_kcycle`` is the lowest). With PRP walks of 256 pages running back to back on slots 0 to 7 and drives reading the lists that are being written beside reads of finished lists, in the eight cases of the run's early-read phase, every case must give at least 900 leaf beats and 900 read beats per 1,000 cycles (``early_leaf_beats_per_kcycle`` and ``early_read_beats_per_kcycle`` are the lowest).
 
 2 Commands and walks
 ====================
@@ -180,7 +180,7 @@ The macro read is issued at edge 1 before the result of the check is known. The 
 
 A beat cannot stop once it is in the pipeline, so read beats are granted only against free entries of the output FIFO. A beat granted at edge 1 reaches the output register at edge 4 and leaves at edge 5 at the earliest, and the grant logic sees the freed entry one edge later. An entry is therefore in use for five cycles, so an output FIFO of at least five beats keeps one beat a cycle, and a smaller one would limit the rate to its depth in beats per five cycles.
 
-A burst that must wait moves from the AR queue (8 entries) into the hold table (16 entries), so bursts to written lines pass it. The hold table has as many entries as there are slots, so an early read of every list can be held at once while other drives read finished lists at full rate.
+A burst that must wait moves from the AR queue (8 entries) into the hold table (16 entries), so bursts to written lines pass it. A burst whose first line is unwritten when it is handshaken moves there without taking the issue stage, and a held burst is checked again only when its line has been written, its slot has changed state or it can no longer wait (section 6.3). The hold table has as many entries as there are slots, so an early read of every list can be held at once while other drives read finished lists at full rate.
 
 When the hold table is full, a burst that must hold stays at the head of the AR queue and holds up every burst behind it, reads of finished lists included, until a held burst leaves the table. A held burst leaves when it proceeds or when its remaining beats end with SLVERR. A bus that keeps at most 16 bursts outstanding to unfinished lists (counting bursts that wait behind one of the same ID) never meets this limit.
 
@@ -191,7 +191,7 @@ Each group queues four lines, and the formatter hands over a line whenever the q
 6 Ordering rules
 ================
 
-The ordering of list writes against inbound reads was model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units was written. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order, with the recheck on entry or the recheck when an older burst of the ID ends removed (section 6.3), a held burst deadlocks, and with a start behind a held last beat not cancelled (section 6.5), bursts of one ID leave out of order. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
+The ordering of list writes against inbound reads was model-checked with the rules below before the RTL of the list memory, scoreboard and inbound units was written, and again with the recheck rules of section 6.3 and the direct entry of section 6.5. Both models pass with every rule in place. With the cancellation of section 6.2 removed, the beats of a burst leave out of address order. With the wake in the cycle of a hold result, the wake by a line event or the recheck when an older burst of the ID ends removed (section 6.3), a held burst is left waiting after the event that should release it. With a start behind a held last beat not cancelled, or a direct entry that ignores queue bursts of its ID or its count of older bursts (section 6.5), bursts of one ID leave out of order. What the models contain, what they leave out and what their writer had to decide is recorded in Oxbow-PLB Protocol Model Check.
 
 6.1 Admission
 -------------
@@ -206,7 +206,7 @@ Beats of one ID return in order, and different IDs may interleave by beat. A bea
 6.3 Rechecks
 ------------
 
-A held burst is checked again once right after it enters the hold table, after any change of its slot's fill pointer, state or use count, and when an older burst of its ID ends. A change that happened while the burst was moving into the table is therefore never missed, and a burst on a walk that ends with nothing written is released with SLVERR rather than held for ever. The hold time-out (register HOLD_TIMEOUT) applies only while the slot is FREE. A read of a FILLING slot waits without limit, because a cold walk takes four or five dependent fabric round trips.
+A held burst is checked again only after an event that can change the result of its check. The events are an open or a change of state of its slot, a written line that takes the slot's gap-free prefix past the burst's next line, the end of the last older burst of its ID, and the hold time-out. The scoreboard gives each slot event, and each line written to a FILLING slot together with the slot's new count of written lines, in the cycle after the edge at which it happens. A write that leaves the burst's line unwritten does not wake it, so a held burst takes no issue cycle and no macro read while its slot fills, and a recheck caused by a slot or line event never holds again. A burst whose check holds takes the events of the cycle in which its result arrives, and every later event finds it in the table, so a change that happens while the burst moves into the table is never missed. A burst on a walk that ends with nothing written is released with SLVERR by the change to DONE rather than held for ever. The hold time-out (register HOLD_TIMEOUT) applies only while the slot is FREE. A read of a FILLING slot waits without limit, because a cold walk takes four or five dependent fabric round trips.
 
 6.4 Walk-cache fills
 --------------------
@@ -220,8 +220,9 @@ The following rules were settled while the protocol models were written (Oxbow-P
 
 - Until the walk end arrives, the fill pointer counts whole lines, whose unused tails are written as zeros. The walk end then cuts it to the final bytes, so the fill pointer can fall at an edge without a macro write.
 - A burst takes its use count from the scoreboard in the cycle after its AR handshake, which is the state that its first check also sees.
-- A burst that enters the hold table from the AR queue is rechecked once, right away. A burst that holds again is rechecked only if its slot changed at the edge of its check or it has timed out. An unconditional recheck would read the macro every other cycle and keep the group from the writer.
-- When the hold table is full, the held head of the AR queue stays there and is issued again only after its slot changes or a table entry is freed, for the same reason.
+- A burst that enters the hold table from its check, or holds again after it resumed, is marked for a recheck only if an event of section 6.3 for its slot and line comes in the cycle in which its hold result arrives, or it has timed out. An unconditional recheck would read the macro and take the issue stage from other bursts while the line is still unwritten.
+- When the hold table is full, the held head of the AR queue stays there and is issued again only after an event of section 6.3 for its slot and line or a freed table entry, for the same reason.
+- In the cycle after its AR handshake, a burst in the AR register is checked against the scoreboard for a hold alone (its slot FREE, or FILLING with the first line unwritten), because its use count is taken in that cycle. If it would hold, it moves straight into the hold table and never takes the issue stage, provided it has at most eight beats, at least two bursts are in the AR queue (so that the register is not picked in that cycle), no queue burst has its ID, the table has a free entry and no other burst enters the table in that cycle. A longer burst takes its first check in the queue. The two idle cycles of that check are small beside its length, while a long burst woken in the table would run ahead of every queue burst handshaken before it and give its queue place to a later burst (section 13, the ninth change). Its count of older bursts is that of the table entries of its ID, less one that ends in that cycle, and it waits for the events of section 6.3 from the next cycle on. Otherwise it enters the AR queue and takes its first check there.
 - In the cycle in which a burst's last beat is at the check, the sequencer may start the burst that follows it. That is the burst behind the AR queue head (the AR register when the queue holds only the head) unless a hold entry of its ID waits, a hold entry whose only older bursts of its ID left are the one at the check and the one whose last beat is being issued, or a queue head whose only blocking entry is the burst at the check. If that last beat holds, the started beat is cancelled whatever its ID, so a burst never passes a held older burst of its ID and the queue head stays the only busy burst of the AR queue. The hold entry that follows is picked one cycle ahead, in the cycle in which the last beat of its older burst is issued, and the lowest entry that is ready or follows wins the pick; a burst that enters the table in that cycle is not seen by it. The cases in which the next burst therefore leaves later are listed in Oxbow-PLB Interface, section 5.4.
 - The older-burst count of a hold entry falls when an older burst of its ID ends, also in the cycle in which the entry starts. A queue head that starts behind the burst at the check does not move into the hold table in that cycle.
 - A burst that moves into the hold table to wait for ID order in the cycle in which the older burst of its ID ends does not count that burst, and a burst that enters with no older burst left is rechecked at once. Without this the burst waited for ever in the first draft of the cycle model.
@@ -511,6 +512,24 @@ Figure                              Goal           Release 2.2 Release 2.3
 ``leaf_beats_per_kcycle``           at least 900   968         968
 ``read_beats_per_kcycle``           at least 900   968         967
 ``sgl_leaf_beats_per_kcycle``       at least 450   516         514
+``read_first_data_cycles``          at most 5      5           5
+=================================== ============== =========== ===========
+
+A ninth change, in release 2.4, mends a fault that release 2.3 showed at its ports (Oxbow-PLB Design Review, V14). Its reason is a failing test. The workload run's early-read phase, in which drives read the lists that the walker is writing beside reads of finished lists, gave 836 leaf and 665 read beats per 1,000 cycles at worst on release 2.3, against 900 each (Oxbow-PLB Early Reads of Lists Being Written). A hold entry was marked for a recheck on every move of its slot's fill pointer, so while the walker wrote that slot the held burst was issued, held and cancelled again and again, taking the issue stage and a macro read each time. Every burst that held at its first check was also rechecked once on entering the table, which held again.
+
+The scoreboard now gives ``slot_event`` (an open or a change of state of a slot) and two line events a cycle (``line_event_valid``, ``line_event_slot0`` and ``line_event_slot1``, with the slot's new count of written lines read from its fill pointer), in place of ``slot_changed``. A held burst is woken only by the events of section 6.3. A second check port, ``pre_slot``, ``pre_line`` and ``pre_hold``, gives the hold test alone for the burst in the AR register, which enters the hold table directly when its first line would hold (section 6.5). The direct entry is limited to bursts of at most eight beats. With every list read early in one 32-beat burst, moving such bursts ahead of the queue gave 896 leaf beats per 1,000 cycles, because every queue place that a woken long burst gave up was taken by a read of a finished list, and slots waited longer for their early reads to end. With the limit the same case gives 958, and without a direct entry at all the case of four 8-beat early bursts of every other list gave 896 to 901 read beats over three seeds.
+
+The change adds ten registers (``line_event_valid`` and the two written-slot registers of the scoreboard) and removes none, and every other register keeps its name. A synthesis of the changed RTL has 70,891 cells and 24,072 registers, against 70,214 and 24,062, and meets the clock under its layout estimate with 24 ps to spare. No outcome of Oxbow-PLB Interface, sections 5 and 9, changes, and the first read data still leaves five edges after the AR handshake. The figures of the testbench are given in the following table.
+
+=================================== ============== =========== ===========
+Figure                              Goal           Release 2.3 Release 2.4
+=================================== ============== =========== ===========
+``early_leaf_beats_per_kcycle``     at least 900   836         958
+``early_read_beats_per_kcycle``     at least 900   665         999
+``short_read_beats_per_kcycle``     at least 900   1000        1000
+``leaf_beats_per_kcycle``           at least 900   968         968
+``read_beats_per_kcycle``           at least 900   967         967
+``sgl_leaf_beats_per_kcycle``       at least 450   514         514
 ``read_first_data_cycles``          at most 5      5           5
 =================================== ============== =========== ===========
 
