@@ -10,7 +10,7 @@ The plan of Oxbow-PLB was reviewed against its requirements before any design wo
 2 Findings
 ==========
 
-The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, release 2.3's, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.3 (run release_2_3; Oxbow-PLB Release 2.3), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
+The findings are listed in the following table with their fix and the test or run that covers each. The bench runs are those of the top-level testbench, the protocol model check runs with ``make model``, and the flow and sign-off runs are recorded in runs/. A bench result is that of the final RTL, release 2.4's, whose twelve runs all pass at 1.0 ns under the bench check of the whole sign-off run of release 2.4 (run release_2_4; Oxbow-PLB Release 2.4), and whose netlist simulation on that layout's final netlist passes too. In the four-state simulator (``make bench``) all twelve also pass at 1.0 ns. A cover that was not run on the final RTL or layout says so.
 
 .. list-table::
    :header-rows: 1
@@ -256,6 +256,12 @@ The findings are listed in the following table with their fix and the test or ru
      - The sequencer starts the next burst in the cycle in which the last beat ahead of it is at the check, and cancels it if that beat holds, whatever its ID (Oxbow-PLB Specification, section 6.5). The protocol models take the rule with the cancellation as a switch.
      - Bench run workload (bursts of 1 to 32 beats, and one-beat bursts of one ID, at least 900 each, ``short_read_beats_per_kcycle``), the read-path unit bench (``make unit-read``), and the protocol model check
      - Fixed in release 2.3, with 1000 beats per 1,000 cycles in every case. On release 2.2 the workload run gives 500, 666, 800, 888, 941 and 969 and fails. The models pass, and without the cancellation bursts of one ID leave out of order (Oxbow-PLB Protocol Model Check). Open in releases 2.2 and earlier and in the 875 MHz grade
+   * - V14
+     - While the walker wrote a slot, a burst held on that slot was rechecked on every move of the fill pointer, so it was issued, held and cancelled again and again, taking the issue stage and a macro read each time, and a burst that held at its first check held once more on entering the hold table. With drives reading each list ahead of the walker beside reads of finished lists, the workload run gave 836 leaf and 665 read beats per 1,000 cycles at worst, against the 900 of Oxbow-PLB Specification, section 1.4.
+     - Serious
+     - A held burst is woken only by an open or state change of its slot, a written line that passes its next line, the end of its last older burst or its time-out, and takes the events of the cycle of its hold result. A burst of at most eight beats whose first line would hold enters the hold table from the AR register without a check (Oxbow-PLB Specification, sections 6.3, 6.5 and 13). The protocol models take the rules with each as a switch.
+     - Bench run workload (early-read phase, eight cases, ``early_leaf_beats_per_kcycle`` and ``early_read_beats_per_kcycle`` at least 900), the sign-off fault of release 2.3's read path, the burst-gap probe (``make burst-gaps``) and the protocol model check
+     - Fixed in release 2.4, with 958 leaf and 999 read beats per 1,000 cycles at worst. On release 2.3 the workload run fails in three cases (Oxbow-PLB Early Reads of Lists Being Written). The models pass, and without the wake in the cycle of a hold result or by a line event a held burst is left waiting after the event that should release it. Open in releases 2.3 and earlier and in the 875 MHz grade
    * - S1
      - A command that waited in the intake for a context left its slot DONE, so a read accepted after the command handshake was served the old list.
      - Serious

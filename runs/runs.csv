@@ -88,3 +88,5 @@ signoff_newrun_first,2026-12-28,312f035,sign-off,43.1,0.0,6.8,,0,14827,82957,who
 mend_first,2026-12-28,9f9949e,ECO,40.4,0.0,8.5,,,,,flow on the mended RTL (LEAF_BEATS; HOLD_TIMEOUTS; starts behind a last beat at the check); synthesis 70214 cells with +37 ps estimate; flow's final report; its DEF is the one released
 proof23,2026-12-28,0a9d5a7,formal,,,,,,,,use-count proofs on release 2.3's RTL: prove_109_eco UNDECIDED at depth 2 (0.30 s; 0.96 s with two added claims) where release 2.2's step was proved; depths 3 and 4 gave no answer in 900 s; controls as expected; prove_98 prove_unreset prove_reset_odd at 1800 s
 release_2_3,2026-12-28,0a9d5a7,sign-off,50.3,0.0,8.0,,0,14812.7,82527,release 2.3 (1.0 GHz grade; new run) from a clean checkout: make test 15 of 15 (second checkout; the first lacked pytest); make signoff --record SIGNOFF PASS 30 checks and own checks 15 of 15; make views and views-compare pass; short bursts 1000 per 1000 cycles; skew 31.6 ps at SS; mutants 29 of 30 and 18 of 20
+early_draft,2026-12-28,2cde8fe,ECO,41.6,0.0,7.8,,,,,flow from synthesis through the timing ECO stage on the first form of the read-path mend (direct hold entry at every burst length; uncommitted changes on 2cde8fe); synthesis 70992 cells with +33 ps estimate; 4.8 minutes at 4 threads
+early_mend_first,2026-12-28,772ebeb,ECO,32.5,0.0,9.3,,,,,flow on the mended read path (wake events; direct hold entry for bursts of at most eight beats); synthesis 70891 cells with +24 ps estimate; its layout gave the committed Liberty abstracts of dde663d
