@@ -646,3 +646,19 @@ again with the two added claims.
 Mutant 109 is therefore unproved on release 2.3. The reuse sequence of
 128 opens still passes on it (``reuse_109_eco``) and fails on release
 2.1's units (``reuse_109_rtl``), and sign-off's draw counts it a survivor.
+
+10 Release 2.4
+==============
+
+Release 2.4 replaces the scoreboard's ``slot_changed`` by its slot and
+line events and adds the pre-check port (Oxbow-PLB Specification, section
+13, the ninth change). The jobs of the wrap flags connect the new ports,
+and the miter compares ``slot_event``, ``line_event_valid`` and the two
+written-slot registers where it compared ``slot_changed``. Two jobs were
+run on rtl/ at commit b4b3374 (``make formal-job-wrong_109_eco`` and
+``make formal-job-prove_109_eco``), and no other job of the suite.
+
+``wrong_109_eco`` found its failing assertion at step 2, as it must.
+``prove_109_eco`` ended UNKNOWN, its base case passing in 27.8 s and ABC's
+induction step undecided after 1.1 s, as on release 2.3, so mutant 110 of
+the control draw stays unproved.
