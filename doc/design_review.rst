@@ -207,25 +207,25 @@ The findings are listed in the following table with their fix and the test or ru
      - Minor
      - None. The lines that it writes during and just after the reset belong to FREE slots, which no read can reach, and opening a slot clears its written-line counts.
      - Port traces of all twelve bench runs on the design and on the mutant, which are equal (Oxbow-PLB Mutant Tests, section 3)
-     - Open as a survivor, mutant 16 of release 2.3's draw. No test can show it at the ports, and no proof was made
+     - Open as a survivor, mutant 16 of the draws of releases 2.3 and 2.4. No test can show it at the ports, and no proof was made
    * - V6
      - Mutant 109 of sign-off's control draw holds bit 0 of every value loaded into slot 13's use count, so that count repeats after 128 opens. A read that waits in the AR queue behind a stopped inbound port while its slot opens 128 times then returned OKAY with the newest list's line, and the bench had no such case. The earlier proofs had modelled the mutant as a reset value of one.
      - Moderate
      - None in the RTL. The reuse run holds a one-beat read of each slot behind a 32-beat FIXED burst with ``lst_rready`` low across 128 opens of that slot, and requires SLVERR.
      - Bench run reuse, and ``make mutant-bench``, which passes only when that run fails on the mutant
-     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). From release 2.2 on it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. A fourth proof showed that it changes no output of the scoreboard and inbound pair of release 2.2 in functional mode, from a power-up in reset, and fails on release 2.1 (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). On release 2.3's sequencer the same invariant is no longer inductive (ABC's induction step is undecided at depth 2), so the mutant is unproved there. Sign-off counts it as a survivor, mutant 110 of release 2.3's control draw
+     - Closed for release 2.1, in which sign-off counts the mutant as caught (19 of 20 in control logic). From release 2.2 on it survives, because its count repeats only across an open from 255, which the wrap flag marks, so a read held across 128 opens is answered SLVERR as on the design. A fourth proof showed that it changes no output of the scoreboard and inbound pair of release 2.2 in functional mode, from a power-up in reset, and fails on release 2.1 (Oxbow-PLB Proofs of the Use-Count Mutants, section 8). On the sequencer of releases 2.3 and 2.4 the same invariant is no longer inductive (ABC's induction step is undecided at depth 2), so the mutant is unproved there. Sign-off counts it as a survivor, mutant 110 of the control draw of releases 2.3 and 2.4
    * - V7
      - The use count is eight bits wide, so a read that waits while its slot opens 256 times, or a multiple of 256, sees its count again and returns a line of the newest list, which Oxbow-PLB Interface, section 5.3, forbids without a limit on the opens. Found by reading the RTL of release 2.1, then shown by the held-read test of the reuse run, in which the six reads held across 256 and 512 opens return OKAY with the newest list's line (Oxbow-PLB Reads Held Across Many Opens, section 2).
      - Moderate
      - Release 2.2 flags every read record (AR queue, hold table, candidate, current burst, issue stage) when its slot's count wraps from 255 to 0 after the record's count was taken, and the check answers ERROR on a set flag (Oxbow-PLB Specification, section 13, the seventh change). Release 2.2 built it as a functional ECO on release 2.1's routed database, and from release 2.3 on it is part of rtl/.
      - Bench run reuse with ``+held_read_opens`` (10 held reads across 255 to 512 opens, two in the hold table), and the fault table of the sign-off configuration, in which the RTL with release 2.1's check must fail that run
-     - Fixed from release 2.2 on. The run fails on the RTL of release 2.1 and passes on releases 2.2 and 2.3. Open in release 2.1 and in the 875 MHz grade (release 1.3)
+     - Fixed from release 2.2 on. The run fails on the RTL of release 2.1 and passes on releases 2.2, 2.3 and 2.4. Open in release 2.1 and in the 875 MHz grade (release 1.3)
    * - V8
      - Mutant 98 of sign-off's control draw (slot 10's use count not cleared by reset) survives the bench. A third proof, an induction over an offset invariant on every copy of the count, passed its base case but gave no answer on its induction step within 1,500 s.
      - Minor
      - None. The offset between the two counts of a slot is fixed from the last reset on, and every copy in flight carries the same offset, so no port is expected to show it.
      - ``make formal-use-count`` (Oxbow-PLB Proofs of the Use-Count Mutants, section 7)
-     - Open as an undecided survivor, in releases 2.2 and 2.3 too
+     - Open as an undecided survivor, in releases 2.2, 2.3 and 2.4 too
    * - V9
      - The logic patch of release 2.2 gives its 27 flag registers as plain flip-flops of synthesis on the clock port, with no chain. A layout built from it as given would not be full scan, the flags would be unknown in capture, and they would be clocked ahead of the tree.
      - Minor

@@ -7,18 +7,18 @@ Oxbow-PLB Integration Notes
 
 Oxbow-PLB (``oxbow_plb``) is the scatter-gather page-list builder of the switch, one flat hard block for each GPU-facing x16 port. It is built on ASAP7 with a seven-layer metal stack and holds no shape on M8, M9, V7 or V8. The die is 263.088 x 187.920 um. The block has one supply pair (VDD and VSS), fed from flip-chip bumps on its M7 straps, and no pad. Its ports and behaviour are defined in Oxbow-PLB Interface.
 
-The block is signed off as release 2.3, the 1.0 GHz grade: a new layout of the RTL that carries the exact read check of release 2.2 and mends three faults of release 2.2 (Oxbow-PLB Specification, section 13, the seventh and eighth changes). The outline, pins and spare plan are those of releases 2.0 to 2.2. Releases 2.2, 2.1 and 2.0 (the same grade) and release 1.3 (875 MHz) are rebuilt from their own commits. Oxbow-PLB Release 2.3 gives the sign-off runs and figures of the release.
+The block is signed off as release 2.4, the 1.0 GHz grade: a new layout of the RTL of release 2.3 with the read path mended so that a held burst no longer takes the issue stage and the list memory while its slot fills (Oxbow-PLB Specification, section 13, the ninth change). The outline, pins and spare plan are those of releases 2.0 to 2.3. Releases 2.3, 2.2, 2.1 and 2.0 (the same grade) and release 1.3 (875 MHz) are rebuilt from their own commits. Oxbow-PLB Release 2.4 gives the sign-off runs and figures of the release.
 
-What the chip must take again from release 2.2:
+What the chip must take again from release 2.3:
 
-- LEF: nothing. The LEF abstract of release 2.3 equals release 2.2's, and so release 2.1's, 2.0's and 1.3's, byte for byte. No pin, obstruction or supply pin moved.
+- LEF: nothing. The LEF abstract of release 2.4 equals release 2.3's, and so release 2.2's, 2.1's, 2.0's and 1.3's, byte for byte. No pin, obstruction or supply pin moved.
 - Liberty: the new abstracts, one a corner, written from the new layout.
 - SDC: the new stand-alone ``func`` SDC, whose port delays count from the clock arrivals of the new layout (section 4). The ``shift`` SDC is unchanged.
 - GDS, netlist and SPEF: the new files. Every cell is placed anew, and only the macros, the spare modules and the pins stand where they stood.
 - Scan: every chain is stitched anew, and its length and the sense of its data at ``scan_out`` change (section 7). The ports are unchanged.
 - Spare cells: none in use (section 9).
 - Stack set-up script, pins, resets and bumps: unchanged.
-- Behaviour: LEAF_BEATS counts every leaf beat taken on ``tbl_``, HOLD_TIMEOUTS counts each burst ended by the time-out once, and list bursts of every length return one beat a cycle, a burst starting behind the last beat of the one ahead (Oxbow-PLB Design Review, V11 to V13; Oxbow-PLB Interface, section 5.4 lists the cases, all with a hold or the hold table, in which the next burst leaves later). Release 2.2 counted fewer leaf beats after a walk had ended, counted some timed-out bursts twice, and left one idle cycle after every burst from the AR queue. No outcome of a read or command changes.
+- Behaviour: a burst held for a line that the walker has not yet written is checked again only when that line is written, its slot changes state, the last older burst of its ID ends or it times out, and a burst of at most eight beats whose first line is unwritten enters the hold table without taking the issue stage (Oxbow-PLB Design Review, V14). Drives that read lists ahead of the walker therefore no longer slow reads of finished lists or the walker. Oxbow-PLB Interface, section 5.4 lists the cases, all with a hold or the hold table, in which the next burst leaves later. No outcome of a read or command changes.
 
 2 Views
 =======
@@ -61,21 +61,21 @@ Clock        Function mode        Shift mode     Insertion delay limit
 ``clk_ring`` 125 MHz (8 ns)       100 MHz        None
 ============ ==================== ============== ==========================================
 
-The clock arrival at the registers was measured on the layout of release 2.3 by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
+The clock arrival at the registers was measured on the layout of release 2.4 by ``make views``, with the extracted wires, the ``func`` SDC and the BUFx4 driving cell that it sets on the clock pins, one session a corner. The following table gives the results in ps. An arrival is the midpoint of the early and late arrival at a register clock pin. The late arrival includes the 5% late derate. Port registers are the flip-flops that take data from a signal input or drive an output (1,395 on ``clk_core`` and 106 on ``clk_ring``), and the spread is the largest difference between their arrivals.
 
 ======= ============ ============ ============ ============ ============= =============
 Corner  Clock        Registers    Mean         Latest late  Port regs     Spread at
                      (min to max)                           (min to max)  port regs
 ======= ============ ============ ============ ============ ============= =============
-SS      ``clk_core`` 241.5-269.7  256.9        291.9        241.5-265.5   23.9
-TT      ``clk_core`` 187.9-212.4  199.8        228.8        191.5-211.7   20.3
-FF      ``clk_core`` 156.7-183.6  169.7        197.4        162.7-183.6   20.9
-SS      ``clk_ring`` 102.2-105.2  104.4        114.8        103.9-105.2   1.4
-TT      ``clk_ring`` 76.3-80.1    79.0         86.3         78.9-80.1     1.2
-FF      ``clk_ring`` 62.3-66.2    65.3         71.0         65.2-66.2     1.0
+SS      ``clk_core`` 227.8-258.2  240.0        280.5        231.9-251.1   19.2
+TT      ``clk_core`` 172.2-200.6  184.3        217.1        177.1-196.2   19.1
+FF      ``clk_core`` 141.0-170.4  155.0        184.1        147.8-168.4   20.5
+SS      ``clk_ring`` 105.8-108.6  107.8        117.8        106.9-108.6   1.7
+TT      ``clk_ring`` 79.7-82.2    81.5         88.4         81.0-82.2     1.2
+FF      ``clk_ring`` 65.7-67.7    67.1         72.6         66.6-67.7     1.0
 ======= ============ ============ ============ ============ ============= =============
 
-The ten SRAM macro clock pins arrive at 291.3 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 291.9 ps at a register against the 350 ps limit. The project's clock-tree check reads a skew of 31.6 ps at SS over every ``clk_core`` register and SRAM clock pin (late arrivals from 260.4 to 292.0 ps, latest at a leaf-unit register, release 2.3's make signoff run), against 31.8 ps in release 2.2, and 34.0 ps at FF. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
+The ten SRAM macro clock pins arrive at 268.4 ps at the latest at SS (late, estimate), so the largest ``clk_core`` insertion delay, macros included, is 280.5 ps at a register against the 350 ps limit. The project's clock-tree check reads a skew of 36.7 ps at SS over every ``clk_core`` register and SRAM clock pin (late arrivals from 243.7 to 280.4 ps, latest at a scoreboard register, release 2.4's make signoff run), against 31.6 ps in release 2.3, and 32.8 ps at FF. The ``func`` SDC of the views counts setup of the ports from the SS arrival and hold from the FF arrival, so it must not be used to judge setup at FF or hold at SS.
 
 5 Resets
 ========
@@ -89,22 +89,22 @@ The ten SRAM macro clock pins arrive at 291.3 ps at the latest at SS (late, esti
 
 The block is fed at its own M7 strap segments under the package bumps. The bumps lie on a 50 um checkerboard, VDD and VSS alternating, each with a 16 um footprint. Under each footprint only the rail of that bump has M7 straps, so a footprint never meets both rails. The block must be placed with the bump grid offset (8.5, 3.5) um from its die origin, where a VDD bump lies. At that offset 12 VDD and 12 VSS bumps lie over the core, and the LEF gives VDD 36 and VSS 38 pin shapes, the strap segments whose centre lies under a footprint of their own rail.
 
-The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the sign-off run of release 2.3, with the activity of the workload at 1.0 GHz, it was 1.90% (13.3 mV) on VSS and 1.47% on VDD (1.91% and 1.47% in releases 2.2 and 2.1, 1.90% and 1.47% in release 2.0, 1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
+The static IR drop is limited to 2.5% of the supply on each rail, for the block alone. In the sign-off run of release 2.4, with the activity of the workload at 1.0 GHz, it was 1.90% (13.3 mV) on VSS and 1.48% on VDD (1.90% and 1.47% in release 2.3, 1.91% and 1.47% in releases 2.2 and 2.1, 1.90% and 1.47% in release 2.0, 1.77% and 1.37% at 875 MHz in release 1.3). The drop of the chip's own grid up to the bumps comes on top of the block's. Both drop figures take 4 mW for each 256x128 macro and 1.5 mW for each 128x64 macro, so they are estimates.
 
-Power at the sustained workload of the testbench is 88.9 mW at the typical corner at 1.0 GHz (release 2.3, 89.0 mW in release 2.2 and 88.9 mW in releases 2.1 and 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
+Power at the sustained workload of the testbench is 89.4 mW at the typical corner at 1.0 GHz (release 2.4, 88.9 mW in release 2.3, 89.0 mW in release 2.2 and 88.9 mW in releases 2.1 and 2.0), of which 63.3 mW is in the macros, against a bound of 99.4 mW. At 875 MHz release 1.3 drew 83.9 mW.
 
 7 Scan
 ======
 
-The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains that ``make views`` traced in the netlist of release 2.3 are given in the following table. The flow stitches every chain anew in each new layout, so their lengths and the sense of their data at the output follow the layout. The shift simulation of the layout netlist checks the order of every flip-flop in each chain against that file. The spare flip-flops are in no chain.
+The block has 16 scan chains on ``clk_core`` and one on ``clk_ring``. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. In the ``shift`` mode ``scan_en`` is high and both clocks run at 100 MHz, and in the ``func`` mode ``scan_en`` must be held low. Every stage is a scan flip-flop with an inverted output, so a chain inverts the shifted value once for each stage and for each inverter on its path. The chains that ``make views`` traced in the netlist of release 2.4 are given in the following table. The flow stitches every chain anew in each new layout, so their lengths and the sense of their data at the output follow the layout. The shift simulation of the layout netlist checks the order of every flip-flop in each chain against that file. The spare flip-flops are in no chain.
 
-=================== ==================================== ============ ============ ================
-Chain               Ports                                Clock        Flip-flops   Data at output
-=================== ==================================== ============ ============ ================
-0, 5, 10            ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,492 each   True
-1-4, 6-9, 11-15     ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,493 each   Inverted
-16                  ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 177          Inverted
-=================== ==================================== ============ ============ ================
+============================ ==================================== ============ ============ ================
+Chain                        Ports                                Clock        Flip-flops   Data at output
+============================ ==================================== ============ ============ ================
+0, 1, 3, 5, 7, 8, 10, 12, 14 ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,493 each   Inverted
+2, 4, 6, 9, 11, 13, 15       ``scan_in[i]``, ``scan_out[i]``      ``clk_core`` 1,494 each   True
+16                           ``scan_in[16]``, ``scan_out[16]``    ``clk_ring`` 177          Inverted
+============================ ==================================== ============ ============ ================
 
 ``scan_en`` reaches every scan flip-flop and clock gate through a buffer tree built after placement. The SDC treats it as a constant in each mode, so its delay through the tree is not timed.
 
