@@ -91,3 +91,4 @@ release_2_3,2026-12-28,0a9d5a7,sign-off,50.3,0.0,8.0,,0,14812.7,82527,release 2.
 early_draft,2026-12-28,2cde8fe,ECO,41.6,0.0,7.8,,,,,flow from synthesis through the timing ECO stage on the first form of the read-path mend (direct hold entry at every burst length; uncommitted changes on 2cde8fe); synthesis 70992 cells with +33 ps estimate; 4.8 minutes at 4 threads
 early_mend_first,2026-12-28,772ebeb,ECO,32.5,0.0,9.3,,,,,flow on the mended read path (wake events; direct hold entry for bursts of at most eight beats); synthesis 70891 cells with +24 ps estimate; its layout gave the committed Liberty abstracts of dde663d
 proof24,2026-12-28,b4b3374,formal,,,,,,,,use-count proofs on release 2.4's RTL: prove_109_eco UNKNOWN (base 27.8 s; induction step undecided at depth 2 after 1.1 s) as on release 2.3; wrong_109_eco fails at step 2 as it must; the other jobs not run
+release_2_4,2026-12-28,dde663d,sign-off,46.6,0.0,4.4,,0,14949.7,84803,release 2.4 (1.0 GHz grade; new run; read-path mend of V14) from clean checkouts: make test 15 of 15; make signoff --record SIGNOFF PASS 30 checks and own checks 15 of 15; make views and views-compare pass; --release SIGNOFF PASS 31 checks; early reads 958 leaf and 999 read beats per 1000 cycles; skew 36.7 ps at SS; mutants 29 of 30 and 18 of 20
